@@ -1,0 +1,34 @@
+# Trailhead-GCR build, test and sign-off entry points
+SHELL := /bin/bash
+CONFIG ?= signoff/gcr.toml
+VARIANT ?= base
+PYTHON ?= python3
+
+.PHONY: ci lock-bench mutants test-model cases model early check-floorplan signoff clean
+
+# CI
+ci: lock-bench test-model place check-floorplan early
+
+lock-bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci-bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/ci-mutants
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# REFERENCE MODEL AND CASES
+cases:
+	$(PYTHON) model/cases.py
+
+model:
+	$(MAKE) -C model/murphi all
+
+early:
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
+
+include mk/flow.mk
+
+clean:
+	rm -rf build/gcr build/signoff

@@ -1,0 +1,376 @@
+// Ingress framing, unit CRC check and age classification.
+module gcr_ingress
+  import gcr_pkg::*;
+#(
+  parameter int STREAMS = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic                         ingress_valid,
+  input  logic                         ingress_last,
+  input  logic [63:0]                  ingress_data,
+  output logic                         ingress_ready,
+
+  input  logic [31:0]                  seq_now,
+  input  logic [STREAMS-2:0][31:0]     threshold,
+
+  output logic                         word_valid,
+  output logic [63:0]                  word_data,
+  output logic [6:0]                   word_index,
+  output logic [STREAM_BITS-1:0]       word_class,
+  output logic [31:0]                  unit_lba,
+  output logic [31:0]                  unit_stamp,
+  input  logic [STREAMS-1:0]           packer_ready,
+  output logic                         verdict_valid,
+  output logic                         verdict_good,
+  output logic [STREAM_BITS-1:0]       verdict_class,
+
+  output logic                         event_unit,
+  output logic                         event_crc_error,
+  output logic                         event_frame_error
+);
+
+  localparam logic [6:0] LAST_INDEX = 7'(UNIT_WORDS - 1);
+
+  // SKID BUFFER
+  logic [1:0][63:0]  entry_data;
+  logic [1:0]        entry_last;
+  logic              write_slot;
+  logic              read_slot;
+  logic [1:0]        entry_count;
+  logic              ready_q;
+  logic              push;
+  logic              pop;
+  logic [1:0]        count_next;
+  logic              head_valid;
+  logic [63:0]       head_data;
+  logic              head_last;
+
+  assign push = ingress_valid & ready_q;
+  assign head_valid = (entry_count != 2'd0);
+  assign head_data = entry_data[read_slot];
+  assign head_last = entry_last[read_slot];
+  assign count_next = entry_count + 2'(push) - 2'(pop);
+  assign ingress_ready = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[write_slot] <= ingress_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_last <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      entry_count <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      if (push) begin
+        entry_last[write_slot] <= ingress_last;
+        write_slot <= ~write_slot;
+      end
+      if (pop) begin
+        read_slot <= ~read_slot;
+      end
+      entry_count <= count_next;
+      ready_q <= (count_next != 2'd2);
+    end
+  end
+
+  // AGE REFERENCE
+  // SEQ_NOW and THRESHOLD belong to the unit whose word 1 is taken at the
+  // port, so they are copied there rather than when the word is used.
+  logic [1:0]                  port_count;
+  logic                        port_word1;
+  logic [31:0]                 seq_sample;
+  logic [STREAMS-2:0][31:0]    threshold_sample;
+
+  assign port_word1 = push & (port_count == 2'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_count <= '0;
+    end else if (push) begin
+      if (ingress_last) begin
+        port_count <= '0;
+      end else if (port_count != 2'd2) begin
+        port_count <= port_count + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_word1) begin
+      seq_sample <= seq_now;
+      threshold_sample <= threshold;
+    end
+  end
+
+  // FRAMING AND CRC
+  logic [6:0]   index_q;
+  logic         discard_q;
+  logic [31:0]  crc_q;
+  logic [31:0]  crc_field_q;
+  logic [31:0]  crc_base;
+  logic [63:0]  crc_data;
+  logic [31:0]  crc_next;
+  logic         crc_match;
+  logic         front_word;
+  logic         front_index0;
+  logic         front_index1;
+  logic         front_final;
+  logic         front_early_end;
+  logic         front_pass;
+  logic         front_standalone;
+  logic         front_good;
+  logic         s1_free;
+
+  assign front_word = head_valid & ~discard_q;
+  assign front_index0 = (index_q == 7'd0);
+  assign front_index1 = (index_q == 7'd1);
+  assign front_final = (index_q == LAST_INDEX);
+  assign front_early_end = head_last & ~front_final;
+
+  // Word 0 or word 1 with last never reaches a packer. A later early end is
+  // passed on as a verdict without its word.
+  assign front_pass = front_word & ~(head_last & (front_index0 | front_index1));
+  assign front_standalone = front_early_end;
+  assign pop = head_valid & (s1_free | ~front_pass);
+
+  assign crc_base = front_index0 ? CRC_INIT : crc_q;
+  assign crc_data = front_index1 ? {32'd0, head_data[31:0]} : head_data;
+  assign crc_next = crc32_step64(crc_base, crc_data);
+  assign crc_match = (~crc_next == crc_field_q);
+  assign front_good = head_last & crc_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_q <= '0;
+      discard_q <= 1'b0;
+    end else if (pop) begin
+      if (discard_q) begin
+        discard_q <= ~head_last;
+      end else if (head_last | front_final) begin
+        index_q <= '0;
+        discard_q <= front_final & ~head_last;
+      end else begin
+        index_q <= index_q + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_q <= CRC_INIT;
+    end else if (pop & front_word) begin
+      crc_q <= crc_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop & front_word & front_index1) begin
+      crc_field_q <= head_data[63:32];
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_unit <= 1'b0;
+      event_crc_error <= 1'b0;
+      event_frame_error <= 1'b0;
+    end else begin
+      event_unit <= pop & front_word & front_final & front_good;
+      event_crc_error <= pop & front_word & front_final & head_last & ~crc_match;
+      event_frame_error <= pop & front_word & (front_early_end | (front_final & ~head_last));
+    end
+  end
+
+  // HEADER
+  // header_q marks a class ready for the word 0 waiting in stage 2, and
+  // drop_q a unit that ended at word 1, whose word 0 is then thrown away.
+  logic [31:0]  age_q;
+  logic         header_q;
+  logic         drop_q;
+  logic         header_set;
+  logic         drop_set;
+  logic         s2_word0;
+  logic         s2_hold;
+  logic         s2_drop;
+  logic         s2_move;
+
+  assign header_set = pop & front_pass & front_index1;
+  assign drop_set = pop & front_word & front_index1 & head_last;
+
+  always_ff @(posedge clk) begin
+    if (header_set) begin
+      age_q <= seq_sample - head_data[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_q <= 1'b0;
+      drop_q <= 1'b0;
+    end else begin
+      if (header_set) begin
+        header_q <= 1'b1;
+      end else if (s2_move & s2_word0) begin
+        header_q <= 1'b0;
+      end
+      if (drop_set) begin
+        drop_q <= 1'b1;
+      end else if (s2_drop) begin
+        drop_q <= 1'b0;
+      end
+    end
+  end
+
+  logic [STREAM_BITS-1:0] age_class;
+
+  always_comb begin
+    age_class = '0;
+    for (int level = 0; level < STREAMS - 1; level++) begin
+      age_class = age_class + STREAM_BITS'(age_q >= threshold_sample[level]);
+    end
+  end
+
+  // STAGE 1
+  logic         s1_valid;
+  logic         s1_word;
+  logic         s1_verdict;
+  logic         s1_good;
+  logic [6:0]   s1_index;
+  logic [63:0]  s1_data;
+  logic         s1_move;
+  logic         s2_free;
+
+  assign s1_move = s1_valid & s2_free;
+  assign s1_free = ~s1_valid | s1_move;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_word <= 1'b0;
+      s1_verdict <= 1'b0;
+      s1_good <= 1'b0;
+      s1_index <= '0;
+    end else if (s1_free) begin
+      s1_valid <= pop & front_pass;
+      s1_word <= ~front_standalone;
+      s1_verdict <= front_final | front_standalone;
+      s1_good <= front_final & front_good;
+      s1_index <= index_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop & front_pass) begin
+      s1_data <= head_data;
+    end
+  end
+
+  // STAGE 2
+  logic         s2_valid;
+  logic         s2_word;
+  logic         s2_verdict;
+  logic         s2_good;
+  logic [6:0]   s2_index;
+  logic [63:0]  s2_data;
+  logic         out_free;
+
+  assign s2_word0 = s2_valid & s2_word & (s2_index == 7'd0);
+  assign s2_hold = s2_word0 & ~header_q;
+  assign s2_drop = s2_hold & drop_q;
+  assign s2_move = s2_valid & ~s2_hold & out_free;
+  assign s2_free = ~s2_valid | s2_move | s2_drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_word <= 1'b0;
+      s2_verdict <= 1'b0;
+      s2_good <= 1'b0;
+      s2_index <= '0;
+    end else if (s2_free) begin
+      s2_valid <= s1_valid;
+      s2_word <= s1_word;
+      s2_verdict <= s1_verdict;
+      s2_good <= s1_good;
+      s2_index <= s1_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_move) begin
+      s2_data <= s1_data;
+    end
+  end
+
+  // OUTPUT STAGE
+  logic                    out_valid;
+  logic                    out_word;
+  logic                    out_verdict;
+  logic                    out_good;
+  logic [6:0]              out_index;
+  logic [63:0]             out_data;
+  logic [STREAM_BITS-1:0]  out_class;
+  logic                    out_taken;
+  logic                    class_ready;
+
+  always_comb begin
+    class_ready = 1'b0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (out_class == STREAM_BITS'(stream)) begin
+        class_ready = packer_ready[stream];
+      end
+    end
+  end
+
+  assign out_taken = out_valid & (~out_word | class_ready);
+  assign out_free = ~out_valid | out_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_word <= 1'b0;
+      out_verdict <= 1'b0;
+      out_good <= 1'b0;
+      out_index <= '0;
+      out_class <= '0;
+    end else if (out_free) begin
+      out_valid <= s2_move;
+      out_word <= s2_word;
+      out_verdict <= s2_verdict;
+      out_good <= s2_good;
+      out_index <= s2_index;
+      if (s2_move & s2_word0) begin
+        out_class <= age_class;
+      end
+    end
+  end
+
+  // Word 1 sits in stage 1 whenever word 0 leaves stage 2, because word 0
+  // cannot pass before word 1 has set the header.
+  always_ff @(posedge clk) begin
+    if (s2_move) begin
+      out_data <= s2_data;
+    end
+    if (s2_move & s2_word0) begin
+      unit_lba <= s2_data[31:0];
+      unit_stamp <= s1_data[31:0];
+    end
+  end
+
+  assign word_valid = out_valid & out_word;
+  assign word_data = out_data;
+  assign word_index = out_index;
+  assign word_class = out_class;
+  assign verdict_valid = out_valid & out_verdict;
+  assign verdict_good = out_good;
+  assign verdict_class = out_class;
+
+endmodule

@@ -1,0 +1,571 @@
+// Page packer of one stream with its footer CRC engine and superblock binding.
+module gcr_packer
+  import gcr_pkg::*;
+#(
+  parameter int STREAM = 0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   word_valid,
+  input  logic [63:0]            word_data,
+  input  logic [6:0]             word_index,
+  input  logic [STREAM_BITS-1:0] word_class,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]            unit_lba,      // descriptor data is joined in gcr_top
+  input  logic [31:0]            unit_stamp,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   verdict_valid,
+  input  logic                   verdict_good,
+  input  logic [STREAM_BITS-1:0] verdict_class,
+  output logic                   ready,
+
+  input  logic [6:0]             last_page,
+  input  logic                   open_block_write,
+  input  logic                   next_block_write,
+  input  logic [15:0]            block_wdata,
+  input  logic                   flush_request,
+  output logic [16:0]            current_block,
+  output logic [16:0]            queued_block,
+  output logic                   flush_pending,
+
+  output logic                   alloc_request,
+  input  logic                   alloc_grant,
+  input  logic [BUFFER_BITS-1:0] alloc_buffer,
+  output logic                   release_fire,
+  output logic [BUFFER_BITS-1:0] release_buffer,
+  output logic                   close_fire,
+  output logic [BUFFER_BITS-1:0] close_buffer,
+  output logic [FILL_BITS-1:0]   close_fill,
+  output logic [31:0]            close_footer,
+  output logic                   close_split,
+  output logic [COUNT_BITS-1:0]  close_count,
+  output logic [OFFSET_BITS-1:0] close_offset,
+  output logic [SEQ_BITS-1:0]    close_seq,
+  output logic                   bind_fire,
+  output logic [BUFFER_BITS-1:0] bind_buffer,
+  output logic [31:0]            bind_addr,
+
+  output logic                   write_valid,
+  output logic [BUFFER_BITS-1:0] write_buffer,
+  output logic [8:0]             write_addr,
+  output logic [63:0]            write_data,
+  output logic                   descriptor_write,
+  output logic [5:0]             descriptor_windex
+);
+
+  localparam logic [FILL_BITS-1:0] FULL_FILL = FILL_BITS'(PAGE_WORDS);
+  localparam logic [FILL_BITS-1:0] LAST_FIT = FILL_BITS'(PAGE_WORDS - UNIT_WORDS);
+  localparam int QUEUE_DEPTH = 1 << BUFFER_BITS;
+
+  // PAGE STATE
+  logic                    cur_valid;
+  logic [BUFFER_BITS-1:0]  cur_buffer;
+  logic                    next_valid;
+  logic [BUFFER_BITS-1:0]  next_buffer;
+  logic [FILL_BITS-1:0]    pointer;           // 512 once the page is full
+  logic [COUNT_BITS-1:0]   slot;
+  logic [OFFSET_BITS-1:0]  offset;
+  logic                    in_unit;
+  logic                    crossed;           // unit continues in next_buffer
+  logic                    pad_active;
+  logic                    pad_flush;
+  logic [SEQ_BITS-1:0]     page_seq;
+  logic [SUPERBLOCK_BITS-1:0] fill_position;
+  logic                    flush_q;
+
+  // CRC ENGINE, GATED
+  logic [31:0]             crc;
+  logic [31:0]             held_crc;          // footer of the page a unit crossed from
+  logic [31:0]             checkpoint_crc;
+  logic [FILL_BITS-1:0]    checkpoint_pointer;
+  logic [COUNT_BITS-1:0]   checkpoint_slot;
+  logic [31:0]             footer_q;
+
+  // SUPERBLOCK
+  logic                    current_valid;
+  logic [3:0]              current_die;
+  logic [11:0]             current_number;
+  logic                    queued_valid;
+  logic [3:0]              queued_die;
+  logic [11:0]             queued_number;
+  logic [SUPERBLOCK_BITS-1:0] bind_position;
+
+  // BIND QUEUE
+  logic [QUEUE_DEPTH-1:0][BUFFER_BITS-1:0] queue_buffer;
+  logic [BUFFER_BITS-1:0]  queue_head;
+  logic [BUFFER_BITS-1:0]  queue_tail;
+  logic [BUFFER_BITS:0]    queue_count;
+
+  // OUTPUT REGISTERS
+  logic                    close_fire_q;
+  logic [BUFFER_BITS-1:0]  close_buffer_q;
+  logic [FILL_BITS-1:0]    close_fill_q;
+  logic                    close_split_q;
+  logic [COUNT_BITS-1:0]   close_count_q;
+  logic [OFFSET_BITS-1:0]  close_offset_q;
+  logic [SEQ_BITS-1:0]     close_seq_q;
+  logic                    release_fire_q;
+  logic [BUFFER_BITS-1:0]  release_buffer_q;
+
+  // HANDSHAKE
+  logic                    superblock_last;
+  logic                    page_full;
+  logic                    page_empty;
+  logic                    flush_due;
+  logic                    wrap_due;
+  logic                    word_mine;
+  logic                    take;
+  logic                    verdict_mine;
+  logic                    unit_good;
+  logic                    unit_bad;
+
+  assign superblock_last = (fill_position >= {last_page, 4'hF});
+  assign page_full = pointer[9];
+  assign page_empty = (pointer == '0);
+  assign flush_due = ~in_unit & flush_q & cur_valid & ~page_empty;
+  assign wrap_due = ~in_unit & superblock_last & cur_valid & (pointer > LAST_FIT);
+
+  assign ready = cur_valid & ~pad_active & ~(page_full & ~next_valid) & ~flush_due & ~wrap_due;
+
+  assign word_mine = word_valid & (word_class == STREAM_BITS'(STREAM));
+  assign take = word_mine & ready;
+  assign verdict_mine = verdict_valid & (verdict_class == STREAM_BITS'(STREAM)) & (~word_valid | ready);
+  assign unit_good = verdict_mine & verdict_good;
+  assign unit_bad = verdict_mine & ~verdict_good;
+
+  // WORD AND PAD CRC
+  logic [FILL_BITS-1:0]    pointer_step;
+  logic [31:0]             crc_word;
+  logic [31:0]             crc_pad;
+  logic                    pad_last;
+
+  assign pointer_step = (page_full ? '0 : pointer) + FILL_BITS'(1);
+  assign crc_word = crc32_step64(page_full ? CRC_INIT : crc, word_data);
+  assign crc_pad = crc32_step64(crc, PAD_WORD);
+  assign pad_last = pad_active & (pointer == FULL_FILL - FILL_BITS'(1));
+
+  assign alloc_request = ~cur_valid | (~next_valid & (pad_active | (pointer >= FULL_FILL - FILL_BITS'(1))));
+
+  // NEXT STATE
+  // The block is evaluated in order: allocation, then the word or pad step,
+  // then the verdict, then the page that closes on it. A unit that crosses
+  // the page end keeps cur_buffer until its verdict and writes its tail to
+  // next_buffer, so a bad verdict only has to give next_buffer back.
+  logic                    cur_valid_next;
+  logic [BUFFER_BITS-1:0]  cur_buffer_next;
+  logic                    next_valid_next;
+  logic [BUFFER_BITS-1:0]  next_buffer_next;
+  logic [FILL_BITS-1:0]    pointer_next;
+  logic [COUNT_BITS-1:0]   slot_next;
+  logic [OFFSET_BITS-1:0]  offset_next;
+  logic                    in_unit_next;
+  logic                    crossed_next;
+  logic                    pad_active_next;
+  logic                    pad_flush_next;
+  logic                    flush_next;
+  logic [31:0]             crc_next;
+  logic [31:0]             held_crc_next;
+  logic [31:0]             checkpoint_crc_next;
+  logic [FILL_BITS-1:0]    checkpoint_pointer_next;
+  logic [COUNT_BITS-1:0]   checkpoint_slot_next;
+  logic [31:0]             footer_next;
+  logic                    close_now;
+  logic                    close_split_next;
+  logic [BUFFER_BITS-1:0]  close_buffer_next;
+  logic [FILL_BITS-1:0]    close_fill_next;
+  logic [COUNT_BITS-1:0]   close_count_next;
+  logic [OFFSET_BITS-1:0]  close_offset_next;
+  logic                    release_now;
+  logic                    page_done;
+
+  always_comb begin
+    cur_valid_next = cur_valid;
+    cur_buffer_next = cur_buffer;
+    next_valid_next = next_valid;
+    next_buffer_next = next_buffer;
+    pointer_next = pointer;
+    slot_next = slot;
+    offset_next = offset;
+    in_unit_next = in_unit;
+    crossed_next = crossed;
+    pad_active_next = pad_active;
+    pad_flush_next = pad_flush;
+    flush_next = flush_q;
+    crc_next = crc;
+    held_crc_next = held_crc;
+    checkpoint_crc_next = checkpoint_crc;
+    checkpoint_pointer_next = checkpoint_pointer;
+    checkpoint_slot_next = checkpoint_slot;
+    footer_next = footer_q;
+    close_now = 1'b0;
+    close_split_next = 1'b0;
+    close_buffer_next = cur_buffer;
+    close_fill_next = close_fill_q;
+    close_count_next = slot;
+    close_offset_next = offset;
+    release_now = 1'b0;
+    page_done = 1'b0;
+
+    // allocation
+    if (alloc_grant) begin
+      if (!cur_valid) begin
+        cur_valid_next = 1'b1;
+        cur_buffer_next = alloc_buffer;
+      end else begin
+        next_valid_next = 1'b1;
+        next_buffer_next = alloc_buffer;
+      end
+    end
+
+    // word
+    if (take) begin
+      pointer_next = pointer_step;
+      crc_next = crc_word;
+      if (page_full) begin
+        crossed_next = 1'b1;
+        held_crc_next = crc;
+      end
+      if (word_index == 7'd0) begin
+        checkpoint_pointer_next = pointer;
+        checkpoint_slot_next = slot;
+        checkpoint_crc_next = crc;
+        slot_next = slot + COUNT_BITS'(1);
+        in_unit_next = 1'b1;
+      end
+    end
+
+    // pad step
+    if (pad_active) begin
+      pointer_next = pointer + FILL_BITS'(1);
+      crc_next = crc_pad;
+      if (pad_last) begin
+        page_done = 1'b1;
+        close_now = 1'b1;
+        footer_next = crc_pad;
+        pad_active_next = 1'b0;
+        if (pad_flush) begin
+          flush_next = 1'b0;
+        end
+      end
+    end
+
+    // verdict
+    if (unit_bad) begin
+      pointer_next = checkpoint_pointer;
+      slot_next = checkpoint_slot;
+      crc_next = checkpoint_crc;
+      in_unit_next = 1'b0;
+      crossed_next = 1'b0;
+      if (crossed) begin
+        release_now = 1'b1;
+        next_valid_next = 1'b0;
+      end
+    end else if (unit_good) begin
+      in_unit_next = 1'b0;
+      if (crossed || page_full) begin
+        close_now = 1'b1;
+        close_split_next = 1'b1;
+        close_fill_next = FULL_FILL;
+        footer_next = crossed ? held_crc : crc;
+        cur_buffer_next = next_buffer;
+        next_valid_next = 1'b0;
+        crossed_next = 1'b0;
+        slot_next = '0;
+        offset_next = OFFSET_BITS'(pointer_step);
+      end else if (pointer_step == FULL_FILL) begin
+        page_done = 1'b1;
+        close_now = 1'b1;
+        close_fill_next = FULL_FILL;
+        footer_next = crc_word;
+      end
+    end
+
+    // page closed without a unit running into the next one
+    if (page_done) begin
+      pointer_next = '0;
+      slot_next = '0;
+      offset_next = '0;
+      crc_next = CRC_INIT;
+      cur_valid_next = next_valid_next;
+      cur_buffer_next = next_buffer_next;
+      next_valid_next = 1'b0;
+    end
+
+    // pad start at a unit boundary
+    if (flush_due && !pad_active) begin
+      pad_active_next = 1'b1;
+      pad_flush_next = 1'b1;
+      close_fill_next = pointer;
+    end else if (wrap_due && word_mine && !pad_active) begin
+      pad_active_next = 1'b1;
+      pad_flush_next = 1'b0;
+      close_fill_next = pointer;
+    end
+
+    // flush with nothing to close
+    if (flush_q && !in_unit && !pad_active && (!cur_valid || page_empty)) begin
+      flush_next = 1'b0;
+    end
+    if (flush_request) begin
+      flush_next = 1'b1;
+    end
+  end
+
+  // CONTROL REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      cur_buffer <= '0;
+      next_valid <= 1'b0;
+      next_buffer <= '0;
+      pointer <= '0;
+      slot <= '0;
+      offset <= '0;
+      in_unit <= 1'b0;
+      crossed <= 1'b0;
+      pad_active <= 1'b0;
+      pad_flush <= 1'b0;
+      flush_q <= 1'b0;
+    end else begin
+      cur_valid <= cur_valid_next;
+      cur_buffer <= cur_buffer_next;
+      next_valid <= next_valid_next;
+      next_buffer <= next_buffer_next;
+      pointer <= pointer_next;
+      slot <= slot_next;
+      offset <= offset_next;
+      in_unit <= in_unit_next;
+      crossed <= crossed_next;
+      pad_active <= pad_active_next;
+      pad_flush <= pad_flush_next;
+      flush_q <= flush_next;
+    end
+  end
+
+  // CRC ENGINE REGISTERS
+  // These change only on a taken word, a pad step or a verdict of this
+  // stream, which is exactly the gate enable.
+  logic crc_enable;
+  logic crc_clk;
+
+  assign crc_enable = take | pad_active | verdict_mine;
+
+  gcr_clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (crc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= CRC_INIT;
+      held_crc <= '0;
+      checkpoint_crc <= CRC_INIT;
+      checkpoint_pointer <= '0;
+      checkpoint_slot <= '0;
+      footer_q <= '0;
+    end else begin
+      crc <= crc_next;
+      held_crc <= held_crc_next;
+      checkpoint_crc <= checkpoint_crc_next;
+      checkpoint_pointer <= checkpoint_pointer_next;
+      checkpoint_slot <= checkpoint_slot_next;
+      footer_q <= footer_next;
+    end
+  end
+
+  // CLOSE AND RELEASE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_fire_q <= 1'b0;
+      close_buffer_q <= '0;
+      close_fill_q <= '0;
+      close_split_q <= 1'b0;
+      close_count_q <= '0;
+      close_offset_q <= '0;
+      close_seq_q <= '0;
+      page_seq <= '0;
+      release_fire_q <= 1'b0;
+      release_buffer_q <= '0;
+    end else begin
+      close_fire_q <= close_now;
+      close_fill_q <= close_fill_next;
+      if (close_now) begin
+        close_buffer_q <= close_buffer_next;
+        close_split_q <= close_split_next;
+        close_count_q <= close_count_next;
+        close_offset_q <= close_offset_next;
+        close_seq_q <= page_seq;
+        page_seq <= page_seq + SEQ_BITS'(1);
+      end
+      release_fire_q <= release_now;
+      if (release_now) begin
+        release_buffer_q <= next_buffer;
+      end
+    end
+  end
+
+  assign close_fire = close_fire_q;
+  assign close_buffer = close_buffer_q;
+  assign close_fill = close_fill_q;
+  assign close_footer = footer_q;
+  assign close_split = close_split_q;
+  assign close_count = close_count_q;
+  assign close_offset = close_offset_q;
+  assign close_seq = close_seq_q;
+  assign release_fire = release_fire_q;
+  assign release_buffer = release_buffer_q;
+
+  // FILL POSITION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_position <= '0;
+    end else if (open_block_write) begin
+      fill_position <= '0;
+    end else if (close_now) begin
+      if (superblock_last) begin
+        fill_position <= '0;
+      end else begin
+        fill_position <= fill_position + SUPERBLOCK_BITS'(1);
+      end
+    end
+  end
+
+  // BINDING
+  logic                    bind_now;
+  logic                    bind_wrap;
+
+  assign bind_now = (queue_count != '0) & current_valid;
+  assign bind_wrap = (bind_position >= {last_page, 4'hF});
+
+  assign bind_fire = bind_now;
+  assign bind_buffer = queue_buffer[queue_head];
+  assign bind_addr = {current_die + bind_position[3:0], current_number, bind_position[10:4], 9'd0};
+
+  always_ff @(posedge clk) begin
+    if (close_now) begin
+      queue_buffer[queue_tail] <= close_buffer_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (close_now) begin
+        queue_tail <= queue_tail + BUFFER_BITS'(1);
+      end
+      if (bind_now) begin
+        queue_head <= queue_head + BUFFER_BITS'(1);
+      end
+      queue_count <= queue_count + (BUFFER_BITS + 1)'(close_now) - (BUFFER_BITS + 1)'(bind_now);
+    end
+  end
+
+  // A register write is applied after a bind in the same cycle, so a
+  // NEXT_BLOCK written while the last page binds lands on the block that
+  // the bind leaves behind.
+  logic                    current_valid_next;
+  logic [3:0]              current_die_next;
+  logic [11:0]             current_number_next;
+  logic                    queued_valid_next;
+  logic [3:0]              queued_die_next;
+  logic [11:0]             queued_number_next;
+  logic [SUPERBLOCK_BITS-1:0] bind_position_next;
+
+  always_comb begin
+    current_valid_next = current_valid;
+    current_die_next = current_die;
+    current_number_next = current_number;
+    queued_valid_next = queued_valid;
+    queued_die_next = queued_die;
+    queued_number_next = queued_number;
+    bind_position_next = bind_position;
+
+    if (bind_now) begin
+      if (bind_wrap) begin
+        bind_position_next = '0;
+        current_valid_next = queued_valid;
+        current_die_next = queued_die;
+        current_number_next = queued_number;
+        queued_valid_next = 1'b0;
+      end else begin
+        bind_position_next = bind_position + SUPERBLOCK_BITS'(1);
+      end
+    end
+
+    if (open_block_write) begin
+      current_valid_next = 1'b1;
+      current_die_next = block_wdata[15:12];
+      current_number_next = block_wdata[11:0];
+      bind_position_next = '0;
+    end else if (next_block_write) begin
+      if (current_valid_next) begin
+        queued_valid_next = 1'b1;
+        queued_die_next = block_wdata[15:12];
+        queued_number_next = block_wdata[11:0];
+      end else begin
+        current_valid_next = 1'b1;
+        current_die_next = block_wdata[15:12];
+        current_number_next = block_wdata[11:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_die <= '0;
+      current_number <= '0;
+      queued_valid <= 1'b0;
+      queued_die <= '0;
+      queued_number <= '0;
+      bind_position <= '0;
+    end else begin
+      current_valid <= current_valid_next;
+      current_die <= current_die_next;
+      current_number <= current_number_next;
+      queued_valid <= queued_valid_next;
+      queued_die <= queued_die_next;
+      queued_number <= queued_number_next;
+      bind_position <= bind_position_next;
+    end
+  end
+
+  assign current_block = {current_valid, current_die, current_number};
+  assign queued_block = {queued_valid, queued_die, queued_number};
+  assign flush_pending = flush_q;
+
+  // BUFFER WRITE AND DESCRIPTOR
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_buffer <= '0;
+      write_addr <= '0;
+      descriptor_write <= 1'b0;
+      descriptor_windex <= '0;
+    end else begin
+      write_valid <= take;
+      if (take) begin
+        write_buffer <= (crossed | page_full) ? next_buffer : cur_buffer;
+        write_addr <= page_full ? 9'd0 : pointer[8:0];
+      end
+      descriptor_write <= take & (word_index == 7'd1);
+      if (take & (word_index == 7'd1)) begin
+        descriptor_windex <= {cur_buffer, checkpoint_slot[2:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      write_data <= word_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+// Page buffer with its command register and read capture register.
+module gcr_page_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        write,
+  input  logic [8:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        read,
+  input  logic [8:0]  raddr,
+
+  input  logic        capture_enable,
+  output logic [63:0] capture_data
+);
+
+  // COMMAND REGISTER
+  logic        command_enable;
+  logic        command_write;
+  logic [8:0]  command_addr;
+  logic [63:0] command_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_enable <= 1'b0;
+      command_write <= 1'b0;
+    end else begin
+      command_enable <= write | read;
+      command_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_addr <= write ? waddr : raddr;
+    if (write) begin
+      command_data <= wdata;
+    end
+  end
+
+  // SRAM
+  logic [63:0] read_data;
+
+  gcr_sram_512x64 u_sram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (command_enable),
+    .write   (command_write),
+    .addr    (command_addr),
+    .wdata   (command_data),
+    .rdata   (read_data)
+  );
+
+  // CAPTURE REGISTER
+  // Every DOUT bit goes straight into this register, because the macro's
+  // clock-to-output leaves no room for logic in front of it.
+  logic        capture_clk;
+  logic [63:0] capture_q;
+
+  gcr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_q <= read_data;
+  end
+
+  assign capture_data = capture_q;
+
+endmodule

@@ -1,0 +1,20 @@
+include = "signoff/gcr.limits.toml"
+design = "design.json"
+name = "gcr-$variant"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/1_2_yosys.v"
+odb = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/6_final.odb"
+gds = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

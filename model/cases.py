@@ -198,10 +198,11 @@ def crossing_sequence(case, previous):
     else:
         raise gm.CaseError("no crossing sequence from these fills")
 
-    case.comment("stream %d and %d runs leave a unit short of the page end" % (b, c))
+    case.comment("streams %d and %d stop one unit before their page end" % (b, c))
     case.run_of(b, dice.choice(b_counts))
     case.run_of(c, dice.choice(c_counts))
-    case.comment("stream %d run ends crossing, %d crosses first in a run of four, then %d" % (a, b, c))
+    case.comment("stream %d ends its run with a crossing unit, and streams %d (four units) and %d start with one"
+                 % (a, b, c))
     a_crossings = case.run_of(a, dice.choice(a_counts))
     b_crossings = case.run_of(b, 4)
     c_crossings = case.run_of(c, dice.between(4, 24))
@@ -240,7 +241,7 @@ def errors():
 
     case.comment("failing units that would cross the page end")
     case.fill_to_cross(1)
-    for kind in ("crc", "short:60", "nolast", "crc"):
+    for kind in ("crc", "short:65", "nolast", "crc"):
         assert case.unit(1, kind)
     assert case.unit(1)
     case.fill_to_cross(1)
@@ -323,7 +324,9 @@ def superblock():
 
     case.comment("stream 0 and 1 through their first superblock with a queued block")
     while case.stream(0).sequence < superblock_pages:
-        case.run_of(0, case.dice.between(4, 24))
+        for _ in range(case.dice.between(4, 24)):
+            if case.stream(0).sequence < superblock_pages:
+                case.unit(0)
         case.run_of(case.dice.choice([1, 2, 3, 1]), case.dice.between(4, 12))
 
     case.comment("stream 0 crossing unit fails right after its block switch")
@@ -334,7 +337,9 @@ def superblock():
 
     case.comment("stream 1 to the end of its second superblock with nothing queued")
     while case.stream(1).sequence < 2 * superblock_pages:
-        case.run_of(1, case.dice.between(4, 24))
+        for _ in range(case.dice.between(4, 24)):
+            if case.stream(1).sequence < 2 * superblock_pages:
+                case.unit(1)
         case.run_of(case.dice.choice([0, 2, 3]), case.dice.between(4, 12))
     case.comment("stream 1 closes a page that waits for a block")
     case.fill_to_cross(1)
@@ -421,13 +426,19 @@ def long_busy():
     case.setup()
     case.comment("die 2 holds stream 0 page 2 while its younger pages go ahead")
     case.emit("channel busy 2 20000")
-    case.run_of(0, 100)
+    while case.stream(0).sequence < 2:
+        case.unit(0)
+    case.run_of(0, 3)
+    case.comment("page 2 ends unsplit, so page 3 does not wait for its request")
+    case.flush()
+    case.run_of(0, 80)
     case.comment("other streams")
     case.runs(60, classes=(1, 2))
     case.flush()
     case.end()
     page = case.stream(0).bound[2]
-    assert page.address >> 28 == 2 and page.offset and page.split
+    assert page.address >> 28 == 2 and page.reason == "flush" and not page.split
+    assert len(case.stream(0).bound) > 10
     return case
 
 
@@ -500,6 +511,15 @@ def build():
         incremental = "\n".join([HEADER] + case.model.expect_lines()) + "\n"
         if expect != incremental:
             raise gm.CaseError("%s: the stimulus file does not reproduce the run" % case.name)
+
+        # Every run ends with each page closed and bound, and no discarded unit ends a
+        # superblock, so the cases do not depend on how held records are released.
+        for stream in case.model.streams:
+            if stream.fill or stream.waiting:
+                raise gm.CaseError("%s: stream %d ends with an open or waiting page"
+                                   % (case.name, stream.index))
+        if any(padded for *_, padded in case.events("discard")):
+            raise gm.CaseError("%s: a discarded unit closed a superblock" % case.name)
         cases[case.name] = (case, stimulus, expect)
     return cases
 

@@ -462,7 +462,7 @@ class GcrModel:
         counters["PAGES_SENT"] = len(pages) & MASK32
         counters["RECORDS_OUT"] = len(self.expected_records()) & MASK32
         counters["PROGRAM_FAILS"] = len(failed) & MASK32
-        # Grants offered right after a core reset are stray by design, and their number is the bench's.
+        # A grant offered right after a core reset is stray, and how many there are is up to the testbench.
         if self.core_resets:
             del counters["STRAY_EVENTS"]
         if len(failed) == 1:

@@ -411,7 +411,7 @@ module gcr_packer
   assign close_fire = close_fire_q;
   assign close_buffer = close_buffer_q;
   assign close_fill = close_fill_q;
-  assign close_footer = footer_q;
+  assign close_footer = ~footer_q;                 // final inversion
   assign close_split = close_split_q;
   assign close_count = close_count_q;
   assign close_offset = close_offset_q;

@@ -388,7 +388,7 @@ end;
 ruleset s: Stream; d: Die do
   rule "flush"
     !drain & packerOpen[s] & !(inBusy & inStream = s)
-    & (page[packerPage[s]].starts > 0 | page[packerPage[s]].tail)
+    & page[packerPage[s]].starts > 0
   ==>
   begin
     page[packerPage[s]].state := PageFull;
@@ -540,6 +540,16 @@ ruleset d: Die; fail: boolean do
   end;
 end;
 
+-- Other traffic of the channel may hold a die busy, which drain ends.
+ruleset d: Die do
+  rule "die_busy changes"
+    !drain
+  ==>
+  begin
+    dieBusy[d] := !dieBusy[d];
+  end;
+end;
+
 -- RECORD QUEUE
 
 ruleset g: Group do
@@ -601,6 +611,7 @@ rule "ingress goes quiet"
 ==>
 begin
   drain := true;
+  for d: Die do dieBusy[d] := false; endfor;
 end;
 
 -- OWNERSHIP

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the
+requirements and the plan alone. Every finding below was shown with a concrete
+failing case. The table keeps the case, its severity, what we changed or why we
+changed nothing, and the test or run that covers it. Bench runs are the
+``+test=NAME`` runs of the top-level testbench, and the Murphi models are run by
+``make model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - rst_n falls 200 words into a transfer. The encoder keeps the partial page
+       and the channel later grants requests from before the reset, one of which
+       matches a new claim on the same die.
+     - high
+     - rst_n also resets the channel sequencers and the encoder. Grants and
+       die_done reports without a claim are ignored and counted as stray.
+     - bench run core_reset (reset in mid-transfer with requests outstanding,
+       ingress word and grant in the first cycle after release)
+   * - R2
+     - rec_ready held low while 33 pages of one stream end exactly 256 units.
+       The 33rd page fits the record check while the 32-entry group FIFO is
+       full.
+     - high
+     - Superseded by the group table of S1. A page needs a free group entry
+       at its request, counted on the request edge, and each entry owns its
+       own eight records.
+     - bench run backpressure (rec_ready low past 40 pages, single-unit
+       flushed pages), Murphi model groups.m
+   * - R3
+     - hresetn asserts after a write has reached the core. The request clears
+       before the acknowledge, and every later response is off by one.
+     - high
+     - The request and held data are not cleared by hresetn. After release,
+       ahb_hreadyout stays low until the handshake is idle.
+     - bench run fabric_reset (hresetn before and after the request crosses,
+       access in the first hclk cycle after release)
+   * - R4
+     - A superblock ends inside a split unit with no next block queued, so
+       filling stalls and FLUSH never finds a unit boundary. With a block
+       queued, a CRC fail on the crossing unit skips a page index.
+     - high
+     - A page's address is bound when it closes, in stream order. Filling
+       never waits for a block. BLOCK_NEEDED is high while no next block is
+       queued.
+     - bench run superblock
+   * - R5
+     - FLUSH closes a page at 132 words, but the footer covers only those 132
+       words while 512 are sent.
+     - medium
+     - The packer runs the footer CRC over the pad words before the page is
+       full.
+     - reference model footer over the 512 words as sent, bench run flush
+   * - R6
+     - A grant at L-5 puts the new page's word 0 in the same cycle as the
+       running page's word 511.
+     - high
+     - Word 0 goes out at the later of grant + 5 and L + 1, so at most six
+       cycles after its grant.
+     - bench run early_grant, bench assertions on the six-cycle bound and on
+       no overlap
+   * - R7
+     - Classes alternating unit by unit stall ingress for most of a page time
+       per round, about 94 cycles a unit at STREAMS 4.
+     - high
+     - No fix within STREAMS + 2 buffers. Full load is defined as runs of 4 to
+       24 units of one class, and the alternating and random figures are listed
+       as limits of the pool.
+     - bench runs workload, alternating and random with their figures
+   * - R8
+     - Strict page order per stream lets one busy die stall a whole stream and
+       then the pool.
+     - medium
+     - The oldest eligible page of a stream goes first. Split records wait for
+       both pages' outcomes through the successor link of the group table.
+     - bench run long_busy, Murphi models messages.m and groups.m
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Stream A goes quiet after a split unit. Its page waits at the head of the
+       in-order group FIFO for a successor that never fills, stream B's groups
+       queue behind it, the entries run out and ingress stops on a B unit.
+     - high
+     - Groups retire in any order once their own and, if split, their
+       successor's outcome is known. Each of the 32 entries owns eight records
+       of the record SRAMs. A page that holds a split unit's tail is requested
+       only after the page holding its head, so the successor link always finds
+       the head's entry. FLUSH releases the quiet stream's record.
+     - bench run flush (quiet stream for more than 40 pages of another
+       stream), Murphi model groups.m and its in-order variant, which deadlocks
+   * - S2
+     - A unit split across two superblocks loses its tail when the second
+       superblock is erased, and its record cannot locate the tail.
+     - high
+     - In a superblock's last page a unit that does not fit is not started.
+       The page is padded and the unit starts in the next superblock. The pad
+       stalls only that stream, once per superblock.
+     - bench run superblock (last page padded), reference model
+   * - S3
+     - With runs of four units, three streams can cross their page ends within
+       330 cycles while one full page is still in transfer, so ingress stalls
+       for 182 cycles or more under the plan's own full load.
+     - high
+     - Not fixed. The suggested striping of page pairs over two SRAMs changes
+       the buffer organisation and the floorplan. The case is in the workload,
+       and its figure stands against the 66-cycle goal as an open item.
+     - bench run workload (contains the sequence), figure
+       bench_cycles_per_unit
+   * - S4
+     - A write is pending when rst_n and hresetn assert together. The request
+       survives both, and the core performs the stale write after release.
+     - high
+     - The front end's request register is reset by the core reset taken into
+       hclk through a gcr_reset_sync, not by hresetn. An access pending at a
+       core reset is answered with ERROR.
+     - bench run core_reset (write pending at both resets, read back after
+       release)
+   * - S5
+     - Scan shifting writes random words into every SRAM, so write-then-read
+       patterns cannot test the arrays.
+     - medium
+     - The SRAM wrappers hold the memory enable low while scan_en is high.
+     - wrappers gcr_sram_512x64, gcr_sram_64x64 and gcr_sram_2p_256x32, scan
+       shift simulation (from the first stitched netlist)

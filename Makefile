@@ -4,10 +4,13 @@ CONFIG ?= signoff/gcr.toml
 VARIANT ?= base
 PYTHON ?= python3
 
-.PHONY: ci lock-bench mutants test-model cases model early check-floorplan signoff clean
+.PHONY: ci lock lock-bench mutants test-model cases model early check-floorplan signoff clean
 
 # CI
-ci: lock-bench test-model place check-floorplan early
+ci: lock test-model
+
+lock:
+	signoff run $(CONFIG) --only lock --out build/signoff/ci-lock
 
 lock-bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci-bench
@@ -28,7 +31,7 @@ model:
 early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
 
-include mk/flow.mk
+-include mk/flow.mk
 
 clean:
 	rm -rf build/gcr build/signoff

@@ -13,8 +13,8 @@ No layout exists yet, so there is no layout picture.
 
 ## Status
 
-Figures below come from commit `HEAD` of this README's own commit series; none
-comes from a layout run.
+No figure has been measured yet: the table gives the targets and what stands
+against each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

@@ -34,7 +34,7 @@ Closed:
 Open (each stands in signoff/pending):
 - gcr_arbiter and gcr_record_queue are not written; the Murphi models that come before them are unfinished, so `make model` does not run yet.
 - The testbench (tb/) is written but has not run on a complete RTL.
-- Constraints by mode, the layout flow, the floorplan generator and its check script are not written.
+- Constraints by mode and the first flow settings are unrun drafts; the floorplan generator, power grid and floorplan check script are not written.
 - Review case S3 (pool stall under full load) is not fixed, and the 66-cycle goal is expected to be missed.
 - Not signed off: only the lock check and the model tests run.
 

@@ -65,15 +65,19 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 
 # SCAN
 # Scan ports take a quarter of their clock's period in every mode, as in shift.
-# scan_en reaches both domains, so it has a delay on each clock.
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set fabric_scan_inputs [get_ports {scan_en scan_in[8]}]
 set_input_delay {*}$clk_outside -max 2.13 $core_scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $core_scan_inputs
-set_input_delay {*}$hclk_outside -max 2.5 -add_delay $fabric_scan_inputs
-set_input_delay {*}$hclk_outside -min 0.0 -add_delay $fabric_scan_inputs
 set_output_delay {*}$clk_outside -max 2.13 $core_scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$hclk_outside -max 2.5 [get_ports {scan_in[8]}]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$hclk_outside -max 2.5 [get_ports {scan_out[8]}]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# scan_en reaches both domains and needs its setup check only in shift. Here it
+# takes a minimum delay alone on each clock, so that the layout flow repairs its
+# hold without timing it from one clock to the other at the functional periods.
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]

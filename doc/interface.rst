@@ -361,7 +361,8 @@ been programmed without failure.
   not be the order of the units. Firmware must therefore not relocate a logical
   address again until the earlier record has been delivered.
 * A page whose last unit continues into a page that is never closed holds its
-  records. Writing FLUSH closes that page and releases them.
+  records. Writing FLUSH closes that page and releases them, also when the
+  page holds nothing but the tail of that unit.
 * rec_valid stays high until rec_ready. With rec_ready low, pages complete into
   the 32 group entries, and when no entry is free no further page is requested
   and ingress stops once the buffers are full.

@@ -40,6 +40,20 @@ holds the head. The record queue then always finds the head's group when it
 allocates the tail's group, and links the two. No record room is held back for
 successors, because no group waits on another group's retirement.
 
+A group does wait on its successor's request, and that request needs a free
+entry. Only a page that is not yet requested can keep a group waiting, and such
+a page sits in one of the STREAMS + 2 page buffers, so at most six entries wait
+at once and 26 stay free to retire. The group entries must always outnumber the
+page buffers. The groups model deadlocks when it is given as many entries as
+buffers.
+
+FLUSH counts a page that holds only the tail of a split unit as non-empty, so it
+closes that page and the head's group can retire. Otherwise a stream that goes
+quiet right after a split unit holds its records even after FLUSH.
+
+These rules are checked by the two Murphi models that ``make model`` runs (see
+the model-check note).
+
 Clocks and resets
 -----------------
 

@@ -2,8 +2,8 @@
 
 const
   DIES: 2;
-  BUFFERS: 2;                -- pages that can hold the end of a split unit
-  GROUPS: 3;                 -- BUFFERS + 1
+  BUFFERS: 1;                -- pages that can hold the end of a split unit
+  GROUPS: 2;                 -- BUFFERS + 1
   RECORDS: 2;                -- record slots per entry
 
   IN_ORDER: false;           -- retire only the oldest group
@@ -19,6 +19,8 @@ type
   Count: 0..RECORDS;
 
   RequestKind: enum { NoRequest, PlainPage, TailPage };
+  RequestForm: 0..4 + 5 * GROUPS;    -- see DecodeRequest
+  EventForm: 0..5 * DIES + 4;        -- see the clock rule
   Outcome: enum { OutPending, OutDone, OutFailed };
   SuccOutcome: enum { SuccNone, SuccPending, SuccDone, SuccFailed };
 
@@ -69,6 +71,7 @@ var
   outToken: array [0..1] of Token;   -- output register, then skid entry
 
   drain: boolean;
+  flushing: boolean;                 -- successor pages are closed by FLUSH
 
 -- HELPERS
 
@@ -124,6 +127,47 @@ begin
   return true;
 end;
 
+-- Form 0 is no request, 1 to 4 a page without a tail, and each further five
+-- a tail page linked to one entry.
+procedure DecodeRequest(form: RequestForm; var kind: RequestKind; var count: Count;
+                        var split: boolean; var link: GroupIn);
+var v: 0..4;
+begin
+  if form = 0 then
+    kind := NoRequest; count := 0; split := false; link := GROUPS;
+  elsif form <= 4 then
+    kind := PlainPage; count := 1 + (form - 1) % 2; split := form >= 3; link := GROUPS;
+  else
+    kind := TailPage;
+    link := (form - 5) / 5;
+    v := (form - 5) % 5;
+    count := (v + 1) / 2;
+    split := v = 2 | v = 4;
+  endif;
+end;
+
+function RequestAllowed(form: RequestForm; die: Die): boolean;
+var kind: RequestKind;
+var count: Count;
+var split: boolean;
+var link: GroupIn;
+begin
+  if form = 0 then return die = 0; endif;
+  if freeCount = 0 | claim[die].valid then return false; endif;
+  DecodeRequest(form, kind, count, split, link);
+  if kind = PlainPage then
+    if drain then return false; endif;
+  else
+    if !entry[link].used then return false; endif;
+    if !entry[link].nextWaiting then return false; endif;
+    if !entry[link].nextFull then return false; endif;
+  endif;
+  if split then
+    return WaitingLinks() - (kind = TailPage ? 1 : 0) < BUFFERS;
+  endif;
+  return true;
+end;
+
 procedure CoreReset();
 begin
   for d: Die do
@@ -143,13 +187,53 @@ startstate "power on"
 begin
   CoreReset();
   drain := false;
+  undefine flushing;
+end;
+
+-- Event form e carries a grant for die e / 5 (DIES for none) and, by e % 5,
+-- no die_done or one for die (e % 5 - 1) / 2 with fail set by its parity.
+procedure DecodeEvent(event: EventForm; var grantIn: DieIn; var doneIn: DieIn; var fail: boolean);
+var v: 0..4;
+begin
+  grantIn := event / 5;
+  v := event % 5;
+  if v = 0 then
+    doneIn := DIES; fail := false;
+  else
+    doneIn := (v - 1) / 2; fail := (v - 1) % 2 = 1;
+  endif;
+end;
+
+function ChannelAllowed(event: EventForm): boolean;
+var grantIn: DieIn;
+var doneIn: DieIn;
+var fail: boolean;
+var g: Group;
+begin
+  DecodeEvent(event, grantIn, doneIn, fail);
+  if grantIn < DIES then
+    if claim[grantIn].valid & !claim[grantIn].granted then
+      if buildBusy then return false; endif;
+    elsif drain then
+      return false;
+    endif;
+  endif;
+  if doneIn < DIES then
+    if claim[doneIn].valid & claim[doneIn].granted then
+      g := claim[doneIn].group;
+      if !entry[g].built then return false; endif;
+    elsif drain then
+      return false;
+    endif;
+  endif;
+  return true;
 end;
 
 -- SUCCESSOR PAGES
 
 ruleset g: Group do
   rule "successor page becomes full"
-    !drain & entry[g].used & entry[g].nextWaiting & !entry[g].nextFull
+    (!drain | flushing) & entry[g].used & entry[g].nextWaiting & !entry[g].nextFull
   ==>
   begin
     entry[g].nextFull := true;
@@ -161,23 +245,22 @@ end;
 -- cycle (the copies named Now) and writes the live state. The arbiter's choice
 -- comes in as a request input that obeys the eligibility rule.
 
-ruleset kind: RequestKind; die: Die; count: Count; split: boolean; link: GroupIn;
-        grantIn: DieIn; doneIn: DieIn; fail: boolean; recReady: boolean do
+ruleset form: RequestForm; die: Die; event: EventForm; recReady: boolean do
   rule "clock"
-    -- request input, one form per distinct request
-    (kind = NoRequest -> die = 0 & count = 0 & !split & link = GROUPS)
-    & (kind = PlainPage -> !drain & link = GROUPS & count > 0)
-    & (kind = TailPage -> link < GROUPS)
-    & (kind != NoRequest -> freeCount > 0 & !claim[die].valid)
-    & (kind = TailPage -> entry[link].used & entry[link].nextWaiting & entry[link].nextFull)
-    & (split -> count > 0 & WaitingLinks() < BUFFERS)
+    RequestAllowed(form, die)
+    -- the rec_ready level matters only with a record offered
+    & (!recReady | outToken[0].valid)
     -- the channel: a grant for a claim waits for an idle builder, a die_done
     -- for a claim waits for its records, strays come only before drain
-    & (doneIn < DIES | !fail)
-    & (grantIn = DIES | (claim[grantIn].valid & !claim[grantIn].granted ? !buildBusy : !drain))
-    & (doneIn = DIES | (claim[doneIn].valid & claim[doneIn].granted
-                        ? entry[claim[doneIn].group].built : !drain))
+    & ChannelAllowed(event)
   ==>
+  var kind: RequestKind;
+  var count: Count;
+  var split: boolean;
+  var link: GroupIn;
+  var grantIn: DieIn;
+  var doneIn: DieIn;
+  var fail: boolean;
   var claimNow: array [Die] of Claim;
   var entryNow: array [Group] of Entry;
   var readNow: Token;
@@ -192,6 +275,8 @@ ruleset kind: RequestKind; die: Die; count: Count; split: boolean; link: GroupIn
   var n: Count;
   var found: boolean;
   begin
+    DecodeRequest(form, kind, count, split, link);
+    DecodeEvent(event, grantIn, doneIn, fail);
     claimNow := claim;
     entryNow := entry;
     readNow := readToken;
@@ -224,7 +309,7 @@ ruleset kind: RequestKind; die: Die; count: Count; split: boolean; link: GroupIn
       entry[g].nextWaiting := split;
       if split then entry[g].nextFull := false; endif;
       entry[g].retired := false;
-      entry[g].order := IN_ORDER ? UsedCount() - 1 : 0;
+      if IN_ORDER then entry[g].order := UsedCount() - 1; endif;
       for k: Slot do entry[g].left[k] := false; endfor;
       allocated := 1;
     endif;
@@ -278,6 +363,11 @@ ruleset kind: RequestKind; die: Die; count: Count; split: boolean; link: GroupIn
       assert entryNow[g].used "record of a free entry";
       assert Due(g, outNow[0].slot) "record released that is not due";
       assert !entryNow[g].left[outNow[0].slot] "record released twice";
+      for k: Slot do
+        if k < outNow[0].slot & Due(g, k) then
+          assert entryNow[g].left[k] "records of an entry out of slot order";
+        endif;
+      endfor;
       entry[g].left[outNow[0].slot] := true;
       if outNow[0].last then
         for k: Slot do
@@ -379,13 +469,16 @@ begin
   CoreReset();
 end;
 
--- From here on no new page arrives, no successor page fills, no stray event
--- comes and rst_n stays high.
-rule "ingress goes quiet"
-  !drain
-==>
-begin
-  drain := true;
+-- From here on no new page arrives, no stray event comes and rst_n stays
+-- high. Successor pages still close in the form with FLUSH.
+ruleset flush: boolean do
+  rule "ingress goes quiet"
+    !drain
+  ==>
+  begin
+    drain := true;
+    flushing := flush;
+  end;
 end;
 
 -- TABLE CHECKS
@@ -424,11 +517,21 @@ end;
 function Settled(): boolean;
 begin
   return !buildBusy & !sendBusy & !readToken.valid & !outToken[0].valid
-    & (forall g: Group do !entry[g].used | Waiting(g) endforall);
+    & (forall g: Group do !entry[g].used | !flushing & Waiting(g) endforall);
 end;
 
 liveness "every full page is requested and every group retires"
   !drain | Settled();
+
+-- A settled quiet period ends with new traffic, so only an unsettled state can
+-- be stuck.
+rule "traffic resumes"
+  drain & Settled()
+==>
+begin
+  drain := false;
+  undefine flushing;
+end;
 
 cover "a quiet stream's split group waits while another group's records leave"
   exists g: Group do

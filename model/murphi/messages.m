@@ -110,6 +110,7 @@ var
 
   track: array [Unit] of UnitTrack;
   drain: boolean;
+  flushing: boolean;         -- FLUSH is written during the quiet period
 
 -- HELPERS
 
@@ -269,6 +270,7 @@ begin
   CoreReset();
   for d: Die do dieBusy[d] := false; endfor;
   drain := false;
+  undefine flushing;
 end;
 
 -- INGRESS AND PACKERS
@@ -385,10 +387,12 @@ begin
   undefine inCrossed; undefine inTailPage;
 end;
 
+-- FLUSH is written only while ingress is quiet, because flushes in mid-traffic
+-- push the state count past the time limit.
 ruleset s: Stream; d: Die do
   rule "flush"
-    !drain & packerOpen[s] & !(inBusy & inStream = s)
-    & page[packerPage[s]].starts > 0
+    drain & flushing & packerOpen[s] & !(inBusy & inStream = s)
+    & (page[packerPage[s]].starts > 0 | page[packerPage[s]].tail)
   ==>
   begin
     page[packerPage[s]].state := PageFull;
@@ -605,13 +609,17 @@ begin
   CoreReset();
 end;
 
--- From here on no unit starts, FLUSH is not given and rst_n stays high.
-rule "ingress goes quiet"
-  !drain
-==>
-begin
-  drain := true;
-  for d: Die do dieBusy[d] := false; endfor;
+-- From here on no unit starts and rst_n stays high. FLUSH is written in
+-- one form of the quiet period and never in the other.
+ruleset flush: boolean do
+  rule "ingress goes quiet"
+    !drain
+  ==>
+  begin
+    drain := true;
+    flushing := flush;
+    for d: Die do dieBusy[d] := false; endfor;
+  end;
 end;
 
 -- OWNERSHIP
@@ -659,19 +667,32 @@ begin
   endexists;
 end;
 
+-- Without FLUSH only a split group whose successor page is still filling may
+-- stay. With FLUSH every unit ends with its record delivered or dropped.
 function Settled(): boolean;
 begin
-  return !inBusy & !outBusy
-    & (forall b: Buf do page[b].state = PageFree | page[b].state = PageFilling endforall)
+  if inBusy | outBusy then return false; endif;
+  if flushing then
+    return (forall b: Buf do
+              page[b].state = PageFree
+              | page[b].state = PageFilling & page[b].starts = 0 & !page[b].tail
+            endforall)
+      & (forall g: Group do !entry[g].used endforall)
+      & (forall u: Unit do !track[u].used endforall);
+  endif;
+  return (forall b: Buf do page[b].state = PageFree | page[b].state = PageFilling endforall)
     & (forall g: Group do !entry[g].used | Waiting(g) endforall);
 end;
 
 liveness "every full page is sent and every group retires"
   !drain | Settled();
 
--- A drained state has nothing left to do, which is the intended end.
-rule "drained"
+-- A settled quiet period ends with new traffic, so only an unsettled state can
+-- be stuck.
+rule "traffic resumes"
   drain & Settled()
 ==>
 begin
+  drain := false;
+  undefine flushing;
 end;

@@ -1,0 +1,142 @@
+Model checks of records and groups
+==================================
+
+The record queue and the arbiter share one protocol. A page is requested,
+granted, sent and reported, and its records leave only when every page that
+holds their units has been programmed. We check that protocol with two Murphi
+models before gcr_record_queue and gcr_arbiter are written. ``make model``
+generates C from each model with rumur, compiles it with ``cc -O2 -mcx16``, and
+runs it with four threads and a limit of 300 s. The run fails on any error, a
+deadlock, a time-out or a missing "No error found" line. The build copies and
+logs go to build/model-check.
+
+Models
+------
+
+messages.m follows the messages between packer, pool, arbiter, channel,
+transfer engine and record queue. It has two streams, two dies, three buffers,
+four group entries, two unit starts per page and two units alive at once. A
+unit can stay inside a page, fill it, or cross into a new page (a split unit),
+and its CRC can fail. die_busy changes freely, die_done can report a failure,
+and a core reset can come at any time. A grant or die_done that no claim
+expects, a record for a unit whose pages are not all programmed, and a die_done
+for a group that is not pending are errors.
+
+groups.m follows the record queue cycle by cycle: the group table with lowest
+free allocation and lowest ready retirement, the successor link made at the
+request, the per-entry outcomes, the record builder, the record read and the
+two-entry output skid buffer, and group_available as a register that counts
+the allocation and the frees of its own edge. Each cycle takes one request,
+one grant, one die_done and one rec_ready level as inputs, so events that meet
+in one cycle are covered, strays included. It has two dies, two group entries,
+one buffer that can hold an unrequested tail page, and two records per entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - messages.m
+     - groups.m
+   * - Ownership
+     - a buffer belongs to exactly one of packer, pool and transfer engine, and
+       a die to at most one claim
+     - no entry is both free and referenced by a claim, a link, the builder or
+       the output path, the free count matches the table, a die has at most one
+       pending entry
+   * - Data
+     - every released record belongs to a unit whose pages were all programmed
+       without failure, every dropped one to a failed unit
+     - no record is read before it is built, none leaves that is not due, none
+       twice, and no entry is freed with a due record unsent
+   * - Order
+     - records of a page leave in unit order, a tail page is requested after
+       its head page
+     - records of an entry leave in slot order
+   * - Deadlock
+     - rumur's deadlock check, and from every state of a quiet period a
+       settled state is reachable
+     - the same
+
+A quiet period stops new units, holds die_busy low and keeps rst_n high. In
+one form of it FLUSH is written, and then every page, group and unit must end.
+In the other form FLUSH is not written, and only a group whose split unit
+continues into a still open page may stay. Traffic resumes from a settled state.
+
+Results
+-------
+
+Measured by ``make model`` on this machine with four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Check time
+     - Result
+   * - messages.m
+     - 206,960
+     - 914,404
+     - 11 s
+     - No error found
+   * - groups.m
+     - 55,395
+     - 533,118
+     - 23 s
+     - No error found
+
+The whole target, generation and compilation included, took 45 s.
+
+Both drafts first reported a deadlock in the empty end state of the quiet
+period. That was a fault of the models, and the quiet period now ends with new
+traffic.
+
+messages.m then deadlocked once FLUSH was allowed in the quiet period. A stream
+went quiet right after a split unit, and its open page held only the tail of
+that unit with no unit start. The draft treated the page as empty, so FLUSH did
+not close it and the head's group never retired. The specification now counts
+such a page as non-empty (specification, section Records and groups, and the
+interface, section Records).
+
+The fault switches at the top of each model turn on a rejected design, and
+``make model FAULT=NAME`` runs the models with that switch on. The state counts
+at the first error vary a little with the thread schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Model
+     - Result
+   * - IN_ORDER (groups retire in request order)
+     - messages.m, groups.m
+     - deadlock, 11,220 and 2,020 states
+   * - NO_SUCC_WAIT (a split group retires before its successor reports)
+     - messages.m, groups.m
+     - record released before all its pages were programmed, 2,374 states,
+       and record released that is not due, 1,733 states
+   * - LINK_AT_GRANT (link from a per-stream register at the grant)
+     - messages.m
+     - deadlock, 24,757 states. The tail page is granted first, finds no head
+       group, and the head's group waits for ever
+
+groups.m with as many entries as buffers (two and two) deadlocks after 14,529
+states. Two split groups wait on pages that need an entry to be requested. This
+gives the sizing rule in the specification that the group entries must
+outnumber the page buffers.
+
+Not modelled
+------------
+
+* FLUSH in the middle of traffic. With it messages.m passed 21 million states
+  without finishing in 300 s, so FLUSH is written only while ingress is quiet.
+* More than two group entries in groups.m. Three entries did not finish within
+  300 s.
+* Superblock ends, unbound pages and BLOCK_NEEDED. A page's die is chosen when
+  it becomes full.
+* The descriptor table's write priority over the builder. die_done follows its
+  grant by more than 500 cycles, so the model holds die_done until the records
+  are built and lets a grant wait for an idle builder.
+* Page data, footers, addresses and the program-data timing.
+* The fabric clock, the register front end and the fabric reset.

@@ -3,11 +3,13 @@ SHELL := /bin/bash
 CONFIG ?= signoff/gcr.toml
 VARIANT ?= base
 PYTHON ?= python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci lock lock-bench mutants test-model cases model early check-floorplan signoff clean
+.PHONY: ci lock lock-bench mutants test-model test-scan-hold cases model early check-floorplan signoff clean
 
 # CI
-ci: lock test-model
+ci: lock test-model test-scan-hold
 
 lock:
 	signoff run $(CONFIG) --only lock --out build/signoff/ci-lock
@@ -20,6 +22,21 @@ mutants:
 
 test-model:
 	$(PYTHON) -m pytest -q tests
+
+# SRAM CONTENTS THROUGH SCAN SHIFT
+# The +bare run hides scan_en from the wrappers and must report a failure.
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SCAN_HOLD_FILES = tests/sram_scan_hold_tb.sv rtl/gcr_sram_512x64.sv rtl/gcr_sram_64x64.sv rtl/gcr_sram_2p_256x32.sv \
+  $(addprefix $(SRAM_MODELS)/,RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+test-scan-hold:
+	mkdir -p build/scan-hold
+	iverilog -g2012 -o build/scan-hold/sim -I $(SRAM_MODELS) $(SCAN_HOLD_FILES)
+	vvp -n build/scan-hold/sim | tee build/scan-hold/hold.log
+	grep -q '^SCAN HOLD PASS' build/scan-hold/hold.log
+	vvp -n build/scan-hold/sim +bare | tee build/scan-hold/bare.log
+	grep -q '^SCAN HOLD FAIL' build/scan-hold/bare.log
 
 # REFERENCE MODEL AND CASES
 cases:

@@ -110,7 +110,7 @@ Second review
        only after the page holding its head, so the successor link always finds
        the head's entry. FLUSH releases the quiet stream's record.
      - bench run flush (quiet stream for more than 40 pages of another
-       stream), Murphi model groups.m and its in-order variant, which deadlocks
+       stream), Murphi model groups.m, and make model FAULT=IN_ORDER, which deadlocks
    * - S2
      - A unit split across two superblocks loses its tail when the second
        superblock is erased, and its record cannot locate the tail.
@@ -143,5 +143,6 @@ Second review
        patterns cannot test the arrays.
      - medium
      - The SRAM wrappers hold the memory enable low while scan_en is high.
-     - wrappers gcr_sram_512x64, gcr_sram_64x64 and gcr_sram_2p_256x32, scan
-       shift simulation (from the first stitched netlist)
+     - make test-scan-hold (every wrapper keeps 832 written words through
+       2,000 shift cycles of random commands, and fails with scan_en hidden
+       from the wrappers), scan shift simulation once chains are stitched

@@ -45,6 +45,14 @@ cases:
 model:
 	$(MAKE) -C model/murphi all
 
+# FLOORPLAN AND SCAN TARGETS
+# The self-test applies known faults to the same database and must see each one.
+PLACED_ODB ?= build/gcr/$(VARIANT)/results/ihp-sg13g2/gcr_top/base/3_place.odb
+
+check-floorplan:
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(PLACED_ODB) --stage place
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(PLACED_ODB) --stage place --self-test
+
 early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
 

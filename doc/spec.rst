@@ -123,3 +123,73 @@ in two columns around a 100 um channel on the line of the notch's west edge,
 facing two 120 um corridors. The strip along the south edge west of the notch
 (230 um, 9% of the placeable area) is kept free of macros. The outline is
 redrawn at RTL freeze from the measured cell area.
+
+Floorplan check
+---------------
+
+scripts/check_floorplan.py holds a placed database and the flow settings in
+flow/config.mk to the floorplan and scan rules in the table below. It derives
+every figure from those rules and the outline it finds, never from the
+floorplan script, and prints one PASS or FAIL line per item. A missing file, a
+setting it cannot read, an absent object or an error fails the run. make
+check-floorplan runs it on the placed database, once as a check and once with
+--self-test:
+
+.. code-block:: sh
+
+   openroad -python -exit -no_splash scripts/check_floorplan.py \
+     --odb build/gcr/base/results/ihp-sg13g2/gcr_top/base/3_place.odb --stage place
+   openroad -python -exit -no_splash scripts/check_floorplan.py \
+     --odb build/gcr/base/results/ihp-sg13g2/gcr_top/base/3_place.odb --stage place --self-test
+
+The self-test loads the database again for each of five faults (a page buffer
+moved into the strip, PB1 flipped to MX, ingress_valid moved to the north edge,
+a cell placed in the notch and a cell placed 5 um off a pinless macro edge) and
+fails unless each one gives a new failure in its own item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - outline
+     - The die is an L whose southeast notch is 40% of the width by 35% of the
+       height, within one row height (3.78 um). Rows lie in the L core and none
+       enters the notch.
+   * - utilization
+     - Cells and macros over the L core, fill and decap cells excluded. The
+       band is 40 to 60% for the first outline and 48 to 52% with
+       --outline freeze. --utilization-band overrides it.
+   * - macros
+     - STREAMS + 5 SRAMs by master, FIRM or LOCKED, inside the L core. PB0, PB2
+       and PB4 are MX, PB1, PB3, PB5 and the descriptor table R0, and the
+       record SRAMs have their pins on the north side. Every macro stays 20 um
+       clear of the strip.
+   * - keep-outs
+     - No cell within 20 um of a macro edge without pins, and no instance in
+       the notch. The pin side is taken from the placed pin shapes.
+   * - pins
+     - Every gcr_top port has a pin on its edge (see Ports in the
+       interface note), and west pins lie above the strip.
+   * - layers
+     - MIN_ROUTING_LAYER is Metal2 and MAX_ROUTING_LAYER Metal5. Once the grid
+       exists, VDD and VSS have Metal1 rails, Metal5 straps over every SRAM and
+       block pins on TopMetal1 only, and no pin or supply shape is on TopMetal2.
+   * - scan
+     - The scan ports exist, every flop is a scan flop apart from synchronizer
+       stages, and every clock gate is sg13g2_slgcp_1. Flops are judged from
+       placement on. Stitched chains number nine, chains 0 to 7 on clk and
+       chain 8 on hclk, the clk chains differ by at most one flop, every scan
+       flop is in a chain, and no chain ends on a meta_q of gcr_sync or
+       gcr_reset_sync.
+
+The strip is the south part of the west leg. Its height is 230 um scaled with
+the die height, or 9% of the L core over the west leg's width if that is more,
+so it follows the outline when it is redrawn at RTL freeze.
+
+Until the chains are stitched the scan.chains line reads NOT STITCHED and does
+not fail. --require-chains makes it fail. A die drawn as a rectangle with the
+notch blocked fails the outline item, and the other items are then judged
+against the notch that the rule gives. Macro overlaps, cell legality and signal
+wires above Metal5 are left to the sign-off placement, macros and routing
+checks.

@@ -33,10 +33,13 @@
   ],
   "bench": {
     "top": "gcr_tb",
-    "files": ["tb/gcr_tb.sv"],
+    "files": ["tb/gcr_tb_pkg.sv", "tb/gcr_tb_ingress.sv", "tb/gcr_tb_channel.sv", "tb/gcr_tb_encoder.sv",
+              "tb/gcr_tb_mapper.sv", "tb/gcr_tb_ahb_master.sv", "tb/gcr_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=alternating", "+test=random", "+test=errors",
+                 "+test=program_fail", "+test=superblock", "+test=flush", "+test=backpressure",
+                 "+test=long_busy", "+test=early_grant", "+test=core_reset", "+test=fabric_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/gcr_model.py",

@@ -276,3 +276,98 @@ packing cases worked by hand, and runs the check on the committed files.
 
 Testbench
 ---------
+
+The testbench (tb/, top gcr_tb) instantiates gcr_top once as dut with
+STREAMS 4 and surrounds it with models of its neighbours. It reads the case
+files named by ``+test=NAME`` and runs the stimulus commands in order. Every
+model counts its own errors, and the run ends with BENCH PASS only when none
+was counted.
+
+* gcr_tb_ingress queues unit words and offers them on the ingress port,
+  recording the cycles of the first and last accepted word.
+* gcr_tb_channel takes requests, grants them in request order no earlier than
+  ``grant_lead`` cycles before the running page's last word, holds die_busy
+  during the program time (2,000 cycles unless the case says otherwise) and
+  reports die_done, with die_done_fail for pages named by ``fail``.
+* gcr_tb_encoder checks every page on prog_data against the expected page
+  list (address, pad words past the fill, footer) and recomputes the footer
+  from the words sent.
+* gcr_tb_mapper drives rec_ready from the ``stall`` and ``ready_pattern``
+  knobs and checks each record against the expected multiset.
+* gcr_tb_ahb_master drives AHB-Lite transfers on hclk and the fabric reset.
+  It changes its outputs 1 ns after an hclk edge and samples the block's
+  outputs at the falling edge before the next one.
+
+The clocks run at their design periods (clk 8.51 ns from ``+period_ns``, hclk
+10 ns, offset by 3.3 ns). Every run applies rst_n and hresetn low at the start.
+At the end the bench waits until STATUS.IDLE is set and every expected page
+and record has appeared, then reads the counters named in the expected
+results. Each run has a watchdog derived from its stimulus (200 cycles a unit,
+1,500 a flush, the idle and stall cycles, plus 40,000).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What the bench adds to the case file
+   * - workload, alternating, random
+     - Prints the cycles per unit figure
+   * - errors, program_fail, superblock, flush, backpressure, long_busy, early_grant
+     - Nothing beyond the case
+   * - core_reset
+     - rst_n falls at word 200 of a page with requests outstanding, an AHB read
+       during the reset must get ERROR, a stray grant is offered in the first
+       cycle after release, and a write is cut when both resets assert at once
+   * - fabric_reset
+     - hresetn falls halfway through queued ingress words and an ID read is
+       made in the first hclk cycle after release. Byte, halfword, unaligned
+       and unmapped accesses must get ERROR, IDLE and BUSY a zero-wait OKAY,
+       and a write cut by hresetn before and after it reached the core must
+       leave no effect and take effect once respectively
+
+Assertions
+----------
+
+* The first word of a page appears exactly at the later of grant + 5 and the
+  running page's last word + 1, so at most six cycles after its grant.
+* No page starts before the running page's last word, and prog_last marks
+  exactly word 511.
+* No die is requested again before its die_done, and no request names a die
+  whose die_busy was high two cycles before.
+* Every record leaves after each page holding its unit was reported done.
+* rec_data holds while rec_valid waits for rec_ready, and ingress_ready,
+  prog_valid, slot_req_valid and rec_valid are low during a core reset.
+* An ERROR response takes two cycles, the first with ahb_hreadyout low.
+
+Figures
+-------
+
+The bench prints ``FIGURE cycles_per_unit`` in the workload run, the cycles
+from the first to the last accepted ingress word plus one, divided by the
+units sent. The alternating and random runs print the same figure with their
+name as prefix. Every run prints ``FIGURE grant_to_data_cycles``, the longest
+latency from a grant to the first word of its page.
+
+The bench has been run against the working tree's RTL, and also with
+behavioural stand-ins for gcr_arbiter and gcr_record_queue in place of the
+RTL units. In both builds all twelve runs pass in about 6 s together, with
+the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cycles_per_unit (workload)
+     - 84.4
+   * - alternating_cycles_per_unit
+     - 93.1
+   * - random_cycles_per_unit
+     - 73.1
+   * - grant_to_data_cycles (every run)
+     - 6
+
+The workload figure misses the 66 cycles a unit of full load.

@@ -27,6 +27,13 @@ word of a unit with its class.
   offered. verdict_class is the unit's class.
 * event_unit, event_crc_error and event_frame_error are one-cycle pulses, one
   per unit.
+* A FLUSH write (flush_request from gcr_regs) marks every word that ingress
+  holds at that moment, including a word taken in the same cycle. flush_release
+  goes to the packers once the last marked word has been taken or dropped, and
+  flush_waiting is high in between. A unit that was partly taken at the port
+  before the write therefore closes with the flushed page, even when its stream
+  was stalled without a buffer. CTRL.FLUSH reads 1 while flush_waiting or any
+  flush_pending is high.
 
 Packer
 ------
@@ -45,7 +52,7 @@ to bind.
   closed (close_fire) with split set when the unit continued past word 511.
   Bad: the pointer, slot count and CRC return to the checkpoint, and a buffer
   that the unit had crossed into is released.
-* FLUSH (flush_request) sets flush_pending. At the next unit boundary, a
+* FLUSH (flush_release from ingress) sets flush_pending. At the next unit boundary, a
   non-empty page is padded and closed, and flush_pending clears. Padding runs
   the footer CRC over one pad word a cycle up to word 511, with ready low.
 * At word 0 of a unit, when the page is the last of its superblock and the unit
@@ -150,6 +157,30 @@ the two record SRAMs (logical address in one, physical address in the other).
   sends none and raises event_program_fail with its address. The entry is free
   after its last record has left.
 * rec_valid, rec_data leave through a two-entry skid buffer from registers.
+
+Clock gates
+-----------
+
+Three register groups sit behind gcr_clock_gate: the CRC engine of each packer
+(running CRC, held footer, checkpoint and footer, about 140 flip-flops), the
+capture registers of the page buffers with the read multiplexer output, and the
+configuration registers of gcr_regs. We kept all three gates, because each
+group is idle for most cycles and none has a path that needs the data of its
+own gated clock edge from an ungated register launched on the same edge in a
+way that a simulator orders differently. The gated clock is the AND of clk and
+the latched enable, so in the kit cell model and in Verilator the gated edge
+is scheduled before any nonblocking update of the same clk edge, and the
+testbench runs showed no difference against enabled registers.
+
+* Every gate enable also contains the inverted core reset. A simulation that
+  starts with the reset already low sees no reset edge, and the asynchronous
+  reset branch of a gated register then runs only on a gated clock edge. With
+  the gates closed during reset the packer CRC started from zero instead of
+  0xFFFFFFFF, and every first page of a stream left with a wrong footer while
+  its data was right. In silicon the extra term costs one gate and changes
+  nothing.
+* The capture registers take the SRAM output directly, with no reset, and their
+  gate opens for the two cycles of every read in flight (capture_enable).
 
 Registers and front end
 -----------------------

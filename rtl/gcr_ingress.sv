@@ -14,6 +14,9 @@ module gcr_ingress
 
   input  logic [31:0]                  seq_now,
   input  logic [STREAMS-2:0][31:0]     threshold,
+  input  logic                         flush_request,
+  output logic                         flush_waiting,
+  output logic                         flush_release,
 
   output logic                         word_valid,
   output logic [63:0]                  word_data,
@@ -36,6 +39,7 @@ module gcr_ingress
   // SKID BUFFER
   logic [1:0][63:0]  entry_data;
   logic [1:0]        entry_last;
+  logic [1:0]        entry_old;         // taken before the latest flush request
   logic              write_slot;
   logic              read_slot;
   logic [1:0]        entry_count;
@@ -63,13 +67,16 @@ module gcr_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_last <= '0;
+      entry_old <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
       entry_count <= '0;
       ready_q <= 1'b0;
     end else begin
+      entry_old <= entry_old | {2{flush_request}};
       if (push) begin
         entry_last[write_slot] <= ingress_last;
+        entry_old[write_slot] <= flush_request;
         write_slot <= ~write_slot;
       end
       if (pop) begin
@@ -243,6 +250,7 @@ module gcr_ingress
   logic         s1_word;
   logic         s1_verdict;
   logic         s1_good;
+  logic         s1_old;
   logic [6:0]   s1_index;
   logic [63:0]  s1_data;
   logic         s1_move;
@@ -257,13 +265,17 @@ module gcr_ingress
       s1_word <= 1'b0;
       s1_verdict <= 1'b0;
       s1_good <= 1'b0;
+      s1_old <= 1'b0;
       s1_index <= '0;
     end else if (s1_free) begin
       s1_valid <= pop & front_pass;
       s1_word <= ~front_standalone;
       s1_verdict <= front_final | front_standalone;
       s1_good <= front_final & front_good;
+      s1_old <= entry_old[read_slot] | flush_request;
       s1_index <= index_q;
+    end else begin
+      s1_old <= s1_old | flush_request;
     end
   end
 
@@ -278,6 +290,7 @@ module gcr_ingress
   logic         s2_word;
   logic         s2_verdict;
   logic         s2_good;
+  logic         s2_old;
   logic [6:0]   s2_index;
   logic [63:0]  s2_data;
   logic         out_free;
@@ -294,13 +307,17 @@ module gcr_ingress
       s2_word <= 1'b0;
       s2_verdict <= 1'b0;
       s2_good <= 1'b0;
+      s2_old <= 1'b0;
       s2_index <= '0;
     end else if (s2_free) begin
       s2_valid <= s1_valid;
       s2_word <= s1_word;
       s2_verdict <= s1_verdict;
       s2_good <= s1_good;
+      s2_old <= s1_old | flush_request;
       s2_index <= s1_index;
+    end else begin
+      s2_old <= s2_old | flush_request;
     end
   end
 
@@ -315,6 +332,7 @@ module gcr_ingress
   logic                    out_word;
   logic                    out_verdict;
   logic                    out_good;
+  logic                    out_old;
   logic [6:0]              out_index;
   logic [63:0]             out_data;
   logic [STREAM_BITS-1:0]  out_class;
@@ -339,6 +357,7 @@ module gcr_ingress
       out_word <= 1'b0;
       out_verdict <= 1'b0;
       out_good <= 1'b0;
+      out_old <= 1'b0;
       out_index <= '0;
       out_class <= '0;
     end else if (out_free) begin
@@ -346,10 +365,13 @@ module gcr_ingress
       out_word <= s2_word;
       out_verdict <= s2_verdict;
       out_good <= s2_good;
+      out_old <= s2_old | flush_request;
       out_index <= s2_index;
       if (s2_move & s2_word0) begin
         out_class <= age_class;
       end
+    end else begin
+      out_old <= out_old | flush_request;
     end
   end
 
@@ -364,6 +386,30 @@ module gcr_ingress
       unit_stamp <= s1_data[31:0];
     end
   end
+
+  // FLUSH ORDER
+  // A flush belongs behind every word taken at the port before the request
+  // reached the core. Those words carry an old mark, and the packers get the
+  // flush once the last marked word has left the pipeline.
+  logic any_old;
+  logic flush_wait;
+
+  assign any_old = (head_valid & entry_old[read_slot])
+                 | ((entry_count == 2'd2) & entry_old[~read_slot])
+                 | (s1_valid & s1_old)
+                 | (s2_valid & s2_old)
+                 | (out_valid & out_old);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_wait <= 1'b0;
+    end else begin
+      flush_wait <= flush_request | (flush_wait & any_old);
+    end
+  end
+
+  assign flush_waiting = flush_wait;
+  assign flush_release = flush_wait & ~any_old;
 
   assign word_valid = out_valid & out_word;
   assign word_data = out_data;

@@ -346,11 +346,13 @@ module gcr_packer
 
   // CRC ENGINE REGISTERS
   // These change only on a taken word, a pad step or a verdict of this
-  // stream, which is exactly the gate enable.
+  // stream. The gate is also open during reset, because a simulator that
+  // starts with the reset already low gives no reset edge, and the reset
+  // branch then runs only on a clock edge.
   logic crc_enable;
   logic crc_clk;
 
-  assign crc_enable = take | pad_active | verdict_mine;
+  assign crc_enable = take | pad_active | verdict_mine | ~rst_n;
 
   gcr_clock_gate u_crc_gate (
     .clk         (clk),

@@ -32,12 +32,16 @@ module gcr_read_mux
 
   // OUTPUT REGISTERS
   // The gate stays open for one cycle after the last valid word so that the
-  // registers return to zero.
+  // registers return to zero, and during reset so that the reset branch runs
+  // even when a simulation starts with the reset low.
   logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = valid || prog_valid || !rst_n;
 
   gcr_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (valid || prog_valid),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

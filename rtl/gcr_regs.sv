@@ -28,6 +28,7 @@ module gcr_regs
   input  logic [STREAMS-1:0][16:0]    current_block,
   input  logic [STREAMS-1:0][16:0]    queued_block,
   input  logic [STREAMS-1:0]          flush_pending,
+  input  logic                        flush_waiting,
   input  logic                        pool_idle,
   input  logic                        records_idle,
 
@@ -83,6 +84,7 @@ module gcr_regs
   logic [STREAMS-1:0] block_needed;
   logic [STREAMS-1:0] block_needed_now;
   logic               block_needed_rise;
+  logic               flush_active;
   logic               flush_busy;
   logic               flush_done;
   logic               block_idle;
@@ -101,13 +103,14 @@ module gcr_regs
       block_idle <= 1'b1;
     end else begin
       block_needed <= block_needed_now;
-      flush_busy <= |flush_pending;
+      flush_busy <= flush_active;
       block_idle <= pool_idle && records_idle;
     end
   end
 
   assign block_needed_rise = |(block_needed_now & ~block_needed);
-  assign flush_done = flush_busy && !(|flush_pending);
+  assign flush_active = flush_waiting || (|flush_pending);
+  assign flush_done = flush_busy && !flush_active;
 
   always_comb begin
     status_word = '0;
@@ -118,12 +121,17 @@ module gcr_regs
 
   // CONFIGURATION REGISTERS
   logic             config_clk;
+  logic             config_enable;
   logic [6:0]       pages_per_block;
   logic [IRQ_BITS-1:0] irq_enable;
 
+  // The gate is open during reset so that these registers also reset in a
+  // simulation that starts with the reset already low.
+  assign config_enable = write_go || !rst_n;
+
   gcr_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (write_go),
+    .enable      (config_enable),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );

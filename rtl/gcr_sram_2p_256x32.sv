@@ -13,6 +13,9 @@ module gcr_sram_2p_256x32 (
   // Both enables are held low during shift so that the contents survive it.
   logic write_enable;
   logic read_enable;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] write_port_rdata;                  // port A only writes
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign write_enable = write && !scan_en;
   assign read_enable = read && !scan_en;
@@ -25,7 +28,7 @@ module gcr_sram_2p_256x32 (
     .A_ADDR      (waddr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
-    .A_DOUT      (),
+    .A_DOUT      (write_port_rdata),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),

@@ -52,7 +52,9 @@ module gcr_top
   // SCAN
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [8:0]  scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]  scan_in,                   // stitched in the layout flow
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [8:0]  scan_out
 );
 
@@ -85,6 +87,8 @@ module gcr_top
   logic [STREAMS-1:0]          next_block_write;
   logic [15:0]                 block_wdata;
   logic                        flush_request;
+  logic                        flush_waiting;
+  logic                        flush_release;
 
   logic [STREAMS-1:0][16:0]    current_block;
   logic [STREAMS-1:0][16:0]    queued_block;
@@ -241,6 +245,7 @@ module gcr_top
     .current_block      (current_block),
     .queued_block       (queued_block),
     .flush_pending      (flush_pending),
+    .flush_waiting      (flush_waiting),
     .pool_idle          (pool_idle),
     .records_idle       (records_idle),
     .event_unit         (event_unit),
@@ -265,6 +270,9 @@ module gcr_top
     .ingress_ready     (ingress_ready),
     .seq_now           (seq_now),
     .threshold         (threshold),
+    .flush_request     (flush_request),
+    .flush_waiting     (flush_waiting),
+    .flush_release     (flush_release),
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_index        (word_index),
@@ -302,7 +310,7 @@ module gcr_top
       .open_block_write  (open_block_write[stream]),
       .next_block_write  (next_block_write[stream]),
       .block_wdata       (block_wdata),
-      .flush_request     (flush_request),
+      .flush_request     (flush_release),
       .current_block     (current_block[stream]),
       .queued_block      (queued_block[stream]),
       .flush_pending     (flush_pending[stream]),

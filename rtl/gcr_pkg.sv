@@ -51,16 +51,33 @@ package gcr_pkg;
   localparam int IRQ_FLUSH_DONE = 5;
   localparam int IRQ_BITS = 6;
 
-  // One 64-bit step of the reflected CRC-32, bytes least significant first.
+  // CRC-32 STEP MATRIX
+  // Row i selects the bits of {data, crc} whose XOR is bit i of the next CRC.
+  // Written as a matrix so that synthesis builds a balanced XOR tree and not
+  // the 64-deep chain of the bit-serial form.
+  function automatic logic [31:0][95:0] crc32_matrix64();
+    logic [31:0][95:0] state;
+    logic [95:0] feedback;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      state[bit_index] = 96'd1 << bit_index;
+    end
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      feedback = state[0] ^ (96'd1 << (32 + bit_index));
+      for (int row = 0; row < 31; row++) begin
+        state[row] = state[row + 1] ^ (CRC_POLY_REFLECTED[row] ? feedback : 96'd0);
+      end
+      state[31] = CRC_POLY_REFLECTED[31] ? feedback : 96'd0;
+    end
+    return state;
+  endfunction
+
+  localparam logic [31:0][95:0] CRC_MATRIX64 = crc32_matrix64();
+
+  // One 64-bit step of the reflected CRC-32, bytes least significant first
   function automatic logic [31:0] crc32_step64(input logic [31:0] crc, input logic [63:0] data);
     logic [31:0] value;
-    value = crc;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      if (value[0] ^ data[bit_index]) begin
-        value = (value >> 1) ^ CRC_POLY_REFLECTED;
-      end else begin
-        value = value >> 1;
-      end
+    for (int row = 0; row < 32; row++) begin
+      value[row] = ^(CRC_MATRIX64[row] & {data, crc});
     end
     return value;
   endfunction

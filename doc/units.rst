@@ -90,11 +90,20 @@ pins and drives slot_req_valid and slot_req_addr from registers.
 * A page is eligible when page_ready is high, die_busy[d] (registered) is low,
   claimed[d] is clear and group_available is high. The round-robin pointer
   moves past the stream that was served. Within the stream the lowest page
-  sequence number wins, counted modulo 256 from the stream's oldest page.
+  sequence number wins. We compare two pages of a stream by the sign of the
+  8-bit difference of their sequence numbers, which is exact across the wrap
+  because a stream never has more than STREAMS + 2 pages in the pool.
 * A registered grant for a claimed, ungranted die gives grant_fire with the
   claim's buffer and die in the cycle after the grant's input edge. A
   registered die_done for a granted claim gives done_fire and clears the claim.
   Everything else is stray (event_stray).
+* The claim table already holds a claim in the cycle of its request and in the
+  cycle after, but a grant sampled in either of them came before or with the
+  request. Such a grant is stray. The arbiter finds it by comparing the grant's
+  die with slot_req_addr and with the request of the previous cycle.
+* A stray grant and a stray die_done can come in one cycle. The second goes
+  into a two-bit backlog and is reported in the next cycle, so STRAY_EVENTS
+  counts both.
 
 Transfer engine and read path
 -----------------------------
@@ -140,47 +149,43 @@ Record queue
 ------------
 
 gcr_record_queue holds 32 group entries. Entry g owns records 8g to 8g+7 of
-the two record SRAMs (logical address in one, physical address in the other).
+the two record SRAMs, u_sram_lba (logical address) and u_sram_addr (physical
+address).
 
-* At request_fire it allocates the lowest free entry for the page (die, stream,
-  sequence number, address, count, offset, split). group_available is a
-  register that already counts that allocation on the same edge.
-* A page with a non-zero offset links its entry to the entry of its stream's
-  page with the previous sequence number, which is split and still present.
-* At grant_fire the builder reads the page's count descriptors and writes
-  record k with the physical address page address plus offset plus 66k.
-* done_fire marks the die's entry done or failed, and writes the same outcome
-  as the successor outcome of a linked predecessor.
-* An entry is ready when its own outcome is known and, if split, its
-  successor's. The lowest ready entry retires: a done entry sends its records
-  in slot order (the last one only if the successor is done), a failed entry
-  sends none and raises event_program_fail with its address. The entry is free
-  after its last record has left.
-* rec_valid, rec_data leave through a two-entry skid buffer from registers.
-
-Clock gates
------------
-
-Three register groups sit behind gcr_clock_gate: the CRC engine of each packer
-(running CRC, held footer, checkpoint and footer, about 140 flip-flops), the
-capture registers of the page buffers with the read multiplexer output, and the
-configuration registers of gcr_regs. We kept all three gates, because each
-group is idle for most cycles and none has a path that needs the data of its
-own gated clock edge from an ungated register launched on the same edge in a
-way that a simulator orders differently. The gated clock is the AND of clk and
-the latched enable, so in the kit cell model and in Verilator the gated edge
-is scheduled before any nonblocking update of the same clk edge, and the
-testbench runs showed no difference against enabled registers.
-
-* Every gate enable also contains the inverted core reset. A simulation that
-  starts with the reset already low sees no reset edge, and the asynchronous
-  reset branch of a gated register then runs only on a gated clock edge. With
-  the gates closed during reset the packer CRC started from zero instead of
-  0xFFFFFFFF, and every first page of a stream left with a wrong footer while
-  its data was right. In silicon the extra term costs one gate and changes
-  nothing.
-* The capture registers take the SRAM output directly, with no reset, and their
-  gate opens for the two cycles of every read in flight (capture_enable).
+* At request_fire the lowest free entry, found from registers, is marked used.
+  group_available is a register that already counts that allocation on the
+  same edge. The entry's stream, sequence number, count and split bit are
+  written from the registered request one cycle later, and the die's entry
+  number and page address go into a 16-entry table for the grant and the
+  die_done.
+* A page with a non-zero offset is linked to the entry of its stream with the
+  previous sequence number that is split and still waits for its successor.
+  The search over the 32 entries runs one cycle after the entry is written.
+  The link is first used at the page's die_done, which is far later.
+* At grant_fire the page's buffer, count, offset and address go into a hold
+  register, and the builder takes them when it is idle. It reads the count
+  descriptors, registers the descriptor SRAM output, and writes record k with
+  the logical address and the physical address page address plus offset plus
+  66k. The hold register is a single entry because grants come at most once
+  per transfer time.
+* done_fire marks the die's entry done or failed and writes the same outcome
+  as the successor outcome of a linked predecessor. A failed page raises
+  event_program_fail with its page address in the cycle after done_fire.
+* An entry is ready when its records are built, its own outcome is known and,
+  if split, its successor's outcome is known. A die_done that arrives before
+  the builder has finished therefore waits for it. The whole entry waits for
+  the successor, including the records of units that lie wholly in the page.
+* The ready vector is registered. The lowest ready entry is picked with a
+  one-level find-first, and in the next cycle it either starts sending or,
+  when it has no record to send (failed, or nothing left after a failed
+  successor), is freed. A done entry sends its records in slot order, the last
+  one only if the successor is done.
+* A record read passes the SRAM read register, the macro, a capture register
+  and the output register. At most two records are in that path and the skid
+  entry together, because the SRAM read cannot be stalled. This gives two
+  records in five cycles, well above the record rate of one page per transfer.
+* An entry is freed in the cycle after its last record is taken. idle is high
+  when every entry is free.
 
 Registers and front end
 -----------------------

@@ -1,0 +1,644 @@
+// Record queue with the group table, the record builder and the two record SRAMs.
+module gcr_record_queue
+  import gcr_pkg::*;
+#(
+  parameter int STREAMS = 4,
+  localparam int BUFFERS = STREAMS + 2
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  input  logic                                 request_fire,
+  input  logic [BUFFER_BITS-1:0]               request_buffer,
+  input  logic [BUFFERS-1:0][31:0]             page_addr,
+  input  logic [BUFFERS-1:0][STREAM_BITS-1:0]  page_stream,
+  input  logic [BUFFERS-1:0][SEQ_BITS-1:0]     page_seq,
+  input  logic [BUFFERS-1:0]                   page_split,
+  input  logic [BUFFERS-1:0][COUNT_BITS-1:0]   page_count,
+  input  logic [BUFFERS-1:0][OFFSET_BITS-1:0]  page_offset,
+  output logic                                 group_available,
+
+  input  logic                                 grant_fire,
+  input  logic [BUFFER_BITS-1:0]               grant_buffer,
+  input  logic [3:0]                           grant_die,
+  input  logic                                 done_fire,
+  input  logic [3:0]                           done_die,
+  input  logic                                 done_fail,
+
+  output logic                                 descriptor_read,
+  output logic [5:0]                           descriptor_rindex,
+  input  logic                                 descriptor_taken,
+  input  logic                                 descriptor_rvalid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]                          descriptor_rdata,     // the stamp half is not recorded
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic                                 rec_valid,
+  output logic [63:0]                          rec_data,
+  input  logic                                 rec_ready,
+
+  output logic                                 event_record_out,
+  output logic                                 event_program_fail,
+  output logic [31:0]                          program_fail_addr,
+  output logic                                 idle
+);
+
+  localparam int ENTRY_BITS = 5;                          // 32 group entries
+  localparam int PAGE_BITS = 23;                          // physical address above the word offset
+  localparam logic [8:0] UNIT_STEP = 9'(UNIT_WORDS);
+
+  // GROUP TABLE
+  logic [GROUPS-1:0]                       used;
+  logic [GROUPS-1:0]                       known;          // own outcome reported
+  logic [GROUPS-1:0]                       failed;
+  logic [GROUPS-1:0]                       split;
+  logic [GROUPS-1:0]                       succ_known;
+  logic [GROUPS-1:0]                       succ_failed;
+  logic [GROUPS-1:0]                       built;
+  logic [GROUPS-1:0]                       retired;
+  logic [GROUPS-1:0]                       pred_valid;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0]       pred;
+  logic [GROUPS-1:0][STREAM_BITS-1:0]      stream;
+  logic [GROUPS-1:0][SEQ_BITS-1:0]         seq;
+  logic [GROUPS-1:0][COUNT_BITS-1:0]       count;
+
+  logic [DIES-1:0][ENTRY_BITS-1:0]         die_entry;
+  logic [DIES-1:0][PAGE_BITS-1:0]          die_page;
+
+  logic [ENTRY_BITS:0]                     free_count;
+
+  // ALLOCATION
+  // The lowest free entry comes from registers only, and request_fire, which
+  // ends the arbiter's claim loop, just enables its used bit. The rest of the
+  // entry is written one cycle later from the registered request, which is
+  // still ahead of the earliest grant for it.
+  logic [ENTRY_BITS-1:0]   alloc_entry;
+
+  always_comb begin
+    alloc_entry = '0;
+    for (int entry = GROUPS - 1; entry >= 0; entry--) begin
+      if (!used[entry]) begin
+        alloc_entry = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  logic                    req_valid;
+  logic [BUFFER_BITS-1:0]  req_buffer;
+  logic [ENTRY_BITS-1:0]   req_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_buffer <= '0;
+      req_entry <= '0;
+    end else begin
+      req_valid <= request_fire;
+      req_buffer <= request_buffer;
+      req_entry <= alloc_entry;
+    end
+  end
+
+  logic [3:0]              req_die;
+  logic [STREAM_BITS-1:0]  req_stream;
+  logic [SEQ_BITS-1:0]     req_seq;
+  logic [SEQ_BITS-1:0]     req_pred_seq;
+  logic                    req_tail;
+
+  assign req_die = page_addr[req_buffer][31:28];
+  assign req_stream = page_stream[req_buffer];
+  assign req_seq = page_seq[req_buffer];
+  assign req_pred_seq = req_seq - SEQ_BITS'(1);
+  assign req_tail = (page_offset[req_buffer] != '0);
+
+  // SUCCESSOR LINK
+  // A tail page is requested only after its head page, so the head's entry is
+  // present, split and still waiting for its successor's outcome. The search
+  // runs one cycle after the entry is written, because the link is first
+  // needed at the page's die_done.
+  logic                    link_valid;
+  logic [ENTRY_BITS-1:0]   link_owner;
+  logic [STREAM_BITS-1:0]  link_stream;
+  logic [SEQ_BITS-1:0]     link_seq;
+  logic [GROUPS-1:0]       link_match;
+  logic [ENTRY_BITS-1:0]   link_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+      link_owner <= '0;
+      link_stream <= '0;
+      link_seq <= '0;
+    end else begin
+      link_valid <= req_valid && req_tail;
+      link_owner <= req_entry;
+      link_stream <= req_stream;
+      link_seq <= req_pred_seq;
+    end
+  end
+
+  always_comb begin
+    link_entry = '0;
+    for (int entry = 0; entry < GROUPS; entry++) begin
+      link_match[entry] = used[entry] && split[entry] && !succ_known[entry]
+                        && stream[entry] == link_stream && seq[entry] == link_seq;
+      if (link_match[entry]) begin
+        link_entry = link_entry | ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  // BUILDER
+  // A grant waits in the hold register while the builder finishes the previous
+  // page. The channel grants at most one page per transfer time, so a second
+  // grant never meets a full hold register.
+  logic                    hold_valid;
+  logic [ENTRY_BITS-1:0]   hold_entry;
+  logic [BUFFER_BITS-1:0]  hold_buffer;
+  logic [COUNT_BITS-1:0]   hold_count;
+  logic [OFFSET_BITS-1:0]  hold_offset;
+  logic [PAGE_BITS-1:0]    hold_page;
+
+  logic                    build_active;
+  logic                    build_start;
+  logic [ENTRY_BITS-1:0]   build_entry;
+  logic [BUFFER_BITS-1:0]  build_buffer;
+  logic [COUNT_BITS-1:0]   build_count;
+  logic [PAGE_BITS-1:0]    build_page;
+  logic [COUNT_BITS-1:0]   issue_slot;
+  logic [COUNT_BITS-1:0]   return_slot;
+  logic [8:0]              position;
+  logic                    build_finish;
+
+  logic                    lba_valid;
+  logic [31:0]             lba_q;
+
+  logic                    write_valid;
+  logic [7:0]              write_addr;
+  logic [31:0]             write_lba;
+  logic [31:0]             write_paddr;
+
+  assign build_start = hold_valid && !build_active;
+  assign build_finish = lba_valid && (return_slot + COUNT_BITS'(1) == build_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_entry <= '0;
+      hold_buffer <= '0;
+      hold_count <= '0;
+      hold_offset <= '0;
+      hold_page <= '0;
+    end else begin
+      if (grant_fire) begin
+        hold_valid <= 1'b1;
+        hold_entry <= die_entry[grant_die];
+        hold_buffer <= grant_buffer;
+        hold_count <= page_count[grant_buffer];
+        hold_offset <= page_offset[grant_buffer];
+        hold_page <= page_addr[grant_buffer][31:9];
+      end else if (build_start) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign descriptor_read = build_active && (issue_slot != build_count);
+  assign descriptor_rindex = {build_buffer, issue_slot[2:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_active <= 1'b0;
+      build_entry <= '0;
+      build_buffer <= '0;
+      build_count <= '0;
+      build_page <= '0;
+      issue_slot <= '0;
+      return_slot <= '0;
+      position <= '0;
+    end else begin
+      if (build_start) begin
+        build_active <= (hold_count != '0);
+        build_entry <= hold_entry;
+        build_buffer <= hold_buffer;
+        build_count <= hold_count;
+        build_page <= hold_page;
+        issue_slot <= '0;
+        return_slot <= '0;
+        position <= 9'(hold_offset);
+      end else begin
+        if (descriptor_read && descriptor_taken) begin
+          issue_slot <= issue_slot + COUNT_BITS'(1);
+        end
+        if (lba_valid) begin
+          return_slot <= return_slot + COUNT_BITS'(1);
+          position <= position + UNIT_STEP;
+        end
+        if (build_finish) begin
+          build_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // descriptor_rdata is the descriptor macro's output, so it is registered
+  // before any logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lba_valid <= 1'b0;
+    end else begin
+      lba_valid <= descriptor_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lba_q <= descriptor_rdata[31:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= lba_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lba_valid) begin
+      write_addr <= {build_entry, return_slot[2:0]};
+      write_lba <= lba_q;
+      write_paddr <= {build_page, position};
+    end
+  end
+
+  // RETIREMENT
+  // The ready vector is registered, so it still shows a picked entry in the
+  // next cycle. The pick waits for retire_valid to clear, which covers that.
+  logic [GROUPS-1:0]       ready_q;
+  logic                    pick_fire;
+  logic [ENTRY_BITS-1:0]   pick_entry;
+  logic                    retire_valid;
+  logic [ENTRY_BITS-1:0]   retire_entry;
+  logic [COUNT_BITS-1:0]   retire_records;
+  logic                    retire_drop;
+  logic                    send_busy;
+
+  always_comb begin
+    pick_entry = '0;
+    for (int entry = GROUPS - 1; entry >= 0; entry--) begin
+      if (ready_q[entry]) begin
+        pick_entry = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  assign pick_fire = (ready_q != '0) && !retire_valid && !send_busy;
+
+  always_comb begin
+    if (failed[retire_entry]) begin
+      retire_records = '0;
+    end else if (split[retire_entry] && succ_failed[retire_entry]) begin
+      retire_records = count[retire_entry] - COUNT_BITS'(1);
+    end else begin
+      retire_records = count[retire_entry];
+    end
+  end
+
+  assign retire_drop = retire_valid && (retire_records == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+      retire_valid <= 1'b0;
+      retire_entry <= '0;
+    end else begin
+      for (int entry = 0; entry < GROUPS; entry++) begin
+        ready_q[entry] <= used[entry] && built[entry] && known[entry] && !retired[entry]
+                        && (!split[entry] || succ_known[entry]);
+      end
+      retire_valid <= pick_fire;
+      if (pick_fire) begin
+        retire_entry <= pick_entry;
+      end
+    end
+  end
+
+  // RECORD READ
+  // At most two records are in the read pipeline and the output registers
+  // together, because the SRAM read cannot be stalled and the skid buffer
+  // holds two.
+  logic                    send_credit;
+  logic [ENTRY_BITS-1:0]   send_entry;
+  logic [COUNT_BITS-1:0]   send_slot;
+  logic [COUNT_BITS-1:0]   send_last;
+  logic                    send_issue;
+  logic                    send_final;
+
+  logic                    read_valid;
+  logic [7:0]              read_addr;
+  logic                    read_last;
+  logic [ENTRY_BITS-1:0]   read_entry;
+  logic                    sram_valid;
+  logic                    sram_last;
+  logic [ENTRY_BITS-1:0]   sram_entry;
+  logic                    capture_valid;
+  logic                    capture_last;
+  logic [ENTRY_BITS-1:0]   capture_entry;
+  logic [63:0]             capture_data;
+
+  logic                    out_last;
+  logic [ENTRY_BITS-1:0]   out_entry;
+  logic                    skid_valid;
+  logic [63:0]             skid_data;
+  logic                    skid_last;
+  logic [ENTRY_BITS-1:0]   skid_entry;
+
+  logic [2:0]              pipe_load;
+
+  assign pipe_load = 3'(read_valid) + 3'(sram_valid) + 3'(capture_valid) + 3'(rec_valid) + 3'(skid_valid);
+  assign send_credit = (pipe_load < 3'd2);
+  assign send_issue = send_busy && send_credit;
+  assign send_final = (send_slot + COUNT_BITS'(1) == send_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_busy <= 1'b0;
+      send_entry <= '0;
+      send_slot <= '0;
+      send_last <= '0;
+    end else begin
+      if (retire_valid && !retire_drop) begin
+        send_busy <= 1'b1;
+        send_entry <= retire_entry;
+        send_slot <= '0;
+        send_last <= retire_records;
+      end else if (send_issue) begin
+        send_slot <= send_slot + COUNT_BITS'(1);
+        if (send_final) begin
+          send_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_addr <= '0;
+      read_last <= 1'b0;
+      read_entry <= '0;
+      sram_valid <= 1'b0;
+      sram_last <= 1'b0;
+      sram_entry <= '0;
+      capture_valid <= 1'b0;
+      capture_last <= 1'b0;
+      capture_entry <= '0;
+    end else begin
+      read_valid <= send_issue;
+      if (send_issue) begin
+        read_addr <= {send_entry, send_slot[2:0]};
+        read_last <= send_final;
+        read_entry <= send_entry;
+      end
+      sram_valid <= read_valid;
+      sram_last <= read_last;
+      sram_entry <= read_entry;
+      capture_valid <= sram_valid;
+      capture_last <= sram_last;
+      capture_entry <= sram_entry;
+    end
+  end
+
+  // RECORD SRAMS
+  logic [31:0] lba_rdata;
+  logic [31:0] paddr_rdata;
+
+  gcr_sram_2p_256x32 u_sram_lba (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write   (write_valid),
+    .waddr   (write_addr),
+    .wdata   (write_lba),
+    .read    (read_valid),
+    .raddr   (read_addr),
+    .rdata   (lba_rdata)
+  );
+
+  gcr_sram_2p_256x32 u_sram_addr (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write   (write_valid),
+    .waddr   (write_addr),
+    .wdata   (write_paddr),
+    .read    (read_valid),
+    .raddr   (read_addr),
+    .rdata   (paddr_rdata)
+  );
+
+  // The macros read in about 5.25 ns, so their outputs go straight to a
+  // register.
+  always_ff @(posedge clk) begin
+    capture_data <= {lba_rdata, paddr_rdata};
+  end
+
+  // OUTPUT SKID BUFFER
+  logic  pop;
+  logic  out_from_skid;
+  logic  out_from_capture;
+  logic  skid_load;
+
+  assign pop = rec_valid && rec_ready;
+  assign out_from_skid = pop && skid_valid;
+  assign out_from_capture = capture_valid && (!rec_valid || (pop && !skid_valid));
+  assign skid_load = capture_valid && rec_valid && (!pop || skid_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      out_last <= 1'b0;
+      out_entry <= '0;
+      skid_last <= 1'b0;
+      skid_entry <= '0;
+    end else begin
+      rec_valid <= out_from_skid || out_from_capture || (rec_valid && !pop);
+      skid_valid <= skid_load || (skid_valid && !pop);
+      if (out_from_skid) begin
+        out_last <= skid_last;
+        out_entry <= skid_entry;
+      end else if (out_from_capture) begin
+        out_last <= capture_last;
+        out_entry <= capture_entry;
+      end
+      if (skid_load) begin
+        skid_last <= capture_last;
+        skid_entry <= capture_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_from_skid) begin
+      rec_data <= skid_data;
+    end else if (out_from_capture) begin
+      rec_data <= capture_data;
+    end
+    if (skid_load) begin
+      skid_data <= capture_data;
+    end
+  end
+
+  // An entry is freed in the cycle after its last record is taken.
+  logic                    leave_valid;
+  logic [ENTRY_BITS-1:0]   leave_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leave_valid <= 1'b0;
+      leave_entry <= '0;
+      event_record_out <= 1'b0;
+    end else begin
+      leave_valid <= pop && out_last;
+      leave_entry <= out_entry;
+      event_record_out <= pop;
+    end
+  end
+
+  // OUTCOMES
+  logic                    report_valid;
+  logic [ENTRY_BITS-1:0]   report_entry;
+  logic                    report_fail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      report_entry <= '0;
+      report_fail <= 1'b0;
+      event_program_fail <= 1'b0;
+      program_fail_addr <= '0;
+    end else begin
+      report_valid <= done_fire;
+      if (done_fire) begin
+        report_entry <= die_entry[done_die];
+        report_fail <= done_fail;
+      end
+      event_program_fail <= done_fire && done_fail;
+      if (done_fire && done_fail) begin
+        program_fail_addr <= {die_page[done_die], 9'd0};
+      end
+    end
+  end
+
+  // TABLE UPDATE
+  logic [GROUPS-1:0] free_now;
+
+  always_comb begin
+    for (int entry = 0; entry < GROUPS; entry++) begin
+      free_now[entry] = (retire_drop && retire_entry == ENTRY_BITS'(entry))
+                      || (leave_valid && leave_entry == ENTRY_BITS'(entry));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= '0;
+      known <= '0;
+      failed <= '0;
+      split <= '0;
+      succ_known <= '0;
+      succ_failed <= '0;
+      built <= '0;
+      retired <= '0;
+      pred_valid <= '0;
+      pred <= '0;
+      stream <= '0;
+      seq <= '0;
+      count <= '0;
+    end else begin
+      for (int entry = 0; entry < GROUPS; entry++) begin
+        if (request_fire && alloc_entry == ENTRY_BITS'(entry)) begin
+          used[entry] <= 1'b1;
+        end
+
+        if (req_valid && req_entry == ENTRY_BITS'(entry)) begin
+          split[entry] <= page_split[req_buffer];
+          stream[entry] <= req_stream;
+          seq[entry] <= req_seq;
+          count[entry] <= page_count[req_buffer];
+        end
+        if (link_valid && link_owner == ENTRY_BITS'(entry)) begin
+          pred_valid[entry] <= (link_match != '0);
+          pred[entry] <= link_entry;
+        end
+
+        if (build_start && hold_count == '0 && hold_entry == ENTRY_BITS'(entry)) begin
+          built[entry] <= 1'b1;
+        end
+        if (build_finish && build_entry == ENTRY_BITS'(entry)) begin
+          built[entry] <= 1'b1;
+        end
+
+        if (report_valid && report_entry == ENTRY_BITS'(entry)) begin
+          known[entry] <= 1'b1;
+          failed[entry] <= report_fail;
+        end
+        if (report_valid && pred_valid[report_entry] && pred[report_entry] == ENTRY_BITS'(entry)) begin
+          succ_known[entry] <= 1'b1;
+          succ_failed[entry] <= report_fail;
+        end
+
+        if (pick_fire && pick_entry == ENTRY_BITS'(entry)) begin
+          retired[entry] <= 1'b1;
+        end
+
+        if (free_now[entry]) begin
+          used[entry] <= 1'b0;
+          known[entry] <= 1'b0;
+          failed[entry] <= 1'b0;
+          split[entry] <= 1'b0;
+          succ_known[entry] <= 1'b0;
+          succ_failed[entry] <= 1'b0;
+          built[entry] <= 1'b0;
+          retired[entry] <= 1'b0;
+          pred_valid[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      die_entry <= '0;
+      die_page <= '0;
+    end else if (req_valid) begin
+      die_entry[req_die] <= req_entry;
+      die_page[req_die] <= page_addr[req_buffer][31:9];
+    end
+  end
+
+  // FREE ENTRIES
+  // group_available already counts the allocation of this edge, so the next
+  // decision sees it.
+  logic [ENTRY_BITS:0] free_after;
+
+  assign free_after = free_count + (ENTRY_BITS+1)'(retire_drop) + (ENTRY_BITS+1)'(leave_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count <= (ENTRY_BITS+1)'(GROUPS);
+      group_available <= 1'b1;
+      idle <= 1'b1;
+    end else begin
+      if (request_fire) begin
+        free_count <= free_after - (ENTRY_BITS+1)'(1);
+        group_available <= (free_after > (ENTRY_BITS+1)'(1));
+      end else begin
+        free_count <= free_after;
+        group_available <= (free_after != '0);
+      end
+      idle <= (free_count == (ENTRY_BITS+1)'(GROUPS));
+    end
+  end
+
+endmodule

@@ -77,7 +77,13 @@ is func, so the flow leaves test_mode and scan_en free. The flow therefore sees
 the scan paths and repairs their hold. In the flow, scan_en has a minimum input
 delay on each clock and no maximum one, because its setup matters only at the
 shift period and a functional-period check from one domain into the other would
-be meaningless. The flow times rst_n through the reset bypass as in capture.
+be meaningless. test_mode gets the same minimum delays, since it is static in
+every mode. The flow times rst_n through the reset bypass as in capture.
+
+scan_replace, which runs in the floorplan stage, leaves every exception that
+names a replaced flop with an empty pin list, and write_sdc then writes
+commands that the next stage cannot read. The floorplan hook therefore clears
+the constraints and reads gcr_func.sdc again after scan_replace.
 
 ORFS reads a copy of the SDC from its results folder. gcr_func.sdc then finds
 gcr_common.sdc beside the file named by SDC_FILE. A flow step that sources the
@@ -235,3 +241,12 @@ In that synthesis, the longest bounded path ran from access_index through the
 register read decode to access_rdata, at 8.20 ns against the 8.27 ns allowed.
 This is a pre-placement estimate, but it makes that path the crossing to watch
 in layout.
+
+On the first placed database of the layout flow (Run 01 in the run records,
+with stand-ins for the two unwritten units), check_setup in OpenROAD listed only
+rst_n as an input without a delay in all three modes, and the first stage of
+u_core_reset_status as unconstrained in capture and shift. It also listed the
+10,018 scan data and enable pins that have no driver until the chains are
+stitched. An early sign-off run on that database, with the three modes entered
+in the sign-off configuration, passed the lock, sdc, constrained and exceptions
+checks (SIGNOFF PARTIAL, the best an early run gives).

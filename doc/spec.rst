@@ -118,11 +118,121 @@ Floorplan
 
 The first outline is 2340 x 1760 um with a 936 x 616 um notch at the southeast
 corner, so the L holds 3.54 mm2. The macros take 1.144 mm2, and at 50%
-utilization about 0.6 mm2 of cells gives this outline. The page buffers stand
-in two columns around a 100 um channel on the line of the notch's west edge,
-facing two 120 um corridors. The strip along the south edge west of the notch
-(230 um, 9% of the placeable area) is kept free of macros. The outline is
-redrawn at RTL freeze from the measured cell area.
+utilization about 0.6 mm2 of cells gives this outline. The outline is redrawn
+at RTL freeze from the measured cell area. flow/floorplan.py draws it from the
+synthesized database, finding each macro by its master and instance path and
+each port by its name.
+
+The core is the die less 5 um on every side. The notch carries a hard
+placement blockage and an obstruction on every layer from Metal1 to TopMetal2,
+and the rows that reached into it are cut back to 5 um short of its west edge.
+The strip along the south edge west of the notch (230 um, 9% of the placeable
+area) holds cells but no macro, and every macro stays 20 um clear of it.
+
+The page buffers stand in two columns with a 100 um channel between them on the
+line of the notch's west edge. The east column ends 130 um short of the east
+edge, which leaves a lane for the arbiter and the east registers. Corridor A
+starts at the notch's top edge and corridor B lies 120 um above PB2 and PB4,
+and both are 120 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower left (um)
+     - Orientation
+     - Pin edge faces
+   * - PB0
+     - 540.96, 423.36
+     - MX
+     - corridor A
+   * - PB1
+     - 540.96, 737.10
+     - R0
+     - corridor A
+   * - PB2
+     - 540.96, 928.44
+     - MX
+     - corridor B
+   * - PB3
+     - 1425.60, 737.10
+     - R0
+     - corridor A
+   * - PB4
+     - 1425.60, 928.44
+     - MX
+     - corridor B
+   * - PB5
+     - 1425.60, 1239.84
+     - R0
+     - corridor B
+   * - descriptor table
+     - 540.96, 1239.84
+     - R0
+     - corridor B
+   * - record SRAM, rec_data[63:32]
+     - 764.16, 1523.34
+     - MX
+     - north channel
+   * - record SRAM, rec_data[31:0]
+     - 1507.20, 1523.34
+     - MX
+     - north channel
+
+The north channel between the record SRAMs and the north edge is 100 um high.
+y is rounded to the 3.78 um row pitch and x to the 0.48 um site width.
+
+* Standard cells keep 20 um from every macro edge without pins, except where
+  two macros stand back to back.
+* The two ends of each corridor and its crossing with the channel take a soft
+  blockage 40 um long (100 um at the crossing) that caps cell density at 30%,
+  so that cells don't sit on the wires entering the corridor.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - west
+     - ingress_*
+     - Metal3
+     - 4.2 um pitch, centred on corridor A, all above the strip
+   * - notch top
+     - prog_*
+     - Metal2
+     - prog_data[i] over PB3's A_DOUT[i], prog_footer[j] midway between
+       data bits 2j and 2j+1, prog_valid and prog_last at PB3's west end
+   * - east
+     - slot_*, die_*
+     - Metal3
+     - 4.2 um pitch, centred between PB3's bottom and corridor B's top
+   * - north
+     - rec_*
+     - Metal2
+     - rec_data over the B_DOUT pins of the SRAM holding each half
+   * - north
+     - ahb_*, irq
+     - Metal2
+     - 4.2 um pitch, west of the record SRAMs
+   * - south
+     - clk, hclk, resets, test and scan ports
+     - Metal2
+     - 8.4 um pitch, ending at the west column's west edge
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps 5 um wide run upright every
+50 um over the L and are the block's supply pins. Over every SRAM, Metal5
+straps 2 um wide run horizontally with VDD every 30 um, which crosses each
+Metal4 supply pin, VDD! included, whose pins are only 38.8 um long. VDD!,
+VDDARRAY! and VSS! join VDD and VSS. Nothing of ours is on TopMetal2.
+
 
 Floorplan check
 ---------------

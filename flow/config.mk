@@ -1,21 +1,26 @@
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = gcr_top
-export DESIGN_NICKNAME = gcr
 
 GCR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 GCR_FLOW := $(GCR_ROOT)/flow
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-export WORK_HOME ?= $(GCR_ROOT)/build/gcr
-export FLOW_VARIANT ?= base
-export NUM_CORES ?= 4
+# The sign-off configuration reads results/ihp-sg13g2/gcr_top/base, and the
+# revision is told apart by WORK_HOME alone.
+export WORK_HOME ?= $(GCR_ROOT)/build/gcr/base
+export FLOW_VARIANT = base
+export NUM_CORES ?= 8
 
 # SYNTHESIS
+STREAMS ?= 4
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(GCR_ROOT)/rtl/gcr_pkg.sv \
-                        $(filter-out %/gcr_pkg.sv,$(sort $(wildcard $(GCR_ROOT)/rtl/*.sv)))
-export VERILOG_TOP_PARAMS = STREAMS 4
-export SDC_FILE ?= $(GCR_FLOW)/constraints/gcr_func.sdc
+# A file in EXTRA_VERILOG_FILES replaces the RTL file of the same name.
+export VERILOG_FILES = $(GCR_ROOT)/rtl/gcr_pkg.sv \
+                       $(filter-out %/gcr_pkg.sv $(addprefix %/,$(notdir $(EXTRA_VERILOG_FILES))), \
+                         $(sort $(wildcard $(GCR_ROOT)/rtl/*.sv))) \
+                       $(EXTRA_VERILOG_FILES)
+export VERILOG_TOP_PARAMS = STREAMS $(STREAMS)
+export SDC_FILE = $(GCR_FLOW)/constraints/gcr_func.sdc
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
@@ -29,19 +34,17 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
-export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # CORNERS
-# Synthesis maps against the slow corner; OpenROAD loads both and repairs the worst.
+# Synthesis maps against the slow corner. OpenROAD loads both corners and
+# repairs setup and hold at the worse of the two.
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
+# flow/floorplan.py writes the outline, macro places, pins and blockages here.
 export GCR_FLOORPLAN ?= $(WORK_HOME)/floorplan
-ifeq ($(wildcard $(GCR_FLOORPLAN)/floorplan.mk),)
-  $(error $(GCR_FLOORPLAN)/floorplan.mk is missing, run flow/floorplan.py first)
-endif
-include $(GCR_FLOORPLAN)/floorplan.mk
+-include $(GCR_FLOORPLAN)/floorplan.mk
 
 export MAKE_TRACKS = $(GCR_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(GCR_FLOW)/fastroute.tcl
@@ -53,10 +56,20 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Placement with scan flops has only been run on this kit without timing
+# drive, so it stays off until the chains are stitched and checked.
+export GPL_TIMING_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.10
+export SETUP_SLACK_MARGIN = 0.0
 
 # CLOCK TREE
+# Liberty allows a fanout of 8 on every net, clock nets included.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(GCR_FLOW)/cts_post.tcl
+export GCR_SDC = $(SDC_FILE)
 
 # FINISHING
+# Decap cells break Metal1 spacing (M1.b) on this kit.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -10,6 +10,18 @@ synth = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/1_2_yosys.v"
 odb = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/6_final.odb"
 gds = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/gcr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/gcr_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/gcr_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -81,3 +81,9 @@ set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[8]}]
 # hold without timing it from one clock to the other at the functional periods.
 set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
+
+# test_mode is static in every mode and sign-off holds it by case analysis. The
+# flow leaves it free, so it gets the same minimum delays as scan_en, which
+# keeps check_setup from listing it as an input without a delay.
+set_input_delay {*}$clk_outside -min 0.0 [get_ports test_mode]
+set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports test_mode]

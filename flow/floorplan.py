@@ -1,0 +1,281 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+# OUTLINE (um)
+WIDTH = 2340.0
+HEIGHT = 1760.0
+NOTCH_WIDTH = 936.0
+NOTCH_HEIGHT = 616.0
+CORE_MARGIN = 5.0
+STRIP_HEIGHT = 230.0
+
+# MACRO ARRANGEMENT (um)
+CORRIDOR_HEIGHT = 120.0
+CHANNEL_WIDTH = 100.0
+EAST_LANE = 130.0
+NORTH_CHANNEL = 100.0
+RECORD_GAP = 40.0
+KEEPOUT = 20.0
+MOUTH_LENGTH = 40.0
+MOUTH_DENSITY = 30
+
+# PINS (um)
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+TRACK_Y = 0.42
+PIN_PITCH = 4.2
+PIN_LENGTH = 1.0
+PIN_WIDTH = 0.3
+
+PAGE_BUFFER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+DESCRIPTOR = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+RECORD = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 3)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def macro_size(master):
+    return master.getWidth() / DBU, master.getHeight() / DBU
+
+
+def pin_centers(master, pattern):
+    """x of each pin named NAME[i] in the master's own frame, by bit."""
+    centers = {}
+    for mterm in master.getMTerms():
+        match = re.fullmatch(pattern + r"\[(\d+)\]", mterm.getName())
+        if not match:
+            continue
+        box = mterm.getBBox()
+        centers[int(match.group(1))] = (box.xMin() + box.xMax()) / 2 / DBU
+    return centers
+
+
+def ports(block, pattern):
+    """Block ports whose name matches, in bus order."""
+    found = []
+    for bterm in block.getBTerms():
+        name = plain(bterm.getName())
+        if re.fullmatch(pattern, name):
+            bit = re.search(r"\[(\d+)\]$", name)
+            found.append((re.sub(r"\[\d+\]$", "", name), int(bit.group(1)) if bit else -1, name))
+    return [name for _, _, name in sorted(found)]
+
+
+def spread(names, start, pitch):
+    return [(name, start + index * pitch) for index, name in enumerate(names)]
+
+
+# ARGUMENTS
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args(sys.argv[1:])
+
+db = odb.dbDatabase.create()
+odb.read_db(db, args.odb)
+block = db.getChip().getBlock()
+DBU = block.getDbUnitsPerMicron()
+
+# MACROS BY QUERY
+page_buffers = {}
+descriptor = None
+records = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    name = plain(inst.getName())
+    if master.getName() == PAGE_BUFFER:
+        index = int(re.search(r"gen_buffer\[(\d+)\]", name).group(1))
+        page_buffers[index] = inst
+    elif master.getName() == DESCRIPTOR:
+        descriptor = inst
+    elif master.getName() == RECORD:
+        records.append(inst)
+
+if len(page_buffers) not in (5, 6, 7) or descriptor is None or len(records) != 2:
+    sys.exit(f"unexpected macros: {len(page_buffers)} page buffers, "
+             f"{descriptor is not None} descriptor table, {len(records)} record SRAMs")
+
+# record_high carries rec_data[63:32] and stands west of record_low.
+records.sort(key=lambda inst: 0 if "high" in plain(inst.getName()) else 1)
+
+buffer_width, buffer_height = macro_size(page_buffers[0].getMaster())
+table_width, table_height = macro_size(descriptor.getMaster())
+record_width, record_height = macro_size(records[0].getMaster())
+
+# COLUMNS AND CORRIDORS
+notch_x = WIDTH - NOTCH_WIDTH
+east_x = snap(WIDTH - EAST_LANE - buffer_width, SITE_WIDTH)
+west_x = snap(east_x - CHANNEL_WIDTH - buffer_width, SITE_WIDTH)
+corridor_a = (NOTCH_HEIGHT, NOTCH_HEIGHT + CORRIDOR_HEIGHT)
+pb0_y = snap(corridor_a[0] - buffer_height, ROW_HEIGHT)
+pb1_y = snap(corridor_a[1], ROW_HEIGHT)
+pb2_y = round(pb1_y + buffer_height, 3)
+corridor_b = (pb2_y + buffer_height, pb2_y + buffer_height + CORRIDOR_HEIGHT)
+pb5_y = snap(corridor_b[1], ROW_HEIGHT)
+record_y = snap(HEIGHT - NORTH_CHANNEL - record_height, ROW_HEIGHT)
+
+# Instance, x, y, orientation. The pin edge is the bottom one in R0 and the top
+# one in MX.
+placement = [
+    (page_buffers[0], west_x, pb0_y, "MX"),
+    (page_buffers[1], west_x, pb1_y, "R0"),
+    (page_buffers[2], west_x, pb2_y, "MX"),
+    (page_buffers[3], east_x, pb1_y, "R0"),
+    (page_buffers[4], east_x, pb2_y, "MX"),
+    (page_buffers[5], east_x, pb5_y, "R0"),
+]
+table_y = pb5_y
+if 6 in page_buffers:
+    placement.append((page_buffers[6], west_x, pb5_y, "R0"))
+    table_y = snap(pb5_y + buffer_height + 2 * KEEPOUT, ROW_HEIGHT)
+placement.append((descriptor, west_x, table_y, "R0"))
+record_east = snap(east_x + buffer_width - record_width, SITE_WIDTH)
+record_west = snap(record_east - RECORD_GAP - record_width, SITE_WIDTH)
+placement.append((records[0], record_west, record_y, "MX"))
+placement.append((records[1], record_east, record_y, "MX"))
+
+for index, (inst, x, y, orient) in enumerate(placement):
+    width, height = macro_size(inst.getMaster())
+    for other, ox, oy, _ in placement[index + 1:]:
+        other_width, other_height = macro_size(other.getMaster())
+        if x < ox + other_width and ox < x + width and y < oy + other_height and oy < y + height:
+            sys.exit(f"{plain(inst.getName())} overlaps {plain(other.getName())}")
+    if x < notch_x and y < STRIP_HEIGHT + KEEPOUT:
+        sys.exit(f"{plain(inst.getName())} enters the strip")
+    if x + width > notch_x and y < NOTCH_HEIGHT:
+        sys.exit(f"{plain(inst.getName())} enters the notch")
+    if y + height > HEIGHT - CORE_MARGIN:
+        sys.exit(f"{plain(inst.getName())} leaves the outline")
+
+# KEEP-OUTS
+# A hard blockage along every edge without pins. Edges that abut another
+# macro (back to back in a column) get none.
+keepouts = []
+boxes = [(x, y, x + macro_size(inst.getMaster())[0], y + macro_size(inst.getMaster())[1])
+         for inst, x, y, orient in placement]
+for (inst, x, y, orient), (x0, y0, x1, y1) in zip(placement, boxes):
+    keepouts.append((x0 - KEEPOUT, y0, x0, y1))
+    keepouts.append((x1, y0, x1 + KEEPOUT, y1))
+    edge_y = y1 if orient == "R0" else y0
+    abutted = any(other[0] < x1 and other[2] > x0 and edge_y in (other[1], other[3])
+                  for other in boxes if other != (x0, y0, x1, y1))
+    if not abutted:
+        if orient == "R0":
+            keepouts.append((x0 - KEEPOUT, y1, x1 + KEEPOUT, y1 + KEEPOUT))
+        else:
+            keepouts.append((x0 - KEEPOUT, y0 - KEEPOUT, x1 + KEEPOUT, y0))
+
+# CORRIDOR MOUTHS
+# Cells at a corridor's ends would sit on the wires that enter it, so those
+# ends take a soft blockage that caps the density.
+mouths = []
+for low, high in (corridor_a, corridor_b):
+    mouths.append((west_x - MOUTH_LENGTH, low, west_x, high))
+    mouths.append((east_x + buffer_width, low, east_x + buffer_width + MOUTH_LENGTH, high))
+    mouths.append((west_x + buffer_width, low, east_x, high))
+
+# PINS
+pb3_x = east_x
+pb3_dout = pin_centers(page_buffers[3].getMaster(), "A_DOUT")
+pins = []
+
+west = ports(block, r"ingress_.*")
+west_start = snap(NOTCH_HEIGHT + CORRIDOR_HEIGHT / 2 - len(west) * PIN_PITCH / 2, TRACK_Y)
+if west_start < STRIP_HEIGHT + KEEPOUT:
+    sys.exit("west pins reach the strip")
+pins += [(name, "Metal3", 0.0, y) for name, y in spread(west, west_start, PIN_PITCH)]
+
+# prog_data[i] lies over PB3's A_DOUT[i], and prog_footer[j] between the pins of
+# data bits 2j and 2j+1.
+for bit, x in pb3_dout.items():
+    pins.append((f"prog_data[{bit}]", "Metal2", snap(pb3_x + x, SITE_WIDTH), NOTCH_HEIGHT))
+for bit in range(32):
+    x = pb3_x + (pb3_dout[2 * bit] + pb3_dout[2 * bit + 1]) / 2
+    pins.append((f"prog_footer[{bit}]", "Metal2", snap(x, SITE_WIDTH), NOTCH_HEIGHT))
+pins.append(("prog_valid", "Metal2", snap(pb3_x, SITE_WIDTH), NOTCH_HEIGHT))
+pins.append(("prog_last", "Metal2", snap(pb3_x + 4, SITE_WIDTH), NOTCH_HEIGHT))
+
+east = ports(block, r"slot_.*|die_.*")
+east_start = snap((pb1_y + corridor_b[1]) / 2 - len(east) * PIN_PITCH / 2, TRACK_Y)
+pins += [(name, "Metal3", WIDTH, y) for name, y in spread(east, east_start, PIN_PITCH)]
+
+# rec_data over the B_DOUT pins of the SRAM that holds each half.
+record_dout = pin_centers(records[0].getMaster(), "B_DOUT")
+for half, (inst, x, y, orient) in enumerate(placement[-2:]):
+    for bit, offset in record_dout.items():
+        pins.append((f"rec_data[{bit + 32 * (1 - half)}]", "Metal2", snap(x + offset, SITE_WIDTH), HEIGHT))
+pins.append(("rec_valid", "Metal2", snap(record_west - 8, SITE_WIDTH), HEIGHT))
+pins.append(("rec_ready", "Metal2", snap(record_west - 4, SITE_WIDTH), HEIGHT))
+
+north = ports(block, r"ahb_.*|irq")
+north_start = snap(record_west - 20 - len(north) * PIN_PITCH, SITE_WIDTH)
+pins += [(name, "Metal2", x, HEIGHT) for name, x in spread(north, north_start, PIN_PITCH)]
+
+south = ports(block, r"clk|hclk|rst_n|hresetn|test_mode|scan_en|scan_in.*|scan_out.*")
+south_start = snap(west_x - len(south) * 2 * PIN_PITCH, SITE_WIDTH)
+pins += [(name, "Metal2", x, 0.0) for name, x in spread(south, south_start, 2 * PIN_PITCH)]
+
+placed = {name for name, *_ in pins}
+missing = [plain(bterm.getName()) for bterm in block.getBTerms()
+           if plain(bterm.getName()) not in placed]
+if missing:
+    sys.exit(f"ports without a place: {missing}")
+if len(placed) != len(pins):
+    sys.exit("a port is placed twice")
+
+# OUTPUT
+os.makedirs(args.out, exist_ok=True)
+core = (CORE_MARGIN, CORE_MARGIN, WIDTH - CORE_MARGIN, HEIGHT - CORE_MARGIN)
+
+
+def box(values):
+    return " ".join(f"{value:.3f}" for value in values)
+
+
+with open(os.path.join(args.out, "floorplan.mk"), "w") as out:
+    out.write(f"export DIE_AREA = 0 0 {WIDTH} {HEIGHT}\n")
+    out.write(f"export CORE_AREA = {box(core)}\n")
+
+with open(os.path.join(args.out, "outline.tcl"), "w") as out:
+    out.write(f"set ::gcr_notch {{{box((notch_x, 0, WIDTH, NOTCH_HEIGHT))}}}\n")
+    out.write(f"set ::gcr_notch_core {{{box((notch_x - CORE_MARGIN, 0, WIDTH, NOTCH_HEIGHT + CORE_MARGIN))}}}\n")
+    out.write(f"set ::gcr_strip {{{box((0, 0, notch_x, STRIP_HEIGHT))}}}\n")
+    out.write("set ::gcr_keepouts {\n")
+    for values in keepouts:
+        out.write(f"  {{{box(values)}}}\n")
+    out.write("}\n")
+    out.write("set ::gcr_mouths {\n")
+    for values in mouths:
+        out.write(f"  {{{box(values)}}}\n")
+    out.write("}\n")
+    out.write(f"set ::gcr_mouth_density {MOUTH_DENSITY}\n")
+
+with open(os.path.join(args.out, "macros.tcl"), "w") as out:
+    for inst, x, y, orient in placement:
+        out.write(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} "
+                  f"-orientation {orient} -exact\n")
+
+with open(os.path.join(args.out, "pins.tcl"), "w") as out:
+    for name, layer, x, y in pins:
+        if layer == "Metal2":
+            size = (PIN_WIDTH, PIN_LENGTH)
+            y = y + PIN_LENGTH / 2 if y < HEIGHT else y - PIN_LENGTH / 2
+        else:
+            size = (PIN_LENGTH, PIN_WIDTH)
+            x = x + PIN_LENGTH / 2 if x < WIDTH else x - PIN_LENGTH / 2
+        out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+                  f"-pin_size {{{size[0]} {size[1]}}}\n")
+
+for inst, x, y, orient in placement:
+    print(f"{plain(inst.getName()):55s} {inst.getMaster().getName():34s} {x:8.2f} {y:8.2f} {orient}")
+print(f"{len(pins)} pins, {len(keepouts)} keep-outs, {len(mouths)} corridor mouths")

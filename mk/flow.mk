@@ -1,0 +1,59 @@
+# LAYOUT FLOW
+# Each stage stamps a hash of its inputs in the work folder and is redone only
+# when that hash changes, because checkouts and copies reset file dates.
+FLOW_CORES ?= 8
+STREAMS ?= 4
+STUBS ?= 0
+FLOW_WORK = build/gcr/$(VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gcr_top/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+# Stand-ins for units that are not written yet, for trial runs only (STUBS=1).
+# Each replaces the RTL file of the same name.
+STUB_FILES = $(if $(filter 1,$(STUBS)),$(sort $(wildcard $(CURDIR)/build/flow-stubs/*.sv)))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+       NUM_CORES=$(FLOW_CORES) \
+       STREAMS=$(STREAMS) \
+       EXTRA_VERILOG_FILES="$(STUB_FILES)"
+
+SYNTH_INPUTS = $(filter-out $(addprefix %/,$(notdir $(STUB_FILES))),$(sort $(wildcard rtl/*.sv))) $(STUB_FILES) flow/config.mk $(sort $(wildcard flow/constraints/*.sdc))
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tcl flow/pdn.tcl \
+                   flow/make_tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan
+
+# Hash of the files and settings given, then the stage's own rule.
+# $(1) stage, $(2) input files, $(3) commands
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( (cat $(2); echo "$(STREAMS) $(STUBS) $(VARIANT) $(STUB_FILES)") | sha256sum | cut -c1-16 ); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged ($$hash)"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && $(3) && echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place flow-clean
+
+synth:
+	$(call flow_stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth clean_floorplan clean_place && $(ORFS) synth)
+
+# The floorplan is generated from the synthesized database before ORFS
+# initializes its own floorplan stage from it. The do- targets skip ORFS's own
+# date checks, which the stamps replace.
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),\
+	  $(ORFS) clean_floorplan clean_place && \
+	  openroad -python -exit flow/floorplan.py --odb $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan \
+	    > $(FLOW_WORK)/floorplan.log 2>&1 && \
+	  $(ORFS) do-floorplan)
+
+place: floorplan
+	$(call flow_stage,place,$(PLACE_INPUTS),$(ORFS) clean_place && $(ORFS) do-place)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

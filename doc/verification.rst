@@ -27,6 +27,13 @@ A record is dropped when any page that holds its unit is named by a ``fail``
 command. The expected PAGES_SENT counts failed pages too, and RECORDS_OUT
 counts the records listed.
 
+At a ``settle`` command the model also gives the counters as they must read at
+that point. A page whose last unit continues into a page without an outcome
+holds all its records there, as the interface note states in its Records
+section. PROGRAM_FAIL_ADDR is given at a settle point when the failing pages
+bound since the previous one number exactly one (or none, with a known value
+before).
+
 The interface note leaves a few points open. The model takes them as follows,
 and the generated runs avoid depending on the first three:
 
@@ -35,8 +42,6 @@ and the generated runs avoid depending on the first three:
   still leaves the last page padded and closed.
 * A frame error is counted alone, even when the 66 words of a unit without
   ingress_last also carry a bad CRC.
-* A done page whose last unit continues into a page that never closes still
-  releases its other records.
 * THRESHOLD[k] is mapped for k up to STREAMS-2 only, so 0x04C is unmapped at
   STREAMS 4.
 * Writing OPEN_BLOCK[s] sets the position of the page being filled to 0, even if
@@ -79,6 +84,9 @@ holds its reset for the given cycles before the next command starts.
        unit is taken, send that unit's remaining words, then send nothing more
        until CTRL bit 0 reads 0. The model applies the flush right after that
        unit
+   * - ``flush_behind N``
+     - As ``flush_during``, but the units that follow are sent right behind,
+       without waiting for the flush to end
    * - ``fail PAGEADDR``
      - Every program of the page at that address (offset 0) is reported with
        die_done_fail high. It holds for the rest of the run, across a core
@@ -89,7 +97,9 @@ holds its reset for the given cycles before the next command starts.
      - Channel knob, ignored by the model: ``grant_lead N`` (grant N cycles
        before the running page's last word, decimal, default 5),
        ``program_cycles N`` (decimal, default 2000), ``busy DIE N`` (raise
-       die_busy[DIE] for N cycles from now, both decimal)
+       die_busy[DIE] for N cycles from now, both decimal), ``hold DIE N``
+       (as ``busy``, with pages waiting for DIE when it falls, so that it is
+       requested two cycles later)
    * - ``mapper KEY VALUE``
      - Mapping engine knob, ignored by the model: ``stall N`` (rec_ready low
        for N cycles from now, decimal), ``ready_pattern HEX`` (32-bit pattern
@@ -99,6 +109,19 @@ holds its reset for the given cycles before the next command starts.
        stimulus must program the registers again
    * - ``reset fabric N``
      - hresetn low for N hclk cycles (decimal). No effect on the model
+   * - ``reset both N ADDR VALUE``
+     - An AHB write of VALUE to ADDR is started, and rst_n and hresetn assert
+       together while its request waits for the core. Both stay low for N clk
+       cycles (decimal). The model treats it as ``reset core`` and the write
+       as never made, and the testbench reads ADDR back at its reset value
+   * - ``taken N``
+     - Every word queued so far must be taken within N cycles (decimal). No
+       effect on the model
+   * - ``settle``
+     - Wait until every unit sent has been taken, every page requested has
+       been programmed and no record is offered, without FLUSH, then compare
+       the counters listed for this point. It must not be used while a
+       ``busy`` or ``stall`` knob holds a page
    * - ``end``
      - Last command
 
@@ -129,10 +152,13 @@ little-endian, with the CRC field taken as zero.
 
    * - Command
      - Meaning
-   * - ``page ADDR STREAM FILL FOOTER``
+   * - ``page ADDR STREAM FILL FOOTER SPLIT [HEAD]``
      - A page that will be sent, listed by stream and in the stream's page
        order. ADDR has offset 0, FILL is the number of words before the pad
-       (decimal) and FOOTER the CRC-32 of the 512 words as sent
+       (decimal) and FOOTER the CRC-32 of the 512 words as sent. SPLIT is 1
+       when the last unit continues in the stream's next page. HEAD is given
+       when the page starts with the tail of a unit, and is the page that
+       holds its head
    * - ``record LBA PHYS PAGE1 [PAGE2]``
      - A record that will leave on rec_data, with the page or pages that hold
        its unit. Records are compared as a multiset, and each must leave only
@@ -141,10 +167,14 @@ little-endian, with the CRC field taken as zero.
      - Register value at the end of the run, in hexadecimal.
        STRAY_EVENTS is left out of runs with a core reset, and
        PROGRAM_FAIL_ADDR is given only when exactly one page fails
+   * - ``settle N NAME VALUE``
+     - Register value at the Nth ``settle`` command of the stimulus (decimal N
+       from 1), in hexadecimal
    * - ``end``
      - Last command
 
-After a ``reset core`` the expected results cover only what follows it.
+After a ``reset core`` or ``reset both`` the expected results cover only what
+follows it.
 
 Runs
 ----
@@ -191,36 +221,42 @@ flush, so that no page is left open or waiting.
    * - errors
      - CRC, short and nolast units between good ones, failing units that
        would cross a page end, errors right after a page boundary and first in
-       an empty page
-     - 116
-     - 48
-     - 20
-     - 116
+       an empty page. After a settle point every die is busy while two pages
+       close, so all six buffers are in use, and the words must be taken
+       within 4,000 cycles
+     - 127
+     - 45
+     - 23
+     - 127
    * - program_fail
-     - Five failed pages: the head page of a split unit, the tail page of
-       another, two pages in a row, and a flushed page
-     - 292
+     - Six failed pages: the head page of a split unit, the tail page of
+       another, two pages in a row, a flushed page, and a page that holds only
+       the tail of stream 2's last unit, closed by FLUSH after stream 2 went
+       quiet. Settle points before and after that FLUSH
+     - 360
      - 0
-     - 43
-     - 255
+     - 54
+     - 322
    * - superblock
      - PAGES_PER_BLOCK 0. Stream 0 ends its superblock with a queued block
-       and then fails a crossing unit in the new one. Stream 1 ends two, the
-       second with nothing queued, and a closed page waits until NEXT_BLOCK[1]
-       is written. Each superblock's last page holds the tail of a split unit
-       and is padded at 504 words
-     - 545
+       and then fails a crossing unit in the new one. Streams 1 and 2 end two
+       each, the second with nothing queued, and a closed page waits until
+       NEXT_BLOCK is written. Each superblock's last page holds the tail of a
+       split unit and is padded at 504 words
+     - 894
      - 1
-     - 72
-     - 545
+     - 117
+     - 894
    * - flush
      - Flush at several fills and with every stream empty, flush during a
-       crossing unit, an inside unit and a failing crossing unit, and stream 3
-       quiet after a split unit while stream 0 fills 41 pages
-     - 418
+       crossing unit, an inside unit (once with the next unit of its stream
+       right behind it) and a failing crossing unit, and stream 3
+       quiet after a split unit while stream 0 fills 41 pages. A settle point
+       before the FLUSH that closes stream 3's tail-only page
+     - 424
      - 1
-     - 60
-     - 418
+     - 62
+     - 424
    * - backpressure
      - rec_ready low for 45,000 cycles while about 44 pages close, 40
        single-unit flushed pages under a 12,000-cycle stall, and rec_ready
@@ -230,12 +266,13 @@ flush, so that no page is left open or waiting.
      - 98
      - 460
    * - long_busy
-     - die_busy[2] high for 20,000 cycles. Stream 0's page 2 (die 2) is
-       flushed, so it ends unsplit, and its younger pages go ahead of it
-     - 159
+     - die_busy[2] to die_busy[4] held for 20,000 cycles and falling together.
+       Stream 0's pages 2 to 4 are flushed, so they end unsplit, and their
+       younger pages go ahead of them
+     - 165
      - 0
-     - 23
-     - 159
+     - 25
+     - 165
    * - early_grant
      - Classes in runs of four, with grants 5 and then 4 cycles before the
        running page's last word
@@ -244,12 +281,13 @@ flush, so that no page is left open or waiting.
      - 64
      - 480
    * - core_reset
-     - 32 alternating units, so that every stream has closed a page, then a
-       core reset 20 cycles later. The first unit after release goes to
-       stream 3, and the registers are programmed after it
-     - 32 + 121
+     - 16 units and both resets with a NEXT_BLOCK[2] write pending, then 32
+       alternating units, so that every stream has closed a page, and a core
+       reset 20 cycles later. The first unit after release goes to stream 3,
+       and the registers are programmed after it
+     - 16 + 32 + 121
      - 0
-     - 17
+     - 18
      - 121
    * - fabric_reset
      - Fabric resets between traffic. The first write after release changes
@@ -260,13 +298,13 @@ flush, so that no page is left open or waiting.
      - 25
      - 180
 
-The counts of the core_reset run after the plus sign, its pages and its records
-are those after the reset.
+The last count of units in the core_reset run, its pages and its records are
+those after the last reset.
 
 Some events cannot be written in the case format and are made by the testbench
-itself: a grant in the first cycle after a core reset, AHB accesses during a
-reset, a write pending when both resets assert, byte-sized accesses, and the
-timing of a fabric reset against an access in flight.
+itself: stray grants and die_done reports around a core reset release, AHB
+accesses during a reset and in the first hclk cycle after it, byte-sized
+accesses, and the timing of a fabric reset against an access in flight.
 
 ``python3 model/cases.py`` regenerates every case file, and ``--summary``
 prints the table figures. ``python3 model/cases.py --check`` regenerates into a
@@ -303,7 +341,8 @@ The clocks run at their design periods (clk 8.51 ns from ``+period_ns``, hclk
 At the end the bench waits until STATUS.IDLE is set and every expected page
 and record has appeared, then reads the counters named in the expected
 results. Each run has a watchdog derived from its stimulus (200 cycles a unit,
-1,500 a flush, the idle and stall cycles, plus 40,000).
+1,500 a flush, 12,000 a settle point, the idle, stall and ``taken`` cycles,
+plus 40,000).
 
 Runs
 ----
@@ -315,12 +354,24 @@ Runs
      - What the bench adds to the case file
    * - workload, alternating, random
      - Prints the cycles per unit figure
-   * - errors, program_fail, superblock, flush, backpressure, long_busy, early_grant
+   * - errors, program_fail, superblock, backpressure, early_grant
      - Nothing beyond the case
+   * - flush
+     - At least one flush must read busy at its first CTRL read
+   * - long_busy
+     - The dies released together are requested in consecutive cycles, the
+       first two cycles after die_busy falls
    * - core_reset
-     - rst_n falls at word 200 of a page with requests outstanding, an AHB read
-       during the reset must get ERROR, a stray grant is offered in the first
-       cycle after release, and a write is cut when both resets assert at once
+     - rst_n falls at word 200 of a page with requests outstanding. A read and
+       a write during the reset must get ERROR. A stray grant is offered in the
+       cycle whose edge releases the core, and a stray grant and a stray
+       die_done in the two cycles after, so STRAY_EVENTS must read 2 at the
+       end. A write to IRQ_ENABLE in the first hclk cycle after release may get
+       OKAY with its effect or ERROR without it, and SEQ_NOW must read 0. For
+       ``reset both`` the write must be cut before its response, and the
+       register must read its reset value in the first hclk cycle after
+       release (unless answered with ERROR), after the core has settled, and
+       200 cycles later
    * - fabric_reset
      - hresetn falls halfway through queued ingress words and an ID read is
        made in the first hclk cycle after release. Byte, halfword, unaligned
@@ -337,6 +388,15 @@ Assertions
   exactly word 511.
 * No die is requested again before its die_done, and no request names a die
   whose die_busy was high two cycles before.
+* A request for die d is never followed by a request for die d in the next
+  cycle.
+* A page that starts with the tail of a unit is requested after the page that
+  holds its head.
+* At a settle point, every record whose pages have been reported has left,
+  except the records of a page whose last unit continues into a page without
+  an outcome.
+* A flush that reads busy sets IRQ_STATUS.FLUSH_DONE, which the bench then
+  clears.
 * Every record leaves after each page holding its unit was reported done.
 * rec_data holds while rec_valid waits for rec_ready, and ingress_ready,
   prog_valid, slot_req_valid and rec_valid are low during a core reset.
@@ -351,10 +411,8 @@ units sent. The alternating and random runs print the same figure with their
 name as prefix. Every run prints ``FIGURE grant_to_data_cycles``, the longest
 latency from a grant to the first word of its page.
 
-The bench has been run against the working tree's RTL, and also with
-behavioural stand-ins for gcr_arbiter and gcr_record_queue in place of the
-RTL units. In both builds all twelve runs pass in about 6 s together, with
-the same figures:
+All twelve runs pass against the working tree's RTL, in 4.4 s of simulation
+together (about 15 s for ``signoff run --only lock,design,bench`` with the build).
 
 .. list-table::
    :header-rows: 1
@@ -362,12 +420,90 @@ the same figures:
    * - Figure
      - Value
    * - cycles_per_unit (workload)
-     - 84.4
+     - 84.6
    * - alternating_cycles_per_unit
-     - 93.1
+     - 93.2
    * - random_cycles_per_unit
-     - 73.1
+     - 73.3
    * - grant_to_data_cycles (every run)
      - 6
 
-The workload figure misses the 66 cycles a unit of full load.
+The workload figure misses the 66 cycles a unit of full load. A probe of the
+ports in a scratch copy of the bench sorted the 29,797 stall cycles of the
+workload (ingress_valid high, ingress_ready low). In all but 467 of them two
+closed pages were waiting and the next unit needed a third buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Waiting pages wait for
+     - Program port
+     - Cycles
+     - Share
+   * - a die still programming an earlier page of another stream
+     - idle
+     - 13,094
+     - 44%
+   * - the program port (all requested, transfer running)
+     - busy
+     - 9,474
+     - 32%
+   * - a die still programming an earlier page, and the port
+     - busy
+     - 6,689
+     - 22%
+   * - nothing (one closed page, a buffer free)
+     - either
+     - 467
+     - 2%
+   * - request and grant latency
+     - idle
+     - 73
+     - 0%
+
+A stream's younger pages cannot go ahead of a page that waits for its die,
+because almost every page starts with the tail of the previous page's last
+unit. The 2,000-cycle program time and the start dies 0, 4, 8 and 12 make
+streams meet on a die within one program time. No stall waited for record
+room, because rec_ready stays high in the workload.
+
+Mutants
+-------
+
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
+control logic. We ran it four times while the checks above were added, and
+the RTL changed between the runs, so a few mutants of the draw changed too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+   * - before the checks above
+     - 23
+     - 17
+   * - with the checks above, last run
+     - 27
+     - 18, and 1 proved equivalent
+
+The new checks caught a stream that kept a stale block at its second
+superblock end (stream 2 in the superblock run), a FLUSH bit that never read
+busy (flush run), a page stream overwritten at every allocation (the request
+time after a hold ends in the long_busy run) and a flush that let the next unit
+of its stream in before the pad (``flush_behind`` in the flush run). These
+survived the last run:
+
+* A descriptor-table read-valid register without its reset. It clears in the
+  first cycle of any reset, and every reset lasts longer.
+* The descriptor SRAM enabled in every cycle, which only adds reads that
+  nothing captures.
+* One bit of the record queue's successor match stuck at 1 in its valid
+  flag.
+* Control: a unit stamp captured at every word (the stamp reaches no port),
+  and a flush decision of stream 3 that ignores whether it holds a buffer.
+
+Earlier draws also left a leaked buffer after a CRC failure on a crossing unit
+of stream 1, which the pool check of the errors run did not see, and a pool
+bound bit that delays a request by one cycle after its page is bound, which no
+port timing in the interface note fixes.

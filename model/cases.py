@@ -85,6 +85,9 @@ class Case:
     def idle(self, cycles):
         self.emit("idle %d" % cycles)
 
+    def settle(self):
+        self.emit("settle")
+
     def end(self):
         self.emit("end")
 
@@ -125,10 +128,12 @@ class Case:
         assert self.model.classify(stamp) == stream
         return stamp
 
-    def unit(self, stream, kind="good", word=None):
+    def unit(self, stream, kind="good", word=None, behind=False):
         """Sends one unit of class stream and returns whether it crossed a page end."""
         crossing = crosses(self.fill(stream))
-        if word is not None:
+        if word is not None and behind:
+            self.emit("flush_behind %d" % word)
+        elif word is not None:
             self.flush_during(word)
         lba = self.dice.bits(32)
         self.emit("unit %08x %08x %08x %s" % (lba, self.stamp(stream), self.dice.bits(32), kind))
@@ -259,6 +264,16 @@ def errors():
     case.unit(3, "crc")
     case.run_of(3, 9)
 
+    case.comment("every die busy while two pages close, so all six buffers are in use")
+    case.settle()
+    assert all(case.fill(stream) for stream in range(STREAMS))
+    for die in range(gm.DIES):
+        case.emit("channel busy %d 8000" % die)
+    for stream in (0, 2):
+        case.fill_to_cross(stream)
+        assert case.unit(stream)
+    case.emit("taken 4000")
+
     case.comment("errors first in an empty page")
     case.flush()
     for stream in range(STREAMS):
@@ -290,6 +305,15 @@ def program_fail_units(case, failing):
     case.flush()
     case.runs(100, shortest=4, longest=12)
     case.flush()
+
+    case.comment("stream 2 goes quiet after a split unit, and its tail-only page is flushed")
+    case.settle()
+    case.fill_to_cross(2)
+    assert case.unit(2)
+    case.runs(60, classes=(0, 1, 3), shortest=4, longest=12)
+    case.settle()
+    case.flush()
+    case.settle()
     case.end()
 
 
@@ -308,12 +332,15 @@ def program_fail():
     both = split_page(3, 1)
     flushed = [page for page in pages.values()
                if page.stream == 2 and page.reason == "flush" and page.offset == 0 and page.units]
+    tail_only = trial.stream(2).bound[-1]
+    assert tail_only.offset and not tail_only.units and tail_only.reason == "flush"
     failing = [head.address, tail.address, both.address,
-               pages[(3, both.sequence + 1)].address, flushed[0].address]
+               pages[(3, both.sequence + 1)].address, flushed[0].address, tail_only.address]
 
     case = Case("program_fail", 5)
     program_fail_units(case, failing)
     assert sum(page.failed for page in case.model.pages()) == len(failing)
+    assert case.model.settles[-1][1]["PROGRAM_FAIL_ADDR"] == tail_only.address
     return case
 
 
@@ -349,11 +376,25 @@ def superblock():
     case.idle(300)
     case.reg(0x084 + 8 * 1, case.block_value(1, 9))
     case.run_of(1, 10)
+
+    case.comment("stream 2 to the end of its second superblock with nothing queued")
+    while case.stream(2).sequence < 2 * superblock_pages:
+        for _ in range(case.dice.between(4, 24)):
+            if case.stream(2).sequence < 2 * superblock_pages:
+                case.unit(2)
+        case.run_of(case.dice.choice([0, 1, 3]), case.dice.between(4, 12))
+    case.fill_to_cross(2)
+    case.unit(2)
+    waiting = case.events("waiting")
+    assert waiting and waiting[-1][0] == 2
+    case.idle(300)
+    case.reg(0x084 + 8 * 2, case.block_value(2, 13))
+    case.run_of(2, 10)
     case.runs(40)
     case.flush()
     case.end()
 
-    for stream, switches in ((0, 1), (1, 2)):
+    for stream, switches in ((0, 1), (1, 2), (2, 2)):
         ends = [event for event in case.closes(stream, "superblock")]
         assert len(ends) >= switches
         lasts = [page for page in case.stream(stream).bound if page.position == superblock_pages - 1]
@@ -379,6 +420,10 @@ def flush():
     case.comment("flush during a unit inside a page")
     case.run_of(0, 2)
     case.unit(0, word=4)
+    case.comment("flush during a unit with the next unit of its stream right behind it")
+    case.run_of(0, 2)
+    case.unit(0, word=5, behind=True)
+    case.run_of(0, 3)
     case.comment("flush during a failing unit that would cross")
     case.fill_to_cross(1)
     assert case.unit(1, "crc", word=6)
@@ -390,6 +435,8 @@ def flush():
     start = case.stream(0).sequence
     while case.stream(0).sequence < start + 41:
         case.unit(0)
+    case.comment("stream 0 records leave while the split record of stream 3 waits")
+    case.settle()
     case.flush()
     case.runs(60)
     case.flush()
@@ -424,20 +471,23 @@ def backpressure():
 def long_busy():
     case = Case("long_busy", 9)
     case.setup()
-    case.comment("die 2 holds stream 0 page 2 while its younger pages go ahead")
-    case.emit("channel busy 2 20000")
+    case.comment("dies 2 to 4 hold stream 0 pages 2 to 4 while its younger pages go ahead")
+    for die in (2, 3, 4):
+        case.emit("channel hold %d 20000" % die)
     while case.stream(0).sequence < 2:
         case.unit(0)
-    case.run_of(0, 3)
-    case.comment("page 2 ends unsplit, so page 3 does not wait for its request")
-    case.flush()
+    case.comment("pages 2 to 4 end unsplit, so none waits for another's request")
+    for _ in range(3):
+        case.run_of(0, 3)
+        case.flush()
     case.run_of(0, 80)
     case.comment("other streams")
     case.runs(60, classes=(1, 2))
     case.flush()
     case.end()
-    page = case.stream(0).bound[2]
-    assert page.address >> 28 == 2 and page.reason == "flush" and not page.split
+    for die in (2, 3, 4):
+        page = case.stream(0).bound[die]
+        assert page.address >> 28 == die and page.reason == "flush" and not page.split
     assert len(case.stream(0).bound) > 10
     return case
 
@@ -457,6 +507,11 @@ def early_grant():
 
 def core_reset():
     case = Case("core_reset", 11)
+    case.setup()
+    case.comment("write to NEXT_BLOCK[2] pending when both resets assert")
+    for index in range(16):
+        case.unit(index % STREAMS)
+    case.emit("reset both 20 %03x %x" % (0x084 + 8 * 2, case.block_value(2, 9)))
     case.setup()
     case.comment("every stream crosses within four units, then reset in mid-transfer")
     for index in range(32):

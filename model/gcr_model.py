@@ -117,8 +117,10 @@ def parse_stimulus(text):
         fields = line.split(" ")
         name, arguments = fields[0], fields[1:]
         shapes = {
-            "reg": 2, "unit": 4, "flush": 0, "flush_during": 1, "fail": 1,
-            "idle": 1, "channel": None, "mapper": 2, "reset": 2, "end": 0,
+            "reg": 2, "unit": 4, "flush": 0, "flush_during": 1, "flush_behind": 1,
+            "fail": 1,
+            "idle": 1, "channel": None, "mapper": 2, "reset": None, "settle": 0, "taken": 1,
+            "end": 0,
         }
         if name not in shapes:
             raise CaseError("line %d: unknown command %r" % (line_number, name))
@@ -131,17 +133,17 @@ def parse_stimulus(text):
             lba, stamp, seed = (hex32(field, line_number) for field in arguments[:3])
             parse_kind(arguments[3])
             command = (name, lba, stamp, seed, arguments[3])
-        elif name == "flush_during":
+        elif name in ("flush_during", "flush_behind"):
             word = number(arguments[0], 10, line_number)
             if word > 20:
-                raise CaseError("line %d: flush_during word above 20" % line_number)
+                raise CaseError("line %d: %s word above 20" % (line_number, name))
             command = (name, word)
         elif name == "fail":
             address = hex32(arguments[0], line_number)
             if address & 0x1FF:
                 raise CaseError("line %d: fail address has an offset" % line_number)
             command = (name, address)
-        elif name == "idle":
+        elif name in ("idle", "taken"):
             command = (name, number(arguments[0], 10, line_number))
         elif name == "channel":
             command = parse_channel(arguments, line_number)
@@ -153,9 +155,7 @@ def parse_stimulus(text):
             else:
                 raise CaseError("line %d: unknown mapper knob" % line_number)
         elif name == "reset":
-            if arguments[0] not in ("core", "fabric"):
-                raise CaseError("line %d: reset core or reset fabric" % line_number)
-            command = (name, arguments[0], number(arguments[1], 10, line_number))
+            command = parse_reset(arguments, line_number)
         else:
             command = (name,)
         if name == "end":
@@ -169,12 +169,24 @@ def parse_stimulus(text):
 def parse_channel(arguments, line_number):
     if len(arguments) == 2 and arguments[0] in ("grant_lead", "program_cycles"):
         return ("channel", arguments[0], number(arguments[1], 10, line_number))
-    if len(arguments) == 3 and arguments[0] == "busy":
+    if len(arguments) == 3 and arguments[0] in ("busy", "hold"):
         die = number(arguments[1], 10, line_number)
         if die >= DIES:
             raise CaseError("line %d: die above 15" % line_number)
-        return ("channel", "busy", die, number(arguments[2], 10, line_number))
+        return ("channel", arguments[0], die, number(arguments[2], 10, line_number))
     raise CaseError("line %d: unknown channel knob" % line_number)
+
+
+def parse_reset(arguments, line_number):
+    if len(arguments) == 2 and arguments[0] in ("core", "fabric"):
+        return ("reset", arguments[0], number(arguments[1], 10, line_number))
+    if len(arguments) == 4 and arguments[0] == "both":
+        address = hex32(arguments[2], line_number)
+        if address & 3 or address >= ADDRESS_SPACE:
+            raise CaseError("line %d: reset both needs a word address" % line_number)
+        return ("reset", "both", number(arguments[1], 10, line_number), address,
+                hex32(arguments[3], line_number))
+    raise CaseError("line %d: reset core N, reset fabric N or reset both N ADDR VALUE" % line_number)
 
 
 # PAGES AND RECORDS
@@ -193,6 +205,8 @@ class Page:
         self.footer = None
         self.address = None
         self.failed = False
+        self.head = None           # page that holds the head of the unit at the start
+        self.successor = None      # page that holds the tail of the last unit
 
 
 class Record:
@@ -253,6 +267,8 @@ class Stream:
                 if taken < len(words):
                     record.pages.append(self.page)
                     self.page.offset = len(words) - taken
+                    self.page.head = record.pages[0]
+                    record.pages[0].successor = self.page
         return record
 
     def flush(self):
@@ -326,6 +342,7 @@ class GcrModel:
         self.events = []
         self.core_resets = 0
         self.flush_after_unit = False
+        self.settles = []          # (epoch, counters) of every settle command
         self.reset_core()
 
     def reset_core(self):
@@ -336,6 +353,8 @@ class GcrModel:
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.records = []
         self.streams = [Stream(self, index) for index in range(self.streams_count)]
+        self.fail_address = 0      # None once two failures may have crossed
+        self.failed_seen = set()
 
     def note(self, *event):
         self.events.append(event)
@@ -429,15 +448,41 @@ class GcrModel:
             return record
         elif name == "flush":
             self.flush()
-        elif name == "flush_during":
+        elif name in ("flush_during", "flush_behind"):
             self.flush_after_unit = True
         elif name == "fail":
             self.failing.add(command[1])
-        elif name == "reset" and command[1] == "core":
+        elif name == "reset" and command[1] in ("core", "both"):
+            # The write pending at a reset both never takes effect.
             self.core_resets += 1
             self.note("reset")
             self.reset_core()
+        elif name == "settle":
+            self.settle()
         return None
+
+    @staticmethod
+    def released(record):
+        # A page whose last unit continues in a page without an outcome holds
+        # all its records.
+        successor = record.pages[0].successor
+        return record.expected() and (successor is None or successor.address is not None)
+
+    def settle(self):
+        # Every page bound before a settle has been programmed, so a single new
+        # failure since the last settle fixes PROGRAM_FAIL_ADDR.
+        failed = [page for page in self.pages() if page.failed and id(page) not in self.failed_seen]
+        if len(failed) == 1:
+            self.fail_address = failed[0].address
+        elif failed:
+            self.fail_address = None
+        self.failed_seen.update(id(page) for page in failed)
+        counters = self.final_counters()
+        counters["RECORDS_OUT"] = sum(1 for record in self.records if self.released(record)) & MASK32
+        counters.pop("PROGRAM_FAIL_ADDR", None)
+        if self.fail_address is not None:
+            counters["PROGRAM_FAIL_ADDR"] = self.fail_address
+        self.settles.append((self.core_resets, counters))
 
     def run(self, text):
         for line_number, command in parse_stimulus(text):
@@ -472,12 +517,20 @@ class GcrModel:
     def expect_lines(self):
         lines = []
         for page in self.pages():
-            lines.append("page %08x %x %d %08x" % (page.address, page.stream, page.fill, page.footer))
+            line = "page %08x %x %d %08x %d" % (page.address, page.stream, page.fill, page.footer,
+                                                page.successor is not None)
+            if page.head is not None:
+                line += " %08x" % page.head.address
+            lines.append(line)
         for record in self.expected_records():
             holders = " ".join("%08x" % page.address for page in record.pages)
             lines.append("record %08x %08x %s" % (record.lba, record.address, holders))
         for name, value in self.final_counters().items():
             lines.append("count %s %x" % (name, value))
+        for index, (epoch, counters) in enumerate(self.settles, 1):
+            if epoch == self.core_resets:
+                for name, value in counters.items():
+                    lines.append("settle %d %s %x" % (index, name, value))
         lines.append("end")
         return lines
 

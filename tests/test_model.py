@@ -137,7 +137,7 @@ def test_flush_pad_and_footer():
     assert page.words[66:] == [PAD] * 446
     data = b"".join(word.to_bytes(8, "little") for word in words_of(0)) + b"\xff" * (446 * 8)
     assert page.footer == bitwise_crc32(data)
-    assert result.expect_lines()[0] == "page 01000000 0 66 %08x" % page.footer
+    assert result.expect_lines()[0] == "page 01000000 0 66 %08x 0" % page.footer
 
 
 def test_superblock_end_padding():
@@ -204,3 +204,40 @@ def test_check_finds_a_changed_file(tmp_path):
     result = subprocess.run([sys.executable, str(REPOSITORY / "model" / "cases.py"), "--check",
                              "--cases", str(tmp_path / "cases")], capture_output=True, text=True)
     assert result.returncode != 0 and "differs errors.expect" in result.stdout
+
+
+# SETTLE POINTS AND RESETS
+
+def test_settle_holds_records_of_a_page_waiting_for_its_tail():
+    result = model(*units(8), "settle", "flush", "settle")
+    first, second = result.settles
+    assert first[1]["RECORDS_OUT"] == 0 and first[1]["PAGES_SENT"] == 1
+    assert second[1]["RECORDS_OUT"] == 8 and second[1]["PAGES_SENT"] == 2
+    lines = result.expect_lines()
+    assert lines[0].startswith("page 01000000 0 512 ") and lines[0].endswith(" 1")
+    assert lines[1].endswith(" 0 01000000")
+    assert "settle 1 RECORDS_OUT 0" in lines and "settle 2 RECORDS_OUT 8" in lines
+
+
+def test_settle_gives_the_address_of_a_single_new_failure():
+    result = model("fail 11000000", *units(8), "settle", "flush", "settle")
+    first, second = result.settles
+    assert first[1]["PROGRAM_FAIL_ADDR"] == 0
+    assert second[1]["PROGRAM_FAIL_ADDR"] == 0x11000000
+    assert second[1]["RECORDS_OUT"] == 7
+
+
+def test_reset_both_drops_the_pending_write():
+    result = model(*units(2), "reset both 20 094 90142", "reg 014 %x" % SEQ_NOW, "reg 09c 160",
+                   *units(1, "good", 9), "flush")
+    assert result.core_resets == 1
+    assert result.streams[2].current is None and result.streams[2].queued is None
+    assert [page.stream for page in result.pages()] == [3]
+    with pytest.raises(gm.CaseError):
+        gm.parse_stimulus("reset both 20 095 1\nend\n")
+
+
+def test_bench_only_commands_leave_the_model_alone():
+    plain = model(*units(3), *units(1, "good", 3), "flush")
+    marked = model("channel hold 2 100", *units(3), "flush_behind 5", *units(1, "good", 3), "taken 400")
+    assert marked.expect_lines() == plain.expect_lines()

@@ -15,18 +15,26 @@ of each unit, and computes the class from SEQ_NOW and THRESHOLD once word 1 is
 in. Words 0 and 1 are held until the class is known, so the packers see every
 word of a unit with its class.
 
-* word_valid, word_data, word_index (0 to 65) and word_class are offered to all
-  packers. The packer with STREAM equal to word_class takes the word in a cycle
-  where its ready is high. ready depends only on packer registers.
-* unit_lba and unit_stamp hold the unit's header from its word 0 until its last
-  word is taken.
-* The unit CRC runs at 64 bits a cycle on the input side, so the verdict is known
-  before word 65 reaches the packers. verdict_valid is high together with word
-  65 (verdict_good high only for a correct CRC and a correct length), or alone
-  with word_valid low for a unit that ended early after at least one word was
-  offered. verdict_class is the unit's class.
+* word_data and word_index (0 to 65) go to all packers, with one word_valid
+  bit per stream, decoded from the class into a register. The packer of that
+  stream takes the word in a cycle where its ready is high. ready is a packer
+  register.
+* unit_lba and unit_stamp hold the unit's header from the cycle its word 0
+  leaves stage 2 until the next unit's word 0 does, which is long after the
+  packer has written the descriptor at word 1.
+* Stage 2 moves on only while the skid entry behind the output stage is empty.
+  The packers' ready therefore reaches the output stage and the skid entry,
+  and nothing before them.
+* The unit CRC runs at 64 bits a cycle on the input side. The final CRC is
+  compared with the header's field in the cycle after the last word has left
+  the front, while that word waits in stage 1, so the verdict is known before
+  word 65 reaches the packers. verdict_valid, again one bit per stream,
+  is high together with word 65 (verdict_good high only for a correct CRC and a
+  correct length), or alone with word_valid low for a unit that ended early
+  after at least one word was offered.
 * event_unit, event_crc_error and event_frame_error are one-cycle pulses, one
-  per unit.
+  per unit. event_unit and event_crc_error come one cycle after the last word
+  has left the front.
 * A FLUSH write (flush_request from gcr_regs) marks every word that ingress
   holds at that moment, including a word taken in the same cycle. flush_release
   goes to the packers once the last marked word has been taken or dropped, and
@@ -46,8 +54,15 @@ to bind.
 
 * A word taken at pointer p is written to the buffer at address p. Word 1 of a
   unit also writes the descriptor {stamp, lba} at index {buffer, slot}.
-* At pointer 512 the packer asks the pool for a buffer (alloc_request) and
-  continues at pointer 0 of the granted one. Without a free buffer ready falls.
+* From pointer 510 the packer asks the pool for the next buffer
+  (alloc_request), two words early because the grant comes a cycle after the
+  request. At pointer 512 it continues at pointer 0 of the granted buffer.
+  Without a free buffer ready falls.
+* ready and alloc_request are registers computed from the next state.
+  superblock_last is a register as well, so a PAGES_PER_BLOCK write reaches
+  the packers one cycle after gcr_regs.
+* The word that fills a page restarts the footer CRC, and the full page's CRC
+  is held until the unit's verdict, which closes the page as split.
 * A verdict applies to the unit in flight. Good: a page that the unit filled is
   closed (close_fire) with split set when the unit continued past word 511.
   Bad: the pointer, slot count and CRC return to the checkpoint, and a buffer
@@ -61,6 +76,11 @@ to bind.
 * Closed pages are bound in order. The packer keeps the closed, unbound buffers
   of its stream in order and binds the oldest whenever it has a current block
   (bind_fire with the address).
+* The page sequence number, the fill position and the bind queue advance in the
+  cycle of close_fire, one cycle after the verdict or pad step that closed the
+  page. An OPEN_BLOCK write reaches the fill position one cycle late as well, to
+  keep its order with a close. A page that has just closed has its pointer
+  below the last fit, so the late superblock_last cannot start a pad.
 * close_offset is the number of words of a split unit at the start of the page,
   close_count the units that start in it, close_fill the words before the pad.
 
@@ -69,7 +89,14 @@ Pool
 
 gcr_pool holds the free list and, for each buffer, its state (free, filling,
 full, claimed, sending) and page fields. It grants one alloc_request per cycle,
-lowest stream first, with the lowest free buffer, in the same cycle.
+lowest stream first, with the lowest free buffer. alloc_grant and alloc_buffer
+are registers, so the grant comes in the cycle after the request, and a stream
+whose grant shows in a cycle is left out of that cycle's decision.
+
+Closes, binds and requests are registered in the pool, with the buffer
+decoded, before they change a page. A page therefore turns full, bound or
+claimed one cycle after close_fire, bind_fire or request_fire. The arbiter
+cannot request a page twice meanwhile, because its die is already claimed.
 
 page_ready[b] is high for a full page with a bound address whose predecessor in
 the stream is not a split page still waiting for its request. A page that begins
@@ -83,24 +110,40 @@ Arbiter
 gcr_arbiter registers die_busy, the grant and die_done inputs beside the east
 pins and drives slot_req_valid and slot_req_addr from registers.
 
-* request_fire and request_buffer are the decision of the current cycle. On the
-  edge that ends it, slot_req_valid and slot_req_addr take the request, the pool
-  marks the page claimed, the claim table sets claimed[d] with the buffer, and
-  the record queue allocates a group. The next decision sees all of that.
+* request_fire and the one-hot request_select are the decision of the current
+  cycle. On the edge that ends it, slot_req_valid and slot_req_addr take the
+  request, the claim table sets claimed[d], the page is marked as waiting for
+  its grant (claim_wait), and the record queue counts the group in
+  group_available. The next decision sees all of that. The pool and the record
+  queue's table follow one cycle later.
+* A grant finds its page as the waiting page whose copied die matches. A
+  claimed page keeps its address until it has been sent, so the copy stays
+  valid.
 * A page is eligible when page_ready is high, die_busy[d] (registered) is low,
-  claimed[d] is clear and group_available is high. The round-robin pointer
-  moves past the stream that was served. Within the stream the lowest page
+  claimed[d] is clear and group_available is high. die_busy and the next
+  claims are ORed into one register per die (die_blocked), one gate from the
+  pin. page_ready and the page's die are copied into arbiter registers one
+  cycle after the pool. The claim loop therefore starts from local registers.
+  A page that was just requested can still show ready in the copy, but its die
+  is claimed from the edge of the request.
+* The round-robin pointer moves past the stream that was served. Within the stream the lowest page
   sequence number wins. We compare two pages of a stream by the sign of the
   8-bit difference of their sequence numbers, which is exact across the wrap
   because a stream never has more than STREAMS + 2 pages in the pool.
-* A registered grant for a claimed, ungranted die gives grant_fire with the
-  claim's buffer and die in the cycle after the grant's input edge. A
-  registered die_done for a granted claim gives done_fire and clears the claim.
+* Both orders are folded into a matrix from registers, beats[i][j], set when
+  page i goes ahead of page j. A page wins when it is eligible and no eligible
+  page beats it, so the claim loop holds only the die lookup, one AND-OR and
+  the claim decoder.
+* slot_gnt_die is also decoded one-hot into registers beside the pins. A
+  registered grant for a claimed, ungranted die gives grant_fire with the
+  claim's buffer (also one-hot as grant_select) and die in the cycle after the
+  grant's input edge. A registered die_done for a granted claim gives
+  done_fire and clears the claim.
   Everything else is stray (event_stray).
 * The claim table already holds a claim in the cycle of its request and in the
   cycle after, but a grant sampled in either of them came before or with the
-  request. Such a grant is stray. The arbiter finds it by comparing the grant's
-  die with slot_req_addr and with the request of the previous cycle.
+  request. Such a grant is stray. The arbiter finds it from the one-hot dies of
+  the request on slot_req_addr and of the request before it.
 * A stray grant and a stray die_done can come in one cycle. The second goes
   into a two-bit backlog and is reported in the next cycle, so STRAY_EVENTS
   counts both.
@@ -109,17 +152,19 @@ Transfer engine and read path
 -----------------------------
 
 gcr_transfer starts a page at grant_fire when idle, or holds one grant while a
-page runs. It drives buffer_read and buffer_raddr combinationally at the start,
-so the page buffer's command register loads the read on the next edge.
+page runs. It drives buffer_read combinationally from grant_select at the
+start, so the page buffer's command register loads the read on the next edge.
+buffer_raddr is the read counter, which is zero whenever no page runs.
 
 * Edge 1 registers the grant, edge 2 loads the buffer's command register, edge 3
   is the SRAM read, edge 4 loads the capture register and edge 5 the prog_data
   register. Word 0 of a page is on prog_data in the fifth cycle after the grant.
 * A held grant starts so that its word 0 follows the running page's word 511
   without a gap, or at grant plus five, whichever is later.
-* The engine copies the page's fill and footer at the start, marks the buffer
-  sending (send_start), and frees it (send_done) when the last read has been
-  issued.
+* At the start the engine only looks up whether the page is empty. It copies
+  the page's fill and footer in the next cycle from the registered select,
+  marks the buffer sending (send_start) in that cycle too, and frees it
+  (send_done) when the last read has been issued.
 * mux_select, mux_valid, mux_pad, mux_last and mux_footer are aligned with the
   capture registers. Words at or past the fill are replaced by pad words.
 
@@ -152,38 +197,44 @@ gcr_record_queue holds 32 group entries. Entry g owns records 8g to 8g+7 of
 the two record SRAMs, u_sram_lba (logical address) and u_sram_addr (physical
 address).
 
-* At request_fire the lowest free entry, found from registers, is marked used.
-  group_available is a register that already counts that allocation on the
-  same edge. The entry's stream, sequence number, count and split bit are
-  written from the registered request one cycle later, and the die's entry
-  number and page address go into a 16-entry table for the grant and the
-  die_done.
+* The entry for the next request is kept in a register, found from the used
+  bits and, after a request, with that entry left out. At request_fire it is
+  marked used. group_available is a register that already counts that
+  allocation on the same edge. One cycle later the page's fields are copied
+  from the pool, and one cycle after that the entry's stream, sequence number,
+  count and split bit are written, and the die's entry number and page address
+  go into a 16-entry table for the grant and the die_done.
 * A page with a non-zero offset is linked to the entry of its stream with the
   previous sequence number that is split and still waits for its successor.
-  The search over the 32 entries runs one cycle after the entry is written.
-  The link is first used at the page's die_done, which is far later.
-* At grant_fire the page's buffer, count, offset and address go into a hold
-  register, and the builder takes them when it is idle. It reads the count
+  The search over the 32 entries runs one cycle after the entry is written,
+  and its match is registered before it is written as the link. The link is
+  first used at the page's die_done, which is far later.
+* The grant is registered, and in the next cycle the page's buffer, count,
+  offset and address go into a hold register. The builder takes them when it
+  is idle. It reads the count
   descriptors, registers the descriptor SRAM output, and writes record k with
   the logical address and the physical address page address plus offset plus
   66k. The hold register is a single entry because grants come at most once
   per transfer time.
-* done_fire marks the die's entry done or failed and writes the same outcome
-  as the successor outcome of a linked predecessor. A failed page raises
-  event_program_fail with its page address in the cycle after done_fire.
+* done_fire marks the die's entry done or failed and, one cycle later, writes
+  the same outcome as the successor outcome of a linked predecessor. A failed
+  page raises event_program_fail with its page address two cycles after
+  done_fire.
 * An entry is ready when its records are built, its own outcome is known and,
   if split, its successor's outcome is known. A die_done that arrives before
   the builder has finished therefore waits for it. The whole entry waits for
   the successor, including the records of units that lie wholly in the page.
 * The ready vector is registered. The lowest ready entry is picked with a
-  one-level find-first, and in the next cycle it either starts sending or,
-  when it has no record to send (failed, or nothing left after a failed
-  successor), is freed. A done entry sends its records in slot order, the last
+  one-level find-first, its record count is registered in the next cycle, and
+  in the cycle after that it either starts sending or, when it has no record
+  to send (failed, or nothing left after a failed successor), is freed. A done entry sends its records in slot order, the last
   one only if the successor is done.
 * A record read passes the SRAM read register, the macro, a capture register
   and the output register. At most two records are in that path and the skid
   entry together, because the SRAM read cannot be stalled. This gives two
   records in five cycles, well above the record rate of one page per transfer.
+* rec_ready only selects between holding the output register and loading the
+  next record, which is prepared from the skid and capture registers.
 * An entry is freed in the cycle after its last record is taken. idle is high
   when every entry is free.
 

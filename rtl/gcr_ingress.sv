@@ -18,16 +18,14 @@ module gcr_ingress
   output logic                         flush_waiting,
   output logic                         flush_release,
 
-  output logic                         word_valid,
+  output logic [STREAMS-1:0]           word_valid,
   output logic [63:0]                  word_data,
   output logic [6:0]                   word_index,
-  output logic [STREAM_BITS-1:0]       word_class,
   output logic [31:0]                  unit_lba,
   output logic [31:0]                  unit_stamp,
   input  logic [STREAMS-1:0]           packer_ready,
-  output logic                         verdict_valid,
+  output logic [STREAMS-1:0]           verdict_valid,
   output logic                         verdict_good,
-  output logic [STREAM_BITS-1:0]       verdict_class,
 
   output logic                         event_unit,
   output logic                         event_crc_error,
@@ -91,11 +89,8 @@ module gcr_ingress
   // SEQ_NOW and THRESHOLD belong to the unit whose word 1 is taken at the
   // port, so they are copied there rather than when the word is used.
   logic [1:0]                  port_count;
-  logic                        port_word1;
   logic [31:0]                 seq_sample;
   logic [STREAMS-2:0][31:0]    threshold_sample;
-
-  assign port_word1 = push & (port_count == 2'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,8 +104,10 @@ module gcr_ingress
     end
   end
 
+  // The copy runs in every cycle that waits for word 1, so its last load is
+  // the one on the edge that takes word 1, and the port stays off the enable.
   always_ff @(posedge clk) begin
-    if (port_word1) begin
+    if (port_count == 2'd1) begin
       seq_sample <= seq_now;
       threshold_sample <= threshold;
     end
@@ -150,8 +147,10 @@ module gcr_ingress
   assign crc_base = front_index0 ? CRC_INIT : crc_q;
   assign crc_data = front_index1 ? {32'd0, head_data[31:0]} : head_data;
   assign crc_next = crc32_step64(crc_base, crc_data);
-  assign crc_match = (~crc_next == crc_field_q);
-  assign front_good = head_last & crc_match;
+  // The final CRC is compared in the cycle after the last word has left the
+  // front, from crc_q, while that word waits in stage 1. front_good only
+  // checks the length.
+  assign front_good = head_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,22 +176,11 @@ module gcr_ingress
     end
   end
 
+  // Word 1 is loaded while it waits at the front as well, which keeps the
+  // stall logic off these enables. Nothing reads them before word 1 has left.
   always_ff @(posedge clk) begin
-    if (pop & front_word & front_index1) begin
+    if (front_word & front_index1) begin
       crc_field_q <= head_data[63:32];
-    end
-  end
-
-  // EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_unit <= 1'b0;
-      event_crc_error <= 1'b0;
-      event_frame_error <= 1'b0;
-    end else begin
-      event_unit <= pop & front_word & front_final & front_good;
-      event_crc_error <= pop & front_word & front_final & head_last & ~crc_match;
-      event_frame_error <= pop & front_word & (front_early_end | (front_final & ~head_last));
     end
   end
 
@@ -213,7 +201,7 @@ module gcr_ingress
   assign drop_set = pop & front_word & front_index1 & head_last;
 
   always_ff @(posedge clk) begin
-    if (header_set) begin
+    if (front_word & front_index1) begin
       age_q <= seq_sample - head_data[31:0];
     end
   end
@@ -275,13 +263,43 @@ module gcr_ingress
       s1_old <= entry_old[read_slot] | flush_request;
       s1_index <= index_q;
     end else begin
+      s1_good <= s1_good_now;
       s1_old <= s1_old | flush_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop & front_pass) begin
+    if (s1_free) begin
       s1_data <= head_data;
+    end
+  end
+
+  // CRC CHECK
+  logic check_pending;                // last word in stage 1, crc_q is final
+  logic s1_good_now;
+
+  assign crc_match = (~crc_q == crc_field_q);
+  assign s1_good_now = check_pending ? (s1_good & crc_match) : s1_good;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_pending <= 1'b0;
+    end else begin
+      check_pending <= pop & front_word & front_final;
+    end
+  end
+
+  // EVENTS
+  // Unit and CRC events come one cycle later than the frame event.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_unit <= 1'b0;
+      event_crc_error <= 1'b0;
+      event_frame_error <= 1'b0;
+    end else begin
+      event_unit <= check_pending & s1_good & crc_match;
+      event_crc_error <= check_pending & s1_good & ~crc_match;
+      event_frame_error <= pop & front_word & (front_early_end | (front_final & ~head_last));
     end
   end
 
@@ -292,13 +310,15 @@ module gcr_ingress
   logic         s2_good;
   logic         s2_old;
   logic [6:0]   s2_index;
+  logic         s2_first;           // word 0 of a unit
   logic [63:0]  s2_data;
-  logic         out_free;
+  logic         skid_valid;
+  logic         skid_empty;         // copy of ~skid_valid for the stall logic
 
-  assign s2_word0 = s2_valid & s2_word & (s2_index == 7'd0);
+  assign s2_word0 = s2_valid & s2_first;
   assign s2_hold = s2_word0 & ~header_q;
   assign s2_drop = s2_hold & drop_q;
-  assign s2_move = s2_valid & ~s2_hold & out_free;
+  assign s2_move = s2_valid & ~s2_hold & skid_empty;
   assign s2_free = ~s2_valid | s2_move | s2_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,13 +329,15 @@ module gcr_ingress
       s2_good <= 1'b0;
       s2_old <= 1'b0;
       s2_index <= '0;
+      s2_first <= 1'b0;
     end else if (s2_free) begin
       s2_valid <= s1_valid;
       s2_word <= s1_word;
       s2_verdict <= s1_verdict;
-      s2_good <= s1_good;
+      s2_good <= s1_good_now;
       s2_old <= s1_old | flush_request;
       s2_index <= s1_index;
+      s2_first <= s1_word & (s1_index == 7'd0);
     end else begin
       s2_old <= s2_old | flush_request;
     end
@@ -327,59 +349,121 @@ module gcr_ingress
     end
   end
 
-  // OUTPUT STAGE
+  // OUTPUT STAGE AND SKID ENTRY
+  // Stage 2 moves on when the skid entry is empty, so the packers' ready
+  // stops at the output stage and the skid entry. skid_empty is kept as a
+  // register of its own, so that the 64 data selects of skid_valid stay off
+  // the stall logic. A word that leaves stage 2
+  // while the output stage stalls waits in the skid entry. The word and
+  // verdict strobes are kept one per stream, so that a packer sees its own in
+  // a register.
   logic                    out_valid;
   logic                    out_word;
-  logic                    out_verdict;
   logic                    out_good;
   logic                    out_old;
   logic [6:0]              out_index;
   logic [63:0]             out_data;
-  logic [STREAM_BITS-1:0]  out_class;
+  logic [STREAMS-1:0]      out_word_stream;
+  logic [STREAMS-1:0]      out_verdict_stream;
   logic                    out_taken;
-  logic                    class_ready;
+  logic                    out_free;
+
+  logic                    skid_word;
+  logic                    skid_good;
+  logic                    skid_old;
+  logic [6:0]              skid_index;
+  logic [63:0]             skid_data;
+  logic [STREAMS-1:0]      skid_word_stream;
+  logic [STREAMS-1:0]      skid_verdict_stream;
+
+  logic [STREAM_BITS-1:0]  unit_class;           // class of the unit leaving stage 2
+  logic [STREAM_BITS-1:0]  move_class;
+  logic [STREAMS-1:0]      move_word_stream;
+  logic [STREAMS-1:0]      move_verdict_stream;
+
+  assign out_taken = out_valid & (~out_word | |(out_word_stream & packer_ready));
+  assign out_free = ~out_valid | out_taken;
+  assign move_class = s2_word0 ? age_class : unit_class;
 
   always_comb begin
-    class_ready = 1'b0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (out_class == STREAM_BITS'(stream)) begin
-        class_ready = packer_ready[stream];
-      end
+      move_word_stream[stream] = s2_move & s2_word & (move_class == STREAM_BITS'(stream));
+      move_verdict_stream[stream] = s2_move & s2_verdict & (move_class == STREAM_BITS'(stream));
     end
   end
 
-  assign out_taken = out_valid & (~out_word | class_ready);
-  assign out_free = ~out_valid | out_taken;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_class <= '0;
+    end else if (s2_move & s2_word0) begin
+      unit_class <= age_class;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_word <= 1'b0;
-      out_verdict <= 1'b0;
       out_good <= 1'b0;
       out_old <= 1'b0;
       out_index <= '0;
-      out_class <= '0;
+      out_word_stream <= '0;
+      out_verdict_stream <= '0;
+    end else if (out_free & skid_valid) begin
+      out_valid <= 1'b1;
+      out_word <= skid_word;
+      out_good <= skid_good;
+      out_old <= skid_old | flush_request;
+      out_index <= skid_index;
+      out_word_stream <= skid_word_stream;
+      out_verdict_stream <= skid_verdict_stream;
     end else if (out_free) begin
       out_valid <= s2_move;
       out_word <= s2_word;
-      out_verdict <= s2_verdict;
       out_good <= s2_good;
       out_old <= s2_old | flush_request;
       out_index <= s2_index;
-      if (s2_move & s2_word0) begin
-        out_class <= age_class;
-      end
+      out_word_stream <= move_word_stream;
+      out_verdict_stream <= move_verdict_stream;
     end else begin
       out_old <= out_old | flush_request;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_empty <= 1'b1;
+      skid_word <= 1'b0;
+      skid_good <= 1'b0;
+      skid_old <= 1'b0;
+      skid_index <= '0;
+      skid_word_stream <= '0;
+      skid_verdict_stream <= '0;
+    end else if (skid_valid) begin
+      skid_valid <= ~out_free;
+      skid_empty <= out_free;
+      skid_old <= skid_old | flush_request;
+    end else if (s2_move) begin
+      skid_valid <= ~out_free;
+      skid_empty <= out_free;
+      skid_word <= s2_word;
+      skid_good <= s2_good;
+      skid_old <= s2_old | flush_request;
+      skid_index <= s2_index;
+      skid_word_stream <= move_word_stream;
+      skid_verdict_stream <= move_verdict_stream;
     end
   end
 
   // Word 1 sits in stage 1 whenever word 0 leaves stage 2, because word 0
   // cannot pass before word 1 has set the header.
   always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : s2_data;
+    end
     if (s2_move) begin
-      out_data <= s2_data;
+      skid_data <= s2_data;
     end
     if (s2_move & s2_word0) begin
       unit_lba <= s2_data[31:0];
@@ -398,6 +482,7 @@ module gcr_ingress
                  | ((entry_count == 2'd2) & entry_old[~read_slot])
                  | (s1_valid & s1_old)
                  | (s2_valid & s2_old)
+                 | (skid_valid & skid_old)
                  | (out_valid & out_old);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -411,12 +496,10 @@ module gcr_ingress
   assign flush_waiting = flush_wait;
   assign flush_release = flush_wait & ~any_old;
 
-  assign word_valid = out_valid & out_word;
+  assign word_valid = out_word_stream;
   assign word_data = out_data;
   assign word_index = out_index;
-  assign word_class = out_class;
-  assign verdict_valid = out_valid & out_verdict;
+  assign verdict_valid = out_verdict_stream;
   assign verdict_good = out_good;
-  assign verdict_class = out_class;
 
 endmodule

@@ -1,24 +1,20 @@
 // Page packer of one stream with its footer CRC engine and superblock binding.
 module gcr_packer
   import gcr_pkg::*;
-#(
-  parameter int STREAM = 0
-) (
+(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
 
-  input  logic                   word_valid,
+  input  logic                   word_valid,    // a word of this stream
   input  logic [63:0]            word_data,
   input  logic [6:0]             word_index,
-  input  logic [STREAM_BITS-1:0] word_class,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]            unit_lba,      // descriptor data is joined in gcr_top
   input  logic [31:0]            unit_stamp,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                   verdict_valid,
+  input  logic                   verdict_valid, // a verdict of this stream
   input  logic                   verdict_good,
-  input  logic [STREAM_BITS-1:0] verdict_class,
   output logic                   ready,
 
   input  logic [6:0]             last_page,
@@ -73,11 +69,16 @@ module gcr_packer
   logic                    pad_flush;
   logic [SEQ_BITS-1:0]     page_seq;
   logic [SUPERBLOCK_BITS-1:0] fill_position;
+  logic                    superblock_last;   // fill_position is the last page
+  logic                    page_fills;        // pointer is 511, a word now fills the page
+  logic                    open_fill;         // OPEN_BLOCK write, one cycle late
   logic                    flush_q;
+  logic                    ready_q;
+  logic                    alloc_request_q;
 
   // CRC ENGINE, GATED
   logic [31:0]             crc;
-  logic [31:0]             held_crc;          // footer of the page a unit crossed from
+  logic [31:0]             held_crc;          // footer of the page that filled last
   logic [31:0]             checkpoint_crc;
   logic [FILL_BITS-1:0]    checkpoint_pointer;
   logic [COUNT_BITS-1:0]   checkpoint_slot;
@@ -105,12 +106,10 @@ module gcr_packer
   logic                    close_split_q;
   logic [COUNT_BITS-1:0]   close_count_q;
   logic [OFFSET_BITS-1:0]  close_offset_q;
-  logic [SEQ_BITS-1:0]     close_seq_q;
   logic                    release_fire_q;
   logic [BUFFER_BITS-1:0]  release_buffer_q;
 
   // HANDSHAKE
-  logic                    superblock_last;
   logic                    page_full;
   logic                    page_empty;
   logic                    flush_due;
@@ -121,17 +120,16 @@ module gcr_packer
   logic                    unit_good;
   logic                    unit_bad;
 
-  assign superblock_last = (fill_position >= {last_page, 4'hF});
   assign page_full = pointer[9];
   assign page_empty = (pointer == '0);
   assign flush_due = ~in_unit & flush_q & cur_valid & ~page_empty;
   assign wrap_due = ~in_unit & superblock_last & cur_valid & (pointer > LAST_FIT);
 
-  assign ready = cur_valid & ~pad_active & ~(page_full & ~next_valid) & ~flush_due & ~wrap_due;
+  assign ready = ready_q;
 
-  assign word_mine = word_valid & (word_class == STREAM_BITS'(STREAM));
+  assign word_mine = word_valid;
   assign take = word_mine & ready;
-  assign verdict_mine = verdict_valid & (verdict_class == STREAM_BITS'(STREAM)) & (~word_valid | ready);
+  assign verdict_mine = verdict_valid & (~word_valid | ready);
   assign unit_good = verdict_mine & verdict_good;
   assign unit_bad = verdict_mine & ~verdict_good;
 
@@ -142,11 +140,11 @@ module gcr_packer
   logic                    pad_last;
 
   assign pointer_step = (page_full ? '0 : pointer) + FILL_BITS'(1);
-  assign crc_word = crc32_step64(page_full ? CRC_INIT : crc, word_data);
+  assign crc_word = crc32_step64(crc, word_data);
   assign crc_pad = crc32_step64(crc, PAD_WORD);
-  assign pad_last = pad_active & (pointer == FULL_FILL - FILL_BITS'(1));
+  assign pad_last = pad_active & page_fills;
 
-  assign alloc_request = ~cur_valid | (~next_valid & (pad_active | (pointer >= FULL_FILL - FILL_BITS'(1))));
+  assign alloc_request = alloc_request_q;
 
   // NEXT STATE
   // The block is evaluated in order: allocation, then the word or pad step,
@@ -220,12 +218,17 @@ module gcr_packer
     end
 
     // word
+    // The word that fills a page leaves its footer in held_crc and restarts
+    // the CRC, so the word step never has to choose its seed.
     if (take) begin
       pointer_next = pointer_step;
       crc_next = crc_word;
+      if (page_fills) begin
+        crc_next = CRC_INIT;
+        held_crc_next = crc_word;
+      end
       if (page_full) begin
         crossed_next = 1'b1;
-        held_crc_next = crc;
       end
       if (word_index == 7'd0) begin
         checkpoint_pointer_next = pointer;
@@ -263,22 +266,25 @@ module gcr_packer
         next_valid_next = 1'b0;
       end
     end else if (unit_good) begin
+      // page_fills excludes page_full and crossed, because a crossed unit
+      // has at most 66 words in the next page. The exact fill is tested first
+      // so that page_done does not wait for page_full.
       in_unit_next = 1'b0;
-      if (crossed || page_full) begin
+      if (page_fills) begin
+        page_done = 1'b1;
+        close_now = 1'b1;
+        close_fill_next = FULL_FILL;
+        footer_next = crc_word;
+      end else if (crossed || page_full) begin
         close_now = 1'b1;
         close_split_next = 1'b1;
         close_fill_next = FULL_FILL;
-        footer_next = crossed ? held_crc : crc;
+        footer_next = held_crc;
         cur_buffer_next = next_buffer;
         next_valid_next = 1'b0;
         crossed_next = 1'b0;
         slot_next = '0;
         offset_next = OFFSET_BITS'(pointer_step);
-      end else if (pointer_step == FULL_FILL) begin
-        page_done = 1'b1;
-        close_now = 1'b1;
-        close_fill_next = FULL_FILL;
-        footer_next = crc_word;
       end
     end
 
@@ -313,6 +319,79 @@ module gcr_packer
     end
   end
 
+  // READY AND ALLOCATION REQUEST
+  // Both are registers, computed from the next state, so that ingress and the
+  // pool see them without the packer's own logic in front. The pool grants a
+  // cycle after the request, so the request goes up one word earlier.
+  logic                    superblock_at_end;
+  logic                    superblock_step_at_end;
+  logic                    superblock_last_next;
+  logic                    flush_due_next;
+  logic                    wrap_due_next;
+  logic                    ready_next;
+  logic                    alloc_request_next;
+
+  assign superblock_at_end = (fill_position >= {last_page, 4'hF});
+  assign superblock_step_at_end = (fill_position + SUPERBLOCK_BITS'(1) >= {last_page, 4'hF});
+
+  always_comb begin
+    if (open_fill) begin
+      superblock_last_next = 1'b0;
+    end else if (close_fire_q) begin
+      superblock_last_next = ~superblock_last & superblock_step_at_end;
+    end else begin
+      superblock_last_next = superblock_at_end;
+    end
+  end
+
+  // The pointer's next value is compared per source, from registers, and the
+  // results are selected like pointer_next itself.
+  logic next_nonzero;
+  logic next_beyond_fit;
+  logic next_full;
+  logic next_near_full;
+  logic next_fills;
+
+  always_comb begin
+    if (page_done) begin
+      next_nonzero = 1'b0;
+      next_beyond_fit = 1'b0;
+      next_full = 1'b0;
+      next_near_full = 1'b0;
+      next_fills = 1'b0;
+    end else if (unit_bad) begin
+      next_nonzero = (checkpoint_pointer != '0);
+      next_beyond_fit = (checkpoint_pointer > LAST_FIT);
+      next_full = checkpoint_pointer[9];
+      next_near_full = (checkpoint_pointer >= FULL_FILL - FILL_BITS'(2));
+      next_fills = (checkpoint_pointer == FULL_FILL - FILL_BITS'(1));
+    end else if (pad_active) begin
+      next_nonzero = 1'b1;
+      next_beyond_fit = (pointer >= LAST_FIT);
+      next_full = page_fills;
+      next_near_full = (pointer >= FULL_FILL - FILL_BITS'(3));
+      next_fills = (pointer == FULL_FILL - FILL_BITS'(2));
+    end else if (take) begin
+      next_nonzero = 1'b1;
+      next_beyond_fit = ~page_full & (pointer >= LAST_FIT);
+      next_full = page_fills;
+      next_near_full = ~page_full & (pointer >= FULL_FILL - FILL_BITS'(3));
+      next_fills = (pointer == FULL_FILL - FILL_BITS'(2));
+    end else begin
+      next_nonzero = ~page_empty;
+      next_beyond_fit = (pointer > LAST_FIT);
+      next_full = page_full;
+      next_near_full = (pointer >= FULL_FILL - FILL_BITS'(2));
+      next_fills = page_fills;
+    end
+  end
+
+  assign flush_due_next = ~in_unit_next & flush_next & cur_valid_next & next_nonzero;
+  assign wrap_due_next = ~in_unit_next & superblock_last_next & cur_valid_next & next_beyond_fit;
+  assign ready_next = cur_valid_next & ~pad_active_next & ~(next_full & ~next_valid_next)
+                    & ~flush_due_next & ~wrap_due_next;
+  assign alloc_request_next = ~cur_valid_next | (~next_valid_next & (pad_active_next | next_near_full));
+
   // CONTROL REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -328,6 +407,10 @@ module gcr_packer
       pad_active <= 1'b0;
       pad_flush <= 1'b0;
       flush_q <= 1'b0;
+      superblock_last <= 1'b0;
+      page_fills <= 1'b0;
+      ready_q <= 1'b0;
+      alloc_request_q <= 1'b0;
     end else begin
       cur_valid <= cur_valid_next;
       cur_buffer <= cur_buffer_next;
@@ -341,6 +424,10 @@ module gcr_packer
       pad_active <= pad_active_next;
       pad_flush <= pad_flush_next;
       flush_q <= flush_next;
+      superblock_last <= superblock_last_next;
+      page_fills <= next_fills;
+      ready_q <= ready_next;
+      alloc_request_q <= alloc_request_next;
     end
   end
 
@@ -388,8 +475,6 @@ module gcr_packer
       close_split_q <= 1'b0;
       close_count_q <= '0;
       close_offset_q <= '0;
-      close_seq_q <= '0;
-      page_seq <= '0;
       release_fire_q <= 1'b0;
       release_buffer_q <= '0;
     end else begin
@@ -400,8 +485,6 @@ module gcr_packer
         close_split_q <= close_split_next;
         close_count_q <= close_count_next;
         close_offset_q <= close_offset_next;
-        close_seq_q <= page_seq;
-        page_seq <= page_seq + SEQ_BITS'(1);
       end
       release_fire_q <= release_now;
       if (release_now) begin
@@ -417,21 +500,33 @@ module gcr_packer
   assign close_split = close_split_q;
   assign close_count = close_count_q;
   assign close_offset = close_offset_q;
-  assign close_seq = close_seq_q;
+  assign close_seq = page_seq;
   assign release_fire = release_fire_q;
   assign release_buffer = release_buffer_q;
 
-  // FILL POSITION
+  // PAGE SEQUENCE AND FILL POSITION
+  // Both advance in the cycle of close_fire, from registers. An OPEN_BLOCK
+  // write is delayed by the same cycle here, so that it keeps its order with
+  // a close. The pointer of a page that has just closed is below LAST_FIT, so
+  // the late superblock_last cannot start a pad.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      open_fill <= 1'b0;
+      page_seq <= '0;
       fill_position <= '0;
-    end else if (open_block_write) begin
-      fill_position <= '0;
-    end else if (close_now) begin
-      if (superblock_last) begin
+    end else begin
+      open_fill <= open_block_write;
+      if (close_fire_q) begin
+        page_seq <= page_seq + SEQ_BITS'(1);
+      end
+      if (open_fill) begin
         fill_position <= '0;
-      end else begin
-        fill_position <= fill_position + SUPERBLOCK_BITS'(1);
+      end else if (close_fire_q) begin
+        if (superblock_last) begin
+          fill_position <= '0;
+        end else begin
+          fill_position <= fill_position + SUPERBLOCK_BITS'(1);
+        end
       end
     end
   end
@@ -448,8 +543,8 @@ module gcr_packer
   assign bind_addr = {current_die + bind_position[3:0], current_number, bind_position[10:4], 9'd0};
 
   always_ff @(posedge clk) begin
-    if (close_now) begin
-      queue_buffer[queue_tail] <= close_buffer_next;
+    if (close_fire_q) begin
+      queue_buffer[queue_tail] <= close_buffer_q;
     end
   end
 
@@ -459,13 +554,13 @@ module gcr_packer
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (close_now) begin
+      if (close_fire_q) begin
         queue_tail <= queue_tail + BUFFER_BITS'(1);
       end
       if (bind_now) begin
         queue_head <= queue_head + BUFFER_BITS'(1);
       end
-      queue_count <= queue_count + (BUFFER_BITS + 1)'(close_now) - (BUFFER_BITS + 1)'(bind_now);
+      queue_count <= queue_count + (BUFFER_BITS + 1)'(close_fire_q) - (BUFFER_BITS + 1)'(bind_now);
     end
   end
 
@@ -553,21 +648,17 @@ module gcr_packer
       descriptor_windex <= '0;
     end else begin
       write_valid <= take;
-      if (take) begin
-        write_buffer <= (crossed | page_full) ? next_buffer : cur_buffer;
-        write_addr <= page_full ? 9'd0 : pointer[8:0];
-      end
+      write_buffer <= (crossed | page_full) ? next_buffer : cur_buffer;
+      write_addr <= page_full ? 9'd0 : pointer[8:0];
       descriptor_write <= take & (word_index == 7'd1);
-      if (take & (word_index == 7'd1)) begin
-        descriptor_windex <= {cur_buffer, checkpoint_slot[2:0]};
-      end
+      descriptor_windex <= {cur_buffer, checkpoint_slot[2:0]};
     end
   end
 
+  // The write fields load every cycle and count only with write_valid, which
+  // keeps take off their enables.
   always_ff @(posedge clk) begin
-    if (take) begin
-      write_data <= word_data;
-    end
+    write_data <= word_data;
   end
 
 endmodule

@@ -25,7 +25,7 @@ module gcr_pool
   input  logic [STREAMS-1:0][31:0]                   bind_addr,
 
   input  logic                                       request_fire,
-  input  logic [BUFFER_BITS-1:0]                     request_buffer,
+  input  logic [STREAMS+1:0]                         request_select,
   input  logic                                       send_start,
   input  logic [BUFFER_BITS-1:0]                     send_start_buffer,
   input  logic                                       send_done,
@@ -60,8 +60,13 @@ module gcr_pool
   logic [STREAMS-1:0][BUFFER_BITS-1:0]     last_closed;
 
   // ALLOCATION
+  // The grant is a register. A stream whose grant is visible in this cycle
+  // still shows its old request, so it is left out of the next decision.
   logic [BUFFERS-1:0]      free;
   logic                    any_free;
+  logic [BUFFER_BITS-1:0]  free_buffer;
+  logic [STREAMS-1:0]      request_open;
+  logic [STREAMS-1:0]      grant_next;
   logic [STREAM_BITS-1:0]  grant_stream;
 
   always_comb begin
@@ -71,39 +76,103 @@ module gcr_pool
   end
 
   assign any_free = |free;
+  assign request_open = alloc_request & ~alloc_grant;
 
   always_comb begin
-    alloc_buffer = '0;
+    free_buffer = '0;
     for (int buffer = BUFFERS - 1; buffer >= 0; buffer--) begin
       if (free[buffer]) begin
-        alloc_buffer = BUFFER_BITS'(buffer);
+        free_buffer = BUFFER_BITS'(buffer);
       end
     end
   end
 
   always_comb begin
-    alloc_grant = '0;
+    grant_next = '0;
     grant_stream = '0;
     for (int stream = STREAMS - 1; stream >= 0; stream--) begin
-      if (alloc_request[stream]) begin
-        alloc_grant = '0;
-        alloc_grant[stream] = any_free;
+      if (request_open[stream]) begin
+        grant_next = '0;
+        grant_next[stream] = any_free;
         grant_stream = STREAM_BITS'(stream);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_grant <= '0;
+      alloc_buffer <= '0;
+    end else begin
+      alloc_grant <= grant_next;
+      alloc_buffer <= free_buffer;
+    end
+  end
+
+  // CLOSE AND BIND STAGE
+  // Closes, binds and requests are taken into registers here, with the buffer
+  // decoded, because the packers and the arbiter lie far from the page
+  // fields. A page therefore turns full, bound or claimed one cycle later. The
+  // claimed die already keeps the arbiter off a page in that cycle.
+  logic [STREAMS-1:0]                         closing;
+  logic [STREAMS-1:0][BUFFER_BITS-1:0]        closing_buffer;
+  logic [STREAMS-1:0][BUFFERS-1:0]            closing_select;
+  logic [STREAMS-1:0][FILL_BITS-1:0]          closing_fill;
+  logic [STREAMS-1:0][31:0]                   closing_footer;
+  logic [STREAMS-1:0]                         closing_split;
+  logic [STREAMS-1:0][COUNT_BITS-1:0]         closing_count;
+  logic [STREAMS-1:0][OFFSET_BITS-1:0]        closing_offset;
+  logic [STREAMS-1:0][SEQ_BITS-1:0]           closing_seq;
+  logic [STREAMS-1:0][BUFFERS-1:0]            binding_select;
+  logic [STREAMS-1:0][31:0]                   binding_addr;
+  logic [BUFFERS-1:0]                         claiming_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= '0;
+      closing_select <= '0;
+      binding_select <= '0;
+      claiming_select <= '0;
+    end else begin
+      closing <= close_fire;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+          closing_select[stream][buffer] <= close_fire[stream] && close_buffer[stream] == BUFFER_BITS'(buffer);
+          binding_select[stream][buffer] <= bind_fire[stream] && bind_buffer[stream] == BUFFER_BITS'(buffer);
+        end
+      end
+      claiming_select <= request_select & {BUFFERS{request_fire}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (close_fire[stream]) begin
+        closing_buffer[stream] <= close_buffer[stream];
+        closing_fill[stream] <= close_fill[stream];
+        closing_footer[stream] <= close_footer[stream];
+        closing_split[stream] <= close_split[stream];
+        closing_count[stream] <= close_count[stream];
+        closing_offset[stream] <= close_offset[stream];
+        closing_seq[stream] <= close_seq[stream];
+      end
+      if (bind_fire[stream]) begin
+        binding_addr[stream] <= bind_addr[stream];
       end
     end
   end
 
   // PREDECESSOR CHECK
   // The page before a split tail is the one its stream closed last. The
-  // tail waits while that page is full and not requested in this cycle.
+  // tail waits while that page is full and not being claimed in this cycle.
   logic [STREAMS-1:0] pred_open;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      pred_open[stream] = (close_offset[stream] != '0)
+      pred_open[stream] = (closing_offset[stream] != '0)
                         & (state[last_closed[stream]] == BUFFER_FULL)
                         & (page_stream[last_closed[stream]] == STREAM_BITS'(stream))
-                        & ~(request_fire & (request_buffer == last_closed[stream]));
+                        & ~claiming_select[last_closed[stream]];
     end
   end
 
@@ -112,14 +181,68 @@ module gcr_pool
       last_closed <= '0;
     end else begin
       for (int stream = 0; stream < STREAMS; stream++) begin
-        if (close_fire[stream]) begin
-          last_closed[stream] <= close_buffer[stream];
+        if (closing[stream]) begin
+          last_closed[stream] <= closing_buffer[stream];
         end
       end
     end
   end
 
+  // CLOSE AND BIND SELECTION
+  // At most one stream closes or binds a given buffer in a cycle.
+  logic [BUFFERS-1:0]                  close_hit;
+  logic [BUFFERS-1:0]                  bind_hit;
+  logic [BUFFERS-1:0][SEQ_BITS-1:0]    close_seq_select;
+  logic [BUFFERS-1:0][FILL_BITS-1:0]   close_fill_select;
+  logic [BUFFERS-1:0]                  close_split_select;
+  logic [BUFFERS-1:0][COUNT_BITS-1:0]  close_count_select;
+  logic [BUFFERS-1:0][OFFSET_BITS-1:0] close_offset_select;
+  logic [BUFFERS-1:0]                  close_pred_select;
+  logic [BUFFERS-1:0][BUFFER_BITS-1:0] close_last_select;
+  logic [BUFFERS-1:0][31:0]            close_footer_select;
+  logic [BUFFERS-1:0][31:0]            bind_addr_select;
+
+  always_comb begin
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      close_hit[buffer] = 1'b0;
+      bind_hit[buffer] = 1'b0;
+      close_seq_select[buffer] = '0;
+      close_fill_select[buffer] = '0;
+      close_split_select[buffer] = 1'b0;
+      close_count_select[buffer] = '0;
+      close_offset_select[buffer] = '0;
+      close_pred_select[buffer] = 1'b0;
+      close_last_select[buffer] = '0;
+      close_footer_select[buffer] = '0;
+      bind_addr_select[buffer] = '0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        close_hit[buffer] = close_hit[buffer] | closing_select[stream][buffer];
+        bind_hit[buffer] = bind_hit[buffer] | binding_select[stream][buffer];
+        close_seq_select[buffer] = close_seq_select[buffer] | (closing_seq[stream] & {SEQ_BITS{closing_select[stream][buffer]}});
+        close_fill_select[buffer] = close_fill_select[buffer] | (closing_fill[stream] & {FILL_BITS{closing_select[stream][buffer]}});
+        close_split_select[buffer] = close_split_select[buffer] | (closing_split[stream] & closing_select[stream][buffer]);
+        close_count_select[buffer] = close_count_select[buffer] | (closing_count[stream] & {COUNT_BITS{closing_select[stream][buffer]}});
+        close_offset_select[buffer] = close_offset_select[buffer] | (closing_offset[stream] & {OFFSET_BITS{closing_select[stream][buffer]}});
+        close_pred_select[buffer] = close_pred_select[buffer] | (pred_open[stream] & closing_select[stream][buffer]);
+        close_last_select[buffer] = close_last_select[buffer] | (last_closed[stream] & {BUFFER_BITS{closing_select[stream][buffer]}});
+        close_footer_select[buffer] = close_footer_select[buffer] | (closing_footer[stream] & {32{closing_select[stream][buffer]}});
+        bind_addr_select[buffer] = bind_addr_select[buffer] | (binding_addr[stream] & {32{binding_select[stream][buffer]}});
+      end
+    end
+  end
+
   // BUFFER STATE
+  logic [BUFFERS-1:0] release_hit;
+
+  always_comb begin
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      release_hit[buffer] = 1'b0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        release_hit[buffer] = release_hit[buffer] | (release_fire[stream] && release_buffer[stream] == BUFFER_BITS'(buffer));
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= {BUFFERS{BUFFER_FREE}};
@@ -134,7 +257,7 @@ module gcr_pool
       page_offset <= '0;
     end else begin
       for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-        if (request_fire && request_buffer == BUFFER_BITS'(buffer)) begin
+        if (claiming_select[buffer]) begin
           state[buffer] <= BUFFER_CLAIMED;
         end
         if (send_start && send_start_buffer == BUFFER_BITS'(buffer)) begin
@@ -143,34 +266,32 @@ module gcr_pool
         if (send_done && send_done_buffer == BUFFER_BITS'(buffer)) begin
           state[buffer] <= BUFFER_FREE;
         end
-        if (request_fire && pred_buffer[buffer] == request_buffer) begin
+        if (claiming_select[pred_buffer[buffer]]) begin
           pred_pending[buffer] <= 1'b0;
         end
 
-        if (any_free && alloc_buffer == BUFFER_BITS'(buffer) && alloc_request != '0) begin
+        if (grant_next != '0 && free_buffer == BUFFER_BITS'(buffer)) begin
           state[buffer] <= BUFFER_FILLING;
           page_stream[buffer] <= grant_stream;
           bound[buffer] <= 1'b0;
           pred_pending[buffer] <= 1'b0;
         end
 
-        for (int stream = 0; stream < STREAMS; stream++) begin
-          if (release_fire[stream] && release_buffer[stream] == BUFFER_BITS'(buffer)) begin
-            state[buffer] <= BUFFER_FREE;
-          end
-          if (close_fire[stream] && close_buffer[stream] == BUFFER_BITS'(buffer)) begin
-            state[buffer] <= BUFFER_FULL;
-            page_seq[buffer] <= close_seq[stream];
-            page_fill[buffer] <= close_fill[stream];
-            page_split[buffer] <= close_split[stream];
-            page_count[buffer] <= close_count[stream];
-            page_offset[buffer] <= close_offset[stream];
-            pred_pending[buffer] <= pred_open[stream];
-            pred_buffer[buffer] <= last_closed[stream];
-          end
-          if (bind_fire[stream] && bind_buffer[stream] == BUFFER_BITS'(buffer)) begin
-            bound[buffer] <= 1'b1;
-          end
+        if (release_hit[buffer]) begin
+          state[buffer] <= BUFFER_FREE;
+        end
+        if (close_hit[buffer]) begin
+          state[buffer] <= BUFFER_FULL;
+          page_seq[buffer] <= close_seq_select[buffer];
+          page_fill[buffer] <= close_fill_select[buffer];
+          page_split[buffer] <= close_split_select[buffer];
+          page_count[buffer] <= close_count_select[buffer];
+          page_offset[buffer] <= close_offset_select[buffer];
+          pred_pending[buffer] <= close_pred_select[buffer];
+          pred_buffer[buffer] <= close_last_select[buffer];
+        end
+        if (bind_hit[buffer]) begin
+          bound[buffer] <= 1'b1;
         end
       end
     end
@@ -179,20 +300,18 @@ module gcr_pool
   // PAGE ADDRESS AND FOOTER
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-      for (int stream = 0; stream < STREAMS; stream++) begin
-        if (close_fire[stream] && close_buffer[stream] == BUFFER_BITS'(buffer)) begin
-          page_footer[buffer] <= close_footer[stream];
-        end
-        if (bind_fire[stream] && bind_buffer[stream] == BUFFER_BITS'(buffer)) begin
-          page_addr[buffer] <= bind_addr[stream];
-        end
+      if (close_hit[buffer]) begin
+        page_footer[buffer] <= close_footer_select[buffer];
+      end
+      if (bind_hit[buffer]) begin
+        page_addr[buffer] <= bind_addr_select[buffer];
       end
     end
   end
 
   // STATUS
   always_comb begin
-    idle = 1'b1;
+    idle = (closing == '0);
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
       page_ready[buffer] = (state[buffer] == BUFFER_FULL) & bound[buffer] & ~pred_pending[buffer];
       if (state[buffer] == BUFFER_FULL || state[buffer] == BUFFER_CLAIMED || state[buffer] == BUFFER_SENDING) begin

@@ -10,7 +10,7 @@ module gcr_record_queue
   input  logic                                 scan_en,
 
   input  logic                                 request_fire,
-  input  logic [BUFFER_BITS-1:0]               request_buffer,
+  input  logic [BUFFERS-1:0]                   request_select,
   input  logic [BUFFERS-1:0][31:0]             page_addr,
   input  logic [BUFFERS-1:0][STREAM_BITS-1:0]  page_stream,
   input  logic [BUFFERS-1:0][SEQ_BITS-1:0]     page_seq,
@@ -20,7 +20,7 @@ module gcr_record_queue
   output logic                                 group_available,
 
   input  logic                                 grant_fire,
-  input  logic [BUFFER_BITS-1:0]               grant_buffer,
+  input  logic [BUFFERS-1:0]                   grant_select,
   input  logic [3:0]                           grant_die,
   input  logic                                 done_fire,
   input  logic [3:0]                           done_die,
@@ -68,49 +68,127 @@ module gcr_record_queue
 
   logic [ENTRY_BITS:0]                     free_count;
 
+  logic                    req_valid;
+  logic [BUFFERS-1:0]      req_select;
+  logic [ENTRY_BITS-1:0]   req_entry;
+
   // ALLOCATION
-  // The lowest free entry comes from registers only, and request_fire, which
-  // ends the arbiter's claim loop, just enables its used bit. The rest of the
-  // entry is written one cycle later from the registered request, which is
-  // still ahead of the earliest grant for it.
+  // The entry for the next request is kept in registers, one-hot and encoded,
+  // so that request_fire, which ends the arbiter's claim loop, only sets one
+  // used bit and chooses between two searches made from registers. The
+  // searches count the entries freed on this edge, because group_available
+  // counts them too. The rest
+  // of the entry follows two cycles later, which is still ahead of the
+  // earliest grant for it.
   logic [ENTRY_BITS-1:0]   alloc_entry;
+  logic [GROUPS-1:0]       alloc_hit;
+  logic [GROUPS-1:0]       free_now;       // entries freed on this edge
+  logic [ENTRY_BITS-1:0]   first_entry;
+  logic [GROUPS-1:0]       first_hit;
+  logic [ENTRY_BITS-1:0]   second_entry;
+  logic [GROUPS-1:0]       second_hit;
 
   always_comb begin
-    alloc_entry = '0;
+    first_entry = '0;
+    first_hit = '0;
+    second_entry = '0;
+    second_hit = '0;
     for (int entry = GROUPS - 1; entry >= 0; entry--) begin
-      if (!used[entry]) begin
-        alloc_entry = ENTRY_BITS'(entry);
+      if (!used[entry] || free_now[entry]) begin
+        first_entry = ENTRY_BITS'(entry);
+        first_hit = '0;
+        first_hit[entry] = 1'b1;
+      end
+      if ((!used[entry] || free_now[entry]) && !alloc_hit[entry]) begin
+        second_entry = ENTRY_BITS'(entry);
+        second_hit = '0;
+        second_hit[entry] = 1'b1;
       end
     end
   end
 
-  logic                    req_valid;
-  logic [BUFFER_BITS-1:0]  req_buffer;
-  logic [ENTRY_BITS-1:0]   req_entry;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_entry <= '0;
+      alloc_hit <= GROUPS'(1);
+    end else if (request_fire) begin
+      alloc_entry <= second_entry;
+      alloc_hit <= second_hit;
+    end else begin
+      alloc_entry <= first_entry;
+      alloc_hit <= first_hit;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-      req_buffer <= '0;
+      req_select <= '0;
       req_entry <= '0;
     end else begin
       req_valid <= request_fire;
-      req_buffer <= request_buffer;
+      req_select <= request_select;
       req_entry <= alloc_entry;
     end
   end
 
-  logic [3:0]              req_die;
+  // The request's page fields are copied from the pool one cycle after the
+  // request and written to the table one cycle after that, so neither the
+  // pool's multiplexer nor the table's decoders sit behind the claim loop.
+  logic                    page_valid;
+  logic [ENTRY_BITS-1:0]   page_entry;
+  logic [3:0]              page_die;
+  logic [STREAM_BITS-1:0]  page_stream_q;
+  logic [SEQ_BITS-1:0]     page_seq_q;
+  logic [COUNT_BITS-1:0]   page_count_q;
+  logic                    page_split_q;
+  logic                    page_tail;
+  logic [PAGE_BITS-1:0]    page_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_valid <= 1'b0;
+      page_entry <= '0;
+    end else begin
+      page_valid <= req_valid;
+      page_entry <= req_entry;
+    end
+  end
+
+  logic [31:0]             req_addr;
   logic [STREAM_BITS-1:0]  req_stream;
   logic [SEQ_BITS-1:0]     req_seq;
-  logic [SEQ_BITS-1:0]     req_pred_seq;
-  logic                    req_tail;
+  logic [COUNT_BITS-1:0]   req_count;
+  logic                    req_split;
+  logic [OFFSET_BITS-1:0]  req_offset;
 
-  assign req_die = page_addr[req_buffer][31:28];
-  assign req_stream = page_stream[req_buffer];
-  assign req_seq = page_seq[req_buffer];
-  assign req_pred_seq = req_seq - SEQ_BITS'(1);
-  assign req_tail = (page_offset[req_buffer] != '0);
+  always_comb begin
+    req_addr = '0;
+    req_stream = '0;
+    req_seq = '0;
+    req_count = '0;
+    req_split = 1'b0;
+    req_offset = '0;
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      req_addr = req_addr | (page_addr[buffer] & {32{req_select[buffer]}});
+      req_stream = req_stream | (page_stream[buffer] & {STREAM_BITS{req_select[buffer]}});
+      req_seq = req_seq | (page_seq[buffer] & {SEQ_BITS{req_select[buffer]}});
+      req_count = req_count | (page_count[buffer] & {COUNT_BITS{req_select[buffer]}});
+      req_split = req_split | (page_split[buffer] & req_select[buffer]);
+      req_offset = req_offset | (page_offset[buffer] & {OFFSET_BITS{req_select[buffer]}});
+    end
+  end
+
+  // These load every cycle and count only with page_valid.
+  always_ff @(posedge clk) begin
+    page_die <= req_addr[31:28];
+    page_stream_q <= req_stream;
+    page_seq_q <= req_seq;
+    page_count_q <= req_count;
+    page_split_q <= req_split;
+    page_tail <= (req_offset != '0);
+    page_number <= req_addr[31:9];
+  end
 
   // SUCCESSOR LINK
   // A tail page is requested only after its head page, so the head's entry is
@@ -131,19 +209,41 @@ module gcr_record_queue
       link_stream <= '0;
       link_seq <= '0;
     end else begin
-      link_valid <= req_valid && req_tail;
-      link_owner <= req_entry;
-      link_stream <= req_stream;
-      link_seq <= req_pred_seq;
+      link_valid <= page_valid && page_tail;
+      link_owner <= page_entry;
+      link_stream <= page_stream_q;
+      link_seq <= page_seq_q - SEQ_BITS'(1);
+    end
+  end
+
+  // The match is registered before it is encoded and written.
+  logic                    match_valid;
+  logic [ENTRY_BITS-1:0]   match_owner;
+  logic [GROUPS-1:0]       match_q;
+
+  always_comb begin
+    for (int entry = 0; entry < GROUPS; entry++) begin
+      link_match[entry] = used[entry] && split[entry] && !succ_known[entry]
+                        && stream[entry] == link_stream && seq[entry] == link_seq;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+      match_owner <= '0;
+      match_q <= '0;
+    end else begin
+      match_valid <= link_valid;
+      match_owner <= link_owner;
+      match_q <= link_match;
     end
   end
 
   always_comb begin
     link_entry = '0;
     for (int entry = 0; entry < GROUPS; entry++) begin
-      link_match[entry] = used[entry] && split[entry] && !succ_known[entry]
-                        && stream[entry] == link_stream && seq[entry] == link_seq;
-      if (link_match[entry]) begin
+      if (match_q[entry]) begin
         link_entry = link_entry | ENTRY_BITS'(entry);
       end
     end
@@ -179,6 +279,41 @@ module gcr_record_queue
   logic [31:0]             write_lba;
   logic [31:0]             write_paddr;
 
+  // The grant is registered here first, because the hold register's fields
+  // come through the pool's and the die table's multiplexers.
+  logic                    granted;
+  logic [BUFFERS-1:0]      granted_select;
+  logic [3:0]              granted_die;
+  logic [BUFFER_BITS-1:0]  granted_buffer;
+  logic [COUNT_BITS-1:0]   granted_count;
+  logic [OFFSET_BITS-1:0]  granted_offset;
+  logic [PAGE_BITS-1:0]    granted_page;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granted <= 1'b0;
+      granted_select <= '0;
+      granted_die <= '0;
+    end else begin
+      granted <= grant_fire;
+      granted_select <= grant_select;
+      granted_die <= grant_die;
+    end
+  end
+
+  always_comb begin
+    granted_buffer = '0;
+    granted_count = '0;
+    granted_offset = '0;
+    granted_page = '0;
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      granted_buffer = granted_buffer | (BUFFER_BITS'(buffer) & {BUFFER_BITS{granted_select[buffer]}});
+      granted_count = granted_count | (page_count[buffer] & {COUNT_BITS{granted_select[buffer]}});
+      granted_offset = granted_offset | (page_offset[buffer] & {OFFSET_BITS{granted_select[buffer]}});
+      granted_page = granted_page | (page_addr[buffer][31:9] & {PAGE_BITS{granted_select[buffer]}});
+    end
+  end
+
   assign build_start = hold_valid && !build_active;
   assign build_finish = lba_valid && (return_slot + COUNT_BITS'(1) == build_count);
 
@@ -191,13 +326,13 @@ module gcr_record_queue
       hold_offset <= '0;
       hold_page <= '0;
     end else begin
-      if (grant_fire) begin
+      if (granted) begin
         hold_valid <= 1'b1;
-        hold_entry <= die_entry[grant_die];
-        hold_buffer <= grant_buffer;
-        hold_count <= page_count[grant_buffer];
-        hold_offset <= page_offset[grant_buffer];
-        hold_page <= page_addr[grant_buffer][31:9];
+        hold_entry <= die_entry[granted_die];
+        hold_buffer <= granted_buffer;
+        hold_count <= granted_count;
+        hold_offset <= granted_offset;
+        hold_page <= granted_page;
       end else if (build_start) begin
         hold_valid <= 1'b0;
       end
@@ -274,13 +409,19 @@ module gcr_record_queue
 
   // RETIREMENT
   // The ready vector is registered, so it still shows a picked entry in the
-  // next cycle. The pick waits for retire_valid to clear, which covers that.
+  // next cycle. The pick waits for retire_valid and count_valid to clear,
+  // which covers that. The record count of the picked entry is registered
+  // before it is used, to keep the 32-way multiplexer apart from the decoders
+  // that free the entry.
   logic [GROUPS-1:0]       ready_q;
   logic                    pick_fire;
   logic [ENTRY_BITS-1:0]   pick_entry;
   logic                    retire_valid;
   logic [ENTRY_BITS-1:0]   retire_entry;
   logic [COUNT_BITS-1:0]   retire_records;
+  logic                    count_valid;
+  logic [ENTRY_BITS-1:0]   count_entry;
+  logic [COUNT_BITS-1:0]   count_records;
   logic                    retire_drop;
   logic                    send_busy;
 
@@ -293,7 +434,7 @@ module gcr_record_queue
     end
   end
 
-  assign pick_fire = (ready_q != '0) && !retire_valid && !send_busy;
+  assign pick_fire = (ready_q != '0) && !retire_valid && !count_valid && !send_busy;
 
   always_comb begin
     if (failed[retire_entry]) begin
@@ -305,13 +446,16 @@ module gcr_record_queue
     end
   end
 
-  assign retire_drop = retire_valid && (retire_records == '0);
+  assign retire_drop = count_valid && (count_records == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= '0;
       retire_valid <= 1'b0;
       retire_entry <= '0;
+      count_valid <= 1'b0;
+      count_entry <= '0;
+      count_records <= '0;
     end else begin
       for (int entry = 0; entry < GROUPS; entry++) begin
         ready_q[entry] <= used[entry] && built[entry] && known[entry] && !retired[entry]
@@ -320,6 +464,11 @@ module gcr_record_queue
       retire_valid <= pick_fire;
       if (pick_fire) begin
         retire_entry <= pick_entry;
+      end
+      count_valid <= retire_valid;
+      if (retire_valid) begin
+        count_entry <= retire_entry;
+        count_records <= retire_records;
       end
     end
   end
@@ -368,11 +517,11 @@ module gcr_record_queue
       send_slot <= '0;
       send_last <= '0;
     end else begin
-      if (retire_valid && !retire_drop) begin
+      if (count_valid && !retire_drop) begin
         send_busy <= 1'b1;
-        send_entry <= retire_entry;
+        send_entry <= count_entry;
         send_slot <= '0;
-        send_last <= retire_records;
+        send_last <= count_records;
       end else if (send_issue) begin
         send_slot <= send_slot + COUNT_BITS'(1);
         if (send_final) begin
@@ -443,15 +592,22 @@ module gcr_record_queue
   end
 
   // OUTPUT SKID BUFFER
-  logic  pop;
-  logic  out_from_skid;
-  logic  out_from_capture;
-  logic  skid_load;
+  // rec_ready only chooses between holding the output register and loading
+  // the next record, which is prepared from registers. This keeps the pin a
+  // gate away from the output register. The skid entry is loaded from every
+  // valid capture and counts only when the output stalls or is already
+  // backed up. The read credit never lets a capture meet a full skid entry.
+  logic         pop;
+  logic         stall;
+  logic         move_last;
+  logic [ENTRY_BITS-1:0] move_entry;
+  logic [63:0]  move_data;
 
   assign pop = rec_valid && rec_ready;
-  assign out_from_skid = pop && skid_valid;
-  assign out_from_capture = capture_valid && (!rec_valid || (pop && !skid_valid));
-  assign skid_load = capture_valid && rec_valid && (!pop || skid_valid);
+  assign stall = rec_valid && !rec_ready;
+  assign move_last = skid_valid ? skid_last : capture_last;
+  assign move_entry = skid_valid ? skid_entry : capture_entry;
+  assign move_data = skid_valid ? skid_data : capture_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,16 +618,17 @@ module gcr_record_queue
       skid_last <= 1'b0;
       skid_entry <= '0;
     end else begin
-      rec_valid <= out_from_skid || out_from_capture || (rec_valid && !pop);
-      skid_valid <= skid_load || (skid_valid && !pop);
-      if (out_from_skid) begin
-        out_last <= skid_last;
-        out_entry <= skid_entry;
-      end else if (out_from_capture) begin
-        out_last <= capture_last;
-        out_entry <= capture_entry;
+      rec_valid <= stall || skid_valid || capture_valid;
+      if (rec_ready) begin
+        skid_valid <= rec_valid && capture_valid && skid_valid;
+      end else begin
+        skid_valid <= rec_valid && (capture_valid || skid_valid);
       end
-      if (skid_load) begin
+      if (!stall) begin
+        out_last <= move_last;
+        out_entry <= move_entry;
+      end
+      if (capture_valid) begin
         skid_last <= capture_last;
         skid_entry <= capture_entry;
       end
@@ -479,12 +636,10 @@ module gcr_record_queue
   end
 
   always_ff @(posedge clk) begin
-    if (out_from_skid) begin
-      rec_data <= skid_data;
-    end else if (out_from_capture) begin
-      rec_data <= capture_data;
+    if (!stall) begin
+      rec_data <= move_data;
     end
-    if (skid_load) begin
+    if (capture_valid) begin
       skid_data <= capture_data;
     end
   end
@@ -506,36 +661,58 @@ module gcr_record_queue
   end
 
   // OUTCOMES
+  // The report registers load every cycle and count with report_valid. The
+  // failed page's address is looked up from the registered die a cycle
+  // later, which is still before a new request for that die can rewrite
+  // die_page.
   logic                    report_valid;
   logic [ENTRY_BITS-1:0]   report_entry;
+  logic [3:0]              report_die;
   logic                    report_fail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
       report_entry <= '0;
+      report_die <= '0;
       report_fail <= 1'b0;
       event_program_fail <= 1'b0;
       program_fail_addr <= '0;
     end else begin
       report_valid <= done_fire;
-      if (done_fire) begin
-        report_entry <= die_entry[done_die];
-        report_fail <= done_fail;
-      end
-      event_program_fail <= done_fire && done_fail;
-      if (done_fire && done_fail) begin
-        program_fail_addr <= {die_page[done_die], 9'd0};
+      report_entry <= die_entry[done_die];
+      report_die <= done_die;
+      report_fail <= done_fail;
+      event_program_fail <= report_valid && report_fail;
+      if (report_valid && report_fail) begin
+        program_fail_addr <= {die_page[report_die], 9'd0};
       end
     end
   end
 
+  // The outcome reaches a linked predecessor one cycle after the entry's own,
+  // so that the predecessor lookup is registered before it is decoded.
+  logic                    succ_valid;
+  logic [ENTRY_BITS-1:0]   succ_entry;
+  logic                    succ_fail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      succ_valid <= 1'b0;
+      succ_entry <= '0;
+      succ_fail <= 1'b0;
+    end else begin
+      succ_valid <= report_valid && pred_valid[report_entry];
+      succ_entry <= pred[report_entry];
+      succ_fail <= report_fail;
+    end
+  end
+
   // TABLE UPDATE
-  logic [GROUPS-1:0] free_now;
 
   always_comb begin
     for (int entry = 0; entry < GROUPS; entry++) begin
-      free_now[entry] = (retire_drop && retire_entry == ENTRY_BITS'(entry))
+      free_now[entry] = (retire_drop && count_entry == ENTRY_BITS'(entry))
                       || (leave_valid && leave_entry == ENTRY_BITS'(entry));
     end
   end
@@ -557,18 +734,18 @@ module gcr_record_queue
       count <= '0;
     end else begin
       for (int entry = 0; entry < GROUPS; entry++) begin
-        if (request_fire && alloc_entry == ENTRY_BITS'(entry)) begin
+        if (request_fire && alloc_hit[entry]) begin
           used[entry] <= 1'b1;
         end
 
-        if (req_valid && req_entry == ENTRY_BITS'(entry)) begin
-          split[entry] <= page_split[req_buffer];
-          stream[entry] <= req_stream;
-          seq[entry] <= req_seq;
-          count[entry] <= page_count[req_buffer];
+        if (page_valid && page_entry == ENTRY_BITS'(entry)) begin
+          split[entry] <= page_split_q;
+          stream[entry] <= page_stream_q;
+          seq[entry] <= page_seq_q;
+          count[entry] <= page_count_q;
         end
-        if (link_valid && link_owner == ENTRY_BITS'(entry)) begin
-          pred_valid[entry] <= (link_match != '0);
+        if (match_valid && match_owner == ENTRY_BITS'(entry)) begin
+          pred_valid[entry] <= (match_q != '0);
           pred[entry] <= link_entry;
         end
 
@@ -583,9 +760,9 @@ module gcr_record_queue
           known[entry] <= 1'b1;
           failed[entry] <= report_fail;
         end
-        if (report_valid && pred_valid[report_entry] && pred[report_entry] == ENTRY_BITS'(entry)) begin
+        if (succ_valid && succ_entry == ENTRY_BITS'(entry)) begin
           succ_known[entry] <= 1'b1;
-          succ_failed[entry] <= report_fail;
+          succ_failed[entry] <= succ_fail;
         end
 
         if (pick_fire && pick_entry == ENTRY_BITS'(entry)) begin
@@ -611,18 +788,21 @@ module gcr_record_queue
     if (!rst_n) begin
       die_entry <= '0;
       die_page <= '0;
-    end else if (req_valid) begin
-      die_entry[req_die] <= req_entry;
-      die_page[req_die] <= page_addr[req_buffer][31:9];
+    end else if (page_valid) begin
+      die_entry[page_die] <= page_entry;
+      die_page[page_die] <= page_number;
     end
   end
 
   // FREE ENTRIES
   // group_available already counts the allocation of this edge, so the next
-  // decision sees it.
+  // decision sees it. request_fire only chooses between results made from
+  // registers.
   logic [ENTRY_BITS:0] free_after;
+  logic [ENTRY_BITS:0] free_taken;
 
   assign free_after = free_count + (ENTRY_BITS+1)'(retire_drop) + (ENTRY_BITS+1)'(leave_valid);
+  assign free_taken = free_after - (ENTRY_BITS+1)'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -631,7 +811,7 @@ module gcr_record_queue
       idle <= 1'b1;
     end else begin
       if (request_fire) begin
-        free_count <= free_after - (ENTRY_BITS+1)'(1);
+        free_count <= free_taken;
         group_available <= (free_after > (ENTRY_BITS+1)'(1));
       end else begin
         free_count <= free_after;

@@ -106,13 +106,11 @@ module gcr_top
   logic                        records_idle;
 
   // INGRESS TO PACKERS
-  logic                        word_valid;
+  logic [STREAMS-1:0]          word_valid;
   logic [63:0]                 word_data;
   logic [6:0]                  word_index;
-  logic [STREAM_BITS-1:0]      word_class;
-  logic                        verdict_valid;
+  logic [STREAMS-1:0]          verdict_valid;
   logic                        verdict_good;
-  logic [STREAM_BITS-1:0]      verdict_class;
   logic [STREAMS-1:0]          packer_ready;
   logic [31:0]                 unit_lba;
   logic [31:0]                 unit_stamp;
@@ -164,10 +162,11 @@ module gcr_top
 
   // ARBITER, TRANSFER AND RECORDS
   logic                        request_fire;
-  logic [BUFFER_BITS-1:0]      request_buffer;
+  logic [BUFFERS-1:0]          request_select;
   logic                        group_available;
   logic                        grant_fire;
   logic [BUFFER_BITS-1:0]      grant_buffer;
+  logic [BUFFERS-1:0]          grant_select;
   logic [3:0]                  grant_die;
   logic                        done_fire;
   logic [3:0]                  done_die;
@@ -276,13 +275,11 @@ module gcr_top
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_index        (word_index),
-    .word_class        (word_class),
     .unit_lba          (unit_lba),
     .unit_stamp        (unit_stamp),
     .packer_ready      (packer_ready),
     .verdict_valid     (verdict_valid),
     .verdict_good      (verdict_good),
-    .verdict_class     (verdict_class),
     .event_unit        (event_unit),
     .event_crc_error   (event_crc_error),
     .event_frame_error (event_frame_error)
@@ -290,21 +287,17 @@ module gcr_top
 
   // PACKERS
   for (genvar stream = 0; stream < STREAMS; stream++) begin : gen_stream
-    gcr_packer #(
-      .STREAM (stream)
-    ) u_packer (
+    gcr_packer u_packer (
       .clk               (clk),
       .rst_n             (core_rst_n),
       .scan_en           (scan_en),
-      .word_valid        (word_valid),
+      .word_valid        (word_valid[stream]),
       .word_data         (word_data),
       .word_index        (word_index),
-      .word_class        (word_class),
       .unit_lba          (unit_lba),
       .unit_stamp        (unit_stamp),
-      .verdict_valid     (verdict_valid),
+      .verdict_valid     (verdict_valid[stream]),
       .verdict_good      (verdict_good),
-      .verdict_class     (verdict_class),
       .ready             (packer_ready[stream]),
       .last_page         (last_page),
       .open_block_write  (open_block_write[stream]),
@@ -364,7 +357,7 @@ module gcr_top
     .bind_buffer       (bind_buffer),
     .bind_addr         (bind_addr),
     .request_fire      (request_fire),
-    .request_buffer    (request_buffer),
+    .request_select    (request_select),
     .send_start        (send_start),
     .send_start_buffer (send_start_buffer),
     .send_done         (send_done),
@@ -455,9 +448,10 @@ module gcr_top
     .die_done_id     (die_done_id),
     .die_done_fail   (die_done_fail),
     .request_fire    (request_fire),
-    .request_buffer  (request_buffer),
+    .request_select  (request_select),
     .grant_fire      (grant_fire),
     .grant_buffer    (grant_buffer),
+    .grant_select    (grant_select),
     .grant_die       (grant_die),
     .done_fire       (done_fire),
     .done_die        (done_die),
@@ -473,6 +467,7 @@ module gcr_top
     .rst_n             (core_rst_n),
     .grant_fire        (grant_fire),
     .grant_buffer      (grant_buffer),
+    .grant_select      (grant_select),
     .page_fill         (page_fill),
     .page_footer       (page_footer),
     .send_start        (send_start),
@@ -517,7 +512,7 @@ module gcr_top
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .request_fire       (request_fire),
-    .request_buffer     (request_buffer),
+    .request_select     (request_select),
     .page_addr          (page_addr),
     .page_stream        (page_stream),
     .page_seq           (page_seq),
@@ -526,7 +521,7 @@ module gcr_top
     .page_offset        (page_offset),
     .group_available    (group_available),
     .grant_fire         (grant_fire),
-    .grant_buffer       (grant_buffer),
+    .grant_select       (grant_select),
     .grant_die          (grant_die),
     .done_fire          (done_fire),
     .done_die           (done_die),

@@ -9,6 +9,7 @@ module gcr_transfer
   input  logic                                 rst_n,
   input  logic                                 grant_fire,
   input  logic [BUFFER_BITS-1:0]               grant_buffer,
+  input  logic [BUFFERS-1:0]                   grant_select,
   input  logic [BUFFERS-1:0][FILL_BITS-1:0]    page_fill,
   input  logic [BUFFERS-1:0][31:0]             page_footer,
   output logic                                 send_start,
@@ -36,6 +37,7 @@ module gcr_transfer
 
   logic                     held;
   logic [BUFFER_BITS-1:0]   held_buffer;
+  logic [BUFFERS-1:0]       held_select;
 
   // START DECISION
   // A held grant always arrived while the previous page was still reading, so
@@ -44,35 +46,62 @@ module gcr_transfer
   logic                     start;
   logic [BUFFER_BITS-1:0]   start_buffer;
   logic [BUFFERS-1:0]       start_select;
-  logic [FILL_BITS-1:0]     start_fill;
+  logic                     start_empty;
   logic                     last_read;
+  logic                     last_next;          // read 511 comes next
 
   assign start = !active && (held || grant_fire);
   assign start_buffer = held ? held_buffer : grant_buffer;
-  assign start_fill = page_fill[start_buffer];
-  assign last_read = active && (read_index == 9'd511);
+  assign start_select = held ? held_select : grant_select;
+  assign last_read = last_next;
+
+  // Only the empty page matters at the start. The fill itself is taken in the
+  // next cycle from the registered select.
+  logic [BUFFERS-1:0]       page_empty;
+  logic [FILL_BITS-1:0]     fill_select;
+  logic [FILL_BITS-1:0]     fill_now;
 
   always_comb begin
-    start_select = '0;
-    start_select[start_buffer] = 1'b1;
+    fill_select = '0;
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      page_empty[buffer] = (page_fill[buffer] == '0);
+      fill_select = fill_select | (page_fill[buffer] & {FILL_BITS{read_select[buffer]}});
+    end
   end
+
+  assign start_empty = |(start_select & page_empty);
+  assign fill_now = send_start ? fill_select : read_fill;
 
   // BUFFER READ COMMAND
   // Word 0 is read combinationally in the start cycle so that the command
-  // register of the buffer loads it on the next edge.
+  // register of the buffer loads it on the next edge. read_index and
+  // read_select are zero whenever the engine is not active, and grant_select
+  // is zero without grant_fire, so the start only has to add its own select.
   logic        issue_valid;
   logic        issue_pad;
   logic        issue_last;
 
-  assign buffer_read = start ? start_select : read_select;
-  assign buffer_raddr = start ? 9'd0 : read_index;
+  assign buffer_read = read_select | (start_select & {BUFFERS{!active}});
+  assign buffer_raddr = read_index;
 
   assign issue_valid = start || active;
   assign issue_last = last_read;
-  assign issue_pad = start ? (start_fill == '0) : ({1'b0, read_index} >= read_fill);
+  assign issue_pad = start ? start_empty : ({1'b0, read_index} >= fill_now);
 
-  assign send_start = start;
-  assign send_start_buffer = start_buffer;
+  // The pool only needs the sending state long before send_done, so the
+  // start is reported a cycle late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_start <= 1'b0;
+      send_start_buffer <= '0;
+    end else begin
+      send_start <= start;
+      if (start) begin
+        send_start_buffer <= start_buffer;
+      end
+    end
+  end
+
   assign send_done = last_read;
   assign send_done_buffer = read_buffer;
 
@@ -83,25 +112,46 @@ module gcr_transfer
       read_index <= '0;
       read_buffer <= '0;
       read_select <= '0;
-      read_fill <= '0;
+      last_next <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
       read_index <= 9'd1;
       read_buffer <= start_buffer;
       read_select <= start_select;
-      read_fill <= start_fill;
+      last_next <= 1'b0;
     end else if (last_read) begin
       active <= 1'b0;
       read_index <= '0;
       read_select <= '0;
+      last_next <= 1'b0;
     end else if (active) begin
       read_index <= read_index + 9'd1;
+      last_next <= (read_index == 9'd510);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_fill <= '0;
+    end else if (send_start) begin
+      read_fill <= fill_select;
+    end
+  end
+
+  // The footer is needed only at the last read, so it is loaded in the cycle
+  // after the start from the registered select.
+  logic [31:0] footer_select;
+
+  always_comb begin
+    footer_select = '0;
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      footer_select = footer_select | (page_footer[buffer] & {32{read_select[buffer]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      read_footer <= page_footer[start_buffer];
+    if (send_start) begin
+      read_footer <= footer_select;
     end
   end
 
@@ -112,11 +162,13 @@ module gcr_transfer
     if (!rst_n) begin
       held <= 1'b0;
       held_buffer <= '0;
+      held_select <= '0;
     end else if (start) begin
       held <= 1'b0;
     end else if (grant_fire && active && !held) begin
       held <= 1'b1;
       held_buffer <= grant_buffer;
+      held_select <= grant_select;
     end
   end
 

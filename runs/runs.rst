@@ -25,3 +25,67 @@ the flow reports it, with the notch counted in the core.
      - not routed (placer estimate 40% of tiles)
      - not run
      - 1.771 mm2, 44% of the rectangle, 50% of the L
+   * - `02 <02-real-rtl-placement.rst>`_
+     - detailed placement
+     - -7.89 / +2.25
+     - -9588
+     - -0.72
+     - not routed (placer estimate 40% of tiles)
+     - not run
+     - 1.917 mm2, 47% of the rectangle
+   * - `03 <03-registered-handshakes.rst>`_
+     - detailed placement
+     - -7.12 / +2.86
+     - -3759
+     - -0.72
+     - not routed (placer estimate 40% of tiles)
+     - not run
+     - 1.965 mm2, 48% of the rectangle
+   * - `04 <04-stream-strobes.rst>`_
+     - detailed placement
+     - -7.61 / +2.75
+     - -1725
+     - -0.72
+     - not routed (placer estimate 40% of tiles)
+     - not run
+     - 1.932 mm2, 47% of the rectangle
+   * - `05 <05-ingress-skid.rst>`_
+     - detailed placement
+     - -4.73 / +3.04
+     - -635
+     - -0.71
+     - not routed (placer estimate 40% of tiles)
+     - not run
+     - 1.923 mm2, 47% of the rectangle
+   * - `06 <06-late-lookups.rst>`_
+     - detailed placement
+     - -4.57 / +3.05
+     - -549
+     - -0.72
+     - not routed (placer estimate 40% of tiles)
+     - not run
+     - 1.919 mm2, 47% of the rectangle
+   * - `07 <07-blocked-register.rst>`_
+     - detailed placement
+     - -2.95 / +2.80
+     - -651
+     - -0.72
+     - not routed (placer estimate 40% of tiles)
+     - not run
+     - 1.917 mm2, 47% of the rectangle
+   * - `08 <08-claim-wait.rst>`_
+     - detailed placement
+     - -2.60 / +2.00
+     - -90
+     - -0.72
+     - not routed (placer estimate 39% of tiles)
+     - not run
+     - 1.913 mm2, 47% of the rectangle
+   * - `09 <09-verdict-split.rst>`_
+     - detailed placement
+     - -3.12 / +2.80
+     - -154
+     - -0.72
+     - not routed (placer estimate 39% of tiles)
+     - not run
+     - 1.923 mm2, 47% of the rectangle

@@ -61,6 +61,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.0
+export POST_GLOBAL_PLACE_TCL = $(GCR_FLOW)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_post.tcl
 
 # CLOCK TREE
 # Liberty allows a fanout of 8 on every net, clock nets included.
@@ -69,6 +72,11 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GCR_FLOW)/cts_post.tcl
 export GCR_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+# The per-layer adjustments are set only here, because the placer reads
+# FASTROUTE_TCL too and would inflate the cells by them.
+export PRE_GLOBAL_ROUTE_TCL = $(GCR_FLOW)/global_route_pre.tcl
 
 # FINISHING
 # Decap cells break Metal1 spacing (M1.b) on this kit.

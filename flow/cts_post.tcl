@@ -8,3 +8,6 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+
+# SUPPLIES
+global_connect

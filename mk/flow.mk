@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(filter-out $(addprefix %/,$(notdir $(STUB_FILES))),$(sort $(wildcard rtl/*.sv))) $(STUB_FILES) flow/config.mk $(sort $(wildcard flow/constraints/*.sdc))
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tcl flow/pdn.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl
 
 # Hash of the files and settings given, then the stage's own rule.
 # $(1) stage, $(2) input files, $(3) commands
@@ -37,7 +37,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place flow-clean
+.PHONY: synth floorplan place check-placement route-check flow-clean
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth clean_floorplan clean_place && $(ORFS) synth)
@@ -54,6 +54,15 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,$(PLACE_INPUTS),$(ORFS) clean_place && $(ORFS) do-place)
+
+# PLACED DATABASE CHECK
+check-placement: place
+	PLACED_ODB=$(abspath $(PLACED_ODB)) $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=3_6_check_placement
+
+# Clock tree and global route without timing repair, for congestion alone.
+route-check: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_0_route_check
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -89,3 +89,11 @@ the flow reports it, with the notch counted in the core.
      - not routed (placer estimate 39% of tiles)
      - not run
      - 1.923 mm2, 47% of the rectangle
+   * - `10 <10-placement-repair.rst>`_
+     - detailed placement, setup repair before legalization
+     - -0.12 / +3.11
+     - -0.30
+     - -0.72
+     - not routed (placer estimate 40% of tiles)
+     - not run
+     - 1.924 mm2, 55% of the L

@@ -74,3 +74,41 @@ not a routing figure. The floorplan and scan check passed 22 of 22 items on
 this database, and its self-test caught all five faults.
 
 .. image:: place-10.png
+
+Cell counts by STREAMS
+----------------------
+
+Synthesis of the same RTL at each value of STREAMS, with ABC_AREA = 1. The
+ABC buffers are removed by the flow at the floorplan and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STREAMS
+     - Cells
+     - ABC buffers
+     - Cells without them
+     - Flip-flops
+     - SRAMs
+   * - 3
+     - 39,945
+     - 9,035
+     - 30,910
+     - 6,567
+     - 8
+   * - 4
+     - 45,711
+     - 10,355
+     - 35,356
+     - 7,352
+     - 9
+   * - 5
+     - 52,024
+     - 11,959
+     - 40,065
+     - 8,193
+     - 10
+
+STREAMS 3 comes nearest the requirements' 31,000 instances but has one SRAM
+fewer than the nine that they also require, so STREAMS stays 4. At 4 the count
+is 14% over 31,000, and 41,382 instances stand after placement and repair.

@@ -9,46 +9,64 @@ unit's relocation record to the mapping engine once every page that holds it is
 programmed. It is built for IHP SG13G2 at 117.5 MHz (core) and 100 MHz (AHB),
 flat, with nine SRAMs in an L-shaped outline.
 
-No layout exists yet, so there is no layout picture.
+![Placed design, run 10](runs/place-10.png)
+
+The picture is the placed database of run 10 (cells and macros, the supply
+grid hidden). The notch at the southeast corner belongs to the encoder.
 
 ## Status
 
-No figure has been measured yet: the table gives the targets and what stands
-against each.
+The design is not signed off. It has been taken through placement, and no
+clock tree, routing or GDS exists yet. Figures come from commit e6c8a56's RTL
+(bench and run 10) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns | not run | |
-| Fabric clock | 10 ns | not run | |
-| Cycles per unit, full load | 66.0 at most | not run | bench workload |
-| Grant to first word | 6 cycles at most | not run | bench workload |
-| Utilization, base outline | 50% | not run | |
+| Core clock, placed setup slack at the slow corner | 8.51 ns, no worse than -0.43 ns at placement | -0.12 ns | run 10 |
+| Fabric clock, placed setup slack at the slow corner | 10 ns, no worse than -0.50 ns at placement | +3.11 ns | run 10 |
+| Cycles per unit, full load | 66.0 at most | 84.6 (missed) | bench workload |
+| Grant to first word | 6 cycles at most | 6 | bench workload |
+| Cells | about 31,000 | 35,356 synthesized, 41,382 placed (missed) | run 10 |
+| Utilization, base outline | 50% at the outline derived at freeze | 55.1% of the first outline at placement | run 10 |
 | Static IR drop per rail | 3% | not run | |
-| Cells | about 31,000 | not counted | |
+| Mutants | 26 of 30, 14 of 20 in control | passed (`signoff run --only mutants`) | commit e6c8a56 |
 
 Closed:
-- Specification of ports, registers, data formats and resets (doc/interface.rst) and of the unit interfaces (doc/units.rst).
-- Review table with both rounds of findings (doc/design_review.rst).
+- Specification of ports, registers, data formats and resets (doc/interface.rst), the unit interfaces (doc/units.rst), sizing, records, clocks and floorplan (doc/spec.rst), and the review table (doc/design_review.rst).
+- Two Murphi models of the record and arbiter rules, run by `make model` (doc/model_check.rst).
 - Reference model and the twelve bench cases it generates (model/, tests/cases/), held by pytest.
+- Complete RTL of every unit at STREAMS 4, with scan ports, clock gates and the SRAM wrappers.
+- Self-checking testbench: `signoff run --only lock,design,bench` passes all twelve runs, and the mutant bars pass.
+- SDC by mode, the floorplan generator, power grid and placement flow, and the floorplan and scan check (`make check-floorplan`), which passes on run 10 and catches each fault of its self-test.
 
 Open (each stands in signoff/pending):
-- gcr_arbiter and gcr_record_queue are not written; the Murphi models that come before them are unfinished, so `make model` does not run yet.
-- The testbench (tb/) is written but has not run on a complete RTL.
-- Constraints by mode and the first flow settings are unrun drafts; the floorplan generator, power grid and floorplan check script are not written.
-- Review case S3 (pool stall under full load) is not fixed, and the 66-cycle goal is expected to be missed.
-- Not signed off: only the lock check and the model tests run.
+- Review case S3: the pool of six buffers is full in 98% of the workload's stall cycles, so the workload gives 84.6 cycles a unit against 66.0. The stall breakdown is in doc/verification.rst.
+- The synthesized cell count is 14% over 31,000 at STREAMS 4. STREAMS 3 would come nearer but would leave eight SRAMs, not nine.
+- The locked limit `cells = 62000` is twice the requirements' 31,000 instances, and is listed in pending.
+- Scan chains are not stitched. Clock tree, hold repair, routing, GDS, extraction, DRC, LVS, power and IR drop are not run, and neither are gate-level simulation and equivalence.
+- Coverage has not reached its 90% bar, which applies from RTL freeze.
+- Mutants that survive are listed in doc/verification.rst.
+
+The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Use
 
-Tools needed: the `signoff` command (the project's sign-off), Yosys with
-read_slang, Verilator, OpenROAD-flow-scripts, the IHP SG13G2 PDK, Python 3 with
+Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS
+is signed off), Yosys with read_slang, Verilator, Icarus Verilog,
+OpenROAD-flow-scripts, OpenROAD, KLayout, the IHP SG13G2 PDK, Python 3 with
 pytest, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: the lock check and the model tests |
+| `make ci` | the CI test command (see below) |
+| `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model and the committed cases |
-| `make lock-bench` | `signoff run --only lock,design,bench` (needs the complete RTL) |
+| `make test-scan-hold` | the SRAM wrappers keep their contents through scan shift |
+| `make lock-bench` | `signoff run --only lock,design,bench` |
+| `make mutants` | `signoff run --only mutants` |
+| `make synth floorplan place` | the layout flow, each stage redone when its inputs change |
+| `make check-floorplan` | the floorplan and scan check on the placed database, and its self-test |
+| `make early` | `signoff run --early` on the placed database |
 
-CI runs `.ci/run`, which installs pytest and runs `make ci`.
+CI runs `.ci/run`, which installs what it uses and runs `make ci`.

@@ -144,9 +144,9 @@ pins and drives slot_req_valid and slot_req_addr from registers.
   cycle after, but a grant sampled in either of them came before or with the
   request. Such a grant is stray. The arbiter finds it from the one-hot dies of
   the request on slot_req_addr and of the request before it.
-* A stray grant and a stray die_done can come in one cycle. The second goes
-  into a two-bit backlog and is reported in the next cycle, so STRAY_EVENTS
-  counts both.
+* A stray grant and a stray die_done can come in one cycle. event_stray_pair
+  then tells gcr_regs to add two to STRAY_EVENTS, so every stray is counted
+  however often they meet.
 
 Transfer engine and read path
 -----------------------------

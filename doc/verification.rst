@@ -170,6 +170,10 @@ little-endian, with the CRC field taken as zero.
    * - ``settle N NAME VALUE``
      - Register value at the Nth ``settle`` command of the stimulus (decimal N
        from 1), in hexadecimal
+   * - ``flushed N ADDR``
+     - A page closed by the Nth ``flush``, ``flush_during`` or ``flush_behind``
+       command (decimal N from 1) and bound to ADDR at once. A page that waits
+       for a block is not listed
    * - ``end``
      - Last command
 
@@ -220,43 +224,48 @@ flush, so that no page is left open or waiting.
      - 480
    * - errors
      - CRC, short and nolast units between good ones, failing units that
-       would cross a page end, errors right after a page boundary and first in
-       an empty page. After a settle point every die is busy while two pages
-       close, so all six buffers are in use, and the words must be taken
-       within 4,000 cycles
-     - 127
-     - 45
-     - 23
-     - 127
+       would cross a page end (four in a row on stream 1, one on each other
+       stream), errors right after a page boundary and first in an empty
+       page. After a settle point every die is busy while two pages close, so
+       all six buffers are in use, and the words must be taken within 4,000
+       cycles
+     - 154
+     - 44
+     - 26
+     - 154
    * - program_fail
-     - Six failed pages: the head page of a split unit, the tail page of
+     - Seven failed pages: the head page of a split unit, the tail page of
        another, two pages in a row, a flushed page, and a page that holds only
        the tail of stream 2's last unit, closed by FLUSH after stream 2 went
-       quiet. Settle points before and after that FLUSH
-     - 360
+       quiet. Settle points before and after that FLUSH. At the end rec_ready
+       stays low for 60,000 cycles while 28 pages are programmed into the
+       group entries, the last one closed (a single flushed unit) failing
+     - 421
      - 0
-     - 54
-     - 322
+     - 65
+     - 382
    * - superblock
      - PAGES_PER_BLOCK 0. Stream 0 ends its superblock with a queued block
        and then fails a crossing unit in the new one. Streams 1 and 2 end two
        each, the second with nothing queued, and a closed page waits until
        NEXT_BLOCK is written. Each superblock's last page holds the tail of a
-       split unit and is padded at 504 words
-     - 894
+       split unit and is padded at 504 words. Stream 3 writes OPEN_BLOCK after
+       a settle point in mid-superblock and runs past the end of the new one
+     - 1034
      - 1
-     - 117
-     - 894
+     - 137
+     - 1034
    * - flush
      - Flush at several fills and with every stream empty, flush during a
        crossing unit, an inside unit (once with the next unit of its stream
        right behind it) and a failing crossing unit, and stream 3
        quiet after a split unit while stream 0 fills 41 pages. A settle point
-       before the FLUSH that closes stream 3's tail-only page
-     - 424
+       before the FLUSH that closes stream 3's tail-only page. At the end each
+       stream in turn holds one unit alone and is flushed after a settle point
+     - 428
      - 1
-     - 62
-     - 424
+     - 66
+     - 428
    * - backpressure
      - rec_ready low for 45,000 cycles while about 44 pages close, 40
        single-unit flushed pages under a 12,000-cycle stall, and rec_ready
@@ -360,9 +369,15 @@ Runs
      - At least one flush must read busy at its first CTRL read
    * - long_busy
      - The dies released together are requested in consecutive cycles, the
-       first two cycles after die_busy falls
+       first two cycles after die_busy falls, and the pages of one stream
+       among them oldest first
    * - core_reset
-     - rst_n falls at word 200 of a page with requests outstanding. A read and
+     - Before the case, six core resets land 0 to 4 hclk edges into a write
+       to SEQ_NOW (step 1 twice, with one more read between). Each write must
+       be answered and SEQ_NOW must read 0 after the release. Then the core
+       reset is released once with test_mode low and once with it high, and
+       ingress_ready must rise exactly two cycles earlier with test_mode high.
+       In the case, rst_n falls at word 200 of a page with requests outstanding. A read and
        a write during the reset must get ERROR. A stray grant is offered in the
        cycle whose edge releases the core, and a stray grant and a stray
        die_done in the two cycles after, so STRAY_EVENTS must read 2 at the
@@ -397,6 +412,10 @@ Assertions
   an outcome.
 * A flush that reads busy sets IRQ_STATUS.FLUSH_DONE, which the bench then
   clears.
+* After a ``flush`` that directly follows a settle point, every page listed as
+  ``flushed`` for it is requested no later than 64 cycles after CTRL.FLUSH
+  reads 0. Every die is idle there, so a closed page is requested within a few
+  cycles. Two listed pages on one die are not both checked.
 * Every record leaves after each page holding its unit was reported done.
 * rec_data holds while rec_valid waits for rec_ready, and ingress_ready,
   prog_valid, slot_req_valid and rec_valid are low during a core reset.
@@ -411,8 +430,9 @@ units sent. The alternating and random runs print the same figure with their
 name as prefix. Every run prints ``FIGURE grant_to_data_cycles``, the longest
 latency from a grant to the first word of its page.
 
-All twelve runs pass against the working tree's RTL, in 4.4 s of simulation
-together (about 15 s for ``signoff run --only lock,design,bench`` with the build).
+All twelve runs pass against the working tree's RTL, in 5.5 s of simulation
+together (16 s for the bench check of ``signoff run --only design,bench`` with
+the build).
 
 .. list-table::
    :header-rows: 1
@@ -471,39 +491,150 @@ Mutants
 -------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
-control logic. We ran it four times while the checks above were added, and
-the RTL changed between the runs, so a few mutants of the draw changed too.
+control logic, and ``--seed 2`` gives a second draw. The RTL changed between
+our runs, so the draws changed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and draw
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+   * - first checks, seed 1
+     - 23
+     - 17
+   * - settle, superblock and flush checks, seed 1
+     - 27
+     - 18, and 1 proved equivalent
+   * - present bench, seed 1
+     - 27
+     - 18, and 1 proved equivalent
+   * - present bench without the superblock and long_busy additions, seed 2
+     - 22
+     - 16
+   * - present bench, seed 2
+     - 24
+     - 16
+
+The second draw misses the bar for all modules by two. Its survivors are
+listed at the end of this section. The survivors of the earlier draws were
+answered as follows. Where a test was added, we first made the mutant by hand
+in a scratch copy of the RTL and ran the twelve runs on it, for several
+streams where the mutant belongs to one stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - The pool never frees a buffer that a failing crossing unit of stream 1
+       gives back
+     - The errors run now fails a crossing unit on every stream before the
+       step that needs all six buffers. A lost buffer leaves words waiting
+       past the 4,000-cycle limit there. The mutant fails the errors run for
+       each of the four streams
+   * - A stream drops its FLUSH request while its pad is still running
+       (``cur_valid`` stuck at 0 in the flush decision of stream 3)
+     - The ``flushed`` check and the four single-stream flushes at the end of
+       the flush run. CTRL.FLUSH then reads 0 about 400 cycles before the page
+       is closed and requested. The mutant fails the flush run for streams
+       0, 2 and 3, the ones we made
+   * - The pool's bound bit written inverted at a bind
+     - A page is now requested only while its bound bit is set, so the
+       inverted write stops every run. No test was needed
+   * - The descriptor table's read-valid register without its reset
+     - Cannot be seen at the ports. It loads ``command_enable`` and not
+       ``command_write`` at every edge, both of which are reset, so it clears at
+       the first clk edge of a reset. Every core reset lasts at least two
+       edges, and the register reaches no output without a further register
+   * - The descriptor SRAM enabled in every cycle
+     - Cannot be seen at the ports of the RTL. In a cycle without a command the
+       macro only reads, and the record queue uses the read data only in the
+       cycle that follows a real read. The enable matters while scan chains
+       shift, and the chains exist only in the netlist. The wrapper's hold is
+       checked by tests/sram_scan_hold_tb.sv, which is not a bench of gcr_top
+   * - The unit stamp captured at every word
+     - Cannot be seen at the ports. The stamp is written into the upper half of
+       the descriptor SRAM, and the record builder reads only the LBA half. The
+       class is decided in the ingress from word 1 itself
+   * - One bit of the record queue's successor match stuck at 1 in its valid
+       flag
+     - Cannot be seen at the ports while the channel follows the interface
+       note. A tail page is requested only after its head page, and the head's
+       group entry stays until the tail's outcome is known, so the match is
+       never empty when a tail page is linked. The mutant passes all twelve
+       runs
+   * - The successor-failed flag of group entry 26 loaded at every die_done
+       report, not only its successor's
+     - Open. The entry's split record then follows the outcome of the latest
+       report before it retires. The program_fail run now holds 28 pages in
+       the group entries with one failing, but entry 26 held an unsplit page
+       there, so the mutant still passes. A run that fills the entries with
+       split pages and reports a failure last is needed
+   * - Stream 3 ignores an OPEN_BLOCK write for its fill position
+       (``open_fill`` stuck at 0, second draw)
+     - The superblock run now has stream 3 write OPEN_BLOCK in mid-superblock
+       and run past the end of the new superblock, which must be padded
+       where the new block ends. The mutant fails the superblock run
+   * - Pages of one stream all counted older than each other in the
+       arbiter (second draw)
+     - long_busy now requires the pages of one stream that are released
+       together to be requested oldest first. The hand-made mutant fails the
+       long_busy run
+
+These survivors of the second draw cannot be seen at the ports of the RTL:
+
+* The record SRAM written in every cycle. Its address and data registers load
+  only with a record, so an idle cycle writes the last record again.
+* A request synchronizer of the register block, the front end's core reset
+  synchronizer and ``succ_valid``, each without its reset. Their inputs are
+  held at the reset value, so they clear at the first edges of a reset. The
+  front end may then stop answering ERROR one hclk cycle earlier after a
+  core reset, and the interface note fixes no cycle there.
+* Two SRAM enables that ignore scan_en (the descriptor SRAM and one page
+  buffer). scan_en is low in every run, and the chains exist only in the
+  netlist.
+* A group entry that keeps its built flag when freed. A page's records are
+  built within a few cycles of its grant, and its die_done comes at least
+  512 cycles later.
+* unit_lba loaded while stage 2 holds word 0 without moving. Stage 2 holds its
+  data, so the same word is loaded again.
+* The builder's record count loaded one cycle after the build starts. The
+  count is first compared one cycle later, except for the first descriptor
+  read, which is then at most one cycle late.
+* The close fill of stream 3 set to 512 at every good unit inside a page
+  instead of at a split. A split page closes with 512 either way, because
+  its earlier units already set it.
+
+Coverage
+--------
+
+``signoff run --only coverage`` counts the lines and branches of the RTL that
+the twelve runs reach, with a bar of 90% for each. Two bench-driven steps were
+added to the core_reset run (see Runs): core resets that land at each step of
+a register write, and a core reset released with test_mode high. The RTL
+changed between the two measurements, so the totals differ.
 
 .. list-table::
    :header-rows: 1
 
    * - Bench
-     - All (bar 26 of 30)
-     - Control (bar 14 of 20)
-   * - before the checks above
-     - 23
-     - 17
-   * - with the checks above, last run
-     - 27
-     - 18, and 1 proved equivalent
+     - Lines
+     - Branches
+   * - before the two steps
+     - 1486 of 1494 (99.5%)
+     - 498 of 505 (98.6%)
+   * - with the two steps
+     - 1542 of 1546 (99.7%)
+     - 515 of 517 (99.6%)
 
-The new checks caught a stream that kept a stale block at its second
-superblock end (stream 2 in the superblock run), a FLUSH bit that never read
-busy (flush run), a page stream overwritten at every allocation (the request
-time after a hold ends in the long_busy run) and a flush that let the next unit
-of its stream in before the pad (``flush_behind`` in the flush run). These
-survived the last run:
+Two branches are left:
 
-* A descriptor-table read-valid register without its reset. It clears in the
-  first cycle of any reset, and every reset lasts longer.
-* The descriptor SRAM enabled in every cycle, which only adds reads that
-  nothing captures.
-* One bit of the record queue's successor match stuck at 1 in its valid
-  flag.
-* Control: a unit stamp captured at every word (the stamp reaches no port),
-  and a flush decision of stream 3 that ignores whether it holds a buffer.
-
-Earlier draws also left a leaked buffer after a CRC failure on a crossing unit
-of stream 1, which the pool check of the errors run did not see, and a pool
-bound bit that delays a request by one cycle after its page is bound, which no
-port timing in the interface note fixes.
+* The default arm of the AHB front end's state machine. The state type has
+  seven codes in three bits, and no input leads to the eighth. We propose an
+  exclusion for it.
+* An earlier arbiter kept a second stray of the same cycle in a two-bit
+  backlog, which lost an event after four such cycles in a row. The arbiter
+  now reports the pair and gcr_regs adds two, so the branch is gone. Whether
+  a bench run makes a stray grant and a stray die_done meet in one cycle was
+  not checked, so the pair count may be unexercised.

@@ -264,6 +264,12 @@ def errors():
     case.unit(3, "crc")
     case.run_of(3, 9)
 
+    case.comment("a failing crossing unit on every other stream gives its next buffer back")
+    for stream in (0, 2, 3):
+        case.fill_to_cross(stream)
+        assert case.unit(stream, "crc" if stream % 2 else "short:65")
+        assert case.unit(stream)
+
     case.comment("every die busy while two pages close, so all six buffers are in use")
     case.settle()
     assert all(case.fill(stream) for stream in range(STREAMS))
@@ -314,6 +320,16 @@ def program_fail_units(case, failing):
     case.settle()
     case.flush()
     case.settle()
+
+    # Fewer pages than group entries, so every page is programmed before rec_ready rises
+    case.comment("records held in the group entries while every page is programmed, one failing")
+    before = len(case.model.pages())
+    case.emit("mapper stall 60000")
+    case.runs(200, shortest=4, longest=12)
+    case.flush()
+    case.unit(0)
+    case.flush()
+    assert 27 <= len(case.model.pages()) - before < 32
     case.end()
 
 
@@ -332,15 +348,19 @@ def program_fail():
     both = split_page(3, 1)
     flushed = [page for page in pages.values()
                if page.stream == 2 and page.reason == "flush" and page.offset == 0 and page.units]
-    tail_only = trial.stream(2).bound[-1]
-    assert tail_only.offset and not tail_only.units and tail_only.reason == "flush"
+    tail_only = [page for page in trial.stream(2).bound if page.offset and not page.units and page.reason == "flush"]
+    assert len(tail_only) == 1
+    tail_only = tail_only[0]
+    last = trial.stream(0).bound[-1]
+    assert last.reason == "flush" and len(last.units) == 1
     failing = [head.address, tail.address, both.address,
-               pages[(3, both.sequence + 1)].address, flushed[0].address, tail_only.address]
+               pages[(3, both.sequence + 1)].address, flushed[0].address, tail_only.address, last.address]
 
     case = Case("program_fail", 5)
     program_fail_units(case, failing)
     assert sum(page.failed for page in case.model.pages()) == len(failing)
     assert case.model.settles[-1][1]["PROGRAM_FAIL_ADDR"] == tail_only.address
+    assert case.model.records[-1].pages[0].failed
     return case
 
 
@@ -390,6 +410,16 @@ def superblock():
     case.idle(300)
     case.reg(0x084 + 8 * 2, case.block_value(2, 13))
     case.run_of(2, 10)
+
+    case.comment("stream 3 opens a new block in mid-superblock and runs past its end")
+    case.flush()
+    case.settle()
+    assert case.stream(3).fill_position != 0
+    case.reg(0x080 + 8 * 3, case.block_value(3, 5))
+    start = case.stream(3).sequence
+    while case.stream(3).sequence < start + superblock_pages + 2:
+        case.unit(3)
+    assert case.closes(3, "superblock")
     case.runs(40)
     case.flush()
     case.end()
@@ -440,6 +470,12 @@ def flush():
     case.flush()
     case.runs(60)
     case.flush()
+
+    case.comment("one unit in a single stream, flushed at a settle point, so its pad is the last to end")
+    for stream in range(STREAMS):
+        case.unit(stream)
+        case.settle()
+        case.flush()
     case.end()
     return case
 

@@ -343,6 +343,7 @@ class GcrModel:
         self.core_resets = 0
         self.flush_after_unit = False
         self.settles = []          # (epoch, counters) of every settle command
+        self.flushes = []          # (epoch, pages closed) of every flush command
         self.reset_core()
 
     def reset_core(self):
@@ -399,8 +400,11 @@ class GcrModel:
         return None
 
     def flush(self):
+        closed = [stream.page for stream in self.streams if stream.fill]
         for stream in self.streams:
             stream.flush()
+        # Only pages bound at once, because a page waiting for a block is not requested
+        self.flushes.append((self.core_resets, [page.address for page in closed if page.address is not None]))
 
     # REGISTERS
 
@@ -531,6 +535,10 @@ class GcrModel:
             if epoch == self.core_resets:
                 for name, value in counters.items():
                     lines.append("settle %d %s %x" % (index, name, value))
+        for index, (epoch, closed) in enumerate(self.flushes, 1):
+            if epoch == self.core_resets:
+                for address in closed:
+                    lines.append("flushed %d %08x" % (index, address))
         lines.append("end")
         return lines
 

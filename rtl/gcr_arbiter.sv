@@ -32,7 +32,8 @@ module gcr_arbiter
   output logic                                 done_fire,
   output logic [3:0]                           done_die,
   output logic                                 done_fail,
-  output logic                                 event_stray
+  output logic                                 event_stray,
+  output logic                                 event_stray_pair
 );
 
   // EAST INPUT REGISTERS
@@ -290,26 +291,15 @@ module gcr_arbiter
   end
 
   // STRAY EVENTS
-  // A stray grant and a stray die_done can meet in one cycle. The second is
-  // kept in a small backlog so that STRAY_EVENTS counts both.
-  logic [1:0] stray_backlog;
-  logic [2:0] stray_total;
-
-  assign stray_total = 3'(stray_backlog) + 3'(grant_stray) + 3'(done_stray);
-
+  // A stray grant and a stray die_done can meet in one cycle, and
+  // event_stray_pair then makes STRAY_EVENTS count both.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_stray <= 1'b0;
-      stray_backlog <= '0;
+      event_stray_pair <= 1'b0;
     end else begin
-      event_stray <= (stray_total != 3'd0);
-      if (stray_total == 3'd0) begin
-        stray_backlog <= '0;
-      end else if (stray_total > 3'd4) begin
-        stray_backlog <= 2'd3;
-      end else begin
-        stray_backlog <= 2'(stray_total - 3'd1);
-      end
+      event_stray <= grant_stray || done_stray;
+      event_stray_pair <= grant_stray && done_stray;
     end
   end
 

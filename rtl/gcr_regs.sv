@@ -38,11 +38,13 @@ module gcr_regs
   input  logic                        event_page_sent,
   input  logic                        event_record_out,
   input  logic                        event_stray,
+  input  logic                        event_stray_pair,       // a second stray in the same cycle
   input  logic                        event_program_fail,
   input  logic [31:0]                 program_fail_addr
 );
 
   localparam int COUNTERS = 7;                     // UNITS_IN to PROGRAM_FAILS
+  localparam int STRAY_COUNTER = 5;
 
   // ACCESS HANDSHAKE
   logic request_sync;
@@ -214,7 +216,7 @@ module gcr_regs
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
         if (count_event[i]) begin
-          counter[i] <= counter[i] + 32'd1;
+          counter[i] <= counter[i] + ((i == STRAY_COUNTER && event_stray_pair) ? 32'd2 : 32'd1);
         end
       end
       if (event_program_fail) begin

@@ -100,6 +100,7 @@ module gcr_top
   logic                        event_page_sent;
   logic                        event_record_out;
   logic                        event_stray;
+  logic                        event_stray_pair;
   logic                        event_program_fail;
   logic [31:0]                 program_fail_addr;
   logic                        pool_idle;
@@ -253,6 +254,7 @@ module gcr_top
     .event_page_sent    (event_page_sent),
     .event_record_out   (event_record_out),
     .event_stray        (event_stray),
+    .event_stray_pair   (event_stray_pair),
     .event_program_fail (event_program_fail),
     .program_fail_addr  (program_fail_addr)
   );
@@ -456,7 +458,8 @@ module gcr_top
     .done_fire       (done_fire),
     .done_die        (done_die),
     .done_fail       (done_fail),
-    .event_stray     (event_stray)
+    .event_stray     (event_stray),
+    .event_stray_pair (event_stray_pair)
   );
 
   // TRANSFER ENGINE

@@ -241,3 +241,11 @@ def test_bench_only_commands_leave_the_model_alone():
     plain = model(*units(3), *units(1, "good", 3), "flush")
     marked = model("channel hold 2 100", *units(3), "flush_behind 5", *units(1, "good", 3), "taken 400")
     assert marked.expect_lines() == plain.expect_lines()
+
+
+def test_flush_lists_the_pages_it_binds():
+    older = "unit 00000077 %08x 00002077 good" % (SEQ_NOW - 0x40)
+    result = model(*units(2), "flush", "flush", *units(1, "good", 2), older, "flush")
+    flushed = [line for line in result.expect_lines() if line.startswith("flushed")]
+    assert flushed == ["flushed 1 01000000", "flushed 3 11000000"]
+    assert result.events[-1][0] == "waiting" and result.events[-1][1] == 1

@@ -109,8 +109,10 @@ Second review
        of the record SRAMs. A page that holds a split unit's tail is requested
        only after the page holding its head, so the successor link always finds
        the head's entry. FLUSH releases the quiet stream's record.
-     - bench run flush (quiet stream for more than 40 pages of another
-       stream), Murphi model groups.m, and make model FAULT=IN_ORDER, which deadlocks
+     - bench runs flush (a quiet stream's split record waits while another
+       stream's records leave, and FLUSH releases it) and program_fail (a
+       tail-only page that fails), Murphi model groups.m, and make model
+       FAULT=IN_ORDER, which deadlocks
    * - S2
      - A unit split across two superblocks loses its tail when the second
        superblock is erased, and its record cannot locate the tail.

@@ -6,10 +6,15 @@ PYTHON ?= python3
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci lock lock-bench mutants test-model test-scan-hold cases model early check-floorplan signoff clean
+.PHONY: ci ci-flow lock lock-bench mutants test-model test-scan-hold cases model early check-floorplan signoff clean
 
 # CI
-ci: lock test-model test-scan-hold
+# lock-bench runs the lock check too. Mutants run once the bench passes.
+ci: lock-bench mutants test-model test-scan-hold ci-flow
+
+# Placement with its own checks, then the early sign-off and the floorplan
+# check on the placed database.
+ci-flow: place check-placement early check-floorplan
 
 lock:
 	signoff run $(CONFIG) --only lock --out build/signoff/ci-lock

@@ -250,3 +250,21 @@ u_core_reset_status as unconstrained in capture and shift. It also listed the
 stitched. An early sign-off run on that database, with the three modes entered
 in the sign-off configuration, passed the lock, sdc, constrained and exceptions
 checks (SIGNOFF PARTIAL, the best an early run gives).
+
+Every CI run places the design and then reads the three files again on the
+placed database with scripts/check_placement.tcl (make check-placement). The
+run fails on any STA warning while a file is read, which is how OpenSTA reports
+a name that matches nothing, and on any endpoint that check_setup lists as
+unconstrained or unclocked in any mode. Two kinds of listed endpoint are not
+counted:
+
+* the SCD and SCE pins of scan flip-flops that have no net yet, because the
+  chains are stitched after placement (13,476 pins on the committed RTL), and
+* an endpoint that a set_max_delay bounds, such as the first stage of
+  u_core_reset_status in capture and shift, which check_setup lists although
+  the bound times it.
+
+On the placed database of Run 11 all three modes were clean. A copy of the
+files with a set_input_delay on a missing port (ingress_spare) failed with
+STA-0366 in func and capture, and a copy without the record output delays
+failed with 65 unconstrained endpoints (rec_data and rec_valid).

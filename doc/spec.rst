@@ -171,15 +171,22 @@ and both are 120 um high.
      - R0
      - corridor B
    * - record SRAM, rec_data[63:32]
-     - 764.16, 1523.34
+     - 607.68, 1523.34
      - MX
      - north channel
    * - record SRAM, rec_data[31:0]
-     - 1507.20, 1523.34
+     - 1440.48, 1523.34
      - MX
      - north channel
 
 The north channel between the record SRAMs and the north edge is 100 um high.
+The record SRAMs stand 130 um apart, with the gap centred over the channel
+between the columns, so that upright wires run straight from corridor A to the
+north channel. Metal2 to Metal4 are blocked over every SRAM, and on the first
+global route (Run 11) 94% of the upright overflow lay over macros, 3,892 tracks
+of it over the record SRAMs when they stood 40 um apart. That is about 200 nets
+on each gcell row without a track, or about 80 um of extra gap at 18 upright
+tracks in a 7.2 um gcell column.
 y is rounded to the 3.78 um row pitch and x to the 0.48 um site width.
 
 * Standard cells keep 20 um from every macro edge without pins, except where
@@ -187,6 +194,14 @@ y is rounded to the 3.78 um row pitch and x to the 0.48 um site width.
 * The two ends of each corridor and its crossing with the channel take a soft
   blockage 40 um long (100 um at the crossing) that caps cell density at 30%,
   so that cells don't sit on the wires entering the corridor.
+
+The corridors stay 120 um high. On the first global route the across layers
+(Metal3 and Metal5) in corridor A were about 92% in use along the west column
+and 103% at its west mouth, and about 80% in the east leg, and corridor B ran
+a few points lower. The bounding boxes of the placed nets put about 300 nets
+across corridor A in the west leg, the 210 nets of the write path, the west
+read data and control plus the corridor cells' own wiring. The west leg has no
+margin left, so a growth in that traffic must be met by a higher corridor A.
 
 Pins
 ----
@@ -232,6 +247,12 @@ Metal1 rails follow the rows. TopMetal1 straps 5 um wide run upright every
 straps 2 um wide run horizontally with VDD every 30 um, which crosses each
 Metal4 supply pin, VDD! included, whose pins are only 38.8 um long. VDD!,
 VDDARRAY! and VSS! join VDD and VSS. Nothing of ours is on TopMetal2.
+
+The rows stop about 2.3 um short of each macro side. A rail that ends under a
+TopMetal1 strap overlaps it by too little for the via stack, so flow/pdn.tcl
+takes the strap offset that keeps both edges of every strap farthest from any
+row end. On the first outline that is 8.25 um from the core edge, with every
+strap edge at least 1.29 um from a row end.
 
 
 Floorplan check
@@ -303,3 +324,15 @@ notch blocked fails the outline item, and the other items are then judged
 against the notch that the rule gives. Macro overlaps, cell legality and signal
 wires above Metal5 are left to the sign-off placement, macros and routing
 checks.
+
+make ci-flow, which make ci runs, places the design and then runs
+scripts/check_placement.tcl, the early sign-off run and this check on the
+placed database. check_placement.tcl fails on a name in the SDC that matches
+nothing and on an unconstrained endpoint (see the constraints note), on a macro
+that is not FIRM or LOCKED, lies off the manufacturing grid, leaves the core,
+enters the notch or overlaps another macro, on an illegal cell placement, on a
+power or ground pin without its supply net, and when check_power_grid finds
+either grid open. The supply item failed on the placed database of the RTL
+before the placement hook ran global_connect (10,454 pins of buffers from
+repair_design), and a copy of the Run 11 database with PB2 moved 100 um east
+and 50 um down and set PLACED failed the macro and cell items.

@@ -18,7 +18,7 @@ CORRIDOR_HEIGHT = 120.0
 CHANNEL_WIDTH = 100.0
 EAST_LANE = 130.0
 NORTH_CHANNEL = 100.0
-RECORD_GAP = 40.0
+RECORD_GAP = 130.0
 KEEPOUT = 20.0
 MOUTH_LENGTH = 40.0
 MOUTH_DENSITY = 30
@@ -139,8 +139,11 @@ if 6 in page_buffers:
     placement.append((page_buffers[6], west_x, pb5_y, "R0"))
     table_y = snap(pb5_y + buffer_height + 2 * KEEPOUT, ROW_HEIGHT)
 placement.append((descriptor, west_x, table_y, "R0"))
-record_east = snap(east_x + buffer_width - record_width, SITE_WIDTH)
-record_west = snap(record_east - RECORD_GAP - record_width, SITE_WIDTH)
+# The gap between the record SRAMs stands over the channel between the columns,
+# so that upright wires run straight from corridor A to the north channel.
+channel_middle = west_x + buffer_width + CHANNEL_WIDTH / 2
+record_west = snap(channel_middle - RECORD_GAP / 2 - record_width, SITE_WIDTH)
+record_east = snap(channel_middle + RECORD_GAP / 2, SITE_WIDTH)
 placement.append((records[0], record_west, record_y, "MX"))
 placement.append((records[1], record_east, record_y, "MX"))
 

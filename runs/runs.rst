@@ -97,3 +97,19 @@ the flow reports it, with the notch counted in the core.
      - not routed (placer estimate 40% of tiles)
      - not run
      - 1.924 mm2, 55% of the L
+   * - `11 <11-global-route.rst>`_
+     - global route after a tree without repair (commit 05c61cb RTL)
+     - -7.65 / +2.17 placed, -18.49 at global route
+     - -8121 placed
+     - -0.73 placed
+     - 8,897 tracks (Metal2 2,444, Metal3 698, Metal4 4,954, Metal5 801), 6,950 of the upright overflow over macros
+     - not run
+     - 1.899 mm2, 47% of the rectangle, 54% of the L
+   * - `12 <12-record-gap.rst>`_
+     - global route after a tree without repair (commit 05c61cb RTL)
+     - -7.57 / +2.43 placed, -13.04 at global route
+     - -8984 placed
+     - -0.72 placed
+     - 6,120 tracks (Metal2 1,372, Metal3 564, Metal4 3,358, Metal5 826), 4,376 of the upright overflow over macros
+     - not run
+     - 1.890 mm2, 46% of the rectangle

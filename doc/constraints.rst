@@ -93,7 +93,7 @@ Port budgets
 ------------
 
 Input and output delays count from the mean clock arrival at the registers
-(at_mean_arrival from the sign-off helper), so they stay right once the clock
+(at_mean_arrival from the sign-off command's SDC library), so they stay right once the clock
 tree is built. Every minimum delay is 0 ns, so every clocked port keeps its hold
 check. The time left inside is the period less the budget and the setup
 uncertainty.

@@ -63,7 +63,7 @@ Slack by clock and corner, read with placement parasitics and ideal clocks:
      - 55.1%
 
 The three remaining setup endpoints are u_pool.state[4], u_pool.state[5] and
-u_pool.page_fill[18], all within 0.12 ns. clk now meets the milestone's bar
+u_pool.page_fill[18], all within 0.12 ns. clk now meets the placement bar
 of -0.43 ns at placement and hclk meets its bar of -0.50 ns with margin.
 
 The hold misses are the page buffers' A_DIN pins with ideal clocks, as in

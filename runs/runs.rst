@@ -113,3 +113,11 @@ the flow reports it, with the notch counted in the core.
      - 6,120 tracks (Metal2 1,372, Metal3 564, Metal4 3,358, Metal5 826), 4,376 of the upright overflow over macros
      - not run
      - 1.890 mm2, 46% of the rectangle
+   * - `13 <13-record-gap-placement.rst>`_
+     - detailed placement, setup repair before legalization
+     - +0.11 / +3.08
+     - 0.00
+     - -0.73
+     - not routed (placer estimate 40% of tiles)
+     - not run
+     - 1.922 mm2, 55% of the L

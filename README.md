@@ -9,27 +9,28 @@ unit's relocation record to the mapping engine once every page that holds it is
 programmed. It is built for IHP SG13G2 at 117.5 MHz (core) and 100 MHz (AHB),
 flat, with nine SRAMs in an L-shaped outline.
 
-![Placed design, run 10](runs/place-10.png)
+![Placed design, run 13](runs/place-13.png)
 
-The picture is the placed database of run 10 (cells and macros, the supply
+The picture is the placed database of run 13 (cells and macros, the supply
 grid hidden). The notch at the southeast corner belongs to the encoder.
 
 ## Status
 
 The design is not signed off. It has been taken through placement, and no
-clock tree, routing or GDS exists yet. Figures come from commit e6c8a56's RTL
-(bench and run 10) unless the run column says otherwise.
+clock tree, routing or GDS exists yet. Figures come from commit 86a34b8 (bench,
+mutants, coverage and run 13) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup slack at the slow corner | 8.51 ns, no worse than -0.43 ns at placement | -0.12 ns | run 10 |
-| Fabric clock, placed setup slack at the slow corner | 10 ns, no worse than -0.50 ns at placement | +3.11 ns | run 10 |
+| Core clock, placed setup slack at the slow corner | 8.51 ns, no worse than -0.43 ns at placement | +0.11 ns | run 13 |
+| Fabric clock, placed setup slack at the slow corner | 10 ns, no worse than -0.50 ns at placement | +3.08 ns | run 13 |
 | Cycles per unit, full load | 66.0 at most | 84.6 (missed) | bench workload |
 | Grant to first word | 6 cycles at most | 6 | bench workload |
-| Cells | about 31,000 | 35,356 synthesized, 41,382 placed (missed) | run 10 |
-| Utilization, base outline | 50% at the outline derived at freeze | 55.1% of the first outline at placement | run 10 |
+| Cells | about 31,000 | 35,356 synthesized (run 10's RTL), 41,286 placed (missed) | runs 10 and 13 |
+| Utilization, base outline | 50% at the outline derived at freeze | 55.0% of the first outline at placement | run 13 |
 | Static IR drop per rail | 3% | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | passed (`signoff run --only mutants`) | commit e6c8a56 |
+| Mutants | 26 of 30, 14 of 20 in control | passed on the first draw; the second draw (seed 2), run before the stray pair change, caught 24 of 30 | |
+| Coverage, lines and branches | 90% from RTL freeze | 99.87% and 99.81% | |
 
 Closed:
 - Specification of ports, registers, data formats and resets (doc/interface.rst), the unit interfaces (doc/units.rst), sizing, records, clocks and floorplan (doc/spec.rst), and the review table (doc/design_review.rst).
@@ -37,15 +38,16 @@ Closed:
 - Reference model and the twelve bench cases it generates (model/, tests/cases/), held by pytest.
 - Complete RTL of every unit at STREAMS 4, with scan ports, clock gates and the SRAM wrappers.
 - Self-checking testbench: `signoff run --only lock,design,bench` passes all twelve runs, and the mutant bars pass.
-- SDC by mode, the floorplan generator, power grid and placement flow, and the floorplan and scan check (`make check-floorplan`), which passes on run 10 and catches each fault of its self-test.
+- SDC by mode, the floorplan generator, power grid and placement flow with setup repair, and the placement and floorplan checks (`make ci-flow`), which pass on run 13 and catch each fault of their self-test.
+- Placed setup slack at the slow corner meets on both clocks, inside the bar of 5% of the period (run 13).
 
 Open (each stands in signoff/pending):
 - Review case S3: the pool of six buffers is full in 98% of the workload's stall cycles, so the workload gives 84.6 cycles a unit against 66.0. The stall breakdown is in doc/verification.rst.
 - The synthesized cell count is 14% over 31,000 at STREAMS 4. STREAMS 3 would come nearer but would leave eight SRAMs, not nine.
 - The locked limit `cells = 62000` is twice the requirements' 31,000 instances, and is listed in pending.
 - Scan chains are not stitched. Clock tree, hold repair, routing, GDS, extraction, DRC, LVS, power and IR drop are not run, and neither are gate-level simulation and equivalence.
-- Coverage has not reached its 90% bar, which applies from RTL freeze.
-- Mutants that survive are listed in doc/verification.rst.
+- Global route (runs 11 and 12, on an earlier RTL) still overflows by 6,120 tracks, mostly over the PB5 and descriptor table row; the next floorplan change is not run.
+- The second mutant draw (seed 2) catches 24 of 30, below the bar of 26. Survivors are listed in doc/verification.rst.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -58,7 +60,7 @@ pytest, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command (see below) |
+| `make ci` | the CI test command: lock, design and bench, mutants, model tests, the scan-hold test, and the flow through placement with its checks and the early sign-off |
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model and the committed cases |

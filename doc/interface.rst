@@ -349,8 +349,9 @@ record leaves on rec_data only after every page that holds part of its unit has
 been programmed without failure.
 
 * die_done with die_done_fail low marks the page done, and high marks it failed.
-* A done page's records leave in unit order, except that a unit that continues
-  in the next page waits for that page's outcome.
+* A done page's records leave in unit order. When its last unit continues in
+  the next page, all of the page's records wait for that page's outcome, and
+  the last one leaves only if that page is done too.
 * A failed page's records are dropped. PROGRAM_FAILS is incremented,
   PROGRAM_FAIL_ADDR takes the page address and IRQ_STATUS.PROGRAM_FAIL is set.
   The record of a unit split between a done page and a failed page is dropped

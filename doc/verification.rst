@@ -237,13 +237,16 @@ flush, so that no page is left open or waiting.
      - Seven failed pages: the head page of a split unit, the tail page of
        another, two pages in a row, a flushed page, and a page that holds only
        the tail of stream 2's last unit, closed by FLUSH after stream 2 went
-       quiet. Settle points before and after that FLUSH. At the end rec_ready
+       quiet. Settle points before and after that FLUSH. Then rec_ready
        stays low for 60,000 cycles while 28 pages are programmed into the
-       group entries, the last one closed (a single flushed unit) failing
-     - 421
+       group entries, the last one closed (a single flushed unit) failing.
+       Last, stream 0 alone closes 31 pages under a 24,000-cycle stall, so
+       that they take the group entries in page order, and pages 20, 22 and
+       so on to 30 of these fail. Every page before a failing one is split
+     - 794
      - 0
-     - 65
-     - 382
+     - 113
+     - 701
    * - superblock
      - PAGES_PER_BLOCK 0. Stream 0 ends its superblock with a queued block
        and then fails a crossing unit in the new one. Streams 1 and 2 end two
@@ -506,21 +509,29 @@ our runs, so the draws changed with it.
    * - settle, superblock and flush checks, seed 1
      - 27
      - 18, and 1 proved equivalent
-   * - present bench, seed 1
+   * - bench before the split-page step, seed 1
      - 27
      - 18, and 1 proved equivalent
-   * - present bench without the superblock and long_busy additions, seed 2
+   * - bench without the superblock and long_busy additions, seed 2
      - 22
      - 16
-   * - present bench, seed 2
+   * - bench with those additions, earlier RTL, seed 2
      - 24
      - 16
+   * - present bench (split pages in the group entries), seed 1
+     - 27
+     - 19, and 1 proved equivalent
+   * - present bench, seed 2
+     - 23
+     - 17
 
-The second draw misses the bar for all modules by two. Its survivors are
-listed at the end of this section. The survivors of the earlier draws were
-answered as follows. Where a test was added, we first made the mutant by hand
-in a scratch copy of the RTL and ran the twelve runs on it, for several
-streams where the mutant belongs to one stream.
+The second draw misses the bar for all modules by three. The bench without
+the split-page step also caught 23 and 17 of it on the present RTL. Its
+survivors are listed at the end of this section. The survivors of the earlier
+draws were answered as follows. Where a test was added, we first made the
+mutant by hand in a scratch copy of the RTL and ran the twelve runs on it, for
+several streams where the mutant belongs to one stream. The split-page step
+was checked by the mutants run itself.
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +575,13 @@ streams where the mutant belongs to one stream.
        group entry stays until the tail's outcome is known, so the match is
        never empty when a tail page is linked. The mutant passes all twelve
        runs
-   * - The successor-failed flag of group entry 26 loaded at every die_done
-       report, not only its successor's
-     - Open. The entry's split record then follows the outcome of the latest
-       report before it retires. The program_fail run now holds 28 pages in
-       the group entries with one failing, but entry 26 held an unsplit page
-       there, so the mutant still passes. A run that fills the entries with
-       split pages and reports a failure last is needed
+   * - The successor-failed flag of group entry 26 loaded in every cycle,
+       not only at its successor's outcome
+     - The flag then follows die_done_fail two cycles late, so a split page
+       in entry 26 whose next page fails sends its last record. The
+       program_fail run now ends with stream 0 alone under a stall, so page
+       k of that step takes entry k - 1, and entry 26 holds a done split
+       page whose next page fails. The mutant fails the program_fail run
    * - Stream 3 ignores an OPEN_BLOCK write for its fill position
        (``open_fill`` stuck at 0, second draw)
      - The superblock run now has stream 3 write OPEN_BLOCK in mid-superblock
@@ -586,11 +597,12 @@ These survivors of the second draw cannot be seen at the ports of the RTL:
 
 * The record SRAM written in every cycle. Its address and data registers load
   only with a record, so an idle cycle writes the last record again.
-* A request synchronizer of the register block, the front end's core reset
-  synchronizer and ``succ_valid``, each without its reset. Their inputs are
-  held at the reset value, so they clear at the first edges of a reset. The
-  front end may then stop answering ERROR one hclk cycle earlier after a
-  core reset, and the interface note fixes no cycle there.
+* A request synchronizer of the register block (with test_mode low), the
+  front end's core reset synchronizer and ``succ_valid``, each without its
+  reset. Their inputs are held at the reset value, so they clear at the first
+  edges of a reset. The front end may then stop answering ERROR one hclk
+  cycle earlier after a core reset, and the interface note fixes no cycle
+  there.
 * Two SRAM enables that ignore scan_en (the descriptor SRAM and one page
   buffer). scan_en is low in every run, and the chains exist only in the
   netlist.
@@ -602,9 +614,19 @@ These survivors of the second draw cannot be seen at the ports of the RTL:
 * The builder's record count loaded one cycle after the build starts. The
   count is first compared one cycle later, except for the first descriptor
   read, which is then at most one cycle late.
-* The close fill of stream 3 set to 512 at every good unit inside a page
-  instead of at a split. A split page closes with 512 either way, because
-  its earlier units already set it.
+
+Two more survivors of the second draw could be seen at the ports, but we
+added no test for them:
+
+* Bit 14 of CRC_ERRORS stuck at 0. The counter must reach 16,384, which takes
+  about 1.1 million cycles of 66-word units, as many as the twelve runs take
+  together. Gate simulation and the mutants check repeat every run, so we
+  left it.
+* The register block's request synchronizer without its reset, with
+  test_mode high. A core reset shorter than one clk cycle then leaves it set,
+  and the block makes two reads of its own whose acknowledges cancel. Only
+  an AHB access issued within those few cycles could be answered early. We
+  did not try it.
 
 Coverage
 --------

@@ -330,12 +330,25 @@ def program_fail_units(case, failing):
     case.unit(0)
     case.flush()
     assert 27 <= len(case.model.pages()) - before < 32
+
+    case.comment("stream 0 alone fills 31 group entries with split pages, every second one from page 20 failing")
+    # The 60,000-cycle stall must run out before a settle point
+    case.idle(45000)
+    case.settle()
+
+    # One stream alone, so its pages take the group entries in page order
+    case.emit("mapper stall 24000")
+    start = case.stream(0).sequence
+    while case.stream(0).sequence < start + 30:
+        case.unit(0)
+    case.flush()
     case.end()
+    return start
 
 
 def program_fail():
     trial = Case("program_fail", 5)
-    program_fail_units(trial, [])
+    crowded_start = program_fail_units(trial, [])
     pages = {(page.stream, page.sequence): page for page in trial.model.pages()}
 
     def split_page(stream, skip):
@@ -351,16 +364,19 @@ def program_fail():
     tail_only = [page for page in trial.stream(2).bound if page.offset and not page.units and page.reason == "flush"]
     assert len(tail_only) == 1
     tail_only = tail_only[0]
-    last = trial.stream(0).bound[-1]
+    last = pages[(0, crowded_start - 1)]
     assert last.reason == "flush" and len(last.units) == 1
     failing = [head.address, tail.address, both.address,
                pages[(3, both.sequence + 1)].address, flushed[0].address, tail_only.address, last.address]
+    crowded = [pages[(0, crowded_start + number)] for number in range(19, 30, 2)]
+    assert all(pages[(0, page.sequence - 1)].split for page in crowded)
+    failing += [page.address for page in crowded]
 
     case = Case("program_fail", 5)
     program_fail_units(case, failing)
     assert sum(page.failed for page in case.model.pages()) == len(failing)
-    assert case.model.settles[-1][1]["PROGRAM_FAIL_ADDR"] == tail_only.address
-    assert case.model.records[-1].pages[0].failed
+    assert case.model.settles[2][1]["PROGRAM_FAIL_ADDR"] == tail_only.address
+    assert any(page.address == last.address and page.failed for page in case.model.pages())
     return case
 
 

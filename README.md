@@ -29,7 +29,7 @@ mutants, coverage and run 13) unless the run column says otherwise.
 | Cells | about 31,000 | 35,356 synthesized (run 10's RTL), 41,286 placed (missed) | runs 10 and 13 |
 | Utilization, base outline | 50% at the outline derived at freeze | 55.0% of the first outline at placement | run 13 |
 | Static IR drop per rail | 3% | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | passed on the first draw; the second draw (seed 2), run before the stray pair change, caught 24 of 30 | |
+| Mutants | 26 of 30, 14 of 20 in control | passed on the first draw (27 of 30, 19 of 20); the second draw (seed 2) catches 23 of 30, below its bar | |
 | Coverage, lines and branches | 90% from RTL freeze | 99.87% and 99.81% | |
 
 Closed:
@@ -47,7 +47,7 @@ Open (each stands in signoff/pending):
 - The locked limit `cells = 62000` is twice the requirements' 31,000 instances, and is listed in pending.
 - Scan chains are not stitched. Clock tree, hold repair, routing, GDS, extraction, DRC, LVS, power and IR drop are not run, and neither are gate-level simulation and equivalence.
 - Global route (runs 11 and 12, on an earlier RTL) still overflows by 6,120 tracks, mostly over the PB5 and descriptor table row; the next floorplan change is not run.
-- The second mutant draw (seed 2) catches 24 of 30, below the bar of 26. Survivors are listed in doc/verification.rst.
+- The second mutant draw (seed 2) catches 23 of 30, below the bar of 26. Of its seven survivors, five change no port behaviour that the specification fixes and two need runs too long for the bench. They are listed in doc/verification.rst.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 

@@ -47,7 +47,7 @@ Open (each stands in signoff/pending):
 - The locked limit `cells = 62000` is twice the requirements' 31,000 instances, and is listed in pending.
 - Scan chains are not stitched. Clock tree, hold repair, routing, GDS, extraction, DRC, LVS, power and IR drop are not run, and neither are gate-level simulation and equivalence.
 - Global route (runs 11 and 12, on an earlier RTL) still overflows by 6,120 tracks, mostly over the PB5 and descriptor table row; the next floorplan change is not run.
-- The second mutant draw (seed 2) catches 23 of 30, below the bar of 26. Of its seven survivors, five change no port behaviour that the specification fixes and two need runs too long for the bench. They are listed in doc/verification.rst.
+- The second mutant draw (seed 2) catches 23 of 30, below the bar of 26. Of its seven survivors, five change no port behaviour that the specification fixes, one needs a run too long for the bench, and one (a synchronizer without reset, seen only in test mode) has no test yet. They are listed in doc/verification.rst.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 

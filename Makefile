@@ -55,13 +55,15 @@ model:
 PLACED_ODB ?= build/gcr/$(VARIANT)/results/ihp-sg13g2/gcr_top/base/3_place.odb
 
 check-floorplan:
-	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(PLACED_ODB) --stage place
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(PLACED_ODB) --stage place --require-chains
 	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(PLACED_ODB) --stage place --self-test
 
 early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/ci-early
 
 -include mk/flow.mk
+-include mk/gatesim.mk
+-include mk/signoff.mk
 
 clean:
 	rm -rf build/gcr build/signoff

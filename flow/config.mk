@@ -68,8 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_post.tcl
 # CLOCK TREE
 # Liberty allows a fanout of 8 on every net, clock nets included.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(GCR_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(GCR_FLOW)/cts_post.tcl
 export GCR_SDC = $(SDC_FILE)
 

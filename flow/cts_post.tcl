@@ -6,6 +6,101 @@ read_sdc $::env(GCR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# REGISTER ARRIVAL
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match sg13g2_sdf* [get_property [get_lib_cells -of_objects $cell] name]]
+      && [get_property $pin clocks] ne "" && [get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "SRAM clocks: mean clk register arrival %.3f ns over %d flops" $register_arrival [llength $arrivals]]
+
+# SRAM TAPS
+# Each SRAM gets a clock buffer of its own, driven from the tree net whose
+# driver is nearest in arrival to the target, less the buffer's own delay, and
+# close to the SRAM. Nets already at the fanout limit of 8 are passed over.
+set tap_delay 0.20
+set target [expr {$register_arrival - 0.5 - $tap_delay}]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+# A tap must sit above every clock gate, so only nets reached from the clk
+# port through buffers alone are taken.
+proc gcr_tree_root {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 8} {
+    continue
+  }
+  if {[gcr_tree_root $net] ne "clk"} {
+    continue
+  }
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  lassign [$driver getAvgXY] found x y
+  lappend candidates [list $net $x $y [get_property $pin arrival_max_rise]]
+}
+
+set index 0
+dict for {sram iterms} $::gcr_sram_clocks {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + 0.0005 * $distance}]
+    if {$cost < $best_cost && [llength [$net getITerms]] <= 8} {
+      set best_cost $cost
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  puts [format "SRAM clocks: %s taps %s at %.3f ns" [$sram getName] [$best getName] $best_arrival]
+  set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
+  set tap_net [odb::dbNet_create $block "sram_clock_$index"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $best
+  [$tap findITerm X] connect $tap_net
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  set outline [$sram getBBox]
+  set side [expr {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y ? -1 : 1}]
+  $tap setLocation [expr {$pin_x - [$tap_master getWidth] / 2}] [expr {$pin_y + $side * 10 * $dbu}]
+  $tap setPlacementStatus PLACED
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+
+# SRAM CLOCK REPORT
+foreach sram [dict keys $::gcr_sram_clocks] {
+  foreach iterm [dict get $::gcr_sram_clocks $sram] {
+    set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+    puts [format "SRAM clocks: %s/%s at %.3f ns, %.3f ns ahead of the registers" [$sram getName] \
+      [[$iterm getMTerm] getName] [get_property $pin arrival_max_rise] \
+      [expr {$register_arrival - [get_property $pin arrival_max_rise]}]]
+  }
+}
+
+# REPAIR AFTER THE TREE
 repair_timing_helper
 detailed_placement
 

@@ -5,3 +5,47 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# SRAM ANTENNA DIODES
+# The SRAM abstracts carry no antenna values, so check_antennas cannot see the
+# gates behind their inputs. A diode is placed beside every SRAM input and
+# beside every gate that an SRAM output drives, then legalized.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc gcr_add_diode {block master net x y} {
+  set diode [odb::dbInst_create $block $master "sram_diode_$::gcr_diode_index"]
+  incr ::gcr_diode_index
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+set ::gcr_diode_index 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set outline [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y - [$outline yMin] < [$outline yMax] - $y ? [$outline yMin] - 4 * $dbu : [$outline yMax] + $dbu}]
+    if {[$iterm isInputSignal]} {
+      gcr_add_diode $block $diode_master $net $x $y
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $sram && [$load isInputSignal]} {
+        lassign [$load getAvgXY] found load_x load_y
+        gcr_add_diode $block $diode_master $net $load_x $load_y
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $::gcr_diode_index placed"
+detailed_placement
+global_connect

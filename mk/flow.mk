@@ -23,7 +23,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(filter-out $(addprefix %/,$(notdir $(STUB_FILES))),$(sort $(wildcard rtl/*.sv))) $(STUB_FILES) flow/config.mk $(sort $(wildcard flow/constraints/*.sdc))
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tcl flow/pdn.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
+               flow/scan_stitch.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt
+FINISH_INPUTS = $(FLOW_STAMPS)/route
 
 # Hash of the files and settings given, then the stage's own rule.
 # $(1) stage, $(2) input files, $(3) commands
@@ -37,7 +42,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place check-placement route-check flow-clean
+.PHONY: synth floorplan place cts grt route finish gds check-placement route-check flow-clean
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth clean_floorplan clean_place && $(ORFS) synth)
@@ -55,13 +60,29 @@ floorplan: synth
 place: floorplan
 	$(call flow_stage,place,$(PLACE_INPUTS),$(ORFS) clean_place && $(ORFS) do-place)
 
+cts: place
+	$(call flow_stage,cts,$(CTS_INPUTS),$(ORFS) clean_cts clean_route && $(ORFS) do-cts)
+
+grt: cts
+	$(call flow_stage,grt,$(GRT_INPUTS),$(ORFS) clean_route && $(ORFS) do-5_1_grt)
+
+# Detailed route and filler cells, then the final report and the GDS. The
+# routed database is written before the final report's extraction.
+route: grt
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+finish: route
+	$(call flow_stage,finish,$(FINISH_INPUTS),$(ORFS) do-finish && $(ORFS) do-gds)
+
+gds: finish
+
 # PLACED DATABASE CHECK
 check-placement: place
 	PLACED_ODB=$(abspath $(PLACED_ODB)) $(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=3_6_check_placement
 
-# Clock tree and global route without timing repair, for congestion alone.
-route-check: place
+# Capped global route of the CTS database, for congestion alone.
+route-check: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_0_route_check
 
 flow-clean:

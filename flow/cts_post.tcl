@@ -57,10 +57,8 @@ foreach net [$block getNets] {
   lappend candidates [list $net $x $y [get_property $pin arrival_max_rise]]
 }
 
-set index 0
-dict for {sram iterms} $::gcr_sram_clocks {
-  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  set best ""
+proc gcr_pick_tap {candidates pin_x pin_y target dbu} {
+  set best {}
   set best_cost 1e9
   foreach candidate $candidates {
     lassign $candidate net x y arrival
@@ -68,15 +66,21 @@ dict for {sram iterms} $::gcr_sram_clocks {
     set cost [expr {abs($arrival - $target) + 0.0005 * $distance}]
     if {$cost < $best_cost && [llength [$net getITerms]] <= 8} {
       set best_cost $cost
-      set best $net
-      set best_arrival $arrival
+      set best [list $net $arrival]
     }
   }
-  puts [format "SRAM clocks: %s taps %s at %.3f ns" [$sram getName] [$best getName] $best_arrival]
+  return $best
+}
+
+set taps [dict create]
+set index 0
+dict for {sram iterms} $::gcr_sram_clocks {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  lassign [gcr_pick_tap $candidates $pin_x $pin_y $target $dbu] source source_arrival
   set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
   set tap_net [odb::dbNet_create $block "sram_clock_$index"]
   $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $best
+  [$tap findITerm A] connect $source
   [$tap findITerm X] connect $tap_net
   foreach iterm $iterms {
     $iterm connect $tap_net
@@ -85,9 +89,28 @@ dict for {sram iterms} $::gcr_sram_clocks {
   set side [expr {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y ? -1 : 1}]
   $tap setLocation [expr {$pin_x - [$tap_master getWidth] / 2}] [expr {$pin_y + $side * 10 * $dbu}]
   $tap setPlacementStatus PLACED
+  dict set taps $sram [list $tap $source_arrival $pin_x $pin_y]
   incr index
 }
 global_connect
+estimate_parasitics -placement
+
+# SECOND PICK
+# A tap whose SRAM lands more than 0.08 ns off the 0.5 ns lead moves to a
+# source earlier or later by the error, since the wire to a distant source
+# adds delay that the first pick could not see.
+dict for {sram tap_entry} $taps {
+  lassign $tap_entry tap source_arrival pin_x pin_y
+  set iterm [lindex [dict get $::gcr_sram_clocks $sram] 0]
+  set arrival [get_property [get_pins [$sram getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  set error [expr {0.5 - ($register_arrival - $arrival)}]
+  if {abs($error) > 0.08} {
+    lassign [gcr_pick_tap $candidates $pin_x $pin_y [expr {$source_arrival - $error}] $dbu] source
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $source
+  }
+  puts [format "SRAM clocks: %s taps %s" [$sram getName] [[[$tap findITerm A] getNet] getName]]
+}
 estimate_parasitics -placement
 
 # SRAM CLOCK REPORT

@@ -6,17 +6,20 @@ import sys
 import odb
 
 # OUTLINE (um)
-WIDTH = 2340.0
-HEIGHT = 1760.0
-NOTCH_WIDTH = 936.0
-NOTCH_HEIGHT = 616.0
+# Drawn at RTL freeze for 50% of the L core from the area after the tree and
+# repair. The notch is 40% of the width and 35% of the height, and its top
+# edge and the strip's fall on row boundaries. The strip is 9% of the L core.
+WIDTH = 2536.80
+HEIGHT = 1907.56
+NOTCH_WIDTH = 1014.72
+NOTCH_HEIGHT = 666.50
 CORE_MARGIN = 5.0
-STRIP_HEIGHT = 230.0
+STRIP_HEIGHT = 243.14
 
 # MACRO ARRANGEMENT (um)
 CORRIDOR_HEIGHT = 120.0
-CHANNEL_WIDTH = 100.0
-EAST_LANE = 130.0
+CHANNEL_WIDTH = 180.0
+EAST_LANE = 160.0
 NORTH_CHANNEL = 100.0
 RECORD_GAP = 130.0
 KEEPOUT = 20.0

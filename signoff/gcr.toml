@@ -1,4 +1,4 @@
-include = "signoff/gcr.limits.toml"
+include = ["signoff/gcr.limits.toml", "signoff/gcr.sources.toml"]
 design = "design.json"
 name = "gcr-$variant"
 
@@ -30,3 +30,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+# The chains are stitched in the layout flow. scan_out is tied low in the RTL,
+# and scan_en is low in every functional simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"

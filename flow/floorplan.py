@@ -7,12 +7,12 @@ import odb
 
 # OUTLINE (um)
 # Drawn at RTL freeze for 50% of the L core from the area after the tree and
-# repair. The notch is 40% of the width and 35% of the height, and its top
-# edge and the strip's fall on row boundaries. The strip is 9% of the L core.
+# repair. The notch is exactly 40% of the width and 35% of the height, and the
+# strip is 9% of the L core.
 WIDTH = 2536.80
 HEIGHT = 1907.56
 NOTCH_WIDTH = 1014.72
-NOTCH_HEIGHT = 666.50
+NOTCH_HEIGHT = 667.65
 CORE_MARGIN = 5.0
 STRIP_HEIGHT = 243.14
 

@@ -4,10 +4,14 @@ set dbu [$block getDbUnitsPerMicron]
 
 # ROWS IN THE L
 # initialize_floorplan fills the whole rectangle, so rows that reach into the
-# notch are cut back to its west edge less the core margin.
-lassign $::gcr_notch_core notch_x0 notch_y0 notch_x1 notch_y1
-set notch_left [expr {round($notch_x0 * $dbu)}]
-set notch_top [expr {round($notch_y1 * $dbu)}]
+# notch are cut back to its west edge less the core margin. The margins are
+# taken from the core as placed on the row grid, not from the rounder figure
+# asked for.
+lassign $::gcr_notch notch_x0 notch_y0 notch_x1 notch_y1
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set notch_left [expr {round($notch_x0 * $dbu) - ([$die xMax] - [$core xMax])}]
+set notch_top [expr {round($notch_y1 * $dbu) + ([$core yMin] - [$die yMin])}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $notch_top || [$box xMax] <= $notch_left} {

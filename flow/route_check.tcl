@@ -14,4 +14,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
 orfs_write_db $::env(RESULTS_DIR)/5_0_route_check.odb

@@ -255,6 +255,44 @@ row end. On the first outline that is 8.25 um from the core edge, with every
 strap edge at least 1.29 um from a row end.
 
 
+Clock tree
+----------
+
+Each clock gets one tree from its south-edge pin. Liberty's fanout limit of 8
+holds on clock nets too, so leaf clusters take at most 8 sinks and buffers
+stand at most 200 um apart on the trunks (CTS_CLUSTER_SIZE 8,
+CTS_BUF_DISTANCE 200). At 100 um the trunk buffers alone gave the registers a
+mean arrival of 3.96 ns on the first outline, and 200 um brought it to 3.58 ns.
+
+The SRAM clock pins are taken off clk while the tree is built, so that the
+builder balances only the registers and clock gates. After the tree each SRAM
+gets a buffer of its own beside its clock pin, driven from a net of the ungated
+trunk whose arrival is about 0.7 ns before the mean register arrival. A second
+pick moves any tap whose SRAM lands more than 0.08 ns off a 0.5 ns lead. A tap
+never hangs below a clock gate, since the SRAM would then stop with the gate.
+The lead serves the read path and the A_DIN hold of the SRAMs (see Timing
+budgets) at the cost of about 0.5 ns on their address and write paths, which
+have several ns to spare.
+
+Once the tree exists the SDC is read again with clock_tree_built set, so the
+port budgets are taken against the mean register arrival, and setup and hold
+are repaired at the slow and fast corners with a hold margin of 0.1 ns.
+
+Scan
+----
+
+Every register is a scan flop (sg13g2_sdfrbpq) from the floorplan stage on,
+because scan_replace fails on this kit once the power grid exists. The chains
+are stitched by flow/scan_stitch.tcl before legalization. The flops of each
+clock are ordered along a serpentine of 30 um bands, and the clk order is cut
+into chains 0 to 7 of equal length (905 or 906 flops). The 107 hclk flops form
+chain 8. A synchronizer's first stage is followed in its chain by its own
+second stage, and no chain ends on a first stage. scan_in[i] drives the first
+flop's SCD, and the last flop's Q drives scan_out[i] in place of the RTL's tie.
+Every SCE is on scan_en, and the placement repair that follows buffers it to
+the fanout limit. flow/scan_stitch.tcl writes the chains, with their lengths
+and end flops, to scan_chains.txt in the run folder.
+
 Floorplan check
 ---------------
 

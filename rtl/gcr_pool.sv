@@ -55,9 +55,6 @@ module gcr_pool
 
   buffer_state_t [BUFFERS-1:0]             state;
   logic [BUFFERS-1:0]                      bound;
-  logic [BUFFERS-1:0]                      pred_pending;
-  logic [BUFFERS-1:0][BUFFER_BITS-1:0]     pred_buffer;
-  logic [STREAMS-1:0][BUFFER_BITS-1:0]     last_closed;
 
   // ALLOCATION
   // The grant is a register. A stream whose grant is visible in this cycle
@@ -115,7 +112,6 @@ module gcr_pool
   // fields. A page therefore turns full, bound or claimed one cycle later. The
   // claimed die already keeps the arbiter off a page in that cycle.
   logic [STREAMS-1:0]                         closing;
-  logic [STREAMS-1:0][BUFFER_BITS-1:0]        closing_buffer;
   logic [STREAMS-1:0][BUFFERS-1:0]            closing_select;
   logic [STREAMS-1:0][FILL_BITS-1:0]          closing_fill;
   logic [STREAMS-1:0][31:0]                   closing_footer;
@@ -148,7 +144,6 @@ module gcr_pool
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (close_fire[stream]) begin
-        closing_buffer[stream] <= close_buffer[stream];
         closing_fill[stream] <= close_fill[stream];
         closing_footer[stream] <= close_footer[stream];
         closing_split[stream] <= close_split[stream];
@@ -162,32 +157,6 @@ module gcr_pool
     end
   end
 
-  // PREDECESSOR CHECK
-  // The page before a split tail is the one its stream closed last. The
-  // tail waits while that page is full and not being claimed in this cycle.
-  logic [STREAMS-1:0] pred_open;
-
-  always_comb begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      pred_open[stream] = (closing_offset[stream] != '0)
-                        & (state[last_closed[stream]] == BUFFER_FULL)
-                        & (page_stream[last_closed[stream]] == STREAM_BITS'(stream))
-                        & ~claiming_select[last_closed[stream]];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_closed <= '0;
-    end else begin
-      for (int stream = 0; stream < STREAMS; stream++) begin
-        if (closing[stream]) begin
-          last_closed[stream] <= closing_buffer[stream];
-        end
-      end
-    end
-  end
-
   // CLOSE AND BIND SELECTION
   // At most one stream closes or binds a given buffer in a cycle.
   logic [BUFFERS-1:0]                  close_hit;
@@ -197,8 +166,6 @@ module gcr_pool
   logic [BUFFERS-1:0]                  close_split_select;
   logic [BUFFERS-1:0][COUNT_BITS-1:0]  close_count_select;
   logic [BUFFERS-1:0][OFFSET_BITS-1:0] close_offset_select;
-  logic [BUFFERS-1:0]                  close_pred_select;
-  logic [BUFFERS-1:0][BUFFER_BITS-1:0] close_last_select;
   logic [BUFFERS-1:0][31:0]            close_footer_select;
   logic [BUFFERS-1:0][31:0]            bind_addr_select;
 
@@ -211,8 +178,6 @@ module gcr_pool
       close_split_select[buffer] = 1'b0;
       close_count_select[buffer] = '0;
       close_offset_select[buffer] = '0;
-      close_pred_select[buffer] = 1'b0;
-      close_last_select[buffer] = '0;
       close_footer_select[buffer] = '0;
       bind_addr_select[buffer] = '0;
       for (int stream = 0; stream < STREAMS; stream++) begin
@@ -223,8 +188,6 @@ module gcr_pool
         close_split_select[buffer] = close_split_select[buffer] | (closing_split[stream] & closing_select[stream][buffer]);
         close_count_select[buffer] = close_count_select[buffer] | (closing_count[stream] & {COUNT_BITS{closing_select[stream][buffer]}});
         close_offset_select[buffer] = close_offset_select[buffer] | (closing_offset[stream] & {OFFSET_BITS{closing_select[stream][buffer]}});
-        close_pred_select[buffer] = close_pred_select[buffer] | (pred_open[stream] & closing_select[stream][buffer]);
-        close_last_select[buffer] = close_last_select[buffer] | (last_closed[stream] & {BUFFER_BITS{closing_select[stream][buffer]}});
         close_footer_select[buffer] = close_footer_select[buffer] | (closing_footer[stream] & {32{closing_select[stream][buffer]}});
         bind_addr_select[buffer] = bind_addr_select[buffer] | (binding_addr[stream] & {32{binding_select[stream][buffer]}});
       end
@@ -247,8 +210,6 @@ module gcr_pool
     if (!rst_n) begin
       state <= {BUFFERS{BUFFER_FREE}};
       bound <= '0;
-      pred_pending <= '0;
-      pred_buffer <= '0;
       page_stream <= '0;
       page_seq <= '0;
       page_fill <= '0;
@@ -266,15 +227,11 @@ module gcr_pool
         if (send_done && send_done_buffer == BUFFER_BITS'(buffer)) begin
           state[buffer] <= BUFFER_FREE;
         end
-        if (claiming_select[pred_buffer[buffer]]) begin
-          pred_pending[buffer] <= 1'b0;
-        end
 
         if (grant_next != '0 && free_buffer == BUFFER_BITS'(buffer)) begin
           state[buffer] <= BUFFER_FILLING;
           page_stream[buffer] <= grant_stream;
           bound[buffer] <= 1'b0;
-          pred_pending[buffer] <= 1'b0;
         end
 
         if (release_hit[buffer]) begin
@@ -287,8 +244,6 @@ module gcr_pool
           page_split[buffer] <= close_split_select[buffer];
           page_count[buffer] <= close_count_select[buffer];
           page_offset[buffer] <= close_offset_select[buffer];
-          pred_pending[buffer] <= close_pred_select[buffer];
-          pred_buffer[buffer] <= close_last_select[buffer];
         end
         if (bind_hit[buffer]) begin
           bound[buffer] <= 1'b1;
@@ -313,7 +268,7 @@ module gcr_pool
   always_comb begin
     idle = (closing == '0);
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-      page_ready[buffer] = (state[buffer] == BUFFER_FULL) & bound[buffer] & ~pred_pending[buffer];
+      page_ready[buffer] = (state[buffer] == BUFFER_FULL) & bound[buffer];
       if (state[buffer] == BUFFER_FULL || state[buffer] == BUFFER_CLAIMED || state[buffer] == BUFFER_SENDING) begin
         idle = 1'b0;
       end

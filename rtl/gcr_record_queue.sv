@@ -53,6 +53,8 @@ module gcr_record_queue
   logic [GROUPS-1:0]                       known;          // own outcome reported
   logic [GROUPS-1:0]                       failed;
   logic [GROUPS-1:0]                       split;
+  logic [GROUPS-1:0]                       tail;           // page starts with the rest of a split unit
+  logic [GROUPS-1:0]                       head_linked;    // the head page's entry is linked
   logic [GROUPS-1:0]                       succ_known;
   logic [GROUPS-1:0]                       succ_failed;
   logic [GROUPS-1:0]                       built;
@@ -191,40 +193,58 @@ module gcr_record_queue
   end
 
   // SUCCESSOR LINK
-  // A tail page is requested only after its head page, so the head's entry is
-  // present, split and still waiting for its successor's outcome. The search
-  // runs one cycle after the entry is written, because the link is first
-  // needed at the page's die_done.
+  // The pages of a stream can be requested in any order, so the link between
+  // a split page and the page that holds the rest of its last unit is made by
+  // whichever of the two is requested second. Its search runs one cycle after
+  // its own entry is written, and the entry of the other page is written by
+  // then. The link is first used at a die_done, which is far later.
   logic                    link_valid;
   logic [ENTRY_BITS-1:0]   link_owner;
   logic [STREAM_BITS-1:0]  link_stream;
-  logic [SEQ_BITS-1:0]     link_seq;
-  logic [GROUPS-1:0]       link_match;
-  logic [ENTRY_BITS-1:0]   link_entry;
+  logic [SEQ_BITS-1:0]     link_previous;
+  logic [SEQ_BITS-1:0]     link_next;
+  logic                    link_tail;
+  logic                    link_split;
+  logic [GROUPS-1:0]       head_match;     // the owner's head page, requested earlier
+  logic [GROUPS-1:0]       tail_match;     // the owner's tail page, requested earlier
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
       link_owner <= '0;
       link_stream <= '0;
-      link_seq <= '0;
+      link_previous <= '0;
+      link_next <= '0;
+      link_tail <= 1'b0;
+      link_split <= 1'b0;
     end else begin
-      link_valid <= page_valid && page_tail;
+      link_valid <= page_valid && (page_tail || page_split_q);
       link_owner <= page_entry;
       link_stream <= page_stream_q;
-      link_seq <= page_seq_q - SEQ_BITS'(1);
+      link_previous <= page_seq_q - SEQ_BITS'(1);
+      link_next <= page_seq_q + SEQ_BITS'(1);
+      link_tail <= page_tail;
+      link_split <= page_split_q;
     end
   end
 
-  // The match is registered before it is encoded and written.
+  // The matches are registered before they are encoded and written.
   logic                    match_valid;
   logic [ENTRY_BITS-1:0]   match_owner;
-  logic [GROUPS-1:0]       match_q;
+  logic [GROUPS-1:0]       match_head;
+  logic [GROUPS-1:0]       match_tail;
+  logic [ENTRY_BITS-1:0]   head_entry;
+  logic                    head_found;
+  logic                    tail_found;
+  logic                    tail_known;
+  logic                    tail_failed;
 
   always_comb begin
     for (int entry = 0; entry < GROUPS; entry++) begin
-      link_match[entry] = used[entry] && split[entry] && !succ_known[entry]
-                        && stream[entry] == link_stream && seq[entry] == link_seq;
+      head_match[entry] = link_tail && used[entry] && split[entry] && !succ_known[entry]
+                        && stream[entry] == link_stream && seq[entry] == link_previous;
+      tail_match[entry] = link_split && used[entry] && tail[entry] && !head_linked[entry]
+                        && stream[entry] == link_stream && seq[entry] == link_next;
     end
   end
 
@@ -232,22 +252,27 @@ module gcr_record_queue
     if (!rst_n) begin
       match_valid <= 1'b0;
       match_owner <= '0;
-      match_q <= '0;
+      match_head <= '0;
+      match_tail <= '0;
     end else begin
       match_valid <= link_valid;
       match_owner <= link_owner;
-      match_q <= link_match;
+      match_head <= head_match;
+      match_tail <= tail_match;
     end
   end
 
   always_comb begin
-    link_entry = '0;
+    head_entry = '0;
     for (int entry = 0; entry < GROUPS; entry++) begin
-      if (match_q[entry]) begin
-        link_entry = link_entry | ENTRY_BITS'(entry);
+      if (match_head[entry]) begin
+        head_entry = head_entry | ENTRY_BITS'(entry);
       end
     end
   end
+
+  assign head_found = match_valid && (match_head != '0);
+  assign tail_found = match_valid && (match_tail != '0);
 
   // BUILDER
   // A grant waits in the hold register while the builder finishes the previous
@@ -459,7 +484,7 @@ module gcr_record_queue
     end else begin
       for (int entry = 0; entry < GROUPS; entry++) begin
         ready_q[entry] <= used[entry] && built[entry] && known[entry] && !retired[entry]
-                        && (!split[entry] || succ_known[entry]);
+                        && (!split[entry] || succ_known[entry]) && (!tail[entry] || head_linked[entry]);
       end
       retire_valid <= pick_fire;
       if (pick_fire) begin
@@ -690,6 +715,11 @@ module gcr_record_queue
     end
   end
 
+  // A tail page that went first may be reported in the cycle of its link, so
+  // its outcome is taken from the report as well as from the table.
+  assign tail_known = (|(match_tail & known)) || (report_valid && match_tail[report_entry]);
+  assign tail_failed = (|(match_tail & failed)) || (report_valid && match_tail[report_entry] && report_fail);
+
   // The outcome reaches a linked predecessor one cycle after the entry's own,
   // so that the predecessor lookup is registered before it is decoded.
   logic                    succ_valid;
@@ -723,6 +753,8 @@ module gcr_record_queue
       known <= '0;
       failed <= '0;
       split <= '0;
+      tail <= '0;
+      head_linked <= '0;
       succ_known <= '0;
       succ_failed <= '0;
       built <= '0;
@@ -740,13 +772,24 @@ module gcr_record_queue
 
         if (page_valid && page_entry == ENTRY_BITS'(entry)) begin
           split[entry] <= page_split_q;
+          tail[entry] <= page_tail;
           stream[entry] <= page_stream_q;
           seq[entry] <= page_seq_q;
           count[entry] <= page_count_q;
         end
-        if (match_valid && match_owner == ENTRY_BITS'(entry)) begin
-          pred_valid[entry] <= (match_q != '0);
-          pred[entry] <= link_entry;
+        if (head_found && match_owner == ENTRY_BITS'(entry)) begin
+          pred_valid[entry] <= 1'b1;
+          pred[entry] <= head_entry;
+          head_linked[entry] <= 1'b1;
+        end
+        if (tail_found && tail_known && match_owner == ENTRY_BITS'(entry)) begin
+          succ_known[entry] <= 1'b1;
+          succ_failed[entry] <= tail_failed;
+        end
+        if (match_valid && match_tail[entry]) begin
+          pred_valid[entry] <= 1'b1;
+          pred[entry] <= match_owner;
+          head_linked[entry] <= 1'b1;
         end
 
         if (build_start && hold_count == '0 && hold_entry == ENTRY_BITS'(entry)) begin
@@ -774,6 +817,8 @@ module gcr_record_queue
           known[entry] <= 1'b0;
           failed[entry] <= 1'b0;
           split[entry] <= 1'b0;
+          tail[entry] <= 1'b0;
+          head_linked[entry] <= 1'b0;
           succ_known[entry] <= 1'b0;
           succ_failed[entry] <= 1'b0;
           built[entry] <= 1'b0;

@@ -536,11 +536,36 @@ def long_busy():
     case.comment("other streams")
     case.runs(60, classes=(1, 2))
     case.flush()
+
+    # Every stream holds a filling buffer by now, so one held page at a time
+    # leaves a buffer for the pages behind it.
+    case.comment("stream 3's split page 1 waits on its die while page 2, failing, goes ahead")
+    case.idle(20000)
+    stream = case.stream(3)
+    block, start_die = stream.current
+    first = stream.bind_position
+
+    def address(position):
+        return gm.page_address((start_die + position) % gm.DIES, block, position // gm.DIES)
+
+    case.fail(address(first + 2))
+    case.emit("channel hold %d 6000" % ((start_die + first + 1) % gm.DIES))
+    case.run_of(3, 40)
+    case.idle(6000)
+    held = stream.bind_position
+    case.comment("stream 3's split page %d fails and waits on its die while page %d goes ahead"
+                 % (held - first, held - first + 1))
+    case.fail(address(held))
+    case.emit("channel hold %d 6000" % ((start_die + held) % gm.DIES))
+    case.run_of(3, 24)
+    case.flush()
     case.end()
     for die in (2, 3, 4):
         page = case.stream(0).bound[die]
         assert page.address >> 28 == die and page.reason == "flush" and not page.split
     assert len(case.stream(0).bound) > 10
+    pages = stream.bound[first:first + 3] + stream.bound[held:held + 2]
+    assert all(page.split for page in pages[:4]) and [page.failed for page in pages] == [False, False, True, True, False]
     return case
 
 

@@ -17,19 +17,22 @@ messages.m follows the messages between packer, pool, arbiter, channel,
 transfer engine and record queue. It has two streams, two dies, three buffers,
 four group entries, two unit starts per page and two units alive at once. A
 unit can stay inside a page, fill it, or cross into a new page (a split unit),
-and its CRC can fail. die_busy changes freely, die_done can report a failure,
+and its CRC can fail. A tail page can be requested before its head page, and the
+page requested second makes the link. die_busy changes freely, die_done can report a failure,
 and a core reset can come at any time. A grant or die_done that no claim
 expects, a record for a unit whose pages are not all programmed, and a die_done
 for a group that is not pending are errors.
 
 groups.m follows the record queue cycle by cycle: the group table with lowest
 free allocation and lowest ready retirement, the successor link made at the
-request, the per-entry outcomes, the record builder, the record read and the
+request in either order (a tail page first, whose entry then waits for its head
+page, or the head page first), the per-entry outcomes, the record builder, the record read and the
 two-entry output skid buffer, and group_available as a register that counts
 the allocation and the frees of its own edge. Each cycle takes one request,
 one grant, one die_done and one rec_ready level as inputs, so events that meet
-in one cycle are covered, strays included. It has two dies, two group entries,
-one buffer that can hold an unrequested tail page, and two records per entry.
+in one cycle are covered, strays included, and so is a head page linked in the
+cycle of its tail page's die_done. It has two dies, two group entries, one
+unrequested page that an entry can wait for, and two records per entry.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +52,8 @@ one buffer that can hold an unrequested tail page, and two records per entry.
      - no record is read before it is built, none leaves that is not due, none
        twice, and no entry is freed with a due record unsent
    * - Order
-     - records of a page leave in unit order, a tail page is requested after
-       its head page
+     - records of a page leave in unit order, and a stream's oldest eligible
+       page is requested first
      - records of an entry leave in slot order
    * - Deadlock
      - rumur's deadlock check, and from every state of a quiet period a
@@ -76,17 +79,18 @@ Measured by ``make model`` on this machine with four threads:
      - Check time
      - Result
    * - messages.m
-     - 206,960
-     - 914,404
-     - 11 s
-     - No error found
-   * - groups.m
-     - 55,395
-     - 533,118
+     - 353,208
+     - 1,482,696
      - 23 s
      - No error found
+   * - groups.m
+     - 114,969
+     - 1,118,090
+     - 68 s
+     - No error found
 
-The whole target, generation and compilation included, took 45 s.
+The whole target, generation and compilation included, took about 100 s.
+Before tail pages could go first the models had 206,960 and 55,395 states.
 
 Both drafts first reported a deadlock in the empty end state of the quiet
 period. That was a fault of the models, and the quiet period now ends with new
@@ -111,20 +115,28 @@ at the first error vary a little with the thread schedule.
      - Result
    * - IN_ORDER (groups retire in request order)
      - messages.m, groups.m
-     - deadlock, 11,220 and 2,020 states
+     - deadlock, about 21,700 and 4,400 states
    * - NO_SUCC_WAIT (a split group retires before its successor reports)
      - messages.m, groups.m
-     - record released before all its pages were programmed, 2,374 states,
-       and record released that is not due, 1,733 states
+     - record released before all its pages were programmed, about 3,000
+       states, and an entry freed while still referenced, about 9,300 states
    * - LINK_AT_GRANT (link from a per-stream register at the grant)
      - messages.m
-     - deadlock, 24,757 states. The tail page is granted first, finds no head
-       group, and the head's group waits for ever
+     - deadlock, about 24,000 states. The tail page is granted first, finds no
+       head group, and the head's group waits for ever
+   * - LINK_MISSES_REPORT (a head page that links to a tail page's entry
+       ignores that page's die_done of the same cycle)
+     - groups.m
+     - deadlock, about 38,000 states. The head's entry waits for an outcome
+       that has already passed
 
-groups.m with as many entries as buffers (two and two) deadlocks after 14,529
-states. Two split groups wait on pages that need an entry to be requested. This
-gives the sizing rule in the specification that the group entries must
-outnumber the page buffers.
+groups.m with as many entries as unrequested pages (one and one) deadlocks
+after 160 states, because the waiting group holds the only entry that the page
+needs for its request. An unrequested page can hold up two groups, the split
+group before it and a tail page's group after it, which gives the sizing rule in
+the specification that the group entries must outnumber twice the page buffers.
+The model limits the waiting groups to one, and a model with one page that
+holds up two groups needs three entries, which did not finish within 300 s.
 
 Not modelled
 ------------
@@ -132,7 +144,7 @@ Not modelled
 * FLUSH in the middle of traffic. With it messages.m passed 21 million states
   without finishing in 300 s, so FLUSH is written only while ingress is quiet.
 * More than two group entries in groups.m. Three entries did not finish within
-  300 s.
+  300 s, so one page holding up two groups at once is not modelled there.
 * Superblock ends, unbound pages and BLOCK_NEEDED. A page's die is chosen when
   it becomes full.
 * The descriptor table's write priority over the builder. die_done follows its

@@ -2,12 +2,13 @@
 
 const
   DIES: 2;
-  BUFFERS: 1;                -- pages that can hold the end of a split unit
+  BUFFERS: 1;                -- unrequested pages that an entry can wait for
   GROUPS: 2;                 -- BUFFERS + 1
   RECORDS: 2;                -- record slots per entry
 
   IN_ORDER: false;           -- retire only the oldest group
   NO_SUCC_WAIT: false;       -- retire a split group before its successor reports
+  LINK_MISSES_REPORT: false; -- a link ignores its tail page's report of the same cycle
 
 type
   Die: 0..DIES-1;
@@ -18,8 +19,8 @@ type
   Slot: 0..RECORDS-1;
   Count: 0..RECORDS;
 
-  RequestKind: enum { NoRequest, PlainPage, TailPage };
-  RequestForm: 0..4 + 5 * GROUPS;    -- see DecodeRequest
+  RequestKind: enum { NoRequest, PlainPage, TailPage, TailFirst, HeadAfter };
+  RequestForm: 0..9 + 7 * GROUPS;    -- see DecodeRequest
   EventForm: 0..5 * DIES + 4;        -- see the clock rule
   Outcome: enum { OutPending, OutDone, OutFailed };
   SuccOutcome: enum { SuccNone, SuccPending, SuccDone, SuccFailed };
@@ -38,6 +39,7 @@ type
     order: GroupCount;
     nextWaiting: boolean;    -- successor page not yet requested
     nextFull: boolean;       -- successor page is full
+    headWait: boolean;       -- requested ahead of its head page, which is full
     left: array [Slot] of boolean;   -- checker only
   end;
 
@@ -109,6 +111,18 @@ begin
   return n;
 end;
 
+function HeadWaits(): 0..GROUPS;
+var n: 0..GROUPS;
+begin
+  n := 0;
+  for g: Group do
+    if entry[g].used then
+      if entry[g].headWait then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 function LowestFreeEntry(): Group;
 begin
   for g: Group do
@@ -127,8 +141,10 @@ begin
   return true;
 end;
 
--- Form 0 is no request, 1 to 4 a page without a tail, and each further five
--- a tail page linked to one entry.
+-- Form 0 is no request, 1 to 4 a page without a tail, each further five a
+-- tail page linked to one entry, the next five a tail page requested ahead
+-- of its head page, and each further two a split page whose tail page was
+-- requested first, linked to that page's entry.
 procedure DecodeRequest(form: RequestForm; var kind: RequestKind; var count: Count;
                         var split: boolean; var link: GroupIn);
 var v: 0..4;
@@ -137,12 +153,23 @@ begin
     kind := NoRequest; count := 0; split := false; link := GROUPS;
   elsif form <= 4 then
     kind := PlainPage; count := 1 + (form - 1) % 2; split := form >= 3; link := GROUPS;
-  else
+  elsif form < 5 + 5 * GROUPS then
     kind := TailPage;
     link := (form - 5) / 5;
     v := (form - 5) % 5;
     count := (v + 1) / 2;
     split := v = 2 | v = 4;
+  elsif form < 10 + 5 * GROUPS then
+    kind := TailFirst;
+    link := GROUPS;
+    v := form - 5 - 5 * GROUPS;
+    count := (v + 1) / 2;
+    split := v = 2 | v = 4;
+  else
+    kind := HeadAfter;
+    link := (form - 10 - 5 * GROUPS) / 2;
+    count := 1 + (form - 10 - 5 * GROUPS) % 2;
+    split := true;
   endif;
 end;
 
@@ -157,13 +184,19 @@ begin
   DecodeRequest(form, kind, count, split, link);
   if kind = PlainPage then
     if drain then return false; endif;
+  elsif kind = TailFirst then
+    if drain | WaitingLinks() + HeadWaits() >= BUFFERS then return false; endif;
+  elsif kind = HeadAfter then
+    if !entry[link].used then return false; endif;
+    if !entry[link].headWait then return false; endif;
+    return true;
   else
     if !entry[link].used then return false; endif;
     if !entry[link].nextWaiting then return false; endif;
     if !entry[link].nextFull then return false; endif;
   endif;
   if split then
-    return WaitingLinks() - (kind = TailPage ? 1 : 0) < BUFFERS;
+    return WaitingLinks() + HeadWaits() - (kind = TailPage ? 1 : 0) < BUFFERS;
   endif;
   return true;
 end;
@@ -306,8 +339,26 @@ ruleset form: RequestForm; die: Die; event: EventForm; recReady: boolean do
         entry[link].nextWaiting := false;
         undefine entry[link].nextFull;
       endif;
-      entry[g].nextWaiting := split;
-      if split then entry[g].nextFull := false; endif;
+      entry[g].headWait := kind = TailFirst;
+      entry[g].nextWaiting := split & kind != HeadAfter;
+      if split & kind != HeadAfter then entry[g].nextFull := false; endif;
+
+      -- The head page takes its tail page's outcome when it is known, also
+      -- from a report of this cycle, and otherwise links the tail's entry to
+      -- its own.
+      if kind = HeadAfter then
+        assert entryNow[link].used & entryNow[link].headWait "tail entry gone before its head";
+        entry[link].headWait := false;
+        if entryNow[link].own != OutPending then
+          entry[g].succ := entryNow[link].own = OutFailed ? SuccFailed : SuccDone;
+        elsif !LINK_MISSES_REPORT & doneIn < DIES & claimNow[doneIn].valid & claimNow[doneIn].granted
+              & claimNow[doneIn].group = link then
+          entry[g].succ := fail ? SuccFailed : SuccDone;
+        else
+          entry[link].predValid := true;
+          entry[link].pred := g;
+        endif;
+      endif;
       entry[g].retired := false;
       if IN_ORDER then entry[g].order := UsedCount() - 1; endif;
       for k: Slot do entry[g].left[k] := false; endfor;
@@ -413,6 +464,7 @@ ruleset form: RequestForm; die: Die; event: EventForm; recReady: boolean do
         if !found & entryNow[q].used then
           if entryNow[q].built & !entryNow[q].retired & entryNow[q].own != OutPending
              & (!entryNow[q].split | entryNow[q].succ != SuccPending | NO_SUCC_WAIT)
+             & !entryNow[q].headWait
              & (!IN_ORDER | entryNow[q].order = 0) then
             found := true;
             h := q;
@@ -537,3 +589,9 @@ cover "a quiet stream's split group waits while another group's records leave"
   exists g: Group do
     Waiting(g) & outToken[0].valid & outToken[0].group != g
   endexists;
+
+cover "a tail page's entry waits for its head page with its own outcome known"
+  exists g: Group do
+    entry[g].used & entry[g].headWait & entry[g].own != OutPending
+  endexists;
+

@@ -38,9 +38,12 @@ type
     tailUnit: Unit;
     split: boolean;
     next: Buf;
+    prev: Buf;               -- head page of a tail page
     die: Die;
     predValid: boolean;
     pred: Group;
+    succValid: boolean;      -- the tail page was requested first
+    succ: Group;
   end;
 
   Entry: record
@@ -57,6 +60,7 @@ type
     pred: Group;
     tail: boolean;
     tailUnit: Unit;
+    headWait: boolean;       -- requested ahead of its head page
     order: Order;
   end;
 
@@ -183,7 +187,6 @@ begin
   if page[b].state != PageFull then return false; endif;
   if dieBusy[page[b].die] | claim[page[b].die].valid then return false; endif;
   if UsedEntries() = GROUPS then return false; endif;
-  if page[b].tail & !page[b].predValid & !LINK_AT_GRANT then return false; endif;
   return true;
 end;
 
@@ -307,6 +310,7 @@ ruleset s: Stream; k: UnitKind; u: Unit; b: Buf do
     page[b].tail := false;
     page[b].split := false;
     page[b].predValid := false;
+    page[b].succValid := false;
     packerOpen[s] := true;
     packerPage[s] := b;
     track[u].used := true;
@@ -328,8 +332,10 @@ ruleset b: Buf do
     page[b].starts := 0;
     page[b].tail := true;
     page[b].tailUnit := inUnit;
+    page[b].prev := packerPage[inStream];
     page[b].split := false;
     page[b].predValid := false;
+    page[b].succValid := false;
     inCrossed := true;
     inTailPage := b;
     track[inUnit].unreported := 2;
@@ -410,6 +416,7 @@ ruleset b: Buf; g: Group do
   ==>
   var d: Die;
   var s: Stream;
+  var t: Group;
   begin
     d := page[b].die;
     s := page[b].stream;
@@ -431,6 +438,7 @@ ruleset b: Buf; g: Group do
     entry[g].own := OutPending;
     entry[g].succ := page[b].split ? SuccPending : SuccNone;
     entry[g].predValid := false;
+    entry[g].headWait := false;
 
     if LINK_AT_GRANT then
       if page[b].tail & latestValid[s] then
@@ -440,11 +448,28 @@ ruleset b: Buf; g: Group do
         undefine latest[s];
       endif;
     else
+      -- The page requested second makes the link. A tail page that goes first
+      -- leaves its entry on its head page, which is still full in the pool.
       if page[b].predValid then
         entry[g].predValid := true;
         entry[g].pred := page[b].pred;
+      elsif page[b].tail then
+        entry[g].headWait := true;
+        page[page[b].prev].succValid := true;
+        page[page[b].prev].succ := g;
       endif;
-      if page[b].split then
+      if page[b].split & page[b].succValid then
+        t := page[b].succ;
+        assert entry[t].used & entry[t].headWait & entry[t].stream = s "tail entry gone before its head";
+        entry[t].headWait := false;
+        switch entry[t].own
+          case OutDone: entry[g].succ := SuccDone;
+          case OutFailed: entry[g].succ := SuccFailed;
+          else
+            entry[t].predValid := true;
+            entry[t].pred := g;
+        endswitch;
+      elsif page[b].split then
         page[page[b].next].predValid := true;
         page[page[b].next].pred := g;
       endif;
@@ -560,6 +585,7 @@ ruleset g: Group do
   rule "group retires"
     !outBusy & entry[g].used & entry[g].granted & entry[g].own != OutPending
     & (!entry[g].split | entry[g].succ != SuccPending | NO_SUCC_WAIT)
+    & !entry[g].headWait
     & (!IN_ORDER | entry[g].order = 0)
   ==>
   var n: Count;
@@ -696,3 +722,8 @@ begin
   drain := false;
   undefine flushing;
 end;
+
+cover "a tail page is requested ahead of its head page"
+  exists g: Group do
+    entry[g].used & entry[g].headWait
+  endexists;

@@ -83,9 +83,13 @@ First review
      - Strict page order per stream lets one busy die stall a whole stream and
        then the pool.
      - medium
-     - The oldest eligible page of a stream goes first. Split records wait for
-       both pages' outcomes through the successor link of the group table.
-     - bench run long_busy, Murphi models messages.m and groups.m
+     - The oldest eligible page of a stream goes first, also ahead of the page
+       that holds the head of its first unit. Split records wait for both
+       pages' outcomes through the successor link of the group table, which
+       the page requested second makes.
+     - bench runs long_busy (unsplit and split pages held, failing pages on
+       both sides) and workload, the bench check that an older page is passed
+       over only while its die is held, Murphi models messages.m and groups.m
 
 Second review
 -------------
@@ -106,9 +110,9 @@ Second review
      - high
      - Groups retire in any order once their own and, if split, their
        successor's outcome is known. Each of the 32 entries owns eight records
-       of the record SRAMs. A page that holds a split unit's tail is requested
-       only after the page holding its head, so the successor link always finds
-       the head's entry. FLUSH releases the quiet stream's record.
+       of the record SRAMs. The page of a split pair that is requested second
+       makes the successor link, and a tail page that went first keeps its
+       entry until then. FLUSH releases the quiet stream's record.
      - bench runs flush (a quiet stream's split record waits while another
        stream's records leave, and FLUSH releases it) and program_fail (a
        tail-only page that fails), Murphi model groups.m, and make model
@@ -128,7 +132,11 @@ Second review
      - high
      - Not fixed. The suggested striping of page pairs over two SRAMs changes
        the buffer organisation and the floorplan. The case is in the workload,
-       and its figure stands against the 66-cycle goal as an open item.
+       and its figure stands against the 66-cycle goal as an open item. Most
+       of the workload's stalls come from pages that wait for a die still
+       programming another stream's page. Letting a tail page go ahead of its
+       head took the figure from 84.6 to 78.2 cycles a unit, and with a
+       100-cycle program time it is 68.6 (see the verification note).
      - bench run workload (contains the sequence), figure
        bench_cycles_per_unit
    * - S4

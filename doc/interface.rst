@@ -352,6 +352,9 @@ been programmed without failure.
 * A done page's records leave in unit order. When its last unit continues in
   the next page, all of the page's records wait for that page's outcome, and
   the last one leaves only if that page is done too.
+* A page whose first unit began in the previous page can be requested before
+  that page, when the older page waits for its die. Its records then wait
+  until the older page has been requested.
 * A failed page's records are dropped. PROGRAM_FAILS is incremented,
   PROGRAM_FAIL_ADDR takes the page address and IRQ_STATUS.PROGRAM_FAIL is set.
   The record of a unit split between a done page and a failed page is dropped

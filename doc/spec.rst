@@ -34,18 +34,22 @@ Records and groups
 
 The plan's in-order group FIFO deadlocks when a stream goes quiet after a split
 unit (review case S1). Groups therefore retire in any order once their own
-outcome and, for a split page, the successor page's outcome are known. A page
-that begins with the tail of a split unit is requested only after the page that
-holds the head. The record queue then always finds the head's group when it
-allocates the tail's group, and links the two. No record room is held back for
-successors, because no group waits on another group's retirement.
+outcome and, for a split page, the successor page's outcome are known. The
+pages of a stream may be requested in any order, so the record queue links a
+split page and the page that holds the rest of its last unit from whichever of
+the two is requested second. When the tail page goes first, its entry stays
+linkable until the head page is requested, and the head's entry then takes the
+tail's outcome or waits for it through the link. No record room is held back
+for successors, because no group waits on another group's retirement.
 
-A group does wait on its successor's request, and that request needs a free
-entry. Only a page that is not yet requested can keep a group waiting, and such
-a page sits in one of the STREAMS + 2 page buffers, so at most six entries wait
-at once and 26 stay free to retire. The group entries must always outnumber the
-page buffers. The groups model deadlocks when it is given as many entries as
-buffers.
+A group waits on a page request in two cases: a split page's group waits for
+the request of its successor, and a tail page that went first waits for the
+request of its head page. Only a page that is not yet requested can keep a
+group waiting, and such a page sits in one of the STREAMS + 2 page buffers. One
+page can hold up two groups, the one before it and the one after it, so at
+most twelve entries wait at once and 20 stay free to retire. The group entries
+must always outnumber twice the page buffers. The groups model deadlocks when
+it is given as many entries as buffers.
 
 FLUSH counts a page that holds only the tail of a split unit as non-empty, so it
 closes that page and the head's group can retire. Otherwise a stream that goes
@@ -110,8 +114,20 @@ in the two spare buffers. Full load is units back to back with classes in runs
 of 4 to 24 units, a die program time of 2,000 cycles and the earliest grants.
 Review case S3 shows that three streams can close pages within one transfer
 time even then, which stalls ingress. This is not fixed, and the workload run
-contains that sequence. The alternating and random class orders are measured
-in runs of their own and are limits of the STREAMS + 2 pool.
+contains that sequence.
+
+The program time costs more than the port. A die stays claimed from the request
+through the transfer and the 2,000-cycle program, about five page times, and
+the streams move over the 16 dies at rates that follow their classes, so one
+stream soon reaches dies that another has just used. A page that waits for its
+die holds a buffer, and two such pages stall ingress. A stream's younger pages
+go ahead of a page that waits for its die. The workload gives 78.2 cycles a
+unit, and the same stimulus with a 100-cycle program time gives 68.6, close to
+the 67.5 that the plan's model of the pool gave without dies. We hold the
+remaining gap to be a limit of the STREAMS + 2 pool at this program time.
+
+The alternating and random class orders are measured in runs of their own and
+are limits of the STREAMS + 2 pool.
 
 Floorplan
 ---------

@@ -98,11 +98,9 @@ decoded, before they change a page. A page therefore turns full, bound or
 claimed one cycle after close_fire, bind_fire or request_fire. The arbiter
 cannot request a page twice meanwhile, because its die is already claimed.
 
-page_ready[b] is high for a full page with a bound address whose predecessor in
-the stream is not a split page still waiting for its request. A page that begins
-with the tail of a split unit is therefore requested only after the page holding
-the head of that unit, so that the record queue always finds the head's group
-(see Record queue). page_ready depends only on pool registers.
+page_ready[b] is high for a full page with a bound address, and depends only on
+pool registers. A page that begins with the tail of a split unit can be
+requested before the page that holds the head of that unit (see Record queue).
 
 Arbiter
 -------
@@ -204,11 +202,17 @@ address).
   from the pool, and one cycle after that the entry's stream, sequence number,
   count and split bit are written, and the die's entry number and page address
   go into a 16-entry table for the grant and the die_done.
-* A page with a non-zero offset is linked to the entry of its stream with the
-  previous sequence number that is split and still waits for its successor.
-  The search over the 32 entries runs one cycle after the entry is written,
-  and its match is registered before it is written as the link. The link is
-  first used at the page's die_done, which is far later.
+* A split page and the page with the next sequence number of its stream (its
+  tail page) are linked by the one of the two that is requested second. The
+  later page searches the 32 entries one cycle after its own entry is written,
+  for a split entry with the previous sequence number when it has a non-zero
+  offset, and for an unlinked tail entry with the next sequence number when it
+  is split. The matches are registered before they are written as the link.
+* When the head page comes second, it takes the tail's outcome at the link if
+  that is known, from the table or from a report in the same cycle, and
+  otherwise the tail entry is linked to it as in the usual order. A tail
+  entry does not retire before it is linked, so its records wait for the
+  request of the head page.
 * The grant is registered, and in the next cycle the page's buffer, count,
   offset and address go into a hold register. The builder takes them when it
   is idle. It reads the count

@@ -280,11 +280,13 @@ flush, so that no page is left open or waiting.
    * - long_busy
      - die_busy[2] to die_busy[4] held for 20,000 cycles and falling together.
        Stream 0's pages 2 to 4 are flushed, so they end unsplit, and their
-       younger pages go ahead of them
-     - 165
+       younger pages go ahead of them. Then stream 3's split page 1 waits on
+       its die while page 2, failing, is programmed first, and later its split
+       page 5, failing, waits while page 6 is programmed first
+     - 229
      - 0
-     - 25
-     - 165
+     - 34
+     - 211
    * - early_grant
      - Classes in runs of four, with grants 5 and then 4 cycles before the
        running page's last word
@@ -408,8 +410,9 @@ Assertions
   whose die_busy was high two cycles before.
 * A request for die d is never followed by a request for die d in the next
   cycle.
-* A page that starts with the tail of a unit is requested after the page that
-  holds its head.
+* A page is requested ahead of an older page of its stream only while the
+  older page's die is busy or claimed. The older die counts as held for three
+  cycles after die_busy falls or its die_done, for the input registers.
 * At a settle point, every record whose pages have been reported has left,
   except the records of a page whose last unit continues into a page without
   an outcome.
@@ -443,7 +446,7 @@ the build).
    * - Figure
      - Value
    * - cycles_per_unit (workload)
-     - 84.6
+     - 78.2
    * - alternating_cycles_per_unit
      - 93.2
    * - random_cycles_per_unit
@@ -451,44 +454,90 @@ the build).
    * - grant_to_data_cycles (every run)
      - 6
 
-The workload figure misses the 66 cycles a unit of full load. A probe of the
-ports in a scratch copy of the bench sorted the 29,797 stall cycles of the
-workload (ingress_valid high, ingress_ready low). In all but 467 of them two
-closed pages were waiting and the next unit needed a third buffer.
+The workload figure misses the 66 cycles a unit of full load. A probe in a
+scratch copy of the bench sorted the stall cycles of the workload (ingress_valid
+high, ingress_ready low) by what the closed pages in the pool were waiting for.
+Before the change below a tail page was requested only after its head page.
 
 .. list-table::
    :header-rows: 1
 
-   * - Waiting pages wait for
+   * - Closed pages wait for
      - Program port
-     - Cycles
-     - Share
-   * - a die still programming an earlier page of another stream
+     - Tail after head
+     - Oldest eligible first
+   * - one page behind its head, whose die is busy, the tail's own die idle
      - idle
-     - 13,094
-     - 44%
-   * - the program port (all requested, transfer running)
+     - 8,092
+     - 0
+   * - both pages' dies busy
+     - idle
+     - 4,949
+     - 5,655
+   * - one page's die, the other page in transfer
      - busy
-     - 9,474
-     - 32%
-   * - a die still programming an earlier page, and the port
+     - 6,678
+     - 8,590
+   * - the port (one page in transfer, one waiting for its grant)
      - busy
-     - 6,689
-     - 22%
-   * - nothing (one closed page, a buffer free)
+     - 9,342
+     - 4,541
+   * - other
      - either
-     - 467
-     - 2%
-   * - request and grant latency
-     - idle
-     - 73
-     - 0%
+     - 762
+     - 752
+   * - total
+     -
+     - 29,823
+     - 19,538
 
-A stream's younger pages cannot go ahead of a page that waits for its die,
-because almost every page starts with the tail of the previous page's last
-unit. The 2,000-cycle program time and the start dies 0, 4, 8 and 12 make
-streams meet on a die within one program time. No stall waited for record
-room, because rec_ready stays high in the workload.
+Almost every page starts with the tail of the previous page's last unit, so
+with the head-first rule a page that waited for its die held its stream's
+younger pages as well. Under the rule of the interface note the younger pages
+go ahead, which takes the workload from 84.6 to 78.2 cycles a unit. The
+alternating and random runs never had a page wait behind its head, and their
+figures did not change.
+
+The rest is die time. The same stimulus with other program times and other
+start dies gave the figures below, with the seed of the workload run (1) and
+seven more seeds of the same generator. The runs were made in a scratch copy of
+the bench with generated case files, and are not part of the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Tail after head
+     - Oldest eligible first
+   * - workload, seeds 1 to 8
+     - 72.2 to 93.6 (84.6 for seed 1)
+     - 71.5 to 82.7 (78.2 for seed 1)
+   * - workload, program time 1,000 cycles, seeds 1 to 3
+     - 70.5 to 73.7
+     - 69.1 to 70.6
+   * - workload, program time 100 cycles, seeds 1 to 3
+     - 67.4 to 68.7
+     - 67.4 to 68.6
+   * - workload, start dies 0, 1, 2 and 3, seeds 1 to 3
+     - 81.5 to 91.3
+     - 75.7 to 81.6
+   * - workload, start die 0 for every stream, seeds 1 to 3
+     - 78.5 to 84.3
+     - 72.0 to 78.0
+   * - runs of 6 to 10 units, seeds 1 to 3
+     - 72.3 to 76.5
+     - 71.1 to 73.4
+   * - runs of 6 to 10 units, program time 100 cycles, seeds 1 to 3
+     - 67.5 to 68.6
+     - 67.5 to 68.6
+
+With a short program time the block gives the 67 to 68.6 cycles a unit that
+the plan's model of the pool predicted, so the port, the grants and the pool
+lose nothing beyond what the model counted. The start dies 0, 4, 8 and 12 are
+not the cause either, because other start dies do no better. The streams drift
+over the dies at the rates of their classes, and a page that waits out another
+stream's 2,000-cycle program holds one of the two spare buffers. No stall waited
+for record room, because rec_ready stays high in the workload.
 
 Mutants
 -------
@@ -524,6 +573,9 @@ our runs, so the draws changed with it.
    * - present bench, seed 2
      - 23
      - 17
+
+Neither draw has been repeated since tail pages may go ahead of their head
+pages, and coverage has not been measured again either.
 
 The second draw misses the bar for all modules by three. The bench without
 the split-page step also caught 23 and 17 of it on the present RTL. Its
@@ -570,11 +622,11 @@ was checked by the mutants run itself.
        class is decided in the ingress from word 1 itself
    * - One bit of the record queue's successor match stuck at 1 in its valid
        flag
-     - Cannot be seen at the ports while the channel follows the interface
-       note. A tail page is requested only after its head page, and the head's
-       group entry stays until the tail's outcome is known, so the match is
-       never empty when a tail page is linked. The mutant passes all twelve
-       runs
+     - Could not be seen at the ports while the channel followed the
+       interface note. A tail page was then requested only after its head
+       page, and the head's group entry stayed until the tail's outcome was
+       known, so the match was never empty when a tail page was linked. The
+       mutant passed all twelve runs. The successor link has changed since
    * - The successor-failed flag of group entry 26 loaded in every cycle,
        not only at its successor's outcome
      - The flag then follows die_done_fail two cycles late, so a split page

@@ -24,9 +24,9 @@ mutants, coverage and run 13) unless the run column says otherwise.
 |---|---|---|---|
 | Core clock, placed setup slack at the slow corner | 8.51 ns, no worse than -0.43 ns at placement | +0.11 ns | run 13 |
 | Fabric clock, placed setup slack at the slow corner | 10 ns, no worse than -0.50 ns at placement | +3.08 ns | run 13 |
-| Cycles per unit, full load | 66.0 at most | 84.6 (missed) | bench workload |
+| Cycles per unit, full load | 66.0 at most | 78.2 (missed) | bench workload, tail pages ahead of their heads |
 | Grant to first word | 6 cycles at most | 6 | bench workload |
-| Cells | about 31,000 | 35,356 synthesized (run 10's RTL), 41,286 placed (missed) | runs 10 and 13 |
+| Cells | about 31,000 | 36,089 synthesized without ABC buffers (35,392 before tail pages could go first), 41,286 placed (missed) | synthesis of the present RTL, run 13 |
 | Utilization, base outline | 50% at the outline derived at freeze | 55.0% of the first outline at placement | run 13 |
 | Static IR drop per rail | 3% | not run | |
 | Mutants | 26 of 30, 14 of 20 in control | passed on the first draw (27 of 30, 19 of 20); the second draw (seed 2) catches 23 of 30, below its bar | |
@@ -42,8 +42,8 @@ Closed:
 - Placed setup slack at the slow corner meets on both clocks, inside the bar of 5% of the period (run 13).
 
 Open (each stands in signoff/pending):
-- Review case S3: the pool of six buffers is full in 98% of the workload's stall cycles, so the workload gives 84.6 cycles a unit against 66.0. The stall breakdown is in doc/verification.rst.
-- The synthesized cell count is 14% over 31,000 at STREAMS 4. STREAMS 3 would come nearer but would leave eight SRAMs, not nine.
+- Review case S3: the workload gives 78.2 cycles a unit against 66.0. Most stalls are pages that wait out another stream's 2,000-cycle program with both spare buffers in use. A tail page now goes ahead of a head page that waits for its die (84.6 before), and with a 100-cycle program time the figure is 68.6. The measurements are in doc/verification.rst.
+- The synthesized cell count is 16% over 31,000 at STREAMS 4. STREAMS 3 would come nearer but would leave eight SRAMs, not nine.
 - The locked limit `cells = 62000` is twice the requirements' 31,000 instances, and is listed in pending.
 - Scan chains are not stitched. Clock tree, hold repair, routing, GDS, extraction, DRC, LVS, power and IR drop are not run, and neither are gate-level simulation and equivalence.
 - Global route (runs 11 and 12, on an earlier RTL) still overflows by 6,120 tracks, mostly over the PB5 and descriptor table row; the next floorplan change is not run.

@@ -574,8 +574,19 @@ our runs, so the draws changed with it.
      - 23
      - 17
 
-Neither draw has been repeated since tail pages may go ahead of their head
-pages, and coverage has not been measured again either.
+After tail pages could go ahead of their head pages, the first draw caught 27
+of 30 and 18 of 20 in control (1 proved equivalent), which passes both bars.
+Two of its survivors lie in the new link logic:
+
+* Bit 16 of the registered tail match stuck at 0 where the tail's known
+  outcome is read. Only a head page that links to a tail page in entry 16
+  after the tail's die_done sees it, and long_busy makes that link twice, in
+  other entries.
+* tail_found inverted where the head takes the tail's outcome. The match
+  registers still hold the tail entry one cycle after the link, so the
+  outcome is written a cycle late and nothing changes at the ports.
+
+The second draw and coverage have not been run again.
 
 The second draw misses the bar for all modules by three. The bench without
 the split-page step also caught 23 and 17 of it on the present RTL. Its

@@ -42,7 +42,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish gds check-placement route-check flow-clean
+.PHONY: synth floorplan place cts grt route finish gds views check-placement route-check flow-clean
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth clean_floorplan clean_place && $(ORFS) synth)
@@ -75,6 +75,17 @@ finish: route
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(ORFS) do-finish && $(ORFS) do-gds)
 
 gds: finish
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow corner's clock-to-output.
+VIEWS = $(FLOW_WORK)/views
+views: finish
+	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \
+	  $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/gcr_top.lef \
+	  $(FLOW_RESULTS)/gcr_top_slow.lib $(FLOW_RESULTS)/gcr_top_fast.lib $(VIEWS)/
 
 # PLACED DATABASE CHECK
 check-placement: place

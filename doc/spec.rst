@@ -276,8 +276,10 @@ Clock tree
 
 Each clock gets one tree from its south-edge pin. Liberty's fanout limit of 8
 holds on clock nets too, so leaf clusters take at most 8 sinks and buffers
-stand at most 200 um apart on the trunks (CTS_CLUSTER_SIZE 8,
-CTS_BUF_DISTANCE 200). At 100 um the trunk buffers alone gave the registers a
+stand at most 200 um apart on the trunks (-sink_clustering_size 8 and
+-distance_between_buffers 200 in CTS_ARGS). The tree takes no spacing rule,
+because the router drops such a rule one net at a time under congestion and
+restarts its iterations after each drop. At 100 um the trunk buffers alone gave the registers a
 mean arrival of 3.96 ns on the first outline, and 200 um brought it to 3.58 ns.
 
 The SRAM clock pins are taken off clk while the tree is built, so that the

@@ -66,9 +66,11 @@ export PRE_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_post.tcl
 
 # CLOCK TREE
-# Liberty allows a fanout of 8 on every net, clock nets included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# Liberty allows a fanout of 8 on every net, clock nets included, so leaves
+# take 8 sinks at most. The tree gets no spacing rule, because under
+# congestion the router drops it a net at a time and restarts its iterations.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 200 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(GCR_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(GCR_FLOW)/cts_post.tcl

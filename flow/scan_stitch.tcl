@@ -2,18 +2,26 @@
 # Flops of each clock are ordered along a serpentine of 30 um bands, and clk's
 # order is cut into eight chains of equal length. A synchronizer's first stage
 # is followed by its own second stage, and no chain ends on a first stage.
+#
+# Flops behind one clock gate stay together in the order. Routed around the
+# SRAM columns, the gates' tree arrives up to 1.3 ns after the ungated one, and
+# every shift path between the two would need that much hold delay.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {30 * $dbu}]
 
 proc gcr_clock_root {net} {
+  set gate ""
   for {set depth 0} {$depth < 8} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
+    }
+    if {[string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} {
+      set gate [[$driver getInst] getName]
     }
     set source "NULL"
     foreach iterm [[$driver getInst] getITerms] {
@@ -46,20 +54,20 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [gcr_clock_root [[$inst findITerm CLK] getNet]]
+  lassign [gcr_clock_root [[$inst findITerm CLK] getNet]] root gate
   if {$root ni {clk hclk}} {
     error "scan flop [$inst getName] is clocked from '$root'"
   }
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
-  lappend ::gcr_flops($root) [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  lappend ::gcr_flops($root) [list $row [expr {$row % 2 ? -$x : $x}] $inst $gate]
 }
 
 # SERPENTINE ORDER
 # Second stages are taken out of the order and put back behind their first
 # stage.
 foreach clock {clk hclk} {
-  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $::gcr_flops($clock)]] {
+  set order [lmap entry [lsort -index 3 [lsort -integer -index 0 [lsort -integer -index 1 $::gcr_flops($clock)]]] {
     lindex $entry 2
   }]
   set followers [dict create]

@@ -132,24 +132,47 @@ are limits of the STREAMS + 2 pool.
 Floorplan
 ---------
 
-The first outline is 2340 x 1760 um with a 936 x 616 um notch at the southeast
-corner, so the L holds 3.54 mm2. The macros take 1.144 mm2, and at 50%
-utilization about 0.6 mm2 of cells gives this outline. The outline is redrawn
-at RTL freeze from the measured cell area. flow/floorplan.py draws it from the
-synthesized database, finding each macro by its master and instance path and
-each port by its name.
+The outline was drawn at RTL freeze from the area measured after the clock
+tree and hold repair on the first outline (Run 14). Cells took 0.918 mm2 and
+the macros 1.144 mm2, so 50% utilization over the L core asks for 4.123 mm2.
+Keeping the first outline's aspect (2340 x 1760 um) and its notch of 40% of
+the width by 35% of the height gives the frozen outline:
 
-The core is the die less 5 um on every side. The notch carries a hard
-placement blockage and an obstruction on every layer from Metal1 to TopMetal2,
-and the rows that reached into it are cut back to 5 um short of its west edge.
-The strip along the south edge west of the notch (230 um, 9% of the placeable
-area) holds cells but no macro, and every macro stays 20 um clear of it.
+.. list-table::
+   :header-rows: 1
 
-The page buffers stand in two columns with a 100 um channel between them on the
-line of the notch's west edge. The east column ends 130 um short of the east
-edge, which leaves a lane for the arbiter and the east registers. Corridor A
-starts at the notch's top edge and corridor B lies 120 um above PB2 and PB4,
-and both are 120 um high.
+   * - Figure
+     - Value
+   * - Die
+     - 2536.80 x 1907.56 um, 4.839 mm2
+   * - Notch (southeast)
+     - 1014.72 x 667.65 um
+   * - L (die less the notch)
+     - 4.162 mm2
+   * - L core (placeable)
+     - 4.12 mm2
+   * - Strip (south edge of the west leg, 9% of the L core)
+     - 1522.08 x 243.14 um
+
+flow/floorplan.py draws it from the synthesized database, finding each macro
+by its master and instance path and each port by its name. The first outline
+(2340 x 1760 um with a 936 x 616 um notch) served until freeze.
+
+The core is the die less 5 um on every side, rounded by the flow to the site
+and row grid (5.28 um in x, 7.56 um in y). The notch carries a hard placement
+blockage and an obstruction on every layer from Metal1 to TopMetal2, and the
+rows that reach into it are cut back by the core's margins. The strip holds
+cells but no macro, and every macro stays 20 um clear of it.
+
+The page buffers stand in two columns with a 180 um channel between them,
+centred 20 um west of the notch's west edge. The east column ends 160 um short
+of the east edge, which leaves a lane for the arbiter and the east registers.
+Corridor A starts at the notch's top edge and corridor B lies 120 um above PB2
+and PB4, and both are 120 um high. The channel was 100 um and the lane 130 um
+on the first outline. There the descriptor table, 784 um wide and 64 um high,
+stood as a wall across the west column, and 1,499 tracks of upright overflow
+lay over it (Run 14). With the wider channel and lane the overflow fell to 366
+tracks in all (Run 15).
 
 .. list-table::
    :header-rows: 1
@@ -159,39 +182,39 @@ and both are 120 um high.
      - Orientation
      - Pin edge faces
    * - PB0
-     - 540.96, 423.36
+     - 627.84, 476.28
      - MX
      - corridor A
    * - PB1
-     - 540.96, 737.10
+     - 627.84, 786.24
      - R0
      - corridor A
    * - PB2
-     - 540.96, 928.44
+     - 627.84, 977.58
      - MX
      - corridor B
    * - PB3
-     - 1425.60, 737.10
+     - 1592.16, 786.24
      - R0
      - corridor A
    * - PB4
-     - 1425.60, 928.44
+     - 1592.16, 977.58
      - MX
      - corridor B
    * - PB5
-     - 1425.60, 1239.84
+     - 1592.16, 1288.98
      - R0
      - corridor B
    * - descriptor table
-     - 540.96, 1239.84
+     - 627.84, 1288.98
      - R0
      - corridor B
    * - record SRAM, rec_data[63:32]
-     - 607.68, 1523.34
+     - 734.40, 1670.76
      - MX
      - north channel
    * - record SRAM, rec_data[31:0]
-     - 1440.48, 1523.34
+     - 1567.20, 1670.76
      - MX
      - north channel
 
@@ -302,9 +325,12 @@ Scan
 Every register is a scan flop (sg13g2_sdfrbpq) from the floorplan stage on,
 because scan_replace fails on this kit once the power grid exists. The chains
 are stitched by flow/scan_stitch.tcl before legalization. The flops of each
-clock are ordered along a serpentine of 30 um bands, and the clk order is cut
-into chains 0 to 7 of equal length (905 or 906 flops). The 107 hclk flops form
-chain 8. A synchronizer's first stage is followed in its chain by its own
+clock are ordered along a serpentine of 30 um bands, first the ungated ones and
+then those of each clock gate in turn, and the clk order is cut into chains 0
+to 7 of equal length (908 or 909 flops). The 107 hclk flops form chain 8. The
+gates' own tree arrives up to 1.3 ns after the ungated one once routed (Run
+15), so a shift path between the two would need that much hold delay, and
+keeping each gate's flops together leaves only a few such paths. A synchronizer's first stage is followed in its chain by its own
 second stage, and no chain ends on a first stage. scan_in[i] drives the first
 flop's SCD, and the last flop's Q drives scan_out[i] in place of the RTL's tie.
 Every SCE is on scan_en, and the placement repair that follows buffers it to

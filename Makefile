@@ -6,11 +6,11 @@ PYTHON ?= python3
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci ci-flow lock lock-bench mutants test-model test-scan-hold cases model early check-floorplan signoff clean
+.PHONY: ci ci-flow lock lock-bench mutants coverage test-model test-scan-hold cases model early check-floorplan signoff clean
 
 # CI
 # lock-bench runs the lock check too. Mutants run once the bench passes.
-ci: lock-bench mutants test-model test-scan-hold ci-flow
+ci: lock-bench mutants coverage test-model test-scan-hold ci-flow
 
 # Placement with its own checks, then the early sign-off and the floorplan
 # check on the placed database.
@@ -24,6 +24,9 @@ lock-bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/ci-mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/ci-coverage
 
 test-model:
 	$(PYTHON) -m pytest -q tests

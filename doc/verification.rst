@@ -117,6 +117,15 @@ holds its reset for the given cycles before the next command starts.
    * - ``taken N``
      - Every word queued so far must be taken within N cycles (decimal). No
        effect on the model
+   * - ``scan N``
+     - Wait until the ingress has been quiet for 32 cycles, then raise
+       test_mode and scan_en for one cycle so that the page buffer read of
+       word N (decimal, 2 to 509) of the page in transfer, or of the next
+       page, is blocked. No effect on the model
+   * - ``scan_build``
+     - Raise test_mode and scan_en for one cycle at the second descriptor
+       read of the build that follows the next grant. The commands behind it
+       run meanwhile. No effect on the model
    * - ``settle``
      - Wait until every unit sent has been taken, every page requested has
        been programmed and no record is offered, without FLUSH, then compare
@@ -298,11 +307,14 @@ flush, so that no page is left open or waiting.
      - 16 units and both resets with a NEXT_BLOCK[2] write pending, then 32
        alternating units, so that every stream has closed a page, and a core
        reset 20 cycles later. The first unit after release goes to stream 3,
-       and the registers are programmed after it
-     - 16 + 32 + 121
+       and the registers are programmed after it. After a settle point, eight
+       pages are closed one at a time with ``scan 400`` in each, under
+       8,000-cycle programs. After a second settle point, stream 0 sends
+       three units and a FLUSH closes them in one page behind ``scan_build``
+     - 16 + 32 + 176
      - 0
-     - 18
-     - 121
+     - 27
+     - 176
    * - fabric_reset
      - Fabric resets between traffic. The first write after release changes
        SEQ_NOW, and writes that are unaligned, unmapped or to read-only
@@ -355,8 +367,8 @@ The clocks run at their design periods (clk 8.51 ns from ``+period_ns``, hclk
 At the end the bench waits until STATUS.IDLE is set and every expected page
 and record has appeared, then reads the counters named in the expected
 results. Each run has a watchdog derived from its stimulus (200 cycles a unit,
-1,500 a flush, 12,000 a settle point, the idle, stall and ``taken`` cycles,
-plus 40,000).
+1,500 a flush, 12,000 a settle point, 2,000 a ``scan`` or ``scan_build``, the
+idle, stall, ``taken`` and ``program_cycles`` cycles, plus 40,000).
 
 Runs
 ----
@@ -391,7 +403,29 @@ Runs
        ``reset both`` the write must be cut before its response, and the
        register must read its reset value in the first hclk cycle after
        release (unless answered with ERROR), after the core has settled, and
-       200 cycles later
+       200 cycles later.
+
+       Two more steps come before the case. Five core resets are released
+       1 ns after an hclk edge with test_mode low, each followed by a read of
+       ID whose address phase is sampled at the second to the sixth hclk edge
+       after the release. Up to the fourth edge it must get ERROR, and from
+       the fifth OKAY with the ID, because the release passes a
+       gcr_reset_sync and then the two-stage core-in-reset synchronizer on
+       hclk (Trailhead-GCR specification, Clocks and resets). Then, with
+       test_mode high, eight core resets of 2 ns fall between clock edges,
+       the first behind a read of ID, and each is followed 0 to 7 hclk cycles
+       later by a read of PAGES_PER_BLOCK that must return 127 with OKAY.
+
+       In the case, no die_done may come in the 200 cycles before a ``scan``
+       or ``scan_build`` cycle, so that no record is read then, and ``scan``
+       reads ID first, so that the configuration registers load nothing
+       while scan_en opens their clock gate. The word on prog_data three
+       cycles after the scan_en cycle must repeat the word before it, and
+       that page's prog_footer, which is computed as the words are written,
+       must still equal the expected footer. After ``scan_build`` the
+       blocked read returns the first unit's descriptor again, so the
+       page's second record (in address order) is expected with the first
+       record's logical address
    * - fabric_reset
      - hresetn falls halfway through queued ingress words and an ID read is
        made in the first hclk cycle after release. Byte, halfword, unaligned
@@ -436,9 +470,12 @@ units sent. The alternating and random runs print the same figure with their
 name as prefix. Every run prints ``FIGURE grant_to_data_cycles``, the longest
 latency from a grant to the first word of its page.
 
-All twelve runs pass against the working tree's RTL, in 5.5 s of simulation
-together (16 s for the bench check of ``signoff run --only design,bench`` with
-the build).
+All twelve runs pass against the working tree's RTL. Before the scan and
+reset steps of core_reset they took 5.0 s of simulation together, and the
+bench check of ``signoff run --only lock,design,bench`` took 16 s with the
+build. The steps lengthen core_reset from 164 us to 425 us of simulated time,
+which is 0.2 s more when the binary is run alone (0.45 s against 0.66 s). The
+bench check then took 15 to 18 s on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -573,6 +610,15 @@ our runs, so the draws changed with it.
    * - present bench, seed 2
      - 23
      - 17
+   * - bench before the scan and reset steps, present RTL, seed 2
+     - 23 (3 set aside)
+     - 17
+   * - bench with the scan and reset steps, present RTL, seed 1
+     - 28
+     - 18, and 1 proved equivalent
+   * - bench with the scan and reset steps, present RTL, seed 2
+     - 26 (1 set aside)
+     - 19
 
 After tail pages could go ahead of their head pages, the first draw caught 27
 of 30 and 18 of 20 in control (1 proved equivalent), which passes both bars.
@@ -586,15 +632,33 @@ Two of its survivors lie in the new link logic:
   registers still hold the tail entry one cycle after the link, so the
   outcome is written a cycle late and nothing changes at the ports.
 
-The second draw and coverage have not been run again.
+The figures of the last three rows come from ``signoff run signoff/gcr.toml
+--only mutants`` with ``--seed 2`` (and without it for seed 1), run with
+``-j 2``. The first draw also catches the descriptor SRAM enabled in every
+cycle now. Its survivors are the two in the link logic above, the descriptor
+table's read-valid register without its reset and the unit stamp captured at
+every word, all answered below.
 
-The second draw misses the bar for all modules by three. The bench without
-the split-page step also caught 23 and 17 of it on the present RTL. Its
-survivors are listed at the end of this section. The survivors of the earlier
-draws were answered as follows. Where a test was added, we first made the
-mutant by hand in a scratch copy of the RTL and ran the twelve runs on it, for
-several streams where the mutant belongs to one stream. The split-page step
-was checked by the mutants run itself.
+The check sets aside a survivor that shows only in scan mode and draws
+another. With the bench before the scan steps it set aside the two SRAM
+enables that ignore scan_en and drew these two in their place, which survive
+the present bench as well:
+
+* skid_entry bit 3 loaded with 1 while no record is captured
+* bit 3 of the requested page's offset stuck at 0, which hides a page whose
+  first unit starts at word 8 from the successor link
+
+The scan steps catch the two enables, so they count as caught and the two
+above are not drawn. With them set aside the second draw would stand at 24 of
+30. For the offset mutant, a stream must run 132 units from an empty page
+without a flush, so that page 17 starts with an 8-word tail. A scratch copy
+of the flush run with 140 such units of stream 0 at its end passed with the
+mutant, and we have not yet found why.
+
+The survivors of the earlier draws were answered as follows. Where a test was
+added, we first made the mutant by hand in a scratch copy of the RTL, or took
+the mutated netlist of the mutants check, and ran the runs on it, for several
+streams where the mutant belongs to one stream.
 
 .. list-table::
    :header-rows: 1
@@ -619,14 +683,13 @@ was checked by the mutants run itself.
    * - The descriptor table's read-valid register without its reset
      - Cannot be seen at the ports. It loads ``command_enable`` and not
        ``command_write`` at every edge, both of which are reset, so it clears at
-       the first clk edge of a reset. Every core reset lasts at least two
-       edges, and the register reaches no output without a further register
+       the first clk edge of a reset. A core reset with test_mode low lasts at
+       least two edges, and the register reaches no output without a further
+       register
    * - The descriptor SRAM enabled in every cycle
-     - Cannot be seen at the ports of the RTL. In a cycle without a command the
-       macro only reads, and the record queue uses the read data only in the
-       cycle that follows a real read. The enable matters while scan chains
-       shift, and the chains exist only in the netlist. The wrapper's hold is
-       checked by tests/sram_scan_hold_tb.sv, which is not a bench of gcr_top
+     - Caught by ``scan_build`` in core_reset. The macro then reads while
+       scan_en is high, and the page's second record leaves with its own
+       logical address
    * - The unit stamp captured at every word
      - Cannot be seen at the ports. The stamp is written into the upper half of
        the descriptor SRAM, and the record builder reads only the LBA half. The
@@ -655,41 +718,58 @@ was checked by the mutants run itself.
      - long_busy now requires the pages of one stream that are released
        together to be requested oldest first. The hand-made mutant fails the
        long_busy run
+   * - The register block's request synchronizer without its reset, with
+       test_mode high (second draw)
+     - core_reset now makes eight core resets of 2 ns in test mode. The
+       mutant keeps the toggle of the read before the reset, makes two reads
+       of ID of its own, and answers the PAGES_PER_BLOCK read started one hclk
+       cycle after the reset with 47435204
+   * - The front end's core reset synchronizer without its reset (second
+       draw, control)
+     - core_reset now fixes the hclk edge from which the front end answers
+       OKAY after a release with test_mode low. The mutant passes the release
+       one edge early and answers the read sampled at the fourth edge with
+       OKAY
+   * - Page buffer 3 and the descriptor SRAM enabled while scan_en is high
+       (second draw)
+     - ``scan 400`` on eight pages and ``scan_build`` in core_reset. The
+       page buffer mutant sends the real word 400 of page 51040000, the one
+       of the eight that lies in buffer 3. The descriptor mutant reads the
+       second descriptor at ``scan_build``
+   * - The builder's record count loaded one cycle after the build starts
+       (second draw, control)
+     - Caught by ``scan_build``, because the first descriptor read then comes
+       a cycle later and scan_en blocks the read of the first descriptor
+       instead of the second. This rests on the build timing that the step
+       fixes, and no other run sees the mutant
 
-These survivors of the second draw cannot be seen at the ports of the RTL:
+These survivors of the present second draw are not answered by a test:
 
-* The record SRAM written in every cycle. Its address and data registers load
-  only with a record, so an idle cycle writes the last record again.
-* A request synchronizer of the register block (with test_mode low), the
-  front end's core reset synchronizer and ``succ_valid``, each without its
-  reset. Their inputs are held at the reset value, so they clear at the first
-  edges of a reset. The front end may then stop answering ERROR one hclk
-  cycle earlier after a core reset, and the interface note fixes no cycle
-  there.
-* Two SRAM enables that ignore scan_en (the descriptor SRAM and one page
-  buffer). scan_en is low in every run, and the chains exist only in the
-  netlist.
-* A group entry that keeps its built flag when freed. A page's records are
-  built within a few cycles of its grant, and its die_done comes at least
-  512 cycles later.
-* unit_lba loaded while stage 2 holds word 0 without moving. Stage 2 holds its
-  data, so the same word is loaded again.
-* The builder's record count loaded one cycle after the build starts. The
-  count is first compared one cycle later, except for the first descriptor
-  read, which is then at most one cycle late.
-
-Two more survivors of the second draw could be seen at the ports, but we
-added no test for them:
-
-* Bit 14 of CRC_ERRORS stuck at 0. The counter must reach 16,384, which takes
-  about 1.1 million cycles of 66-word units, as many as the twelve runs take
-  together. Gate simulation and the mutants check repeat every run, so we
-  left it.
-* The register block's request synchronizer without its reset, with
-  test_mode high. A core reset shorter than one clk cycle then leaves it set,
-  and the block makes two reads of its own whose acknowledges cancel. Only
-  an AHB access issued within those few cycles could be answered early. We
-  did not try it.
+* The address SRAM of the record queue written in every cycle (survivor 13).
+  In a functional cycle without a record its address and data registers hold
+  the last record, which is written again. It differs from the RTL only when
+  a record write meets scan_en, and the RTL then leaves the slot's earlier
+  record, which depends on which group entry the page took. The bench cannot
+  predict that from the ports.
+* A group entry that keeps its built flag when freed (survivor 19). The
+  earliest die_done that the block takes comes one cycle after the grant,
+  and even then the builder writes the first record a cycle before the entry
+  could be read, and writes the later ones faster than they are read. A split
+  page waits for its successor anyway. A scratch channel that reported
+  die_done one cycle after the grant, or one cycle after the first word, did
+  not make the mutant fail the early_grant run.
+* unit_lba loaded while stage 2 holds or drops word 0 (survivor 23). A held
+  word 0 loads the same value again, and a dropped one loads a logical
+  address that the next unit's word 0 overwrites before its descriptor is
+  written at word 1. The previous unit wrote its descriptor at its own word
+  1, at least 64 words earlier.
+* Bit 14 of CRC_ERRORS stuck at 0 (survivor 28). The counters cannot be
+  written, so the count must reach 16,384 through the ingress, at 66 cycles
+  a unit. A scratch case of 16,400 CRC units took 6.6 s on the RTL and 6.8 s
+  on the mutants check's netlist (11.3 s with other work on the machine),
+  against 15 s of CPU for each run of the check, so we did not add it.
+* The close fill of stream 3 taken with the condition ``crossed ||
+  page_full`` inverted (survivor 109, control). We have not examined it yet.
 
 Coverage
 --------
@@ -712,14 +792,21 @@ changed between the two measurements, so the totals differ.
    * - with the two steps
      - 1542 of 1546 (99.7%)
      - 515 of 517 (99.6%)
+   * - with the scan and reset steps, present RTL
+     - 1539 of 1541 (99.87%)
+     - 511 of 512 (99.80%)
 
-Two branches are left:
+The last row comes from ``signoff run signoff/gcr.toml --only coverage``,
+which took 34 s with ``-j 2``. ``make coverage`` runs the same check into
+build/signoff/ci-coverage, and ``make ci`` runs it after the mutants.
 
-* The default arm of the AHB front end's state machine. The state type has
-  seven codes in three bits, and no input leads to the eighth. We propose an
-  exclusion for it.
-* An earlier arbiter kept a second stray of the same cycle in a two-bit
-  backlog, which lost an event after four such cycles in a row. The arbiter
-  now reports the pair and gcr_regs adds two, so the branch is gone. Whether
-  a bench run makes a stray grant and a stray die_done meet in one cycle was
-  not checked, so the pair count may be unexercised.
+One branch is left, the default arm of the AHB front end's state machine,
+with its two lines. The state type has seven codes in three bits, and no
+input leads to the eighth. The bar holds without an exclusion, so the
+configuration has none.
+
+An earlier arbiter kept a second stray of the same cycle in a two-bit
+backlog, which lost an event after four such cycles in a row. The arbiter now
+reports the pair and gcr_regs adds two, so the branch is gone. Whether a bench
+run makes a stray grant and a stray die_done meet in one cycle was not
+checked, so the pair count may be unexercised.

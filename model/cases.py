@@ -600,6 +600,20 @@ def core_reset():
     case.unit(STREAMS - 1)
     case.setup()
     case.runs(120)
+    case.settle()
+    case.comment("scan_en at word 400 of eight pages, with no die_done near it")
+    case.emit("channel program_cycles 8000")
+    for index in range(8):
+        stream = index % STREAMS
+        case.fill_to_cross(stream)
+        case.unit(stream)
+        case.emit("scan 400")
+    case.emit("channel program_cycles 2000")
+    case.flush()
+    case.settle()
+    case.comment("scan_en at the build of a flushed page with three units")
+    case.run_of(0, 3)
+    case.emit("scan_build")
     case.flush()
     case.end()
     return case

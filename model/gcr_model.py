@@ -119,7 +119,8 @@ def parse_stimulus(text):
         shapes = {
             "reg": 2, "unit": 4, "flush": 0, "flush_during": 1, "flush_behind": 1,
             "fail": 1,
-            "idle": 1, "channel": None, "mapper": 2, "reset": None, "settle": 0, "taken": 1,
+            "idle": 1, "channel": None, "mapper": 2, "reset": None, "settle": 0, "taken": 1, "scan": 1,
+            "scan_build": 0,
             "end": 0,
         }
         if name not in shapes:
@@ -143,7 +144,7 @@ def parse_stimulus(text):
             if address & 0x1FF:
                 raise CaseError("line %d: fail address has an offset" % line_number)
             command = (name, address)
-        elif name in ("idle", "taken"):
+        elif name in ("idle", "taken", "scan"):
             command = (name, number(arguments[0], 10, line_number))
         elif name == "channel":
             command = parse_channel(arguments, line_number)

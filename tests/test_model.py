@@ -239,7 +239,8 @@ def test_reset_both_drops_the_pending_write():
 
 def test_bench_only_commands_leave_the_model_alone():
     plain = model(*units(3), *units(1, "good", 3), "flush")
-    marked = model("channel hold 2 100", *units(3), "flush_behind 5", *units(1, "good", 3), "taken 400")
+    marked = model("channel hold 2 100", "scan_build", *units(3), "scan 400", "flush_behind 5", *units(1, "good", 3),
+                   "taken 400")
     assert marked.expect_lines() == plain.expect_lines()
 
 

@@ -77,6 +77,10 @@ export POST_CTS_TCL = $(GCR_FLOW)/cts_post.tcl
 export GCR_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
+# About 300 tracks of upright overflow stay over the descriptor table, which is
+# 784 um wide and blocks Metal2 to Metal4, after 30 iterations. The global
+# route passes them on, and detailed routing takes those nets round it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The per-layer adjustments are set only here, because the placer reads
 # FASTROUTE_TCL too and would inflate the cells by them.
 export PRE_GLOBAL_ROUTE_TCL = $(GCR_FLOW)/global_route_pre.tcl

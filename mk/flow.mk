@@ -28,7 +28,8 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_p
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
-FINISH_INPUTS = $(FLOW_STAMPS)/route
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/eco
 
 # Hash of the files and settings given, then the stage's own rule.
 # $(1) stage, $(2) input files, $(3) commands
@@ -42,7 +43,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish gds views check-placement route-check flow-clean
+.PHONY: synth floorplan place cts grt route eco finish gds views check-placement route-check flow-clean
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth clean_floorplan clean_place && $(ORFS) synth)
@@ -71,7 +72,12 @@ grt: cts
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-finish: route
+# The ECO starts from the filled database of the route stage, so it can be
+# redone without stacking on an earlier one.
+eco: route
+	$(call flow_stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+finish: eco
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(ORFS) do-finish && $(ORFS) do-gds)
 
 gds: finish

@@ -10,6 +10,16 @@ synth = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/1_2_yosys.v"
 odb = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/6_final.odb"
 gds = "build/gcr/$variant/results/ihp-sg13g2/gcr_top/base/6_final.gds"
 
+# SCAN PORT BUDGETS
+# Stitched chains make the scan ports real in every mode. They take at least a
+# quarter of clk's period outside, as in the SDC (2.13 ns, and 2.5 ns for
+# chain 8 on hclk).
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 2.13]
+output_ns = [0.0, 2.13]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/gcr_func.sdc"]

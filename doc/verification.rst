@@ -810,3 +810,41 @@ backlog, which lost an event after four such cycles in a row. The arbiter now
 reports the pair and gcr_regs adds two, so the branch is gone. Whether a bench
 run makes a stray grant and a stray die_done meet in one cycle was not
 checked, so the pair count may be unexercised.
+
+Gate-level checks
+-----------------
+
+Two checks of our own run on a netlist written from the layout database,
+because the sign-off command neither traces the scan chains nor looks for
+unknown outputs after reset. Both use Icarus with a run-time copy of the
+kit's cell models whose flop and latch outputs take 0.1 ns. Without that
+delay the models lose bits behind the clock tree, and on the CTS netlist five
+chains looked 6 to 92 flops short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Check
+     - Self-test (must report FAIL)
+   * - ``make scan-shift``
+     - With test_mode and scan_en high, a pseudo-random pattern of 256 bits
+       goes into every chain on its own clock, and each scan_out must show it
+       delayed by the chain's length in scan_chains.txt. The first and last
+       flop of each chain must match the report.
+     - ``make scan-shift-selftest``: chain 3 cut, chain 8 reported one flop
+       long, a bad report line, a missing report and a time-out
+   * - ``make x-check``
+     - Inputs idle and test_mode low. After reset every valid, ready,
+       request, interrupt and error output (ingress_ready, prog_valid,
+       prog_last, slot_req_valid, rec_valid, ahb_hreadyout, ahb_hresp, irq)
+       is judged on every cycle of its clock for 400 clk cycles.
+     - ``make x-check-selftest``: rec_valid and irq moved to flops without
+       reset, and a time-out
+
+NETLIST may name a Verilog netlist or a database, and defaults to the final
+netlist. Data buses are counted but not judged. rec_data stays unknown while
+idle, because its register has no reset and loads from the record SRAM, and
+scan_out[3], [5] and [7] end on such flops too. A netlist written before the
+chains are stitched fails the X check, because every floating SCE pin makes
+its flop's input unknown.

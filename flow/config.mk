@@ -81,6 +81,10 @@ export GCR_SDC = $(SDC_FILE)
 # 784 um wide and blocks Metal2 to Metal4, after 30 iterations. The global
 # route passes them on, and detailed routing takes those nets round it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The incremental reroute after repair at global route reran the congestion
+# iterations and had not ended after 35 minutes. Repair is left to the ECO
+# stage, against extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The per-layer adjustments are set only here, because the placer reads
 # FASTROUTE_TCL too and would inflate the cells by them.
 export PRE_GLOBAL_ROUTE_TCL = $(GCR_FLOW)/global_route_pre.tcl

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design
 repair_timing -setup -setup_margin 0.02 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 

@@ -5,6 +5,7 @@
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 SIGNOFF_OUT = build/signoff/gcr-$(VARIANT)
+SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-run own-checks power-sources check-sources check-final antenna-strict
 
@@ -14,7 +15,7 @@ signoff: finish
 	$(MAKE) --no-print-directory -k own-checks
 
 signoff-run:
-	signoff run $(CONFIG) -D variant=$(VARIANT) --out $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
 
 own-checks: scan-shift x-check check-final antenna-strict
 

@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tc
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
                flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl
+GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/eco
@@ -65,7 +65,8 @@ cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),$(ORFS) clean_cts clean_route && $(ORFS) do-cts)
 
 grt: cts
-	$(call flow_stage,grt,$(GRT_INPUTS),$(ORFS) clean_route && $(ORFS) do-5_1_grt)
+	$(call flow_stage,grt,$(GRT_INPUTS),$(ORFS) clean_route && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
 
 # Detailed route and filler cells, then the final report and the GDS. The
 # routed database is written before the final report's extraction.

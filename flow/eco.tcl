@@ -59,7 +59,9 @@ dict for {name net} $touched {
 
 # ROUTING
 global_connect
-global_route -end_incremental
+# The overflow over the descriptor table stays, so the reroute passes it on as
+# the first global route did, after a few iterations.
+global_route -end_incremental -allow_congestion -congestion_iterations 5
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 filler_placement $::env(FILL_CELLS)

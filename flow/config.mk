@@ -89,6 +89,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # FASTROUTE_TCL too and would inflate the cells by them.
 export PRE_GLOBAL_ROUTE_TCL = $(GCR_FLOW)/global_route_pre.tcl
 
+# DETAILED ROUTE
+# Nets that global route left over the descriptor table keep about 340
+# violations from the twelfth iteration on, and later iterations take three
+# minutes each without clearing them. The route stops after 15, and the rest
+# stands in the violation report.
+export DETAILED_ROUTE_END_ITERATION = 15
+
 # FINISHING
 # Decap cells break Metal1 spacing (M1.b) on this kit.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -63,7 +63,7 @@ global_connect
 # the first global route did, after a few iterations.
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 10 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 

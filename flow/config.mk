@@ -96,6 +96,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(GCR_FLOW)/global_route_pre.tcl
 # stands in the violation report.
 export DETAILED_ROUTE_END_ITERATION = 15
 
+# ANTENNAS
+# One round of diodes after detailed routing. Each round reroutes with the
+# same 15 iterations, because the violations over the descriptor table stay.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
 # FINISHING
 # Decap cells break Metal1 spacing (M1.b) on this kit.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

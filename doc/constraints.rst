@@ -137,7 +137,10 @@ uncertainty.
 
 Scan ports take a quarter of their clock's period in every mode, because
 scan_out is driven by the last register of its chain once the chains are
-stitched and would otherwise be an unconstrained endpoint in func. In shift,
+stitched and would otherwise be an unconstrained endpoint in func. The
+sign-off configuration holds them in func and capture to at least 2.13 ns
+outside, a quarter of clk's period, which chain 8's 2.5 ns on hclk also
+meets. In shift,
 every port takes 10 ns of the 40 ns period on the clock of its domain, and
 scan_en has a delay on both clocks because it reaches both domains. rst_n has no
 input delay and test_mode is held by case analysis in every sign-off mode.

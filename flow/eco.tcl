@@ -5,8 +5,12 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(GCR_SDC)
 set_propagated_clock [all_clocks]
+# The extracted parasitics go through a SPEF file, as in the flow's final
+# report, because timing straight from the extractor crashed.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -62,14 +66,15 @@ global_connect
 # The overflow over the descriptor table stays, so the reroute passes it on as
 # the first global route did, after a few iterations.
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
 # RESULT
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -2,7 +2,7 @@
 # Usage: antenna_strict.sh GDS OUT_DIR
 set -euo pipefail
 gds=$1
-out=$2
+out=$(realpath -m "$2")
 [ -f "$gds" ] || { echo "ANTENNA STRICT FAIL: no GDS at $gds"; exit 1; }
 mkdir -p "$out"
 

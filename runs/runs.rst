@@ -121,3 +121,27 @@ the flow reports it, with the notch counted in the core.
      - not routed (placer estimate 40% of tiles)
      - not run
      - 1.922 mm2, 55% of the L
+   * - `14 <14-scan-and-clock-tree.rst>`_
+     - scan, clock tree and repair, capped global route (first outline)
+     - +0.011 after the tree, -6.63 at global route
+     - 0.00 after the tree, -790 at global route
+     - -2.15 at global route
+     - 2,378 tracks, 1,499 over the descriptor table
+     - not run
+     - 2.062 mm2, 59% of the first L core
+   * - `15 <15-frozen-outline-route-check.rst>`_
+     - capped global route on the frozen outline
+     - -3.09 at global route, no repair
+     - -233 at global route
+     - -0.74 at global route
+     - 366 tracks, 179 over the descriptor table
+     - not run
+     - as Run 14 on the frozen outline
+   * - `16 <16-first-full-run.rst>`_
+     - GDS and full sign-off (frozen RTL and outline)
+     - -8.54 / sign-off, slow corner, extracted
+     - -2308 (967 endpoints)
+     - -2.76
+     - 310 tracks at global route; 682 router violations
+     - 20 markers
+     - 2.072 mm2, 50.4% of the L core

@@ -62,12 +62,18 @@ passed stand in signoff/pending with their figures.
 | clocks | open: port skew 1.32 ns, capture clock slew 1.85 ns |
 | routing | open: 340 violations over the descriptor table |
 | lvs | open: one supply short at a filler and a diode |
-| drc | see signoff/pending |
+| drc | open: 20 markers, 19 of them over the descriptor table |
+| record | runs/signoff.csv holds the run's figures, written by `make signoff` (`--record`) |
 
 Own checks on the final database, all run by make signoff: scan shift through
 all nine chains passes, the X check passes, the floorplan, utilization and
 scan check passes 23 of 23 items (50.4% of the L core), and the strict
-antenna deck is given in signoff/pending.
+antenna deck fails with 180 markers on 36 nets (in signoff/pending).
+
+The verdict was SIGNOFF FAIL, because ten checks that now pass still had
+pending rows from milestone 1 and record had no earlier figures. Those rows
+are removed and the figures committed, so the same layout stands open on the
+twelve checks above. Power on the workload is 106.0 mW.
 
 Closed:
 - Specification, interface note, unit interfaces, review table, Murphi models, reference model and the bench with its twelve runs; the bench, mutant and coverage bars pass in CI.

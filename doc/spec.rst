@@ -170,9 +170,12 @@ of the east edge, which leaves a lane for the arbiter and the east registers.
 Corridor A starts at the notch's top edge and corridor B lies 120 um above PB2
 and PB4, and both are 120 um high. The channel was 100 um and the lane 130 um
 on the first outline. There the descriptor table, 784 um wide and 64 um high,
-stood as a wall across the west column, and 1,499 tracks of upright overflow
-lay over it (Run 14). With the wider channel and lane the overflow fell to 366
-tracks in all (Run 15).
+stood as a wall across the west column above corridor B, and 1,499 tracks of
+upright overflow lay over it (Run 14). With the wider channel and lane the
+overflow fell to 366 tracks in all (Run 15), but detailed routing still left
+its shorts on the 32 nets that crossed the table (Run 16). The table now hangs
+under the west record SRAM, flush with its east edge and with its pins to the
+south, where it adds no wall that the record SRAM does not already make.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +209,9 @@ tracks in all (Run 15).
      - R0
      - corridor B
    * - descriptor table
-     - 627.84, 1288.98
+     - 652.32, 1606.40
      - R0
-     - corridor B
+     - south, under the record SRAM
    * - record SRAM, rec_data[63:32]
      - 734.40, 1670.76
      - MX
@@ -226,10 +229,11 @@ global route (Run 11) 94% of the upright overflow lay over macros, 3,892 tracks
 of it over the record SRAMs when they stood 40 um apart. That is about 200 nets
 on each gcell row without a track, or about 80 um of extra gap at 18 upright
 tracks in a 7.2 um gcell column.
-y is rounded to the 3.78 um row pitch and x to the 0.48 um site width.
+y is rounded to the 3.78 um row pitch and x to the 0.48 um site width, except
+the descriptor table's y, which follows the record SRAM above it.
 
-* Standard cells keep 20 um from every macro edge without pins, except where
-  two macros stand back to back.
+* Standard cells keep 20 um from every macro edge without pins. Where two
+  macros stand back to back, the band lies over the other macro.
 * The two ends of each corridor and its crossing with the channel take a soft
   blockage 40 um long (100 um at the crossing) that caps cell density at 30%,
   so that cells don't sit on the wires entering the corridor.

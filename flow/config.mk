@@ -69,37 +69,30 @@ export POST_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_post.tcl
 # Liberty allows a fanout of 8 on every net, clock nets included, so leaves
 # take 8 sinks at most. The tree gets no spacing rule, because under
 # congestion the router drops it a net at a time and restarts its iterations.
+# The builder's obstruction handling treats the macro columns with their
+# corridors as blockages and moved the capture gates' root buffers up to
+# 718 um north of their registers in run 16, so it is off; the legalizer puts
+# each buffer on the nearest free site instead.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -distance_between_buffers 200 -apply_ndr none
+                  -distance_between_buffers 200 -apply_ndr none -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(GCR_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(GCR_FLOW)/cts_post.tcl
 export GCR_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
-# About 300 tracks of upright overflow stay over the descriptor table, which is
-# 784 um wide and blocks Metal2 to Metal4, after 30 iterations. The global
-# route passes them on, and detailed routing takes those nets round it.
+# flow/global_route.tcl replaces the flow's step, whose incremental reroutes
+# stop on any overflow that the first route passes on (GRT-0116).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The incremental reroute after repair at global route reran the congestion
-# iterations and had not ended after 35 minutes. Repair is left to the ECO
-# stage, against extracted parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
 # The per-layer adjustments are set only here, because the placer reads
 # FASTROUTE_TCL too and would inflate the cells by them.
 export PRE_GLOBAL_ROUTE_TCL = $(GCR_FLOW)/global_route_pre.tcl
 
-# DETAILED ROUTE
-# Nets that global route left over the descriptor table keep about 340
-# violations from the twelfth iteration on, and later iterations take three
-# minutes each without clearing them. The route stops after 15, and the rest
-# stands in the violation report.
-export DETAILED_ROUTE_END_ITERATION = 15
-
 # ANTENNAS
-# One round of diodes after detailed routing. Each round reroutes with the
-# same 15 iterations, because the violations over the descriptor table stay.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Diodes go in at global route, where a repair costs no detailed routing, and
+# up to three rounds follow detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISHING
 # Decap cells break Metal1 spacing (M1.b) on this kit.

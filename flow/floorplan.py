@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import re
 import sys
@@ -137,11 +138,8 @@ placement = [
     (page_buffers[4], east_x, pb2_y, "MX"),
     (page_buffers[5], east_x, pb5_y, "R0"),
 ]
-table_y = pb5_y
 if 6 in page_buffers:
     placement.append((page_buffers[6], west_x, pb5_y, "R0"))
-    table_y = snap(pb5_y + buffer_height + 2 * KEEPOUT, ROW_HEIGHT)
-placement.append((descriptor, west_x, table_y, "R0"))
 # The gap between the record SRAMs stands over the channel between the columns,
 # so that upright wires run straight from corridor A to the north channel.
 channel_middle = west_x + buffer_width + CHANNEL_WIDTH / 2
@@ -149,6 +147,12 @@ record_west = snap(channel_middle - RECORD_GAP / 2 - record_width, SITE_WIDTH)
 record_east = snap(channel_middle + RECORD_GAP / 2, SITE_WIDTH)
 placement.append((records[0], record_west, record_y, "MX"))
 placement.append((records[1], record_east, record_y, "MX"))
+# The descriptor table hangs under the west record SRAM, flush with its east
+# edge and facing south. Above corridor B it stood across the west column's
+# upright wires, and in run 16 global route left 32 nets over it; under the
+# record SRAM it adds no wall that the record SRAM does not already make.
+table_x = math.floor((record_west + record_width - table_width) / SITE_WIDTH) * SITE_WIDTH
+placement.append((descriptor, round(table_x, 3), round(record_y - table_height, 3), "R0"))
 
 for index, (inst, x, y, orient) in enumerate(placement):
     width, height = macro_size(inst.getMaster())
@@ -164,22 +168,19 @@ for index, (inst, x, y, orient) in enumerate(placement):
         sys.exit(f"{plain(inst.getName())} leaves the outline")
 
 # KEEP-OUTS
-# A hard blockage along every edge without pins. Edges that abut another
-# macro (back to back in a column) get none.
+# A hard blockage along every edge without pins. Where two macros abut, the
+# band lies over the other macro and only its ends, which reach past it, keep
+# cells away.
 keepouts = []
-boxes = [(x, y, x + macro_size(inst.getMaster())[0], y + macro_size(inst.getMaster())[1])
-         for inst, x, y, orient in placement]
-for (inst, x, y, orient), (x0, y0, x1, y1) in zip(placement, boxes):
+for inst, x, y, orient in placement:
+    width, height = macro_size(inst.getMaster())
+    x0, y0, x1, y1 = x, y, x + width, y + height
     keepouts.append((x0 - KEEPOUT, y0, x0, y1))
     keepouts.append((x1, y0, x1 + KEEPOUT, y1))
-    edge_y = y1 if orient == "R0" else y0
-    abutted = any(other[0] < x1 and other[2] > x0 and edge_y in (other[1], other[3])
-                  for other in boxes if other != (x0, y0, x1, y1))
-    if not abutted:
-        if orient == "R0":
-            keepouts.append((x0 - KEEPOUT, y1, x1 + KEEPOUT, y1 + KEEPOUT))
-        else:
-            keepouts.append((x0 - KEEPOUT, y0 - KEEPOUT, x1 + KEEPOUT, y0))
+    if orient == "R0":
+        keepouts.append((x0 - KEEPOUT, y1, x1 + KEEPOUT, y1 + KEEPOUT))
+    else:
+        keepouts.append((x0 - KEEPOUT, y0 - KEEPOUT, x1 + KEEPOUT, y0))
 
 # CORRIDOR MOUTHS
 # Cells at a corridor's ends would sit on the wires that enter it, so those

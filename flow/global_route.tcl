@@ -3,8 +3,9 @@ load_design 4_cts.odb 4_cts.sdc
 
 # GLOBAL ROUTE
 # The flow's own step reroutes incrementally after its power recovery without
-# -allow_congestion, and stops on the overflow that the first route passes on
-# (GRT-0116). This stage routes once and writes what detailed routing reads.
+# -allow_congestion, and stops on any overflow that the first route passes on
+# (GRT-0116). This stage routes, repairs against global-route parasitics and
+# writes what detailed routing reads.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
@@ -14,6 +15,39 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ELECTRICAL REPAIR
+# Routed wires are longer than the placement estimate, and in run 16 fanout
+# buffers of the smallest size drove 300 fF with 1.9 ns slew.
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# RESULT
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

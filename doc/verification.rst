@@ -121,11 +121,13 @@ holds its reset for the given cycles before the next command starts.
      - Wait until the ingress has been quiet for 32 cycles, then raise
        test_mode and scan_en for one cycle so that the page buffer read of
        word N (decimal, 2 to 509) of the page in transfer, or of the next
-       page, is blocked. No effect on the model
+       page, is blocked. On a netlist with scan chains the chains are shifted
+       round instead (see Testbench). No effect on the model
    * - ``scan_build``
      - Raise test_mode and scan_en for one cycle at the second descriptor
-       read of the build that follows the next grant. The commands behind it
-       run meanwhile. No effect on the model
+       read of the build that follows the next grant, or shift the chains
+       round there on a netlist. The commands behind it run meanwhile. No
+       effect on the model
    * - ``settle``
      - Wait until every unit sent has been taken, every page requested has
        been programmed and no record is offered, without FLUSH, then compare
@@ -370,6 +372,35 @@ results. Each run has a watchdog derived from its stimulus (200 cycles a unit,
 1,500 a flush, 12,000 a settle point, 2,000 a ``scan`` or ``scan_build``, the
 idle, stall, ``taken`` and ``program_cycles`` cycles, plus 40,000).
 
+The block's clock pins are driven by the same generators as the bench's clk
+and hclk, and see the same edges except during a chain shift. In the RTL
+scan_out is tied low and no chain exists, so a ``scan`` step raises scan_en for
+one cycle and the bench expects the RTL's response. In the final netlist every
+register is a scan flop on one of nine chains, and the same pulse would shift
+each chain by one and scramble the state. A run whose case has scan steps
+therefore measures the chains before its first reset release:
+
+* rst_n and hresetn are released with test_mode and scan_en high, because
+  chain 8 holds registers that hresetn clears. 2,048 zeros go into every
+  chain, then ones, and the edges until the first one reaches scan_out give
+  the chain's length. Chains 0 to 7 count clk edges and chain 8 hclk edges.
+* Both resets are asserted again and the run starts as usual.
+* When every scan_out stays low, the scan steps stay one cycle long. When some
+  chains are found but not all, the run fails.
+
+With chains, each scan step shifts every chain by exactly its length while
+scan_out is fed back to scan_in, so the registers hold their earlier values
+when scan_en falls. Chains 0 to 7 share clk and get as many edges as the
+longest of them (909 on the final netlist), so a shorter chain is fed the
+value that left it that many edges earlier. hclk stops after the 107 edges of
+chain 8. The bench clocks stay low for the whole window, so every model and
+monitor skips the toggling outputs and resumes at the next edge, and a NOTE
+line reports each window. The watchdog does not count these cycles, which is
+safe because each window has a fixed number of edges. The transfer then goes
+on with the words held in the page buffer, which checks that scan_en kept the
+SRAMs from being read or written, and the ``scan_build`` record is expected
+with its own logical address.
+
 Runs
 ----
 
@@ -425,7 +456,8 @@ Runs
        must still equal the expected footer. After ``scan_build`` the
        blocked read returns the first unit's descriptor again, so the
        page's second record (in address order) is expected with the first
-       record's logical address
+       record's logical address. On a netlist with scan chains the chains are
+       measured first and every step shifts them round (see Testbench)
    * - fabric_reset
      - hresetn falls halfway through queued ingress words and an ID read is
        made in the first hclk cycle after release. Byte, halfword, unaligned
@@ -475,7 +507,9 @@ reset steps of core_reset they took 5.0 s of simulation together, and the
 bench check of ``signoff run --only lock,design,bench`` took 16 s with the
 build. The steps lengthen core_reset from 164 us to 425 us of simulated time,
 which is 0.2 s more when the binary is run alone (0.45 s against 0.66 s). The
-bench check then took 15 to 18 s on a loaded machine.
+bench check then took 15 to 18 s on a loaded machine. The chain measurement adds
+41 us to core_reset on the RTL (466 us), and the bench check reported 7.7 to
+8.7 s of simulation for the twelve runs.
 
 .. list-table::
    :header-rows: 1

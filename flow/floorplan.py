@@ -218,9 +218,9 @@ pins += [(name, "Metal3", WIDTH, y) for name, y in spread(east, east_start, PIN_
 
 # rec_data over the B_DOUT pins of the SRAM that holds each half.
 record_dout = pin_centers(records[0].getMaster(), "B_DOUT")
-for half, (inst, x, y, orient) in enumerate(placement[-2:]):
+for x, top_bit in ((record_west, 32), (record_east, 0)):
     for bit, offset in record_dout.items():
-        pins.append((f"rec_data[{bit + 32 * (1 - half)}]", "Metal2", snap(x + offset, SITE_WIDTH), HEIGHT))
+        pins.append((f"rec_data[{bit + top_bit}]", "Metal2", snap(x + offset, SITE_WIDTH), HEIGHT))
 pins.append(("rec_valid", "Metal2", snap(record_west - 8, SITE_WIDTH), HEIGHT))
 pins.append(("rec_ready", "Metal2", snap(record_west - 4, SITE_WIDTH), HEIGHT))
 
@@ -239,6 +239,10 @@ if missing:
     sys.exit(f"ports without a place: {missing}")
 if len(placed) != len(pins):
     sys.exit("a port is placed twice")
+for index, (name, layer, x, y) in enumerate(pins):
+    for other, other_layer, other_x, other_y in pins[index + 1:]:
+        if abs(x - other_x) < 2 * SITE_WIDTH and abs(y - other_y) < 2 * TRACK_Y:
+            sys.exit(f"pins {name} and {other} are too close")
 
 # OUTPUT
 os.makedirs(args.out, exist_ok=True)

@@ -5,11 +5,22 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(GCR_SDC)
 set_propagated_clock [all_clocks]
-# The extracted parasitics go through a SPEF file, as in the flow's final
-# report, because timing straight from the extractor crashed.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# The extractor runs on the input in an openroad process of its own, because
+# it rewrites every wire in place without its patch shapes, and detailed_route
+# then reads some of the rewritten ends as diagonal segments (DRT-1010). Timing
+# straight from the extractor crashed too, so the parasitics go through SPEF.
+set extract_script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+set channel [open $extract_script w]
+puts $channel "read_db $::env(RESULTS_DIR)/5_3_fillcell.odb"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $channel "write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef"
+close $channel
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $extract_script >@ stdout 2>@ stderr
+
+# Nets that the repair changes lose their extracted values and fall back to
+# the placement estimate, which the resizer takes from the last estimate made.
+estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -63,10 +74,16 @@ dict for {name net} $touched {
 
 # ROUTING
 global_connect
-# The overflow over the descriptor table stays, so the reroute passes it on as
-# the first global route did, after a few iterations.
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# Rerouted nets can break the antenna rules again, so diodes follow and their
+# nets are routed once more.
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -73,16 +73,16 @@ dict for {name net} $touched {
 }
 
 # ROUTING
+# From iteration 46 on the router works only on stubborn tiles, at two to four
+# minutes an iteration on this block, and in run 17 those iterations left the
+# same two violations that iteration 45 had.
 global_connect
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 45 -verbose 1
 
 # ANTENNAS
-# Rerouted nets can break the antenna rules again, so diodes follow and their
-# nets are routed once more.
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-}
+# repair_antennas after this reroute stopped on GRT-0232 in run 17, so the
+# rerouted nets are only checked here.
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -18,15 +18,12 @@ puts $channel "write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef"
 close $channel
 exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $extract_script >@ stdout 2>@ stderr
 
-# Nets that the repair changes lose their extracted values and fall back to
-# the placement estimate, which the resizer takes from the last estimate made.
-estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# TIMING REPAIR
+# ELECTRICAL REPAIR
 # Unchanged cells are locked, so that legalization moves only new and resized
 # ones. Every net on a cell that is new, moved or resized loses its wires and
 # is routed again.
@@ -38,12 +35,28 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# repair_design runs on the extracted values alone, because a placement
+# estimate misses the detours round the SRAM columns. In run 17 the write
+# path's registers across PB1 and PB2 read 156 fF estimated and 400 fF
+# extracted, and stayed unrepaired.
 repair_design
-repair_timing -setup -setup_margin 0.02 -max_passes 200
+repair_clock_nets
+
+# TIMING REPAIR
+# The resizer takes the placement estimate from here on, so that the nets
+# changed above have values. Over a sample of 1,170 nets of run 17 it gave 5%
+# less wire capacitance than extraction. Sign-off reads the slow corner with
+# maximum RC and the kit's via resistances, and its worst setup path in run 17
+# was 0.6 ns worse than this stage's, so setup is repaired to 0.5 ns of margin.
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+repair_timing -setup -setup_margin 0.5 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }

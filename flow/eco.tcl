@@ -29,8 +29,10 @@ report_tns
 # is routed again.
 set block [ord::get_db_block]
 set before [dict create]
+set status [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set status [$inst getName] [$inst getPlacementStatus]
 }
 remove_fillers
 global_route -start_incremental
@@ -65,7 +67,7 @@ set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [dict get $status $name]
     if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       continue
     }

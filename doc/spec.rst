@@ -175,7 +175,9 @@ upright overflow lay over it (Run 14). With the wider channel and lane the
 overflow fell to 366 tracks in all (Run 15), but detailed routing still left
 its shorts on the 32 nets that crossed the table (Run 16). The table now hangs
 under the west record SRAM, flush with its east edge and with its pins to the
-south, where it adds no wall that the record SRAM does not already make.
+south, where it adds no wall that the record SRAM does not already make. A row
+height (3.78 um) separates the two, because their Metal4 supply pins short
+when they abut (Run 17).
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +211,7 @@ south, where it adds no wall that the record SRAM does not already make.
      - R0
      - corridor B
    * - descriptor table
-     - 652.32, 1606.40
+     - 652.32, 1602.62
      - R0
      - south, under the record SRAM
    * - record SRAM, rec_data[63:32]

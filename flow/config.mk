@@ -60,7 +60,13 @@ export PLACE_DENSITY = 0.60
 # drive, so it stays off until the chains are stitched and checked.
 export GPL_TIMING_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.10
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off reads the slow corner with maximum RC and the kit's via
+# resistances. In run 17 it found the worst setup path 0.7 ns worse than the
+# flow's own extraction, and 30% more capacitance than the estimate on nets
+# that detour round the SRAM columns, so repair aims past both limits.
+export SETUP_SLACK_MARGIN = 0.5
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(GCR_FLOW)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_post.tcl

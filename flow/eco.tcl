@@ -41,17 +41,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # estimate misses the detours round the SRAM columns. In run 17 the write
 # path's registers across PB1 and PB2 read 156 fF estimated and 400 fF
 # extracted, and stayed unrepaired.
-repair_design
-repair_clock_nets
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_clock_nets -max_wire_length 250
 
 # TIMING REPAIR
-# The resizer takes the placement estimate from here on, so that the nets
-# changed above have values. Over a sample of 1,170 nets of run 17 it gave 5%
-# less wire capacitance than extraction. Sign-off reads the slow corner with
-# maximum RC and the kit's via resistances, and its worst setup path in run 17
-# was 0.6 ns worse than this stage's, so setup is repaired to 0.5 ns of margin.
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# The resizer also times on the extracted values, and the nets changed above
+# carry no wires. With the placement estimate in their place, run 17's ECO
+# closed at +0.5 ns by its own count and at -0.30 ns once routed and
+# extracted; on the extracted values it closed at -0.13 ns. Sign-off reads the
+# slow corner with maximum RC and the kit's via resistances, so setup is
+# repaired to 0.5 ns of margin.
 repair_timing -setup -setup_margin 0.5 -max_passes 200
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 

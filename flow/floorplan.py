@@ -150,9 +150,12 @@ placement.append((records[1], record_east, record_y, "MX"))
 # The descriptor table hangs under the west record SRAM, flush with its east
 # edge and facing south. Above corridor B it stood across the west column's
 # upright wires, and in run 16 global route left 32 nets over it; under the
-# record SRAM it adds no wall that the record SRAM does not already make.
+# record SRAM it adds no wall that the record SRAM does not already make. A
+# row height stays between the two, because abutted, their Metal4 supply pins
+# shorted VDD to VSS (run 17).
 table_x = math.floor((record_west + record_width - table_width) / SITE_WIDTH) * SITE_WIDTH
-placement.append((descriptor, round(table_x, 3), round(record_y - table_height, 3), "R0"))
+table_y = record_y - ROW_HEIGHT - table_height
+placement.append((descriptor, round(table_x, 3), round(table_y, 3), "R0"))
 
 for index, (inst, x, y, orient) in enumerate(placement):
     width, height = macro_size(inst.getMaster())

@@ -37,22 +37,28 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-# repair_design runs on the extracted values alone, because a placement
-# estimate misses the detours round the SRAM columns. In run 17 the write
-# path's registers across PB1 and PB2 read 156 fF estimated and 400 fF
-# extracted, and stayed unrepaired.
+# repair_design and setup repair run on the extracted values alone, because
+# a placement estimate misses the detours round the SRAM columns. In run 17
+# the write path's registers across PB1 and PB2 read 156 fF estimated and 400
+# fF extracted, and stayed unrepaired, and with the placement estimate the ECO
+# closed setup at +0.5 ns by its own count and at -0.30 ns once routed; on the
+# extracted values it closed at -0.13 ns. Sign-off reads the slow corner with
+# maximum RC and the kit's via resistances, so setup is repaired to 0.5 ns of
+# margin.
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_clock_nets -max_wire_length 250
-
-# TIMING REPAIR
-# The resizer also times on the extracted values, and the nets changed above
-# carry no wires. With the placement estimate in their place, run 17's ECO
-# closed at +0.5 ns by its own count and at -0.30 ns once routed and
-# extracted; on the extracted values it closed at -0.13 ns. Sign-off reads the
-# slow corner with maximum RC and the kit's via resistances, so setup is
-# repaired to 0.5 ns of margin.
 repair_timing -setup -setup_margin 0.5 -max_passes 200
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+
+# HOLD REPAIR
+# Nets made above have no wires, and with no estimate the resizer takes them
+# as bare pins: in run 18 one of its buffers drove 700 fF once routed, and
+# hold closed at +0.05 ns by its count and at -0.70 ns routed. From here every
+# net takes the placement estimate, which over a sample of 1,170 nets of run
+# 17 gave 5% less wire capacitance than extraction. Long clock wires are
+# left to the tree stage, because buffers added on them here moved the SRAM
+# clocks after hold repair.
+estimate_parasitics -placement
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

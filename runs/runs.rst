@@ -145,3 +145,12 @@ the flow reports it, with the notch counted in the core.
      - 310 tracks at global route; 682 router violations
      - 20 markers
      - 2.072 mm2, 50.4% of the L core
+   * - `17 <17-descriptor-under-record.rst>`_
+     - GDS and full sign-off, the ECO stage corrected and rerun twice
+     - -1.07 / sign-off, slow corner, extracted (-0.90 before repair at
+       global route, +0.01 after it)
+     - -10.3 (55 endpoints)
+     - +0.06
+     - none at global route; no router violation before the ECO
+     - 2 markers (M2.b, NW.b1), where two SRAMs abut
+     - 2.066 mm2, 50.3% of the L core

@@ -123,11 +123,6 @@ foreach sram [dict keys $::gcr_sram_clocks] {
   }
 }
 
-# LONG CLOCK WIRES
-# A leaf of PB2's capture tree reaches registers in both corridors, across
-# PB1 and PB2, and gave 317 ps of clock slew at the typical corner (run 17).
-repair_clock_nets -max_wire_length 250
-
 # REPAIR AFTER THE TREE
 repair_timing_helper
 detailed_placement

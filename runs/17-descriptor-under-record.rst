@@ -108,7 +108,7 @@ gatesim with the entries and the bench of this session, and IR drop (0.06%).
 The second verdict was SIGNOFF OPEN: every failed check stood in
 signoff/pending. On its final database the scan shift, the X check and the
 floorplan check passed (50.3% of the L core). Its strict antenna deck was
-stopped for run 18 and gave no count.
+not read.
 
 Causes found
 ------------
@@ -128,4 +128,4 @@ Causes found
   extraction, because it uses the slow corner's maximum RC and the kit's via
   resistances.
 
-Run 18 takes all of these at once.
+Run 18 took all of these at once (see Run 19).

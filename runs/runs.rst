@@ -154,3 +154,19 @@ the flow reports it, with the notch counted in the core.
      - none at global route; no router violation before the ECO
      - 2 markers (M2.b, NW.b1), where two SRAMs abut
      - 2.066 mm2, 50.3% of the L core
+   * - `18 <19-clean-route.rst>`_
+     - GDS and full sign-off
+     - -0.17 / sign-off
+     - -0.4 (5 endpoints)
+     - -0.81
+     - none at global route, no router violation
+     - 0
+     - not read
+   * - `19 <19-clean-route.rst>`_
+     - GDS and full sign-off, one pass from a fresh clone
+     - -0.155 / sign-off, slow corner, extracted
+     - -0.39 (3 endpoints)
+     - +0.005
+     - none at global route, no router violation
+     - 0
+     - 2.075 mm2, 50.5% of the L core

@@ -9,18 +9,19 @@ unit's relocation record to the mapping engine once every page that holds it is
 programmed. It is built for IHP SG13G2 at 117.5 MHz (core) and 100 MHz (AHB),
 flat, with nine SRAMs in an L-shaped outline.
 
-![Routed design, run 16](runs/place-16.png)
+![Routed design, run 19](runs/place-19.png)
 
-The picture is the final layout of run 16 (cells, filler and macros, the
+The picture is the final layout of run 19 (cells, filler and macros, the
 supply grid hidden). The notch at the southeast corner belongs to the encoder.
 
 ## Status
 
-The design is not signed off. Run 16 took it from a fresh clone to GDS and
-ran the sign-off command in full on it, and its results are dirty: the routed
-layout misses timing and keeps routing shorts over the descriptor table.
-Figures come from run 16 (RTL of commit 7adf0b6, flow of commit bcdeb6c) and
-its sign-off run, unless the run column says otherwise.
+The design is not signed off. Run 19 built commit efe9c89 from a fresh clone
+to GDS with make signoff in one pass and ran the sign-off command in full and
+the own checks on it. Routing, DRC and LVS are clean; setup misses by 0.155 ns
+on three endpoints, and antenna, slew, capacitance and clock slew items stay
+open. Figures come from run 19 and its sign-off unless the run column says
+otherwise.
 
 **RTL freeze** is declared at commit 7adf0b6: rtl/ has not changed since, and
 a change to it now needs a reason from a report, a review case or a failing
@@ -29,69 +30,56 @@ test. The outline was derived at freeze (see Floorplan in doc/spec.rst): die
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.51 ns, met | -6.86 ns after routing, extracted; -4.76 ns after an ECO trial not in the GDS (missed) | run 16 |
-| Hold, both clocks | met | -2.55 ns after routing; repaired in the ECO trial | run 16 |
-| Routing | no violation | 682 shorts and spacing violations, all over the descriptor table (missed) | run 16 |
-| Antennas | none | 14 nets after one round of diodes (missed) | run 16 |
+| Core clock, setup at the slow corner | 8.51 ns, met | -0.155 ns on 3 of 15,395 endpoints (missed) | run 19 sign-off |
+| Hold, every corner | met | +0.005 ns | run 19 sign-off |
+| Routing, DRC, LVS | clean | clean | run 19 sign-off |
+| Antennas | none | 39 nets in sign-off, 534 markers in the strict deck (missed) | run 19 |
 | Cycles per unit, full load | 66.0 at most | 78.2 (missed) | bench workload |
 | Grant to first word | 6 cycles at most | 6 | bench workload |
-| Cells | about 31,000 | 36,089 synthesized without ABC buffers (missed) | synthesis of the frozen RTL |
-| Utilization over the L core | 50% at the frozen outline | 50.4% | run 16, make check-final |
-| Static IR drop per rail | 3% | 0.14% VDD, 0.16% VSS | run 16 sign-off |
-| Scan chains | nine, shift through each | all nine pass make scan-shift | run 16 |
-| Control outputs after reset | never unknown | make x-check passes | run 16 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 (first draw), 26 of 30 and 19 of 20 (seed 2) | commit 0cb121a |
-| Coverage, lines and branches | 90% | 99.87% and 99.80% | commit 0cb121a |
+| Cells | about 31,000 | 36,078 logic cells (missed) | run 19 sign-off |
+| Utilization over the L core | 50% at the frozen outline | 50.5% | run 19, make check-final |
+| Static IR drop per rail | 3% | 0.06% | run 19 sign-off |
+| Power on the workload | | 94.2 mW | run 19 sign-off |
+| Scan chains | nine, shift through each | all nine pass make scan-shift | run 19 |
+| Control outputs after reset | never unknown | make x-check passes | run 19 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 (first draw), 26 of 30 and 19 of 20 (seed 2) | run 19 sign-off and commit 583b942 |
+| Coverage, lines and branches | 90% | 99.87% and 99.80% | run 19 sign-off |
 
-Sign-off of run 16 (`signoff run signoff/gcr.toml -j 8 --record`, flow of
-commit bcdeb6c). Every check ran on the final layout. The items that are not
-passed stand in signoff/pending with their figures.
+Sign-off of run 19 (`signoff run signoff/gcr.toml -j 8 --record`). Its verdict
+was SIGNOFF FAIL only because the pending rows of routing, DRC and LVS had
+nothing left under them; those rows are removed, so the same layout stands
+open on the items below.
 
 | Check | Result |
 |---|---|
-| lock, design, bench, coverage, mutants, sdc, exceptions | pass |
-| size, equiv, placement, parasitics, corners, grid, macros, power | pass on their items (the old pending rows are removed) |
-| ir | pass: 0.14% drop on VDD and 0.16% on VSS, fed at the 550 and 528 TopMetal2 crossings |
-| structure | open: 9 constant outputs and ahb_htrans[0] unread, not yet under [[allow]] |
-| crossings | open: no [[crossing]] entries written yet |
-| gatesim | open: core_reset fails on the final netlist, because its scan_en steps shift the stitched chains |
-| rtl | open: design.json calls hresetn synchronous |
-| antenna | open: 14 nets |
-| electrical | open: slew, capacitance and four clock buffers at fanout 16 |
-| slack | open: setup -8.54 ns, hold -2.76 ns |
-| clocks | open: port skew 1.32 ns, capture clock slew 1.85 ns |
-| routing | open: 340 violations over the descriptor table |
-| lvs | open: one supply short at a filler and a diode |
-| drc | open: 20 markers, 19 of them over the descriptor table |
-| record | runs/signoff.csv holds the run's figures, written by `make signoff` (`--record`) |
-
-Own checks on the final database, all run by make signoff: scan shift through
-all nine chains passes, the X check passes, the floorplan, utilization and
-scan check passes 23 of 23 items (50.4% of the L core), and the strict
-antenna deck fails with 180 markers on 36 nets (in signoff/pending).
-
-The verdict was SIGNOFF FAIL, because ten checks that now pass still had
-pending rows from milestone 1 and record had no earlier figures. Those rows
-are removed and the figures committed, so the same layout stands open on the
-twelve checks above. Power on the workload is 106.0 mW.
+| lock, design, size, structure, bench, placement, crossings, equiv, grid, coverage, parasitics, corners, constrained, exceptions, sdc, macros, power, gatesim, rtl, ir, mutants | pass |
+| routing, drc, lvs | clean |
+| slack | open: setup -0.155 ns (3 endpoints, record queue); hold met |
+| clocks | open: clock slew 265 ps on 2 pins; port skew met |
+| electrical | open: 30 slew and 18 capacitance pins over, on nets that the ECO buffered |
+| antenna | open: 39 nets, from the ECO's reroute |
+| goals | open: 78.2 cycles a unit against 66.0 |
+| record | runs/signoff.csv holds the run's figures |
 
 Closed:
 - Specification, interface note, unit interfaces, review table, Murphi models, reference model and the bench with its twelve runs; the bench, mutant and coverage bars pass in CI.
 - Frozen RTL with the S3 change: a tail page may go ahead of a head page that waits for its die (84.6 to 78.2 cycles a unit).
-- Scan: nine chains stitched by location, each clock gate's flops kept together, none ending on a synchronizer's first stage; scan ports constrained and listed under [[inserted]].
-- Clock tree: one tree a clock within the fanout limit of 8, SRAM clocks tapped 0.34 to 0.73 ns ahead, SDC read again after the tree, setup and hold repaired at both corners.
-- The flow from a clean checkout to GDS (make signoff), with the sign-off command and the own checks run on its result. Run 16 was restarted from the stage that changed after each of four flow fixes, with the stamps of the unchanged stages carried over, and its final stages were run without the ECO stage, which crashed (see runs/16-first-full-run.rst).
-- Static IR drop: 0.16% at most, against 3%.
+- Scan: nine chains stitched by location, each clock gate's flops kept together, none ending on a synchronizer's first stage. The bench measures the chains on a netlist and shifts them round at its scan steps, so every run passes on both netlists.
+- Crossing and [[allow]] entries; hresetn is an asynchronous reset in design.json.
+- Floorplan: the descriptor table hangs a row below the west record SRAM. Global route has no overflow (310 tracks in run 16).
+- Clock tree built without the builder's obstruction moves, SRAM clocks tapped 0.39 to 0.63 ns ahead, SDC read again after the tree.
+- Repair at global route and an ECO stage on the routed database (runs 17 to 19).
+- The flow from a clean checkout to GDS in one pass (make signoff, run 19).
 
 Open (each stands in signoff/pending with its figure):
-- Routing over the descriptor table: global route leaves 32 upright nets over it, and detailed routing shorts them to its obstruction. The table needs a place out of the west column's row (run 16).
-- Timing after routing, from the skew that routing round the SRAM columns gives the clock gates' tree (runs 15 and 16) and from the unrepaired route; the ECO stage crashed in run 16 and was fixed after it.
-- The ECO stage: run 16's crashed on reading extracted parasitics, and the corrected stage, tried on a copy of the routed database, stopped in detailed routing on non-orthogonal wires of port nets (DRT-1010).
-- Clock gates: each page buffer's capture gate drives 715 fF once routed, which gives 1.85 ns of clock slew and the port skew above. The gates need a buffer after them or a stronger cell.
-- Crossing entries, [[allow]] entries for the constant outputs, the hresetn entry in design.json, and a core_reset scan step that the stitched netlist can run.
-- Review case S3: 78.2 cycles a unit against 66.0. Pages wait out other streams' 2,000-cycle programs with both spare buffers in use.
+- Setup -0.155 ns on three record-queue endpoints.
+- 39 antenna nets and 534 strict-deck markers, from the ECO's reroute, which has no antenna repair because repair_antennas stopped on GRT-0232 there.
+- 30 slew and 18 capacitance pins over the limits, on buffers that the ECO adds without an estimate.
+- Clock slew of 265 ps on two register clock pins.
+- Review case S3: 78.2 cycles a unit against 66.0.
 - The cell count is 16% over 31,000 at STREAMS 4; STREAMS 3 would leave eight SRAMs, not nine.
 - The locked limit `cells = 62000` is twice the requirements' 31,000 instances.
+- make views has not been run.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 

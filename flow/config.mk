@@ -59,12 +59,14 @@ export PLACE_DENSITY = 0.60
 # Placement with scan flops has only been run on this kit without timing
 # drive, so it stays off until the chains are stitched and checked.
 export GPL_TIMING_DRIVEN = 0
-export HOLD_SLACK_MARGIN = 0.10
-# Sign-off reads the slow corner with maximum RC and the kit's via
-# resistances. In run 17 it found the worst setup path 0.7 ns worse than the
-# flow's own extraction, and 30% more capacitance than the estimate on nets
-# that detour round the SRAM columns, so repair aims past both limits.
-export SETUP_SLACK_MARGIN = 0.5
+# Sign-off scales all extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one. flow/layer_rc.tcl gives the flow the same scaling, and
+# the ECO reads its extraction so. Without it, run 19 closed setup at +0.42 ns
+# by the flow's count and at -0.155 ns at sign-off, and hold at +0.005 ns.
+# The margins cover the remaining gap between global routes and extraction.
+export LAYER_PARASITICS_FILE = $(GCR_FLOW)/layer_rc.tcl
+export HOLD_SLACK_MARGIN = 0.06
+export SETUP_SLACK_MARGIN = 0.2
 export CAP_MARGIN = 30
 export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(GCR_FLOW)/global_place_post.tcl

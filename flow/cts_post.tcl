@@ -6,9 +6,65 @@ read_sdc $::env(GCR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# REGISTER ARRIVAL
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# FAR SINKS
+# The builder hangs a sink on a leaf net wherever the sink was placed. In run
+# 19 the front end's core reset synchronizer sat 1,270 um south of its hclk
+# leaf buffer and its two clock pins took 265 ps of slew at the typical corner.
+# Register and gate clock pins more than 600 um from their leaf driver get a
+# buffer beside them, one for each group within 100 um of each other. The
+# buffer and its net take the tree's signal type and a numbered name.
+set far_limit [expr {600 * $dbu}]
+set group_limit [expr {100 * $dbu}]
+set far_groups {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+      continue
+    }
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) <= $group_limit} {
+        lset groups $index [list $group_x $group_y [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lappend far_groups [list [$net getName] {*}$group]
+  }
+}
+set index 0
+foreach group $far_groups {
+  lassign $group net_name x y members
+  set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10}]] \
+    -buffer_name far_clock_$index -net_name far_clock_net_$index
+  puts "FAR SINKS: far_clock_$index drives [llength $members] pins of $net_name"
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# REGISTER ARRIVAL
 set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]

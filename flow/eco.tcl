@@ -1,14 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
-# CONSTRAINTS AND PARASITICS
+# CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(GCR_SDC)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# EXTRACTION
 # The extractor runs on the input in an openroad process of its own, because
 # it rewrites every wire in place without its patch shapes, and detailed_route
 # then reads some of the rewritten ends as diagonal segments (DRT-1010). Timing
 # straight from the extractor crashed too, so the parasitics go through SPEF.
+# Sign-off scales the one extraction by 1.12 at the slow corner and by 0.88 at
+# the fast one, through the SPEF's capacitance unit, and so does each copy here.
 set extract_script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
 set channel [open $extract_script w]
 puts $channel "read_db $::env(RESULTS_DIR)/5_3_fillcell.odb"
@@ -18,64 +23,93 @@ puts $channel "write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef"
 close $channel
 exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $extract_script >@ stdout 2>@ stderr
 
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+proc gcr_read_scaled_spef {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF$" $scaled}]} {
+      error "ECO: the capacitance unit of $spef was not rescaled"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+gcr_read_scaled_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ELECTRICAL REPAIR
-# Unchanged cells are locked, so that legalization moves only new and resized
-# ones. Every net on a cell that is new, moved or resized loses its wires and
-# is routed again.
-set block [ord::get_db_block]
-set before [dict create]
-set status [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  dict set status [$inst getName] [$inst getPlacementStatus]
+# UNCHANGED CELLS
+# Unchanged cells are locked while the repaired ones are legalized, so that
+# only new and resized cells move. Every net on a cell that is new, moved or
+# resized loses its wires and is routed again.
+set ::block [ord::get_db_block]
+set ::before [dict create]
+set ::status [dict create]
+foreach inst [$::block getInsts] {
+  dict set ::before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set ::status [$inst getName] [$inst getPlacementStatus]
 }
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-# repair_design and setup repair run on the extracted values alone, because
-# a placement estimate misses the detours round the SRAM columns. In run 17
-# the write path's registers across PB1 and PB2 read 156 fF estimated and 400
-# fF extracted, and stayed unrepaired, and with the placement estimate the ECO
-# closed setup at +0.5 ns by its own count and at -0.30 ns once routed; on the
-# extracted values it closed at -0.13 ns. Sign-off reads the slow corner with
-# maximum RC and the kit's via resistances, so setup is repaired to 0.5 ns of
-# margin.
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin 0.5 -max_passes 200
 
-# HOLD REPAIR
-# Nets made above have no wires, and with no estimate the resizer takes them
-# as bare pins: in run 18 one of its buffers drove 700 fF once routed, and
-# hold closed at +0.05 ns by its count and at -0.70 ns routed. From here every
-# net takes the placement estimate, which over a sample of 1,170 nets of run
-# 17 gave 5% less wire capacitance than extraction. Long clock wires are
-# left to the tree stage, because buffers added on them here moved the SRAM
-# clocks after hold repair.
-estimate_parasitics -placement
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
-
-foreach inst [$block getInsts] {
+proc gcr_unchanged {inst} {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
+  return [expr {[dict exists $::before $name] &&
+    [dict get $::before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+proc gcr_legalize {} {
+  foreach inst [$::block getInsts] {
+    if {[gcr_unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $::status [$inst getName]]
+    }
   }
 }
-detailed_placement
+
+# SETUP ON EXTRACTED VALUES
+# In run 17 the write path's registers across PB1 and PB2 read 156 fF on the
+# placement estimate and 400 fF extracted, so the first repairs run on the
+# extraction of the routed block.
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200
+gcr_legalize
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# REPAIR ON GLOBAL ROUTES
+# Nets made above have no extraction, and taken as bare pins one buffer of run
+# 18 drove 700 fF once routed. Every net now takes its global route, which
+# gives the new nets their wires, so slew and capacitance are repaired again
+# after the ECO's own buffering, and hold is repaired last.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+gcr_legalize
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# ANTENNAS BEFORE ROUTING
+# repair_antennas reroutes the nets it protects and stopped on GRT-0232 in run
+# 17, because the ECO's reroute leaves some overflow. It runs with
+# -allow_congestion here and after detailed routing.
+global_route -start_incremental
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion
+gcr_legalize
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# TOUCHED NETS
 set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [dict get $status $name]
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
+foreach inst [$::block getInsts] {
+  if {[gcr_unchanged $inst]} {
+    continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -97,12 +131,16 @@ dict for {name net} $touched {
 # minutes an iteration on this block, and in run 17 those iterations left the
 # same two violations that iteration 45 had.
 global_connect
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 45 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 45 -verbose 1]
+detailed_route {*}$route_args
 
-# ANTENNAS
-# repair_antennas after this reroute stopped on GRT-0232 in run 17, so the
-# rerouted nets are only checked here.
+# ANTENNAS AFTER ROUTING
+set round 1
+while {[check_antennas] && $round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas -allow_congestion
+  detailed_route {*}$route_args
+  incr round
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -111,7 +149,8 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+gcr_read_scaled_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators

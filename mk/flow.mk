@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SYNTH_INPUTS = $(filter-out $(addprefix %/,$(notdir $(STUB_FILES))),$(sort $(wildcard rtl/*.sv))) $(STUB_FILES) flow/config.mk $(sort $(wildcard flow/constraints/*.sdc))
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tcl flow/pdn.tcl \
-                   flow/make_tracks.tcl flow/fastroute.tcl
+                   flow/make_tracks.tcl flow/fastroute.tcl flow/layer_rc.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
                flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl

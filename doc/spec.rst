@@ -29,6 +29,73 @@ records, one for each 32-bit half.
 * A page's physical address is bound when it closes, in its stream's order, so
   filling never waits for a block.
 
+The plan's estimate of about 31,000 instances is replaced by the measured size.
+The flat synthesis of run 19 gives 36,078 logic cells besides the nine SRAMs,
+of which 7,376 are registers, with the ABC buffers removed. The split by unit
+comes from a synthesis of the same RTL with the hierarchy kept (``make
+synth-units``), whose module boundaries cost about a quarter more cells
+(44,568 in all), so its shares apply to the flat count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, hierarchy kept
+     - Registers
+     - Share
+   * - packers (4)
+     - 13,365
+     - 1,572
+     - 30.0%
+   * - record queue
+     - 11,131
+     - 2,161
+     - 25.0%
+   * - pool
+     - 5,310
+     - 1,041
+     - 11.9%
+   * - ingress
+     - 4,425
+     - 764
+     - 9.9%
+   * - arbiter
+     - 2,739
+     - 301
+     - 6.1%
+   * - page buffers (6)
+     - 2,298
+     - 834
+     - 5.2%
+   * - registers
+     - 2,259
+     - 474
+     - 5.1%
+   * - read mux
+     - 1,027
+     - 98
+     - 2.3%
+   * - transfer
+     - 771
+     - 133
+     - 1.7%
+   * - write path
+     - 621
+     - 158
+     - 1.4%
+   * - descriptor table
+     - 342
+     - 73
+     - 0.8%
+   * - AHB slave and reset synchronizers
+     - 280
+     - 109
+     - 0.6%
+
+STREAMS stays 4, which keeps the nine SRAMs and the four streams that the three
+thresholds need. The specification's ceiling on the synthesized count is
+62,000 cells.
+
 Records and groups
 ------------------
 
@@ -321,9 +388,22 @@ The lead serves the read path and the A_DIN hold of the SRAMs (see Timing
 budgets) at the cost of about 0.5 ns on their address and write paths, which
 have several ns to spare.
 
+The builder leaves a sink on its leaf net wherever the placer put it. A
+register or clock-gate clock pin more than 600 um from its leaf driver gets a
+sg13g2_buf_8 beside it, shared by the far pins of that net within 100 um of
+each other. In run 19 the front end's core reset synchronizer sat 1,270 um
+from its hclk leaf buffer, and its two clock pins took 265 ps of slew at the
+typical corner against 150.
+
 Once the tree exists the SDC is read again with clock_tree_built set, so the
 port budgets are taken against the mean register arrival, and setup and hold
-are repaired at the slow and fast corners with a hold margin of 0.1 ns.
+are repaired at the slow and fast corners with margins of 0.2 ns and 0.06 ns.
+
+Sign-off extracts the layout once and scales its capacitance by 1.12 at the
+slow corner and by 0.88 at the fast one. The flow scales the platform's layer
+RC by the same factors at each corner, and the ECO stage reads its own
+extraction with the same capacitance units. Run 19 had no such scaling, and
+its worst setup path read +0.42 ns in the flow and -0.155 ns at sign-off.
 
 Scan
 ----

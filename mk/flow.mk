@@ -43,7 +43,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish gds views check-placement route-check flow-clean
+.PHONY: synth floorplan place cts grt route eco finish gds views check-placement route-check flow-clean synth-units
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth clean_floorplan clean_place && $(ORFS) synth)
@@ -93,6 +93,16 @@ views: finish
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \
 	  $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/gcr_top.lef \
 	  $(FLOW_RESULTS)/gcr_top_slow.lib $(FLOW_RESULTS)/gcr_top_fast.lib $(VIEWS)/
+
+# CELLS BY UNIT
+# A synthesis with the hierarchy kept, for the split by unit only. Module
+# boundaries cost about a quarter more cells than the flat build.
+synth-units:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/build/gcr/units NUM_CORES=$(FLOW_CORES) STREAMS=$(STREAMS) \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	grep -E '^=== |cells$$|sg13g2_buf_1$$|sg13g2_dfrbpq_1$$' \
+	  build/gcr/units/reports/ihp-sg13g2/gcr_top/base/synth_stat.txt
 
 # PLACED DATABASE CHECK
 check-placement: place

@@ -67,6 +67,8 @@ early:
 -include mk/flow.mk
 -include mk/gatesim.mk
 -include mk/signoff.mk
+-include mk/views.mk
+-include mk/picture.mk
 
 clean:
 	rm -rf build/gcr build/signoff

@@ -43,7 +43,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish gds views check-placement route-check flow-clean synth-units
+.PHONY: synth floorplan place cts grt route eco finish gds check-placement route-check flow-clean synth-units
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth clean_floorplan clean_place && $(ORFS) synth)
@@ -82,17 +82,6 @@ finish: eco
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(ORFS) do-finish && $(ORFS) do-gds)
 
 gds: finish
-
-# HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, because with
-# both corners loaded the fast view takes the slow corner's clock-to-output.
-VIEWS = $(FLOW_WORK)/views
-views: finish
-	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \
-	  $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/gcr_top.lef \
-	  $(FLOW_RESULTS)/gcr_top_slow.lib $(FLOW_RESULTS)/gcr_top_fast.lib $(VIEWS)/
 
 # CELLS BY UNIT
 # A synthesis with the hierarchy kept, for the split by unit only. Module

@@ -9,10 +9,13 @@ unit's relocation record to the mapping engine once every page that holds it is
 programmed. It is built for IHP SG13G2 at 117.5 MHz (core) and 100 MHz (AHB),
 flat, with nine SRAMs in an L-shaped outline.
 
-![Routed design, run 19](runs/place-19.png)
+![Final layout, run 19](runs/layout-19-small.png)
 
-The picture is the final layout of run 19 (cells, filler and macros, the
-supply grid hidden). The notch at the southeast corner belongs to the encoder.
+The picture is the final layout of run 19, drawn by scripts/layout_picture.py
+(make picture RUN=19) from its 6_final.odb, with a larger copy in
+runs/layout-19.png. The notch at the southeast corner belongs to the encoder,
+and the strip along the south edge of the west leg goes to a neighbour in the
+reduced revision.
 
 ## Status
 
@@ -110,6 +113,7 @@ pytest, and rumur for the protocol models.
 | `make check-final` | the floorplan, utilization and scan check on the final database |
 | `make antenna-strict` | the kit's antenna deck with diodes counted only on the layers that reach them |
 | `make power-sources` | writes the IR check's feed points into signoff/gcr.sources.toml |
-| `make views` | the hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC (not yet run) |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC for each mode and a pin table (run on run 19's results only) |
+| `make picture RUN=N` | the layout picture of the final database, into runs/layout-N.png |
 
 CI runs `.ci/run`, which installs what it uses and runs `make ci`.

@@ -180,8 +180,7 @@ the program port is busy all the time and any burst of page closes must be held
 in the two spare buffers. Full load is units back to back with classes in runs
 of 4 to 24 units, a die program time of 2,000 cycles and the earliest grants.
 Review case S3 shows that three streams can close pages within one transfer
-time even then, which stalls ingress. This is not fixed, and the workload run
-contains that sequence.
+time even then, which stalls ingress. The workload run contains that sequence.
 
 The program time costs more than the port. A die stays claimed from the request
 through the transfer and the 2,000-cycle program, about five page times, and
@@ -195,6 +194,81 @@ remaining gap to be a limit of the STREAMS + 2 pool at this program time.
 
 The alternating and random class orders are measured in runs of their own and
 are limits of the STREAMS + 2 pool.
+
+Trailing pages
+~~~~~~~~~~~~~~
+
+Before this change a page in transfer held its whole buffer until its last word
+was sent, and in the workload 13,131 of the 19,538 stall cycles fell in such
+states. With trailing pages a buffer takes a new page's words as soon as the
+page in transfer has sent them.
+
+The six 512x64 SRAMs form three pairs: PB0 with PB1, PB3 with PB4 and PB2 with
+PB5. Each pair holds two page slots, so the pool still has STREAMS + 2 = 6
+slots, numbered 0 to 5 as the buffers were. Slot s lies in pair s / 2. Its word
+w is in the pair's first SRAM when w is even and in the second when w is odd,
+at row {s mod 2, w[8:1]}. The macros keep their size, names and places.
+
+* The transfer reads one word a cycle, so it alternates between the two SRAMs
+  of its pair. A read is never delayed, and the read timing of the SRAMs and
+  the grant latency bound of six cycles do not change.
+* The read takes the SRAM. A write that reaches an SRAM's command register in
+  a cycle that reads that SRAM waits one cycle in a one-word register of that
+  page buffer, and is written in the next cycle, when the read has moved to
+  the other SRAM of its pair. Writes to one SRAM come at least two cycles
+  apart, because successive words of a stream alternate between the SRAMs of
+  a pair, every unit starts at an even word and a discarded unit leaves a
+  bubble, so one word is enough. The write path only decodes the SRAM and row
+  from the slot and the word.
+* A read that scan_en blocks (the bench's scan step) leaves the capture
+  register of its SRAM with the word two before it, which the program-data
+  port then repeats.
+* A slot whose page shows as sending, and whose records the builder has
+  finished (at once for a page without a unit start), can be given to a
+  packer. The pool still prefers a free slot, and among slots in transfer the
+  one whose page started first. Word w of the new page is written at least
+  four cycles after the read of word w was issued, so a write never overtakes
+  the read. The descriptor row of the slot is free by then, because the
+  builder has read it.
+* At the end of the transfer the slot becomes free only if its state is still
+  sending. A slot that a packer took, and perhaps released again, keeps the
+  state that the packer left. The fields of the page in transfer (fill,
+  footer, count, address) are taken by the transfer and the builder before
+  the slot can be given out.
+
+The cycle model (model/pool_cycles.py, option --streaming) equals the bench to
+the cycle on the frozen RTL, at seeds 1 to 8 of the workload with program times
+of 2,000 and 100 cycles and on the alternating and random runs. With trailing
+pages it gives the figures below. It gives a slot out two cycles after its read
+starts and does not wait for the builder, so the figures are slightly
+optimistic. Giving the slot out 40 cycles after the start costs at most 0.4
+cycles a unit on the workload seeds. The goal of 66.0 cycles a unit stays out of
+reach, because a page that waits for its die still holds a slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frozen RTL
+     - Trailing pages, model
+   * - workload, seed 1
+     - 78.2
+     - 75.0
+   * - workload, seeds 1 to 8
+     - 71.5 to 82.7
+     - 69.0 to 79.4
+   * - workload, 100-cycle programs, seeds 1 to 8
+     - 67.0 to 68.6
+     - 66.0 to 66.3
+   * - alternating
+     - 93.2
+     - 77.3
+   * - random
+     - 73.3
+     - 67.1
+
+On seed 1 the change removes 8,460 of the 13,322 stall cycles that the model
+puts in transfer states, and 3,708 of them return as waits for busy dies.
 
 Floorplan
 ---------

@@ -74,7 +74,18 @@ proc gcr_legalize {} {
 # In run 17 the write path's registers across PB1 and PB2 read 156 fF on the
 # placement estimate and 400 fF extracted, so the first repairs run on the
 # extraction of the routed block.
+# The guides in the database predate the route stage's diodes, and in run 20
+# the first estimate from them stopped on a net whose route reached one of its
+# three pins (RSZ-0074). Every net is therefore routed globally again here,
+# with the global route stage's resources, and detailed routing later follows
+# these guides for the nets it reroutes.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion -congestion_iterations 5
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200

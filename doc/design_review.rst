@@ -130,15 +130,15 @@ Second review
        330 cycles while one full page is still in transfer, so ingress stalls
        for 182 cycles or more under the plan's own full load.
      - high
-     - Not fixed. The suggested striping of page pairs over two SRAMs changes
-       the buffer organisation and the floorplan. The case is in the workload,
-       and its figure stands against the 66-cycle goal as an open item. Most
-       of the workload's stalls come from pages that wait for a die still
-       programming another stream's page. Letting a tail page go ahead of its
-       head took the figure from 84.6 to 78.2 cycles a unit, and with a
-       100-cycle program time it is 68.6 (see the verification note).
-     - bench run workload (contains the sequence), figure
-       bench_cycles_per_unit
+     - Three attempts were measured. Letting a tail page go ahead of its head
+       took the workload from 84.6 to 78.2 cycles a unit. The third attempt
+       pairs the page-buffer SRAMs and stripes each slot over its pair, so a
+       slot in transfer takes a new page behind its read (trailing pages,
+       74.98). The figure stands against the 66-cycle goal as an open item,
+       because a page that waits for a die still programming another
+       stream's page holds its slot (see the specification, Throughput).
+     - bench run workload (contains the sequence, and writes into slots in
+       transfer), figure bench_cycles_per_unit
    * - S4
      - A write is pending when rst_n and hresetn assert together. The request
        survives both, and the core performs the stale write after release.
@@ -156,3 +156,56 @@ Second review
      - make test-scan-hold (every wrapper keeps 832 written words through
        2,000 shift cycles of random commands, and fails with scan_en hidden
        from the wrappers), scan shift simulation once chains are stitched
+
+Review of trailing pages
+------------------------
+
+The third attempt at S3 was written into the specification and the cycle
+model before any RTL, and then reviewed against the requirements and the
+specification by a reviewer with no part in it. Each finding below came with
+a failing case and changed the plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The transfer engine is idle and a grant for slot 0 arrives. Its read of
+       word 0 reaches PB0's command register in the same cycle as stream 1's
+       write of word 20 of slot 1, whose last decision in the write path was
+       taken a cycle before the grant was known. The write had priority, so
+       word 0 of the page was lost.
+     - high
+     - The read takes the SRAM at each page buffer's command register, and a
+       meeting write waits one cycle in that buffer. Writes to one SRAM come
+       at least two cycles apart, so one word is enough. The planned skid in
+       the write path was dropped.
+     - RTL assertions in the bench runs (no second write while one waits, no
+       SRAM read two cycles running, no write into a slot in transfer ahead
+       of its read), all twelve bench runs
+   * - T2
+     - The core_reset run's scan step blocks the read of word 400. The
+       capture register of that SRAM last held word 398, so the bench's check
+       that the word before repeats fails.
+     - medium
+     - The specification and the verification note state that a blocked read
+       repeats the word two before it, and the encoder model checks that.
+     - bench run core_reset (eight scan steps)
+   * - T3
+     - A slot in transfer is taken by stream 0, released again by a discarded
+       unit, and given by the free path to stream 1. If the end of the
+       transfer keyed on a flag set when a packer took the slot, it would
+       free the slot under stream 1.
+     - high
+     - The end of a transfer frees a slot only if the slot's state is still
+       sending. The Murphi model later showed that a page must show as
+       sending from the start of its read, not from its grant, or a held
+       grant's slot can be freed.
+     - Murphi model messages.m with make model FAULT=FREE_AT_DONE and
+       FAULT=SENDING_AT_GRANT, which fail, bench runs flush and superblock
+

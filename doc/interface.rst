@@ -6,8 +6,10 @@ STREAMS destination streams, packs each stream into 4 KB pages, sends full
 pages to the program-path ECC encoder when the channel grants them, and hands
 the relocation record of every programmed unit to the mapping engine. This note
 defines what is seen at the ports and registers, and it is written so that the
-block can be verified from it alone. STREAMS is 4 in the delivered design and
-may be 3 to 5.
+block can be verified from it alone. STREAMS is 4 in the delivered design.
+The page slots are laid out over pairs of SRAMs, so another value needs an
+even number of page buffers and a new pairing, and elaboration stops on any
+STREAMS but 4.
 
 Conventions
 -----------

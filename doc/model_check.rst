@@ -14,14 +14,29 @@ Models
 ------
 
 messages.m follows the messages between packer, pool, arbiter, channel,
-transfer engine and record queue. It has two streams, two dies, three buffers,
-four group entries, two unit starts per page and two units alive at once. A
-unit can stay inside a page, fill it, or cross into a new page (a split unit),
-and its CRC can fail. A tail page can be requested before its head page, and the
-page requested second makes the link. die_busy changes freely, die_done can report a failure,
-and a core reset can come at any time. A grant or die_done that no claim
-expects, a record for a unit whose pages are not all programmed, and a die_done
-for a group that is not pending are errors.
+transfer engine and record queue. It has two streams, two dies, three page
+slots, four group entries, two unit starts per page and two units alive at
+once. A unit can stay inside a page, fill it, or cross into a new page (a split
+unit), and its CRC can fail. A tail page can be requested before its head page,
+and the page requested second makes the link. die_busy changes freely,
+die_done can report a failure, and a core reset can come at any time. A grant
+or die_done that no claim expects, a record for a unit whose pages are not all
+programmed, and a die_done for a group that is not pending are errors.
+
+A slot in messages.m is a page buffer index, and it holds one page in the pool
+at a time. Trailing pages let the slot of the page being read take a new page
+while the read goes on. The grant has already copied the old page's records
+into its group entry and the transfer keeps its die, so the slot's fields pass
+to the new page, and the transfer only notes that its slot was taken. The pool
+gives out such a slot only when no slot is free. The new page fills, closes or
+is flushed, can be requested and granted, and is then held behind the read of
+its own slot. A discarded unit can release it again. At the last word sent the
+slot is freed only if it still shows as sending.
+
+The model keeps PageSending from the grant on, while the pool shows a slot as
+sending only from the start of its read, as gcr_pool does (it takes the
+sending state from send_start). A held grant's page therefore never shows as
+sending, and SENDING_AT_GRANT below shows why it must not.
 
 groups.m follows the record queue cycle by cycle: the group table with lowest
 free allocation and lowest ready retirement, the successor link made at the
@@ -41,8 +56,12 @@ unrequested page that an entry can wait for, and two records per entry.
      - messages.m
      - groups.m
    * - Ownership
-     - a buffer belongs to exactly one of packer, pool and transfer engine, and
-       a die to at most one claim
+     - a slot is filling exactly when one packer or the ingress tail holds it.
+       A sending page is read once, by the running read or the held grant, and
+       a held grant's slot keeps its page. A slot that is read holds a new page
+       only after the grant took the old page's records. A free slot has no
+       filler and no held grant, and is read only after it was given out. A
+       die belongs to at most one claim
      - no entry is both free and referenced by a claim, a link, the builder or
        the output path, the free count matches the table, a die has at most one
        pending entry
@@ -79,9 +98,9 @@ Measured by ``make model`` on this machine with four threads:
      - Check time
      - Result
    * - messages.m
-     - 353,208
-     - 1,482,696
-     - 23 s
+     - 355,884
+     - 1,497,576
+     - 26 s
      - No error found
    * - groups.m
      - 114,969
@@ -90,7 +109,24 @@ Measured by ``make model`` on this machine with four threads:
      - No error found
 
 The whole target, generation and compilation included, took about 100 s.
-Before tail pages could go first the models had 206,960 and 55,395 states.
+Before tail pages could go first the models had 206,960 and 55,395 states, and
+before trailing slots messages.m had 353,208. Trailing adds few states because
+a slot is given out behind a read only when no slot is free, and with two units
+alive that is rare. The covers of messages.m were hit as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cover
+     - Hits
+   * - a tail page is requested ahead of its head page
+     - 5,278
+   * - a slot is filled while its old page is read
+     - 826
+   * - a new page is held behind the read of its own slot
+     - 20
+   * - a slot is released while its old page is read
+     - 1,536
 
 Both drafts first reported a deadlock in the empty end state of the quiet
 period. That was a fault of the models, and the quiet period now ends with new
@@ -115,20 +151,80 @@ at the first error vary a little with the thread schedule.
      - Result
    * - IN_ORDER (groups retire in request order)
      - messages.m, groups.m
-     - deadlock, about 21,700 and 4,400 states
+     - deadlock, and in groups.m after about 4,400 states
    * - NO_SUCC_WAIT (a split group retires before its successor reports)
      - messages.m, groups.m
-     - record released before all its pages were programmed, about 3,000
-       states, and an entry freed while still referenced, about 9,300 states
+     - record released before all its pages were programmed, and in groups.m
+       an entry freed while still referenced, about 9,300 states
    * - LINK_AT_GRANT (link from a per-stream register at the grant)
      - messages.m
-     - deadlock, about 24,000 states. The tail page is granted first, finds no
-       head group, and the head's group waits for ever
+     - deadlock. The tail page is granted first, finds no head group, and the
+       head's group waits for ever
+   * - FREE_AT_DONE (the last word sent frees the slot whatever its state)
+     - messages.m
+     - a slot that a packer fills behind the read is freed under it
+   * - SENDING_AT_GRANT (a slot shows as sending from the grant on)
+     - messages.m
+     - a held grant's slot is freed before its read, see below
    * - LINK_MISSES_REPORT (a head page that links to a tail page's entry
        ignores that page's die_done of the same cycle)
      - groups.m
      - deadlock, about 38,000 states. The head's entry waits for an outcome
        that has already passed
+
+messages.m fails first, so ``make`` stops before groups.m in the runs of the
+switches that both models have. The messages.m runs printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FAULT
+     - First error
+     - States
+     - Rules fired
+     - Time
+   * - FREE_AT_DONE
+     - invariant "slot filled by at most one packer or the ingress tail"
+     - 2,138
+     - 9,378
+     - 0 s
+   * - SENDING_AT_GRANT
+     - invariant "free slot held by nobody"
+     - 15,220
+     - 68,252
+     - 1 s
+   * - IN_ORDER
+     - deadlock
+     - 16,136
+     - 75,444
+     - 0 s
+   * - NO_SUCC_WAIT
+     - record released before all its pages were programmed
+     - 5,808
+     - 28,105
+     - 0 s
+   * - LINK_AT_GRANT
+     - deadlock
+     - 26,729
+     - 115,329
+     - 1 s
+
+In the FREE_AT_DONE trace a full page is granted and read. A split unit then
+finds no free slot, and its tail goes into the slot behind the read. The last
+word sent frees the slot while the ingress tail still fills it.
+
+The SENDING_AT_GRANT trace shows that the rule in the specification holds only
+if a held grant's page does not show as sending. A full page is granted and
+read, and the tail of a split unit takes its slot. In the quiet period FLUSH
+closes that tail page, which is requested and granted and waits behind the read
+of its own slot. With the sending state set at the grant, the last word of the
+first page sees "sending" and frees the slot before its second page was read.
+The other half of the hazard needs three units alive. In a separate run with
+UNITS at 3 and the last word sent as in the passing model, a packer is given
+the slot of a held grant, which is then overwritten before its read (invariant
+"held page keeps its slot until it is read", 31,902 states). With the
+sending state taken from the read start, only the slot being read can be given
+out, and a held page in that slot does not show as sending at the last word.
 
 groups.m with as many entries as unrequested pages (one and one) deadlocks
 after 160 states, because the waiting group holds the only entry that the page
@@ -145,10 +241,16 @@ Not modelled
   without finishing in 300 s, so FLUSH is written only while ingress is quiet.
 * More than two group entries in groups.m. Three entries did not finish within
   300 s, so one page holding up two groups at once is not modelled there.
+* Three units alive at once. A packer reaches the slot of a held grant only
+  with three, and messages.m with UNITS at 3 had not finished after 600 s and
+  18 million states, so that case rests on the SENDING_AT_GRANT run above.
+* The builder's timing. The grant stands for the builder having read the old
+  page's descriptors before its slot is given out.
 * Superblock ends, unbound pages and BLOCK_NEEDED. A page's die is chosen when
   it becomes full.
 * The descriptor table's write priority over the builder. die_done follows its
   grant by more than 500 cycles, so the model holds die_done until the records
   are built and lets a grant wait for an idle builder.
-* Page data, footers, addresses and the program-data timing.
+* Page data, footers, addresses, the program-data timing and the order of
+  writes behind the read.
 * The fabric clock, the register front end and the fabric reset.

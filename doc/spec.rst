@@ -225,7 +225,9 @@ at row {s mod 2, w[8:1]}. The macros keep their size, names and places.
   port then repeats.
 * A slot whose page shows as sending, and whose records the builder has
   finished (at once for a page without a unit start), can be given to a
-  packer. The pool still prefers a free slot, and among slots in transfer the
+  packer. A page shows as sending from the start of its read, not from its
+  grant, so a page whose grant is held behind the running transfer still
+  shows as claimed and keeps its slot. The pool still prefers a free slot, and among slots in transfer the
   one whose page started first. Word w of the new page is written at least
   four cycles after the read of word w was issued, so a write never overtakes
   the read. The descriptor row of the slot is free by then, because the

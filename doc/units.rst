@@ -87,11 +87,25 @@ to bind.
 Pool
 ----
 
-gcr_pool holds the free list and, for each buffer, its state (free, filling,
-full, claimed, sending) and page fields. It grants one alloc_request per cycle,
-lowest stream first, with the lowest free buffer. alloc_grant and alloc_buffer
-are registers, so the grant comes in the cycle after the request, and a stream
-whose grant shows in a cycle is left out of that cycle's decision.
+gcr_pool holds, for each of the STREAMS + 2 page slots, its state (free,
+filling, full, claimed, sending) and page fields. The units name a page by its
+slot, in signals that still carry the word buffer. The pool grants one
+alloc_request per cycle, lowest stream first, with the lowest free slot.
+alloc_grant and alloc_buffer are registers, so the grant comes in the cycle
+after the request, and a stream whose grant shows in a cycle is left out of
+that cycle's decision.
+
+When no slot is free, the pool grants the slot whose page is sending, once
+slot_built from the record queue is high for it. The new page then fills the
+slot behind the transfer (Trailhead-GCR specification, Trailing pages). At most
+one slot is sending, because a page starts only after the send_done of the page
+before it.
+
+* The transfer copies the page's fill and footer on the edge that makes the
+  slot sending, and the builder has taken its count, offset and address before
+  slot_built rises. The new page can therefore change the slot's fields.
+* At send_done a slot becomes free only if it is still sending. A slot that a
+  packer took keeps the state that the packer left, also after a release.
 
 Closes, binds and requests are registered in the pool, with the buffer
 decoded, before they change a page. A page therefore turns full, bound or
@@ -152,7 +166,10 @@ Transfer engine and read path
 gcr_transfer starts a page at grant_fire when idle, or holds one grant while a
 page runs. It drives buffer_read combinationally from grant_select at the
 start, so the page buffer's command register loads the read on the next edge.
-buffer_raddr is the read counter, which is zero whenever no page runs.
+buffer_read has one bit per SRAM. Even words come from the first SRAM of the
+slot's pair and odd words from the second, so the two take turns and no SRAM
+is read in two cycles running. buffer_raddr is the row, {slot mod 2, word
+index[8:1]}, and its low eight bits are zero whenever no page runs.
 
 * Edge 1 registers the grant, edge 2 loads the buffer's command register, edge 3
   is the SRAM read, edge 4 loads the capture register and edge 5 the prog_data
@@ -164,21 +181,31 @@ buffer_raddr is the read counter, which is zero whenever no page runs.
   marks the buffer sending (send_start) in that cycle too, and frees it
   (send_done) when the last read has been issued.
 * mux_select, mux_valid, mux_pad, mux_last and mux_footer are aligned with the
-  capture registers. Words at or past the fill are replaced by pad words.
+  capture registers, and mux_select names the SRAM that was read. Words at or
+  past the fill are replaced by pad words.
+* capture_enable has one bit per SRAM, high before the capture edge of a read
+  of that SRAM only.
 
-gcr_page_buffer registers every command (write has priority, but the pool never
-lets a buffer be written and read at once) and captures DOUT in 64 registers
-beside the macro's pins. gcr_read_mux is one registered AND-OR stage onto
-prog_data, prog_last and prog_footer, all zero when no word is valid.
+gcr_page_buffer registers every command and captures DOUT in 64 registers
+beside the macro's pins. The read has priority. A write that arrives with a
+read of the same SRAM keeps its data in the command data register and its row
+in waiting_addr, and is written in the next cycle, when the read is at the
+other SRAM of the pair. Writes to one SRAM come at least two cycles apart
+(Trailhead-GCR specification, Trailing pages), so one waiting write is enough,
+and a simulation assertion checks that no second write arrives while one
+waits. gcr_read_mux is one registered AND-OR stage onto prog_data, prog_last
+and prog_footer, all zero when no word is valid.
 
 Write path
 ----------
 
-gcr_write_path registers the one active packer write (data, word address and
-one write enable per buffer) at the west end, then once more in a repeater for
-each leg. Buffers 0, 1, 2 and 6 take the west repeater and buffers 3 to 5 the
-east one. A write reaches the SRAM four edges after it leaves the packer, which
-is earlier than any read of that word can follow the page's close.
+gcr_write_path registers the one active packer write (data, row and one write
+enable per SRAM) at the west end, then once more in a repeater for each leg.
+The SRAM is decoded from the slot and the parity of the word, and the row is
+{slot mod 2, word[8:1]}. Buffers 0, 1, 2 and 6 take the west repeater and
+buffers 3 to 5 the east one. A write reaches the SRAM four edges after it
+leaves the packer, or five when it meets a read, which is earlier than any
+read of that word can follow the page's close.
 
 Descriptor table
 ----------------
@@ -220,6 +247,10 @@ address).
   the logical address and the physical address page address plus offset plus
   66k. The hold register is a single entry because grants come at most once
   per transfer time.
+* slot_built[b] goes to the pool. It falls at a grant of slot b and rises when
+  the builder has written the page's last record, or takes a page without a
+  unit start. A page that trails into the slot writes its descriptors into the
+  same rows of the descriptor table, so it must wait for that.
 * done_fire marks the die's entry done or failed and, one cycle later, writes
   the same outcome as the successor outcome of a linked predecessor. A failed
   page raises event_program_fail with its page address two cycles after

@@ -409,12 +409,18 @@ Runs
 
    * - Run
      - What the bench adds to the case file
-   * - workload, alternating, random
-     - Prints the cycles per unit figure
-   * - errors, program_fail, superblock, backpressure, early_grant
+   * - workload
+     - Prints the cycles per unit figure. At least one word must be written
+       into a slot in transfer (see Assertions)
+   * - alternating, random
+     - Print the cycles per unit figure
+   * - superblock, early_grant
+     - At least one word must be written into a slot in transfer
+   * - errors, program_fail, backpressure
      - Nothing beyond the case
    * - flush
-     - At least one flush must read busy at its first CTRL read
+     - At least one flush must read busy at its first CTRL read, and at least
+       one word must be written into a slot in transfer
    * - long_busy
      - The dies released together are requested in consecutive cycles, the
        first two cycles after die_busy falls, and the pages of one stream
@@ -451,8 +457,10 @@ Runs
        or ``scan_build`` cycle, so that no record is read then, and ``scan``
        reads ID first, so that the configuration registers load nothing
        while scan_en opens their clock gate. The word on prog_data three
-       cycles after the scan_en cycle must repeat the word before it, and
-       that page's prog_footer, which is computed as the words are written,
+       cycles after the scan_en cycle must repeat the word two before it,
+       because the two SRAMs of a pair take turns and the blocked read leaves
+       the capture register of its SRAM with the last word read there. That
+       page's prog_footer, which is computed as the words are written,
        must still equal the expected footer. After ``scan_build`` the
        blocked read returns the first unit's descriptor again, so the
        page's second record (in address order) is expected with the first
@@ -493,6 +501,20 @@ Assertions
   prog_valid, slot_req_valid and rec_valid are low during a core reset.
 * An ERROR response takes two cycles, the first with ahb_hreadyout low.
 
+Two checks need the inside of the block, and the testbench must not reach
+into the design. They sit in the RTL under ```ifdef VERILATOR`` as
+assertions, so synthesis, the mutants check and the netlist runs of the
+testbench never see them, and they run in the bench and coverage checks:
+
+* gcr_top follows the read position of each page slot in transfer (each half
+  of a page buffer SRAM) and fails on a write into that slot at a row that
+  the transfer has not read yet. A write may take the row read in the same
+  cycle, since the read takes the SRAM first. It counts the words written
+  into slots in transfer and prints the count as a NOTE line after the run.
+  The workload, early_grant, flush and superblock runs fail when it is zero.
+* gcr_page_buffer fails when a write arrives while another waits, or when
+  one SRAM is read in two cycles running.
+
 Figures
 -------
 
@@ -509,25 +531,35 @@ build. The steps lengthen core_reset from 164 us to 425 us of simulated time,
 which is 0.2 s more when the binary is run alone (0.45 s against 0.66 s). The
 bench check then took 15 to 18 s on a loaded machine. The chain measurement adds
 41 us to core_reset on the RTL (466 us), and the bench check reported 7.7 to
-8.7 s of simulation for the twelve runs.
+8.7 s of simulation for the twelve runs. With trailing pages the bench check
+took 22 s, and the twelve runs 6.4 s of simulation.
+
+With trailing pages the figures come within 0.3 cycles a unit of the cycle
+model's (75.0, 77.3 and 67.1), which does not wait for the builder.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Frozen RTL
+     - Trailing pages
    * - cycles_per_unit (workload)
      - 78.2
+     - 75.0
    * - alternating_cycles_per_unit
      - 93.2
+     - 77.6
    * - random_cycles_per_unit
      - 73.3
+     - 67.2
    * - grant_to_data_cycles (every run)
      - 6
+     - 6
 
-The workload figure misses the 66 cycles a unit of full load. A probe in a
-scratch copy of the bench sorted the stall cycles of the workload (ingress_valid
-high, ingress_ready low) by what the closed pages in the pool were waiting for.
+The workload figure misses the 66 cycles a unit of full load. The probe and
+the runs below were made on the frozen RTL. A probe in a scratch copy of the
+bench sorted the stall cycles of the workload (ingress_valid high,
+ingress_ready low) by what the closed pages in the pool were waiting for.
 Before the change below a tail page was requested only after its head page.
 
 .. list-table::
@@ -653,6 +685,18 @@ our runs, so the draws changed with it.
    * - bench with the scan and reset steps, present RTL, seed 2
      - 26 (1 set aside)
      - 19
+   * - trailing pages, seed 1
+     - 28
+     - 18, and 1 proved equivalent
+   * - trailing pages, seed 2
+     - 26 (1 set aside)
+     - 19
+
+With trailing pages both draws keep the survivors of the frozen RTL that are
+discussed below, and no survivor lies in the changed units. The draws caught
+mutants in the pool's slot offer, the page buffer's waiting write, the write
+path's SRAM decode and the transfer's read start. The two draws ran with
+``-j 4``.
 
 After tail pages could go ahead of their head pages, the first draw caught 27
 of 30 and 18 of 20 in control (1 proved equivalent), which passes both bars.
@@ -803,7 +847,13 @@ These survivors of the present second draw are not answered by a test:
   on the mutants check's netlist (11.3 s with other work on the machine),
   against 15 s of CPU for each run of the check, so we did not add it.
 * The close fill of stream 3 taken with the condition ``crossed ||
-  page_full`` inverted (survivor 109, control). We have not examined it yet.
+  page_full`` inverted (survivor 109, and 108 with trailing pages, control).
+  The mutant loads close_fill with 512 after every good unit that neither
+  fills nor crosses the page, and keeps it at a split close. A split close
+  therefore sees another value only when no such unit came after the last pad
+  start. A pad start is followed by its own close, and the next page must take
+  at least six good units before one can cross its end, so that never
+  happens and the mutant changes no output.
 
 Coverage
 --------
@@ -829,9 +879,12 @@ changed between the two measurements, so the totals differ.
    * - with the scan and reset steps, present RTL
      - 1539 of 1541 (99.87%)
      - 511 of 512 (99.80%)
+   * - trailing pages
+     - 1600 of 1602 (99.88%)
+     - 532 of 533 (99.81%)
 
 The last row comes from ``signoff run signoff/gcr.toml --only coverage``,
-which took 34 s with ``-j 2``. ``make coverage`` runs the same check into
+which took 19 s with ``-j 4`` (34 s with ``-j 2`` before trailing pages). ``make coverage`` runs the same check into
 build/signoff/ci-coverage, and ``make ci`` runs it after the mutants.
 
 One branch is left, the default arm of the AHB front end's state machine,

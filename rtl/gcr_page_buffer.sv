@@ -15,25 +15,39 @@ module gcr_page_buffer (
 );
 
   // COMMAND REGISTER
+  // The read takes the SRAM. A write that meets it waits one cycle, with its
+  // data already in command_data, and goes in while the read is at the other
+  // SRAM of the pair.
   logic        command_enable;
   logic        command_write;
   logic [8:0]  command_addr;
   logic [63:0] command_data;
+  logic        waiting;
+  logic [8:0]  waiting_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_enable <= 1'b0;
       command_write <= 1'b0;
+      waiting <= 1'b0;
     end else begin
-      command_enable <= write | read;
-      command_write <= write;
+      command_enable <= write | waiting | read;
+      command_write <= (write | waiting) & ~read;
+      waiting <= (write | waiting) & read;
     end
   end
 
   always_ff @(posedge clk) begin
-    command_addr <= write ? waddr : raddr;
+    if (read) begin
+      command_addr <= raddr;
+    end else if (waiting) begin
+      command_addr <= waiting_addr;
+    end else begin
+      command_addr <= waddr;
+    end
     if (write) begin
       command_data <= wdata;
+      waiting_addr <= waddr;
     end
   end
 
@@ -68,5 +82,13 @@ module gcr_page_buffer (
   end
 
   assign capture_data = capture_q;
+
+`ifdef VERILATOR
+  // SIMULATION CHECKS
+  always @(posedge clk) begin
+    assert (!(waiting && write)) else $error("a second write arrives while one waits");
+    assert (!(waiting && read)) else $error("reads of one SRAM in two cycles running");
+  end
+`endif
 
 endmodule

@@ -17,6 +17,20 @@ package gcr_pkg;
   localparam int COUNT_BITS = 4;                    // unit starts in a page, 0 to 8
   localparam int SUPERBLOCK_BITS = 11;              // page position in a superblock
 
+  // PAGE SLOTS
+  // Slot s lies in SRAM pair s / 2, with its even words in the first SRAM of
+  // the pair and its odd words in the second, at row {s mod 2, word[8:1]}.
+  // The pairs follow the floorplan: PB0 with PB1, PB3 with PB4, PB2 with PB5.
+  localparam int PAGE_SLOTS = 6;
+
+  function automatic int slot_sram(input int slot, input int odd);
+    case (slot / 2)
+      0: return odd != 0 ? 1 : 0;
+      1: return odd != 0 ? 4 : 3;
+      default: return odd != 0 ? 5 : 2;
+    endcase
+  endfunction
+
   localparam logic [63:0] PAD_WORD = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB8_8320;

@@ -30,6 +30,7 @@ module gcr_pool
   input  logic [BUFFER_BITS-1:0]                     send_start_buffer,
   input  logic                                       send_done,
   input  logic [BUFFER_BITS-1:0]                     send_done_buffer,
+  input  logic [STREAMS+1:0]                         slot_built,
 
   output logic [STREAMS+1:0]                         page_ready,
   output logic [STREAMS+1:0][31:0]                   page_addr,
@@ -59,9 +60,15 @@ module gcr_pool
   // ALLOCATION
   // The grant is a register. A stream whose grant is visible in this cycle
   // still shows its old request, so it is left out of the next decision.
+  // Without a free slot, the slot whose page is being sent is given out once
+  // the builder has read its descriptors. The transfer copied the page's fill
+  // and footer on the edge that made the slot sending. At most one slot is
+  // sending, because a page starts only after the send_done of the one before.
   logic [BUFFERS-1:0]      free;
-  logic                    any_free;
-  logic [BUFFER_BITS-1:0]  free_buffer;
+  logic [BUFFERS-1:0]      trailing;
+  logic [BUFFERS-1:0]      offered;
+  logic                    any_offered;
+  logic [BUFFER_BITS-1:0]  offered_buffer;
   logic [STREAMS-1:0]      request_open;
   logic [STREAMS-1:0]      grant_next;
   logic [STREAM_BITS-1:0]  grant_stream;
@@ -69,17 +76,19 @@ module gcr_pool
   always_comb begin
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
       free[buffer] = (state[buffer] == BUFFER_FREE);
+      trailing[buffer] = (state[buffer] == BUFFER_SENDING) & slot_built[buffer];
     end
   end
 
-  assign any_free = |free;
+  assign offered = (free != '0) ? free : trailing;
+  assign any_offered = |offered;
   assign request_open = alloc_request & ~alloc_grant;
 
   always_comb begin
-    free_buffer = '0;
+    offered_buffer = '0;
     for (int buffer = BUFFERS - 1; buffer >= 0; buffer--) begin
-      if (free[buffer]) begin
-        free_buffer = BUFFER_BITS'(buffer);
+      if (offered[buffer]) begin
+        offered_buffer = BUFFER_BITS'(buffer);
       end
     end
   end
@@ -90,7 +99,7 @@ module gcr_pool
     for (int stream = STREAMS - 1; stream >= 0; stream--) begin
       if (request_open[stream]) begin
         grant_next = '0;
-        grant_next[stream] = any_free;
+        grant_next[stream] = any_offered;
         grant_stream = STREAM_BITS'(stream);
       end
     end
@@ -102,7 +111,7 @@ module gcr_pool
       alloc_buffer <= '0;
     end else begin
       alloc_grant <= grant_next;
-      alloc_buffer <= free_buffer;
+      alloc_buffer <= offered_buffer;
     end
   end
 
@@ -224,11 +233,11 @@ module gcr_pool
         if (send_start && send_start_buffer == BUFFER_BITS'(buffer)) begin
           state[buffer] <= BUFFER_SENDING;
         end
-        if (send_done && send_done_buffer == BUFFER_BITS'(buffer)) begin
+        if (send_done && send_done_buffer == BUFFER_BITS'(buffer) && state[buffer] == BUFFER_SENDING) begin
           state[buffer] <= BUFFER_FREE;
         end
 
-        if (grant_next != '0 && free_buffer == BUFFER_BITS'(buffer)) begin
+        if (grant_next != '0 && offered_buffer == BUFFER_BITS'(buffer)) begin
           state[buffer] <= BUFFER_FILLING;
           page_stream[buffer] <= grant_stream;
           bound[buffer] <= 1'b0;

@@ -33,6 +33,7 @@ module gcr_record_queue
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]                          descriptor_rdata,     // the stamp half is not recorded
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic [BUFFERS-1:0]                   slot_built,
 
   output logic                                 rec_valid,
   output logic [63:0]                          rec_data,
@@ -397,6 +398,27 @@ module gcr_record_queue
         end
         if (build_finish) begin
           build_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A slot's descriptor rows are free for the next page once the builder has
+  // read them. The flag falls at the grant and rises at the end of the build,
+  // at its start for a page without a unit start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_built <= '1;
+    end else begin
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+        if (grant_fire && grant_select[buffer]) begin
+          slot_built[buffer] <= 1'b0;
+        end
+        if (build_start && hold_count == '0 && hold_buffer == BUFFER_BITS'(buffer)) begin
+          slot_built[buffer] <= 1'b1;
+        end
+        if (build_finish && build_buffer == BUFFER_BITS'(buffer)) begin
+          slot_built[buffer] <= 1'b1;
         end
       end
     end

@@ -60,6 +60,11 @@ module gcr_top
 
   localparam int BUFFERS = STREAMS + 2;
 
+  // The page slots are laid out over three pairs of SRAMs.
+  if (BUFFERS != PAGE_SLOTS) begin : gen_slot_check
+    $error("STREAMS must be %0d, because the page slots pair the SRAMs", PAGE_SLOTS - 2);
+  end
+
   // CORE RESET
   logic core_rst_n;
 
@@ -176,10 +181,11 @@ module gcr_top
   logic [BUFFER_BITS-1:0]      send_start_buffer;
   logic                        send_done;
   logic [BUFFER_BITS-1:0]      send_done_buffer;
+  logic [BUFFERS-1:0]          slot_built;
 
   logic [BUFFERS-1:0]          buffer_read;
   logic [8:0]                  buffer_raddr;
-  logic                        capture_enable;
+  logic [BUFFERS-1:0]          capture_enable;
   logic [BUFFERS-1:0][63:0]    capture_data;
   logic [BUFFERS-1:0]          mux_select;
   logic                        mux_valid;
@@ -364,6 +370,7 @@ module gcr_top
     .send_start_buffer (send_start_buffer),
     .send_done         (send_done),
     .send_done_buffer  (send_done_buffer),
+    .slot_built        (slot_built),
     .page_ready        (page_ready),
     .page_addr         (page_addr),
     .page_stream       (page_stream),
@@ -395,7 +402,8 @@ module gcr_top
 
   // PAGE BUFFERS
   // Buffers 0, 1, 2 and 6 stand in the west column and 3 to 5 in the east
-  // column, so each takes the write repeater of its own leg.
+  // column, so each takes the write repeater of its own leg. Each holds half
+  // of the words of two page slots (see gcr_pkg).
   for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : gen_buffer
     localparam bit WEST = (buffer < 3) || (buffer == 6);
 
@@ -408,7 +416,7 @@ module gcr_top
       .wdata          (WEST ? buffer_wdata_west : buffer_wdata_east),
       .read           (buffer_read[buffer]),
       .raddr          (buffer_raddr),
-      .capture_enable (capture_enable),
+      .capture_enable (capture_enable[buffer]),
       .capture_data   (capture_data[buffer])
     );
   end
@@ -534,6 +542,7 @@ module gcr_top
     .descriptor_taken   (descriptor_read_taken),
     .descriptor_rvalid  (descriptor_rvalid),
     .descriptor_rdata   (descriptor_rdata),
+    .slot_built         (slot_built),
     .rec_valid          (rec_valid),
     .rec_data           (rec_data),
     .rec_ready          (rec_ready),
@@ -546,5 +555,56 @@ module gcr_top
   // SCAN PORTS
   // Chains are stitched in the layout flow, which drives scan_out.
   assign scan_out = '0;
+
+`ifdef VERILATOR
+  // SIMULATION CHECKS
+  // Each half of a page buffer SRAM holds one slot, which the transfer reads
+  // from row 0 to row 255. A write into a half in transfer must find its row
+  // read already, in an earlier cycle or in the same one, since the read
+  // takes the SRAM first. The two write legs carry the same row, and at most
+  // one SRAM is written in a cycle. The runs named below must write into a
+  // slot in transfer at least once.
+  logic [BUFFERS-1:0][1:0]      half_in_transfer;
+  logic [BUFFERS-1:0][1:0][8:0] rows_read;
+  longint                       slot_writes_in_transfer;
+  string                        run_name;
+
+  initial slot_writes_in_transfer = 0;
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      half_in_transfer <= '0;
+      rows_read <= '0;
+    end else begin
+      for (int sram = 0; sram < BUFFERS; sram++) begin
+        for (int half = 0; half < 2; half++) begin
+          logic       reading;
+          logic [8:0] rows;
+
+          reading = buffer_read[sram] && buffer_raddr[8] == 1'(half);
+          rows = reading ? {1'b0, buffer_raddr[7:0]} + 9'd1 : rows_read[sram][half];
+          if (reading) begin
+            half_in_transfer[sram][half] <= (buffer_raddr[7:0] != 8'd255);
+            rows_read[sram][half] <= rows;
+          end
+
+          if (buffer_write[sram] && buffer_waddr_west[8] == 1'(half) && (reading || half_in_transfer[sram][half])) begin
+            slot_writes_in_transfer <= slot_writes_in_transfer + 1;
+            assert ({1'b0, buffer_waddr_west[7:0]} < rows)
+            else $error("SRAM %0d row %0d written before the transfer has read it", sram, buffer_waddr_west);
+          end
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("NOTE: %0d words written into slots in transfer", slot_writes_in_transfer);
+    if ($value$plusargs("test=%s", run_name) &&
+        (run_name == "workload" || run_name == "early_grant" || run_name == "flush" || run_name == "superblock")) begin
+      assert (slot_writes_in_transfer > 0) else $error("no word was written into a slot in transfer");
+    end
+  end
+`endif
 
 endmodule

@@ -1,4 +1,4 @@
-// Transfer engine that reads a granted page buffer one word a cycle toward the program-data port.
+// Transfer engine that reads a granted page slot one word a cycle toward the program-data port.
 module gcr_transfer
   import gcr_pkg::*;
 #(
@@ -18,7 +18,7 @@ module gcr_transfer
   output logic [BUFFER_BITS-1:0]               send_done_buffer,
   output logic [BUFFERS-1:0]                   buffer_read,
   output logic [8:0]                           buffer_raddr,
-  output logic                                 capture_enable,
+  output logic [BUFFERS-1:0]                   capture_enable,
   output logic [BUFFERS-1:0]                   mux_select,
   output logic                                 mux_valid,
   output logic                                 mux_pad,
@@ -32,6 +32,9 @@ module gcr_transfer
   logic [8:0]               read_index;
   logic [BUFFER_BITS-1:0]   read_buffer;
   logic [BUFFERS-1:0]       read_select;
+  logic [BUFFERS-1:0]       read_first;             // SRAMs of the slot's pair
+  logic [BUFFERS-1:0]       read_second;
+  logic                     read_half;
   logic [FILL_BITS-1:0]     read_fill;
   logic [31:0]              read_footer;
 
@@ -72,17 +75,37 @@ module gcr_transfer
   assign start_empty = |(start_select & page_empty);
   assign fill_now = send_start ? fill_select : read_fill;
 
+  // SLOT TO SRAM
+  // Even words of a slot lie in the first SRAM of its pair, odd words in the
+  // second, and the slot's parity picks the half of each SRAM.
+  logic [BUFFERS-1:0]       start_first;
+  logic [BUFFERS-1:0]       start_second;
+  logic                     start_half;
+
+  always_comb begin
+    start_first = '0;
+    start_second = '0;
+    start_half = 1'b0;
+    for (int slot = 0; slot < BUFFERS; slot++) begin
+      start_first[slot_sram(slot, 0)] = start_first[slot_sram(slot, 0)] | start_select[slot];
+      start_second[slot_sram(slot, 1)] = start_second[slot_sram(slot, 1)] | start_select[slot];
+      if (slot % 2 == 1) begin
+        start_half = start_half | start_select[slot];
+      end
+    end
+  end
+
   // BUFFER READ COMMAND
   // Word 0 is read combinationally in the start cycle so that the command
-  // register of the buffer loads it on the next edge. read_index and
-  // read_select are zero whenever the engine is not active, and grant_select
-  // is zero without grant_fire, so the start only has to add its own select.
+  // register of the buffer loads it on the next edge. read_index and the read
+  // SRAMs are zero whenever the engine is not active, and grant_select is
+  // zero without grant_fire, so the start only has to add its own SRAM.
   logic        issue_valid;
   logic        issue_pad;
   logic        issue_last;
 
-  assign buffer_read = read_select | (start_select & {BUFFERS{!active}});
-  assign buffer_raddr = read_index;
+  assign buffer_read = (read_index[0] ? read_second : read_first) | (start_first & {BUFFERS{!active}});
+  assign buffer_raddr = {read_half | (start_half & !active), read_index[8:1]};
 
   assign issue_valid = start || active;
   assign issue_last = last_read;
@@ -112,17 +135,26 @@ module gcr_transfer
       read_index <= '0;
       read_buffer <= '0;
       read_select <= '0;
+      read_first <= '0;
+      read_second <= '0;
+      read_half <= 1'b0;
       last_next <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
       read_index <= 9'd1;
       read_buffer <= start_buffer;
       read_select <= start_select;
+      read_first <= start_first;
+      read_second <= start_second;
+      read_half <= start_half;
       last_next <= 1'b0;
     end else if (last_read) begin
       active <= 1'b0;
       read_index <= '0;
       read_select <= '0;
+      read_first <= '0;
+      read_second <= '0;
+      read_half <= 1'b0;
       last_next <= 1'b0;
     end else if (active) begin
       read_index <= read_index + 9'd1;
@@ -222,7 +254,8 @@ module gcr_transfer
     end
   end
 
-  assign capture_enable = stage1_valid || stage2_valid;
+  // A capture register loads only after a read of its own SRAM.
+  assign capture_enable = stage2_select;
 
   // PAGE SENT
   always_ff @(posedge clk or negedge rst_n) begin

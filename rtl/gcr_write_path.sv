@@ -26,24 +26,34 @@ module gcr_write_path
 
   // WEST END
   // At most one packer writes in a cycle, so an AND-OR of the valid writes
-  // selects it.
-  logic [BUFFERS-1:0]  select;
-  logic [8:0]          addr_any;
-  logic [63:0]         data_any;
-  logic [BUFFERS-1:0]  enable_q;
-  logic [8:0]          addr_q;
-  logic [63:0]         data_q;
+  // selects it. The slot and word then give the SRAM and its row.
+  logic [BUFFERS-1:0]      select;
+  logic [BUFFER_BITS-1:0]  slot_any;
+  logic [8:0]              addr_any;
+  logic [63:0]             data_any;
+  logic [BUFFERS-1:0]      enable_q;
+  logic [8:0]              addr_q;
+  logic [63:0]             data_q;
 
   always_comb begin
-    select = '0;
+    slot_any = '0;
     addr_any = '0;
     data_any = '0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (write_valid[stream]) begin
-        select[write_buffer[stream]] = 1'b1;
-      end
+      slot_any = slot_any | (write_buffer[stream] & {BUFFER_BITS{write_valid[stream]}});
       addr_any = addr_any | (write_addr[stream] & {9{write_valid[stream]}});
       data_any = data_any | (write_data[stream] & {64{write_valid[stream]}});
+    end
+  end
+
+  always_comb begin
+    select = '0;
+    for (int slot = 0; slot < BUFFERS; slot++) begin
+      for (int odd = 0; odd < 2; odd++) begin
+        if (|write_valid && slot_any == BUFFER_BITS'(slot) && addr_any[0] == 1'(odd)) begin
+          select[slot_sram(slot, odd)] = 1'b1;
+        end
+      end
     end
   end
 
@@ -56,7 +66,7 @@ module gcr_write_path
   end
 
   always_ff @(posedge clk) begin
-    addr_q <= addr_any;
+    addr_q <= {slot_any[0], addr_any[8:1]};
     data_q <= data_any;
   end
 

@@ -11,6 +11,8 @@ const
   IN_ORDER: false;           -- retire only the oldest group
   NO_SUCC_WAIT: false;       -- retire a split group before its successor reports
   LINK_AT_GRANT: false;      -- successor link from a per-stream register set at grant
+  FREE_AT_DONE: false;       -- last word sent frees the slot whatever its state
+  SENDING_AT_GRANT: false;   -- the pool sees a slot as sending from the grant on
 
 type
   Stream: 0..STREAMS-1;
@@ -102,6 +104,7 @@ var
   xferRunning: boolean;
   xferPage: Buf;
   xferDie: Die;
+  xferSlotTaken: boolean;    -- the slot was given to a new page during this read
   xferPending: boolean;
   xferNextPage: Buf;
   xferNextDie: Die;
@@ -214,6 +217,41 @@ begin
   endforall;
 end;
 
+-- PageSending starts at the grant in this model, but the pool register goes to
+-- sending at the read start. A held grant's page must not show as sending,
+-- because nothing has read its slot yet.
+function ShowsSending(b: Buf): boolean;
+begin
+  if SENDING_AT_GRANT then return page[b].state = PageSending; endif;
+  return page[b].state = PageSending & xferRunning & xferPage = b & !xferSlotTaken;
+end;
+
+-- The pool prefers a free slot, and among sending slots the one read first.
+function Trailing(b: Buf): boolean;
+begin
+  if exists c: Buf do page[c].state = PageFree endexists then return false; endif;
+  if !ShowsSending(b) then return false; endif;
+  if !(xferRunning & xferPage = b) then
+    return !(xferRunning & ShowsSending(xferPage));
+  endif;
+  return true;
+end;
+
+function Allocatable(b: Buf): boolean;
+begin
+  return page[b].state = PageFree | Trailing(b);
+end;
+
+-- The grant has copied the records of a sending page into its entry, and the
+-- transfer keeps its die, so nothing of the old page stays in the slot.
+procedure TakeSlot(b: Buf);
+begin
+  if xferRunning & xferPage = b & page[b].state = PageSending then
+    xferSlotTaken := true;
+  endif;
+  FreePage(b);
+end;
+
 procedure Report(u: Unit; fail: boolean);
 begin
   assert track[u].used "die_done for a unit that no longer exists";
@@ -258,6 +296,7 @@ begin
   endfor;
   rr := 0;
   xferRunning := false; undefine xferPage; undefine xferDie;
+  xferSlotTaken := false;
   xferPending := false; undefine xferNextPage; undefine xferNextDie;
   for g: Group do
     undefine entry[g];
@@ -298,10 +337,11 @@ end;
 
 ruleset s: Stream; k: UnitKind; u: Unit; b: Buf do
   rule "unit starts in a new page"
-    !drain & !inBusy & !packerOpen[s] & !track[u].used & page[b].state = PageFree
+    !drain & !inBusy & !packerOpen[s] & !track[u].used & Allocatable(b)
     & (k != UnitInside | 1 < SLOTS)
   ==>
   begin
+    TakeSlot(b);
     page[b].age := StreamPages(s);
     page[b].state := PageFilling;
     page[b].stream := s;
@@ -323,9 +363,10 @@ end;
 
 ruleset b: Buf do
   rule "unit crosses into the next page"
-    inBusy & inKind = UnitCrosses & !inCrossed & page[b].state = PageFree
+    inBusy & inKind = UnitCrosses & !inCrossed & Allocatable(b)
   ==>
   begin
+    TakeSlot(b);
     page[b].age := StreamPages(inStream);
     page[b].state := PageFilling;
     page[b].stream := inStream;
@@ -521,12 +562,15 @@ ruleset d: Die do
   end;
 end;
 
+-- A slot that a packer took keeps the state that the packer left, which may
+-- be free again after a discarded unit.
 rule "last word sent"
   xferRunning
 ==>
 begin
-  FreePage(xferPage);
+  if FREE_AT_DONE | ShowsSending(xferPage) then FreePage(xferPage); endif;
   programming[xferDie] := true;
+  xferSlotTaken := false;
   if xferPending then
     xferPage := xferNextPage;
     xferDie := xferNextDie;
@@ -650,22 +694,61 @@ end;
 
 -- OWNERSHIP
 
-invariant "page held by exactly one of pool, packer and transfer"
+function Fillers(b: Buf): 0..STREAMS+1;
+var n: 0..STREAMS+1;
+begin
+  n := 0;
+  for s: Stream do
+    if packerOpen[s] & packerPage[s] = b then n := n + 1; endif;
+  endfor;
+  if inBusy & inCrossed & inTailPage = b then n := n + 1; endif;
+  return n;
+end;
+
+function Reading(b: Buf): boolean;
+begin
+  return xferRunning & xferPage = b;
+end;
+
+function Held(b: Buf): boolean;
+begin
+  return xferPending & xferNextPage = b;
+end;
+
+invariant "slot filled by at most one packer or the ingress tail"
   forall b: Buf do
-    (page[b].state = PageFilling ->
-       ((exists s: Stream do packerOpen[s] & packerPage[s] = b endexists)
-        != (inBusy & inCrossed & inTailPage = b))
-       & !(xferRunning & xferPage = b) & !(xferPending & xferNextPage = b))
-    & (page[b].state = PageSending ->
-       ((xferRunning & xferPage = b) != (xferPending & xferNextPage = b))
-       & !(exists s: Stream do packerOpen[s] & packerPage[s] = b endexists)
-       & !(inBusy & inCrossed & inTailPage = b))
-    & ((page[b].state = PageFree | page[b].state = PageFull | page[b].state = PageClaimed) ->
-       !(exists s: Stream do packerOpen[s] & packerPage[s] = b endexists)
-       & !(inBusy & inCrossed & inTailPage = b)
-       & !(xferRunning & xferPage = b) & !(xferPending & xferNextPage = b))
-    & (page[b].state = PageClaimed ->
-       exists d: Die do claim[d].valid & !claim[d].granted & claim[d].page = b endexists)
+    Fillers(b) <= 1
+    & ((page[b].state = PageFilling) = (Fillers(b) = 1))
+  endforall;
+
+-- A slot whose new page was discarded shows as free while the old page is
+-- still read. The packer that takes it next writes behind that read.
+invariant "free slot held by nobody"
+  forall b: Buf do
+    page[b].state = PageFree -> Fillers(b) = 0 & !Held(b) & (Reading(b) -> xferSlotTaken)
+  endforall;
+
+invariant "page read once by the transfer"
+  forall b: Buf do
+    page[b].state = PageSending -> ((Reading(b) & !xferSlotTaken) != Held(b))
+  endforall;
+
+invariant "held page keeps its slot until it is read"
+  forall b: Buf do
+    Held(b) -> page[b].state = PageSending
+  endforall;
+
+invariant "slot in transfer shared only after its records were taken"
+  forall b: Buf do
+    (Reading(b) & !xferSlotTaken -> page[b].state = PageSending)
+    & (Reading(b) & xferSlotTaken ->
+         claim[xferDie].valid & claim[xferDie].granted & entry[claim[xferDie].group].granted)
+  endforall;
+
+invariant "claimed page has its claim"
+  forall b: Buf do
+    page[b].state = PageClaimed ->
+      exists d: Die do claim[d].valid & !claim[d].granted & claim[d].page = b endexists
   endforall;
 
 invariant "die claimed by at most one page"
@@ -726,4 +809,19 @@ end;
 cover "a tail page is requested ahead of its head page"
   exists g: Group do
     entry[g].used & entry[g].headWait
+  endexists;
+
+cover "a slot is filled while its old page is read"
+  exists b: Buf do
+    Reading(b) & xferSlotTaken & page[b].state = PageFilling
+  endexists;
+
+cover "a new page is held behind the read of its own slot"
+  exists b: Buf do
+    Reading(b) & Held(b)
+  endexists;
+
+cover "a slot is released while its old page is read"
+  exists b: Buf do
+    Reading(b) & page[b].state = PageFree
   endexists;

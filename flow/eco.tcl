@@ -112,7 +112,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5
 # 17, because the ECO's reroute leaves some overflow. It runs with
 # -allow_congestion here and after detailed routing.
 global_route -start_incremental
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 10 -allow_congestion
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 
@@ -146,11 +146,29 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end
 detailed_route {*}$route_args
 
 # ANTENNAS AFTER ROUTING
-set round 1
-while {[check_antennas] && $round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -allow_congestion
+# The kit's deck also counts the Metal1 of a cell's own input pin, which
+# check_antennas leaves out (up to 4 on a limit of 200), so diodes go in at a
+# 10% margin. In run 19 the 534 markers of the strict deck sat on the 55 pins
+# that this check found after the ECO's reroute, and one more at 201. The
+# return value of repair_antennas stays true on a round that inserts nothing,
+# so the rounds stop on the diode count instead.
+proc gcr_diode_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  set diodes_before [gcr_diode_count]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
+  if {[gcr_diode_count] == $diodes_before} {
+    break
+  }
   detailed_route {*}$route_args
-  incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)

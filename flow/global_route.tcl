@@ -36,8 +36,10 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # ANTENNAS
+# The 10% margin covers the Metal1 of each input pin, which the kit's deck
+# counts and check_antennas does not.
 global_route -start_incremental
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 10
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -534,7 +534,7 @@ bench check then took 15 to 18 s on a loaded machine. The chain measurement adds
 8.7 s of simulation for the twelve runs. With trailing pages the bench check
 took 22 s, and the twelve runs 6.4 s of simulation.
 
-With trailing pages the figures come within 0.3 cycles a unit of the cycle
+With trailing pages the figures come within 0.34 cycles a unit of the cycle
 model's (75.0, 77.3 and 67.1), which does not wait for the builder.
 
 .. list-table::
@@ -555,6 +555,95 @@ model's (75.0, 77.3 and 67.1), which does not wait for the builder.
    * - grant_to_data_cycles (every run)
      - 6
      - 6
+
+We ran both RTLs on the workload stimuli of seeds 1 to 8 at program times
+of 2,000 and 100 cycles and on the alternating and random cases in a scratch
+copy of the bench with generated case files, built with Verilator. These
+runs are not part of the twelve runs, and the seed-1 row at 2,000 cycles is
+the committed workload run. The scratch build uses a behavioural stand-in for the
+kit's clock-gate cell. Every run printed BENCH PASS, and
+grant_to_data_cycles stayed 6. The cycle model ran with ``--streaming``. The
+figures are as printed.
+
+.. list-table:: Cycles a unit, before and after
+   :header-rows: 1
+
+   * - Stimulus
+     - Frozen RTL (bench)
+     - Trailing pages (bench)
+     - Trailing pages (cycle model)
+   * - workload, seed 1, 2,000 cycles
+     - 78.211
+     - 74.978
+     - 74.950
+   * - workload, seed 2, 2,000 cycles
+     - 73.199
+     - 70.306
+     - 70.271
+   * - workload, seed 3, 2,000 cycles
+     - 72.513
+     - 69.856
+     - 69.821
+   * - workload, seed 4, 2,000 cycles
+     - 82.676
+     - 79.404
+     - 79.382
+   * - workload, seed 5, 2,000 cycles
+     - 78.334
+     - 74.751
+     - 74.724
+   * - workload, seed 6, 2,000 cycles
+     - 74.635
+     - 72.059
+     - 72.037
+   * - workload, seed 7, 2,000 cycles
+     - 71.547
+     - 69.030
+     - 69.009
+   * - workload, seed 8, 2,000 cycles
+     - 72.883
+     - 70.333
+     - 70.311
+   * - workload, seed 1, 100 cycles
+     - 68.552
+     - 66.365
+     - 66.344
+   * - workload, seed 2, 100 cycles
+     - 67.438
+     - 66.351
+     - 66.338
+   * - workload, seed 3, 100 cycles
+     - 67.459
+     - 66.169
+     - 66.162
+   * - workload, seed 4, 100 cycles
+     - 67.771
+     - 66.287
+     - 66.274
+   * - workload, seed 5, 100 cycles
+     - 67.884
+     - 66.151
+     - 66.138
+   * - workload, seed 6, 100 cycles
+     - 67.644
+     - 66.079
+     - 66.072
+   * - workload, seed 7, 100 cycles
+     - 67.662
+     - 66.266
+     - 66.253
+   * - workload, seed 8, 100 cycles
+     - 67.008
+     - 66.001
+     - 66.000
+   * - alternating
+     - 93.206
+     - 77.606
+     - 77.269
+   * - random
+     - 73.338
+     - 67.198
+     - 67.131
 
 The workload figure misses the 66 cycles a unit of full load. The probe and
 the runs below were made on the frozen RTL. A probe in a scratch copy of the

@@ -1,6 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
+# TIMER THREADS
+# The timer's threaded arrival search crashed once in run 20 (signal 11 in
+# enqueueRefPinInputDelays) right after the SPEF was read, and passed on the
+# same input before. Timing and repair run on one thread, and the router gets
+# every core.
+set_thread_count 1
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(GCR_SDC)
@@ -142,6 +149,7 @@ dict for {name net} $touched {
 # minutes an iteration on this block, and in run 17 those iterations left the
 # same two violations that iteration 45 had.
 global_connect
+set_thread_count $::env(NUM_CORES)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 45 -verbose 1]
 detailed_route {*}$route_args
 
@@ -175,6 +183,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # RESULT
+set_thread_count 1
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef

@@ -170,3 +170,11 @@ the flow reports it, with the notch counted in the core.
      - none at global route, no router violation
      - 0
      - 2.075 mm2, 50.5% of the L core
+   * - `20 <20-corner-scaling.rst>`_
+     - ECO, stopped on RSZ-0074 and then a timer crash (frozen RTL)
+     - -1.51 / ECO start, slow corner, extracted and scaled
+     - -12.49
+     - -0.07 (ECO start)
+     - none at global route
+     - not run
+     - not read

@@ -104,13 +104,17 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5
 # 18 drove 700 fF once routed. Every net now takes its global route, which
 # gives the new nets their wires, so slew and capacitance are repaired again
 # after the ECO's own buffering, and hold is repaired last.
+# The repairs run outside an incremental session, as in the global route
+# stage. Inside one, repair_design asked the router for the tree of a net it
+# had just buffered, whose route still ended at the old pins (RSZ-0074 in runs
+# 20 and in the reduced revision's first trial).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+global_route -start_incremental
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 

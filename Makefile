@@ -69,6 +69,7 @@ early:
 -include mk/signoff.mk
 -include mk/views.mk
 -include mk/picture.mk
+-include mk/reduced.mk
 
 clean:
 	rm -rf build/gcr build/signoff

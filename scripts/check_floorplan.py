@@ -17,7 +17,8 @@ STRIP_FIRST_UM = 230.0          # west leg's south strip at the first outline
 STRIP_SHARE = 0.09              # of the placeable area
 STRIP_CLEARANCE_UM = 20.0
 MACRO_KEEPOUT_UM = 20.0
-UTILIZATION_BANDS = {"first": (40.0, 60.0), "freeze": (48.0, 52.0)}
+UTILIZATION_BANDS = {"first": (40.0, 60.0), "freeze": (48.0, 52.0), "reduced": (52.0, 58.0)}
+REDUCED_STRIP_UM = 243.14       # the reduced revision's die starts this far above the base's
 
 # MACROS
 PAGE_BUFFER_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -329,7 +330,10 @@ def check_outline(design, report):
     x0, y0, x1, y1 = design.die
     width, height = x1 - x0, y1 - y0
     tolerance = design.row_height()
-    want_width, want_height = NOTCH_WIDTH_SHARE * width, NOTCH_HEIGHT_SHARE * height
+    # The reduced revision's die starts at the strip's top edge, and its notch
+    # keeps the base's top edge.
+    raised = int(round(REDUCED_STRIP_UM * design.dbu)) if design.options.outline == "reduced" else 0
+    want_width, want_height = NOTCH_WIDTH_SHARE * width, NOTCH_HEIGHT_SHARE * (height + raised) - raised
     xs = sorted({x for x, _ in points})
     ys = sorted({y for _, y in points})
     if len(points) == 6 and len(xs) == 3 and len(ys) == 3 and set(points) == {
@@ -363,11 +367,19 @@ def check_outline(design, report):
     core = design.block.getCoreArea()
     core = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
     notch = design.notch
-    design.region = subtract_rect([core], (notch[0] - (x1 - core[2]), notch[1], notch[2], notch[3] + (core[1] - y0)))
+    south_margin = core[1] - y0
+    if raised:
+        # The reduced core starts on the base's row grid, so its south margin
+        # is a fraction of a row wider than the margin kept at the notch top.
+        south_margin -= south_margin % design.row_height()
+    design.region = subtract_rect([core], (notch[0] - (x1 - core[2]), notch[1], notch[2], notch[3] + south_margin))
     placeable = sum(area(rect) for rect in design.region)
     west_width = design.notch[0] - x0
     strip_height = max(STRIP_FIRST_UM * height / FIRST_HEIGHT_UM, STRIP_SHARE * placeable / west_width)
     design.strip = (x0, y0, design.notch[0], y0 + int(round(strip_height)))
+    if raised:
+        strip_height = raised
+        design.strip = (x0, y0 - raised, design.notch[0], y0)
     report.add("INFO", "outline.strip", "south strip of the west leg %s, %.1f um high"
                % (design.rect_um(design.strip), design.um(strip_height)))
 
@@ -871,7 +883,7 @@ def main():
     parser.add_argument("--config", default=os.path.join(REPOSITORY, "flow", "config.mk"))
     parser.add_argument("--rtl", default=os.path.join(REPOSITORY, "rtl"))
     parser.add_argument("--stage", choices=("floorplan", "place", "final"), default="place")
-    parser.add_argument("--outline", choices=("first", "freeze"), default="first")
+    parser.add_argument("--outline", choices=("first", "freeze", "reduced"), default="first")
     parser.add_argument("--utilization-band", nargs=2, type=float, metavar=("LOW", "HIGH"))
     parser.add_argument("--require-chains", action="store_true")
     parser.add_argument("--self-test", action="store_true")

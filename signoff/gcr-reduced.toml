@@ -1,0 +1,24 @@
+include = ["signoff/gcr.limits.toml", "signoff/gcr.common.toml", "signoff/gcr-reduced.sources.toml"]
+name = "gcr-reduced"
+
+[vars]
+variant = "reduced"
+
+# The reduced revision keeps the base's netlist, so equiv proves it against
+# the base's final netlist and [frozen] holds its logic to the base's final
+# database.
+[files]
+synth = "build/gcr/base/results/ihp-sg13g2/gcr_top/base/6_final.v"
+odb = "build/gcr/reduced/results/ihp-sg13g2/gcr_top/base/6_final.odb"
+gds = "build/gcr/reduced/results/ihp-sg13g2/gcr_top/base/6_final.gds"
+
+[frozen]
+start = "build/gcr/base/results/ihp-sg13g2/gcr_top/base/6_final.odb"
+keep = ["logic"]
+reason = "the reduced revision adds only buffering and resizing to the base's netlist"
+
+# REDUCED OUTLINE
+# The die starts 243.14 um higher than the base's: 2536.80 x 1664.42 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4222301

@@ -391,6 +391,27 @@ across corridor A in the west leg, the 210 nets of the write path, the west
 read data and control plus the corridor cells' own wiring. The west leg has no
 margin left, so a growth in that traffic must be met by a higher corridor A.
 
+Reduced revision
+~~~~~~~~~~~~~~~~
+
+The reduced revision gives the strip to the neighbouring block. Its die is the
+base's with the south edge raised by the strip's 243.14 um, so the west leg
+ends at the strip's top edge, and the notch keeps its top edge and shrinks to
+1014.72 x 424.51 um. The die is 2536.80 x 1664.42 um (4.222 mm2), and the L
+core loses the strip's 0.37 mm2. It is built from the base's final database
+with the same netlist (flow/reduced): the clock tree, fill, diodes, wires and
+grid are removed, the rows under the new edge are cut, the south pins move up,
+the cells in the strip move to the nearest free sites above it, and the base's
+later stages run again with repairs held to buffering and sizing.
+
+Both revisions use the same chip coordinates in their DEF and database. The
+base's origin is the southwest corner of its die, and the reduced revision's
+die runs from y = 243.14 um in those coordinates. Pins on the west, north and
+east edges and on the notch keep their coordinates, and every south pin sits
+243.14 um higher. A LEF abstract has its origin at the die's lower left corner,
+so in the reduced revision's LEF a kept pin at chip (x, y) lies at
+(x, y - 243.14) and a south pin keeps the base LEF's coordinates.
+
 Pins
 ----
 

@@ -1,5 +1,10 @@
+# ROUNDS
+# Each round runs in an openroad process of its own. A second detailed_route
+# in one session found no access point for a hold buffer that the session had
+# added after its first (DRT-0073, run 21).
+set eco_round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design [expr {$eco_round == 1 ? "5_3_fillcell.odb" : "5_4_eco_round1.odb"}] 5_route.sdc
 
 # TIMER THREADS
 # The timer's threaded arrival search crashed once in run 20 (signal 11 in
@@ -113,15 +118,19 @@ proc gcr_route_touched {round} {
 # In run 17 the write path's registers across PB1 and PB2 read 156 fF on the
 # placement estimate and 400 fF extracted, so the repairs run on the
 # extraction of the routed block.
-gcr_extract $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
-gcr_snapshot
-remove_fillers
-global_route -start_incremental
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200
-gcr_legalize
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-gcr_route_touched 1
+if {$eco_round == 1} {
+  gcr_extract $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
+  gcr_snapshot
+  remove_fillers
+  global_route -start_incremental
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200
+  gcr_legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  gcr_route_touched 1
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round1.odb
+  exit
+}
 
 # ROUND 2: ELECTRICAL AND HOLD ON THE NEW WIRES
 # The first round's buffers have no parasitics until they are routed. One of
@@ -129,8 +138,7 @@ gcr_route_touched 1
 # on nets whose routes missed a pin (RSZ-0074, runs 20 and 21). So the block is
 # extracted again with round 1's wires, and slew, capacitance, setup and hold
 # are repaired on that.
-orfs_write_db $::env(OBJECTS_DIR)/5_4_eco_round1.odb
-gcr_extract $::env(OBJECTS_DIR)/5_4_eco_round1.odb $::env(RESULTS_DIR)/5_4_eco_round1.spef
+gcr_extract $::env(RESULTS_DIR)/5_4_eco_round1.odb $::env(RESULTS_DIR)/5_4_eco_round1.spef
 gcr_snapshot
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)

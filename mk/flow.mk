@@ -76,7 +76,9 @@ route: grt
 # The ECO starts from the filled database of the route stage, so it can be
 # redone without stacking on an earlier one.
 eco: route
-	$(call flow_stage,eco,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call flow_stage,eco,$(ECO_INPUTS),\
+	  ECO_ROUND=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round1 && \
+	  ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 finish: eco
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(ORFS) do-finish && $(ORFS) do-gds)

@@ -144,23 +144,22 @@ global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
-
-# ANTENNAS BEFORE ROUTING
-# repair_antennas reroutes the nets it protects and stopped on GRT-0232 in run
-# 17, because the ECO's reroute leaves some overflow, so it runs with
-# -allow_congestion here and after detailed routing.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 10 -allow_congestion
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 gcr_route_touched 2
 
 # ANTENNAS AFTER ROUTING
-# The kit's deck also counts the Metal1 of a cell's own input pin, which
-# check_antennas leaves out (up to 4 on a limit of 200), so diodes go in at a
-# 10% margin. In run 19 the 534 markers of the strict deck sat on the 55 pins
-# that this check found after the ECO's reroute, and one more at 201. The
-# return value of repair_antennas stays true on a round that inserts nothing,
-# so the rounds stop on the diode count instead.
+# Antennas are repaired on the routed wires only. In run 21 a repair on global
+# routes before round 2's routing put four diodes on each of two nets of round
+# 1's slew buffers, whose reroute then crossed the Metal5 straps over PB1 and
+# PB2 and left 52 shorts. repair_antennas stopped on GRT-0232 in run 17,
+# because the ECO's reroute leaves some overflow, so it runs with
+# -allow_congestion. The kit's deck also counts the Metal1 of a cell's own
+# input pin, which check_antennas leaves out (up to 4 on a limit of 200), so
+# diodes go in at a 10% margin. In run 19 the 534 markers of the strict deck
+# sat on the 55 pins that this check found after the ECO's reroute, and one
+# more at 201. The return value of repair_antennas stays true on a round that
+# inserts nothing, so the rounds stop on the diode count instead.
 proc gcr_diode_count {} {
   set count 0
   foreach inst [$::block getInsts] {

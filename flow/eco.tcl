@@ -143,7 +143,10 @@ gcr_snapshot
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+# Round 2 times the block exactly as sign-off does, so hold keeps 20 ps here.
+# With the flow's 60 ps it took 166 delay buffers in run 21, and the reroute
+# of their nets stayed above 400 violations for 20 iterations.
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 gcr_route_touched 2

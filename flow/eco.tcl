@@ -1,10 +1,11 @@
 # ROUNDS
 # Each round runs in an openroad process of its own. A second detailed_route
 # in one session found no access point for a hold buffer that the session had
-# added after its first (DRT-0073, run 21).
+# added after its first (DRT-0073, run 21), and after 74 diodes it stayed at
+# some 520 violations where a new process routes clean.
 set eco_round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [expr {$eco_round == 1 ? "5_3_fillcell.odb" : "5_4_eco_round1.odb"}] 5_route.sdc
+load_design [lindex {- 5_3_fillcell.odb 5_4_eco_round1.odb 5_4_eco_round2.odb} $eco_round] 5_route.sdc
 
 # TIMER THREADS
 # The timer's threaded arrival search crashed once in run 20 (signal 11 in
@@ -138,6 +139,7 @@ if {$eco_round == 1} {
 # on nets whose routes missed a pin (RSZ-0074, runs 20 and 21). So the block is
 # extracted again with round 1's wires, and slew, capacitance, setup and hold
 # are repaired on that.
+if {$eco_round == 2} {
 gcr_extract $::env(RESULTS_DIR)/5_4_eco_round1.odb $::env(RESULTS_DIR)/5_4_eco_round1.spef
 gcr_snapshot
 global_route -start_incremental
@@ -150,6 +152,9 @@ repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 gcr_route_touched 2
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round2.odb
+exit
+}
 
 # ANTENNAS AFTER ROUTING
 # Antennas are repaired on the routed wires only. In run 21 a repair on global
@@ -161,8 +166,7 @@ gcr_route_touched 2
 # input pin, which check_antennas leaves out (up to 4 on a limit of 200), so
 # diodes go in at a 10% margin. In run 19 the 534 markers of the strict deck
 # sat on the 55 pins that this check found after the ECO's reroute, and one
-# more at 201. The return value of repair_antennas stays true on a round that
-# inserts nothing, so the rounds stop on the diode count instead.
+# more at 201.
 proc gcr_diode_count {} {
   set count 0
   foreach inst [$::block getInsts] {
@@ -173,15 +177,18 @@ proc gcr_diode_count {} {
   return $count
 }
 
-for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  set diodes_before [gcr_diode_count]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
-  if {[gcr_diode_count] == $diodes_before} {
-    break
-  }
-  set_thread_count $::env(NUM_CORES)
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 45 -verbose 1
-  set_thread_count 1
+# Round 3 repairs in one call, so that its detailed_route is the first of its
+# process, and routes the diodes' nets again as the other rounds route theirs.
+gcr_snapshot
+set diodes_before [gcr_diode_count]
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) -ratio_margin 10 \
+  -diode_only -allow_congestion
+gcr_legalize
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+puts "ECO: round 3 added [expr {[gcr_diode_count] - $diodes_before}] diodes"
+if {[gcr_diode_count] != $diodes_before} {
+  gcr_route_touched 3
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)

@@ -502,6 +502,24 @@ RC by the same factors at each corner, and the ECO stage reads its own
 extraction with the same capacitance units. Run 19 had no such scaling, and
 its worst setup path read +0.42 ns in the flow and -0.155 ns at sign-off.
 
+Routing and ECO
+---------------
+
+Global route repairs slew, capacitance, setup and hold on its own parasitics
+and puts diodes on every net over 90% of an antenna limit, since the kit's
+deck counts the Metal1 of each input pin and check_antennas does not. After
+detailed routing the ECO stage works on the routed block in three openroad
+processes, because a second detailed_route in one session lost pin access for
+new cells and did not converge after new diodes (Run 21):
+
+* Round 1 extracts the routed block, reads the extraction with the corner
+  scaling of sign-off, repairs slew, capacitance and setup with the flow's
+  margins, legalizes only the changed cells and routes their nets again.
+* Round 2 extracts round 1's result, so that its new buffers are seen with
+  their wires, and repairs slew, capacitance, setup and hold (20 ps).
+* Round 3 puts diodes on the routed wires at a 10% margin and routes their
+  nets, then places the fill.
+
 Scan
 ----
 

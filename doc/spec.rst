@@ -30,9 +30,10 @@ records, one for each 32-bit half.
   filling never waits for a block.
 
 The plan's estimate of about 31,000 instances is replaced by the measured size.
-The flat synthesis of run 19 gives 36,078 logic cells besides the nine SRAMs,
-of which 7,376 are registers, with the ABC buffers removed. The split by unit
-comes from a synthesis of the same RTL with the hierarchy kept (``make
+With trailing pages the flat synthesis of run 21 gives 36,356 logic cells
+besides the nine SRAMs, of which 7,446 are registers, with the ABC buffers
+removed (36,078 and 7,376 on the frozen RTL of run 19). The split by unit
+comes from a synthesis of the frozen RTL with the hierarchy kept (``make
 synth-units``), whose module boundaries cost about a quarter more cells
 (44,568 in all), so its shares apply to the flat count.
 

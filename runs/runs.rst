@@ -178,3 +178,11 @@ the flow reports it, with the notch counted in the core.
      - none at global route
      - not run
      - not read
+   * - `21 <21-trailing-pages.rst>`_
+     - GDS and full sign-off of the base, trailing pages
+     - +0.225 / sign-off, slow corner, extracted and scaled
+     - 0
+     - +0.018
+     - none at global route, no router violation
+     - 0
+     - 2.087 mm2, 50.8% of the L core

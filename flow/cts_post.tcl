@@ -61,6 +61,56 @@ foreach group $far_groups {
   puts "FAR SINKS: far_clock_$index drives [llength $members] pins of $net_name"
   incr index
 }
+# FANOUT
+# The kit's fanout limit of 8 holds on clock nets too. In run 21 the builder
+# left the two level-1 buffers of gen_stream[1].u_packer.crc_clk with 16 sinks
+# each, below its sink clustering. A clock net with more than 8 loads gets its
+# loads split, in order of x, into groups of at most 8, each behind a buffer
+# at the group's centre. The detailed placement below legalizes them.
+set fanout_index 0
+set fanout_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= 8} {
+    continue
+  }
+  set groups [expr {($count + 7) / 8}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set buffer [odb::dbInst_create $block $fanout_master "fanout_clock_$fanout_index"]
+    set buffer_net [odb::dbNet_create $block "fanout_clock_net_$fanout_index"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    foreach load $group {
+      [lindex $load 2] connect $buffer_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group] - [$fanout_master getWidth] / 2}] \
+      [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr fanout_index
+  }
+  puts "FANOUT: [$net getName] had $count loads, now $groups buffers"
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -509,7 +509,7 @@ Routing and ECO
 Global route repairs slew, capacitance, setup and hold on its own parasitics
 and puts diodes on every net over 90% of an antenna limit, since the kit's
 deck counts the Metal1 of each input pin and check_antennas does not. After
-detailed routing the ECO stage works on the routed block in three openroad
+detailed routing the ECO stage works on the routed block in four openroad
 processes, because a second detailed_route in one session lost pin access for
 new cells and did not converge after new diodes (Run 21):
 
@@ -518,7 +518,11 @@ new cells and did not converge after new diodes (Run 21):
   margins, legalizes only the changed cells and routes their nets again.
 * Round 2 extracts round 1's result, so that its new buffers are seen with
   their wires, and repairs slew, capacitance, setup and hold (20 ps).
-* Round 3 puts diodes on the routed wires at a 10% margin and routes their
+* Round 3 extracts round 2's result and repairs slew and capacitance once
+  more, because round 2's hold buffers and repairs are routed only after
+  they are sized on global-route estimates (2 slew and 4 capacitance pins
+  over in run 21).
+* Round 4 puts diodes on the routed wires at a 10% margin and routes their
   nets, then places the fill.
 
 Scan

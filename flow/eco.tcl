@@ -5,7 +5,7 @@
 # some 520 violations where a new process routes clean.
 set eco_round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [lindex {- 5_3_fillcell.odb 5_4_eco_round1.odb 5_4_eco_round2.odb} $eco_round] 5_route.sdc
+load_design [lindex {- 5_3_fillcell.odb 5_4_eco_round1.odb 5_4_eco_round2.odb 5_4_eco_round3.odb} $eco_round] 5_route.sdc
 
 # TIMER THREADS
 # The timer's threaded arrival search crashed once in run 20 (signal 11 in
@@ -103,6 +103,9 @@ proc gcr_route_touched {round} {
     }
   }
   puts "ECO: round $round routes [dict size $touched] nets again"
+  if {![dict size $touched]} {
+    return
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -156,6 +159,23 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round2.odb
 exit
 }
 
+# ROUND 3: ELECTRICAL ON THE ROUTED HOLD BUFFERS
+# Run 21 signed off with 2 slew and 4 capacitance pins over at the slow
+# corner, on nets that round 2 buffered or delayed on global-route estimates
+# and then routed. Slew and capacitance are repaired once more on the
+# extraction of round 2's wires, by buffering and sizing alone.
+if {$eco_round == 3} {
+  gcr_extract $::env(RESULTS_DIR)/5_4_eco_round2.odb $::env(RESULTS_DIR)/5_4_eco_round2.spef
+  gcr_snapshot
+  global_route -start_incremental
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  gcr_legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  gcr_route_touched 3
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round3.odb
+  exit
+}
+
 # ANTENNAS AFTER ROUTING
 # Antennas are repaired on the routed wires only. In run 21 a repair on global
 # routes before round 2's routing put four diodes on each of two nets of round
@@ -177,7 +197,7 @@ proc gcr_diode_count {} {
   return $count
 }
 
-# Round 3 repairs in one call, so that its detailed_route is the first of its
+# Round 4 repairs in one call, so that its detailed_route is the first of its
 # process, and routes the diodes' nets again as the other rounds route theirs.
 gcr_snapshot
 set diodes_before [gcr_diode_count]
@@ -186,9 +206,9 @@ repair_antennas sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   -diode_only -allow_congestion
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-puts "ECO: round 3 added [expr {[gcr_diode_count] - $diodes_before}] diodes"
+puts "ECO: round 4 added [expr {[gcr_diode_count] - $diodes_before}] diodes"
 if {[gcr_diode_count] != $diodes_before} {
-  gcr_route_touched 3
+  gcr_route_touched 4
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)

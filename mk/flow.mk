@@ -79,7 +79,8 @@ eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),\
 	  ECO_ROUND=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round1 && \
 	  ECO_ROUND=2 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2 && \
-	  ECO_ROUND=3 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	  ECO_ROUND=3 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round3 && \
+	  ECO_ROUND=4 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 finish: eco
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(ORFS) do-finish && $(ORFS) do-gds)

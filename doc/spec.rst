@@ -509,7 +509,7 @@ Routing and ECO
 Global route repairs slew, capacitance, setup and hold on its own parasitics
 and puts diodes on every net over 90% of an antenna limit, since the kit's
 deck counts the Metal1 of each input pin and check_antennas does not. After
-detailed routing the ECO stage works on the routed block in four openroad
+detailed routing the ECO stage works on the routed block in five openroad
 processes, because a second detailed_route in one session lost pin access for
 new cells and did not converge after new diodes (Run 21):
 
@@ -520,10 +520,12 @@ new cells and did not converge after new diodes (Run 21):
   their wires, and repairs slew, capacitance, setup and hold (20 ps).
 * Round 3 extracts round 2's result and repairs slew and capacitance once
   more, because round 2's hold buffers and repairs are routed only after
-  they are sized on global-route estimates (2 slew and 4 capacitance pins
-  over in run 21).
-* Round 4 puts diodes on the routed wires at a 10% margin and routes their
-  nets, then places the fill.
+  they are sized on global-route estimates. A driver that is still over a
+  limit on the extraction goes one size up first, or gets a buffer beside its
+  pin where it is an SRAM output or has no larger size (Run 22).
+* Rounds 4 and 5 put diodes on the routed wires at a 10% margin and route
+  their nets. Round 5 catches a net that is still over its limit once round
+  4's diodes are routed. Then the fill is placed.
 
 Scan
 ----
@@ -538,7 +540,9 @@ gates' own tree arrives up to 1.3 ns after the ungated one once routed (Run
 15), so a shift path between the two would need that much hold delay, and
 keeping each gate's flops together leaves only a few such paths. A synchronizer's first stage is followed in its chain by its own
 second stage, and no chain ends on a first stage. scan_in[i] drives the first
-flop's SCD, and the last flop's Q drives scan_out[i] in place of the RTL's tie.
+flop's SCD through a buffer beside its pin, and the last flop's Q drives
+scan_out[i] through another, in place of the RTL's tie. The flow buffers the
+other ports before the chains exist.
 Every SCE is on scan_en, and the placement repair that follows buffers it to
 the fanout limit. flow/scan_stitch.tcl writes the chains, with their lengths
 and end flops, to scan_chains.txt in the run folder.

@@ -5,7 +5,7 @@
 # some 520 violations where a new process routes clean.
 set eco_round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [lindex {- 5_3_fillcell.odb 5_4_eco_round1.odb 5_4_eco_round2.odb 5_4_eco_round3.odb} $eco_round] 5_route.sdc
+load_design [lindex {- 5_3_fillcell.odb 5_4_eco_round1.odb 5_4_eco_round2.odb 5_4_eco_round3.odb 5_4_eco_round4.odb} $eco_round] 5_route.sdc
 
 # TIMER THREADS
 # The timer's threaded arrival search crashed once in run 20 (signal 11 in
@@ -164,9 +164,73 @@ exit
 # corner, on nets that round 2 buffered or delayed on global-route estimates
 # and then routed. Slew and capacitance are repaired once more on the
 # extraction of round 2's wires, by buffering and sizing alone.
+# repair_design sizes on global-route estimates, and in the first build of run
+# 22 it left a nand3_1 whose routed wire gave 2.85 ns of slew and an SRAM output
+# at 68.5 fF against 64, both over their limits on each extraction. So each
+# driver still over a limit on the extraction first goes one size up, and an
+# SRAM output or a cell with no larger size gets a buffer beside its pin.
+proc gcr_fix_drivers {report} {
+  set drivers [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line all inst_name term_name]} {
+      continue
+    }
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance $inst_name in the violator report"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [$net getName] $driver
+    }
+  }
+  close $channel
+  set index 0
+  dict for {net_name driver} $drivers {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set bigger "NULL"
+    if {[regexp {^(.*)_([0-9]+)$} [$master getName] all family size]} {
+      foreach larger {2 4 8 16} {
+        set bigger [[ord::get_db] findMaster ${family}_$larger]
+        if {$larger > $size && $bigger ne "NULL"} {
+          break
+        }
+        set bigger "NULL"
+      }
+    }
+    if {[$master getType] ne "BLOCK" && $bigger ne "NULL"} {
+      $inst swapMaster $bigger
+      puts "ECO: [$inst getName] sized from [$master getName] to [$bigger getName]"
+      continue
+    }
+    set net [$driver getNet]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] "eco_driver_buffer_$index"]
+    set buffered [odb::dbNet_create $::block "eco_driver_net_$index"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $buffered
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    lassign [$driver getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "ECO: $net_name buffered beside [$inst getName]"
+    incr index
+  }
+}
+
 if {$eco_round == 3} {
   gcr_extract $::env(RESULTS_DIR)/5_4_eco_round2.odb $::env(RESULTS_DIR)/5_4_eco_round2.spef
   gcr_snapshot
+  sta::redirect_file_begin $::env(RESULTS_DIR)/5_4_eco_round3_violators.txt
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_file_end
+  gcr_fix_drivers $::env(RESULTS_DIR)/5_4_eco_round3_violators.txt
   global_route -start_incremental
   repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
   gcr_legalize
@@ -197,8 +261,11 @@ proc gcr_diode_count {} {
   return $count
 }
 
-# Round 4 repairs in one call, so that its detailed_route is the first of its
-# process, and routes the diodes' nets again as the other rounds route theirs.
+# Rounds 4 and 5 repair in one call each, so that the detailed_route is the
+# first of its process, and route the diodes' nets again as the other rounds
+# route theirs. Round 5 repeats the repair on round 4's wires, because in the
+# first build of run 22 one net that took a diode in round 4 was still over the
+# Metal2 limit once routed.
 gcr_snapshot
 set diodes_before [gcr_diode_count]
 global_route -start_incremental
@@ -206,9 +273,14 @@ repair_antennas sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   -diode_only -allow_congestion
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-puts "ECO: round 4 added [expr {[gcr_diode_count] - $diodes_before}] diodes"
+puts "ECO: round $eco_round added [expr {[gcr_diode_count] - $diodes_before}] diodes"
 if {[gcr_diode_count] != $diodes_before} {
-  gcr_route_touched 4
+  gcr_route_touched $eco_round
+}
+if {$eco_round == 4} {
+  check_antennas
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round4.odb
+  exit
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)

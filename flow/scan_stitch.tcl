@@ -143,3 +143,31 @@ foreach chain $chains {
 }
 close $report
 puts "Scan: [llength $ordered(clk)] clk flops in eight chains, [llength $ordered(hclk)] hclk flops in one"
+
+# SCAN PORT BUFFERS
+# The flow buffers the ports before the chains exist, so in the first build of
+# run 22 eight scan ports met a flop directly. Each scan port gets a buffer
+# beside its pin, and the detailed placement that follows legalizes it.
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core_bottom [[$block getCoreArea] yMin]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  foreach {side input} {in 1 out 0} {
+    set port [$block findBTerm "scan_$side\[$index\]"]
+    set port_net [$port getNet]
+    set buffer [odb::dbInst_create $block $port_master "scan_${side}_buffer_$index"]
+    set inner_net [odb::dbNet_create $block "scan_${side}_inner_$index"]
+    if {$input} {
+      foreach iterm [$port_net getITerms] {
+        $iterm connect $inner_net
+      }
+    } else {
+      $port disconnect
+      $port connect $inner_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner_net
+    set box [$port getBBox]
+    $buffer setLocation [expr {[$box xMin] - [$port_master getWidth] / 2}] [expr {max([$box yMin], $core_bottom)}]
+    $buffer setPlacementStatus PLACED
+  }
+}

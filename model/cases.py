@@ -504,7 +504,14 @@ def backpressure():
     case.runs(340)
     case.flush()
 
-    case.comment("single-unit pages, each closed by a flush")
+    # The single-unit pages hold most group entries when this stall ends.
+    # rec_ready every eighth cycle then leaves each record in the skid
+    # register for a few cycles, so the last record of an entry leaves from
+    # there while other entries still hold records. Every fourth cycle would
+    # not do, because a record read after a pop reaches the output register
+    # at the next pop.
+    case.comment("single-unit pages, each closed by a flush, while the stalled records leave with rec_ready every eighth cycle")
+    case.emit("mapper ready_pattern 01010101")
     case.emit("mapper stall 12000")
     for index in range(40):
         case.unit(index % STREAMS)
@@ -559,6 +566,32 @@ def long_busy():
     case.emit("channel hold %d 6000" % ((start_die + held) % gm.DIES))
     case.run_of(3, 24)
     case.flush()
+
+    # After the settle every group entry is free, and the stall keeps them
+    # taken, so the pages of stream 1 take the entries in request order:
+    # pages 0 to 15, then 17 to 22, so that page 16 comes last and takes 22.
+    case.comment("stream 1's split page 16 waits on its die while pages 17 to 22 go ahead, 17 failing")
+    # The flush of one unit each gives streams 0, 2 and 3 new open buffers, so
+    # that page 17, with its 8-word tail, is requested from buffer 4.
+    for other in (0, 2, 3):
+        case.unit(other)
+    case.flush()
+    case.idle(6000)
+    case.settle()
+    linked = case.stream(1)
+    linked_block, linked_die = linked.current
+    linked_first = linked.bind_position
+    assert linked.fill == 0
+
+    def linked_address(position):
+        return gm.page_address((linked_die + position) % gm.DIES, linked_block, position // gm.DIES)
+
+    case.fail(linked_address(linked_first + 17))
+    case.emit("mapper stall 26000")
+    case.run_of(1, 100)
+    case.emit("channel hold %d 10000" % ((linked_die + linked_first + 16) % gm.DIES))
+    case.run_of(1, 75)
+    case.flush()
     case.end()
     for die in (2, 3, 4):
         page = case.stream(0).bound[die]
@@ -566,6 +599,8 @@ def long_busy():
     assert len(case.stream(0).bound) > 10
     pages = stream.bound[first:first + 3] + stream.bound[held:held + 2]
     assert all(page.split for page in pages[:4]) and [page.failed for page in pages] == [False, False, True, True, False]
+    head, tail = linked.bound[linked_first + 16:linked_first + 18]
+    assert head.split and tail.offset == 8 and tail.failed and len(linked.bound) == linked_first + 23
     return case
 
 

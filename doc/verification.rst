@@ -780,6 +780,12 @@ our runs, so the draws changed with it.
    * - trailing pages, seed 2
      - 26 (1 set aside)
      - 19
+   * - long_busy and backpressure steps for four survivors, seed 1
+     - 29
+     - 19, and 1 proved equivalent
+   * - long_busy and backpressure steps for four survivors, seed 2
+     - 26 (1 set aside)
+     - 19
 
 With trailing pages both draws keep the survivors of the frozen RTL that are
 discussed below, and no survivor lies in the changed units. The draws caught
@@ -787,40 +793,46 @@ mutants in the pool's slot offer, the page buffer's waiting write, the write
 path's SRAM decode and the transfer's read start. The two draws ran with
 ``-j 4``.
 
+The rows of the long_busy and backpressure steps come from ``signoff run
+signoff/gcr.toml --only mutants -j 4``, with ``--seed 2`` for the second,
+which took 192 s and 282 s. The first draw now catches its two survivors in the link logic (below) in the
+long_busy run, and its survivors are the descriptor table's read-valid
+register without its reset and the unit stamp captured at every word. The
+second draw keeps the five survivors listed at the end of this section.
+
 After tail pages could go ahead of their head pages, the first draw caught 27
 of 30 and 18 of 20 in control (1 proved equivalent), which passes both bars.
 Two of its survivors lie in the new link logic:
 
 * Bit 16 of the registered tail match stuck at 0 where the tail's known
-  outcome is read. Only a head page that links to a tail page in entry 16
-  after the tail's die_done sees it, and long_busy makes that link twice, in
-  other entries.
-* tail_found inverted where the head takes the tail's outcome. The match
-  registers still hold the tail entry one cycle after the link, so the
-  outcome is written a cycle late and nothing changes at the ports.
+  outcome is read (survivor 20). Only a head page that links to a tail page
+  in entry 16 after the tail's die_done sees it, and long_busy made that link
+  twice, in other entries.
+* tail_found inverted where the head takes the tail's outcome (survivor 96,
+  control). We first took it to be written a cycle late with no change at
+  the ports, which was wrong. Both are answered below.
 
-The figures of the last three rows come from ``signoff run signoff/gcr.toml
---only mutants`` with ``--seed 2`` (and without it for seed 1), run with
-``-j 2``. The first draw also catches the descriptor SRAM enabled in every
+The figures of the two trailing pages rows and the row above them come from
+``signoff run signoff/gcr.toml --only mutants`` with ``--seed 2`` (and without
+it for seed 1), run with ``-j 2``. The first draw also catches the descriptor SRAM enabled in every
 cycle now. Its survivors are the two in the link logic above, the descriptor
 table's read-valid register without its reset and the unit stamp captured at
 every word, all answered below.
 
 The check sets aside a survivor that shows only in scan mode and draws
 another. With the bench before the scan steps it set aside the two SRAM
-enables that ignore scan_en and drew these two in their place, which survive
-the present bench as well:
+enables that ignore scan_en and drew these two in their place:
 
-* skid_entry bit 3 loaded with 1 while no record is captured
+* skid_entry bit 3 loaded with 1 while no record is captured (survivor 31)
 * bit 3 of the requested page's offset stuck at 0, which hides a page whose
-  first unit starts at word 8 from the successor link
+  first unit starts at word 8 from the successor link (survivor 32)
 
 The scan steps catch the two enables, so they count as caught and the two
 above are not drawn. With them set aside the second draw would stand at 24 of
 30. For the offset mutant, a stream must run 132 units from an empty page
 without a flush, so that page 17 starts with an 8-word tail. A scratch copy
 of the flush run with 140 such units of stream 0 at its end passed with the
-mutant, and we have not yet found why.
+mutant. The reason is given with its answer below.
 
 The survivors of the earlier draws were answered as follows. Where a test was
 added, we first made the mutant by hand in a scratch copy of the RTL, or took
@@ -909,6 +921,72 @@ streams where the mutant belongs to one stream.
        a cycle later and scan_en blocks the read of the first descriptor
        instead of the second. This rests on the build timing that the step
        fixes, and no other run sees the mutant
+   * - Bit 16 of the registered tail match stuck at 0 where the tail's known
+       outcome is read (first draw, survivor 20)
+     - long_busy now ends with stream 1 alone under a 26,000-cycle stall
+       after a settle point, so its pages take the group entries in request
+       order. Page 17 takes entry 16 and is programmed while split page 16
+       waits on its die, and page 16 links to it about 4,800 cycles after
+       page 17's die_done. The mutant never gives page 16 its successor's
+       outcome, so the six records of page 16 never leave. The hand-made
+       mutant and the mutants check both fail the long_busy run
+   * - tail_found inverted where the head takes the tail's outcome (first
+       draw, survivor 96, control)
+     - The loop over the group entries gives each entry its own copy of the
+       condition, and the check inverts the copy that writes succ_failed of
+       entry 22 alone. In the cycle after the link match_owner already names
+       the entry of the next request, so no late write reaches entry 22, and
+       a head page there keeps succ_failed at 0 when its tail page has already
+       failed. Page 16 of the long_busy step takes entry 22 and links to page
+       17 after page 17 has failed, so the mutant sends the record of the
+       unit split across them. The hand-made mutant and the mutants check both
+       fail the long_busy run
+   * - Bit 3 of the requested page's offset stuck at 0 (second draw with the
+       bench before the scan steps, survivor 32)
+     - The offset reaches page_tail through the request multiplexer, and the
+       mutant stands on the input of buffer 0 alone (bit 3 of page_offset in
+       its AND with req_select[0]). We found this by running that draw again
+       on the tree of the bench before the scan steps, which gave 23 of 30
+       (3 set aside) and 17 of 20 as before. A probe in a scratch copy of the
+       bench listed the buffer of every requested page with an 8-word tail.
+       On the frozen RTL the cases of that bench had such pages in buffers 1
+       to 5 and none in buffer 0, and the 140 added units of the scratch
+       flush run put theirs in buffer 5, which is why that run passed. Since
+       trailing pages, the workload run requests two such pages from buffer
+       0, and a hand-made mutant on buffer 0 with the present RTL fails the
+       workload run of both the previous and the present cases. Buffer 4 was
+       then the only buffer from which no run requested such a page. In the
+       long_busy step, a flush of one unit on each other stream first moves
+       their open buffers, so page 17 is requested from buffer 4, and a
+       hand-made mutant on buffer 4 passes the previous twelve runs and fails
+       the new long_busy run. Hand-made mutants on buffers 1, 2 and 3 fail
+       the workload run, and the one on buffer 5 fails the random run
+   * - skid_entry bit 3 loaded with 1 while no record is captured (second
+       draw with the bench before the scan steps, survivor 31)
+     - With rec_ready high one cycle in four, a record read after a pop
+       reaches the output register at the next pop, and in the previous
+       backpressure run the skid register never held the last record of a
+       group entry. The records held by the 12,000-cycle stall of
+       backpressure now leave with rec_ready high one cycle in eight while
+       about 30 group entries are taken. Each record then waits in the skid
+       register, the last record of entry 0 leaves with the number of entry
+       8, and entry 8 is freed while it still holds records. The hand-made
+       mutant fails the backpressure run with 29 records that never leave
+
+The four answers rest on timing that the bench cannot see, because group
+entries, buffers and the skid register are internal. With the present RTL a
+probe in a scratch copy of the bench showed page 17 of the long_busy step
+requested from buffer 4 into entry 16 and page 16 into entry 22, page 16
+linked about 4,800 cycles after page 17's die_done and 4,700 cycles after
+page 22 was requested, and the stall ending about 10,000 cycles after that
+link. In
+backpressure the last record of entry 0 waits in the skid register while 30
+entries are taken. A later change to the pool, the arbiter or the record
+queue can move these, and the runs then still pass without reaching the
+mutants, so the hand-made mutants must be run again after such a change. The
+long_busy step adds 178 units, 26 pages and 169 records to the run, and the
+Runs table does not show the new step or the new rec_ready pattern of
+backpressure yet.
 
 These survivors of the present second draw are not answered by a test:
 

@@ -282,8 +282,9 @@ flush, so that no page is left open or waiting.
      - 428
    * - backpressure
      - rec_ready low for 45,000 cycles while about 44 pages close, 40
-       single-unit flushed pages under a 12,000-cycle stall, and rec_ready
-       high one cycle in four
+       single-unit flushed pages under a 12,000-cycle stall, whose records
+       then drain with rec_ready high one cycle in eight, so that the skid
+       register holds the last record of a group entry
      - 460
      - 0
      - 98
@@ -293,11 +294,15 @@ flush, so that no page is left open or waiting.
        Stream 0's pages 2 to 4 are flushed, so they end unsplit, and their
        younger pages go ahead of them. Then stream 3's split page 1 waits on
        its die while page 2, failing, is programmed first, and later its split
-       page 5, failing, waits while page 6 is programmed first
-     - 229
+       page 5, failing, waits while page 6 is programmed first. At the end
+       stream 1 runs alone under a 26,000-cycle record stall. Its split page
+       16 waits on its die while pages 17 to 22 go ahead, and page 17, with
+       an 8-word tail in buffer 4 and group entry 16, fails, so page 16 links
+       to a tail whose outcome is already known
+     - 407
      - 0
-     - 34
-     - 211
+     - 60
+     - 380
    * - early_grant
      - Classes in runs of four, with grants 5 and then 4 cycles before the
        running page's last word

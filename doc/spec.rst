@@ -487,11 +487,16 @@ budgets) at the cost of about 0.5 ns on their address and write paths, which
 have several ns to spare.
 
 The builder leaves a sink on its leaf net wherever the placer put it. A
-register or clock-gate clock pin more than 600 um from its leaf driver gets a
-sg13g2_buf_8 beside it, shared by the far pins of that net within 100 um of
-each other. In run 19 the front end's core reset synchronizer sat 1,270 um
-from its hclk leaf buffer, and its two clock pins took 265 ps of slew at the
-typical corner against 150.
+register clock pin more than 200 um from its leaf driver, or a clock-gate
+clock pin more than 600 um from it, gets a sg13g2_buf_8 beside it, shared by
+the far pins of that net within 100 um of each other. In run 19 the front
+end's core reset synchronizer sat 1,270 um from its hclk leaf buffer, and its
+two clock pins took 265 ps of slew at the typical corner against 150. In run
+22 a register 263 um from its leaf driver took 153.8 ps, on a leaf routed
+with 1,250 um of wire. A gate keeps the longer limit, because a buffer ahead
+of it delays its whole gated tree. Clock nets with more than 8 loads are then
+split into groups of at most 8, each behind a buffer, since the builder left
+16 sinks under two buffers of a gated tree in run 21.
 
 Once the tree exists the SDC is read again with clock_tree_built set, so the
 port budgets are taken against the mean register arrival, and setup and hold

@@ -13,10 +13,15 @@ set dbu [$block getDbUnitsPerMicron]
 # The builder hangs a sink on a leaf net wherever the sink was placed. In run
 # 19 the front end's core reset synchronizer sat 1,270 um south of its hclk
 # leaf buffer and its two clock pins took 265 ps of slew at the typical corner.
-# Register and gate clock pins more than 600 um from their leaf driver get a
-# buffer beside them, one for each group within 100 um of each other. The
+# Gate clock pins more than 600 um from their leaf driver get a buffer beside
+# them, one for each group within 100 um of each other. Register clock pins
+# get one beyond 200 um, because in run 22 a leaf of five registers spanning
+# 300 um was routed with 1,250 um of wire and its farthest register, 263 um
+# from the driver, took 153.8 ps at the typical corner. A gate keeps the
+# longer limit, since a buffer ahead of it delays its whole gated tree. The
 # buffer and its net take the tree's signal type and a numbered name.
 set far_limit [expr {600 * $dbu}]
+set far_register_limit [expr {200 * $dbu}]
 set group_limit [expr {100 * $dbu}]
 set far_groups {}
 foreach net [$block getNets] {
@@ -31,7 +36,11 @@ foreach net [$block getNets] {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+    set limit $far_register_limit
+    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      set limit $far_limit
+    }
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
       continue
     }
     set placed 0

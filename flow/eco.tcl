@@ -168,7 +168,9 @@ exit
 # 22 it left a nand3_1 whose routed wire gave 2.85 ns of slew and an SRAM output
 # at 68.5 fF against 64, both over their limits on each extraction. So each
 # driver still over a limit on the extraction first goes one size up, and an
-# SRAM output or a cell with no larger size gets a buffer beside its pin.
+# SRAM output or a cell with no larger size gets a buffer beside its pin. The
+# reduced revision starts from the base's final database, so a name may
+# already be taken.
 proc gcr_fix_drivers {report} {
   set drivers [dict create]
   set channel [open $report]
@@ -207,6 +209,9 @@ proc gcr_fix_drivers {report} {
       continue
     }
     set net [$driver getNet]
+    while {[$::block findInst "eco_driver_buffer_$index"] ne "NULL" || [$::block findNet "eco_driver_net_$index"] ne "NULL"} {
+      incr index
+    }
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] "eco_driver_buffer_$index"]
     set buffered [odb::dbNet_create $::block "eco_driver_net_$index"]
     foreach iterm [$net getITerms] {

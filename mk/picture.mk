@@ -3,7 +3,8 @@
 # README. Without RUN the pictures stay in the work folder.
 PICTURE_DB ?= build/gcr/$(VARIANT)/results/ihp-sg13g2/gcr_top/base/6_final.odb
 PICTURE_OUT ?= $(if $(RUN),runs/layout-$(RUN),build/gcr/$(VARIANT)/layout)
-STRIP_UM ?= 243.14
+# The reduced revision has given the strip away, so none is drawn.
+STRIP_UM ?= $(if $(filter reduced,$(VARIANT)),0,243.14)
 
 .PHONY: picture
 

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run is of the full-size design at STREAMS 4 on 8 threads. Slack is read
+Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
+on 6. Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -186,3 +187,19 @@ the flow reports it, with the notch counted in the core.
      - none at global route, no router violation
      - 0
      - 2.087 mm2, 50.8% of the L core
+   * - `22 <22-release.rst>`_
+     - both revisions to GDS and full sign-off from a fresh clone (release 1.0)
+     - +0.205 / sign-off, slow corner, extracted and scaled (base)
+     - 0
+     - +0.019
+     - none at global route, no router violation
+     - 0
+     - 2.087 mm2, 50.8% of the L core (base)
+   * - `23 <23-far-registers.rst>`_
+     - base from the tree stage on, far-sink buffers for registers
+     - +0.227 / sign-off, slow corner, extracted and scaled
+     - 0
+     - +0.021
+     - none at global route, no router violation
+     - 0
+     - 50.8% of the L core

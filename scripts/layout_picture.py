@@ -426,6 +426,8 @@ class Picture:
 
     # STRIP
     def draw_strip(self, painter):
+        if self.strip_um <= 0:
+            return
         pya = self.pya
         area = self.rect(self.strip)
         painter.fillRect(area, pya.QBrush(self.color(STRIP_TINT)))

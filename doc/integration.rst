@@ -373,22 +373,26 @@ Revisions
 ---------
 
 The reduced revision gives a strip 243.14 um high along the south edge of the
-west leg to the chip. Only the base revision has been built. Every
-reduced-revision figure below is planned and must be checked once that
-revision exists.
+west leg to the chip. Both revisions come from the same netlist, and the
+reduced one differs only in buffers and cell sizes (the [frozen] check keeps
+the logic). Both were built in run 22, the reduced one from the base's final
+database.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Base (run 19)
-     - Reduced (planned)
+     - Base
+     - Reduced
    * - DEF origin
      - (0, 0) at the southwest corner
      - the same, the chip coordinates do not change
    * - Die area in DEF
      - 0, 0 to 2536.80, 1907.56
-     - 0, 243.14 to 2536.80, 1907.56, the notch unchanged
+     - 0, 243.14 to 2536.80, 1907.56, the notch's top edge unchanged
+   * - Die rectangle
+     - 4,839,098 um2
+     - 4,222,301 um2
    * - LEF frame
      - the die, SIZE 2536.8 BY 1907.56
      - the die's lower left at (0, 0), SIZE 2536.8 BY 1664.42
@@ -397,10 +401,19 @@ revision exists.
      - 1522.08, 0 to 2536.80, 424.51
    * - West, north, east and notch pins
      - as in Pins
-     - exactly the same DEF positions
+     - exactly the same DEF positions (make pin-match, run 22: 376 kept pins, 0 mismatches)
    * - South pins
      - y = 0.5
      - y = 243.64, same x and order
+   * - Utilization of the L core
+     - 50.8%
+     - 55.9%
+   * - Clock tree
+     - built by the tree stage
+     - built again on the reduced placement
+   * - Sign-off (run 22)
+     - FAIL on one clock pin (153.8 ps); run 23 at a later commit is OPEN on the throughput goal alone
+     - FAIL on the same clock pin (168.7 ps); frozen, equiv and every other check pass
 
 The views target anchors the LEF at the die's lower left in both revisions. A
 kept pin at (x, y) in the base DEF is at (x, y) in the reduced DEF and at

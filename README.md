@@ -7,82 +7,99 @@ each stream into 4 KB pages in six 512x64 SRAM page buffers, sends full pages to
 the program-path ECC encoder when the channel grants a die, and releases each
 unit's relocation record to the mapping engine once every page that holds it is
 programmed. It is built for IHP SG13G2 at 117.5 MHz (core) and 100 MHz (AHB),
-flat, with nine SRAMs in an L-shaped outline.
+flat, with nine SRAMs in an L-shaped outline, in two revisions from the same
+RTL. The base has the frozen outline. The reduced revision gives a strip
+243.14 um high along the south edge of the west leg to the chip.
 
-![Final layout, run 19](runs/layout-19-small.png)
+![Final layout of the base, run 22](runs/layout-22-small.png)
 
-The picture is the final layout of run 19, drawn by scripts/layout_picture.py
-(make picture RUN=19) from its 6_final.odb, with a larger copy in
-runs/layout-19.png. The notch at the southeast corner belongs to the encoder,
-and the strip along the south edge of the west leg goes to a neighbour in the
-reduced revision.
+The picture is the base's final layout from run 22, drawn by
+scripts/layout_picture.py (make picture RUN=22), with a larger copy in
+runs/layout-22.png and the reduced revision in runs/layout-22-reduced.png. The notch at the southeast corner belongs
+to the encoder.
+
+## Release 1.0
+
+Release 1.0 is commit 226d243 (branch release, merged into main). Run 22
+built both revisions from one fresh clone with 8 flow threads and `signoff
+run -j 8`. The clone was made at commit 18c1f76 and moved forward twice
+before the sign-off command ran: to 3d5bbfc, which changes bench cases, notes
+and signoff/pending only, and to 226d243 after the reduced revision stopped in
+ECO round 3 on a buffer name that the base already held (ODB-0440). The
+reduced revision's ECO and the stages after it ran again at 226d243. The
+base's layout was made at 18c1f76, whose eco.tcl differs from the release
+only in that naming loop, which the base never reaches. runs/22-release.rst
+gives each step.
+
+| Revision | Verdict (run 22) | Open |
+|---|---|---|
+| gcr-base | SIGNOFF FAIL | clocks: one register clock pin at 153.8 ps against 150 at the typical corner; electrical failed only on its stale pending row, which is removed; the throughput goal (open) |
+| gcr-reduced | SIGNOFF FAIL | the same register clock pin as the base, at 168.7 ps; the throughput goal (open); the strict antenna deck (own check) |
+
+After the release, commit 30c7273 changed the tree stage for the clock pin
+above, and run 23 built the base with it (`make signoff-variant
+VARIANT=base`, 6 threads, stages up to placement taken from run 22 by their
+hashes). Its verdict is **SIGNOFF OPEN**: every check passes, and only the
+throughput goal stays open under its pending row. The reduced revision has
+not been built from run 23's base.
 
 ## Status
 
-The design is not signed off. Run 19 built commit efe9c89 from a fresh clone
-to GDS with make signoff in one pass and ran the sign-off command in full and
-the own checks on it. Routing, DRC and LVS are clean; setup misses by 0.155 ns
-on three endpoints, and antenna, slew, capacitance and clock slew items stay
-open. Figures come from run 19 and its sign-off unless the run column says
-otherwise.
+Nothing is signed off: only SIGNOFF PASS is. Figures name their run; runs 22
+and 23 are described in runs/.
 
-**RTL freeze** is declared at commit 7adf0b6: rtl/ has not changed since, and
-a change to it now needs a reason from a report, a review case or a failing
-test. The outline was derived at freeze (see Floorplan in doc/spec.rst): die
-2536.80 x 1907.56 um (4.839 mm2), notch 1014.72 x 667.65 um, strip 243.14 um.
+| Target | Specification | Base, run 23 (30c7273) | Base, run 22 (release) | Reduced, run 22 (release) |
+|---|---|---|---|---|
+| Core clock, setup at the slow corner | 8.51 ns, met | +0.227 ns | +0.205 ns | +0.249 ns |
+| Hold, every corner | met | +0.021 ns | +0.019 ns | +0.020 ns |
+| Routing, DRC, LVS | clean | clean | clean | clean |
+| Antennas in sign-off | none | none | none | none |
+| Clock-pin slew at the typical corner | 150 ps | 114.0 ps | 153.8 ps on 1 of 7,446 pins (missed) | 168.7 ps on 1 of 7,446 pins (missed) |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, fanout 8 | met | met | met |
+| Cycles per unit, full load | 66.0 at most | 74.98 (missed) | 74.98 (missed) | 74.98 (missed) |
+| Grant to first word | 6 cycles at most | 6 | 6 | 6 |
+| Die area | 4,839,100 um2 base, 4,222,301 um2 reduced | 4,839,098 um2 | 4,839,098 um2 | 4,222,301 um2 |
+| Cells | about 31,000 (an estimate) | 36,356 logic cells, 7,446 registers | the same | 36,815 logic cells, 7,446 registers |
+| Utilization of the L core | 50% base, about 55% reduced | 50.8% | 50.8% | 55.9% |
+| Static IR drop per rail | 3% | 0.054% | 0.051% | 0.052% |
+| Power on the workload | | 93.5 mW | 93.4 mW | 93.4 mW |
+| Scan chains | nine, shift through each | pass | pass | pass |
+| Control outputs after reset | never unknown | make x-check passes | passes | passes |
+| Strict antenna deck (own check) | no marker | 18 markers on two gates | 8 markers on one gate | 20 markers |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same | 29 of 30, 19 of 20 |
+| Coverage, lines and branches | 90% | 99.88% and 99.81% | the same | 99.88% and 99.81% |
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at the slow corner | 8.51 ns, met | -0.155 ns on 3 of 15,395 endpoints (missed) | run 19 sign-off |
-| Hold, every corner | met | +0.005 ns | run 19 sign-off |
-| Routing, DRC, LVS | clean | clean | run 19 sign-off |
-| Antennas | none | 39 nets in sign-off, 534 markers in the strict deck (missed) | run 19 |
-| Cycles per unit, full load | 66.0 at most | 78.2 (missed) | bench workload |
-| Grant to first word | 6 cycles at most | 6 | bench workload |
-| Cells | about 31,000 | 36,078 logic cells (missed) | run 19 sign-off |
-| Utilization over the L core | 50% at the frozen outline | 50.5% | run 19, make check-final |
-| Static IR drop per rail | 3% | 0.06% | run 19 sign-off |
-| Power on the workload | | 94.2 mW | run 19 sign-off |
-| Scan chains | nine, shift through each | all nine pass make scan-shift | run 19 |
-| Control outputs after reset | never unknown | make x-check passes | run 19 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 (first draw), 26 of 30 and 19 of 20 (seed 2) | run 19 sign-off and commit 583b942 |
-| Coverage, lines and branches | 90% | 99.87% and 99.80% | run 19 sign-off |
-
-Sign-off of run 19 (`signoff run signoff/gcr.toml -j 8 --record`). Its verdict
-was SIGNOFF FAIL only because the pending rows of routing, DRC and LVS had
-nothing left under them; those rows are removed, so the same layout stands
-open on the items below.
-
-| Check | Result |
-|---|---|
-| lock, design, size, structure, bench, placement, crossings, equiv, grid, coverage, parasitics, corners, constrained, exceptions, sdc, macros, power, gatesim, rtl, ir, mutants | pass |
-| routing, drc, lvs | clean |
-| slack | open: setup -0.155 ns (3 endpoints, record queue); hold met |
-| clocks | open: clock slew 265 ps on 2 pins; port skew met |
-| electrical | open: 30 slew and 18 capacitance pins over, on nets that the ECO buffered |
-| antenna | open: 39 nets, from the ECO's reroute |
-| goals | open: 78.2 cycles a unit against 66.0 |
-| record | runs/signoff.csv holds the run's figures |
+Own checks, which the sign-off command does not make: `make scan-shift`,
+`make x-check`, `make check-final` (floorplan, utilization and scan on the
+final database, 23 items), `make antenna-strict`, and for the reduced revision
+`make pin-match`. `make views` wrote the 13 hand-off views of each revision
+(run 22; the pin match of the reduced revision finds 376 kept pins in place, 24 south pins 243.14 um higher, 0 mismatches).
 
 Closed:
-- Specification, interface note, unit interfaces, review table, Murphi models, reference model and the bench with its twelve runs; the bench, mutant and coverage bars pass in CI.
-- Frozen RTL with the S3 change: a tail page may go ahead of a head page that waits for its die (84.6 to 78.2 cycles a unit).
-- Scan: nine chains stitched by location, each clock gate's flops kept together, none ending on a synchronizer's first stage. The bench measures the chains on a netlist and shifts them round at its scan steps, so every run passes on both netlists.
-- Crossing and [[allow]] entries; hresetn is an asynchronous reset in design.json.
-- Floorplan: the descriptor table hangs a row below the west record SRAM. Global route has no overflow (310 tracks in run 16).
-- Clock tree built without the builder's obstruction moves, SRAM clocks tapped 0.39 to 0.63 ns ahead, SDC read again after the tree.
-- Repair at global route and an ECO stage on the routed database (runs 17 to 19).
-- The flow from a clean checkout to GDS in one pass (make signoff, run 19).
+- Specification, interface note, unit interfaces, review table, Murphi models, reference model, cycle model and the bench with its twelve runs; the bench, mutant and coverage bars pass in CI.
+- Throughput, third attempt (trailing pages, commit e05dbb9): 78.2 to 74.98 cycles a unit on the workload.
+- Every check of the sign-off command on the base at run 23, from setup, hold and clocks to DRC, LVS, antennas and IR drop.
+- The ECO stage in five openroad processes: setup on the extraction, slew, capacitance and hold on a second extraction, drivers still over a limit sized or buffered on a third, and two antenna rounds on the routed wires.
+- The tree stage: far-sink buffers (registers beyond 200 um, gates beyond 600 um), clock nets split to a fanout of 8, SRAM clock taps. The scan ports are buffered at stitching.
+- The reduced revision's flow from the base's final database: outline, rows, grid, pins, Tetris-style legalization with least displacement, tree, repair by buffering and sizing, route, ECO, fill and GDS.
+- Hand-off views for each revision and the integration notes (doc/integration.rst).
+- The four record-queue mutant survivors of the earlier draws now fail the long_busy or backpressure run.
 
 Open (each stands in signoff/pending with its figure):
-- Setup -0.155 ns on three record-queue endpoints.
-- 39 antenna nets and 534 strict-deck markers, from the ECO's reroute, which has no antenna repair because repair_antennas stopped on GRT-0232 there.
-- 30 slew and 18 capacitance pins over the limits, on buffers that the ECO adds without an estimate.
-- Clock slew of 265 ps on two register clock pins.
-- Review case S3: 78.2 cycles a unit against 66.0.
-- The cell count is 16% over 31,000 at STREAMS 4; STREAMS 3 would leave eight SRAMs, not nine.
-- The locked limit `cells = 62000` is twice the requirements' 31,000 instances.
-- make views has not been run.
+- Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
+- The strict antenna deck: 18 markers on two gates of run 23's base, at ratios of 200.25 and 200.33 against 200 (own check, not in sign-off); 8 in run 22's base and 20 in run 22's reduced revision. The ECO's 10% diode margin should have caught them, and the cause is not found.
+- The reduced revision of the release misses the clock-pin slew on the same register as run 22's base (168.7 ps). It has not been built from run 23's base, whose tree stage fixes that pin.
+- The release's base (run 22) misses the clock-pin slew on one register; run 23 meets it at a later commit, and a release with both revisions built from run 23's base has not been run.
+- Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports.
+- The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.
+- The requirements' 31,000 instances are an estimate. The measured count, 36,356 logic cells at STREAMS 4, is in the specification with its split by unit.
+
+**RTL freeze** was declared at commit 7adf0b6. The one RTL change after it is
+the trailing-pages change of commit e05dbb9, made for the miss of the
+throughput goal (review case S3): a page buffer takes a new page's words as
+soon as the page in transfer has sent them. The outline was derived at freeze
+(see Floorplan in doc/spec.rst): die 2536.80 x 1907.56 um (4.839 mm2), notch
+1014.72 x 667.65 um, strip 243.14 um.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -98,22 +115,25 @@ pytest, and rumur for the protocol models.
 | `make ci` | the CI test command: lock, design and bench, mutants, coverage, model tests, the scan-hold test, and the flow through placement with its checks and the early sign-off |
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
-| `make test-model` | pytest on the model and the committed cases |
+| `make test-model` | pytest on the model, the cycle model and the committed cases |
 | `make test-scan-hold` | the SRAM wrappers keep their contents through scan shift |
 | `make lock-bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |
+| `make coverage` | `signoff run --only coverage` |
 | `make synth floorplan place` | the layout flow, each stage redone when its inputs change |
 | `make check-floorplan` | the floorplan and scan check on the placed database, and its self-test |
 | `make early` | `signoff run --early` on the placed database |
-| `make coverage` | `signoff run --only coverage` |
 | `make cts grt route eco finish` | the later layout stages, each redone when its inputs change |
 | `make route-check` | a capped global route of the CTS database, for congestion alone |
-| `make signoff` | the full build to GDS, the sign-off command with `--record`, and the own checks below |
+| `make synth-units` | a hierarchical synthesis for the cell count by unit |
+| `make signoff` | both revisions, base first: the build to GDS, the sign-off command with `--record`, and the own checks |
+| `make signoff-variant VARIANT=reduced` | one revision alone; the reduced one starts from the base's final database |
 | `make scan-shift`, `make x-check` | shift through every chain, and the four-state check after reset, on the final netlist (each has a `-selftest` target) |
 | `make check-final` | the floorplan, utilization and scan check on the final database |
 | `make antenna-strict` | the kit's antenna deck with diodes counted only on the layers that reach them |
+| `make pin-match` | the reduced revision's pins against the base's, in chip coordinates, with a self-test |
 | `make power-sources` | writes the IR check's feed points into signoff/gcr.sources.toml |
-| `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC for each mode and a pin table (run on run 19's results only) |
+| `make views VARIANT=base` (or `reduced`) | the hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC for each mode and a pin table |
 | `make picture RUN=N` | the layout picture of the final database, into runs/layout-N.png |
 
 CI runs `.ci/run`, which installs what it uses and runs `make ci`.

@@ -5,6 +5,7 @@
 # some 520 violations where a new process routes clean.
 set eco_round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] antenna_margin.tcl]
 load_design [lindex {- 5_3_fillcell.odb 5_4_eco_round1.odb 5_4_eco_round2.odb 5_4_eco_round3.odb 5_4_eco_round4.odb} $eco_round] 5_route.sdc
 
 # TIMER THREADS
@@ -253,9 +254,9 @@ if {$eco_round == 3} {
 # because the ECO's reroute leaves some overflow, so it runs with
 # -allow_congestion. The kit's deck also counts the Metal1 of a cell's own
 # input pin, which check_antennas leaves out (up to 4 on a limit of 200), so
-# diodes go in at a 10% margin. In run 19 the 534 markers of the strict deck
-# sat on the 55 pins that this check found after the ECO's reroute, and one
-# more at 201.
+# diodes go in at a 10% margin, on the cumulative limits too (antenna_margin.tcl).
+# In run 19 the 534 markers of the strict deck sat on the 55 pins that this
+# check found after the ECO's reroute, and one more at 201.
 proc gcr_diode_count {} {
   set count 0
   foreach inst [$::block getInsts] {
@@ -274,7 +275,7 @@ proc gcr_diode_count {} {
 gcr_snapshot
 set diodes_before [gcr_diode_count]
 global_route -start_incremental
-repair_antennas sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) -ratio_margin 10 \
+gcr_repair_antennas 10 sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
   -diode_only -allow_congestion
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
@@ -288,6 +289,7 @@ if {$eco_round == 4} {
   exit
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+gcr_check_antennas 10 $::env(REPORTS_DIR)/5_4_eco_antennas_margin.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] antenna_margin.tcl]
 load_design 4_cts.odb 4_cts.sdc
 
 # GLOBAL ROUTE
@@ -37,9 +38,10 @@ global_route -end_incremental -allow_congestion \
 
 # ANTENNAS
 # The 10% margin covers the Metal1 of each input pin, which the kit's deck
-# counts and check_antennas does not.
+# counts and check_antennas does not. It lowers the cumulative limits too
+# (antenna_margin.tcl).
 global_route -start_incremental
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 10
+gcr_repair_antennas 10 -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

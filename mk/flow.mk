@@ -26,9 +26,9 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tc
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
                flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl
+GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/antenna_margin.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/eco
 
 # Hash of the files and settings given, then the stage's own rule.

@@ -513,7 +513,12 @@ Routing and ECO
 
 Global route repairs slew, capacitance, setup and hold on its own parasitics
 and puts diodes on every net over 90% of an antenna limit, since the kit's
-deck counts the Metal1 of each input pin and check_antennas does not. After
+deck counts the Metal1 of each input pin and check_antennas does not.
+repair_antennas applies its -ratio_margin to partial ratio limits only, and
+the kit gives its metal layers a cumulative limit alone, so flow/antenna_margin.tcl
+lowers each cumulative limit by the margin for the repair and restores it
+after. Until run 25 the margin reached only the vias, and the strict deck found
+gates at 200.25 to 200.85 against 200 (runs 22 and 23). After
 detailed routing the ECO stage works on the routed block in five openroad
 processes, because a second detailed_route in one session lost pin access for
 new cells and did not converge after new diodes (Run 21):
@@ -530,7 +535,9 @@ new cells and did not converge after new diodes (Run 21):
   pin where it is an SRAM output or has no larger size (Run 22).
 * Rounds 4 and 5 put diodes on the routed wires at a 10% margin and route
   their nets. Round 5 catches a net that is still over its limit once round
-  4's diodes are routed. Then the fill is placed.
+  4's diodes are routed, and reports the nets still within the margin of a
+  limit after its route (5_4_eco_antennas_margin.log). Then the fill is
+  placed.
 
 Scan
 ----

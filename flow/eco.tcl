@@ -164,7 +164,7 @@ exit
 # Run 21 signed off with 2 slew and 4 capacitance pins over at the slow
 # corner, on nets that round 2 buffered or delayed on global-route estimates
 # and then routed. Slew and capacitance are repaired once more on the
-# extraction of round 2's wires, by buffering and sizing alone.
+# extraction of round 2's wires, by buffering and sizing alone, and hold with them.
 # repair_design sizes on global-route estimates, and in the first build of run
 # 22 it left a nand3_1 whose routed wire gave 2.85 ns of slew and an SRAM output
 # at 68.5 fF against 64, both over their limits on each extraction. So each
@@ -174,9 +174,15 @@ exit
 # already be taken.
 proc gcr_fix_drivers {report} {
   set drivers [dict create]
+  set parsed 0
   set channel [open $report]
   while {[gets $channel line] >= 0} {
-    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line all inst_name term_name]} {
+    if {![regexp {^(\S+)/([^/\s]+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line \
+          all inst_name term_name limit slack]} {
+      continue
+    }
+    incr parsed
+    if {$slack >= 0.01 * $limit} {
       continue
     }
     set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
@@ -190,6 +196,9 @@ proc gcr_fix_drivers {report} {
     }
   }
   close $channel
+  if {!$parsed} {
+    error "ECO: no pin could be read from $report"
+  }
   set index 0
   dict for {net_name driver} $drivers {
     set inst [$driver getInst]
@@ -230,15 +239,30 @@ proc gcr_fix_drivers {report} {
   }
 }
 
+# Each driver of a pin within 1% of its slew or capacitance limit on the
+# extraction read last. report_check_types -violators leaves out a slack
+# within its fuzzy zero: in run 25 an SRAM output at 64.89 fF against 64 was
+# missing from it, and -verbose showed it VIOLATED. So the worst pins are
+# listed with their slacks and judged here.
+proc gcr_fix_violators {round} {
+  set report $::env(RESULTS_DIR)/5_4_eco_round${round}_violators.txt
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -max_capacitance -max_count 2000 -digits 5
+  sta::redirect_file_end
+  gcr_fix_drivers $report
+}
+
 if {$eco_round == 3} {
   gcr_extract $::env(RESULTS_DIR)/5_4_eco_round2.odb $::env(RESULTS_DIR)/5_4_eco_round2.spef
   gcr_snapshot
-  sta::redirect_file_begin $::env(RESULTS_DIR)/5_4_eco_round3_violators.txt
-  report_check_types -max_slew -max_capacitance -violators
-  sta::redirect_file_end
-  gcr_fix_drivers $::env(RESULTS_DIR)/5_4_eco_round3_violators.txt
+  gcr_fix_violators 3
   global_route -start_incremental
   repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  # Round 2's hold margin is worn down once its buffers are routed: run 25
+  # began round 3 at +0.01 ns and signed off at +0.004 ns, on a path from the
+  # registers' gated clock to the ungated one. Hold is repaired once more on
+  # the extraction, with the same 20 ps.
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
   gcr_legalize
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   gcr_route_touched 3
@@ -271,8 +295,15 @@ proc gcr_diode_count {} {
 # first of its process, and route the diodes' nets again as the other rounds
 # route theirs. Round 5 repeats the repair on round 4's wires, because in the
 # first build of run 22 one net that took a diode in round 4 was still over the
-# Metal2 limit once routed.
+# Metal2 limit once routed. A diode is a load too: in run 25 round 4's 68
+# diodes took an SRAM output to 64.89 fF against 64 at the slow corner, with
+# no repair after them. So round 5 first extracts round 4's wires and mends
+# each driver still over a limit as round 3 does.
 gcr_snapshot
+if {$eco_round == 5} {
+  gcr_extract $::env(RESULTS_DIR)/5_4_eco_round4.odb $::env(RESULTS_DIR)/5_4_eco_round4.spef
+  gcr_fix_violators 5
+}
 set diodes_before [gcr_diode_count]
 global_route -start_incremental
 gcr_repair_antennas 10 sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
@@ -280,9 +311,7 @@ gcr_repair_antennas 10 sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_I
 gcr_legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 puts "ECO: round $eco_round added [expr {[gcr_diode_count] - $diodes_before}] diodes"
-if {[gcr_diode_count] != $diodes_before} {
-  gcr_route_touched $eco_round
-}
+gcr_route_touched $eco_round
 if {$eco_round == 4} {
   check_antennas
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round4.odb

@@ -203,3 +203,11 @@ the flow reports it, with the notch counted in the core.
      - none at global route, no router violation
      - 0
      - 50.8% of the L core
+   * - `25 <25-antenna-margin.rst>`_
+     - base to GDS and sign-off from a fresh clone, antenna margin on cumulative limits
+     - +0.203 / sign-off, slow corner, extracted and scaled
+     - 0
+     - +0.004
+     - none at global route, no router violation
+     - 0
+     - 50.9% of the L core

@@ -6,8 +6,8 @@ an L-shaped macro of 2536.80 x 1907.56 um with a notch of 1014.72 x 667.65 um
 cut from its southeast corner, and the notch holds the program-path ECC
 encoder. These notes give what the chip needs to place, connect, supply, time
 and test the block. Unless a row says otherwise, every figure comes from the
-final database of run 22 (commit 3d5bbfc, layout inputs of commit 18c1f76),
-whose views ``make views`` wrote.
+final database of run 26 (commit 4008b6b, built from a clean checkout), whose
+views ``make views`` wrote. Run 22 (release 1.0) gave the earlier figures.
 
 Views
 -----
@@ -214,7 +214,8 @@ Clocks
 Both clocks enter on the south edge and are asynchronous to each other. Each
 drives one tree. The insertion delay below runs from the clock port to the
 register clock pins, taken as the midpoint of early and late arrival with the
-SDC's 5% derates, on the parasitics of each corner (run 22).
+SDC's 5% derates, on the parasitics of each corner (run 26,
+views-work/clock_latency.csv).
 SRAM clock pins are not counted, because they are tapped about 0.5 ns ahead of
 the registers on purpose.
 
@@ -229,13 +230,13 @@ the registers on purpose.
    * - clk
      - 8.51 ns (117.5 MHz)
      - 7,339
-     - 2.147 / 2.556 / 3.087
-     - 0.934 / 1.176 / 1.531
+     - 2.127 / 2.591 / 3.152
+     - 0.932 / 1.202 / 1.562
    * - hclk
      - 10 ns
      - 107
-     - 1.063 / 1.084 / 1.453
-     - 0.461 / 0.473 / 0.672
+     - 1.042 / 1.063 / 1.375
+     - 0.450 / 0.462 / 0.624
 
 Port budgets count from the mean arrival, so the chip sees an input or output
 delay of the SDC plus the mean insertion delay of its clock at that corner. The
@@ -297,8 +298,8 @@ block is on TopMetal2, and the abstract leaves that layer open. Below TopMetal1
 the block has Metal1 rails and Metal5 straps over the SRAMs, as described in
 the Trailhead-GCR specification (Power grid).
 
-The static IR drop allowed is 3% of 1.2 V per rail. In the sign-off of run 22
-the block took 0.051% of it (0.612 mV on VSS, 0.549 mV on VDD), with the
+The static IR drop allowed is 3% of 1.2 V per rail. In the sign-off of run 26
+the block took 0.053% of it (0.641 mV on VSS, 0.505 mV on VDD), with the
 supply applied on every TopMetal1 strap at points 150 um apart along it. That
 figure holds only if the chip's TopMetal2 grid reaches each strap at least as
 often, and the rest of the 3% belongs to the chip grid and the package.
@@ -345,7 +346,7 @@ Scan
 
 Scan uses scan_en, test_mode, scan_in[8:0] and scan_out[8:0], all on the south
 edge. Chains 0 to 7 are on clk and chain 8 on hclk. The SRAMs are in no chain
-and keep their contents while scan_en is high. The chains of run 22 are:
+and keep their contents while scan_en is high. The chains of run 26 are:
 
 .. list-table::
    :header-rows: 1

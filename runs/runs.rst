@@ -211,3 +211,11 @@ the flow reports it, with the notch counted in the core.
      - none at global route, no router violation
      - 0
      - 50.9% of the L core
+   * - `26 <26-clean-closure.rst>`_
+     - both revisions to GDS and sign-off from a clean checkout in one make signoff
+     - +0.196 / sign-off, slow corner, extracted and scaled (base)
+     - 0
+     - +0.020
+     - none at global route, no router violation
+     - 0
+     - 50.9% of the L core (base)

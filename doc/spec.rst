@@ -519,7 +519,7 @@ the kit gives its metal layers a cumulative limit alone, so flow/antenna_margin.
 lowers each cumulative limit by the margin for the repair and restores it
 after. Until run 25 the margin reached only the vias, and the strict deck found
 gates at 200.25 to 200.85 against 200 (runs 22 and 23). After
-detailed routing the ECO stage works on the routed block in five openroad
+detailed routing the ECO stage works on the routed block in six openroad
 processes, because a second detailed_route in one session lost pin access for
 new cells and did not converge after new diodes (Run 21):
 
@@ -528,16 +528,21 @@ new cells and did not converge after new diodes (Run 21):
   margins, legalizes only the changed cells and routes their nets again.
 * Round 2 extracts round 1's result, so that its new buffers are seen with
   their wires, and repairs slew, capacitance, setup and hold (20 ps).
-* Round 3 extracts round 2's result and repairs slew and capacitance once
-  more, because round 2's hold buffers and repairs are routed only after
-  they are sized on global-route estimates. A driver that is still over a
-  limit on the extraction goes one size up first, or gets a buffer beside its
-  pin where it is an SRAM output or has no larger size (Run 22).
+* Round 3 extracts round 2's result and repairs slew, capacitance and hold
+  (20 ps) once more, because round 2's hold buffers and repairs are routed
+  only after they are sized on global-route estimates. A driver within 1% of
+  a limit on the extraction goes one size up first, or gets a buffer beside
+  its pin where it is an SRAM output or has no larger size (Runs 22 and 25).
+  The worst 2,000 pins are read with their slacks, since the violator list
+  of report_check_types leaves out a slack inside its fuzzy zero.
 * Rounds 4 and 5 put diodes on the routed wires at a 10% margin and route
-  their nets. Round 5 catches a net that is still over its limit once round
-  4's diodes are routed, and reports the nets still within the margin of a
-  limit after its route (5_4_eco_antennas_margin.log). Then the fill is
-  placed.
+  their nets. Round 5 first extracts round 4's wires and mends drivers as
+  round 3 does, since diodes are loads (Run 25), and then catches a net that
+  is still over its limit once round 4's diodes are routed.
+* Round 6 repairs and routes again only if a net still breaks a rule at the
+  kit's limits after round 5's route (the reduced revision of Run 26), reports
+  the nets still within the margin of a limit (5_4_eco_antennas_margin.log),
+  and places the fill.
 
 Scan
 ----

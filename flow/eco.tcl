@@ -6,7 +6,7 @@
 set eco_round $::env(ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] antenna_margin.tcl]
-load_design [lindex {- 5_3_fillcell.odb 5_4_eco_round1.odb 5_4_eco_round2.odb 5_4_eco_round3.odb 5_4_eco_round4.odb} $eco_round] 5_route.sdc
+load_design [lindex {- 5_3_fillcell.odb 5_4_eco_round1.odb 5_4_eco_round2.odb 5_4_eco_round3.odb 5_4_eco_round4.odb 5_4_eco_round5.odb} $eco_round] 5_route.sdc
 
 # TIMER THREADS
 # The timer's threaded arrival search crashed once in run 20 (signal 11 in
@@ -291,7 +291,7 @@ proc gcr_diode_count {} {
   return $count
 }
 
-# Rounds 4 and 5 repair in one call each, so that the detailed_route is the
+# Rounds 4 to 6 repair in one call each, so that the detailed_route is the
 # first of its process, and route the diodes' nets again as the other rounds
 # route theirs. Round 5 repeats the repair on round 4's wires, because in the
 # first build of run 22 one net that took a diode in round 4 was still over the
@@ -299,22 +299,34 @@ proc gcr_diode_count {} {
 # diodes took an SRAM output to 64.89 fF against 64 at the slow corner, with
 # no repair after them. So round 5 first extracts round 4's wires and mends
 # each driver still over a limit as round 3 does.
+# Round 6 repairs only where a net still breaks a rule at the kit's own limits
+# once round 5's diodes are routed: in the reduced revision of run 26, round 5
+# put two diodes on net13403, and its reroute left Metal3 at a cumulative ratio
+# of 311.58, which sign-off failed.
 gcr_snapshot
 if {$eco_round == 5} {
   gcr_extract $::env(RESULTS_DIR)/5_4_eco_round4.odb $::env(RESULTS_DIR)/5_4_eco_round4.spef
   gcr_fix_violators 5
 }
 set diodes_before [gcr_diode_count]
-global_route -start_incremental
-gcr_repair_antennas 10 sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
-  -diode_only -allow_congestion
-gcr_legalize
-global_route -end_incremental -allow_congestion -congestion_iterations 5
+if {$eco_round == 6} {
+  remove_fillers
+  set violations [check_antennas]
+} else {
+  set violations -
+}
+if {$violations ne "0"} {
+  global_route -start_incremental
+  gcr_repair_antennas 10 sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
+    -diode_only -allow_congestion
+  gcr_legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+}
 puts "ECO: round $eco_round added [expr {[gcr_diode_count] - $diodes_before}] diodes"
 gcr_route_touched $eco_round
-if {$eco_round == 4} {
+if {$eco_round in {4 5}} {
   check_antennas
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round4.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round$eco_round.odb
   exit
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

@@ -93,12 +93,13 @@ reduced-route: reduced-grt
 	$(call flow_claim,route)
 
 reduced-eco: reduced-route
-	$(call reduced_stage,eco,$(FLOW_STAMPS)/reduced-route flow/eco.tcl flow/reduced/eco.tcl,\
+	$(call reduced_stage,eco,$(FLOW_STAMPS)/reduced-route flow/eco.tcl flow/reduced/eco.tcl flow/antenna_margin.tcl,\
 	  ECO_ROUND=1 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round1 && \
 	  ECO_ROUND=2 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2 && \
 	  ECO_ROUND=3 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round3 && \
 	  ECO_ROUND=4 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round4 && \
-	  ECO_ROUND=5 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	  ECO_ROUND=5 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round5 && \
+	  ECO_ROUND=6 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$(call flow_claim,eco)
 
 reduced-finish: reduced-eco

@@ -376,7 +376,7 @@ Revisions
 The reduced revision gives a strip 243.14 um high along the south edge of the
 west leg to the chip. Both revisions come from the same netlist, and the
 reduced one differs only in buffers and cell sizes (the [frozen] check keeps
-the logic). Both were built in run 22, the reduced one from the base's final
+the logic). Both were built in run 26, the reduced one from the base's final
 database.
 
 .. list-table::
@@ -402,19 +402,19 @@ database.
      - 1522.08, 0 to 2536.80, 424.51
    * - West, north, east and notch pins
      - as in Pins
-     - exactly the same DEF positions (make pin-match, run 22: 376 kept pins, 0 mismatches)
+     - exactly the same DEF positions (make pin-match, run 26: 376 kept pins, 0 mismatches)
    * - South pins
      - y = 0.5
      - y = 243.64, same x and order
    * - Utilization of the L core
-     - 50.8%
-     - 55.9%
+     - 50.9%
+     - 56.0%
    * - Clock tree
      - built by the tree stage
      - built again on the reduced placement
-   * - Sign-off (run 22)
-     - FAIL on one clock pin (153.8 ps); run 23 at a later commit is OPEN on the throughput goal alone
-     - FAIL on the same clock pin (168.7 ps); frozen, equiv and every other check pass
+   * - Sign-off (run 26)
+     - OPEN on the throughput goal alone; every check passes
+     - FAIL on one antenna net (net13403, Metal3 at 311.58 against 200); frozen, equiv and every other check pass, and the throughput goal is open
 
 The views target anchors the LEF at the die's lower left in both revisions. A
 kept pin at (x, y) in the base DEF is at (x, y) in the reduced DEF and at

@@ -4,7 +4,9 @@ Run 26: both revisions from a clean checkout
 Run 26 builds commit 4008b6b from a fresh clone with an empty build folder, in
 one uninterrupted ``make signoff FLOW_CORES=12 SIGNOFF_CORES=12``: the base to
 GDS, its sign-off with ``--record`` and its own checks, then the reduced
-revision from the base's final database, its sign-off and its own checks. Its
+revision from the base's final database, its sign-off and its own checks. The
+make ended with an error, since the reduced revision failed its sign-off and
+its strict antenna deck. Its
 flow inputs differ from run 25's only in flow/eco.tcl, and every stage up to
 ECO round 2 gave the same figures as run 25's.
 
@@ -136,4 +138,66 @@ the L core, and the strict antenna deck gives no marker (`ANTENNA STRICT PASS: 0
 The reduced revision
 --------------------
 
-The reduced revision was still running when this record was first committed.
+The reduced revision starts from the base's final database of the same run.
+Its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Start (setup / hold, ns)
+     - Found
+     - Repairs
+   * - 1
+     - +0.01 / -0.05
+     - 26 slew, 124 capacitance, 11 fanout, 53 setup endpoints
+     - 10 and 7 resized, 37 buffers, 117 nets routed again
+   * - 2
+     - -0.22 / -0.05
+     - 16 slew, 104 capacitance, 34 setup and 10 hold endpoints
+     - 4 and 3 resized, 5 buffers, 10 hold buffers, 43 nets
+   * - 3
+     - +0.21 / +0.02
+     - one round-1 buffer within 1% of a limit
+     - 1 sized up, 2 nets
+   * - 4 (antennas)
+     -
+     - 14 nets
+     - 56 diodes; 1 net still over once routed
+   * - 5 (antennas)
+     - +0.20 / +0.02
+     - 1 net
+     - 2 diodes, 1 net routed again; the net was still over afterwards
+
+``signoff run signoff/gcr-reduced.toml -D variant=reduced -j 12 --record``:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 62 s
+     fail nets: 1 nets break an antenna rule: net13403 on Metal3 at u_write_path.enable_q[3]$_DFF_PN0_/SCD (ratio 311.58, at most 200.00)
+   PASS  electrical   28 of 28 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 118 s
+   PASS  clocks       24 of 24 items passed, 199 s
+     slew/func/typ_1p20V_25C: 106.7 ps (at most 150), u_ahb_slave.access_index[0]$_DFFE_PN0P_/CLK; 0 of 7446 pins over
+     port_skew/func/slow_1p08V_125C/clk: 0.40859 ns (at most 0.5); 0 of 393 port registers over
+   PASS  frozen       1 of 1 items passed, 215 s
+   PASS  lvs          12 of 12 items passed, 706 s
+   PASS  drc          3 of 3 items passed, 1700 s
+   SIGNOFF FAIL gcr-reduced (not signed off): 28 passed; failed: antenna; open: goals
+
+Setup +0.173 ns, hold +0.020 ns, die 4,222,301 um2, IR drop 0.072% (VSS) and
+0.051% (VDD), power 93.6 mW. The own checks: scan shift and the X check pass,
+the floorplan check passes 23 of 23 at 56.0% of the reduced L core, the pin
+match finds 376 kept pins in place and 24 south pins 243.14 um higher with 0
+mismatches, and the strict deck gives 22 markers (2 on Metal2 and 4 on each
+layer from Metal3 to TopMetal2). Where the markers sit was not read; their
+layers match one net that breaks the Metal3 rule.
+
+Round 5 had found net13403 over its limit on round 4's wires, put two diodes
+on it and routed it again, and nothing checked it after that route but the
+report, which showed it at 311.58 on Metal3. Commit c5e70c5 adds a sixth
+round that repairs and routes again only where check_antennas still finds a
+net over the kit's limits. On a copy of this run's reduced work folder, with
+the routed database as round 5's result, round 6 found that one net, added one
+diode, routed it, and left 0 violations and 0 nets within 10% of a limit.
+The views of both revisions were written from this run (13 files each).

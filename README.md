@@ -15,7 +15,8 @@ RTL. The base has the frozen outline. The reduced revision gives a strip
 
 The picture is the base's final layout from run 26, drawn by
 scripts/layout_picture.py (make picture RUN=26), with a larger copy in
-runs/layout-26.png. The notch at the southeast corner belongs to the encoder.
+runs/layout-26.png and the reduced revision in runs/layout-26-reduced.png. The
+notch at the southeast corner belongs to the encoder.
 
 ## Closure run
 
@@ -30,7 +31,7 @@ final database (23 of 23) and the strict antenna deck (0 markers).
 | Revision | Verdict (run 26) | Open |
 |---|---|---|
 | gcr-base | SIGNOFF OPEN | the throughput goal |
-| gcr-reduced | not finished at this commit | the reduced revision of run 26 was still running when this commit was made |
+| gcr-reduced | SIGNOFF FAIL | antenna: net13403 at a Metal3 cumulative ratio of 311.58 against 200 after ECO round 5; the throughput goal |
 
 Two changes since run 23 made this closure. Commit e15e137 gives the antenna
 repair its margin on the kit's cumulative metal limits, which
@@ -63,22 +64,22 @@ are described in runs/.
 
 | Target | Specification | Base, run 26 (4008b6b) | Reduced, run 26 (4008b6b) | Base, run 22 (release) | Reduced, run 22 (release) |
 |---|---|---|---|---|---|
-| Core clock, setup at the slow corner | 8.51 ns, met | +0.196 ns | not finished | +0.205 ns | +0.249 ns |
-| Hold, every corner | met | +0.020 ns | not finished | +0.019 ns | +0.020 ns |
-| Routing, DRC, LVS | clean | clean | not finished | clean | clean |
-| Antennas in sign-off | none | none | not finished | none | none |
-| Clock-pin slew at the typical corner | 150 ps | 91.9 ps | not finished | 153.8 ps on 1 of 7,446 pins (missed) | 168.7 ps on 1 of 7,446 pins (missed) |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, fanout 8 | met | not finished | met | met |
+| Core clock, setup at the slow corner | 8.51 ns, met | +0.196 ns | +0.173 ns | +0.205 ns | +0.249 ns |
+| Hold, every corner | met | +0.020 ns | +0.020 ns | +0.019 ns | +0.020 ns |
+| Routing, DRC, LVS | clean | clean | clean | clean | clean |
+| Antennas in sign-off | none | none | 1 net over (failed) | none | none |
+| Clock-pin slew at the typical corner | 150 ps | 91.9 ps | 106.7 ps | 153.8 ps on 1 of 7,446 pins (missed) | 168.7 ps on 1 of 7,446 pins (missed) |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, fanout 8 | met | met | met | met |
 | Cycles per unit, full load | 66.0 at most | 74.98 (missed) | 74.98 (missed) | 74.98 (missed) | 74.98 (missed) |
 | Grant to first word | 6 cycles at most | 6 | 6 | 6 | 6 |
-| Die area | 4,839,100 um2 base, 4,222,301 um2 reduced | 4,839,098 um2 | not finished | 4,839,098 um2 | 4,222,301 um2 |
+| Die area | 4,839,100 um2 base, 4,222,301 um2 reduced | 4,839,098 um2 | 4,222,301 um2 | 4,839,098 um2 | 4,222,301 um2 |
 | Cells at synthesis | about 31,000 (an estimate) | 36,356 logic cells, 7,446 registers | the same netlist | the same | the same |
-| Utilization of the L core | 50% base, about 55% reduced | 50.9% | not finished | 50.8% | 55.9% |
-| Static IR drop per rail | 3% | 0.053% | not finished | 0.051% | 0.052% |
-| Power on the workload | | 93.5 mW | not finished | 93.4 mW | 93.4 mW |
-| Scan chains | nine, shift through each | pass | not finished | pass | pass |
-| Control outputs after reset | never unknown | make x-check passes | not finished | passes | passes |
-| Strict antenna deck (own check) | no marker | 0 markers | not finished | 8 markers on one gate | 20 markers |
+| Utilization of the L core | 50% base, about 55% reduced | 50.9% | 56.0% | 50.8% | 55.9% |
+| Static IR drop per rail | 3% | 0.053% | 0.072% | 0.051% | 0.052% |
+| Power on the workload | | 93.5 mW | 93.6 mW | 93.4 mW | 93.4 mW |
+| Scan chains | nine, shift through each | pass | pass | pass | pass |
+| Control outputs after reset | never unknown | make x-check passes | passes | passes | passes |
+| Strict antenna deck (own check) | no marker | 0 markers | 22 markers (the failing net's gate, see runs/26-clean-closure.rst) | 8 markers on one gate | 20 markers |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same RTL | 29 of 30, 19 of 20 | the same |
 | Coverage, lines and branches | 90% | 99.88% and 99.81% | the same RTL | the same | the same |
 
@@ -86,14 +87,14 @@ Own checks, which the sign-off command does not make: `make scan-shift`,
 `make x-check`, `make check-final` (floorplan, utilization and scan on the
 final database, 23 items), `make antenna-strict`, and for the reduced revision
 `make pin-match`. `make views` wrote the 13 hand-off views of the base from
-run 26, and of the reduced revision from run 22.
+run 26, and of the reduced revision from run 26 too (pin match: 376 kept pins in place, 24 south pins 243.14 um higher, 0 mismatches).
 
 Closed:
 - Specification, interface note, unit interfaces, review table, Murphi models, reference model, cycle model and the bench with its twelve runs; the bench, mutant and coverage bars pass in CI.
 - Throughput, third attempt (trailing pages, commit e05dbb9): 78.2 to 74.98 cycles a unit on the workload.
 - Milestone 3 on the base: every check of the sign-off command passes in run 26, from a clean checkout, from setup, hold and clocks to DRC, LVS, antennas and IR drop, and the own checks pass.
 - The strict antenna deck on the base: 0 markers in runs 25 and 26, after the antenna repair's margin reached the cumulative metal limits.
-- The ECO stage in five openroad processes: setup on the extraction; slew, capacitance and hold on a second; drivers within 1% of a limit sized or buffered, and hold, on a third; two antenna rounds on the routed wires, the second after the same driver fix on a fourth extraction.
+- The ECO stage in six openroad processes (five in run 26): setup on the extraction; slew, capacitance and hold on a second; drivers within 1% of a limit sized or buffered, and hold, on a third; antenna rounds on the routed wires, the second after the same driver fix on a fourth extraction, and a third only where a net still breaks a rule (commit c5e70c5).
 - The tree stage: far-sink buffers (registers beyond 200 um, gates beyond 600 um), clock nets split to a fanout of 8, SRAM clock taps. The scan ports are buffered at stitching.
 - The reduced revision's flow from the base's final database: outline, rows, grid, pins, Tetris-style legalization with least displacement, tree, repair by buffering and sizing, route, ECO, fill and GDS.
 - Hand-off views for each revision and the integration notes (doc/integration.rst).
@@ -101,7 +102,7 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- the reduced revision of run 26 was still running when this commit was made_LINE
+- The reduced revision of run 26 fails sign-off's antenna check on one net: ECO round 5 put two diodes on net13403, and its reroute left Metal3 at 311.58 against 200. Commit c5e70c5 adds round 6, which repairs and routes again only where a net still breaks a rule; on a copy of run 26's reduced database it added one diode and left no violation. No full build of c5e70c5 had finished when this commit was made.
 - Release 1.0 (run 22) fails on one register clock pin in each revision. Run 26 closes both at a later commit, and no release has been cut from it.
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.

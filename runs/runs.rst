@@ -219,3 +219,11 @@ the flow reports it, with the notch counted in the core.
      - none at global route, no router violation
      - 0
      - 50.9% of the L core (base)
+   * - `27 <27-reduced-round6.rst>`_
+     - reduced revision from run 26's route with ECO round 6
+     - see the record
+     - 0
+     - see the record
+     - none at global route, no router violation
+     - 0
+     - 56.0% of the reduced L core

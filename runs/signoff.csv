@@ -20,16 +20,16 @@ gcr-reduced,bench_alternating_cycles_per_unit,77.606
 gcr-reduced,bench_cycles_per_unit,74.978
 gcr-reduced,bench_grant_to_data_cycles,6
 gcr-reduced,bench_random_cycles_per_unit,67.198
-gcr-reduced,cell_area_um2,947099
+gcr-reduced,cell_area_um2,947104
 gcr-reduced,core_area_um2,4.16345e+06
 gcr-reduced,die_area_um2,4.2223e+06
 gcr-reduced,excepted_endpoints,19296
 gcr-reduced,exceptions,15
-gcr-reduced,hold_slack_ns,0.019868
+gcr-reduced,hold_slack_ns,0.019864
 gcr-reduced,max_delays_ns,8.51
 gcr-reduced,period_ns,8.51
-gcr-reduced,power_mw,93.6232
-gcr-reduced,setup_slack_ns,0.173229
+gcr-reduced,power_mw,93.623
+gcr-reduced,setup_slack_ns,0.17323
 gcr-reduced,synth_cells,48090
 gcr-reduced,timed_endpoints,68262
-gcr-reduced,wire_length_um,3.95596e+06
+gcr-reduced,wire_length_um,3.95598e+06

@@ -31,7 +31,7 @@ final database (23 of 23) and the strict antenna deck (0 markers).
 | Revision | Verdict (run 26) | Open |
 |---|---|---|
 | gcr-base | SIGNOFF OPEN | the throughput goal |
-| gcr-reduced | SIGNOFF FAIL | antenna: net13403 at a Metal3 cumulative ratio of 311.58 against 200 after ECO round 5; the throughput goal |
+| gcr-reduced | SIGNOFF FAIL | antenna: net13403 at a Metal3 cumulative ratio of 311.58 against 200 after ECO round 5; the throughput goal. Run 27 (commit c5e70c5, from run 26's route) gives SIGNOFF OPEN on the goal alone; its strict antenna deck has 12 markers on one gate |
 
 Two changes since run 23 made this closure. Commit e15e137 gives the antenna
 repair its margin on the kit's cumulative metal limits, which
@@ -102,7 +102,7 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- The reduced revision of run 26 fails sign-off's antenna check on one net: ECO round 5 put two diodes on net13403, and its reroute left Metal3 at 311.58 against 200. Commit c5e70c5 adds round 6, which repairs and routes again only where a net still breaks a rule; on a copy of run 26's reduced database it added one diode and left no violation. No full build of c5e70c5 had finished when this commit was made.
+- The reduced revision of run 26 fails sign-off's antenna check on one net: ECO round 5 put two diodes on net13403, and its reroute left Metal3 at 311.58 against 200. Commit c5e70c5 adds round 6, which repairs and routes again only where a net still breaks a rule; on a copy of run 26's reduced database it added one diode and left no violation. Run 27 built the reduced revision at c5e70c5 from run 26's route (not a clean checkout; runs/27-reduced-round6.rst): SIGNOFF OPEN, every check passing and only the throughput goal open, and its strict antenna deck gives 12 markers on one gate at a cumulative 223.04 against 200, which check_antennas does not see; the cause is not found.
 - Release 1.0 (run 22) fails on one register clock pin in each revision. Run 26 closes both at a later commit, and no release has been cut from it.
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.

@@ -91,26 +91,44 @@ block = db.getChip().getBlock()
 DBU = block.getDbUnitsPerMicron()
 
 # MACROS BY QUERY
+# Each macro is found by its master and its exact instance name, and a query
+# that matches nothing, or more than it should, stops the script. The record
+# SRAMs are told apart by the bits that they feed: the record queue captures
+# {lba_rdata, paddr_rdata}, so u_sram_lba holds rec_data[63:32] and
+# u_sram_addr holds rec_data[31:0].
+PAGE_BUFFER_NAME = re.compile(r"gen_buffer\[(\d+)\]\.u_page_buffer\.u_sram\.u_macro")
+DESCRIPTOR_NAME = "u_descriptor_table.u_sram.u_macro"
+RECORD_NAMES = ("u_record_queue.u_sram_lba.u_macro", "u_record_queue.u_sram_addr.u_macro")
+
 page_buffers = {}
-descriptor = None
-records = []
+descriptors = []
+records = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     name = plain(inst.getName())
     if master.getName() == PAGE_BUFFER:
-        index = int(re.search(r"gen_buffer\[(\d+)\]", name).group(1))
-        page_buffers[index] = inst
+        match = PAGE_BUFFER_NAME.fullmatch(name)
+        if match is None or int(match.group(1)) in page_buffers:
+            sys.exit(f"page buffer SRAM {name} does not match {PAGE_BUFFER_NAME.pattern} once")
+        page_buffers[int(match.group(1))] = inst
     elif master.getName() == DESCRIPTOR:
-        descriptor = inst
+        if name != DESCRIPTOR_NAME:
+            sys.exit(f"descriptor SRAM {name} is not {DESCRIPTOR_NAME}")
+        descriptors.append(inst)
     elif master.getName() == RECORD:
-        records.append(inst)
+        if name not in RECORD_NAMES:
+            sys.exit(f"record SRAM {name} is none of {', '.join(RECORD_NAMES)}")
+        records[name] = inst
 
-if len(page_buffers) not in (5, 6, 7) or descriptor is None or len(records) != 2:
-    sys.exit(f"unexpected macros: {len(page_buffers)} page buffers, "
-             f"{descriptor is not None} descriptor table, {len(records)} record SRAMs")
-
-# record_high carries rec_data[63:32] and stands west of record_low.
-records.sort(key=lambda inst: 0 if "high" in plain(inst.getName()) else 1)
+if sorted(page_buffers) != list(range(len(page_buffers))) or len(page_buffers) not in (5, 6, 7):
+    sys.exit(f"unexpected page buffer SRAMs: {sorted(page_buffers)}")
+if len(descriptors) != 1:
+    sys.exit(f"{len(descriptors)} descriptor SRAMs named {DESCRIPTOR_NAME}, expected 1")
+if sorted(records) != sorted(RECORD_NAMES):
+    sys.exit(f"record SRAMs found: {sorted(records)}, expected {', '.join(RECORD_NAMES)}")
+descriptor = descriptors[0]
+# The SRAM with rec_data[63:32] stands west, under those pins.
+records = [records[name] for name in RECORD_NAMES]
 
 buffer_width, buffer_height = macro_size(page_buffers[0].getMaster())
 table_width, table_height = macro_size(descriptor.getMaster())

@@ -31,6 +31,14 @@ ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/antenna_margin.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/eco
 
+# STAGE TIMES
+# Each stage that runs appends its revision, name, start, seconds and exit
+# status to build/stage-times.txt, which the run records quote.
+STAGE_TIMES = build/stage-times.txt
+# $(1) stage, $(2) start in seconds since the epoch, $(3) exit status
+stage_time = mkdir -p $(dir $(STAGE_TIMES)) && \
+  echo "$(VARIANT) $(1) $$(date -u -d @$(2) +%FT%TZ) $$(( $$(date +%s) - $(2) )) s exit $(3)" >> $(STAGE_TIMES)
+
 # Hash of the files and settings given, then the stage's own rule.
 # $(1) stage, $(2) input files, $(3) commands
 define flow_stage
@@ -39,7 +47,10 @@ define flow_stage
 	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged ($$hash)"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/$(1) && $(3) && echo $$hash > $(FLOW_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  rm -f $(FLOW_STAMPS)/$(1) && $(3) && echo $$hash > $(FLOW_STAMPS)/$(1); status=$$?; \
+	  $(call stage_time,$(1),$$start,$$status); \
+	  exit $$status; \
 	fi
 endef
 

@@ -2,7 +2,7 @@
 # NETLIST is a Verilog netlist or an OpenROAD database, which is written out
 # to Verilog in the run folder first.
 NETLIST ?= build/gcr/$(VARIANT)/results/ihp-sg13g2/gcr_top/base/6_final.v
-GATESIM = build/gatesim
+GATESIM = build/gatesim/$(VARIANT)
 GATESIM_TIMEOUT ?= 300
 
 CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

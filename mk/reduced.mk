@@ -29,7 +29,10 @@ define reduced_stage
 	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/reduced-$(1) 2>/dev/null)" ]; then \
 	  echo "reduced-$(1): inputs unchanged ($$hash)"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/reduced-$(1) && $(3) && echo $$hash > $(FLOW_STAMPS)/reduced-$(1); \
+	  start=$$(date +%s); \
+	  rm -f $(FLOW_STAMPS)/reduced-$(1) && $(3) && echo $$hash > $(FLOW_STAMPS)/reduced-$(1); status=$$?; \
+	  $(call stage_time,reduced-$(1),$$start,$$status); \
+	  exit $$status; \
 	fi
 endef
 

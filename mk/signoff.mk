@@ -1,36 +1,70 @@
 # FULL RUN AND SIGN-OFF
-# make signoff rebuilds both revisions from their committed files to GDS, the
-# base first because the reduced revision starts from its final database, and
-# runs the sign-off command and the project's own checks on each. Each own
-# check runs even when an earlier one fails, and the target fails if any of
-# them did.
+# make signoff rebuilds both revisions from their committed files to GDS and
+# runs the sign-off command and the project's own checks on each. The base is
+# built first, because the reduced revision starts from its final database.
+# Then the base's checks run beside the reduced revision's flow, and in each
+# revision the own checks run beside the sign-off command, since they need
+# only the final database. Each own check runs even when another fails, and
+# the target fails if any of them did. Thread counts: FLOW_CORES for the
+# base's flow, REDUCED_FLOW_CORES for the reduced revision's, SIGNOFF_CORES
+# for each sign-off command; the own checks take one thread each.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 SIGNOFF_OUT = build/signoff/gcr-$(VARIANT)
 SIGNOFF_CORES ?= 8
+REDUCED_FLOW_CORES ?= $(FLOW_CORES)
 SIGNOFF_CONFIG = $(if $(filter base,$(VARIANT)),$(CONFIG),signoff/gcr-$(VARIANT).toml)
 SOURCES_TOML = $(if $(filter base,$(VARIANT)),signoff/gcr.sources.toml,signoff/gcr-$(VARIANT).sources.toml)
 FINAL_OUTLINE = $(if $(filter base,$(VARIANT)),freeze,$(VARIANT))
 BASE_FINAL_ODB = build/gcr/base/results/ihp-sg13g2/gcr_top/base/6_final.odb
+OWN_CHECKS = scan-shift x-check check-final antenna-strict $(if $(filter reduced,$(VARIANT)),pin-match)
 
-.PHONY: signoff signoff-variant signoff-run own-checks power-sources check-sources check-final antenna-strict pin-match
+.PHONY: signoff signoff-both signoff-base-checks signoff-reduced signoff-variant signoff-checks signoff-run \
+        own-checks $(addprefix timed-,signoff-run scan-shift x-check check-final antenna-strict pin-match) \
+        power-sources check-sources check-final antenna-strict pin-match
 
 signoff:
-	status=0; \
-	for variant in base reduced; do \
-	  $(MAKE) --no-print-directory signoff-variant VARIANT=$$variant || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory finish VARIANT=base
+	$(MAKE) --no-print-directory -j 2 signoff-both
 
+signoff-both: signoff-base-checks signoff-reduced
+
+signoff-base-checks:
+	$(MAKE) --no-print-directory signoff-checks VARIANT=base
+
+signoff-reduced:
+	$(MAKE) --no-print-directory -j 1 finish VARIANT=reduced FLOW_CORES=$(REDUCED_FLOW_CORES)
+	$(MAKE) --no-print-directory signoff-checks VARIANT=reduced
+
+# One revision alone: its flow, then its checks.
 signoff-variant: finish
+	$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off command's verdict stands in its report, and its exit status
+# does not stop the own checks.
+signoff-checks:
 	$(MAKE) --no-print-directory check-sources
-	-$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory -k -j $(words timed-signoff-run $(OWN_CHECKS)) \
+	  timed-signoff-run $(addprefix timed-,$(OWN_CHECKS))
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
 
-own-checks: scan-shift x-check check-final antenna-strict $(if $(filter reduced,$(VARIANT)),pin-match)
+timed-signoff-run:
+	-@mkdir -p $(dir $(SIGNOFF_OUT)); start=$$(date +%s); $(MAKE) --no-print-directory signoff-run > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
+	  $(call stage_time,signoff-run,$$start,$$status); tail -n 40 $(SIGNOFF_OUT).log; exit $$status
+
+# Each own check writes its output to build/own-checks/VARIANT/NAME.log and
+# prints it when it ends, so that parallel checks do not interleave.
+OWN_LOGS = build/own-checks/$(VARIANT)
+
+$(addprefix timed-,scan-shift x-check check-final antenna-strict pin-match): timed-%:
+	@mkdir -p $(OWN_LOGS) $(dir $(SIGNOFF_OUT)); start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $* > $(OWN_LOGS)/$*.log 2>&1; status=$$?; \
+	  $(call stage_time,$*,$$start,$$status); \
+	  echo "== $(VARIANT) $* (exit $$status)"; cat $(OWN_LOGS)/$*.log; exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 # SUPPLY FEED POINTS
 power-sources:

@@ -2,6 +2,15 @@
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# DATA TRANSITIONS
+# The specification's limit on any pin's transition is 0.85 ns, a tenth of the
+# clk period, where the cells' delay tables still have index points on both
+# sides (0.64 and 1.26 ns). Liberty's own ceiling of 2.507 ns is the last index
+# of those tables. Every mode holds the same physical nets, so the shift mode's
+# longer period does not loosen it. Liberty's max_capacitance stays the load
+# limit, since no cell reaches it at this transition.
+set_max_transition 0.85 [current_design]
+
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -41,6 +41,37 @@ edges and shows up as a large violation.
 Cells and nets are derated by 5% early and late. Every input is driven by
 sg13g2_buf_4, clocks included, and every output drives 20 fF.
 
+Data transitions
+----------------
+
+Every pin's transition is held to 0.85 ns in every mode by
+``set_max_transition`` in gcr_common.sdc. The kit's Liberty gives 2.507 ns as
+every pin's ceiling, which is only the last index point of its delay tables,
+and run 26 closed with a data pin at 2.35 ns and setup-path stages of 1.0 to
+1.9 ns. We derive the block's own limit as follows.
+
+* A tenth of the clk period is 0.851 ns, so a single slow edge can take no more
+  than that share of a cycle.
+* The delay and transition tables of the standard cells have index points at
+  0.64 and 1.26 ns, and the setup and hold tables at 0.52 and 1.26 ns. Above
+  1.26 ns only the point at 2.507 ns is left, so a limit of 0.85 ns keeps
+  every lookup between two close points.
+* The shift mode's longer period does not loosen the limit, because the same
+  nets switch in every mode.
+
+The SRAM inputs keep their own Liberty limit of 0.595 ns, which is tighter.
+
+No capacitance limit is added to the SDC. At the slow corner, with an input
+transition of 0.85 ns, every output pin of the cell library reaches a 0.85 ns
+transition at no more than 45% of its Liberty max_capacitance
+(``python3 scripts/transition_limit.py`` on the slow Liberty, worst pins
+sg13g2_dfrbpq_1/Q and sg13g2_dfrbp_1/Q at 0.135 pF of 0.300 pF). The transition
+limit therefore binds first on every cell, and Liberty's max_capacitance
+stays as the load limit, which also covers the SRAM outputs (64 fF).
+
+The flow repairs to the limit less its 30% slew margin, and the ECO mends any
+driver within 1% of it after routing.
+
 Modes
 -----
 

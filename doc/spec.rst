@@ -29,6 +29,18 @@ records, one for each 32-bit half.
 * A page's physical address is bound when it closes, in its stream's order, so
   filling never waits for a block.
 
+The stamp half of each descriptor is written and never read. The record
+format that the mapping engine takes (logical address, new physical address)
+has no field for it, and the class is decided in the ingress from word 1
+before the descriptor is written. It is kept for two reasons. The kit's
+smallest single-port SRAM with 64 words is 64 bits wide (the 64x32 macro is
+two-port only), so the upper half costs no area, and a later record format
+that carries the unit's age for the mapping engine can read it without a
+change to the table. Its cost is the write power of 32 bits for each unit.
+Because nothing reads it, a fault in the stamp path cannot be seen at the
+ports, and the mutant that captures the stamp at every word survives for that
+reason (see the verification note).
+
 The plan's estimate of about 31,000 instances is replaced by the measured size.
 With trailing pages the flat synthesis of run 21 gives 36,356 logic cells
 besides the nine SRAMs, of which 7,446 are registers, with the ABC buffers
@@ -503,10 +515,52 @@ port budgets are taken against the mean register arrival, and setup and hold
 are repaired at the slow and fast corners with margins of 0.2 ns and 0.06 ns.
 
 Sign-off extracts the layout once and scales its capacitance by 1.12 at the
-slow corner and by 0.88 at the fast one. The flow scales the platform's layer
-RC by the same factors at each corner, and the ECO stage reads its own
-extraction with the same capacitance units. Run 19 had no such scaling, and
-its worst setup path read +0.42 ns in the flow and -0.155 ns at sign-off.
+slow corner and by 0.88 at the fast one. The flow scales its layer RC by the
+same factors at each corner, and the ECO stage reads its own extraction with
+the same capacitance units. Run 19 had no such scaling, and its worst setup
+path read +0.42 ns in the flow and -0.155 ns at sign-off.
+
+The layer RC itself is fitted to the extraction rather than taken from the
+platform. A least-squares fit of each net's extracted capacitance and
+resistance against its routed length per layer, over the 27,049 nets of run
+28's base with more than 20 um of wire, gives the values below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform C (fF/um)
+     - Extracted C (fF/um)
+     - Platform R (ohm/um)
+     - Extracted R (ohm/um)
+   * - Metal2
+     - 0.169
+     - 0.135
+     - 2.54
+     - 3.00
+   * - Metal3
+     - 0.183
+     - 0.166
+     - 1.54
+     - 1.93
+   * - Metal4
+     - 0.166
+     - 0.161
+     - 0.63
+     - 1.01
+   * - Metal5
+     - 0.086
+     - 0.201
+     - 0.68
+     - 0.72
+
+Metal5 is the only signal layer over the SRAMs, so the long nets between the
+columns run on it, and the platform's value counted less than half of their
+capacitance. On run 28's routed base, global routing with the platform's
+values read +0.17 ns and 7 slew, capacitance or fanout misses, where the
+extraction of the same netlist read +0.05 ns and 71. With the fitted values
+global routing reads -0.03 ns and 59 misses, 32 of them the extraction's own.
+The rest differ by route, since detailed routing does not follow every guide.
 
 Routing and ECO
 ---------------

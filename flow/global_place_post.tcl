@@ -64,3 +64,33 @@ foreach key [array names ties] {
   }
 }
 puts "Tie cells: $tie_count before sharing, [expr {$tie_count - $removed}] after"
+
+# OUTPUT PORT BUFFERS
+# Global placement leaves each output's port buffer beside its register, and a
+# port register that also feeds the core sits with the core, up to 2 mm from
+# its pin (slot_req_addr in run 28). repair_design never buffers a net that
+# drives a port, so those nets kept slews of 1.1 to 1.4 ns. Each buffer moves
+# to its pin instead, and the net from the register becomes one that
+# repair_design buffers. Detailed placement puts it on the nearest free site.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match output* [$buffer getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    error "output port [$bterm getName] has no placed pin"
+  }
+  set master [$buffer getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "Output port buffers moved to their pins: $moved"

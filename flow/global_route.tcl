@@ -47,7 +47,9 @@ global_route -end_incremental -allow_congestion
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # RESULT
-estimate_parasitics -global_routing
+# The estimate is written for each corner (5_1_grt_slow.spef, 5_1_grt_fast.spef)
+# to be held against the extraction of the routed block.
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -27,6 +27,11 @@ RECORD_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 PAGE_BUFFER_ORIENT = {0: "MX", 1: "R0", 2: "MX", 3: "R0", 4: "MX", 5: "R0", 6: "R0"}
 DESCRIPTOR_ORIENT = "R0"
 RECORD_PIN_SIDE = "north"
+PAGE_BUFFER_NAME = re.compile(r"gen_buffer\[(\d+)\]\.u_page_buffer\.u_sram\.u_macro")
+DESCRIPTOR_NAME = "u_descriptor_table.u_sram.u_macro"
+# The record queue captures {lba_rdata, paddr_rdata}, so each record SRAM
+# must stand under the north pins of its own half of rec_data.
+RECORD_BITS = {"u_record_queue.u_sram_lba.u_macro": (63, 32), "u_record_queue.u_sram_addr.u_macro": (31, 0)}
 
 # LAYERS
 SIGNAL_LAYERS = ("Metal2", "Metal5")
@@ -407,16 +412,29 @@ def check_utilization(design, report):
 
 # MACROS
 def macro_role(inst):
+    # A name that fits no pattern gives the unknown role, which fails.
     name = clean_name(inst.getName())
     master = inst.getMaster().getName()
     if master == PAGE_BUFFER_MASTER:
-        match = re.search(r"gen_buffer\[(\d+)\]\.u_page_buffer\.", name)
+        match = PAGE_BUFFER_NAME.fullmatch(name)
         return ("page buffer", int(match.group(1))) if match else ("page buffer", None)
-    if master == DESCRIPTOR_MASTER:
+    if master == DESCRIPTOR_MASTER and name == DESCRIPTOR_NAME:
         return ("descriptor table", None)
-    if master == RECORD_MASTER:
-        return ("record", None)
+    if master == RECORD_MASTER and name in RECORD_BITS:
+        return ("record", name)
     return ("unknown", None)
+
+
+def macros_named(design, name):
+    return [inst for inst in design.macros if clean_name(inst.getName()) == name]
+
+
+def pin_centers(design, name):
+    bterm = design.block.findBTerm(name)
+    if bterm is None:
+        return []
+    return [(box(bpin)[0] + box(bpin)[2]) / 2 for bpin in bterm.getBPins()
+            if bpin.getPlacementStatus() not in ("NONE", "UNPLACED")]
 
 
 def check_macros(design, report):
@@ -445,37 +463,70 @@ def check_macros(design, report):
     wrong = []
     summary = []
     seen_buffers = set()
+    seen_names = set()
     for inst in design.macros:
         role, index = macro_role(inst)
         name = clean_name(inst.getName())
         orient = inst.getOrient()
         if role == "page buffer":
             if index is None or index not in PAGE_BUFFER_ORIENT:
-                wrong.append(f"{name} has no page buffer index")
+                wrong.append(f"{name} is not named as {PAGE_BUFFER_NAME.pattern} with a known index")
                 continue
+            if index in seen_buffers:
+                wrong.append(f"PB{index} twice")
             seen_buffers.add(index)
             summary.append(f"PB{index} {orient}")
             if orient != PAGE_BUFFER_ORIENT[index]:
                 wrong.append(f"PB{index} {orient} (plan {PAGE_BUFFER_ORIENT[index]})")
         elif role == "descriptor table":
+            seen_names.add(name)
             summary.append(f"descriptor {orient}")
             if orient != DESCRIPTOR_ORIENT:
                 wrong.append(f"{name} {orient} (plan {DESCRIPTOR_ORIENT})")
         elif role == "record":
+            seen_names.add(name)
             sides = design.pin_sides(inst)
             summary.append(f"{name.split('.')[-2]} {orient} pins {'/'.join(sorted(sides))}")
             if sides != {RECORD_PIN_SIDE}:
                 wrong.append(f"{name} pins face {'/'.join(sorted(sides))} (plan {RECORD_PIN_SIDE})")
         else:
-            wrong.append(f"{name} of unknown role")
+            wrong.append(f"{name} {inst.getMaster().getName()} matches no expected macro name")
     missing = sorted(set(range(streams + 2)) - seen_buffers)
     if missing:
         wrong.append("no page buffer " + ", ".join(map(str, missing)))
+    for name in sorted({DESCRIPTOR_NAME} | set(RECORD_BITS)):
+        if name not in seen_names:
+            wrong.append(f"no {name}")
     report.check(design.macros and not wrong, "macros.orientation",
                  "; ".join(summary) if not wrong else "; ".join(wrong))
     report.add("NOTE", "macros.orientation",
                "the specification places the record SRAMs with their pins toward the north edge and names "
                "no orientation, so their pin side is held instead")
+
+    # RECORD ORDER
+    placed = []
+    problems = []
+    for name, (high, low) in RECORD_BITS.items():
+        short = name.split(".")[-2]
+        bits = f"rec_data[{high}:{low}]"
+        found = macros_named(design, name)
+        if len(found) != 1:
+            problems.append(f"{len(found)} instances named {name}, so {bits} cannot be judged")
+            continue
+        x0, _, x1, _ = box(found[0])
+        centers = {bit: pin_centers(design, f"rec_data[{bit}]") for bit in range(low, high + 1)}
+        absent = [f"rec_data[{bit}]" for bit, xs in centers.items() if not xs]
+        outside = ["rec_data[%d] at x %.2f" % (bit, design.um(x)) for bit, xs in centers.items()
+                   for x in xs if not x0 <= x <= x1]
+        span = "%s x %.2f..%.2f um" % (short, design.um(x0), design.um(x1))
+        if absent:
+            problems.append(f"{bits} has no placed pin for {listed(absent)}")
+        if outside:
+            problems.append(f"{len(outside)} of the {bits} pins outside {span}: {listed(outside)}")
+        if not absent and not outside:
+            xs = [x for values in centers.values() for x in values]
+            placed.append("%s at x %.2f..%.2f within %s" % (bits, design.um(min(xs)), design.um(max(xs)), span))
+    report.check(not problems, "macros.record_order", "; ".join(problems or placed))
 
     clearance = STRIP_CLEARANCE_UM * design.dbu
     close = ["%s %.1f um" % (clean_name(inst.getName()), design.um(distance(box(inst), design.strip)))
@@ -847,8 +898,18 @@ def fault_cell_in_keepout(block, design):
     return f"{clean_name(inst.getName())} 5 um off the {side} edge of PB1", "keepouts.macros"
 
 
+def fault_swapped_records(block, design):
+    first, second = [macros_named(design, name)[0] for name in RECORD_BITS]
+    locations = [first.getLocation(), second.getLocation()]
+    for inst, (x, y) in zip((first, second), reversed(locations)):
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("FIRM")
+    return " and ".join(name.split(".")[-2] for name in RECORD_BITS) + " swapped", "macros.record_order"
+
+
 FAULTS = [fault_macro_in_strip, fault_flipped_macro, fault_pin_on_wrong_edge, fault_cell_in_notch,
-          fault_cell_in_keepout]
+          fault_cell_in_keepout, fault_swapped_records]
 
 
 def self_test(options, settings, ports, synchronizers):

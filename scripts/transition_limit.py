@@ -1,13 +1,3 @@
-"""Load at which each output pin of a Liberty file reaches a transition limit.
-
-Reads every output pin that has a max_capacitance and rise or fall transition
-tables, interpolates each table at the limit as the input transition, and finds
-the load at which the output transition reaches the limit. Prints the pins whose
-load at the limit is the largest share of their max_capacitance, and fails when
-no pin was read or a table could not be parsed.
-
-    python3 scripts/transition_limit.py LIBERTY [--limit 0.85] [--top 5]
-"""
 import argparse
 import re
 import sys

@@ -94,3 +94,41 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "Output port buffers moved to their pins: $moved"
+
+# CAPTURE REGISTERS
+# Every SRAM output bit goes straight to a register, because the page buffers
+# leave about 1.1 ns after their clock-to-output. The placer pulls each such
+# register towards its loads instead, and in run 28 PB2's capture_data[3] sat
+# 850 um from its pin behind five wire buffers, the worst setup path at
+# +0.215 ns. Each register that an SRAM output drives alone moves beside its
+# pin, so the long net is the one after it, with a whole cycle.
+set captured 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set outline [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [$net getITerms] {
+      if {[$load isInputSignal]} {set load} else continue
+    }]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      continue
+    }
+    set register [[lindex $loads 0] getInst]
+    set master [$register getMaster]
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$outline yMin] < [$outline yMax] - $y} {
+      set y [expr {[$outline yMin] - [$master getHeight]}]
+    } else {
+      set y [$outline yMax]
+    }
+    $register setLocation [expr {$x - [$master getWidth] / 2}] $y
+    incr captured
+  }
+}
+puts "SRAM capture registers moved to their pins: $captured"

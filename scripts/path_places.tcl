@@ -12,12 +12,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 1}]
 
-report_checks -path_delay max -corner slow -group_path_count $count -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -corner slow -group_path_count $count -fields {slew cap fanout} -digits 3 -path_group clk
 
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $count -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $count -sort_by_slack -path_group clk] {
   puts [format "PATH slack %.3f ns  %s -> %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  puts [format "%-60s %-18s %9s %9s %8s" pin cell x_um y_um wire_um]
+  puts [format "%-60s %-18s %9s %9s %8s" pin cell x_um y_um hpwl_um]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set name [get_full_name $pin]
@@ -28,13 +28,21 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set wire ""
+    set span ""
     if {[get_property $pin direction] eq "output"} {
       set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        set wire [format %.0f [expr {[[$net getWire] getLength] / double($dbu)}]]
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$found} {
+          lappend xs $pin_x
+          lappend ys $pin_y
+        }
       }
+      set span [format %.0f [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]]
     }
-    puts [format "%-60s %-18s %9.2f %9.2f %8s" $name [[$inst getMaster] getName] $x $y $wire]
+    puts [format "%-60s %-18s %9.2f %9.2f %8s" $name [[$inst getMaster] getName] $x $y $span]
   }
 }

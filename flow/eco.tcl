@@ -117,6 +117,24 @@ proc gcr_route_touched {round} {
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 45 -verbose 1
   set_thread_count 1
+  gcr_check_wires $round
+}
+
+# UNROUTED NETS
+# The router skips a net without guides and reports no violation for it.
+proc gcr_check_wires {round} {
+  set unrouted {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "ECO: round $round left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+  }
 }
 
 # ROUND 1: SETUP ON THE ROUTED BLOCK
@@ -255,8 +273,8 @@ proc gcr_fix_violators {round} {
 if {$eco_round == 3} {
   gcr_extract $::env(RESULTS_DIR)/5_4_eco_round2.odb $::env(RESULTS_DIR)/5_4_eco_round2.spef
   gcr_snapshot
-  gcr_fix_violators 3
   global_route -start_incremental
+  gcr_fix_violators 3
   repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
   # Round 2's hold margin is worn down once its buffers are routed: run 25
   # began round 3 at +0.01 ns and signed off at +0.004 ns, on a path from the
@@ -303,10 +321,12 @@ proc gcr_diode_count {} {
 # once round 5's diodes are routed: in the reduced revision of run 26, round 5
 # put two diodes on net13403, and its reroute left Metal3 at a cumulative ratio
 # of 311.58, which sign-off failed.
+# A buffer that the driver fix adds must come inside the incremental global
+# route, or its net gets no guides: in run 28 eco_driver_net_0 of round 3 was
+# left open at sign-off.
 gcr_snapshot
 if {$eco_round == 5} {
   gcr_extract $::env(RESULTS_DIR)/5_4_eco_round4.odb $::env(RESULTS_DIR)/5_4_eco_round4.spef
-  gcr_fix_violators 5
 }
 set diodes_before [gcr_diode_count]
 if {$eco_round == 6} {
@@ -317,6 +337,9 @@ if {$eco_round == 6} {
 }
 if {$violations ne "0"} {
   global_route -start_incremental
+  if {$eco_round == 5} {
+    gcr_fix_violators 5
+  }
   gcr_repair_antennas 10 sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
     -diode_only -allow_congestion
   gcr_legalize

@@ -29,7 +29,10 @@ export REMOVE_ABC_BUFFERS = 1
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
         RM_IHPSG13_1P_64x64_c2_bm_bist \
         RM_IHPSG13_2P_256x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+# The flow reads copies of the SRAM abstracts whose gate areas count the
+# SRAMs' own wiring in the antenna ratio (scripts/sram_antenna_lef.py, written
+# by make sram-lefs). Sign-off's LVS, DRC and the GDS use the kit's views.
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(GCR_ROOT)/build/sram-lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)

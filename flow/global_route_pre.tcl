@@ -7,9 +7,10 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # SRAM ANTENNA DIODES
-# The SRAM abstracts carry no antenna values, so check_antennas cannot see the
-# gates behind their inputs. A diode is placed beside every SRAM input and
-# beside every gate that an SRAM output drives, then legalized.
+# A diode is placed beside every SRAM input and beside every gate that an SRAM
+# output drives, then legalized. The router joins most of the input diodes
+# through Metal3 or higher, so they do not cover the pin's Metal2, which the
+# flow's copy of the SRAM abstracts covers instead (scripts/sram_antenna_lef.py).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        STREAMS=$(STREAMS) \
        EXTRA_VERILOG_FILES="$(STUB_FILES)"
 
-SYNTH_INPUTS = $(filter-out $(addprefix %/,$(notdir $(STUB_FILES))),$(sort $(wildcard rtl/*.sv))) $(STUB_FILES) flow/config.mk $(sort $(wildcard flow/constraints/*.sdc))
+SYNTH_INPUTS = scripts/sram_antenna_lef.py $(filter-out $(addprefix %/,$(notdir $(STUB_FILES))),$(sort $(wildcard rtl/*.sv))) $(STUB_FILES) flow/config.mk $(sort $(wildcard flow/constraints/*.sdc))
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tcl flow/pdn.tcl \
                    flow/make_tracks.tcl flow/fastroute.tcl flow/layer_rc.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
@@ -54,9 +54,19 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish gds check-placement route-check flow-clean synth-units
+.PHONY: synth floorplan place cts grt route eco finish gds check-placement route-check flow-clean synth-units sram-lefs
 
-synth:
+# SRAM ABSTRACTS FOR THE FLOW
+SRAM_LEF_SOURCE = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+SRAM_LEF_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+sram-lefs:
+	@mkdir -p build/sram-lef
+	@for name in $(SRAM_LEF_NAMES); do \
+	  $(PYTHON) scripts/sram_antenna_lef.py $(SRAM_LEF_SOURCE)/$$name.lef build/sram-lef/$$name.lef || exit 1; \
+	done
+
+synth: sram-lefs
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(ORFS) clean_synth clean_floorplan clean_place && $(ORFS) synth)
 
 # The floorplan is generated from the synthesized database before ORFS

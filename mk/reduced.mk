@@ -60,7 +60,7 @@ finish: reduced-finish
 # FLOORPLAN AND PLACEMENT FROM THE BASE
 REDUCED_FLOORPLAN_INPUTS = $(REDUCED_BASE_ODB) $(REDUCED_BASE)/floorplan/outline.tcl flow/pdn.tcl \
                            flow/reduced/floorplan.tcl flow/reduced/legalize.py flow/reduced/place.tcl
-reduced-floorplan:
+reduced-floorplan: sram-lefs
 	@test -f $(REDUCED_BASE_ODB) || { echo "reduced-floorplan: no base database $(REDUCED_BASE_ODB)"; exit 1; }
 	$(call reduced_stage,floorplan,$(REDUCED_FLOORPLAN_INPUTS),\
 	  $(REDUCED_ORFS) clean_floorplan clean_place && \

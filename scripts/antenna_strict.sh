@@ -15,7 +15,7 @@ sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(
   -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$out/strict.drc"
 grep -q '"d" => diode' "$out/strict.drc" || { echo "ANTENNA STRICT FAIL: the deck edit did not apply"; exit 1; }
 
-timeout 5400 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell=gcr_top \
+timeout 5400 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell=gcr_top -rd threads="${ANTENNA_THREADS:-4}" \
   -rd report="$out/antenna.lyrdb" > "$out/klayout.log" 2>&1 \
   || { echo "ANTENNA STRICT FAIL: klayout stopped, see $out/klayout.log"; exit 1; }
 python3 "$(dirname "$0")/antenna_report.py" "$out/antenna.lyrdb"

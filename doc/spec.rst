@@ -461,6 +461,23 @@ Pins
      - Metal2
      - 8.4 um pitch, ending at the west column's west edge
 
+The record SRAM that holds rec_data[63:32] (u_sram_lba) stands west, under
+those pins, and u_sram_addr east. The floorplan script finds every macro by
+its exact instance name and stops when a name matches nothing, and the
+floorplan check holds each record SRAM under its half of the pins.
+
+Two groups of cells are moved after global placement, before the repair that
+follows it:
+
+* Every output's port buffer goes to its pin. repair_design never buffers a
+  net that drives a port, and the slot_req_addr registers, which also feed the
+  record queue and the pool, sat up to 2 mm from their east pins with their
+  buffers in run 28, at 1.1 to 1.4 ns of slew.
+* Every register that an SRAM output drives alone (480 of them) goes beside
+  its pin, as the read timing above requires. In run 28 the placer had pulled
+  PB2's capture_data[3] 850 um towards the read mux, and that path was the
+  worst at +0.215 ns.
+
 Power grid
 ----------
 
@@ -564,6 +581,15 @@ The rest differ by route, since detailed routing does not follow every guide.
 
 Routing and ECO
 ---------------
+
+The flow reads copies of the SRAM abstracts whose input gate areas are scaled
+by (1 - CAR / 200), where CAR is the cumulative ratio that the SRAM's own
+wiring already holds on the pin's layer (ANTENNAMAXAREACAR, up to 82). The
+kit's deck counts that wiring and check_antennas does not, and the diode
+beside each SRAM input mostly joins through Metal3, so in run 27 a routed
+Metal2 ratio of 142 on u_sram_addr's A_BIST_ADDR[7] read 223 in the deck.
+With the scaled area the flow's ratio reaches 200 exactly where the deck's
+does. Sign-off's LVS and DRC read the kit's views.
 
 Global route repairs slew, capacitance, setup and hold on its own parasitics
 and puts diodes on every net over 90% of an antenna limit, since the kit's

@@ -190,8 +190,127 @@ exit
 # SRAM output or a cell with no larger size gets a buffer beside its pin. The
 # reduced revision starts from the base's final database, so a name may
 # already be taken.
+# CLOCK REPEATERS
+# A clock net that crosses a column of SRAMs is routed round it, since the
+# channel between the columns is full: in run 29 the net into clkbuf_0_clk
+# took 2,245 um and 0.97 ns of slew. A buffer beside the driver would only
+# slow it, so a sg13g2_buf_16 goes halfway along the routed path to the load
+# instead, and drives that load alone.
+proc gcr_clock_repeater {load} {
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getWire] eq "NULL"} {
+    error "ECO: clock net [$net getName] has no driver or no wire"
+  }
+
+  # ROUTED PATH AS A GRAPH
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set edges [dict create]
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      set node [join $point ,]
+      if {$last ne "" && $last ne $node} {
+        lassign [split $last ,] last_x last_y
+        set length [expr {abs([lindex $point 0] - $last_x) + abs([lindex $point 1] - $last_y)}]
+        dict lappend edges $last [list $node $length]
+        dict lappend edges $node [list $last $length]
+      }
+      set last $node
+    }
+  }
+
+  # SHORTEST PATH FROM DRIVER TO LOAD
+  set ends {}
+  foreach iterm [list $driver $load] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best ""
+    foreach node [dict keys $edges] {
+      lassign [split $node ,] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $node
+      }
+    }
+    lappend ends $nearest
+  }
+  lassign $ends source target
+  set distance [dict create $source 0]
+  set previous [dict create]
+  set open [list $source]
+  while {[llength $open]} {
+    set current [lindex $open 0]
+    foreach node $open {
+      if {[dict get $distance $node] < [dict get $distance $current]} {
+        set current $node
+      }
+    }
+    set open [lsearch -all -inline -exact -not $open $current]
+    if {$current eq $target} {
+      break
+    }
+    foreach edge [dict get $edges $current] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $current] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $current
+      }
+    }
+  }
+  if {![dict exists $distance $target]} {
+    error "ECO: the routed wire of clock net [$net getName] does not join its driver to [[$load getInst] getName]"
+  }
+
+  # HALFWAY POINT
+  set path [list $target]
+  while {[lindex $path 0] ne $source} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  set half [expr {[dict get $distance $target] / 2.0}]
+  foreach node $path {
+    if {[dict get $distance $node] >= $half} {
+      break
+    }
+  }
+  lassign [split $node ,] x y
+
+  set index 0
+  while {[$::block findInst "eco_clock_repeater_$index"] ne "NULL" || [$::block findNet "eco_clock_net_$index"] ne "NULL"} {
+    incr index
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set repeater [odb::dbInst_create $::block $master "eco_clock_repeater_$index"]
+  set repeated [odb::dbNet_create $::block "eco_clock_net_$index"]
+  $repeated setSigType CLOCK
+  $load disconnect
+  $load connect $repeated
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $repeated
+  $repeater setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $repeater setPlacementStatus PLACED
+  puts [format "ECO: clock net %s repeated at (%.1f, %.1f) um, halfway along %.0f um to %s" [$net getName] \
+    [expr {$x / double([$::block getDbUnitsPerMicron])}] [expr {$y / double([$::block getDbUnitsPerMicron])}] \
+    [expr {[dict get $distance $target] / double([$::block getDbUnitsPerMicron])}] [[$load getInst] getName]]
+}
+
 proc gcr_fix_drivers {report} {
   set drivers [dict create]
+  set clock_loads {}
   set parsed 0
   set channel [open $report]
   while {[gets $channel line] >= 0} {
@@ -207,15 +326,23 @@ proc gcr_fix_drivers {report} {
     if {$inst eq "NULL"} {
       error "ECO: no instance $inst_name in the violator report"
     }
-    set net [[$inst findITerm $term_name] getNet]
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
+    if {[$net getSigType] eq "CLOCK"} {
+      if {[$iterm isInputSignal]} {
+        lappend clock_loads $iterm
+      }
+    } elseif {$driver ne "NULL"} {
       dict set drivers [$net getName] $driver
     }
   }
   close $channel
   if {!$parsed} {
     error "ECO: no pin could be read from $report"
+  }
+  foreach load $clock_loads {
+    gcr_clock_repeater $load
   }
   set index 0
   dict for {net_name driver} $drivers {
@@ -339,6 +466,9 @@ if {$violations ne "0"} {
   global_route -start_incremental
   if {$eco_round == 5} {
     gcr_fix_violators 5
+    # A clock repeater of round 3 moves its branch's arrival, and round 5 is
+    # the first to see it extracted.
+    repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
   }
   gcr_repair_antennas 10 sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) \
     -diode_only -allow_congestion

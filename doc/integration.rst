@@ -6,8 +6,9 @@ an L-shaped macro of 2536.80 x 1907.56 um with a notch of 1014.72 x 667.65 um
 cut from its southeast corner, and the notch holds the program-path ECC
 encoder. These notes give what the chip needs to place, connect, supply, time
 and test the block. Unless a row says otherwise, every figure comes from the
-final database of run 26 (commit 4008b6b, built from a clean checkout), whose
-views ``make views`` wrote. Run 22 (release 1.0) gave the earlier figures.
+final database of run 29 (commit b92d8c8, release 1.1, built from a clean
+checkout), whose views ``make views`` wrote. Run 22 (release 1.0) gave the
+earlier figures.
 
 Views
 -----
@@ -214,7 +215,7 @@ Clocks
 Both clocks enter on the south edge and are asynchronous to each other. Each
 drives one tree. The insertion delay below runs from the clock port to the
 register clock pins, taken as the midpoint of early and late arrival with the
-SDC's 5% derates, on the parasitics of each corner (run 26,
+SDC's 5% derates, on the parasitics of each corner (run 29,
 views-work/clock_latency.csv).
 SRAM clock pins are not counted, because they are tapped about 0.5 ns ahead of
 the registers on purpose.
@@ -230,13 +231,13 @@ the registers on purpose.
    * - clk
      - 8.51 ns (117.5 MHz)
      - 7,339
-     - 2.127 / 2.591 / 3.152
-     - 0.932 / 1.202 / 1.562
+     - 2.476 / 2.802 / 3.370
+     - 1.139 / 1.330 / 1.676
    * - hclk
      - 10 ns
      - 107
-     - 1.042 / 1.063 / 1.375
-     - 0.450 / 0.462 / 0.624
+     - 1.069 / 1.086 / 1.430
+     - 0.458 / 0.467 / 0.657
 
 Port budgets count from the mean arrival, so the chip sees an input or output
 delay of the SDC plus the mean insertion delay of its clock at that corner. The
@@ -298,8 +299,8 @@ block is on TopMetal2, and the abstract leaves that layer open. Below TopMetal1
 the block has Metal1 rails and Metal5 straps over the SRAMs, as described in
 the Trailhead-GCR specification (Power grid).
 
-The static IR drop allowed is 3% of 1.2 V per rail. In the sign-off of run 26
-the block took 0.053% of it (0.641 mV on VSS, 0.505 mV on VDD), with the
+The static IR drop allowed is 3% of 1.2 V per rail. In the sign-off of run 29
+the block took 0.041% of it (0.492 mV on VSS, 0.471 mV on VDD), with the
 supply applied on every TopMetal1 strap at points 150 um apart along it. That
 figure holds only if the chip's TopMetal2 grid reaches each strap at least as
 often, and the rest of the 3% belongs to the chip grid and the package.
@@ -346,7 +347,7 @@ Scan
 
 Scan uses scan_en, test_mode, scan_in[8:0] and scan_out[8:0], all on the south
 edge. Chains 0 to 7 are on clk and chain 8 on hclk. The SRAMs are in no chain
-and keep their contents while scan_en is high. The chains of run 26 are:
+and keep their contents while scan_en is high. The chains of run 29 are:
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +377,7 @@ Revisions
 The reduced revision gives a strip 243.14 um high along the south edge of the
 west leg to the chip. Both revisions come from the same netlist, and the
 reduced one differs only in buffers and cell sizes (the [frozen] check keeps
-the logic). Both were built in run 26, the reduced one from the base's final
+the logic). Both were built in run 29, the reduced one from the base's final
 database.
 
 .. list-table::
@@ -402,19 +403,19 @@ database.
      - 1522.08, 0 to 2536.80, 424.51
    * - West, north, east and notch pins
      - as in Pins
-     - exactly the same DEF positions (make pin-match, run 26: 376 kept pins, 0 mismatches)
+     - exactly the same DEF positions (make pin-match, run 29: 376 kept pins, 0 mismatches)
    * - South pins
      - y = 0.5
      - y = 243.64, same x and order
    * - Utilization of the L core
-     - 50.9%
-     - 56.0%
+     - 51.9%
+     - 57.1%
    * - Clock tree
      - built by the tree stage
      - built again on the reduced placement
-   * - Sign-off (run 26)
+   * - Sign-off (run 29, release 1.1)
      - OPEN on the throughput goal alone; every check passes
-     - FAIL on one antenna net (net13403, Metal3 at 311.58 against 200); frozen, equiv and every other check pass, and the throughput goal is open
+     - OPEN on the throughput goal alone; every check passes
 
 The views target anchors the LEF at the die's lower left in both revisions. A
 kept pin at (x, y) in the base DEF is at (x, y) in the reduced DEF and at

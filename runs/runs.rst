@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
-on 6. Slack is read
+on 6 and runs 26 to 29 on 12 (the reduced revision of run 29 on 8). Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -227,3 +227,19 @@ the flow reports it, with the notch counted in the core.
      - none at global route, no router violation
      - 0
      - 56.0% of the reduced L core
+   * - `28 <28-transition-limit.rst>`_
+     - base to GDS and sign-off from a fresh clone, 0.85 ns transition limit; global route read against the first extraction
+     - +0.215 / ECO's last extraction, slow corner (base)
+     - 0
+     - +0.02
+     - none at global route, no router violation
+     - 0
+     - 51.9% of the L core (base)
+   * - `29 <29-release-1.1.rst>`_
+     - release 1.1: both revisions to GDS and sign-off from a clean checkout in one make signoff
+     - +0.322 / sign-off, slow corner, extracted and scaled (base)
+     - 0
+     - +0.021
+     - none at global route, no router violation
+     - 0
+     - 51.9% of the L core (base)

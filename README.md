@@ -11,36 +11,54 @@ flat, with nine SRAMs in an L-shaped outline, in two revisions from the same
 RTL. The base has the frozen outline. The reduced revision gives a strip
 243.14 um high along the south edge of the west leg to the chip.
 
-![Final layout of the base, run 26](runs/layout-26-small.png)
+![Final layout of the base, run 29](runs/layout-29-small.png)
 
-The picture is the base's final layout from run 26, drawn by
-scripts/layout_picture.py (make picture RUN=26), with a larger copy in
-runs/layout-26.png and the reduced revision in runs/layout-26-reduced.png. The
+The picture is the base's final layout from run 29, drawn by
+scripts/layout_picture.py (make picture RUN=29), with a larger copy in
+runs/layout-29.png and the reduced revision in runs/layout-29-reduced.png. The
 notch at the southeast corner belongs to the encoder.
 
-## Closure run
+## Release 1.1
 
-Run 26 built commit 4008b6b from a fresh clone with an empty build folder, in
-one uninterrupted `make signoff FLOW_CORES=12 SIGNOFF_CORES=12`
-(runs/26-clean-closure.rst). The base's verdict is **SIGNOFF OPEN**: every
-check of the sign-off command passes, and only the throughput goal stays open
-under its pending row, after three measured attempts. Its own checks pass:
-scan shift through all nine chains, the X check, the floorplan check on the
-final database (23 of 23) and the strict antenna deck (0 markers).
+Release 1.1 is commit b92d8c8 (tag release-1.1). Run 29 built it from a fresh
+clone with an empty build folder, in one uninterrupted `make signoff
+FLOW_CORES=12 REDUCED_FLOW_CORES=8 SIGNOFF_CORES=6` that took 2 h 40 min
+(runs/29-release-1.1.rst gives each stage's time). `make views` then wrote
+the hand-off views of both revisions from that run's databases.
 
-| Revision | Verdict (run 26) | Open |
+| Revision | Verdict (run 29) | Open |
 |---|---|---|
 | gcr-base | SIGNOFF OPEN | the throughput goal |
-| gcr-reduced | SIGNOFF FAIL | antenna: net13403 at a Metal3 cumulative ratio of 311.58 against 200 after ECO round 5; the throughput goal. Run 27 (commit c5e70c5, from run 26's route) gives SIGNOFF OPEN on the goal alone; its strict antenna deck has 12 markers on one gate |
+| gcr-reduced | SIGNOFF OPEN | the throughput goal |
 
-Two changes since run 23 made this closure. Commit e15e137 gives the antenna
-repair its margin on the kit's cumulative metal limits, which
-repair_antennas -ratio_margin never lowered (runs/25-antenna-margin.rst); the
-strict deck went from 18 markers to none. Commit 4008b6b lets the ECO mend a
-driver within 1% of a slew or capacitance limit after the diodes are routed,
-since the violator list of report_check_types leaves out a slack inside its
-fuzzy zero (run 25 had an SRAM output at 64.89 fF against 64), and repairs
-hold once more on round 2's extraction (run 25 signed off at +0.004 ns).
+Every check of the sign-off command passes on the base, and its own checks
+pass: scan shift through all nine chains, the X check, the floorplan check on
+the final database (24 of 24) and the strict antenna deck (0 markers).
+The same holds for the reduced revision, whose own checks add the pin match
+(376 kept pins in place, 24 south pins 243.14 um higher, 0 mismatches). Both
+strict decks give 0 markers, so signoff/pending holds only the throughput
+goal's rows.
+
+Since release 1.0 and the closure of run 26, the release fixes what a review
+of runs 26 and 27 found (runs/28-transition-limit.rst, runs/29-release-1.1.rst):
+
+* A transition limit of 0.85 ns, a tenth of the clk period, in the SDC of
+  every mode. The worst data pin at the slow corner went from 2.35 ns (run
+  26) to 0.83 ns.
+* The flow's layer RC is fitted to the extraction. The platform gave Metal5
+  less than half of its capacitance. Global route now ends within 0.04 ns of
+  the first extraction (+0.21 against +0.25 ns), and ECO round 1 routed 189
+  nets again, against 421 in run 26.
+* Output port buffers at their pins, SRAM capture registers beside their
+  pins, and the record SRAMs in the order of the bits they feed, each found by
+  its exact name.
+* The flow's SRAM abstracts count the SRAMs' own wiring in the antenna ratio,
+  which check_antennas left out.
+* ECO repairs inside the incremental global route, a check for nets without
+  wires, and a repeater halfway along a clock net that is routed round a
+  column of SRAMs.
+* The own checks run beside the sign-off command, and every stage's time is
+  recorded.
 
 ## Release 1.0
 
@@ -54,57 +72,59 @@ reduced revision's ECO and the stages after it ran again at 226d243. The
 base's layout was made at 18c1f76, whose eco.tcl differs from the release
 only in that naming loop, which the base never reaches. runs/22-release.rst
 gives each step. Both revisions gave SIGNOFF FAIL, each on one register clock
-pin (153.8 and 168.7 ps against 150 at the typical corner). Run 26 supersedes
-its figures, and no release has been cut from run 26's commit.
+pin (153.8 and 168.7 ps against 150 at the typical corner). Release 1.1
+supersedes it.
 
 ## Status
 
-Nothing is signed off: only SIGNOFF PASS is. Figures name their run; the runs
-are described in runs/.
+Nothing is signed off: only SIGNOFF PASS is. Every figure below comes from run
+29 (commit b92d8c8, release 1.1); the runs are described in runs/.
 
-| Target | Specification | Base, run 26 (4008b6b) | Reduced, run 26 (4008b6b) | Base, run 22 (release) | Reduced, run 22 (release) |
-|---|---|---|---|---|---|
-| Core clock, setup at the slow corner | 8.51 ns, met | +0.196 ns | +0.173 ns | +0.205 ns | +0.249 ns |
-| Hold, every corner | met | +0.020 ns | +0.020 ns | +0.019 ns | +0.020 ns |
-| Routing, DRC, LVS | clean | clean | clean | clean | clean |
-| Antennas in sign-off | none | none | 1 net over (failed) | none | none |
-| Clock-pin slew at the typical corner | 150 ps | 91.9 ps | 106.7 ps | 153.8 ps on 1 of 7,446 pins (missed) | 168.7 ps on 1 of 7,446 pins (missed) |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, fanout 8 | met | met | met | met |
-| Cycles per unit, full load | 66.0 at most | 74.98 (missed) | 74.98 (missed) | 74.98 (missed) | 74.98 (missed) |
-| Grant to first word | 6 cycles at most | 6 | 6 | 6 | 6 |
-| Die area | 4,839,100 um2 base, 4,222,301 um2 reduced | 4,839,098 um2 | 4,222,301 um2 | 4,839,098 um2 | 4,222,301 um2 |
-| Cells at synthesis | about 31,000 (an estimate) | 36,356 logic cells, 7,446 registers | the same netlist | the same | the same |
-| Utilization of the L core | 50% base, about 55% reduced | 50.9% | 56.0% | 50.8% | 55.9% |
-| Static IR drop per rail | 3% | 0.053% | 0.072% | 0.051% | 0.052% |
-| Power on the workload | | 93.5 mW | 93.6 mW | 93.4 mW | 93.4 mW |
-| Scan chains | nine, shift through each | pass | pass | pass | pass |
-| Control outputs after reset | never unknown | make x-check passes | passes | passes | passes |
-| Strict antenna deck (own check) | no marker | 0 markers | 22 markers (the failing net's gate, see runs/26-clean-closure.rst) | 8 markers on one gate | 20 markers |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same RTL | 29 of 30, 19 of 20 | the same |
-| Coverage, lines and branches | 90% | 99.88% and 99.81% | the same RTL | the same | the same |
+| Target | Specification | Base | Reduced |
+|---|---|---|---|
+| Core clock, setup at the slow corner | 8.51 ns, met | +0.322 ns | +0.542 ns |
+| Hold, every corner | met | +0.021 ns | +0.022 ns |
+| Routing, DRC, LVS | clean | clean | clean |
+| Antennas in sign-off | none | none | none |
+| Clock-pin slew at the typical corner | 150 ps | 99.1 ps | 99.4 ps |
+| Port skew, clk, slow corner | 0.5 ns | 0.361 ns | 0.222 ns |
+| Data transition at the slow corner | 0.85 ns (SDC) | 0.832 ns worst | 0.729 ns worst (clkbuf_regs_0_clk/A) |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, fanout 8 | met | met |
+| Cycles per unit, full load | 66.0 at most | 74.98 (missed) | 74.98 (missed) |
+| Grant to first word | 6 cycles at most | 6 | 6 |
+| Die area | 4,839,100 um2 base, 4,222,301 um2 reduced | 4,839,098 um2 | 4,222,301 um2 |
+| Cells at synthesis | about 31,000 (an estimate) | 36,356 logic cells, 7,446 registers | the same netlist |
+| Utilization of the L core | 50% base, about 55% reduced | 51.9% | 57.1% |
+| Static IR drop per rail | 3% | 0.041% | 0.043% |
+| Power on the workload | | 93.1 mW | 93.3 mW |
+| Scan chains | nine, shift through each | pass | pass |
+| Control outputs after reset | never unknown | make x-check passes | passes |
+| Strict antenna deck (own check) | no marker | 0 markers | 0 markers |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | the same RTL |
+| Coverage, lines and branches | 90% | 99.88% and 99.81% | the same RTL |
 
 Own checks, which the sign-off command does not make: `make scan-shift`,
 `make x-check`, `make check-final` (floorplan, utilization and scan on the
-final database, 23 items), `make antenna-strict`, and for the reduced revision
-`make pin-match`. `make views` wrote the 13 hand-off views of the base from
-run 26, and of the reduced revision from run 26 too (pin match: 376 kept pins in place, 24 south pins 243.14 um higher, 0 mismatches).
+final database, 24 items), `make antenna-strict`, and for the reduced revision
+`make pin-match`. `make views` wrote the 13 hand-off views of each revision
+from run 29 (pin match of the reduced revision: 376 kept pins in place, 24 south pins 243.14 um higher, 0 mismatches).
 
 Closed:
 - Specification, interface note, unit interfaces, review table, Murphi models, reference model, cycle model and the bench with its twelve runs; the bench, mutant and coverage bars pass in CI.
 - Throughput, third attempt (trailing pages, commit e05dbb9): 78.2 to 74.98 cycles a unit on the workload.
-- Milestone 3 on the base: every check of the sign-off command passes in run 26, from a clean checkout, from setup, hold and clocks to DRC, LVS, antennas and IR drop, and the own checks pass.
-- The strict antenna deck on the base: 0 markers in runs 25 and 26, after the antenna repair's margin reached the cumulative metal limits.
-- The ECO stage in six openroad processes (five in run 26): setup on the extraction; slew, capacitance and hold on a second; drivers within 1% of a limit sized or buffered, and hold, on a third; antenna rounds on the routed wires, the second after the same driver fix on a fourth extraction, and a third only where a net still breaks a rule (commit c5e70c5).
+- Milestone 3 on the base: every check of the sign-off command passes in run 29, from a clean checkout, and the own checks pass.
+- The review of runs 26 and 27: the strict deck's pending row, the cause of the deck's disagreement with check_antennas, the layer RC model, the transition limit, the worst setup path of run 28, the descriptor stamps and the record SRAMs' order. runs/29-release-1.1.rst gives each with its figures.
+- The ECO stage in six openroad processes: setup on the extraction; slew, capacitance and hold on a second; drivers within 1% of a limit sized or buffered, clock nets over the limit repeated (not yet needed in a run), and hold, on a third; antenna rounds on the routed wires, the second after the same driver fix and hold repair on a fourth extraction, and a third only where a net still breaks a rule. Every round stops on a net without wires.
 - The tree stage: far-sink buffers (registers beyond 200 um, gates beyond 600 um), clock nets split to a fanout of 8, SRAM clock taps. The scan ports are buffered at stitching.
 - The reduced revision's flow from the base's final database: outline, rows, grid, pins, Tetris-style legalization with least displacement, tree, repair by buffering and sizing, route, ECO, fill and GDS.
 - Hand-off views for each revision and the integration notes (doc/integration.rst).
 - The four record-queue mutant survivors of the earlier draws now fail the long_busy or backpressure run.
 
-Open (each stands in signoff/pending with its figure):
+Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- The reduced revision of run 26 fails sign-off's antenna check on one net: ECO round 5 put two diodes on net13403, and its reroute left Metal3 at 311.58 against 200. Commit c5e70c5 adds round 6, which repairs and routes again only where a net still breaks a rule; on a copy of run 26's reduced database it added one diode and left no violation. Run 27 built the reduced revision at c5e70c5 from run 26's route (not a clean checkout; runs/27-reduced-round6.rst): SIGNOFF OPEN, every check passing and only the throughput goal open, and its strict antenna deck gives 12 markers on one gate at a cumulative 223.04 against 200, which check_antennas does not see; the cause is not found.
-- Release 1.0 (run 22) fails on one register clock pin in each revision. Run 26 closes both at a later commit, and no release has been cut from it.
-- Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports.
+- The worst setup path of run 29 (+0.322 ns, stream 3's pad_active to crc[7]) crosses the 400 um between its ends four times, and its capture registers, on a gated clock, are clocked 0.5 ns before its launch register. Neither cause is fixed.
+- The channel between the SRAM columns is full, so nets from corridor A to corridor B are routed round a column (up to 2,400 um for a 560 um span). The flow repairs them, and global route sees the detours, but the floorplan was not changed.
+- Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.
 - The requirements' 31,000 instances are an estimate. The measured count, 36,356 logic cells at STREAMS 4, is in the specification with its split by unit.
 
@@ -134,13 +154,13 @@ pytest, and rumur for the protocol models.
 | `make lock-bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |
 | `make coverage` | `signoff run --only coverage` |
-| `make synth floorplan place` | the layout flow, each stage redone when its inputs change |
+| `make synth floorplan place` | the layout flow, each stage redone when its inputs change (`make sram-lefs` writes the flow's SRAM abstracts first) |
 | `make check-floorplan` | the floorplan and scan check on the placed database, and its self-test |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts grt route eco finish` | the later layout stages, each redone when its inputs change |
 | `make route-check` | a capped global route of the CTS database, for congestion alone |
 | `make synth-units` | a hierarchical synthesis for the cell count by unit |
-| `make signoff` | both revisions, base first: the build to GDS, the sign-off command with `--record`, and the own checks |
+| `make signoff` | both revisions: the base to GDS, then the base's sign-off command (with `--record`) and own checks beside the reduced revision's flow, then the reduced revision's; stage times go to build/stage-times.txt |
 | `make signoff-variant VARIANT=reduced` | one revision alone; the reduced one starts from the base's final database |
 | `make scan-shift`, `make x-check` | shift through every chain, and the four-state check after reset, on the final netlist (each has a `-selftest` target) |
 | `make check-final` | the floorplan, utilization and scan check on the final database |

@@ -587,7 +587,8 @@ by (1 - CAR / 200), where CAR is the cumulative ratio that the SRAM's own
 wiring already holds on the pin's layer (ANTENNAMAXAREACAR, up to 82). The
 kit's deck counts that wiring and check_antennas does not, and the diode
 beside each SRAM input mostly joins through Metal3, so in run 27 a routed
-Metal2 ratio of 142 on u_sram_addr's A_BIST_ADDR[7] read 223 in the deck.
+Metal2 ratio of 142 on A_BIST_ADDR[7] of the east record SRAM read 223 in
+the deck.
 With the scaled area the flow's ratio reaches 200 exactly where the deck's
 does. Sign-off's LVS and DRC read the kit's views.
 

@@ -107,8 +107,11 @@ reduced database of run 27 was gone, so the gate was read from the record's
 figures and from test layouts of the SRAM alone:
 
 * Run 27's marker at (1942.52, 1753.62) um lies on a gate of A_BIST_ADDR[7] of
-  u_record_queue.u_sram_addr.u_macro, whose gate area is 0.20085 um2 in two
-  polygons (twelve markers are two polygons on six cumulative layers).
+  the east record SRAM, whose gate area is 0.20085 um2 in two polygons
+  (twelve markers are two polygons on six cumulative layers). In run 27 that
+  SRAM was u_sram_lba, because the old sort put u_sram_addr west; the message
+  of commit 967d39f names u_sram_addr, which holds only for the corrected
+  order.
 * The SRAM's own Metal2 behind that pin is 16.18 um2, a ratio of 80.55, which
   the LEF gives as ANTENNAMAXAREACAR 81.12. check_antennas leaves it out: on a
   test layout with a 100 um Metal2 wire on the pin, it read PAR 99.68, and
@@ -141,7 +144,8 @@ estimate at each corner. On attempt 29a, with the estimate of the flow's own
 global routes against the first extraction (scripts/rc_compare.py), the
 extracted capacitance of nets over 20 fF lay within 0.74 and 1.14 of the
 estimate for 80% of them (median 0.95), where run 28's comparison with the
-platform's values gave 0.66 to 1.67 (median 0.88). The worst nets of the first
+platform's values, against a fresh global route, gave 0.66 to 1.67 (median
+0.88). The worst nets of the first
 extraction:
 
 .. code-block:: text

@@ -400,7 +400,9 @@ into the core domain and back, so a transfer has several wait states.
      - RW
      - 0
      - [0] FLUSH. Writing 1 starts a flush. Reads 1 until every stream has closed
-       the page that was open at the write
+       the page that was open at the write.
+       [1] CLEAR_ERRORS. Writing 1 clears CRC_ERRORS, FRAME_ERRORS, STRAY_EVENTS
+       and PROGRAM_FAILS. Reads 0
    * - 0x008
      - STATUS
      - RO
@@ -484,14 +486,20 @@ into the core domain and back, so a transfer has several wait states.
      - 0
      - [11:0] block, [19:16] start die, [31] queued (read only)
 
-Counters are 32 bits, wrap, and are cleared only by the core reset. Writes to
+Counters are 32 bits and wrap. The core reset clears all of them, and a write
+of 1 to CTRL.CLEAR_ERRORS clears the four error counters in the core cycle in
+which the write takes effect. UNITS_IN, PAGES_SENT and RECORDS_OUT are never
+cleared by it, and writing 0 to the bit has no effect. A write with FLUSH and
+CLEAR_ERRORS both set does both. Writes to
 read-only registers and fields are ignored with an OKAY response. Addresses of
 THRESHOLD, OPEN_BLOCK and NEXT_BLOCK for k or s beyond STREAMS are unmapped.
 
 Writes reach the core in the order of the AHB transfers, and a read returns the
 value after every earlier write. A write that meets a core event on the same
 register bit (for example an IRQ_STATUS clear in the cycle that sets the same
-bit) leaves the bit set.
+bit) leaves the bit set. In the same way an error event in the cycle of a
+CLEAR_ERRORS write is counted after the clear, so its counter reads 1 (2 for a
+pair of stray events in that cycle).
 
 Resets
 ------

@@ -109,6 +109,17 @@ STREAMS stays 4, which keeps the nine SRAMs and the four streams that the three
 thresholds need. The specification's ceiling on the synthesized count is
 62,000 cells.
 
+Error counter clear
+-------------------
+
+Release 1.1 was followed by an ECO that gives CTRL[1] the CLEAR_ERRORS strobe,
+so software can restart the four error counters without a core reset. The
+change is held in eco/clear_errors.patch against the frozen RTL and testbench
+and touches only gcr_regs, where the clear shares the register handshake's
+write strobe with FLUSH. The counters keep one increment path, so an event in
+the cycle of the clear loads the counter with its own step instead of adding
+it, and the counter reads 1. The interface note gives the register rule.
+
 Records and groups
 ------------------
 

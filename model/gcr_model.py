@@ -357,6 +357,7 @@ class GcrModel:
         self.streams = [Stream(self, index) for index in range(self.streams_count)]
         self.fail_address = 0      # None once two failures may have crossed
         self.failed_seen = set()
+        self.fails_cleared = 0
 
     def note(self, *event):
         self.events.append(event)
@@ -409,6 +410,13 @@ class GcrModel:
 
     # REGISTERS
 
+    # The model has no time, so every page closed before the clear is taken as
+    # programmed before it. A case must drain the channel ahead of a clear.
+    def clear_errors(self):
+        for name in ("CRC_ERRORS", "FRAME_ERRORS", "STRAY_EVENTS"):
+            self.counters[name] = 0
+        self.fails_cleared = sum(1 for page in self.pages() if page.failed)
+
     def write(self, address, value):
         """Returns False for a transfer that gets an ERROR response."""
         if address & 3 or address >= ADDRESS_SPACE:
@@ -417,6 +425,8 @@ class GcrModel:
         if address == 0x004:
             if value & 1:
                 self.flush()
+            if value & 2:
+                self.clear_errors()
         elif address == 0x010:
             self.irq_enable = value & 0x3F
         elif address == 0x014:
@@ -511,7 +521,7 @@ class GcrModel:
         counters = dict(self.counters)
         counters["PAGES_SENT"] = len(pages) & MASK32
         counters["RECORDS_OUT"] = len(self.expected_records()) & MASK32
-        counters["PROGRAM_FAILS"] = len(failed) & MASK32
+        counters["PROGRAM_FAILS"] = (len(failed) - self.fails_cleared) & MASK32
         # A grant offered right after a core reset is stray, and how many there are is up to the testbench.
         if self.core_resets:
             del counters["STRAY_EVENTS"]

@@ -250,3 +250,14 @@ def test_flush_lists_the_pages_it_binds():
     flushed = [line for line in result.expect_lines() if line.startswith("flushed")]
     assert flushed == ["flushed 1 01000000", "flushed 3 11000000"]
     assert result.events[-1][0] == "waiting" and result.events[-1][1] == 1
+
+
+def test_clear_errors_keeps_the_traffic_counters():
+    crc = "unit 00000088 %08x 00002088 crc" % SEQ_NOW
+    cleared = model(*units(2), crc, "reg 004 00000002", *units(1, "good", 2), crc, "flush")
+    plain = model(*units(2), crc, *units(1, "good", 2), crc, "flush")
+    counts = {line.split()[1]: line.split()[2] for line in cleared.expect_lines() if line.startswith("count")}
+    plain_counts = {line.split()[1]: line.split()[2] for line in plain.expect_lines() if line.startswith("count")}
+    assert counts["CRC_ERRORS"] == "1" and plain_counts["CRC_ERRORS"] == "2"
+    for name in ("UNITS_IN", "PAGES_SENT", "RECORDS_OUT"):
+        assert counts[name] == plain_counts[name]

@@ -122,6 +122,7 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
+- The CLEAR_ERRORS change (CTRL[1], release 1.2) is under way as a functional ECO. Its RTL and bench change is eco/clear_errors.patch, which `make eco-copy` applies to a copy in build/eco, and `make eco-bench` (part of `make ci`) runs the bench, mutants (29 of 30, 19 of 20 in control) and coverage (99.88% and 99.63%) on it through signoff/gcr-base-eco.toml. The interface note, the specification and the reference model take the change. Not done: the bench's meeting case for a program fail and a write of CTRL = 3, the layout ECO on release 1.1's database, the ECO revisions' sign-off configurations with their [frozen] tables, the reduced ECO revision, its views and release 1.2.
 - The worst setup path of run 29 (+0.322 ns, stream 3's pad_active to crc[7]) crosses the 400 um between its ends four times, and its capture registers, on a gated clock, are clocked 0.5 ns before its launch register. Neither cause is fixed.
 - The channel between the SRAM columns is full, so nets from corridor A to corridor B are routed round a column (up to 2,400 um for a 560 um span). The flow repairs them, and global route sees the detours, but the floorplan was not changed.
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
@@ -146,7 +147,7 @@ pytest, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: lock, design and bench, mutants, coverage, model tests, the scan-hold test, and the flow through placement with its checks and the early sign-off |
+| `make ci` | the CI test command: lock, design and bench, mutants, coverage, model tests, the scan-hold test, the same bench checks on the CLEAR_ERRORS patch, and the flow through placement with its checks and the early sign-off |
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model, the cycle model and the committed cases |
@@ -169,5 +170,6 @@ pytest, and rumur for the protocol models.
 | `make power-sources` | writes the IR check's feed points into signoff/gcr.sources.toml |
 | `make views VARIANT=base` (or `reduced`) | the hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC for each mode and a pin table |
 | `make picture RUN=N` | the layout picture of the final database, into runs/layout-N.png |
+| `make eco-copy`, `make eco-bench` | the CLEAR_ERRORS patch applied to a copy of rtl/ and tb/ in build/eco, and the bench, mutants and coverage on that copy |
 
 CI runs `.ci/run`, which installs what it uses and runs `make ci`.

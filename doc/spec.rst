@@ -120,6 +120,11 @@ write strobe with FLUSH. The counters keep one increment path, so an event in
 the cycle of the clear loads the counter with its own step instead of adding
 it, and the counter reads 1. The interface note gives the register rule.
 
+The incremented counts are kept as named wires through synthesis. Without
+them, synthesis folded the event into the carry chain once the clear had
+joined the counters, and the patched block missed setup by 0.39 ns at the slow
+corner on the path from the event register.
+
 Records and groups
 ------------------
 

@@ -1070,6 +1070,62 @@ reports the pair and gcr_regs adds two, so the branch is gone. Whether a bench
 run makes a stray grant and a stray die_done meet in one cycle was not
 checked, so the pair count may be unexercised.
 
+CLEAR_ERRORS ECO
+----------------
+
+The ECO's RTL and testbench changes stand in eco/clear_errors.patch against
+the frozen rtl/ and tb/. ``make eco-copy`` applies it to a copy in build/eco
+and fails if it does not apply cleanly, and ``make eco-bench`` runs the
+design, bench, mutant and coverage checks on that copy through
+signoff/gcr-base-eco.toml. ``make ci`` runs it beside the released bench.
+
+The patch adds these steps to the twelve runs. Each compares the counters
+through the AHB master and fails the run on a mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Step
+   * - workload
+     - A clear with CTRL = 2 halfway through the stimulus. UNITS_IN,
+       PAGES_SENT and RECORDS_OUT must not fall, the ingress must still be
+       busy, and the final counts must equal those of the run without it.
+   * - errors
+     - A clear while idle from non-zero CRC_ERRORS (14), FRAME_ERRORS (30)
+       and STRAY_EVENTS (1, from a stray grant made for it). The four error
+       counters must read 0, the three others must keep their values and
+       CLEAR_ERRORS must read 0. Then each error event is placed one cycle
+       before, at and one cycle after the cycle in which the clear takes
+       effect, and the counter must read 0, 1 and 1.
+   * - program_fail
+     - A clear while idle from PROGRAM_FAILS = 13.
+   * - flush
+     - After the case, all four error counters are raised, one page is left
+       open and CTRL = 3 is written. FLUSH must read busy, CLEAR_ERRORS 0,
+       the four counters 0 and FLUSH_DONE set. The open page must be
+       requested within 64 cycles and sent with its footer and record. A CRC
+       unit and one more page after it must move UNITS_IN by 1, PAGES_SENT
+       and RECORDS_OUT by 2, and CRC_ERRORS to 1.
+
+A trial starts its AHB write at an hclk edge 1.0 to 2.6 ns after a clk edge,
+so the clear lands a fixed number of core cycles after that edge. The event
+offsets that meet it were found with ``+sweep_clear=OFFSET+sweep_name=NAME``,
+which prints the counter over 100 offsets: -63 for CRC_ERRORS, -1 for
+FRAME_ERRORS, 4 for STRAY_EVENTS and 3 for PROGRAM_FAILS. The pages that the
+program-fail trials and the flush step send are built by the bench with
+their footers and records, because the case files end before them. Each
+trial adds 2,000 cycles to the watchdog.
+
+Each new check was seen to fail on a copy of the patched RTL with one fault:
+PROGRAM_FAILS left out of the clear, the clear ignored when FLUSH is also
+set, the flush ignored when CLEAR_ERRORS is also set, an event in the clear's
+cycle dropped, RECORDS_OUT cleared too, and the stray step removed.
+
+Not tested: a pair of strays in the cycle of a clear, which must read 2. The
+channel model offers at most one stray a cycle, so this is the one branch of
+gcr_regs that coverage misses.
+
 Gate-level checks
 -----------------
 

@@ -4,13 +4,13 @@
 # so it has no synthesis or global placement of its own. reduced-floorplan
 # writes the placed database, and the stages after it are the base's. Repairs
 # are held to buffering and sizing.
-REDUCED_BASE ?= build/gcr/base
+REDUCED_BASE ?= $(BASE_OF_REDUCED)
 REDUCED_BASE_ODB ?= $(REDUCED_BASE)/results/ihp-sg13g2/gcr_top/base/6_final.odb
 REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-finish
 
 .PHONY: $(REDUCED_STAGES)
 
-ifneq ($(VARIANT),reduced)
+ifeq ($(filter reduced reduced-eco,$(VARIANT)),)
 $(REDUCED_STAGES):
 	$(MAKE) --no-print-directory VARIANT=reduced $@
 else

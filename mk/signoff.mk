@@ -14,10 +14,15 @@ SIGNOFF_OUT = build/signoff/gcr-$(VARIANT)
 SIGNOFF_CORES ?= 8
 REDUCED_FLOW_CORES ?= $(FLOW_CORES)
 SIGNOFF_CONFIG = $(if $(filter base,$(VARIANT)),$(CONFIG),signoff/gcr-$(VARIANT).toml)
-SOURCES_TOML = $(if $(filter base,$(VARIANT)),signoff/gcr.sources.toml,signoff/gcr-$(VARIANT).sources.toml)
-FINAL_OUTLINE = $(if $(filter base,$(VARIANT)),freeze,$(VARIANT))
-BASE_FINAL_ODB = build/gcr/base/results/ihp-sg13g2/gcr_top/base/6_final.odb
-OWN_CHECKS = scan-shift x-check check-final antenna-strict $(if $(filter reduced,$(VARIANT)),pin-match)
+
+# The ECO revisions keep the outline, supply feeds and pins of the revision
+# that they patch, and reduced-eco is matched against base-eco.
+OUTLINE_REVISION = $(if $(filter reduced reduced-eco,$(VARIANT)),reduced,base)
+SOURCES_TOML = $(if $(filter base,$(OUTLINE_REVISION)),signoff/gcr.sources.toml,signoff/gcr-reduced.sources.toml)
+FINAL_OUTLINE = $(if $(filter base,$(OUTLINE_REVISION)),freeze,reduced)
+BASE_OF_REDUCED = build/gcr/$(if $(filter reduced-eco,$(VARIANT)),base-eco,base)
+BASE_FINAL_ODB = $(BASE_OF_REDUCED)/results/ihp-sg13g2/gcr_top/base/6_final.odb
+OWN_CHECKS = scan-shift x-check check-final antenna-strict $(if $(filter reduced,$(OUTLINE_REVISION)),pin-match)
 
 .PHONY: signoff signoff-both signoff-base-checks signoff-reduced signoff-variant signoff-checks signoff-run \
         own-checks $(addprefix timed-,signoff-run scan-shift x-check check-final antenna-strict pin-match) \

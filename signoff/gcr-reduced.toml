@@ -1,5 +1,6 @@
 include = ["signoff/gcr.limits.toml", "signoff/gcr.common.toml", "signoff/gcr-reduced.sources.toml"]
 name = "gcr-reduced"
+design = "design.json"
 
 [vars]
 variant = "reduced"

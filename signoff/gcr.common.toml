@@ -1,5 +1,3 @@
-design = "design.json"
-
 # SCAN PORT BUDGETS
 # Stitched chains make the scan ports real in every mode. They take at least a
 # quarter of clk's period outside, as in the SDC (2.13 ns, and 2.5 ns for

@@ -1,5 +1,6 @@
 include = ["signoff/gcr.limits.toml", "signoff/gcr.common.toml", "signoff/gcr.sources.toml"]
 name = "gcr-$variant"
+design = "design.json"
 
 [vars]
 variant = "base"

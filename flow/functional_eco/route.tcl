@@ -1,0 +1,262 @@
+# ROUNDS
+# Each round runs in an openroad process of its own, as the release's timing
+# ECO does, and starts from the database that the one before it wrote.
+set eco_round $::env(ECO_ROUND)
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. antenna_margin.tcl]
+load_design [lindex {- 5_4_eco_start.odb 5_4_eco_round1.odb 5_4_eco_round2.odb} $eco_round] 5_route.sdc
+set_thread_count 1
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(GCR_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set ::block [ord::get_db_block]
+
+# EXTRACTION
+# The extractor runs on the written database in a process of its own, and the
+# slow and fast copies scale its capacitance by 1.12 and 0.88 as sign-off does.
+# This and the procedures below repeat parts of flow/eco.tcl, which stays as
+# released: a change to it would run release 1.1's ECO stage again.
+proc gcr_timing {odb} {
+  set spef [file rootname $odb].spef
+  set script [file rootname $odb]_extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $script >@ stdout 2>@ stderr
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $scaled
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF$" $scaled}]} {
+      error "ECO: the capacitance unit of $spef was not rescaled"
+    }
+    read_spef -corner $corner $scaled
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# NEW AND MOVED CELLS
+# Cells unchanged since the start of a round are locked while the others are
+# legalized. In the start database's cells that is all of them, since repairs
+# never touch those.
+proc gcr_snapshot {} {
+  set ::before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+}
+
+proc gcr_unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::before $name] &&
+    [lrange [dict get $::before $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+proc gcr_legalize {} {
+  foreach inst [$::block getInsts] {
+    if {[gcr_unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before [$inst getName]]} {
+      $inst setPlacementStatus [lindex [dict get $::before [$inst getName]] 2]
+    }
+  }
+}
+
+# ROUTING OF THE CHANGED NETS
+# The nets listed, and every net on a cell that is new, moved or resized, lose
+# their wires and are routed again.
+proc gcr_route {round names} {
+  set touched [dict create]
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[gcr_unchanged $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: round $round routes [dict size $touched] nets again"
+  set channel [open $::env(RESULTS_DIR)/5_4_eco_round${round}_nets.txt w]
+  puts $channel [join [lsort [dict keys $touched]] \n]
+  close $channel
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_connect
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 45 -verbose 1
+  set_thread_count 1
+
+  set unrouted {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "ECO: round $round left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+  }
+}
+
+# ROUND 1: THE PATCH
+# The edits that patch.py wrote are made inside an incremental global route,
+# so that the new nets get guides and the nets that lost loads get new ones.
+if {$eco_round == 1} {
+  gcr_snapshot
+  remove_fillers
+  global_route -start_incremental
+  source $::env(RESULTS_DIR)/5_4_eco_patch.tcl
+  gcr_legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  set channel [open $::env(RESULTS_DIR)/5_4_eco_patch_nets.txt]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  gcr_route 1 $names
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round1.odb
+  exit
+}
+
+# ROUND 2: TIMING OF THE NEW LOGIC
+# Repairs are held to the new cells: every cell of the start database is
+# dont_touch, so no start cell is moved, resized or removed. repair_design is
+# left out, because it stops on the first start net that it cannot buffer
+# (RSZ-3006) instead of passing over it.
+if {$eco_round == 2} {
+  gcr_timing $::env(RESULTS_DIR)/5_4_eco_round1.odb
+  gcr_snapshot
+  set_dont_touch [get_cells *]
+  unset_dont_touch [get_cells $::env(ECO_PREFIX)_*]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.1 -max_passes 200
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+  # The flags are stored in the database, and the reduced revision's repairs
+  # must be free to size and buffer.
+  unset_dont_touch [get_cells *]
+  gcr_legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  gcr_route 2 {}
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round2.odb
+  exit
+}
+
+# ROUND 3: DRIVERS, ANTENNAS AND FILL
+# Round 1's extraction showed new cells driving up to 1.0 ns of slew against
+# the 0.85 ns limit, which repair_timing does not mend. On the extraction of
+# round 2's wires, each new cell that drives a pin within 1% of its slew or
+# capacitance limit goes one size up, or gets a buffer where it has none. Diodes then go in at the release's 10%
+# margin on the routed wires, and their nets are routed again before the fill.
+proc gcr_size_new_drivers {} {
+  set report $::env(RESULTS_DIR)/5_4_eco_round3_violators.txt
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -max_capacitance -max_count 2000 -digits 5
+  sta::redirect_file_end
+  set drivers [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)/([^/\s]+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line \
+          all inst_name term_name limit slack]} {
+      continue
+    }
+    if {$slack >= 0.01 * $limit} {
+      continue
+    }
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    set driver [[$inst findITerm $term_name] getNet]
+    set driver [$driver getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {![string match "$::env(ECO_PREFIX)_*" [[$driver getInst] getName]]} {
+      puts "ECO: start cell [[$driver getInst] getName] drives $inst_name/$term_name over its limit"
+      continue
+    }
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+  close $channel
+  set index 0
+  dict for {name inst} $drivers {
+    set master [$inst getMaster]
+    set bigger "NULL"
+    if {[regexp {^(.*)_([0-9]+)$} [$master getName] all family size]} {
+      foreach larger {2 4 8 16} {
+        set bigger [[ord::get_db] findMaster ${family}_$larger]
+        if {$larger > $size && $bigger ne "NULL"} {
+          break
+        }
+        set bigger "NULL"
+      }
+    }
+    if {$bigger ne "NULL"} {
+      $inst swapMaster $bigger
+      puts "ECO: $name sized from [$master getName] to [$bigger getName]"
+      continue
+    }
+
+    # No larger size, so a buffer beside the driver takes its loads.
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    while {[$::block findInst "$::env(ECO_PREFIX)_buffer_$index"] ne "NULL" ||
+           [$::block findNet "$::env(ECO_PREFIX)_buffer_net_$index"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] "$::env(ECO_PREFIX)_buffer_$index"]
+    set buffered [odb::dbNet_create $::block "$::env(ECO_PREFIX)_buffer_net_$index"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $buffered
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    lassign [$output getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "ECO: [$net getName] buffered beside $name"
+  }
+}
+
+gcr_timing $::env(RESULTS_DIR)/5_4_eco_round2.odb
+gcr_snapshot
+global_route -start_incremental
+gcr_size_new_drivers
+gcr_repair_antennas 10 sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) -diode_only -allow_congestion
+gcr_legalize
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+gcr_route 3 {}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+gcr_check_antennas 10 $::env(REPORTS_DIR)/5_4_eco_antennas_margin.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+gcr_timing $::env(RESULTS_DIR)/5_route.odb

@@ -155,7 +155,10 @@ if {$eco_round == 2} {
   unset_dont_touch [get_cells $::env(ECO_PREFIX)_*]
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.1 -max_passes 200
-  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+  # Hold is repaired without a margin. With the release's 20 ps, run 30
+  # reached a start path at +0.020 ns whose loads are dont_touch, and the
+  # buffer insertion stopped the round (RSZ-3009).
+  repair_timing -hold -hold_margin 0.0 -setup_margin 0.0
   # The flags are stored in the database, and the reduced revision's repairs
   # must be free to size and buffer.
   unset_dont_touch [get_cells *]

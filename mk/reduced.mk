@@ -84,10 +84,13 @@ reduced-cts: reduced-floorplan
 	  $(REDUCED_ORFS) clean_cts clean_route && $(REDUCED_ORFS) do-cts)
 	$(call flow_claim,cts)
 
+# The ECO's reduced revision routes through a wrapper of global_route.tcl.
+REDUCED_GRT_SCRIPT = $(if $(filter reduced-eco,$(VARIANT)),flow/functional_eco/reduced_global_route.tcl)
+
 reduced-grt: reduced-cts
-	$(call reduced_stage,grt,$(FLOW_STAMPS)/reduced-cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl,\
+	$(call reduced_stage,grt,$(FLOW_STAMPS)/reduced-cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl $(REDUCED_GRT_SCRIPT),\
 	  $(REDUCED_ORFS) clean_route && \
-	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(REDUCED_GRT_SCRIPT),flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt)
 	$(call flow_claim,grt)
 
 reduced-route: reduced-grt

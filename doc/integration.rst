@@ -423,3 +423,58 @@ kept pin at (x, y) in the base DEF is at (x, y) in the reduced DEF and at
 243.14 um higher than the base block to put every kept pin in the same place
 on the chip, and a south pin then sits 243.14 um above its base position. The
 target reads the frame from the pin positions and stops if it cannot tell.
+
+CLEAR_ERRORS ECO (release 1.2)
+------------------------------
+
+Release 1.2 adds one register field to release 1.1 and changes nothing else
+that the chip sees. It was made as an ECO on release 1.1's final databases,
+and both revisions were built again from them in run 30. Its views are
+written by ``make eco-views`` into build/gcr/base-eco/views and
+build/gcr/reduced-eco/views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - CTRL[1] at 0x004
+     - reads 0, writes have no effect
+     - CLEAR_ERRORS. Writing 1 clears CRC_ERRORS, FRAME_ERRORS, STRAY_EVENTS
+       and PROGRAM_FAILS in the core cycle in which the write takes effect.
+       Reads 0. An error event in that cycle is counted after the clear
+   * - UNITS_IN, PAGES_SENT, RECORDS_OUT
+     - cleared by the core reset
+     - unchanged, never cleared by CLEAR_ERRORS
+   * - Registers of the block
+     - 7,446
+     - the same registers. The 128 bits of the four error counters take new
+       input logic, and no register is added or removed
+   * - Ports, pin shapes, pin order, outline, LEF frame and notch
+     - as in Pins and Revisions
+     - unchanged (sign-off's frozen check on the base: ports, pins,
+       pin_order, outline; the reduced revision's pin match against base-eco)
+   * - Clock tree
+     - built by the tree stage
+     - unchanged on the base (frozen clock_tree), built again on the reduced
+       placement as in release 1.1
+   * - Views
+     - 13 files of each revision
+     - the same 13 files, names, modes and corners. On the base, the pin
+       table and the LEF are byte for byte those of release 1.1, and each
+       Liberty model has the same pins and the same arcs (timing type, sense
+       and related pin). The SDC copies differ only in the register that
+       carries ``-reference_pin`` for the clk budgets
+       (u_record_queue.pred_valid[16] in place of succ_failed[16] on the
+       base, and two other registers on the reduced revision), which the views
+       target picks at the mean clock arrival
+
+The patched cells sit beside u_regs. The chip needs no change of its own
+beyond software that uses the new field. On the base, setup at the slow corner
+is +0.322 ns, hold +0.020 ns and port skew of clk 0.361 ns, against +0.322,
++0.021 and 0.361 ns in release 1.1 (run 30 against run 29). The reduced ECO revision reads +0.289 ns, +0.016 ns and
+0.386 ns, and its pin table and LEF equal release 1.1's reduced ones. Its
+sign-off fails on one register clock pin of hclk at 153.4 ps against 150 ps at
+the typical corner (u_ahb_slave.ahb_hrdata[8]), so that revision is not
+signed off.

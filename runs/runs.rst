@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
-on 6 and runs 26 to 29 on 12 (the reduced revision of run 29 on 8). Slack is read
+on 6 and runs 26 to 30 on 12 (the reduced revisions of runs 29 and 30 on 8). Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -243,3 +243,11 @@ the flow reports it, with the notch counted in the core.
      - none at global route, no router violation
      - 0
      - 51.9% of the L core (base)
+   * - `30 <30-clear-errors-eco.rst>`_
+     - release 1.2: the CLEAR_ERRORS ECO on release 1.1's databases, both ECO revisions to GDS and sign-off in one make eco-signoff, resumed twice
+     - +0.322 / sign-off, slow corner, extracted and scaled (base-eco)
+     - 0
+     - +0.020
+     - none in the ECO's routes (base-eco); one track in three gcells in the reduced revision's repair route
+     - 0
+     - 52.06% of the L core (base-eco)

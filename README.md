@@ -18,6 +18,56 @@ scripts/layout_picture.py (make picture RUN=29), with a larger copy in
 runs/layout-29.png and the reduced revision in runs/layout-29-reduced.png. The
 notch at the southeast corner belongs to the encoder.
 
+## Release 1.2
+
+Release 1.2 (tag release-1.2, the commit that adds this section) adds
+CTRL[1], CLEAR_ERRORS, which clears the four error counters
+(doc/interface.rst, Registers). It is a functional ECO on release 1.1's
+databases, made by scripts from the RTL and bench patch in eco/, and
+release 1.1 stays buildable exactly as it was released. Run 30 built both ECO
+revisions from commit be0792f, moved to f6317c0 and a943717 by two fixes
+during the run, in a fresh clone whose build folder was a copy of run 29's,
+with `make eco-signoff FLOW_CORES=12 REDUCED_FLOW_CORES=8 SIGNOFF_CORES=6` (runs/30-clear-errors-eco.rst gives each stage and the two
+resumptions). Every stage of release 1.1, in both revisions, found its inputs
+unchanged, so `make signoff` at this commit builds nothing and judges the
+databases that run 29 signed off. The release's sign-off command was not run
+again.
+
+| Revision | Verdict (run 30) | Open |
+|---|---|---|
+| gcr-base-eco | SIGNOFF OPEN | the throughput goal; own check: utilization 52.06% |
+| gcr-reduced-eco | SIGNOFF FAIL | one register clock pin at 153.4 ps against 150 at the typical corner (now in signoff/pending); the throughput goal |
+
+| Figure (run 30) | gcr-base-eco | gcr-reduced-eco |
+|---|---|---|
+| Setup, slow corner | +0.322 ns | +0.289 ns |
+| Hold, every corner | +0.020 ns | +0.016 ns |
+| Worst data transition, slow corner | 0.832 ns | 0.760 ns |
+| Clock-pin slew, typical corner | 99.1 ps | 153.4 ps (missed) |
+| Port skew, clk, slow corner | 0.361 ns | 0.386 ns |
+| Static IR drop | 0.041% | 0.045% |
+| Power on the workload | 93.1 mW | 93.3 mW |
+| Utilization of the L core (own check) | 52.06% (band 48 to 52%, missed) | 57.5% (band 52 to 58%) |
+| Cells added, removed, moved, resized against the start | 1,074, 300, 0, 0 | logic kept against base-eco (608 added, 58 removed, 432 resized by the reduced flow) |
+| equiv, rtl, frozen | pass | pass |
+| Scan shift, X check, strict antenna deck | pass, pass, 0 markers | pass, pass, 0 markers; pin match 376 kept, 24 south, 0 mismatches |
+
+gcr-reduced-eco misses clock-pin slew at u_ahb_slave.ahb_hrdata[8]/CLK. Its
+tree's leaf net clknet_4_11__leaf_hclk also drives a far-sink buffer 1.26 mm
+to the south (1,939 um of wire), and the reduced flow's ECO repeats a clock
+net only when it breaks the 0.85 ns slow-corner limit. Release 1.1's reduced
+revision read 99.4 ps before the patch. The fix is not made. The 13 views
+of each ECO revision were written in run 30 (`make eco-views`, and `make
+views VARIANT=reduced-eco` once that revision had finished); the pin
+tables and LEFs equal release 1.1's, and the Liberty models have the same
+pins and arcs.
+
+The patch's bench passes 16 of 16 items in both runs, mutants 29 of 30 and
+19 of 20 in control (the release's two survivors), and coverage 99.88% of
+lines and 99.44% of branches. The branches missed are the AHB front end's
+default state, as in the release, and a pair of strays in the cycle of a
+clear.
+
 ## Release 1.1
 
 Release 1.1 is commit b92d8c8 (tag release-1.1). Run 29 built it from a fresh
@@ -114,6 +164,7 @@ Closed:
 - Throughput, third attempt (trailing pages, commit e05dbb9): 78.2 to 74.98 cycles a unit on the workload.
 - Milestone 3 on the base: every check of the sign-off command passes in run 29, from a clean checkout, and the own checks pass.
 - The review of runs 26 and 27: the strict deck's pending row, the cause of the deck's disagreement with check_antennas, the layer RC model, the transition limit, the worst setup path of run 28, the descriptor stamps and the record SRAMs' order. runs/29-release-1.1.rst gives each with its figures.
+- The CLEAR_ERRORS ECO (release 1.2): the patch with its bench steps, the register search, the cone copy onto release 1.1's base, the ECO's three routing rounds, the reduced ECO revision, both sign-off configurations with [frozen] tables and patch-size goals, eco-signoff and eco-views. gcr-base-eco gives SIGNOFF OPEN on the throughput goal alone.
 - The ECO stage in six openroad processes: setup on the extraction; slew, capacitance and hold on a second; drivers within 1% of a limit sized or buffered, clock nets over the limit repeated (not yet needed in a run), and hold, on a third; antenna rounds on the routed wires, the second after the same driver fix and hold repair on a fourth extraction, and a third only where a net still breaks a rule. Every round stops on a net without wires.
 - The tree stage: far-sink buffers (registers beyond 200 um, gates beyond 600 um), clock nets split to a fanout of 8, SRAM clock taps. The scan ports are buffered at stitching.
 - The reduced revision's flow from the base's final database: outline, rows, grid, pins, Tetris-style legalization with least displacement, tree, repair by buffering and sizing, route, ECO, fill and GDS.
@@ -122,7 +173,9 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- The CLEAR_ERRORS change (CTRL[1], release 1.2) is under way as a functional ECO. Its RTL and bench change is eco/clear_errors.patch, which `make eco-copy` applies to a copy in build/eco, and `make eco-bench` (part of `make ci`) runs the bench, mutants (29 of 30, 19 of 20 in control) and coverage (99.88% and 99.63%) on it through signoff/gcr-base-eco.toml. The interface note, the specification and the reference model take the change. Not done: the bench's meeting case for a program fail and a write of CTRL = 3, the layout ECO on release 1.1's database, the ECO revisions' sign-off configurations with their [frozen] tables, the reduced ECO revision, its views and release 1.2.
+- gcr-base-eco misses the floorplan check's utilization band: 52.06% of the L core against 48 to 52% around the 50% target, since the CLEAR_ERRORS patch adds 0.007 mm2 of cells to release 1.1's 51.89% (signoff/pending). The patch copies the synthesized cone as it is, buffers included, and was not made smaller.
+- gcr-reduced-eco fails sign-off on one hclk register clock pin, 153.4 ps against 150 at the typical corner (u_ahb_slave.ahb_hrdata[8], run 30), on a leaf net that also drives a far-sink buffer 1.26 mm away. Its three items stand in signoff/pending. A repeater on that net, as a scripted stage on the routed database, is the next step.
+- The bench makes no pair of strays in the cycle of a clear, so the CLEAR_ERRORS step of 2 in that cycle is not exercised.
 - The worst setup path of run 29 (+0.322 ns, stream 3's pad_active to crc[7]) crosses the 400 um between its ends four times, and its capture registers, on a gated clock, are clocked 0.5 ns before its launch register. Neither cause is fixed.
 - The channel between the SRAM columns is full, so nets from corridor A to corridor B are routed round a column (up to 2,400 um for a 560 um span). The flow repairs them, and global route sees the detours, but the floorplan was not changed.
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
@@ -171,5 +224,8 @@ pytest, and rumur for the protocol models.
 | `make views VARIANT=base` (or `reduced`) | the hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC for each mode and a pin table |
 | `make picture RUN=N` | the layout picture of the final database, into runs/layout-N.png |
 | `make eco-copy`, `make eco-bench` | the CLEAR_ERRORS patch applied to a copy of rtl/ and tb/ in build/eco, and the bench, mutants and coverage on that copy |
+| `make eco-signoff` | release 1.1's base first (nothing when its stamps are current), then the ECO on its final database (eco-synth, eco-registers, eco-patch, eco-route, eco-finish), then base-eco's sign-off command and own checks beside the reduced ECO revision's flow, then that revision's |
+| `make eco-views` | the hand-off views of both ECO revisions |
+| `make eco-except` | writes the ECO's removed cells into gcr-base-eco.toml's [frozen] except list (eco-signoff fails while the committed list differs) |
 
 CI runs `.ci/run`, which installs what it uses and runs `make ci`.

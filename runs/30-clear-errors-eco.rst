@@ -268,8 +268,27 @@ The reduced ECO revision's miss:
 Its leaf net clknet_4_11__leaf_hclk, driven by clkbuf_4_11__f_hclk at
 (458, 1716) um, also drives far_clock_2315957 at (482, 457) um, and carries
 1,939 um of wire. The ECO's clock repeater acts only on nets over the 0.85 ns
-slow-corner limit, so nothing split this one. The fix was not made in this
-session; the three items stand in signoff/pending.
+slow-corner limit, so nothing split this one. The three items stand in
+signoff/pending.
+
+One fix was tried on a copy of the reduced revision's routed database and
+not kept. A sg13g2_buf_16 beside the leaf's driver took the far loads of
+every clock net with loads both near its driver and beyond 1 mm (two hclk
+leaves), and one antenna diode then mended the new branch (cumulative Metal3
+ratio 367 against 200). Sign-off's clocks check on that database got worse:
+
+::
+
+  fail port_skew/func/slow_1p08V_125C/hclk: 0.54032 ns (at most 0.5),
+       u_ahb_slave.u_core_reset_sync.meta_q$_DFF_PN0_/CLK at 1.598, mean 1.058
+  fail slew/func/typ_1p20V_25C: 155.66 ps (at most 150),
+       u_ahb_slave.access_index[1]$_DFFE_PN0P_/CLK; 2 of 7446 pins over
+
+The split left the far branch's own antenna diode on the near net, so the near
+registers still saw the wire to it, and the buffer delayed the far branch,
+which holds a port register of hclk. A next attempt should move the far
+diodes with their loads and put the repeater along the path, as the release's
+ECO does for clock nets over the slew limit, and then check hclk's port skew.
 
 ``make eco-views`` wrote the 13 views of each ECO revision. Their pin tables
 and LEFs equal release 1.1's byte for byte, and their Liberty models have the

@@ -174,7 +174,7 @@ Closed:
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
 - gcr-base-eco misses the floorplan check's utilization band: 52.06% of the L core against 48 to 52% around the 50% target, since the CLEAR_ERRORS patch adds 0.007 mm2 of cells to release 1.1's 51.89% (signoff/pending). The patch copies the synthesized cone as it is, buffers included, and was not made smaller.
-- gcr-reduced-eco fails sign-off on one hclk register clock pin, 153.4 ps against 150 at the typical corner (u_ahb_slave.ahb_hrdata[8], run 30), on a leaf net that also drives a far-sink buffer 1.26 mm away. Its three items stand in signoff/pending. A repeater on that net, as a scripted stage on the routed database, is the next step.
+- gcr-reduced-eco fails sign-off on one hclk register clock pin, 153.4 ps against 150 at the typical corner (u_ahb_slave.ahb_hrdata[8], run 30), on a leaf net that also drives a far-sink buffer 1.26 mm away. Its three items stand in signoff/pending. A buffer beside the leaf's driver was tried on a copy and made it worse (155.7 ps, and hclk port skew 0.540 ns against 0.5), so it was not kept; runs/30-clear-errors-eco.rst gives the cause and the next attempt.
 - The bench makes no pair of strays in the cycle of a clear, so the CLEAR_ERRORS step of 2 in that cycle is not exercised.
 - The worst setup path of run 29 (+0.322 ns, stream 3's pad_active to crc[7]) crosses the 400 um between its ends four times, and its capture registers, on a gated clock, are clocked 0.5 ns before its launch register. Neither cause is fixed.
 - The channel between the SRAM columns is full, so nets from corridor A to corridor B are routed round a column (up to 2,400 um for a 560 um span). The flow repairs them, and global route sees the detours, but the floorplan was not changed.

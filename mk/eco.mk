@@ -80,7 +80,7 @@ eco-patch: eco-registers
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco/patch.py RUN_LOG_NAME_STEM=5_4_eco_patch)
 
 eco-route: eco-patch
-	$(call flow_stage,route,$(FLOW_STAMPS)/patch flow/functional_eco/route.tcl flow/antenna_margin.tcl,\
+	$(call flow_stage,route,$(FLOW_STAMPS)/patch flow/functional_eco/route.tcl flow/functional_eco/procs.tcl flow/antenna_margin.tcl,\
 	  ECO_ROUND=1 ECO_PREFIX=$(ECO_PREFIX) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco/route.tcl RUN_LOG_NAME_STEM=5_4_eco_round1 && \
 	  ECO_ROUND=2 ECO_PREFIX=$(ECO_PREFIX) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco/route.tcl RUN_LOG_NAME_STEM=5_4_eco_round2 && \
 	  ECO_ROUND=3 ECO_PREFIX=$(ECO_PREFIX) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco/route.tcl RUN_LOG_NAME_STEM=5_4_eco)

@@ -1,0 +1,382 @@
+# CLOCK PINS OVER THE TYPICAL SLEW LIMIT (reduced-eco)
+# The reduced revision's tree is built again on the patched netlist. In run 30
+# its leaf clknet_4_11__leaf_hclk drove registers beside its buffer and also a
+# far-sink buffer 1.26 mm to the south, 1,939 um of wire, and sign-off read
+# 153.4 ps at u_ahb_slave.ahb_hrdata[8]/CLK against 150 at the typical corner.
+# The release's ECO (flow/eco.tcl) repeats a clock net only over the 0.85 ns
+# slow-corner limit, so nothing split it. This stage reads the clock pins'
+# slew at the typical corner on the extraction of the routed database, and
+# each net with a pin over CLOCK_SLEW_TARGET gets a sg13g2_buf_16 part way
+# along its routed path to its farthest load, which then drives the loads
+# beyond it. The diodes beyond it move with those loads, because in run 30's
+# trial a diode left near the far loads kept the wire to them on the near
+# registers' net.
+#
+# Two rounds, each in an openroad process of its own as in the patch's ECO:
+# in one process, repair_antennas after the split's detailed route crashed in
+# run 31's test (signal 11 in RepairAntennas::setDiodeLoc).
+set clock_round $::env(CLOCK_ROUND)
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. antenna_margin.tcl]
+source [file join [file dirname [info script]] procs.tcl]
+load_design [lindex {- 5_5_clock_start.odb 5_5_clock_split.odb} $clock_round] 5_route.sdc
+set_thread_count 1
+gcr_constraints
+
+# 140 ps leaves 10 ps under sign-off's 150, for the difference between this
+# extraction and sign-off's own.
+set target [expr {[info exists ::env(CLOCK_SLEW_TARGET)] ? $::env(CLOCK_SLEW_TARGET) : 0.140}]
+set ::dbu [$::block getDbUnitsPerMicron]
+
+# TYPICAL CORNER
+# The flow's session has the slow and fast corners. The typical slews come
+# from an openroad process of its own with only the typical Liberty, on the
+# unscaled extraction that gcr_timing wrote, as sign-off times that corner.
+# Each clock net's loads other than buffers and diodes are read, as the tree's
+# far-sink rule in flow/cts_post.tcl reads them.
+proc gcr_typical_clock_slews {odb report} {
+  set spef [file rootname $odb].spef
+  set script [file rootname $odb]_typical.tcl
+  set channel [open $script w]
+  puts $channel "foreach library {$::env(TYP_LIB_FILES)} { read_liberty \$library }"
+  puts $channel "read_db $odb"
+  puts $channel "set ::clock_tree_built 1"
+  puts $channel "read_sdc $::env(GCR_SDC)"
+  puts $channel "set_propagated_clock \[all_clocks\]"
+  puts $channel "read_spef $spef"
+  puts $channel "set output \[open $report w\]"
+  puts $channel {
+set count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [string match sg13g2_buf_* [$master getName]]
+        || [string match sg13g2_antenna* [$master getName]]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts $output [format "%s %s %s %.5f" [$net getName] [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [get_property $pin slew_max]]
+    incr count
+  }
+}
+puts $output "END $count"
+close $output
+}
+  close $channel
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 -no_splash $script >@ stdout 2>@ stderr
+
+  # Every line is a pin or the closing count, and the count must match.
+  set slews {}
+  set channel [open $report]
+  set closed 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^END ([0-9]+)$} $line all count]} {
+      set closed 1
+    } elseif {[llength $line] == 4 && [string is double [lindex $line 3]]} {
+      lappend slews $line
+    } else {
+      error "ECO: unreadable line in $report: $line"
+    }
+  }
+  close $channel
+  if {!$closed || $count != [llength $slews] || ![llength $slews]} {
+    error "ECO: $report is incomplete ([llength $slews] pins)"
+  }
+  return $slews
+}
+
+proc gcr_worst_clock_slews {slews target} {
+  set worst [lindex [lsort -real -decreasing -index 3 $slews] 0]
+  puts [format "ECO: %d clock pins at the typical corner, worst %.1f ps at %s/%s on %s" [llength $slews] \
+    [expr {[lindex $worst 3] * 1000}] [lindex $worst 1] [lindex $worst 2] [lindex $worst 0]]
+  set nets [dict create]
+  foreach entry $slews {
+    lassign $entry net inst term slew
+    if {$slew > $target} {
+      dict lappend nets $net [format "%s/%s %.1f ps" $inst $term [expr {$slew * 1000}]]
+    }
+  }
+  return $nets
+}
+
+# ROUTED PATH
+# The net's wire as a graph, and the shortest path from the driver's pin to
+# the load's. The router writes a wire as short paths whose ends may meet
+# another path part way along it, so each segment is cut at every end that
+# lies on it, whatever the layer.
+proc gcr_routed_path {net load} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments {}
+  set nodes [dict create]
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      dict set nodes [join $point ,] $point
+      if {$last ne "" && $last ne $point} {
+        lappend segments [list {*}$last {*}$point]
+      }
+      set last $point
+    }
+  }
+  set edges [dict create]
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set on {}
+    dict for {node point} $nodes {
+      lassign $point x y
+      if {($x0 == $x1 && $x == $x0 && $y >= min($y0, $y1) && $y <= max($y0, $y1))
+          || ($y0 == $y1 && $y == $y0 && $x >= min($x0, $x1) && $x <= max($x0, $x1))} {
+        lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $node]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    foreach first [lrange $on 0 end-1] second [lrange $on 1 end] {
+      set length [expr {[lindex $second 0] - [lindex $first 0]}]
+      dict lappend edges [lindex $first 1] [list [lindex $second 1] $length]
+      dict lappend edges [lindex $second 1] [list [lindex $first 1] $length]
+    }
+  }
+  # Pieces may also meet through a pin's own metal (a diode's, in run 31's
+  # test on the release), so the ends inside one pin's box are joined.
+  set margin [expr {$::dbu / 5}]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set inside {}
+    dict for {node point} $nodes {
+      lassign $point x y
+      if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin
+          && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+        lappend inside $point
+      }
+    }
+    foreach first $inside {
+      foreach second $inside {
+        set length [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+        if {$length > 0} {
+          dict lappend edges [join $first ,] [list [join $second ,] $length]
+        }
+      }
+    }
+  }
+  set ends {}
+  foreach iterm [list [$net getFirstOutput] $load] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best ""
+    foreach node [dict keys $edges] {
+      lassign [split $node ,] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $node
+      }
+    }
+    lappend ends $nearest
+  }
+  lassign $ends source target
+  set distance [dict create $source 0]
+  set previous [dict create]
+  set open [list $source]
+  while {[llength $open]} {
+    set current [lindex $open 0]
+    foreach node $open {
+      if {[dict get $distance $node] < [dict get $distance $current]} {
+        set current $node
+      }
+    }
+    set open [lsearch -all -inline -exact -not $open $current]
+    foreach edge [dict get $edges $current] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $current] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $current
+      }
+    }
+  }
+  if {![dict exists $distance $target]} {
+    error "ECO: no routed path on [$net getName] to [[$load getInst] getName]"
+  }
+  set path [list $target]
+  while {[lindex $path 0] ne $source} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  return [list $path [dict get $distance $target] $previous]
+}
+
+# The node of the wire nearest to a pin.
+proc gcr_nearest_node {previous source iterm} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest $source
+  set best ""
+  foreach node [concat [list $source] [dict keys $previous]] {
+    lassign [split $node ,] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $node
+    }
+  }
+  return $nearest
+}
+
+# THE REPEATER
+# It stands at FRACTION of the routed length from the driver to the farthest
+# load, and takes every load and diode beyond it on the wire, so that a diode
+# stays on the net of the gates whose wire it protects.
+proc gcr_split_clock_net {net_name fraction} {
+  set net [$::block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getWire] eq "NULL"} {
+    error "ECO: clock net $net_name has no driver or no wire"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far ""
+  set far_distance -1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  lassign [gcr_routed_path $net $far] path length tree
+  set goal [expr {$fraction * $length}]
+  set walked 0
+  foreach node [lrange $path 1 end] before [lrange $path 0 end-1] {
+    lassign [split $before ,] x0 y0
+    lassign [split $node ,] x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$walked + $step >= $goal} {
+      set part [expr {$step > 0 ? ($goal - $walked) / double($step) : 0}]
+      set x [expr {round($x0 + $part * ($x1 - $x0))}]
+      set y [expr {round($y0 + $part * ($y1 - $y0))}]
+      set downstream $node
+      break
+    }
+    set walked [expr {$walked + $step}]
+  }
+
+  # A load moves when its own path from the driver runs through the wire
+  # beyond the split.
+  set source [lindex $path 0]
+  set beyond {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set node [gcr_nearest_node $tree $source $iterm]
+    while {$node ne $source && $node ne $downstream} {
+      set node [dict get $tree $node]
+    }
+    if {$node eq $downstream} {
+      lappend beyond $iterm
+    }
+  }
+
+  set index 0
+  while {[$::block findInst "eco_clock_split_$index"] ne "NULL" || [$::block findNet "eco_clock_split_net_$index"] ne "NULL"} {
+    incr index
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set repeater [odb::dbInst_create $::block $master "eco_clock_split_$index"]
+  set split [odb::dbNet_create $::block "eco_clock_split_net_$index"]
+  $split setSigType CLOCK
+  set moved 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {$iterm in $beyond} {
+      $iterm disconnect
+      $iterm connect $split
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr diodes
+      } else {
+        incr moved
+      }
+    }
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $split
+  $repeater setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $repeater setPlacementStatus PLACED
+  puts [format "ECO: %s split at (%.1f, %.1f) um, %.0f of %.0f um along the path to %s; %d loads and %d diodes moved" \
+    $net_name [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] [expr {$goal / double($::dbu)}] \
+    [expr {$length / double($::dbu)}] [[$far getInst] getName] $moved $diodes]
+  return [list $net_name [$split getName]]
+}
+
+# ROUND 1: THE SPLITS
+if {$clock_round == 1} {
+  gcr_timing $::env(RESULTS_DIR)/5_5_clock_start.odb
+  set nets [gcr_worst_clock_slews [gcr_typical_clock_slews $::env(RESULTS_DIR)/5_5_clock_start.odb \
+    $::env(RESULTS_DIR)/5_5_clock_start_typical.txt] $target]
+  set fraction [expr {[info exists ::env(CLOCK_SPLIT_FRACTION)] ? $::env(CLOCK_SPLIT_FRACTION) : 0.5}]
+  dict for {net_name pins} $nets {
+    puts "ECO: $net_name over [format %.0f [expr {$target * 1000}]] ps at [join $pins {, }]"
+  }
+  gcr_snapshot
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  dict for {net_name pins} $nets {
+    lappend touched {*}[gcr_split_clock_net $net_name $fraction]
+  }
+  gcr_legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  gcr_route clock $touched
+  orfs_write_db $::env(RESULTS_DIR)/5_5_clock_split.odb
+  exit
+}
+
+# ROUND 2: ANTENNAS AND FILL
+# Diodes go in only where the new wires break a limit itself: in run 31's
+# test on the release's routed base, repair_antennas after the split stopped
+# with signal 11 (RepairAntennas::setDiodeLoc) on nets within the 10% margin
+# that the stage had not touched. The nets within the margin are reported.
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_clock_antennas_before.log
+if {[ant::antenna_violation_count] > 0} {
+  gcr_snapshot
+  global_route -start_incremental
+  repair_antennas sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) -diode_only -allow_congestion
+  gcr_legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  gcr_route clock_antennas {}
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_clock_antennas.log
+if {[ant::antenna_violation_count] > 0} {
+  error "ECO: [ant::antenna_violation_count] antenna violations after the clock splits"
+}
+gcr_check_antennas 10 $::env(REPORTS_DIR)/5_5_clock_antennas_margin.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+gcr_timing $::env(RESULTS_DIR)/5_route.odb
+set left [gcr_worst_clock_slews [gcr_typical_clock_slews $::env(RESULTS_DIR)/5_route.odb \
+  $::env(RESULTS_DIR)/5_5_clock_typical.txt] $target]
+dict for {net_name pins} $left {
+  puts "ECO: $net_name still over at [join $pins {, }]"
+}

@@ -1097,7 +1097,9 @@ through the AHB master and fails the run on a mismatch.
        counters must read 0, the three others must keep their values and
        CLEAR_ERRORS must read 0. Then each error event is placed one cycle
        before, at and one cycle after the cycle in which the clear takes
-       effect, and the counter must read 0, 1 and 1.
+       effect, and the counter must read 0, 1 and 1. A stray grant and a
+       stray die_done offered for the same cycle are placed the same way,
+       and STRAY_EVENTS must read 0, 2 and 2.
    * - program_fail
      - A clear while idle from PROGRAM_FAILS = 13.
    * - flush
@@ -1120,11 +1122,19 @@ trial adds 2,000 cycles to the watchdog.
 Each new check was seen to fail on a copy of the patched RTL with one fault:
 PROGRAM_FAILS left out of the clear, the clear ignored when FLUSH is also
 set, the flush ignored when CLEAR_ERRORS is also set, an event in the clear's
-cycle dropped, RECORDS_OUT cleared too, and the stray step removed.
+cycle dropped, RECORDS_OUT cleared too, and the stray step removed. The
+stray pair's check failed once with its expected count set to 1, and once on
+a copy of the patched RTL that counts a pair in the clear's cycle as 1.
 
-Not tested: a pair of strays in the cycle of a clear, which must read 2. The
-channel model offers at most one stray a cycle, so this is the one branch of
-gcr_regs that coverage misses.
+The channel model sends a second stray beside the first when both are offered
+for one cycle, one grant and one die_done, and fails the run if the two are of
+one kind or if the die_done would take the place of a program's. With the pair
+step, the patched bench reaches every branch of gcr_regs. Coverage then stands
+at 1,605 of 1,607 lines and 539 of 540 branches, the one missed branch being
+the AHB front end's default state, and mutants at 29 of 30 and 19 of 20 in
+control, with the release's two survivors (a run of the signoff command's
+bench, coverage and mutants checks through gcr-base-eco on the patch of this
+change).
 
 Gate-level checks
 -----------------

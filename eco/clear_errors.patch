@@ -77,9 +77,36 @@
    function automatic bit active();
      return requests.size() > 0 || outstanding() > 0 || running || waiting || programs.size() > 0 ||
             slot_req_valid || prog_valid;
+@@ -261,6 +277,26 @@
+         last_report = now + 1;
+       end
+ 
++      // STRAY PAIRS
++      // A second stray offered for the cycle of the first goes out beside it,
++      // so a stray grant and a stray die_done can meet in one cycle.
++      if (stray_cycle.size() > 1 && stray_cycle[0] == now + 1 && stray_cycle[1] == now + 1) begin
++        if (stray_grant[1] == stray_grant[0]) begin
++          fail("two strays of one kind offered for one cycle");
++        end else if (stray_grant[1]) begin
++          slot_gnt_valid <= 1'b1;
++          slot_gnt_die <= stray_die[1][3:0];
++        end else begin
++          if (chosen >= 0) fail("a stray die_done offered for the cycle of a program's die_done");
++          die_done_valid <= 1'b1;
++          die_done_id <= stray_die[1][3:0];
++          die_done_fail <= 1'b0;
++        end
++        stray_cycle.delete(1);
++        stray_grant.delete(1);
++        stray_die.delete(1);
++      end
++
+       // GRANTS
+       if (stray_cycle.size() > 0 && stray_cycle[0] == now + 1) begin
+         if (stray_grant[0]) begin
 --- a/tb/gcr_tb.sv
 +++ b/tb/gcr_tb.sv
-@@ -1408,6 +1408,313 @@
+@@ -1408,6 +1408,339 @@
      end
    endtask
  
@@ -190,8 +217,10 @@
 +  endtask
 +
 +  // A program fail trial first sends a failing lone page, and the channel
-+  // then moves its die_done to the trial's cycle.
-+  task automatic clear_trial(input string name, input int offset, input int trial, output logic [31:0] value);
++  // then moves its die_done to the trial's cycle. A stray trial with pair set
++  // offers a stray grant and a stray die_done for the same cycle.
++  task automatic clear_trial(input string name, input int offset, input int trial, input bit pair,
++                             output logic [31:0] value);
 +    realtime rise;
 +    realtime start_time;
 +    realtime phase;
@@ -218,7 +247,10 @@
 +    start = longint'(cycle) + longint'($floor((start_time - rise) / clk_period));
 +
 +    case (name)
-+      "STRAY_EVENTS": u_channel.offer_stray(1'b1, 3, start + offset);
++      "STRAY_EVENTS": begin
++        u_channel.offer_stray(1'b1, 3, start + offset);
++        if (pair) u_channel.offer_stray(1'b0, 3, start + offset);
++      end
 +      "PROGRAM_FAILS":
 +        if (!u_channel.report_at(page, start + offset))
 +          fail($sformatf("page %08x is not in programming for the clear trial", page));
@@ -239,7 +271,8 @@
 +    register_read(register_address(name), value);
 +  endtask
 +
-+  // An event before the clear is cleared, one in its cycle or later reads 1.
++  // An event before the clear is cleared, one in its cycle or later reads 1,
++  // and a stray pair reads 2.
 +  task automatic clear_meets_events();
 +    string names[4] = '{"CRC_ERRORS", "FRAME_ERRORS", "STRAY_EVENTS", "PROGRAM_FAILS"};
 +    logic [31:0] value;
@@ -259,7 +292,7 @@
 +        to = clear_offset[names[index]] + 1;
 +      end
 +      for (int offset = from; offset <= to; offset++) begin
-+        clear_trial(names[index], offset, trial++, value);
++        clear_trial(names[index], offset, trial++, 1'b0, value);
 +        $display("NOTE: cycle %0d %s reads %0d with the event %0d cycles after the clear start", cycle,
 +                 names[index], value, offset);
 +        if (from == clear_offset[names[index]] - 1 &&
@@ -267,6 +300,26 @@
 +          fail($sformatf("%s reads %08x after a clear with the event at offset %0d, the clear at %0d",
 +                         names[index], value, offset, clear_offset[names[index]]));
 +      end
++    end
++
++    // Stray pairs
++    // A stray grant and a stray die_done meet in one cycle, which counts 2,
++    // and the pair is placed as the single stray was. +sweep_name=STRAY_PAIRS
++    // sweeps it.
++    from = clear_offset["STRAY_EVENTS"] - 1;
++    to = clear_offset["STRAY_EVENTS"] + 1;
++    if ($value$plusargs("sweep_clear=%d", from)) begin
++      if ($test$plusargs("sweep_name=STRAY_PAIRS") == 0) return;
++      to = from + 100;
++    end
++    for (int offset = from; offset <= to; offset++) begin
++      clear_trial("STRAY_EVENTS", offset, trial++, 1'b1, value);
++      $display("NOTE: cycle %0d STRAY_EVENTS reads %0d with the stray pair %0d cycles after the clear start", cycle,
++               value, offset);
++      if (from == clear_offset["STRAY_EVENTS"] - 1 &&
++          value !== (offset >= clear_offset["STRAY_EVENTS"] ? 32'd2 : 32'd0))
++        fail($sformatf("STRAY_EVENTS reads %08x after a clear with the stray pair at offset %0d, the clear at %0d",
++                       value, offset, clear_offset["STRAY_EVENTS"]));
 +    end
 +  endtask
 +
@@ -393,7 +446,7 @@
    // SEQUENCER
    initial begin : sequencer
      string folder;
-@@ -1455,10 +1762,20 @@
+@@ -1455,10 +1788,20 @@
        short_test_mode_resets();
      end
  

@@ -1,20 +1,14 @@
-# CLOCK PINS OVER THE TYPICAL SLEW LIMIT (reduced-eco)
-# The reduced revision's tree is built again on the patched netlist. In run 30
-# its leaf clknet_4_11__leaf_hclk drove registers beside its buffer and also a
-# far-sink buffer 1.26 mm to the south, 1,939 um of wire, and sign-off read
-# 153.4 ps at u_ahb_slave.ahb_hrdata[8]/CLK against 150 at the typical corner.
-# The release's ECO (flow/eco.tcl) repeats a clock net only over the 0.85 ns
-# slow-corner limit, so nothing split it. This stage reads the clock pins'
-# slew at the typical corner on the extraction of the routed database, and
-# each net with a pin over CLOCK_SLEW_TARGET gets a sg13g2_buf_16 part way
-# along its routed path to its farthest load, which then drives the loads
-# beyond it. The diodes beyond it move with those loads, because in run 30's
-# trial a diode left near the far loads kept the wire to them on the near
-# registers' net.
+# CLOCK PINS OVER THE TYPICAL SLEW LIMIT
+# In run 30 the reduced ECO revision's rebuilt tree left clknet_4_11__leaf_hclk
+# driving registers beside its buffer and a far-sink buffer 1.26 mm south, and
+# sign-off read 153.4 ps at the typical corner against 150. flow/eco.tcl
+# repeats only clock nets over the slow corner's 0.85 ns. Here each net with a
+# pin over the target gets a sg13g2_buf_16 halfway along its routed path to
+# its farthest load, and the loads and diodes beyond it move to the buffer's
+# net. Run 30's trial left a far diode on the near net, which kept the wire.
 #
-# Two rounds, each in an openroad process of its own as in the patch's ECO:
-# in one process, repair_antennas after the split's detailed route crashed in
-# run 31's test (signal 11 in RepairAntennas::setDiodeLoc).
+# The split and the antenna round run in openroad processes of their own, as
+# the patch's rounds do.
 set clock_round $::env(CLOCK_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. antenna_margin.tcl]
@@ -352,10 +346,10 @@ if {$clock_round == 1} {
 }
 
 # ROUND 2: ANTENNAS AND FILL
-# Diodes go in only where the new wires break a limit itself: in run 31's
-# test on the release's routed base, repair_antennas after the split stopped
-# with signal 11 (RepairAntennas::setDiodeLoc) on nets within the 10% margin
-# that the stage had not touched. The nets within the margin are reported.
+# Diodes go in only where a limit is broken. With the release's 10% margin,
+# repair_antennas stopped with signal 11 in RepairAntennas::setDiodeLoc in run
+# 31's test on the release's routed base, in the split's process and in a new
+# one, on three nets that the split had not touched.
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_clock_antennas_before.log
 if {[ant::antenna_violation_count] > 0} {
   gcr_snapshot

@@ -429,7 +429,8 @@ CLEAR_ERRORS ECO (release 1.2)
 
 Release 1.2 adds one register field to release 1.1 and changes nothing else
 that the chip sees. It was made as an ECO on release 1.1's final databases,
-and both revisions were built again from them in run 30. Its views are
+and both revisions were built again from them in run 31, from an empty build
+folder. Its views are
 written by ``make eco-views`` into build/gcr/base-eco/views and
 build/gcr/reduced-eco/views.
 
@@ -458,7 +459,10 @@ build/gcr/reduced-eco/views.
    * - Clock tree
      - built by the tree stage
      - unchanged on the base (frozen clock_tree), built again on the reduced
-       placement as in release 1.1
+       placement as in release 1.1. The reduced revision's tree then has two
+       sg13g2_buf_16 more (eco_clock_split_0 and 1), halfway along
+       clknet_leaf_1_clk and clknet_4_11__leaf_hclk, which drive the loads
+       beyond them
    * - Views
      - 13 files of each revision
      - the same 13 files, names, modes and corners. On the base, the pin
@@ -472,9 +476,9 @@ build/gcr/reduced-eco/views.
 
 The patched cells sit beside u_regs. The chip needs no change of its own
 beyond software that uses the new field. On the base, setup at the slow corner
-is +0.322 ns, hold +0.020 ns and port skew of clk 0.361 ns, against +0.322,
-+0.021 and 0.361 ns in release 1.1 (run 30 against run 29). The reduced ECO revision reads +0.289 ns, +0.016 ns and
-0.386 ns, and its pin table and LEF equal release 1.1's reduced ones. Its
-sign-off fails on one register clock pin of hclk at 153.4 ps against 150 ps at
-the typical corner (u_ahb_slave.ahb_hrdata[8]), so that revision is not
-signed off.
+is +0.322 ns, hold +0.020 ns and port skew of clk 0.361 ns, as in release 1.1
+(run 31). The reduced ECO revision reads +0.286 ns, +0.015 ns and 0.386 ns,
+and its pin table and LEF equal release 1.1's reduced ones. hclk's port skew
+on the reduced revision is 0.462 ns against 0.5, because the split of
+clknet_4_11__leaf_hclk delays the core reset synchronizer of the AHB front
+end. The reduced revision's timing views include that delay.

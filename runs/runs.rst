@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
-on 6 and runs 26 to 30 on 12 (the reduced revisions of runs 29 and 30 on 8). Slack is read
+on 6 and runs 26 to 31 on 12 (the reduced revisions of runs 29 to 31 on 8). Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -249,5 +249,13 @@ the flow reports it, with the notch counted in the core.
      - 0
      - +0.020
      - none in the ECO's routes (base-eco); one track in three gcells in the reduced revision's repair route
+     - 0
+     - 52.06% of the L core (base-eco)
+   * - `31 <31-clean-eco-run.rst>`_
+     - release 1.2.1: release 1.1 and both ECO revisions to GDS and sign-off from an empty build folder, with the reduced ECO revision's clock stage
+     - +0.322 / sign-off, slow corner, extracted and scaled (base-eco); +0.286 (reduced-eco)
+     - 0
+     - +0.015
+     - none in the ECO's routes; the reduced ECO revision's first global route stopped on GRT-0045 and was routed again in full
      - 0
      - 52.06% of the L core (base-eco)

@@ -69,9 +69,27 @@ Stage times, from build/stage-times.txt (start in UTC, 25 December):
      - sign-off command, 6 threads
      - 05:42
      - 2,072 s
+   * - reduced-eco
+     - sign-off command, 6 threads, first and second
+     - 06:18, 06:53
+     - 1,922 s, 1,910 s
+   * - reduced
+     - floorplan, tree, global route, detailed route
+     - 06:20
+     - 12 s, 119 s, 302 s, 1,604 s
+   * - reduced
+     - ECO six rounds, finish
+     - 06:54
+     - 1,591 s, 179 s
+   * - reduced
+     - sign-off command, 6 threads
+     - 07:24
+     - 1,833 s
 
-The base reproduces run 29 to the figure: setup +0.322 ns, hold +0.021 ns,
-clock-pin slew 99.1 ps, clk port skew 0.361 ns, IR drop 0.041% and 93.1 mW.
+Both revisions of release 1.1 reproduce run 29 to the figure. The base reads
+setup +0.322 ns, hold +0.021 ns, clock-pin slew 99.1 ps, clk port skew
+0.361 ns, IR drop 0.041% and 93.1 mW, and the reduced revision +0.542 ns,
++0.022 ns, 99.4 ps, 0.222 ns, 0.043% and 93.3 mW.
 gcr-base-eco reproduces run 30's (1,074 cells added, 300 removed, setup
 +0.322 ns, hold +0.020 ns), and its floorplan check misses the utilization
 band at 52.06% as in run 30.
@@ -154,7 +172,74 @@ showed three faults, each fixed before run 31:
 Results
 -------
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - gcr-base
+     - gcr-base-eco
+     - gcr-reduced
+     - gcr-reduced-eco
+   * - Verdict
+     - OPEN (throughput)
+     - OPEN (throughput)
+     - OPEN (throughput)
+     - OPEN (throughput)
+   * - Setup, slow corner
+     - +0.322 ns
+     - +0.322 ns
+     - +0.542 ns
+     - +0.286 ns
+   * - Hold, every corner
+     - +0.021 ns
+     - +0.020 ns
+     - +0.022 ns
+     - +0.015 ns
+   * - Worst data transition, slow corner
+     - 0.832 ns
+     - 0.832 ns
+     - 0.729 ns
+     - 0.760 ns
+   * - Clock-pin slew, typical corner
+     - 99.1 ps
+     - 99.1 ps
+     - 99.4 ps
+     - 77.0 ps
+   * - Port skew, clk and hclk, slow corner
+     - 0.361, 0.317 ns
+     - 0.361, 0.330 ns
+     - 0.222, 0.317 ns
+     - 0.386, 0.462 ns
+   * - IR drop
+     - 0.041%
+     - 0.041%
+     - 0.043%
+     - 0.045%
+   * - Power on the workload
+     - 93.1 mW
+     - 93.1 mW
+     - 93.3 mW
+     - 93.3 mW
+   * - Frozen figures (added, removed, resized)
+     - none
+     - 1,074, 300, 0 against release 1.1's base
+     - 274, 58, 424 against the base (logic kept)
+     - 610, 58, 432 against base-eco (logic kept)
+   * - Own checks
+     - pass
+     - scan shift, X check and strict deck (0 markers) pass, floorplan check
+       fails on utilization (52.06%)
+     - pass, pin match 376 kept and 24 south pins, 0 mismatches
+     - pass, pin match 376 kept and 24 south pins, 0 mismatches
+   * - equiv, rtl, frozen, DRC, LVS
+     - pass
+     - pass
+     - pass
+     - pass
+
+The views of all four revisions were written after the run. Each ECO
+revision's pin table and LEF equal its release 1.1 counterpart's byte for
+byte, and the Liberty models have the same pins and arcs.
 
 Not checked
 -----------

@@ -54,16 +54,16 @@ gcr-reduced-eco,bench_alternating_cycles_per_unit,77.606
 gcr-reduced-eco,bench_cycles_per_unit,74.978
 gcr-reduced-eco,bench_grant_to_data_cycles,6
 gcr-reduced-eco,bench_random_cycles_per_unit,67.198
-gcr-reduced-eco,cell_area_um2,1.0028e+06
+gcr-reduced-eco,cell_area_um2,1.0029e+06
 gcr-reduced-eco,core_area_um2,4.16345e+06
 gcr-reduced-eco,die_area_um2,4.2223e+06
 gcr-reduced-eco,excepted_endpoints,19980
 gcr-reduced-eco,exceptions,15
-gcr-reduced-eco,hold_slack_ns,0.015751
+gcr-reduced-eco,hold_slack_ns,0.015135
 gcr-reduced-eco,max_delays_ns,8.51
 gcr-reduced-eco,period_ns,8.51
-gcr-reduced-eco,power_mw,93.2828
-gcr-reduced-eco,setup_slack_ns,0.289381
+gcr-reduced-eco,power_mw,93.3112
+gcr-reduced-eco,setup_slack_ns,0.286263
 gcr-reduced-eco,synth_cells,51481
 gcr-reduced-eco,timed_endpoints,68220
-gcr-reduced-eco,wire_length_um,4.00738e+06
+gcr-reduced-eco,wire_length_um,4.00714e+06

@@ -69,7 +69,8 @@ clock gates read 267 ps. The register pin read 55.2 ps after it. The split
 delays the reset synchronizer beyond it, and hclk's port skew rose to 0.462
 ns against 0.5, from 0.330 in gcr-base-eco.
 
-`make eco-views` wrote the 13 views of each ECO revision in run 31. Their
+runs/layout-31-reduced-eco.png is the reduced ECO revision's final layout
+from run 31. `make eco-views` wrote the 13 views of each ECO revision in run 31. Their
 pin tables and LEFs equal release 1.1's byte for byte, and the Liberty models
 have the same pins and arcs. Each Liberty view is written in a session with
 its corner alone, and the fast view's clock-to-output (0.555 ns at the
@@ -88,7 +89,10 @@ Release 1.1 is commit b92d8c8 (tag release-1.1). Run 29 built it from a fresh
 clone with an empty build folder, in one uninterrupted `make signoff
 FLOW_CORES=12 REDUCED_FLOW_CORES=8 SIGNOFF_CORES=6` that took 2 h 40 min
 (runs/29-release-1.1.rst gives each stage's time). `make views` then wrote
-the hand-off views of both revisions from that run's databases.
+the hand-off views of both revisions from that run's databases. Run 31 built
+both revisions again from an empty build folder, at the later commits that
+leave every release stage's inputs unchanged, and both sign-off commands gave
+SIGNOFF OPEN with run 29's figures.
 
 | Revision | Verdict (run 29) | Open |
 |---|---|---|
@@ -142,7 +146,8 @@ supersedes it.
 ## Status
 
 Nothing is signed off: only SIGNOFF PASS is. Every figure below comes from run
-29 (commit b92d8c8, release 1.1); the runs are described in runs/.
+29 (commit b92d8c8, release 1.1), and run 31 (commits 90da7cf to 25aa2c7)
+gave the same figures; the runs are described in runs/.
 
 | Target | Specification | Base | Reduced |
 |---|---|---|---|

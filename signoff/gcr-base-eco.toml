@@ -14,16 +14,19 @@ gds = "build/gcr/base-eco/results/ihp-sg13g2/gcr_top/base/6_final.gds"
 
 # PATCH SIZE
 # The resynthesized fan-in cones of the 128 changed counter bits hold 1,074
-# cells, and the sweep behind them removes 300 cells of the old cones. Timing
-# repair and antenna diodes may add a tenth to the copy. No start cell may be
-# moved or resized.
+# cells. The patch adds 751 cells for them: 249 nets of the cones are proved
+# equal to nets of the release, or to their complement, and join them (by an
+# inverter for a complement), and 67 synthesis buffers are left out. The
+# sweep behind them removes 258 cells of the old cones. Timing repair and
+# antenna diodes may add a tenth to the copy. No start cell may be moved or
+# resized.
 [[goal]]
 figure = "cells_added"
-max = 1182
+max = 826
 
 [[goal]]
 figure = "cells_removed"
-max = 300
+max = 258
 
 [[goal]]
 figure = "cells_moved"
@@ -40,19 +43,7 @@ reason = "the ECO adds the new fan-in cones of the cleared counters and removes 
 # REMOVED CELLS
 # Written by flow/functional_eco/except_list.py from the patch record.
 except = [
-  "_67660_",
-  "_67662_",
-  "_67664_",
-  "_67666_",
-  "_67668_",
-  "_67672_",
-  "_67675_",
-  "_67676_",
   "_67680_",
-  "_67682_",
-  "_67684_",
-  "_67685_",
-  "_67688_",
   "_67690_",
   "_67693_",
   "_67695_",
@@ -72,10 +63,6 @@ except = [
   "_67727_",
   "_67731_",
   "_67732_",
-  "_68071_",
-  "_68081_",
-  "_68083_",
-  "_68085_",
   "_68089_",
   "_68091_",
   "_68094_",
@@ -104,8 +91,6 @@ except = [
   "_68142_",
   "_68144_",
   "_68145_",
-  "_68177_",
-  "_68179_",
   "_68185_",
   "_68187_",
   "_68190_",
@@ -136,29 +121,10 @@ except = [
   "_68239_",
   "_68241_",
   "_68242_",
-  "_75109_",
-  "_75110_",
-  "_75111_",
-  "_75112_",
-  "_75113_",
-  "_75114_",
-  "_75115_",
-  "_75116_",
-  "_75117_",
-  "_75118_",
-  "_75119_",
-  "_75120_",
-  "_75121_",
-  "_75122_",
-  "_75123_",
-  "_75124_",
   "_75125_",
   "_75126_",
   "_75128_",
   "_75130_",
-  "_75131_",
-  "_75132_",
-  "_75133_",
   "_75134_",
   "_75136_",
   "_75137_",
@@ -175,8 +141,6 @@ except = [
   "_75151_",
   "_75152_",
   "_75154_",
-  "_75155_",
-  "_75156_",
   "_75157_",
   "_75158_",
   "_75160_",
@@ -242,8 +206,6 @@ except = [
   "_75505_",
   "_75508_",
   "_75509_",
-  "_75510_",
-  "_75511_",
   "_75512_",
   "_75514_",
   "_75516_",
@@ -266,7 +228,6 @@ except = [
   "_75537_",
   "_75538_",
   "_75539_",
-  "_75540_",
   "_75541_",
   "_75542_",
   "_75543_",

@@ -1,6 +1,8 @@
 import json
 import os
+import random
 import re
+import subprocess
 import sys
 
 import odb
@@ -143,12 +145,302 @@ def signature(net, depth=0):
     return "%s/%s(%s)" % (re.sub(r"_\d+$", "", master), iterm.getMTerm().getName(), ",".join(inputs))
 
 
+# FUNCTIONS BY SIMULATION
+# Both netlists are simulated on the same 4,096 random vectors: each register
+# or macro output and each input port takes a value seeded by its name, and
+# every combinational cell is evaluated by its Liberty function. Half the
+# vectors hold each bit at 0.5; the rest at 0.9, 0.1, 0.98 and 0.02, so that
+# the wide ANDs of a counter's carry chain take both values. A net of the new
+# cone whose values equal those of a net of the routed block is joined to that
+# net instead of being copied. Simulation only proposes: a net that takes a
+# value fewer than 16 times is never joined, and every join is proved below
+# before it is made. In a first trial the joins were taken on simulation
+# alone, and the sign-off command's equiv found 125 of the 128 counter bits
+# different from the synthesis in a few rare states (a carry through many
+# bits).
+VECTORS = 4096
+MASK = (1 << VECTORS) - 1
+BIASES = [0.5, 0.5, 0.5, 0.5, 0.9, 0.1, 0.98, 0.02]
+RARE = 16
+# Nets of the routed block tried for one net of the new cone, best first.
+CANDIDATES = 4
+MAX_FANOUT = 8
+# A copied gate with one or two loads takes its family's smallest drive.
+# Synthesis sized those gates for paths through its own netlist. The copies
+# drive one or two pins, and round 2's repair_timing sizes up any gate that a
+# path needs.
+SMALL_FANOUT = 2
+INVERTER = "sg13g2_inv_1"
+
+
+def liberty_functions(paths):
+    functions = {}
+    for path in paths:
+        cell = pin = None
+        with open(path) as channel:
+            for line in channel:
+                match = re.match(r"\s*cell\s*\(\"?(\w+)\"?\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\"?(\w+)\"?\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"(.*)"\s*;', line)
+                if match and cell is not None and pin is not None:
+                    text = match.group(1).strip()
+                    if text in ("0", "1"):
+                        functions.setdefault(cell, {})[pin] = ("const", int(text))
+                    else:
+                        if not re.fullmatch(r"[A-Za-z0-9_!*+^() ]+", text):
+                            fail("Liberty function %s of %s/%s is not read here" % (text, cell, pin))
+                        code = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                        functions.setdefault(cell, {})[pin] = ("expr", compile(code, cell, "eval"), code)
+    if not functions:
+        fail("no Liberty function read from " + " ".join(paths))
+    return functions
+
+
+FUNCTIONS = liberty_functions(os.environ["LIB_FILES"].split())
+
+
+def random_value(key):
+    generator = random.Random(key)
+    value = 0
+    block = VECTORS // len(BIASES)
+    for index, bias in enumerate(BIASES):
+        for bit in range(block):
+            if generator.random() < bias:
+                value |= 1 << (index * block + bit)
+    return value
+
+
+def boundary_key(iterm):
+    """Register, macro or port outputs, named alike in both netlists."""
+    name = register_name(iterm.getInst())
+    if iterm.getMTerm().getName() == "Q_N":
+        return name + "/Q", True
+    return name + "/" + iterm.getMTerm().getName(), False
+
+
+def simulate(block):
+    values = {}
+
+    def value(net):
+        key = net.getId()
+        if key in values:
+            return values[key]
+        values[key] = None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                values[key] = random_value("port " + bterm.getName())
+                return values[key]
+        iterm = driver(net)
+        if iterm is None:
+            values[key] = random_value("undriven " + net.getName())
+            return values[key]
+        inst = iterm.getInst()
+        function = FUNCTIONS.get(inst.getMaster().getName(), {}).get(iterm.getMTerm().getName())
+        if is_boundary(inst) or function is None:
+            name, inverted = boundary_key(iterm)
+            values[key] = (MASK & ~random_value(name)) if inverted else random_value(name)
+            return values[key]
+        if function[0] == "const":
+            values[key] = MASK if function[1] else 0
+            return values[key]
+        inputs = {}
+        for other in inst.getITerms():
+            if other.isInputSignal():
+                inputs[other.getMTerm().getName()] = value(other.getNet()) if other.getNet() is not None else 0
+        result = eval(function[1], {}, inputs)
+        if result is None:
+            fail("combinational loop through " + inst.getName())
+        values[key] = result & MASK
+        return values[key]
+
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            value(net)
+    return values
+
+
+source_values = simulate(source)
+target_values = simulate(target)
+
+
+def preference(net):
+    """Among equal nets of the routed block, the one with the fewest loads and
+    no delay cell as its driver is joined."""
+    iterm = driver(net)
+    delay = iterm is not None and iterm.getInst().getMaster().getName().startswith("sg13g2_dlygate")
+    return (delay, len(loads(net)), net.getName())
+
+
+existing = {}
+for net in target.getNets():
+    value = target_values.get(net.getId())
+    if value is None or net.getSigType() not in ("SIGNAL",):
+        continue
+    ones = bin(value).count("1")
+    if min(ones, VECTORS - ones) < RARE:
+        continue
+    existing.setdefault(value, []).append(net)
+for value in existing:
+    existing[value] = sorted(existing[value], key=preference)[:CANDIDATES]
+
+# PROOFS OF THE JOINS
+# The copy is first planned without edits. Each join that the plan uses is
+# written as a miter of the two cones, down to the shared registers, macros
+# and ports, and Yosys's SAT solver proves it. A join that is not proved is
+# refused, and the plan is made again, since a refused join takes the copy
+# deeper, where new joins may be proposed. Only proved joins are made.
+def wire_name(kind, key):
+    return "%s%d" % (kind, key)
+
+
+def cone_verilog(block, net, kind, inputs, lines, done):
+    """Writes assigns for net's combinational cone; returns its wire name."""
+    name = wire_name(kind, net.getId())
+    if net.getId() in done:
+        return name
+    done.add(net.getId())
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            lines.append("  assign %s = %s;" % (name, inputs.setdefault("port " + bterm.getName(), "b%d" % len(inputs))))
+            return name
+    iterm = driver(net)
+    if iterm is None:
+        key = "undriven %s %s" % (kind, net.getName())
+        lines.append("  assign %s = %s;" % (name, inputs.setdefault(key, "b%d" % len(inputs))))
+        return name
+    inst = iterm.getInst()
+    function = FUNCTIONS.get(inst.getMaster().getName(), {}).get(iterm.getMTerm().getName())
+    if is_boundary(inst) or function is None:
+        key, inverted = boundary_key(iterm)
+        lines.append("  assign %s = %s%s;" % (name, "~" if inverted else "", inputs.setdefault(key, "b%d" % len(inputs))))
+        return name
+    if function[0] == "const":
+        lines.append("  assign %s = 1'b%d;" % (name, function[1]))
+        return name
+    pins = {}
+    for other in inst.getITerms():
+        if other.isInputSignal():
+            pins[other.getMTerm().getName()] = (
+                cone_verilog(block, other.getNet(), kind, inputs, lines, done) if other.getNet() is not None else "1'b0")
+    lines.append("  assign %s = %s;" % (name, re.sub(r"[A-Za-z_]\w*", lambda match: pins.get(match.group(0), "1'b0"),
+                                                     function[2])))
+    return name
+
+
+def prove(pairs):
+    """pairs: (source net, target net, inverted). Returns the proved ones."""
+    if not pairs:
+        return set()
+    work = os.path.join(RESULTS, "5_4_eco_proofs")
+    os.makedirs(work, exist_ok=True)
+    modules = []
+    for index, (source_net, target_net, inverted) in enumerate(pairs):
+        inputs, lines = {}, []
+        left = cone_verilog(source, source_net, "s", inputs, lines, set())
+        right = cone_verilog(target, target_net, "t", inputs, lines, set())
+        wires = sorted(set(re.findall(r"assign ([st]\d+) =", "\n".join(lines))))
+        modules.append("module join%d(%s);\n  input %s;\n  output miter;\n  wire %s;\n%s\n"
+                       "  assign miter = %s ^ %s%s;\nendmodule\n" % (
+                           index, ", ".join(sorted(inputs.values()) + ["miter"]), ", ".join(sorted(inputs.values())),
+                           ", ".join(wires), "\n".join(lines), left, "~" if inverted else "", right))
+    verilog = os.path.join(work, "joins.v")
+    with open(verilog, "w") as channel:
+        channel.write("\n".join(modules))
+    script = ["read_verilog %s" % verilog]
+    for index in range(len(pairs)):
+        script.append("tee -q -o %s sat -prove miter 0 join%d" % (os.path.join(work, "join%d.log" % index), index))
+    run = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], capture_output=True, text=True)
+    if run.returncode != 0:
+        fail("the proofs of the joins stopped:\n" + run.stdout[-2000:] + run.stderr[-2000:])
+    proved = set()
+    for index, pair in enumerate(pairs):
+        with open(os.path.join(work, "join%d.log" % index)) as channel:
+            text = channel.read()
+        if "SAT proof finished - no model found: SUCCESS!" in text:
+            proved.add(join_key(pair))
+        elif "SAT proof finished - model found: FAIL!" not in text:
+            fail("no result in the proof of join %d" % index)
+    return proved
+
+
+def proposal(net, refused):
+    """The join that simulation proposes for a net of the new cone, if any:
+    the first net of the routed block with its values, or else with their
+    complement, that has not been refused."""
+    value = source_values.get(net.getId())
+    if value is None:
+        return None
+    for inverted, candidates in ((False, existing.get(value, [])), (True, existing.get(MASK & ~value, []))):
+        for candidate in candidates:
+            join = (net, candidate, inverted)
+            if join_key(join) not in refused:
+                return join
+    return None
+
+
+def join_key(join):
+    return (join[0].getId(), join[1].getId(), join[2])
+
+
+def bypassed_buffer(net):
+    """The input net of a synthesis buffer that is left out, or None. Such a
+    buffer is the only load of its input net and drives no more than the
+    Liberty fanout limit: its driver takes the loads. Buffers that split a
+    larger fanout are copied."""
+    iterm = driver(net)
+    if iterm is None or not BUFFERS.match(iterm.getInst().getMaster().getName()) or len(loads(net)) > MAX_FANOUT:
+        return None
+    input_net = iterm.getInst().findITerm("A").getNet()
+    if input_net is None or len(loads(input_net)) != 1:
+        return None
+    return input_net
+
+
+def is_cone_boundary(net):
+    iterm = driver(net)
+    return any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()) or (iterm is not None and is_boundary(iterm.getInst()))
+
+
+def plan(roots, proved, refused):
+    """The joins that a copy would use, given the joins proved and refused."""
+    used, seen = [], set()
+    pending = list(roots)
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen or is_cone_boundary(net):
+            continue
+        seen.add(net.getId())
+        join = proposal(net, refused)
+        if join is not None:
+            used.append(join)
+            continue
+        input_net = bypassed_buffer(net)
+        if input_net is not None:
+            pending.append(input_net)
+            continue
+        iterm = driver(net)
+        if iterm is None:
+            continue
+        pending.extend(other.getNet() for other in iterm.getInst().getITerms()
+                       if other.isInputSignal() and other.getNet() is not None)
+    return used
+
+
 # CONE COPY
 # Every combinational cell of the new fan-in cone is copied under the ECO's
-# prefix. The cone ends at registers, macros and ports, which are joined to
-# the same register's, macro's or port's net in the routed block.
+# prefix, unless its output equals a net of the routed block. The cone ends
+# at registers, macros and ports, which are joined to the same register's,
+# macro's or port's net in the routed block.
 net_map = {}
 added = []
+joined = []
+bypassed = []
 touched = set()
 counter = {"cell": 0, "net": 0}
 
@@ -190,9 +482,44 @@ def copy_net(net):
         return mapped
     if iterm is None:
         fail("net %s of the new cone has no driver" % net.getName())
+    join = proposal(net, refused_joins)
+    if join is not None and join_key(join) not in proved_joins:
+        fail("join %s to %s was planned but not proved" % (join[0].getName(), join[1].getName()))
+    if join is not None and not join[2]:
+        same = join[1]
+        touched.add(same.getName())
+        net_map[net.getId()] = same
+        joined.append({"net": net.getName(), "joined": same.getName()})
+        return same
 
     inst = iterm.getInst()
-    copy = create_inst(target_db.findMaster(inst.getMaster().getName()), new_name("cell"))
+    input_net = bypassed_buffer(net) if join is None else None
+    if input_net is not None:
+        mapped = copy_net(input_net)
+        net_map[net.getId()] = mapped
+        bypassed.append(inst.getName())
+        return mapped
+
+    # A net that is proved the complement of a net of the routed block is
+    # driven by a new inverter from that net.
+    if join is not None:
+        opposite = join[1]
+        inverter = create_inst(target_db.findMaster(INVERTER), new_name("cell"))
+        added.append({"name": inverter.getName(), "master": INVERTER, "from": inst.getName(), "inverts": opposite.getName()})
+        output = create_net(new_name("net"))
+        connect(inverter, "Y", output)
+        connect(inverter, "A", opposite)
+        touched.update([opposite.getName(), output.getName()])
+        net_map[net.getId()] = output
+        joined.append({"net": net.getName(), "inverted": opposite.getName()})
+        return output
+
+    master = inst.getMaster().getName()
+    smallest = re.sub(r"_\d+$", "_1", master)
+    if (smallest != master and not BUFFERS.match(master) and target_db.findMaster(smallest) is not None
+            and len(loads(net)) <= SMALL_FANOUT):
+        master = smallest
+    copy = create_inst(target_db.findMaster(master), new_name("cell"))
     added.append({"name": copy.getName(), "master": copy.getMaster().getName(), "from": inst.getName()})
     for source_iterm in inst.getITerms():
         if source_iterm.isOutputSignal() and source_iterm.getNet() is not None:
@@ -209,8 +536,7 @@ def copy_net(net):
 # CHANGED REGISTERS
 # Only the data input takes the new cone. The clock and reset must come from
 # the same logic as before, or the patch would reach the clock tree.
-rewired = []
-old_nets = []
+pairs = []
 for name in changed:
     source_inst = escaped.get(escape(name))
     target_inst = boundary.get(escape(name))
@@ -225,6 +551,25 @@ for name in changed:
         if before != after or "deep" in before:
             fail("pin %s of %s changes from %s to %s, which this ECO does not handle" % (
                 source_iterm.getMTerm().getName(), name, before, after))
+    pairs.append((source_inst, target_inst))
+
+roots = [source_inst.findITerm("D").getNet() for source_inst, _ in pairs]
+proved_joins, refused_joins = set(), set()
+for attempt in range(20):
+    fresh = [join for join in plan(roots, proved_joins, refused_joins)
+             if join_key(join) not in proved_joins]
+    if not fresh:
+        break
+    found = prove(fresh)
+    proved_joins |= found
+    refused_joins |= set(join_key(join) for join in fresh) - found
+    print("ECO: proof pass %d: %d joins proposed, %d proved" % (attempt + 1, len(fresh), len(found)))
+else:
+    fail("the proofs of the joins did not settle in 20 passes")
+
+rewired = []
+old_nets = []
+for source_inst, target_inst in pairs:
     new_net = copy_net(source_inst.findITerm("D").getNet())
     old_net = target_inst.findITerm("D").getNet()
     disconnect(target_inst, "D")
@@ -332,6 +677,8 @@ record = {
     "synth": SYNTH_ODB,
     "registers": rewired,
     "added": added,
+    "joined": joined,
+    "bypassed": bypassed,
     "removed": removed,
     "touched_nets": touched,
 }
@@ -341,5 +688,6 @@ with open(os.path.join(RESULTS, "5_4_eco_patch_nets.txt"), "w") as channel:
     channel.write("\n".join(touched) + "\n")
 with open(os.path.join(RESULTS, "5_4_eco_patch.tcl"), "w") as channel:
     channel.write("\n".join(edits) + "\n")
-print("ECO: %d registers take the new cone, %d cells added, %d removed, %d nets to route again" % (
-    len(rewired), len(added), len(removed), len(touched)))
+print("ECO: %d registers take the new cone, %d cells added, %d nets joined, %d synthesis buffers left out, "
+      "%d cells removed, %d nets to route again" % (
+          len(rewired), len(added), len(joined), len(bypassed), len(removed), len(touched)))

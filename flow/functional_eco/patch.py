@@ -165,11 +165,6 @@ RARE = 16
 # Nets of the routed block tried for one net of the new cone, best first.
 CANDIDATES = 4
 MAX_FANOUT = 8
-# A copied gate with one or two loads takes its family's smallest drive.
-# Synthesis sized those gates for paths through its own netlist. The copies
-# drive one or two pins, and round 2's repair_timing sizes up any gate that a
-# path needs.
-SMALL_FANOUT = 2
 INVERTER = "sg13g2_inv_1"
 
 
@@ -514,12 +509,10 @@ def copy_net(net):
         joined.append({"net": net.getName(), "inverted": opposite.getName()})
         return output
 
-    master = inst.getMaster().getName()
-    smallest = re.sub(r"_\d+$", "_1", master)
-    if (smallest != master and not BUFFERS.match(master) and target_db.findMaster(smallest) is not None
-            and len(loads(net)) <= SMALL_FANOUT):
-        master = smallest
-    copy = create_inst(target_db.findMaster(master), new_name("cell"))
+    # Each copy keeps the drive that synthesis gave it. With the gates of one
+    # or two loads at their smallest drive, round 1's extraction read
+    # -1.06 ns along a counter's 30-gate carry chain (run 32, first attempt).
+    copy = create_inst(target_db.findMaster(inst.getMaster().getName()), new_name("cell"))
     added.append({"name": copy.getName(), "master": copy.getMaster().getName(), "from": inst.getName()})
     for source_iterm in inst.getITerms():
         if source_iterm.isOutputSignal() and source_iterm.getNet() is not None:

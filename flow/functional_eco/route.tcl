@@ -40,6 +40,10 @@ if {$eco_round == 2} {
   unset_dont_touch [get_cells $::env(ECO_PREFIX)_*]
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.1 -max_passes 200
+  # The new cells go down in size wherever their paths keep the setup
+  # margin, since gcr-base-eco's utilization stands within 0.02 points of the
+  # floorplan check's 52% (run 32).
+  repair_timing -recover_power 100 -setup_margin 0.1
   # Hold is repaired without a margin. With the release's 20 ps, run 30
   # reached a start path at +0.020 ns whose loads are dont_touch, and the
   # buffer insertion stopped the round (RSZ-3009).

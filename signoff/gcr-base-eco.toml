@@ -14,15 +14,15 @@ gds = "build/gcr/base-eco/results/ihp-sg13g2/gcr_top/base/6_final.gds"
 
 # PATCH SIZE
 # The resynthesized fan-in cones of the 128 changed counter bits hold 1,074
-# cells. The patch adds 751 cells for them: 249 nets of the cones are proved
+# cells. The patch adds 762 cells for them: 241 nets of the cones are proved
 # equal to nets of the release, or to their complement, and join them (by an
-# inverter for a complement), and 67 synthesis buffers are left out. The
-# sweep behind them removes 258 cells of the old cones. Timing repair and
-# antenna diodes may add a tenth to the copy. No start cell may be moved or
-# resized.
+# inverter for a complement) while those nets stay within the fanout limit,
+# and 88 synthesis buffers are left out. The sweep behind them removes 258
+# cells of the old cones. Timing repair, buffers and antenna diodes may add a
+# tenth to the copy. No start cell may be moved or resized.
 [[goal]]
 figure = "cells_added"
-max = 826
+max = 838
 
 [[goal]]
 figure = "cells_removed"

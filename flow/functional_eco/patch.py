@@ -163,7 +163,7 @@ MASK = (1 << VECTORS) - 1
 BIASES = [0.5, 0.5, 0.5, 0.5, 0.9, 0.1, 0.98, 0.02]
 RARE = 16
 # Nets of the routed block tried for one net of the new cone, best first.
-CANDIDATES = 4
+CANDIDATES = 16
 MAX_FANOUT = 8
 INVERTER = "sg13g2_inv_1"
 
@@ -364,19 +364,16 @@ def prove(pairs):
     return proved
 
 
-def proposal(net, refused):
-    """The join that simulation proposes for a net of the new cone, if any:
-    the first net of the routed block with its values, or else with their
-    complement, that has not been refused."""
+def proposals(net):
+    """The joins that simulation proposes for a net of the new cone, best
+    first: nets of the routed block with its values, then with their
+    complement."""
     value = source_values.get(net.getId())
     if value is None:
-        return None
-    for inverted, candidates in ((False, existing.get(value, [])), (True, existing.get(MASK & ~value, []))):
-        for candidate in candidates:
-            join = (net, candidate, inverted)
-            if join_key(join) not in refused:
-                return join
-    return None
+        return []
+    return [(net, candidate, inverted)
+            for inverted, candidates in ((False, existing.get(value, [])), (True, existing.get(MASK & ~value, [])))
+            for candidate in candidates]
 
 
 def join_key(join):
@@ -385,14 +382,14 @@ def join_key(join):
 
 def bypassed_buffer(net):
     """The input net of a synthesis buffer that is left out, or None. Such a
-    buffer is the only load of its input net and drives no more than the
-    Liberty fanout limit: its driver takes the loads. Buffers that split a
-    larger fanout are copied."""
+    buffer is the only load of its input net, which a gate drives, and drives
+    no more than the Liberty fanout limit: the gate's copy, or the net that
+    it joins, takes the buffer's loads. Other buffers are copied."""
     iterm = driver(net)
     if iterm is None or not BUFFERS.match(iterm.getInst().getMaster().getName()) or len(loads(net)) > MAX_FANOUT:
         return None
     input_net = iterm.getInst().findITerm("A").getNet()
-    if input_net is None or len(loads(input_net)) != 1:
+    if input_net is None or len(loads(input_net)) != 1 or is_cone_boundary(input_net):
         return None
     return input_net
 
@@ -402,29 +399,146 @@ def is_cone_boundary(net):
     return any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()) or (iterm is not None and is_boundary(iterm.getInst()))
 
 
-def plan(roots, proved, refused):
-    """The joins that a copy would use, given the joins proved and refused."""
-    used, seen = [], set()
-    pending = list(roots)
+def cone_pins(roots):
+    """For each net of the new cone, the pins that its copy would drive with
+    no join, a bypassed buffer's loads counted on the buffer's input: the
+    most loads that joining it can add to a net of the routed block."""
+    pins, seen, pending = {}, set(), list(roots)
     while pending:
         net = pending.pop()
         if net.getId() in seen or is_cone_boundary(net):
             continue
         seen.add(net.getId())
-        join = proposal(net, refused)
-        if join is not None:
-            used.append(join)
-            continue
         input_net = bypassed_buffer(net)
         if input_net is not None:
+            pins[input_net.getId()] = pins.get(input_net.getId(), 0) + len(loads(net))
             pending.append(input_net)
             continue
-        iterm = driver(net)
-        if iterm is None:
+        for other in driver(net).getInst().getITerms():
+            if other.isInputSignal() and other.getNet() is not None:
+                pins[other.getNet().getId()] = pins.get(other.getNet().getId(), 0) + 1
+                pending.append(other.getNet())
+    return pins
+
+
+def old_cones():
+    """The cells that the sweep removes when no join keeps them: those whose
+    loads are only the changed registers' data inputs and each other."""
+    data_pins = set()
+    upstream, pending, seen = [], [], set()
+    for name in changed:
+        inst = boundary.get(escape(name))
+        if inst is not None:
+            data_pins.add((inst.getId(), "D"))
+            pending.append(inst.findITerm("D").getNet())
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
             continue
-        pending.extend(other.getNet() for other in iterm.getInst().getITerms()
-                       if other.isInputSignal() and other.getNet() is not None)
-    return used
+        seen.add(net.getId())
+        iterm = driver(net)
+        if iterm is None or is_boundary(iterm.getInst()):
+            continue
+        upstream.append(iterm.getInst())
+        pending.extend(other.getNet() for other in iterm.getInst().getITerms() if other.isInputSignal())
+    cone = set()
+    grew = True
+    while grew:
+        grew = False
+        for inst in upstream:
+            if inst.getId() in cone:
+                continue
+            nets = [other.getNet() for other in inst.getITerms() if other.isOutputSignal() and other.getNet() is not None]
+            if any(net.getBTerms() for net in nets):
+                continue
+            if all((load.getInst().getId(), load.getMTerm().getName()) in data_pins or load.getInst().getId() in cone
+                   for net in nets for load in loads(net)):
+                cone.add(inst.getId())
+                grew = True
+    return cone
+
+
+def live_loads(net):
+    """A net's loads in the routed block, less those of the old cones."""
+    return len([load for load in loads(net)
+                if not (hasattr(load, "getInst") and load.getInst().getId() in OLD_CONES)])
+
+
+def overfull(decisions):
+    """Nets of the routed block that the planned joins take over the fanout
+    limit, once the old cells that the joins keep alive are counted again."""
+    targets = {}
+    for decision, detail in decisions.values():
+        if decision == "join":
+            targets.setdefault(detail[1].getId(), detail[1])
+    extra = {}
+    for decision, detail in decisions.values():
+        if decision == "join":
+            key = detail[1].getId()
+            extra[key] = extra.get(key, 0) + (1 if detail[2] else PINS.get(detail[0].getId(), 0))
+    alive, pending = set(), []
+    for net in targets.values():
+        iterm = driver(net)
+        if iterm is not None and iterm.getInst().getId() in OLD_CONES:
+            pending.append(iterm.getInst())
+    while pending:
+        inst = pending.pop()
+        if inst.getId() in alive:
+            continue
+        alive.add(inst.getId())
+        for other in inst.getITerms():
+            if other.isInputSignal() and other.getNet() is not None:
+                iterm = driver(other.getNet())
+                if iterm is not None and iterm.getInst().getId() in OLD_CONES:
+                    pending.append(iterm.getInst())
+    full = []
+    for key, net in targets.items():
+        kept = len([load for load in loads(net) if not (hasattr(load, "getInst") and
+                                                         load.getInst().getId() in OLD_CONES - alive)])
+        if kept + extra[key] > MAX_FANOUT:
+            full.append(key)
+    return full
+
+
+def plan(roots, refused):
+    """What the copy does with each net of the new cone, and the joins that
+    it uses, given the joins refused. A join is taken only while the net of
+    the routed block stays within the Liberty fanout limit with the loads
+    that every join so far adds to it. Without that limit, in run 32's second
+    attempt, every buffer of a register's fan-out tree joined the register's
+    own output, which took 38 new pins and 1.21 ns of slew."""
+    decisions, used, seen = {}, [], set()
+    fanout = {}
+    pending = list(reversed(roots))
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen or is_cone_boundary(net):
+            continue
+        seen.add(net.getId())
+        if driver(net) is None:
+            fail("net %s of the new cone has no driver" % net.getName())
+        input_net = bypassed_buffer(net)
+        if input_net is not None:
+            decisions[net.getId()] = ("bypass", input_net)
+            pending.append(input_net)
+            continue
+        for join in proposals(net):
+            if join_key(join) in refused or join[1].getId() in FULL:
+                continue
+            target_net = join[1]
+            extra = 1 if join[2] else PINS.get(net.getId(), 0)
+            now = fanout.get(target_net.getId(), live_loads(target_net))
+            if now + extra <= MAX_FANOUT:
+                fanout[target_net.getId()] = now + extra
+                decisions[net.getId()] = ("join", join)
+                used.append(join)
+                break
+        else:
+            decisions[net.getId()] = ("copy", None)
+            inst = driver(net).getInst()
+            pending.extend(reversed([other.getNet() for other in inst.getITerms()
+                                     if other.isInputSignal() and other.getNet() is not None]))
+    return decisions, used
 
 
 # CONE COPY
@@ -475,30 +589,26 @@ def copy_net(net):
         touched.add(mapped.getName())
         net_map[net.getId()] = mapped
         return mapped
-    if iterm is None:
-        fail("net %s of the new cone has no driver" % net.getName())
-    join = proposal(net, refused_joins)
-    if join is not None and join_key(join) not in proved_joins:
-        fail("join %s to %s was planned but not proved" % (join[0].getName(), join[1].getName()))
-    if join is not None and not join[2]:
-        same = join[1]
+    decision, detail = decisions[net.getId()]
+    inst = iterm.getInst()
+    if decision == "join" and join_key(detail) not in proved_joins:
+        fail("join %s to %s was planned but not proved" % (net.getName(), detail[1].getName()))
+    if decision == "join" and not detail[2]:
+        same = detail[1]
         touched.add(same.getName())
         net_map[net.getId()] = same
         joined.append({"net": net.getName(), "joined": same.getName()})
         return same
-
-    inst = iterm.getInst()
-    input_net = bypassed_buffer(net) if join is None else None
-    if input_net is not None:
-        mapped = copy_net(input_net)
+    if decision == "bypass":
+        mapped = copy_net(detail)
         net_map[net.getId()] = mapped
         bypassed.append(inst.getName())
         return mapped
 
     # A net that is proved the complement of a net of the routed block is
     # driven by a new inverter from that net.
-    if join is not None:
-        opposite = join[1]
+    if decision == "join":
+        opposite = detail[1]
         inverter = create_inst(target_db.findMaster(INVERTER), new_name("cell"))
         added.append({"name": inverter.getName(), "master": INVERTER, "from": inst.getName(), "inverts": opposite.getName()})
         output = create_net(new_name("net"))
@@ -547,12 +657,20 @@ for name in changed:
     pairs.append((source_inst, target_inst))
 
 roots = [source_inst.findITerm("D").getNet() for source_inst, _ in pairs]
+PINS = cone_pins(roots)
+OLD_CONES = old_cones()
+FULL = set()
 proved_joins, refused_joins = set(), set()
 for attempt in range(20):
-    fresh = [join for join in plan(roots, proved_joins, refused_joins)
-             if join_key(join) not in proved_joins]
+    decisions, used = plan(roots, refused_joins)
+    fresh = [join for join in used if join_key(join) not in proved_joins]
     if not fresh:
-        break
+        full = overfull(decisions)
+        if not full:
+            break
+        FULL.update(full)
+        print("ECO: %d nets of the routed block would pass the fanout limit and take no join" % len(full))
+        continue
     found = prove(fresh)
     proved_joins |= found
     refused_joins |= set(join_key(join) for join in fresh) - found
@@ -662,6 +780,15 @@ for inst in new_cells:
     y -= inst.getMaster().getHeight() // 2
     edits.append("[$block findInst %s] setLocation %d %d" % (quoted(inst.getName()), x, y))
     edits.append("[$block findInst %s] setPlacementStatus PLACED" % quoted(inst.getName()))
+
+# FANOUT
+# Every net that the patch touched must stay within the Liberty fanout
+# limit, which the sign-off command checks.
+crowded = sorted((len(loads(net)), net.getName()) for net in (target.findNet(name) for name in touched)
+                 if net is not None and len(loads(net)) > MAX_FANOUT)
+if crowded:
+    fail("%d touched nets drive more than %d loads, the most %d on %s" % (
+        len(crowded), MAX_FANOUT, crowded[-1][0], crowded[-1][1]))
 
 # RECORD
 touched = sorted(name for name in touched if target.findNet(name) is not None)

@@ -62,14 +62,17 @@ if {$eco_round == 2} {
 # Round 1's extraction showed new cells driving up to 1.0 ns of slew against
 # the 0.85 ns limit, which repair_timing does not mend. On the extraction of
 # round 2's wires, each new cell that drives a pin within 1% of its slew or
-# capacitance limit goes one size up, or gets a buffer where it has none. Diodes then go in at the release's 10%
-# margin on the routed wires, and their nets are routed again before the fill.
+# capacitance limit goes one size up, or gets a buffer where it has none, and
+# a start net in that state gives its new pins to a buffer. Diodes then go in
+# at the release's 10% margin on the routed wires, and their nets are routed
+# again before the fill.
 proc gcr_size_new_drivers {} {
   set report $::env(RESULTS_DIR)/5_4_eco_round3_violators.txt
   sta::redirect_file_begin $report
   report_check_types -max_slew -max_capacitance -max_count 2000 -digits 5
   sta::redirect_file_end
   set drivers [dict create]
+  set start_nets [dict create]
   set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {![regexp {^(\S+)/([^/\s]+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line \
@@ -86,13 +89,47 @@ proc gcr_size_new_drivers {} {
       continue
     }
     if {![string match "$::env(ECO_PREFIX)_*" [[$driver getInst] getName]]} {
-      puts "ECO: start cell [[$driver getInst] getName] drives $inst_name/$term_name over its limit"
+      dict set start_nets [[$driver getNet] getName] [$driver getNet]
       continue
     }
     dict set drivers [[$driver getInst] getName] [$driver getInst]
   }
   close $channel
   set index 0
+
+  # A start cell is neither sized nor moved. Where the new pins that the patch
+  # hung on its net take it near a limit, a buffer at their mean takes them.
+  dict for {name net} $start_nets {
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match "$::env(ECO_PREFIX)_*" [[$iterm getInst] getName]]} {
+        lappend moved $iterm
+      }
+    }
+    if {$moved eq {}} {
+      puts "ECO: start net $name is near a limit and holds no new pin"
+      continue
+    }
+    while {[$::block findInst "$::env(ECO_PREFIX)_buffer_$index"] ne "NULL" ||
+           [$::block findNet "$::env(ECO_PREFIX)_buffer_net_$index"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] "$::env(ECO_PREFIX)_buffer_$index"]
+    set buffered [odb::dbNet_create $::block "$::env(ECO_PREFIX)_buffer_net_$index"]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    puts "ECO: start net $name: [llength $moved] new pins moved to a buffer at their mean"
+  }
   dict for {name inst} $drivers {
     set master [$inst getMaster]
     set bigger "NULL"

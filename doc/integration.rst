@@ -428,10 +428,10 @@ CLEAR_ERRORS ECO (release 1.2)
 ------------------------------
 
 Release 1.2 adds one register field to release 1.1 and changes nothing else
-that the chip sees. It was made as an ECO on release 1.1's final databases,
-and both revisions were built again from them in run 31, from an empty build
-folder. Its views are
-written by ``make eco-views`` into build/gcr/base-eco/views and
+that the chip sees. It was made as an ECO on release 1.1's final databases.
+Release 1.2.2 makes the patch smaller, and run 32 built both ECO revisions
+again from release 1.1's databases. Its views are written by
+``make eco-views`` into build/gcr/base-eco/views and
 build/gcr/reduced-eco/views.
 
 .. list-table::
@@ -459,10 +459,10 @@ build/gcr/reduced-eco/views.
    * - Clock tree
      - built by the tree stage
      - unchanged on the base (frozen clock_tree), built again on the reduced
-       placement as in release 1.1. The reduced revision's tree then has two
-       sg13g2_buf_16 more (eco_clock_split_0 and 1), halfway along
-       clknet_leaf_1_clk and clknet_4_11__leaf_hclk, which drive the loads
-       beyond them
+       placement as in release 1.1. The reduced revision's tree then has one
+       sg13g2_buf_16 more (eco_clock_split_0) halfway along
+       clknet_leaf_1_clk, which drives the loads beyond it (run 32; run 31
+       also split clknet_4_11__leaf_hclk)
    * - Views
      - 13 files of each revision
      - the same 13 files, names, modes and corners. On the base, the pin
@@ -470,15 +470,17 @@ build/gcr/reduced-eco/views.
        Liberty model has the same pins and the same arcs (timing type, sense
        and related pin). The SDC copies differ only in the register that
        carries ``-reference_pin`` for the clk budgets
-       (u_record_queue.pred_valid[16] in place of succ_failed[16] on the
-       base, and two other registers on the reduced revision), which the views
-       target picks at the mean clock arrival
+       (u_record_queue.succ_known[16] in place of succ_failed[16] on the
+       base in run 32, gen_stream[2].u_packer.checkpoint_pointer[0] in place of
+       u_pool.page_footer[150] on the reduced revision), which the
+       views target picks at the mean clock arrival
 
 The patched cells sit beside u_regs. The chip needs no change of its own
 beyond software that uses the new field. On the base, setup at the slow corner
-is +0.322 ns, hold +0.020 ns and port skew of clk 0.361 ns, as in release 1.1
-(run 31). The reduced ECO revision reads +0.286 ns, +0.015 ns and 0.386 ns,
+is +0.303 ns, on the ECO's own counter path, hold +0.018 ns and port skew of
+clk 0.361 ns (run 32), against +0.322 ns, +0.021 ns and 0.361 ns in release
+1.1. The reduced ECO revision reads +0.490 ns, +0.056 ns and 0.349 ns,
 and its pin table and LEF equal release 1.1's reduced ones. hclk's port skew
-on the reduced revision is 0.462 ns against 0.5, because the split of
-clknet_4_11__leaf_hclk delays the core reset synchronizer of the AHB front
-end. The reduced revision's timing views include that delay.
+on the reduced revision is 0.392 ns against 0.5 (run 32). In run 31 the
+clock stage also split clknet_4_11__leaf_hclk, which delayed the core reset
+synchronizer of the AHB front end and took it to 0.462 ns.

@@ -20,19 +20,19 @@ gcr-base-eco,bench_alternating_cycles_per_unit,77.606
 gcr-base-eco,bench_cycles_per_unit,74.978
 gcr-base-eco,bench_grant_to_data_cycles,6
 gcr-base-eco,bench_random_cycles_per_unit,67.198
-gcr-base-eco,cell_area_um2,993656
+gcr-base-eco,cell_area_um2,991308
 gcr-base-eco,core_area_um2,4.78414e+06
 gcr-base-eco,die_area_um2,4.8391e+06
 gcr-base-eco,excepted_endpoints,19976
 gcr-base-eco,exceptions,15
-gcr-base-eco,hold_slack_ns,0.019551
+gcr-base-eco,hold_slack_ns,0.018427
 gcr-base-eco,max_delays_ns,8.51
 gcr-base-eco,period_ns,8.51
-gcr-base-eco,power_mw,93.1377
-gcr-base-eco,setup_slack_ns,0.321611
+gcr-base-eco,power_mw,93.1336
+gcr-base-eco,setup_slack_ns,0.302997
 gcr-base-eco,synth_cells,47914
 gcr-base-eco,timed_endpoints,68218
-gcr-base-eco,wire_length_um,3.98249e+06
+gcr-base-eco,wire_length_um,3.97287e+06
 gcr-reduced,bench_alternating_cycles_per_unit,77.606
 gcr-reduced,bench_cycles_per_unit,74.978
 gcr-reduced,bench_grant_to_data_cycles,6
@@ -54,16 +54,16 @@ gcr-reduced-eco,bench_alternating_cycles_per_unit,77.606
 gcr-reduced-eco,bench_cycles_per_unit,74.978
 gcr-reduced-eco,bench_grant_to_data_cycles,6
 gcr-reduced-eco,bench_random_cycles_per_unit,67.198
-gcr-reduced-eco,cell_area_um2,1.0029e+06
+gcr-reduced-eco,cell_area_um2,999090
 gcr-reduced-eco,core_area_um2,4.16345e+06
 gcr-reduced-eco,die_area_um2,4.2223e+06
 gcr-reduced-eco,excepted_endpoints,19980
 gcr-reduced-eco,exceptions,15
-gcr-reduced-eco,hold_slack_ns,0.015135
+gcr-reduced-eco,hold_slack_ns,0.055528
 gcr-reduced-eco,max_delays_ns,8.51
 gcr-reduced-eco,period_ns,8.51
-gcr-reduced-eco,power_mw,93.3112
-gcr-reduced-eco,setup_slack_ns,0.286263
-gcr-reduced-eco,synth_cells,51481
+gcr-reduced-eco,power_mw,93.3691
+gcr-reduced-eco,setup_slack_ns,0.490438
+gcr-reduced-eco,synth_cells,51211
 gcr-reduced-eco,timed_endpoints,68220
-gcr-reduced-eco,wire_length_um,4.00714e+06
+gcr-reduced-eco,wire_length_um,3.99333e+06

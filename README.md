@@ -25,63 +25,65 @@ Release 1.2 adds CTRL[1], CLEAR_ERRORS, which clears the four error counters
 databases, made by scripts from the RTL and bench patch in eco/, and
 release 1.1 stays buildable exactly as it was released. The tag release-1.2
 (d226dc5, run 30) left gcr-reduced-eco failing on one hclk register clock
-pin. Release 1.2.1 (tag release-1.2.1, the commit that adds this text) adds
-a clock stage to the reduced ECO revision, which splits that leaf net, and a
-bench step for a pair of strays in the cycle of a clear.
+pin. Release 1.2.1 (tag release-1.2.1, e5ded58, run 31) added a clock stage
+to the reduced ECO revision, which splits that leaf net, and a bench step for
+a pair of strays in the cycle of a clear. Its gcr-base-eco missed the
+floorplan check's utilization band: 52.04% of the L core against 48 to 52%
+(run 31's record gave 52.06%, from rounded areas). Release 1.2.2 (tag release-1.2.2, the commit that adds this text) makes the
+patch smaller: nets of the new cones that Yosys's SAT solver proves equal to
+a net of the release, or to its complement, join that net instead of being
+copied, within the fanout limit of 8, and single-load synthesis buffers
+behind a copied gate are left out. The patch falls from 1,074 added and 300
+removed cells to 762 and 258.
 
-Run 31 built release 1.1 and both ECO revisions from a fresh clone with an
-empty build folder, with 12 flow threads for the base and base-eco, 8 for
-the reduced revisions and 6 for each sign-off command. The clone started at
-f57e02c and was moved to 90da7cf, 86783dd and 0b65029 before the stages that
-those commits change ran, and to 25aa2c7 (signoff/pending only) before the
-reduced ECO revision's sign-off command ran a second time on the same
-databases. runs/31-clean-eco-run.rst gives each stage and its time. The
-base's sign-off reproduced run 29's figures, and gcr-base-eco reproduced
-run 30's.
+Run 32 built both ECO revisions again in a clone whose build folder was a
+copy of run 31's, so release 1.1's stages found their inputs unchanged and
+ran nothing. The first two attempts were stopped in the ECO's route stage
+(runs/32-eco-patch-area.rst), and the third ran from the patch on at commit
+11337f5, with 12 flow threads for base-eco, 8 for the reduced revision and 6
+for each sign-off command.
 
-| Revision | Verdict (run 31) | Open |
+| Revision | Verdict (run 32) | Open |
 |---|---|---|
-| gcr-base-eco | SIGNOFF OPEN | the throughput goal; own check: utilization 52.06% |
+| gcr-base-eco | SIGNOFF OPEN | the throughput goal |
 | gcr-reduced-eco | SIGNOFF OPEN | the throughput goal |
 
-| Figure (run 31) | gcr-base-eco | gcr-reduced-eco |
+| Figure (run 32) | gcr-base-eco | gcr-reduced-eco |
 |---|---|---|
-| Setup, slow corner | +0.322 ns | +0.286 ns |
-| Hold, every corner | +0.020 ns | +0.015 ns |
-| Worst data transition, slow corner | 0.832 ns | 0.760 ns |
-| Clock-pin slew, typical corner | 99.1 ps | 77.0 ps |
-| Port skew, clk and hclk, slow corner | 0.361 and 0.330 ns | 0.386 and 0.462 ns |
-| Static IR drop | 0.041% | 0.045% |
-| Power on the workload | 93.1 mW | 93.3 mW |
-| Utilization of the L core (own check) | 52.06% (band 48 to 52%, missed) | 57.5% (band 52 to 58%) |
-| Cells added, removed, moved, resized against the start | 1,074, 300, 0, 0 | logic kept against base-eco (610 added, 58 removed, 432 resized by the reduced flow) |
+| Setup, slow corner | +0.303 ns | +0.490 ns |
+| Hold, every corner | +0.018 ns | +0.056 ns |
+| Worst data transition, slow corner | 0.832 ns | 0.675 ns |
+| Clock-pin slew, typical corner | 99.1 ps | 121.3 ps |
+| Port skew, clk and hclk, slow corner | 0.361 and 0.338 ns | 0.349 and 0.392 ns |
+| Static IR drop | 0.041% | 0.044% |
+| Power on the workload | 93.1 mW | 93.4 mW |
+| Utilization of the L core (own check) | 51.99% (band 48 to 52%) | 57.4% (band 52 to 58%) |
+| Cells added, removed, moved, resized against the start | 762, 258, 0, 0 | logic kept against base-eco (515 added, 58 removed, 454 resized by the reduced flow) |
 | equiv, rtl, frozen | pass | pass |
 | Scan shift, X check, strict antenna deck | pass, pass, 0 markers | pass, pass, 0 markers; pin match 376 kept, 24 south, 0 mismatches |
 
-In run 30 the reduced ECO revision's leaf clknet_4_11__leaf_hclk drove
-registers beside its buffer and a far-sink buffer 1.26 mm to the south, and
-u_ahb_slave.ahb_hrdata[8] read 153.4 ps against 150. The clock stage
-(flow/functional_eco/clock_slew.tcl) times the typical corner on the routed
-database, puts a sg13g2_buf_16 halfway along the routed path of each clock
-net with a pin over 140 ps, and moves the loads and diodes beyond it to the
-buffer's net. In run 31 it split that leaf and clknet_leaf_1_clk, whose two
-clock gates read 267 ps. The register pin read 55.2 ps after it. The split
-delays the reset synchronizer beyond it, and hclk's port skew rose to 0.462
-ns against 0.5, from 0.330 in gcr-base-eco.
+The reduced ECO revision's clock stage split clknet_leaf_1_clk, whose two
+clock gates read 333.6 ps at the typical corner, and the worst clock load then
+read 127.5 ps. No hclk leaf was over 140 ps in run 32, so hclk's port skew is
+0.392 ns (0.462 in run 31, where the stage split an hclk leaf).
 
-runs/layout-31-reduced-eco.png is the reduced ECO revision's final layout
-from run 31. `make eco-views` wrote the 13 views of each ECO revision in run 31. Their
-pin tables and LEFs equal release 1.1's byte for byte, and the Liberty models
-have the same pins and arcs. Each Liberty view is written in a session with
-its corner alone, and the fast view's clock-to-output (0.555 ns at the
-smallest load) is below the slow view's (1.180 ns).
+gcr-base-eco's worst setup path is now the ECO's own: u_regs.counter[66] to
+u_regs.counter[95], along a counter's carry chain, at +0.303 ns. Round 2's
+area recovery on the new cells (repair_timing -recover_power at a 0.1 ns
+margin) took it there from +0.32 ns.
+
+runs/layout-32-base-eco.png is gcr-base-eco's final layout from run 32.
+`make views` for each ECO revision (what `make eco-views` runs) wrote its 13
+views in run 32. Their pin tables and LEFs equal release 1.1's byte for
+byte, and the Liberty models have the same pins and arcs. Each Liberty view
+is written in a session with its corner alone, and the fast view's
+clock-to-output at the smallest load is below the slow view's: 0.555 against
+1.180 ns on gcr-base-eco, 0.521 against 1.136 ns on gcr-reduced-eco.
 
 The patch's bench passes 16 of 16 items, mutants 29 of 30 and 19 of 20 in
 control (the release's two survivors), and coverage 1,605 of 1,607 lines and
-539 of 540 branches (gcr-reduced-eco's sign-off in run 31). The branch
-missed is the AHB front end's default state, as in the release.
-gcr-base-eco's sign-off ran the bench as it stood before the stray-pair
-step, with 537 of 540 branches.
+539 of 540 branches (gcr-base-eco's sign-off in run 32). The branch missed
+is the AHB front end's default state, as in the release.
 
 ## Release 1.1
 
@@ -183,7 +185,7 @@ Closed:
 - Throughput, third attempt (trailing pages, commit e05dbb9): 78.2 to 74.98 cycles a unit on the workload.
 - Milestone 3 on the base: every check of the sign-off command passes in run 29, from a clean checkout, and the own checks pass.
 - The review of runs 26 and 27: the strict deck's pending row, the cause of the deck's disagreement with check_antennas, the layer RC model, the transition limit, the worst setup path of run 28, the descriptor stamps and the record SRAMs' order. runs/29-release-1.1.rst gives each with its figures.
-- The CLEAR_ERRORS ECO (release 1.2.1): the patch with its bench steps, a stray pair in the cycle of a clear among them, the register search, the cone copy onto release 1.1's base, the ECO's three routing rounds, the reduced ECO revision with its clock stage, both sign-off configurations with [frozen] tables and patch-size goals, eco-signoff and eco-views. In run 31, from an empty build folder, gcr-base-eco and gcr-reduced-eco give SIGNOFF OPEN on the throughput goal alone.
+- The CLEAR_ERRORS ECO (release 1.2.2, issue 16): the patch with its bench steps, a stray pair in the cycle of a clear among them, the register search, the cone copy onto release 1.1's base with joins proved by SAT and held to the fanout limit, the ECO's three routing rounds, the reduced ECO revision with its clock stage, both sign-off configurations with [frozen] tables and patch-size goals, eco-signoff and eco-views. In run 32 gcr-base-eco and gcr-reduced-eco give SIGNOFF OPEN on the throughput goal alone, and gcr-base-eco's floorplan check passes at 51.99% of the L core.
 - The ECO stage in six openroad processes: setup on the extraction; slew, capacitance and hold on a second; drivers within 1% of a limit sized or buffered, clock nets over the limit repeated (not yet needed in a run), and hold, on a third; antenna rounds on the routed wires, the second after the same driver fix and hold repair on a fourth extraction, and a third only where a net still breaks a rule. Every round stops on a net without wires.
 - The tree stage: far-sink buffers (registers beyond 200 um, gates beyond 600 um), clock nets split to a fanout of 8, SRAM clock taps. The scan ports are buffered at stitching.
 - The reduced revision's flow from the base's final database: outline, rows, grid, pins, Tetris-style legalization with least displacement, tree, repair by buffering and sizing, route, ECO, fill and GDS.
@@ -192,8 +194,9 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- gcr-base-eco misses the floorplan check's utilization band: 52.06% of the L core against 48 to 52% around the 50% target, since the CLEAR_ERRORS patch adds 0.007 mm2 of cells to release 1.1's 51.89% (signoff/pending, runs 30 and 31). It needs about 2,400 um2 less. The cone's 277 synthesis buffers take 2,292 um2, and most of them serve nets of 30 to 60 loads, so stepping over them would need a fanout repair in their place. A structural match of the cone against the release's placed database found 88 cells (535 um2) whose function already exists there. Neither was tried in a layout run, and issue 16 stays open on this item.
-- The clock stage leaves hclk's port skew in gcr-reduced-eco at 0.462 ns against 0.5, 38 ps of margin, because the split delays the core reset synchronizer beyond it.
+- gcr-base-eco's utilization is 51.99% of the L core, about 520 um2 of cells under the band's 52%, so a further ECO on this outline has almost no room. The patch still copies each counter's incrementers whole, since the patched RTL's adders have no equal in the release's logic.
+- base-eco's synthesis stamp holds the absolute paths of the patched RTL files, so a checkout at another path synthesizes again (about 40 s; the netlist then differs only in its source-path attributes).
+- Nothing in the reduced ECO revision's clock stage holds a port register's arrival. In run 31 its split of an hclk leaf delayed the core reset synchronizer and took hclk's port skew to 0.462 ns against 0.5; in run 32 it split only a clk leaf, and hclk's port skew is 0.392 ns.
 - The worst setup path of run 29 (+0.322 ns, stream 3's pad_active to crc[7]) crosses the 400 um between its ends four times, and its capture registers, on a gated clock, are clocked 0.5 ns before its launch register. Neither cause is fixed.
 - The channel between the SRAM columns is full, so nets from corridor A to corridor B are routed round a column (up to 2,400 um for a 560 um span). The flow repairs them, and global route sees the detours, but the floorplan was not changed.
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

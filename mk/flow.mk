@@ -39,11 +39,13 @@ STAGE_TIMES = build/stage-times.txt
 stage_time = mkdir -p $(dir $(STAGE_TIMES)) && \
   echo "$(VARIANT) $(1) $$(date -u -d @$(2) +%FT%TZ) $$(( $$(date +%s) - $(2) )) s exit $(3)" >> $(STAGE_TIMES)
 
-# Hash of the files and settings given, then the stage's own rule.
+# Hash of the files and settings given, then the stage's own rule. The stub
+# files are named relative to the checkout, so that a checkout at another path
+# finds the same hash.
 # $(1) stage, $(2) input files, $(3) commands
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( (cat $(2); echo "$(STREAMS) $(STUBS) $(VARIANT) $(STUB_FILES)") | sha256sum | cut -c1-16 ); \
+	@hash=$$( (cat $(2); echo "$(STREAMS) $(STUBS) $(VARIANT) $(patsubst $(CURDIR)/%,%,$(STUB_FILES))") | sha256sum | cut -c1-16 ); \
 	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged ($$hash)"; \
 	else \

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
-on 6 and runs 26 to 32 on 12 (the reduced revisions of runs 29 to 32 on 8). Slack is read
+on 6 and runs 26 to 33 on 12 (the reduced revisions of runs 29 to 33 on 8). Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -262,6 +262,14 @@ the flow reports it, with the notch counted in the core.
    * - `32 <32-eco-patch-area.rst>`_
      - release 1.2.2: both ECO revisions to GDS and sign-off with the smaller patch (joins proved by SAT), from a copy of run 31's build folder; two attempts stopped in the ECO's route stage
      - +0.303 / sign-off, slow corner, extracted and scaled (base-eco); +0.490 (reduced-eco)
+     - 0
+     - +0.018
+     - none in the ECO's routes
+     - 0
+     - 51.99% of the L core (base-eco)
+   * - `33 <33-clean-release-1.2.2.rst>`_
+     - release 1.2.2 from an empty build folder: release 1.1's base and both ECO revisions to GDS and sign-off, the release's base sign-off; the same figures as runs 29 and 32
+     - +0.303 / sign-off, slow corner, extracted and scaled (base-eco); +0.490 (reduced-eco); +0.322 (base)
      - 0
      - +0.018
      - none in the ECO's routes

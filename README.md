@@ -29,7 +29,7 @@ pin. Release 1.2.1 (tag release-1.2.1, e5ded58, run 31) added a clock stage
 to the reduced ECO revision, which splits that leaf net, and a bench step for
 a pair of strays in the cycle of a clear. Its gcr-base-eco missed the
 floorplan check's utilization band: 52.04% of the L core against 48 to 52%
-(run 31's record gave 52.06%, from rounded areas). Release 1.2.2 (tag release-1.2.2, the commit that adds this text) makes the
+(run 31's record gave 52.06%, from rounded areas). Release 1.2.2 (tag release-1.2.2, b430df4) makes the
 patch smaller: nets of the new cones that Yosys's SAT solver proves equal to
 a net of the release, or to its complement, join that net instead of being
 copied, within the fanout limit of 8, and single-load synthesis buffers
@@ -71,6 +71,14 @@ gcr-base-eco's worst setup path is now the ECO's own: u_regs.counter[66] to
 u_regs.counter[95], along a counter's carry chain, at +0.303 ns. Round 2's
 area recovery on the new cells (repair_timing -recover_power at a 0.1 ns
 margin) took it there from +0.32 ns.
+
+Run 33 built release 1.1 and both ECO revisions again, from a fresh clone
+with an empty build folder, at b430df4 for the release's stages and 7f771ba
+(a change to the stage stamps alone) from the ECO on. gcr-base,
+gcr-base-eco and gcr-reduced-eco gave SIGNOFF OPEN on the throughput goal
+alone, with run 29's and run 32's figures to the last digit that sign-off
+records, and every own check passed (runs/33-clean-release-1.2.2.rst). The
+release's reduced revision was still being routed when that record went in.
 
 runs/layout-32-base-eco.png is gcr-base-eco's final layout from run 32.
 `make views` for each ECO revision (what `make eco-views` runs) wrote its 13
@@ -149,7 +157,8 @@ supersedes it.
 
 Nothing is signed off: only SIGNOFF PASS is. Every figure below comes from run
 29 (commit b92d8c8, release 1.1), and run 31 (commits 90da7cf to 25aa2c7)
-gave the same figures; the runs are described in runs/.
+gave the same figures, as did run 33 (b430df4) for the base; the runs are
+described in runs/.
 
 | Target | Specification | Base | Reduced |
 |---|---|---|---|
@@ -186,6 +195,7 @@ Closed:
 - Milestone 3 on the base: every check of the sign-off command passes in run 29, from a clean checkout, and the own checks pass.
 - The review of runs 26 and 27: the strict deck's pending row, the cause of the deck's disagreement with check_antennas, the layer RC model, the transition limit, the worst setup path of run 28, the descriptor stamps and the record SRAMs' order. runs/29-release-1.1.rst gives each with its figures.
 - The CLEAR_ERRORS ECO (release 1.2.2, issue 16): the patch with its bench steps, a stray pair in the cycle of a clear among them, the register search, the cone copy onto release 1.1's base with joins proved by SAT and held to the fanout limit, the ECO's three routing rounds, the reduced ECO revision with its clock stage, both sign-off configurations with [frozen] tables and patch-size goals, eco-signoff and eco-views. In run 32 gcr-base-eco and gcr-reduced-eco give SIGNOFF OPEN on the throughput goal alone, and gcr-base-eco's floorplan check passes at 51.99% of the L core.
+- Stage stamps name the ECO's patched RTL files relative to the checkout (7f771ba), so a checkout at another path finds base-eco's stages current; run 33's record gives the check.
 - The ECO stage in six openroad processes: setup on the extraction; slew, capacitance and hold on a second; drivers within 1% of a limit sized or buffered, clock nets over the limit repeated (not yet needed in a run), and hold, on a third; antenna rounds on the routed wires, the second after the same driver fix and hold repair on a fourth extraction, and a third only where a net still breaks a rule. Every round stops on a net without wires.
 - The tree stage: far-sink buffers (registers beyond 200 um, gates beyond 600 um), clock nets split to a fanout of 8, SRAM clock taps. The scan ports are buffered at stitching.
 - The reduced revision's flow from the base's final database: outline, rows, grid, pins, Tetris-style legalization with least displacement, tree, repair by buffering and sizing, route, ECO, fill and GDS.
@@ -195,7 +205,6 @@ Closed:
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
 - gcr-base-eco's utilization is 51.99% of the L core, about 520 um2 of cells under the band's 52%, so a further ECO on this outline has almost no room. The patch still copies each counter's incrementers whole, since the patched RTL's adders have no equal in the release's logic.
-- base-eco's synthesis stamp holds the absolute paths of the patched RTL files, so a checkout at another path synthesizes again (about 40 s; the netlist then differs only in its source-path attributes).
 - Nothing in the reduced ECO revision's clock stage holds a port register's arrival. In run 31 its split of an hclk leaf delayed the core reset synchronizer and took hclk's port skew to 0.462 ns against 0.5; in run 32 it split only a clk leaf, and hclk's port skew is 0.392 ns.
 - The worst setup path of run 29 (+0.322 ns, stream 3's pad_active to crc[7]) crosses the 400 um between its ends four times, and its capture registers, on a gated clock, are clocked 0.5 ns before its launch register. Neither cause is fixed.
 - The channel between the SRAM columns is full, so nets from corridor A to corridor B are routed round a column (up to 2,400 um for a 560 um span). The flow repairs them, and global route sees the detours, but the floorplan was not changed.

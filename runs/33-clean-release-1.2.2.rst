@@ -84,9 +84,17 @@ Stage times, from build/stage-times.txt (start in UTC, 25 December):
      - 16:23
      - 8 s, 15 s, 20 s, 109 s, 1,599 s
    * - reduced
-     - floorplan, tree, global route
+     - floorplan, tree, global route, detailed route
      - 16:32
-     - 24 s, 274 s, 642 s
+     - 24 s, 274 s, 642 s, 2,663 s
+   * - reduced
+     - ECO six rounds, finish
+     - 17:32
+     - 2,201 s, 266 s
+   * - reduced
+     - sign-off command, 6 threads; strict deck
+     - 18:13
+     - 2,041 s; 971 s
 
 Results
 -------
@@ -168,7 +176,12 @@ equals the stamp that the clone wrote (905019c0913a83fb). With b430df4's
 rule, the two hashes differ, because the echoed names hold each checkout's
 path. Run 32's synthesis ran again for that reason.
 
+The release's reduced revision came later: gcr-reduced gave SIGNOFF OPEN on
+the throughput goal alone with run 29's figures (setup +0.542 ns, hold
++0.022 ns, clock-pin slew 99.4 ps, clk port skew 0.222 ns, IR drop 0.043%,
+93.3 mW), runs/signoff.csv stayed unchanged, and its own checks passed
+(floorplan check 24 of 24, X check, scan shift, strict deck 0 markers, pin
+match 376 kept, 24 south, 0 mismatches).
+
 Not done in run 33: ``make views`` and the layout pictures. Both ECO
-revisions' views and pictures are run 32's. This record went in while the
-release's reduced revision was still in detailed routing. Its sign-off
-figures in the README stay run 29's and run 31's.
+revisions' views and pictures are run 32's.

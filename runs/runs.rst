@@ -268,7 +268,7 @@ the flow reports it, with the notch counted in the core.
      - 0
      - 51.99% of the L core (base-eco)
    * - `33 <33-clean-release-1.2.2.rst>`_
-     - release 1.2.2 from an empty build folder: release 1.1's base and both ECO revisions to GDS and sign-off, the release's base sign-off; the same figures as runs 29 and 32
+     - release 1.2.2 from an empty build folder: both revisions of release 1.1 and both ECO revisions to GDS and sign-off; the same figures as runs 29 and 32
      - +0.303 / sign-off, slow corner, extracted and scaled (base-eco); +0.490 (reduced-eco); +0.322 (base)
      - 0
      - +0.018

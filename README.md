@@ -77,8 +77,8 @@ with an empty build folder, at b430df4 for the release's stages and 7f771ba
 (a change to the stage stamps alone) from the ECO on. gcr-base,
 gcr-base-eco and gcr-reduced-eco gave SIGNOFF OPEN on the throughput goal
 alone, with run 29's and run 32's figures to the last digit that sign-off
-records, and every own check passed (runs/33-clean-release-1.2.2.rst). The
-release's reduced revision was still being routed when that record went in.
+records, and every own check passed (runs/33-clean-release-1.2.2.rst). So
+did gcr-reduced, with run 29's figures.
 
 runs/layout-32-base-eco.png is gcr-base-eco's final layout from run 32.
 `make views` for each ECO revision (what `make eco-views` runs) wrote its 13
@@ -157,7 +157,7 @@ supersedes it.
 
 Nothing is signed off: only SIGNOFF PASS is. Every figure below comes from run
 29 (commit b92d8c8, release 1.1), and run 31 (commits 90da7cf to 25aa2c7)
-gave the same figures, as did run 33 (b430df4) for the base; the runs are
+gave the same figures, as did run 33 (b430df4); the runs are
 described in runs/.
 
 | Target | Specification | Base | Reduced |

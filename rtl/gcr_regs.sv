@@ -45,6 +45,7 @@ module gcr_regs
 
   localparam int COUNTERS = 7;                     // UNITS_IN to PROGRAM_FAILS
   localparam int STRAY_COUNTER = 5;
+  localparam logic [COUNTERS-1:0] ERROR_COUNTERS = 7'b110_0110;  // cleared by CTRL.CLEAR_ERRORS
 
   // ACCESS HANDSHAKE
   logic request_sync;
@@ -198,6 +199,9 @@ module gcr_regs
   logic [COUNTERS-1:0]        count_event;
   logic [COUNTERS-1:0][31:0]  counter;
   logic [31:0]                program_fail_address;
+  logic                       clear_errors;
+
+  assign clear_errors = write_go && access_index == REG_CTRL && access_wdata[1];
 
   assign count_event = {
     event_program_fail,
@@ -209,14 +213,31 @@ module gcr_regs
     event_unit
   };
 
+  // Once the clear joins the counters, synthesis folds the event into the
+  // carry chain of the incremented count, and that path missed setup at the
+  // slow corner by 0.39 ns. The sums are kept as wires, so an event only selects.
+  (* keep *) logic [COUNTERS-1:0][31:0] counter_plus_one;
+  (* keep *) logic [31:0]               stray_plus_two;
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_plus_one[i] = counter[i] + 32'd1;
+    end
+  end
+
+  assign stray_plus_two = counter[STRAY_COUNTER] + 32'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter <= '0;
       program_fail_address <= '0;
     end else begin
+      // An event in the cycle of a clear is counted after it.
       for (int i = 0; i < COUNTERS; i++) begin
-        if (count_event[i]) begin
-          counter[i] <= counter[i] + ((i == STRAY_COUNTER && event_stray_pair) ? 32'd2 : 32'd1);
+        if (clear_errors && ERROR_COUNTERS[i]) begin
+          counter[i] <= count_event[i] ? ((i == STRAY_COUNTER && event_stray_pair) ? 32'd2 : 32'd1) : 32'd0;
+        end else if (count_event[i]) begin
+          counter[i] <= (i == STRAY_COUNTER && event_stray_pair) ? stray_plus_two : counter_plus_one[i];
         end
       end
       if (event_program_fail) begin

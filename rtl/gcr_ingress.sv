@@ -6,6 +6,7 @@ module gcr_ingress
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         ingress_valid,
   input  logic                         ingress_last,

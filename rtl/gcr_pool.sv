@@ -6,6 +6,7 @@ module gcr_pool
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       scan_en,
 
   input  logic [STREAMS-1:0]                         alloc_request,
   output logic [STREAMS-1:0]                         alloc_grant,

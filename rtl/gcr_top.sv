@@ -271,6 +271,7 @@ module gcr_top
   ) u_ingress (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .ingress_valid     (ingress_valid),
     .ingress_last      (ingress_last),
     .ingress_data      (ingress_data),
@@ -348,6 +349,7 @@ module gcr_top
   ) u_pool (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .alloc_request     (alloc_request),
     .alloc_grant       (alloc_grant),
     .alloc_buffer      (alloc_buffer),
@@ -389,6 +391,7 @@ module gcr_top
   ) u_write_path (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_buffer (write_buffer),
     .write_addr   (write_addr),
@@ -444,6 +447,7 @@ module gcr_top
   ) u_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .page_ready      (page_ready),
     .page_addr       (page_addr),
     .page_stream     (page_stream),
@@ -476,6 +480,7 @@ module gcr_top
   ) u_transfer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .grant_fire        (grant_fire),
     .grant_buffer      (grant_buffer),
     .grant_select      (grant_select),

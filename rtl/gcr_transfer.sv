@@ -7,6 +7,7 @@ module gcr_transfer
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 grant_fire,
   input  logic [BUFFER_BITS-1:0]               grant_buffer,
   input  logic [BUFFERS-1:0]                   grant_select,

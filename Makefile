@@ -9,9 +9,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 .PHONY: ci ci-flow lock lock-bench mutants coverage test-model test-scan-hold cases model early check-floorplan signoff clean
 
 # CI
-# lock-bench runs the lock check too. Mutants run once the bench passes. eco-bench
-# runs the same checks on the CLEAR_ERRORS patch's copy of the RTL and bench.
-ci: lock-bench mutants coverage test-model test-scan-hold eco-bench ci-flow
+# lock-bench runs the lock check too. Mutants run once the bench passes.
+ci: lock-bench mutants coverage test-model test-scan-hold ci-flow
 
 # Placement with its own checks, then the early sign-off and the floorplan
 # check on the placed database.
@@ -71,7 +70,6 @@ early:
 -include mk/views.mk
 -include mk/picture.mk
 -include mk/reduced.mk
--include mk/eco.mk
 
 clean:
 	rm -rf build/gcr build/signoff

@@ -431,8 +431,8 @@ Release 1.2 adds one register field to release 1.1 and changes nothing else
 that the chip sees. It was made as an ECO on release 1.1's final databases.
 Release 1.2.2 makes the patch smaller, and run 32 built both ECO revisions
 again from release 1.1's databases. Its views are written by
-``make eco-views`` into build/gcr/base-eco/views and
-build/gcr/reduced-eco/views.
+``make eco-views`` in a checkout of commit b430df4, into
+build/gcr/base-eco/views and build/gcr/reduced-eco/views.
 
 .. list-table::
    :header-rows: 1

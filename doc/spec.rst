@@ -114,8 +114,8 @@ Error counter clear
 
 Release 1.1 was followed by an ECO that gives CTRL[1] the CLEAR_ERRORS strobe,
 so software can restart the four error counters without a core reset. The
-change is held in eco/clear_errors.patch against the frozen RTL and testbench
-and touches only gcr_regs, where the clear shares the register handshake's
+change was made as a patch against release 1.1's RTL and testbench, which
+release 1.3 merged into rtl/ and tb/, and it touches only gcr_regs, where the clear shares the register handshake's
 write strobe with FLUSH. The counters keep one increment path, so an event in
 the cycle of the clear loads the counter with its own step instead of adding
 it, and the counter reads 1. The interface note gives the register rule.

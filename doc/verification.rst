@@ -1073,11 +1073,11 @@ checked, so the pair count may be unexercised.
 CLEAR_ERRORS ECO
 ----------------
 
-The ECO's RTL and testbench changes stand in eco/clear_errors.patch against
-the frozen rtl/ and tb/. ``make eco-copy`` applies it to a copy in build/eco
-and fails if it does not apply cleanly, and ``make eco-bench`` runs the
-design, bench, mutant and coverage checks on that copy through
-signoff/gcr-base-eco.toml. ``make ci`` runs it beside the released bench.
+Releases 1.2 to 1.2.2 kept the ECO's RTL and testbench changes as a patch
+against release 1.1's rtl/ and tb/, with make targets that applied it to a
+copy and ran the bench checks there (commit b430df4). Release 1.3 merged the
+patch into rtl/ and tb/, so the steps below are part of the bench that
+``make ci`` runs.
 
 The patch adds these steps to the twelve runs. Each compares the counters
 through the AHB master and fails the run on a mismatch.

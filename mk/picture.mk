@@ -4,7 +4,7 @@
 PICTURE_DB ?= build/gcr/$(VARIANT)/results/ihp-sg13g2/gcr_top/base/6_final.odb
 PICTURE_OUT ?= $(if $(RUN),runs/layout-$(RUN),build/gcr/$(VARIANT)/layout)
 # The reduced revision has given the strip away, so none is drawn.
-STRIP_UM ?= $(if $(filter reduced reduced-eco,$(VARIANT)),0,243.14)
+STRIP_UM ?= $(if $(filter reduced,$(VARIANT)),0,243.14)
 
 .PHONY: picture
 

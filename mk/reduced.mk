@@ -6,11 +6,11 @@
 # are held to buffering and sizing.
 REDUCED_BASE ?= $(BASE_OF_REDUCED)
 REDUCED_BASE_ODB ?= $(REDUCED_BASE)/results/ihp-sg13g2/gcr_top/base/6_final.odb
-REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-clock reduced-finish
+REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-finish
 
 .PHONY: $(REDUCED_STAGES)
 
-ifeq ($(filter reduced reduced-eco,$(VARIANT)),)
+ifneq ($(VARIANT),reduced)
 $(REDUCED_STAGES):
 	$(MAKE) --no-print-directory VARIANT=reduced $@
 else
@@ -84,13 +84,10 @@ reduced-cts: reduced-floorplan
 	  $(REDUCED_ORFS) clean_cts clean_route && $(REDUCED_ORFS) do-cts)
 	$(call flow_claim,cts)
 
-# The ECO's reduced revision routes through a wrapper of global_route.tcl.
-REDUCED_GRT_SCRIPT = $(if $(filter reduced-eco,$(VARIANT)),flow/functional_eco/reduced_global_route.tcl)
-
 reduced-grt: reduced-cts
-	$(call reduced_stage,grt,$(FLOW_STAMPS)/reduced-cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl $(REDUCED_GRT_SCRIPT),\
+	$(call reduced_stage,grt,$(FLOW_STAMPS)/reduced-cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl,\
 	  $(REDUCED_ORFS) clean_route && \
-	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/$(or $(REDUCED_GRT_SCRIPT),flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt)
+	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
 	$(call flow_claim,grt)
 
 reduced-route: reduced-grt
@@ -105,31 +102,11 @@ reduced-eco: reduced-route
 	  ECO_ROUND=3 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round3 && \
 	  ECO_ROUND=4 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round4 && \
 	  ECO_ROUND=5 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round5 && \
-	  ECO_ROUND=6 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  $(REDUCED_ECO_KEEP))
+	  ECO_ROUND=6 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$(call flow_claim,eco)
 
-# CLOCK PINS OF THE ECO REVISION
-# reduced-eco has one stage more before its finish: clock nets with a pin over
-# the typical corner's slew limit are split (flow/functional_eco/clock_slew.tcl).
-# The timing ECO's database is kept under a name of its own, so that the stage
-# always starts from it. The reduced revision's rules stay as released.
-ifeq ($(VARIANT),reduced-eco)
-REDUCED_ECO_KEEP = && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco_out.odb
-REDUCED_BEFORE_FINISH = reduced-clock
-
-reduced-clock: reduced-eco
-	@test -f $(FLOW_RESULTS)/5_4_eco_out.odb || { echo "reduced-clock: no 5_4_eco_out.odb, run reduced-eco again"; exit 1; }
-	$(call reduced_stage,clock,$(FLOW_STAMPS)/reduced-eco flow/functional_eco/clock_slew.tcl flow/functional_eco/procs.tcl flow/antenna_margin.tcl,\
-	  cp $(FLOW_RESULTS)/5_4_eco_out.odb $(FLOW_RESULTS)/5_5_clock_start.odb && \
-	  CLOCK_ROUND=1 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_round1 && \
-	  CLOCK_ROUND=2 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock)
-else
-REDUCED_BEFORE_FINISH = reduced-eco
-endif
-
-reduced-finish: $(REDUCED_BEFORE_FINISH)
-	$(call reduced_stage,finish,$(FLOW_STAMPS)/$(REDUCED_BEFORE_FINISH),$(REDUCED_ORFS) do-finish && $(REDUCED_ORFS) do-gds)
+reduced-finish: reduced-eco
+	$(call reduced_stage,finish,$(FLOW_STAMPS)/reduced-eco,$(REDUCED_ORFS) do-finish && $(REDUCED_ORFS) do-gds)
 	$(call flow_claim,finish)
 
 endif

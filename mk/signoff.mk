@@ -15,12 +15,10 @@ SIGNOFF_CORES ?= 8
 REDUCED_FLOW_CORES ?= $(FLOW_CORES)
 SIGNOFF_CONFIG = $(if $(filter base,$(VARIANT)),$(CONFIG),signoff/gcr-$(VARIANT).toml)
 
-# The ECO revisions keep the outline, supply feeds and pins of the revision
-# that they patch, and reduced-eco is matched against base-eco.
-OUTLINE_REVISION = $(if $(filter reduced reduced-eco,$(VARIANT)),reduced,base)
+OUTLINE_REVISION = $(if $(filter reduced,$(VARIANT)),reduced,base)
 SOURCES_TOML = $(if $(filter base,$(OUTLINE_REVISION)),signoff/gcr.sources.toml,signoff/gcr-reduced.sources.toml)
 FINAL_OUTLINE = $(if $(filter base,$(OUTLINE_REVISION)),freeze,reduced)
-BASE_OF_REDUCED = build/gcr/$(if $(filter reduced-eco,$(VARIANT)),base-eco,base)
+BASE_OF_REDUCED = build/gcr/base
 BASE_FINAL_ODB = $(BASE_OF_REDUCED)/results/ihp-sg13g2/gcr_top/base/6_final.odb
 OWN_CHECKS = scan-shift x-check check-final antenna-strict $(if $(filter reduced,$(OUTLINE_REVISION)),pin-match)
 

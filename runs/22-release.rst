@@ -275,3 +275,19 @@ scan shift and the X check pass, the floorplan check passes 23 of 23 with
 55.9% of the reduced L core, the pin match finds 376 kept pins in place and
 24 south pins 243.14 um higher with 0 mismatches, and the strict antenna deck
 gives 20 markers. ``make views VARIANT=reduced`` wrote the 13 views.
+
+Release 1.0 notes
+-----------------
+
+Release 1.0 is commit 226d243, which was made on a side branch and merged into main. Run 22
+built both revisions from one fresh clone with 8 flow threads and `signoff
+run -j 8`. The clone was made at commit 18c1f76 and moved forward twice
+before the sign-off command ran: to 3d5bbfc, which changes bench cases, notes
+and signoff/pending only, and to 226d243 after the reduced revision stopped in
+ECO round 3 on a buffer name that the base already held (ODB-0440). The
+reduced revision's ECO and the stages after it ran again at 226d243. The
+base's layout was made at 18c1f76, whose eco.tcl differs from the release
+only in that naming loop, which the base never reaches. runs/22-release.rst
+gives each step. Both revisions gave SIGNOFF FAIL, each on one register clock
+pin (153.8 and 168.7 ps against 150 at the typical corner). Release 1.1
+supersedes it.

@@ -412,3 +412,58 @@ What was not done
 * The clock repeater of the ECO was tested on attempt 29a's database only
   (it placed repeaters at (414.2, 1123.5) and (453.6, 1152.1) um on the two
   nets), and no run has used it.
+
+Release 1.1 notes
+-----------------
+
+Release 1.1 is commit b92d8c8. Run 29 built it from a fresh
+clone with an empty build folder, in one uninterrupted `make signoff
+FLOW_CORES=12 REDUCED_FLOW_CORES=8 SIGNOFF_CORES=6` that took 2 h 40 min
+(runs/29-release-1.1.rst gives each stage's time). ``make views`` then wrote
+the hand-off views of both revisions from that run's databases. Run 31 built
+both revisions again from an empty build folder, at the later commits that
+leave every release stage's inputs unchanged, and both sign-off commands gave
+SIGNOFF OPEN with run 29's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict (run 29)
+     - Open
+   * - gcr-base
+     - SIGNOFF OPEN
+     - the throughput goal
+   * - gcr-reduced
+     - SIGNOFF OPEN
+     - the throughput goal
+
+
+Every check of the sign-off command passes on the base, and its own checks
+pass: scan shift through all nine chains, the X check, the floorplan check on
+the final database (24 of 24) and the strict antenna deck (0 markers).
+The same holds for the reduced revision, whose own checks add the pin match
+(376 kept pins in place, 24 south pins 243.14 um higher, 0 mismatches). Both
+strict decks give 0 markers, so signoff/pending holds only the throughput
+goal's rows.
+
+Since release 1.0 and the closure of run 26, the release fixes what a review
+of runs 26 and 27 found (runs/28-transition-limit.rst, runs/29-release-1.1.rst):
+
+* A transition limit of 0.85 ns, a tenth of the clk period, in the SDC of
+  every mode. The worst data pin at the slow corner went from 2.35 ns (run
+  26) to 0.83 ns.
+* The flow's layer RC is fitted to the extraction. The platform gave Metal5
+  less than half of its capacitance. Global route now ends within 0.04 ns of
+  the first extraction (+0.21 against +0.25 ns), and ECO round 1 routed 189
+  nets again, against 421 in run 26.
+* Output port buffers at their pins, SRAM capture registers beside their
+  pins, and the record SRAMs in the order of the bits they feed, each found by
+  its exact name.
+* The flow's SRAM abstracts count the SRAMs' own wiring in the antenna ratio,
+  which check_antennas left out.
+* ECO repairs inside the incremental global route, a check for nets without
+  wires, and a repeater halfway along a clock net that is routed round a
+  column of SRAMs.
+* The own checks run beside the sign-off command, and every stage's time is
+  recorded.

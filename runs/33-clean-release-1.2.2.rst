@@ -185,3 +185,115 @@ match 376 kept, 24 south, 0 mismatches).
 
 Not done in run 33: ``make views`` and the layout pictures. Both ECO
 revisions' views and pictures are run 32's.
+
+Release 1.2.2 notes
+-------------------
+
+Release 1.2 adds CTRL[1], CLEAR_ERRORS, which clears the four error counters
+(doc/interface.rst, Registers). It is a functional ECO on release 1.1's
+databases, made by scripts from the RTL and bench patch in eco/, and
+release 1.1 stays buildable exactly as it was released. Release 1.2
+(commit d226dc5, run 30) left gcr-reduced-eco failing on one hclk register clock
+pin. Release 1.2.1 (commit e5ded58, run 31) added a clock stage
+to the reduced ECO revision, which splits that leaf net, and a bench step for
+a pair of strays in the cycle of a clear. Its gcr-base-eco missed the
+floorplan check's utilization band: 52.04% of the L core against 48 to 52%
+(run 31's record gave 52.06%, from rounded areas). Release 1.2.2 (commit b430df4) makes the
+patch smaller: nets of the new cones that Yosys's SAT solver proves equal to
+a net of the release, or to its complement, join that net instead of being
+copied, within the fanout limit of 8, and single-load synthesis buffers
+behind a copied gate are left out. The patch falls from 1,074 added and 300
+removed cells to 762 and 258.
+
+Run 32 built both ECO revisions again in a clone whose build folder was a
+copy of run 31's, so release 1.1's stages found their inputs unchanged and
+ran nothing. The first two attempts were stopped in the ECO's route stage
+(runs/32-eco-patch-area.rst), and the third ran from the patch on at commit
+11337f5, with 12 flow threads for base-eco, 8 for the reduced revision and 6
+for each sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict (run 32)
+     - Open
+   * - gcr-base-eco
+     - SIGNOFF OPEN
+     - the throughput goal
+   * - gcr-reduced-eco
+     - SIGNOFF OPEN
+     - the throughput goal
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 32)
+     - gcr-base-eco
+     - gcr-reduced-eco
+   * - Setup, slow corner
+     - +0.303 ns
+     - +0.490 ns
+   * - Hold, every corner
+     - +0.018 ns
+     - +0.056 ns
+   * - Worst data transition, slow corner
+     - 0.832 ns
+     - 0.675 ns
+   * - Clock-pin slew, typical corner
+     - 99.1 ps
+     - 121.3 ps
+   * - Port skew, clk and hclk, slow corner
+     - 0.361 and 0.338 ns
+     - 0.349 and 0.392 ns
+   * - Static IR drop
+     - 0.041%
+     - 0.044%
+   * - Power on the workload
+     - 93.1 mW
+     - 93.4 mW
+   * - Utilization of the L core (own check)
+     - 51.99% (band 48 to 52%)
+     - 57.4% (band 52 to 58%)
+   * - Cells added, removed, moved, resized against the start
+     - 762, 258, 0, 0
+     - logic kept against base-eco (515 added, 58 removed, 454 resized by the reduced flow)
+   * - equiv, rtl, frozen
+     - pass
+     - pass
+   * - Scan shift, X check, strict antenna deck
+     - pass, pass, 0 markers
+     - pass, pass, 0 markers; pin match 376 kept, 24 south, 0 mismatches
+
+
+The reduced ECO revision's clock stage split clknet_leaf_1_clk, whose two
+clock gates read 333.6 ps at the typical corner, and the worst clock load then
+read 127.5 ps. No hclk leaf was over 140 ps in run 32, so hclk's port skew is
+0.392 ns (0.462 in run 31, where the stage split an hclk leaf).
+
+gcr-base-eco's worst setup path is now the ECO's own: u_regs.counter[66] to
+u_regs.counter[95], along a counter's carry chain, at +0.303 ns. Round 2's
+area recovery on the new cells (repair_timing -recover_power at a 0.1 ns
+margin) took it there from +0.32 ns.
+
+Run 33 built release 1.1 and both ECO revisions again, from a fresh clone
+with an empty build folder, at b430df4 for the release's stages and 7f771ba
+(a change to the stage stamps alone) from the ECO on. gcr-base,
+gcr-base-eco and gcr-reduced-eco gave SIGNOFF OPEN on the throughput goal
+alone, with run 29's and run 32's figures to the last digit that sign-off
+records, and every own check passed (runs/33-clean-release-1.2.2.rst). So
+did gcr-reduced, with run 29's figures.
+
+runs/layout-32-base-eco.png is gcr-base-eco's final layout from run 32.
+``make views`` for each ECO revision (what ``make eco-views`` runs) wrote its 13
+views in run 32. Their pin tables and LEFs equal release 1.1's byte for
+byte, and the Liberty models have the same pins and arcs. Each Liberty view
+is written in a session with its corner alone, and the fast view's
+clock-to-output at the smallest load is below the slow view's: 0.555 against
+1.180 ns on gcr-base-eco, 0.521 against 1.136 ns on gcr-reduced-eco.
+
+The patch's bench passes 16 of 16 items, mutants 29 of 30 and 19 of 20 in
+control (the release's two survivors), and coverage 1,605 of 1,607 lines and
+539 of 540 branches (gcr-base-eco's sign-off in run 32). The branch missed
+is the AHB front end's default state, as in the release.

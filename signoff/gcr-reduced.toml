@@ -23,3 +23,14 @@ reason = "the reduced revision adds only buffering and resizing to the base's ne
 [[goal]]
 figure = "die_area_um2"
 max = 4222301
+
+# POWER OF RELEASE 1.3
+# The base's power goals with 2% more, since the reduced revision must come
+# within 2% of the base.
+[[goal]]
+figure = "clock_power_mw"
+max = 24.90
+
+[[goal]]
+figure = "power_mw"
+max = 80.74

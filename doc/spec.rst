@@ -543,6 +543,37 @@ of it delays its whole gated tree. Clock nets with more than 8 loads are then
 split into groups of at most 8, each behind a buffer, since the builder left
 16 sinks under two buffers of a gated tree in run 21.
 
+Before the tree is built, each clock gate is moved to the centroid of its
+sinks and legalized (flow/clock_gate_place.tcl), because the builder roots a
+gate's subtree wherever the gate stands. A gate whose sinks span more than
+1,200 um in x or y is first split into regions of that size, so that no sink
+is more than 600 um from its gate in either direction, the gate limit of the
+far-sink rule. Each region gets a clone with the same clock, enable and test
+enable and the suffix _clone_N, and a region with fewer than 8 sinks joins the
+nearest larger one. None of the 12 gates of release 1.3 spans that far, so
+none is cloned.
+
+The builder puts the clock gates on a tree of their own and balances it
+against the register tree only on average, by delay buffers at its root, and
+it builds each gated subtree alone. In run 33 the gated registers' mean
+arrival ended 0.2 ns ahead of the ungated registers' after extraction, and
+single gates ranged from 0.34 ns ahead to 0.08 ns behind. After the far-sink
+and fanout steps, flow/clock_gate_balance.tcl therefore brings each gate's
+registers to the mean ungated arrival at the slow corner:
+
+* An early gate gets sg13g2_buf_8 delay buffers ahead of its clock pin. The
+  first buffer measures one stage, the rest of the chain covers the remaining
+  error, and a buffer that leaves the gate further off is removed.
+* A gate more than 0.06 ns late (half a tree buffer stage) is moved to an
+  earlier net of the ungated tree, chosen as the SRAM taps are, and is moved
+  back if that does not help.
+
+The residual error of a gate is therefore up to about half a stage. The
+figures come from ``make clock-tree-report`` (TREE_ODB, and TREE_SPEF and
+TREE_POWER for a routed database), which writes the insertion delay of gated
+and ungated registers, the tree's cells and power and the worst gating setup
+paths to build/reports/.
+
 Once the tree exists the SDC is read again with clock_tree_built set, so the
 port budgets are taken against the mean register arrival, and setup and hold
 are repaired at the slow and fast corners with margins of 0.2 ns and 0.06 ns.

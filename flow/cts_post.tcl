@@ -123,6 +123,9 @@ foreach net [$block getNets] {
 detailed_placement
 estimate_parasitics -placement
 
+# GATED SUBTREES
+source [file join [file dirname [info script]] clock_gate_balance.tcl]
+
 # REGISTER ARRIVAL
 set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {

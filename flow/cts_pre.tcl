@@ -15,3 +15,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "SRAM clocks: [dict size $::gcr_sram_clocks] SRAMs taken off clk"
+
+# CLOCK GATES
+source [file join [file dirname [info script]] clock_gate_place.tcl]

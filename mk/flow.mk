@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tc
                    flow/make_tracks.tcl flow/fastroute.tcl flow/layer_rc.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
                flow/scan_stitch.tcl
-CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/clock_gate_place.tcl flow/cts_post.tcl flow/clock_gate_balance.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/antenna_margin.tcl
@@ -56,7 +56,8 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish gds check-placement route-check flow-clean synth-units sram-lefs
+.PHONY: synth floorplan place cts grt route eco finish gds check-placement route-check flow-clean synth-units sram-lefs \
+        clock-tree-report
 
 # SRAM ABSTRACTS FOR THE FLOW
 SRAM_LEF_SOURCE = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -130,6 +131,23 @@ check-placement: place
 # Capped global route of the CTS database, for congestion alone.
 route-check: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_0_route_check
+
+# CLOCK TREE FIGURES
+# TREE_SPEF is the slow corner's extraction of TREE_ODB and TREE_POWER is
+# sign-off's power/instances.tsv for it. Without a SPEF the report estimates
+# parasitics from placement, and without the table it gives no power.
+TREE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+TREE_SPEF ?=
+TREE_POWER ?=
+TREE_REPORT ?= build/reports/clock_tree_$(VARIANT)_$(basename $(notdir $(TREE_ODB))).txt
+
+clock-tree-report:
+	mkdir -p $(dir $(TREE_REPORT))
+	TREE_ODB=$(abspath $(TREE_ODB)) TREE_SPEF=$(if $(TREE_SPEF),$(abspath $(TREE_SPEF))) \
+	  TREE_POWER=$(if $(TREE_POWER),$(abspath $(TREE_POWER))) TREE_REPORT=$(abspath $(TREE_REPORT)) \
+	  openroad -exit -no_splash -threads 4 scripts/clock_tree_report.tcl > $(basename $(TREE_REPORT)).log 2>&1 || \
+	  { tail -5 $(basename $(TREE_REPORT)).log >&2; exit 1; }
+	cat $(TREE_REPORT)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -70,6 +70,7 @@ early:
 -include mk/views.mk
 -include mk/picture.mk
 -include mk/reduced.mk
+-include mk/equiv.mk
 
 clean:
 	rm -rf build/gcr build/signoff

@@ -141,5 +141,6 @@ pytest, and rumur for the protocol models.
 | `make power-sources` | writes the IR check's feed points into signoff/gcr.sources.toml |
 | `make views VARIANT=base` (or `reduced`) | the hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC for each mode and a pin table |
 | `make picture RUN=N` | the layout picture of the final database, into runs/layout-N.png |
+| `make equiv-gating` | proves the working rtl/ equal to release 1.2.2's (EQUIV_REFERENCE, from the git history) with every clock gate read as a load enable and scan_en held low, and `make equiv-gating-selftest` must see a gate fault (a CRC gate enable without pad_active) fail the same proof |
 
 CI runs `.ci/run`, which installs what it uses and runs `make ci`.

@@ -1173,3 +1173,50 @@ idle, because its register has no reset and loads from the record SRAM, and
 scan_out[3], [5] and [7] end on such flops too. A netlist written before the
 chains are stitched fails the X check, because every floating SCE pin makes
 its flop's input unknown.
+
+Clock gating equivalence
+------------------------
+
+Release 1.3 moves register banks from load enables onto clock gates. We prove
+the gated RTL equal in function to release 1.2.2's RTL (commit e6b10d6) with
+``make equiv-gating``, which reads both versions with Yosys and its
+SystemVerilog frontend and runs Yosys's equivalence passes. The reference files
+are taken from the git history, so the check needs a checkout that holds that
+commit. Its work files are placed in build/equiv-gating.
+
+Both versions are read the same way:
+
+- Every gcr_clock_gate instance is a black box. A register clocked by its
+  gated_clk is read as a register on the gate's clk whose load enable is
+  enable | test_enable, and the gate is then removed. The 12 gates of release
+  1.2.2 get the same reading.
+- The SRAM macros are cut out. Each macro input becomes an output that the
+  proof compares, and each macro output becomes an input shared by both sides.
+- Asynchronous resets are read as synchronous ones on both sides.
+- Registers are paired by name and bit. A register found on one side only, or
+  a pair on different clocks or edges, fails the check.
+
+scan_en is held low. It reaches the function only through test_enable, and a
+register that moved onto a gate without a hold term in its data would
+otherwise load in every scan cycle while the release 1.2.2 register holds.
+test_mode is left free. The bench's scan steps, which raise scan_en for one
+functional cycle, cover the function with scan_en high at RTL.
+
+The proof is an induction over the paired registers. From any state in which
+every pair holds equal values, it shows that every pair, every output and every
+macro input are equal in the next cycle. It does not start from reset, so it can
+fail on a difference that only an unreachable state shows, but it cannot pass
+two designs that differ. An unproven point, a crash, a missing file or a
+time-out (3600 s) fails the check.
+
+The proof does not cover:
+
+- the gate's latch and its timing, which the static timing checks cover,
+- the function with scan_en high, which the bench's scan steps and the scan
+  shift check on the netlist cover,
+- the contents and timing of the SRAM macros,
+- the netlist, which the sign-off equivalence check compares with the RTL.
+
+``make equiv-gating-selftest`` edits a copy of the RTL so that the CRC gate of
+gcr_packer loses the pad_active term of its enable, runs the same proof on the
+copy and passes only when the proof fails with the CRC registers unproved.

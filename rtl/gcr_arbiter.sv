@@ -7,7 +7,6 @@ module gcr_arbiter
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  input  logic                                 scan_en,
 
   input  logic [BUFFERS-1:0]                   page_ready,
   input  logic [BUFFERS-1:0][31:0]             page_addr,

@@ -34,6 +34,9 @@ module gcr_pool
   input  logic [STREAMS+1:0]                         slot_built,
 
   output logic [STREAMS+1:0]                         page_ready,
+  // Each slot writes its fields from its own gated clock, which the linter
+  // reports as several drivers although every bit has only one.
+  /* verilator lint_off MULTIDRIVEN */
   output logic [STREAMS+1:0][31:0]                   page_addr,
   output logic [STREAMS+1:0][STREAM_BITS-1:0]        page_stream,
   output logic [STREAMS+1:0][SEQ_BITS-1:0]           page_seq,
@@ -42,6 +45,7 @@ module gcr_pool
   output logic [STREAMS+1:0]                         page_split,
   output logic [STREAMS+1:0][COUNT_BITS-1:0]         page_count,
   output logic [STREAMS+1:0][OFFSET_BITS-1:0]        page_offset,
+  /* verilator lint_on MULTIDRIVEN */
   output logic                                       idle
 );
 
@@ -123,6 +127,7 @@ module gcr_pool
   // claimed die already keeps the arbiter off a page in that cycle.
   logic [STREAMS-1:0]                         closing;
   logic [STREAMS-1:0][BUFFERS-1:0]            closing_select;
+  /* verilator lint_off MULTIDRIVEN */
   logic [STREAMS-1:0][FILL_BITS-1:0]          closing_fill;
   logic [STREAMS-1:0][31:0]                   closing_footer;
   logic [STREAMS-1:0]                         closing_split;
@@ -131,6 +136,7 @@ module gcr_pool
   logic [STREAMS-1:0][SEQ_BITS-1:0]           closing_seq;
   logic [STREAMS-1:0][BUFFERS-1:0]            binding_select;
   logic [STREAMS-1:0][31:0]                   binding_addr;
+  /* verilator lint_on MULTIDRIVEN */
   logic [BUFFERS-1:0]                         claiming_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,19 +157,44 @@ module gcr_pool
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      if (close_fire[stream]) begin
-        closing_fill[stream] <= close_fill[stream];
-        closing_footer[stream] <= close_footer[stream];
-        closing_split[stream] <= close_split[stream];
-        closing_count[stream] <= close_count[stream];
-        closing_offset[stream] <= close_offset[stream];
-        closing_seq[stream] <= close_seq[stream];
-      end
-      if (bind_fire[stream]) begin
-        binding_addr[stream] <= bind_addr[stream];
-      end
+  // STREAM FIELD GATES
+  // The gates have no reset term, because these registers have no reset and
+  // must hold their value through one.
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : gen_stream_fields
+    logic closing_enable;
+    logic closing_clk;
+    logic binding_enable;
+    logic binding_clk;
+
+    assign closing_enable = close_fire[stream];
+
+    gcr_clock_gate u_closing_gate (
+      .clk         (clk),
+      .enable      (closing_enable),
+      .test_enable (scan_en),
+      .gated_clk   (closing_clk)
+    );
+
+    always_ff @(posedge closing_clk) begin
+      closing_fill[stream] <= close_fill[stream];
+      closing_footer[stream] <= close_footer[stream];
+      closing_split[stream] <= close_split[stream];
+      closing_count[stream] <= close_count[stream];
+      closing_offset[stream] <= close_offset[stream];
+      closing_seq[stream] <= close_seq[stream];
+    end
+
+    assign binding_enable = bind_fire[stream];
+
+    gcr_clock_gate u_binding_gate (
+      .clk         (clk),
+      .enable      (binding_enable),
+      .test_enable (scan_en),
+      .gated_clk   (binding_clk)
+    );
+
+    always_ff @(posedge binding_clk) begin
+      binding_addr[stream] <= bind_addr[stream];
     end
   end
 
@@ -221,11 +252,6 @@ module gcr_pool
       state <= {BUFFERS{BUFFER_FREE}};
       bound <= '0;
       page_stream <= '0;
-      page_seq <= '0;
-      page_fill <= '0;
-      page_split <= '0;
-      page_count <= '0;
-      page_offset <= '0;
     end else begin
       for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         if (claiming_select[buffer]) begin
@@ -249,11 +275,6 @@ module gcr_pool
         end
         if (close_hit[buffer]) begin
           state[buffer] <= BUFFER_FULL;
-          page_seq[buffer] <= close_seq_select[buffer];
-          page_fill[buffer] <= close_fill_select[buffer];
-          page_split[buffer] <= close_split_select[buffer];
-          page_count[buffer] <= close_count_select[buffer];
-          page_offset[buffer] <= close_offset_select[buffer];
         end
         if (bind_hit[buffer]) begin
           bound[buffer] <= 1'b1;
@@ -262,15 +283,67 @@ module gcr_pool
     end
   end
 
-  // PAGE ADDRESS AND FOOTER
-  always_ff @(posedge clk) begin
-    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-      if (close_hit[buffer]) begin
-        page_footer[buffer] <= close_footer_select[buffer];
+  // PAGE FIELD GATES
+  // The footer loads with the other close fields but has a gate without the
+  // reset term, because it has no reset and must hold its value through one.
+  // The address gate has no reset term for the same reason.
+  for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : gen_page_fields
+    logic page_close_enable;
+    logic page_close_clk;
+    logic page_footer_enable;
+    logic page_footer_clk;
+    logic page_address_enable;
+    logic page_address_clk;
+
+    assign page_close_enable = close_hit[buffer] | ~rst_n;
+
+    gcr_clock_gate u_page_close_gate (
+      .clk         (clk),
+      .enable      (page_close_enable),
+      .test_enable (scan_en),
+      .gated_clk   (page_close_clk)
+    );
+
+    always_ff @(posedge page_close_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        page_seq[buffer] <= '0;
+        page_fill[buffer] <= '0;
+        page_split[buffer] <= 1'b0;
+        page_count[buffer] <= '0;
+        page_offset[buffer] <= '0;
+      end else begin
+        page_seq[buffer] <= close_seq_select[buffer];
+        page_fill[buffer] <= close_fill_select[buffer];
+        page_split[buffer] <= close_split_select[buffer];
+        page_count[buffer] <= close_count_select[buffer];
+        page_offset[buffer] <= close_offset_select[buffer];
       end
-      if (bind_hit[buffer]) begin
-        page_addr[buffer] <= bind_addr_select[buffer];
-      end
+    end
+
+    assign page_footer_enable = close_hit[buffer];
+
+    gcr_clock_gate u_page_footer_gate (
+      .clk         (clk),
+      .enable      (page_footer_enable),
+      .test_enable (scan_en),
+      .gated_clk   (page_footer_clk)
+    );
+
+    always_ff @(posedge page_footer_clk) begin
+      page_footer[buffer] <= close_footer_select[buffer];
+    end
+
+    assign page_address_enable = bind_hit[buffer];
+
+    gcr_clock_gate u_page_address_gate (
+      .clk         (clk),
+      .enable      (page_address_enable),
+      .test_enable (scan_en),
+      .gated_clk   (page_address_clk)
+    );
+
+    always_ff @(posedge page_address_clk) begin
+      page_addr[buffer] <= bind_addr_select[buffer];
     end
   end
 

@@ -62,12 +62,18 @@ module gcr_record_queue
   logic [GROUPS-1:0]                       retired;
   logic [GROUPS-1:0]                       pred_valid;
   logic [GROUPS-1:0][ENTRY_BITS-1:0]       pred;
+
+  // Each entry's and each die's slice is written from its own gated block.
+  // The lint waiver is needed because the driver check looks at whole
+  // signals, not bits.
+  /* verilator lint_off MULTIDRIVEN */
   logic [GROUPS-1:0][STREAM_BITS-1:0]      stream;
   logic [GROUPS-1:0][SEQ_BITS-1:0]         seq;
   logic [GROUPS-1:0][COUNT_BITS-1:0]       count;
 
   logic [DIES-1:0][ENTRY_BITS-1:0]         die_entry;
   logic [DIES-1:0][PAGE_BITS-1:0]          die_page;
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [ENTRY_BITS:0]                     free_count;
 
@@ -346,22 +352,41 @@ module gcr_record_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
+    end else if (granted) begin
+      hold_valid <= 1'b1;
+    end else if (build_start) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  // A one-cycle scan_en in functional operation opens every gate. Banks whose
+  // value is still needed after that cycle therefore repeat their load
+  // condition in front of the data, so that they hold while the gate is open.
+  logic hold_enable;
+  logic hold_clk;
+
+  assign hold_enable = granted || !rst_n;
+
+  gcr_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold_entry <= '0;
       hold_buffer <= '0;
       hold_count <= '0;
       hold_offset <= '0;
       hold_page <= '0;
-    end else begin
-      if (granted) begin
-        hold_valid <= 1'b1;
-        hold_entry <= die_entry[granted_die];
-        hold_buffer <= granted_buffer;
-        hold_count <= granted_count;
-        hold_offset <= granted_offset;
-        hold_page <= granted_page;
-      end else if (build_start) begin
-        hold_valid <= 1'b0;
-      end
+    end else if (granted) begin
+      hold_entry <= die_entry[granted_die];
+      hold_buffer <= granted_buffer;
+      hold_count <= granted_count;
+      hold_offset <= granted_offset;
+      hold_page <= granted_page;
     end
   end
 
@@ -371,35 +396,71 @@ module gcr_record_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       build_active <= 1'b0;
-      build_entry <= '0;
-      build_buffer <= '0;
-      build_count <= '0;
-      build_page <= '0;
       issue_slot <= '0;
-      return_slot <= '0;
-      position <= '0;
     end else begin
       if (build_start) begin
         build_active <= (hold_count != '0);
-        build_entry <= hold_entry;
-        build_buffer <= hold_buffer;
-        build_count <= hold_count;
-        build_page <= hold_page;
         issue_slot <= '0;
-        return_slot <= '0;
-        position <= 9'(hold_offset);
       end else begin
         if (descriptor_read && descriptor_taken) begin
           issue_slot <= issue_slot + COUNT_BITS'(1);
-        end
-        if (lba_valid) begin
-          return_slot <= return_slot + COUNT_BITS'(1);
-          position <= position + UNIT_STEP;
         end
         if (build_finish) begin
           build_active <= 1'b0;
         end
       end
+    end
+  end
+
+  logic build_enable;
+  logic build_clk;
+
+  assign build_enable = build_start || !rst_n;
+
+  gcr_clock_gate u_build_gate (
+    .clk         (clk),
+    .enable      (build_enable),
+    .test_enable (scan_en),
+    .gated_clk   (build_clk)
+  );
+
+  always_ff @(posedge build_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_entry <= '0;
+      build_buffer <= '0;
+      build_count <= '0;
+      build_page <= '0;
+    end else if (build_start) begin
+      build_entry <= hold_entry;
+      build_buffer <= hold_buffer;
+      build_count <= hold_count;
+      build_page <= hold_page;
+    end
+  end
+
+  // Unit position
+  logic position_enable;
+  logic position_clk;
+
+  assign position_enable = build_start || lba_valid || !rst_n;
+
+  gcr_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_slot <= '0;
+      position <= '0;
+    end else if (build_start) begin
+      return_slot <= '0;
+      position <= 9'(hold_offset);
+    end else if (lba_valid) begin
+      return_slot <= return_slot + COUNT_BITS'(1);
+      position <= position + UNIT_STEP;
     end
   end
 
@@ -446,12 +507,25 @@ module gcr_record_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lba_valid) begin
-      write_addr <= {build_entry, return_slot[2:0]};
-      write_lba <= lba_q;
-      write_paddr <= {build_page, position};
-    end
+  // The write registers have no reset, so their enable leaves out the reset
+  // term and they never load while the reset is held. They are read only in
+  // the cycle after a load, so a scan_en cycle cannot disturb them.
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = lba_valid;
+
+  gcr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= {build_entry, return_slot[2:0]};
+    write_lba <= lba_q;
+    write_paddr <= {build_page, position};
   end
 
   // RETIREMENT
@@ -501,8 +575,6 @@ module gcr_record_queue
       retire_valid <= 1'b0;
       retire_entry <= '0;
       count_valid <= 1'b0;
-      count_entry <= '0;
-      count_records <= '0;
     end else begin
       for (int entry = 0; entry < GROUPS; entry++) begin
         ready_q[entry] <= used[entry] && built[entry] && known[entry] && !retired[entry]
@@ -513,10 +585,30 @@ module gcr_record_queue
         retire_entry <= pick_entry;
       end
       count_valid <= retire_valid;
-      if (retire_valid) begin
-        count_entry <= retire_entry;
-        count_records <= retire_records;
-      end
+    end
+  end
+
+  // Read only while count_valid, which follows each load, so these need no
+  // hold in a scan_en cycle.
+  logic count_stage_enable;
+  logic count_stage_clk;
+
+  assign count_stage_enable = retire_valid || !rst_n;
+
+  gcr_clock_gate u_count_stage_gate (
+    .clk         (clk),
+    .enable      (count_stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_stage_clk)
+  );
+
+  always_ff @(posedge count_stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_entry <= '0;
+      count_records <= '0;
+    end else begin
+      count_entry <= retire_entry;
+      count_records <= retire_records;
     end
   end
 
@@ -560,15 +652,11 @@ module gcr_record_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_busy <= 1'b0;
-      send_entry <= '0;
       send_slot <= '0;
-      send_last <= '0;
     end else begin
       if (count_valid && !retire_drop) begin
         send_busy <= 1'b1;
-        send_entry <= count_entry;
         send_slot <= '0;
-        send_last <= count_records;
       end else if (send_issue) begin
         send_slot <= send_slot + COUNT_BITS'(1);
         if (send_final) begin
@@ -578,12 +666,33 @@ module gcr_record_queue
     end
   end
 
+  // No pick is made while send_busy, so count_entry and count_records match
+  // these for the whole send and a scan_en cycle reloads the same values.
+  logic send_enable;
+  logic send_clk;
+
+  assign send_enable = (count_valid && !retire_drop) || !rst_n;
+
+  gcr_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (send_enable),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_entry <= '0;
+      send_last <= '0;
+    end else begin
+      send_entry <= count_entry;
+      send_last <= count_records;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_addr <= '0;
-      read_last <= 1'b0;
-      read_entry <= '0;
       sram_valid <= 1'b0;
       sram_last <= 1'b0;
       sram_entry <= '0;
@@ -592,17 +701,37 @@ module gcr_record_queue
       capture_entry <= '0;
     end else begin
       read_valid <= send_issue;
-      if (send_issue) begin
-        read_addr <= {send_entry, send_slot[2:0]};
-        read_last <= send_final;
-        read_entry <= send_entry;
-      end
       sram_valid <= read_valid;
       sram_last <= read_last;
       sram_entry <= read_entry;
       capture_valid <= sram_valid;
       capture_last <= sram_last;
       capture_entry <= sram_entry;
+    end
+  end
+
+  // Read only in the cycle after a load.
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = send_issue || !rst_n;
+
+  gcr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr <= '0;
+      read_last <= 1'b0;
+      read_entry <= '0;
+    end else begin
+      read_addr <= {send_entry, send_slot[2:0]};
+      read_last <= send_final;
+      read_entry <= send_entry;
     end
   end
 
@@ -662,8 +791,6 @@ module gcr_record_queue
       skid_valid <= 1'b0;
       out_last <= 1'b0;
       out_entry <= '0;
-      skid_last <= 1'b0;
-      skid_entry <= '0;
     end else begin
       rec_valid <= stall || skid_valid || capture_valid;
       if (rec_ready) begin
@@ -675,10 +802,6 @@ module gcr_record_queue
         out_last <= move_last;
         out_entry <= move_entry;
       end
-      if (capture_valid) begin
-        skid_last <= capture_last;
-        skid_entry <= capture_entry;
-      end
     end
   end
 
@@ -686,6 +809,31 @@ module gcr_record_queue
     if (!stall) begin
       rec_data <= move_data;
     end
+  end
+
+  logic skid_enable;
+  logic skid_clk;
+
+  assign skid_enable = capture_valid || !rst_n;
+
+  gcr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_last <= 1'b0;
+      skid_entry <= '0;
+    end else if (capture_valid) begin
+      skid_last <= capture_last;
+      skid_entry <= capture_entry;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
     if (capture_valid) begin
       skid_data <= capture_data;
     end
@@ -724,16 +872,34 @@ module gcr_record_queue
       report_die <= '0;
       report_fail <= 1'b0;
       event_program_fail <= 1'b0;
-      program_fail_addr <= '0;
     end else begin
       report_valid <= done_fire;
       report_entry <= die_entry[done_die];
       report_die <= done_die;
       report_fail <= done_fail;
       event_program_fail <= report_valid && report_fail;
-      if (report_valid && report_fail) begin
-        program_fail_addr <= {die_page[report_die], 9'd0};
-      end
+    end
+  end
+
+  // Taken by the register block with event_program_fail, in the cycle after
+  // a load only.
+  logic program_fail_enable;
+  logic program_fail_clk;
+
+  assign program_fail_enable = (report_valid && report_fail) || !rst_n;
+
+  gcr_clock_gate u_program_fail_gate (
+    .clk         (clk),
+    .enable      (program_fail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (program_fail_clk)
+  );
+
+  always_ff @(posedge program_fail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      program_fail_addr <= '0;
+    end else begin
+      program_fail_addr <= {die_page[report_die], 9'd0};
     end
   end
 
@@ -783,9 +949,6 @@ module gcr_record_queue
       retired <= '0;
       pred_valid <= '0;
       pred <= '0;
-      stream <= '0;
-      seq <= '0;
-      count <= '0;
     end else begin
       for (int entry = 0; entry < GROUPS; entry++) begin
         if (request_fire && alloc_hit[entry]) begin
@@ -795,9 +958,6 @@ module gcr_record_queue
         if (page_valid && page_entry == ENTRY_BITS'(entry)) begin
           split[entry] <= page_split_q;
           tail[entry] <= page_tail;
-          stream[entry] <= page_stream_q;
-          seq[entry] <= page_seq_q;
-          count[entry] <= page_count_q;
         end
         if (head_found && match_owner == ENTRY_BITS'(entry)) begin
           pred_valid[entry] <= 1'b1;
@@ -851,13 +1011,55 @@ module gcr_record_queue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      die_entry <= '0;
-      die_page <= '0;
-    end else if (page_valid) begin
-      die_entry[page_die] <= page_entry;
-      die_page[page_die] <= page_number;
+  // Page fields of each entry
+  logic [GROUPS-1:0] group_enable;
+  logic [GROUPS-1:0] group_clk;
+
+  for (genvar entry = 0; entry < GROUPS; entry++) begin : gen_group
+    assign group_enable[entry] = (page_valid && page_entry == ENTRY_BITS'(entry)) || !rst_n;
+
+    gcr_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (group_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[entry])
+    );
+
+    always_ff @(posedge group_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        stream[entry] <= '0;
+        seq[entry] <= '0;
+        count[entry] <= '0;
+      end else if (page_valid && page_entry == ENTRY_BITS'(entry)) begin
+        stream[entry] <= page_stream_q;
+        seq[entry] <= page_seq_q;
+        count[entry] <= page_count_q;
+      end
+    end
+  end
+
+  // Latest entry and page of each die
+  logic [DIES-1:0] die_enable;
+  logic [DIES-1:0] die_clk;
+
+  for (genvar die = 0; die < DIES; die++) begin : gen_die
+    assign die_enable[die] = (page_valid && page_die == 4'(die)) || !rst_n;
+
+    gcr_clock_gate u_die_gate (
+      .clk         (clk),
+      .enable      (die_enable[die]),
+      .test_enable (scan_en),
+      .gated_clk   (die_clk[die])
+    );
+
+    always_ff @(posedge die_clk[die] or negedge rst_n) begin
+      if (!rst_n) begin
+        die_entry[die] <= '0;
+        die_page[die] <= '0;
+      end else if (page_valid && page_die == 4'(die)) begin
+        die_entry[die] <= page_entry;
+        die_page[die] <= page_number;
+      end
     end
   end
 

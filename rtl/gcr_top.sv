@@ -391,7 +391,6 @@ module gcr_top
   ) u_write_path (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_buffer (write_buffer),
     .write_addr   (write_addr),
@@ -447,7 +446,6 @@ module gcr_top
   ) u_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .page_ready      (page_ready),
     .page_addr       (page_addr),
     .page_stream     (page_stream),

@@ -163,17 +163,35 @@ module gcr_transfer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // READ FILL GATE
+  logic read_fill_enable;
+  logic read_fill_clk;
+
+  assign read_fill_enable = send_start | ~rst_n;
+
+  gcr_clock_gate u_read_fill_gate (
+    .clk         (clk),
+    .enable      (read_fill_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_fill_clk)
+  );
+
+  always_ff @(posedge read_fill_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_fill <= '0;
-    end else if (send_start) begin
+    end else begin
       read_fill <= fill_select;
     end
   end
 
+  // READ FOOTER GATE
   // The footer is needed only at the last read, so it is loaded in the cycle
-  // after the start from the registered select.
+  // after the start from the registered select. It loads with read_fill but
+  // has a gate without the reset term, because it has no reset and must hold
+  // its value through one.
   logic [31:0] footer_select;
+  logic        read_footer_enable;
+  logic        read_footer_clk;
 
   always_comb begin
     footer_select = '0;
@@ -182,10 +200,17 @@ module gcr_transfer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_start) begin
-      read_footer <= footer_select;
-    end
+  assign read_footer_enable = send_start;
+
+  gcr_clock_gate u_read_footer_gate (
+    .clk         (clk),
+    .enable      (read_footer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_footer_clk)
+  );
+
+  always_ff @(posedge read_footer_clk) begin
+    read_footer <= footer_select;
   end
 
   // HELD GRANT
@@ -247,12 +272,23 @@ module gcr_transfer
     end
   end
 
+  // MUX FOOTER GATE
   // The next page may load read_footer before word 511 reaches the mux, so the
   // footer is copied out when the last read is issued.
-  always_ff @(posedge clk) begin
-    if (last_read) begin
-      mux_footer <= read_footer;
-    end
+  logic mux_footer_enable;
+  logic mux_footer_clk;
+
+  assign mux_footer_enable = last_read;
+
+  gcr_clock_gate u_mux_footer_gate (
+    .clk         (clk),
+    .enable      (mux_footer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mux_footer_clk)
+  );
+
+  always_ff @(posedge mux_footer_clk) begin
+    mux_footer <= read_footer;
   end
 
   // A capture register loads only after a read of its own SRAM.

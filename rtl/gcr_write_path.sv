@@ -6,7 +6,6 @@ module gcr_write_path
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                scan_en,
 
   input  logic [STREAMS-1:0]                  write_valid,
   input  logic [STREAMS-1:0][BUFFER_BITS-1:0] write_buffer,

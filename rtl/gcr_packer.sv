@@ -135,12 +135,20 @@ module gcr_packer
 
   // WORD AND PAD CRC
   logic [FILL_BITS-1:0]    pointer_step;
+  logic                    crc_data_live;
+  logic [63:0]             crc_data;
   logic [31:0]             crc_word;
   logic [31:0]             crc_pad;
   logic                    pad_last;
 
   assign pointer_step = (page_full ? '0 : pointer) + FILL_BITS'(1);
-  assign crc_word = crc32_step64(crc, word_data);
+
+  // The word bus is shared by the four packers. The step sees it only with a
+  // word or verdict of this stream, which covers every use of crc_word, so
+  // that its XOR tree stays still while other streams are served.
+  assign crc_data_live = word_valid | verdict_valid;
+  assign crc_data = crc_data_live ? word_data : '0;
+  assign crc_word = crc32_step64(crc, crc_data);
   assign crc_pad = crc32_step64(crc, PAD_WORD);
   assign pad_last = pad_active & page_fills;
 
@@ -399,7 +407,6 @@ module gcr_packer
       cur_buffer <= '0;
       next_valid <= 1'b0;
       next_buffer <= '0;
-      pointer <= '0;
       slot <= '0;
       offset <= '0;
       in_unit <= 1'b0;
@@ -416,7 +423,6 @@ module gcr_packer
       cur_buffer <= cur_buffer_next;
       next_valid <= next_valid_next;
       next_buffer <= next_buffer_next;
-      pointer <= pointer_next;
       slot <= slot_next;
       offset <= offset_next;
       in_unit <= in_unit_next;
@@ -431,11 +437,12 @@ module gcr_packer
     end
   end
 
-  // CRC ENGINE REGISTERS
-  // These change only on a taken word, a pad step or a verdict of this
-  // stream. The gate is also open during reset, because a simulator that
-  // starts with the reset already low gives no reset edge, and the reset
-  // branch then runs only on a clock edge.
+  // CRC ENGINE AND POINTER, GATED
+  // Every gate is also open during reset, because a simulator that starts
+  // with the reset already low gives no reset edge, and the reset branch then
+  // runs only on a clock edge. Each gated register still takes its whole next
+  // value, hold included, because scan_en opens every gate in the bench's
+  // functional scan step and the state must come through that cycle intact.
   logic crc_enable;
   logic crc_clk;
 
@@ -451,41 +458,127 @@ module gcr_packer
   always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc <= CRC_INIT;
-      held_crc <= '0;
-      checkpoint_crc <= CRC_INIT;
-      checkpoint_pointer <= '0;
-      checkpoint_slot <= '0;
-      footer_q <= '0;
+      pointer <= '0;
     end else begin
       crc <= crc_next;
-      held_crc <= held_crc_next;
-      checkpoint_crc <= checkpoint_crc_next;
-      checkpoint_pointer <= checkpoint_pointer_next;
-      checkpoint_slot <= checkpoint_slot_next;
-      footer_q <= footer_next;
+      pointer <= pointer_next;
     end
   end
 
-  // CLOSE AND RELEASE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // FULL PAGE FOOTER, GATED
+  logic held_crc_enable;
+  logic held_crc_clk;
+
+  assign held_crc_enable = (take & page_fills) | ~rst_n;
+
+  gcr_clock_gate u_held_crc_gate (
+    .clk         (clk),
+    .enable      (held_crc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_crc_clk)
+  );
+
+  always_ff @(posedge held_crc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_fire_q <= 1'b0;
+      held_crc <= '0;
+    end else begin
+      held_crc <= held_crc_next;
+    end
+  end
+
+  // UNIT CHECKPOINT, GATED
+  logic checkpoint_enable;
+  logic checkpoint_clk;
+
+  assign checkpoint_enable = (take & (word_index == 7'd0)) | ~rst_n;
+
+  gcr_clock_gate u_checkpoint_gate (
+    .clk         (clk),
+    .enable      (checkpoint_enable),
+    .test_enable (scan_en),
+    .gated_clk   (checkpoint_clk)
+  );
+
+  always_ff @(posedge checkpoint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checkpoint_crc <= CRC_INIT;
+      checkpoint_pointer <= '0;
+      checkpoint_slot <= '0;
+    end else begin
+      checkpoint_crc <= checkpoint_crc_next;
+      checkpoint_pointer <= checkpoint_pointer_next;
+      checkpoint_slot <= checkpoint_slot_next;
+    end
+  end
+
+  // CLOSE FIELDS, GATED
+  logic close_enable;
+  logic close_clk;
+
+  assign close_enable = close_now | ~rst_n;
+
+  gcr_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close_enable),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      footer_q <= '0;
       close_buffer_q <= '0;
-      close_fill_q <= '0;
       close_split_q <= 1'b0;
       close_count_q <= '0;
       close_offset_q <= '0;
-      release_fire_q <= 1'b0;
-      release_buffer_q <= '0;
     end else begin
-      close_fire_q <= close_now;
-      close_fill_q <= close_fill_next;
+      footer_q <= footer_next;
       if (close_now) begin
         close_buffer_q <= close_buffer_next;
         close_split_q <= close_split_next;
         close_count_q <= close_count_next;
         close_offset_q <= close_offset_next;
       end
+    end
+  end
+
+  // CLOSE FILL, GATED
+  // It takes the pointer when a pad starts and FULL_FILL when a good verdict
+  // closes a full or split page.
+  logic                    pad_start;
+  logic                    unit_closes;
+
+  assign pad_start = ~pad_active & (flush_due | (wrap_due & word_mine));
+  assign unit_closes = unit_good & (page_fills | crossed | page_full);
+
+  logic close_fill_enable;
+  logic close_fill_clk;
+
+  assign close_fill_enable = pad_start | unit_closes | ~rst_n;
+
+  gcr_clock_gate u_close_fill_gate (
+    .clk         (clk),
+    .enable      (close_fill_enable),
+    .test_enable (scan_en),
+    .gated_clk   (close_fill_clk)
+  );
+
+  always_ff @(posedge close_fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_fill_q <= '0;
+    end else begin
+      close_fill_q <= close_fill_next;
+    end
+  end
+
+  // CLOSE AND RELEASE STROBES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_fire_q <= 1'b0;
+      release_fire_q <= 1'b0;
+      release_buffer_q <= '0;
+    end else begin
+      close_fire_q <= close_now;
       release_fire_q <= release_now;
       if (release_now) begin
         release_buffer_q <= next_buffer;
@@ -512,21 +605,63 @@ module gcr_packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_fill <= 1'b0;
-      page_seq <= '0;
-      fill_position <= '0;
     end else begin
       open_fill <= open_block_write;
-      if (close_fire_q) begin
-        page_seq <= page_seq + SEQ_BITS'(1);
-      end
-      if (open_fill) begin
+    end
+  end
+
+  // page sequence and bind queue entry
+  logic sequence_enable;
+  logic sequence_clk;
+
+  assign sequence_enable = close_fire_q | ~rst_n;
+
+  gcr_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_seq <= '0;
+      queue_tail <= '0;
+    end else if (close_fire_q) begin
+      page_seq <= page_seq + SEQ_BITS'(1);
+      queue_tail <= queue_tail + BUFFER_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge sequence_clk) begin
+    if (close_fire_q) begin
+      queue_buffer[queue_tail] <= close_buffer_q;
+    end
+  end
+
+  // fill position
+  logic fill_position_enable;
+  logic fill_position_clk;
+
+  assign fill_position_enable = open_fill | close_fire_q | ~rst_n;
+
+  gcr_clock_gate u_fill_position_gate (
+    .clk         (clk),
+    .enable      (fill_position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fill_position_clk)
+  );
+
+  always_ff @(posedge fill_position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_position <= '0;
+    end else if (open_fill) begin
+      fill_position <= '0;
+    end else if (close_fire_q) begin
+      if (superblock_last) begin
         fill_position <= '0;
-      end else if (close_fire_q) begin
-        if (superblock_last) begin
-          fill_position <= '0;
-        end else begin
-          fill_position <= fill_position + SUPERBLOCK_BITS'(1);
-        end
+      end else begin
+        fill_position <= fill_position + SUPERBLOCK_BITS'(1);
       end
     end
   end
@@ -542,21 +677,11 @@ module gcr_packer
   assign bind_buffer = queue_buffer[queue_head];
   assign bind_addr = {current_die + bind_position[3:0], current_number, bind_position[10:4], 9'd0};
 
-  always_ff @(posedge clk) begin
-    if (close_fire_q) begin
-      queue_buffer[queue_tail] <= close_buffer_q;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
-      queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (close_fire_q) begin
-        queue_tail <= queue_tail + BUFFER_BITS'(1);
-      end
       if (bind_now) begin
         queue_head <= queue_head + BUFFER_BITS'(1);
       end
@@ -614,23 +739,87 @@ module gcr_packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SUPERBLOCK REGISTERS, GATED
+  // The current block loads on a bind of the superblock's last page, on
+  // OPEN_BLOCK, and on NEXT_BLOCK with no valid block left after the bind.
+  // The queued block loads on NEXT_BLOCK otherwise.
+  logic                    block_wrap;
+  logic                    valid_after_bind;
+
+  assign block_wrap = bind_now & bind_wrap;
+  assign valid_after_bind = block_wrap ? queued_valid : current_valid;
+
+  logic current_enable;
+  logic current_clk;
+
+  assign current_enable = block_wrap | open_block_write | (next_block_write & ~valid_after_bind) | ~rst_n;
+
+  gcr_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (current_enable),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_die <= '0;
       current_number <= '0;
-      queued_valid <= 1'b0;
-      queued_die <= '0;
-      queued_number <= '0;
-      bind_position <= '0;
     end else begin
       current_valid <= current_valid_next;
       current_die <= current_die_next;
       current_number <= current_number_next;
-      queued_valid <= queued_valid_next;
+    end
+  end
+
+  logic queued_enable;
+  logic queued_clk;
+
+  assign queued_enable = (~open_block_write & next_block_write & valid_after_bind) | ~rst_n;
+
+  gcr_clock_gate u_queued_gate (
+    .clk         (clk),
+    .enable      (queued_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queued_clk)
+  );
+
+  always_ff @(posedge queued_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_die <= '0;
+      queued_number <= '0;
+    end else begin
       queued_die <= queued_die_next;
       queued_number <= queued_number_next;
+    end
+  end
+
+  logic bind_position_enable;
+  logic bind_position_clk;
+
+  assign bind_position_enable = bind_now | open_block_write | ~rst_n;
+
+  gcr_clock_gate u_bind_position_gate (
+    .clk         (clk),
+    .enable      (bind_position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bind_position_clk)
+  );
+
+  always_ff @(posedge bind_position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bind_position <= '0;
+    end else begin
       bind_position <= bind_position_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_valid <= 1'b0;
+    end else begin
+      queued_valid <= queued_valid_next;
     end
   end
 

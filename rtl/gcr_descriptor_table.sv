@@ -54,9 +54,24 @@ module gcr_descriptor_table
 
   always_ff @(posedge clk) begin
     command_addr <= write_any ? windex_any : rindex;
-    if (write_any) begin
-      command_data <= wdata;
-    end
+  end
+
+  // The macro takes command_data only on the edge after a write has loaded
+  // it, so a scan step may reload it freely.
+  logic command_data_enable;
+  logic command_data_clk;
+
+  assign command_data_enable = write_any;
+
+  gcr_clock_gate u_command_data_gate (
+    .clk         (clk),
+    .enable      (command_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_data_clk)
+  );
+
+  always_ff @(posedge command_data_clk) begin
+    command_data <= wdata;
   end
 
   // SRAM

@@ -36,7 +36,11 @@ module gcr_ingress
   localparam logic [6:0] LAST_INDEX = 7'(UNIT_WORDS - 1);
 
   // SKID BUFFER
+  // Each entry is written from its own gated block, which Verilator reports
+  // as several drivers of one signal.
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][63:0]  entry_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]        entry_last;
   logic [1:0]        entry_old;         // taken before the latest flush request
   logic              write_slot;
@@ -57,9 +61,28 @@ module gcr_ingress
   assign count_next = entry_count + 2'(push) - 2'(pop);
   assign ingress_ready = ready_q;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_slot] <= ingress_data;
+  // Each entry takes the clock only on its own pushes, at most half of the
+  // cycles. The enable comes from the port, which has 4 ns left after its
+  // input delay. Every gated bank of this unit keeps its load condition
+  // inside, because scan_en opens the gates and a scan step in functional
+  // operation must leave the units in flight intact.
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = push && write_slot == 1'(slot);
+
+    gcr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_enable) begin
+        entry_data[slot] <= ingress_data;
+      end
     end
   end
 
@@ -107,7 +130,19 @@ module gcr_ingress
 
   // The copy runs in every cycle that waits for word 1, so its last load is
   // the one on the edge that takes word 1, and the port stays off the enable.
-  always_ff @(posedge clk) begin
+  logic sample_enable;
+  logic sample_clk;
+
+  assign sample_enable = (port_count == 2'd1);
+
+  gcr_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (port_count == 2'd1) begin
       seq_sample <= seq_now;
       threshold_sample <= threshold;
@@ -177,14 +212,6 @@ module gcr_ingress
     end
   end
 
-  // Word 1 is loaded while it waits at the front as well, which keeps the
-  // stall logic off these enables. Nothing reads them before word 1 has left.
-  always_ff @(posedge clk) begin
-    if (front_word & front_index1) begin
-      crc_field_q <= head_data[63:32];
-    end
-  end
-
   // HEADER
   // header_q marks a class ready for the word 0 waiting in stage 2, and
   // drop_q a unit that ended at word 1, whose word 0 is then thrown away.
@@ -201,8 +228,24 @@ module gcr_ingress
   assign header_set = pop & front_pass & front_index1;
   assign drop_set = pop & front_word & front_index1 & head_last;
 
-  always_ff @(posedge clk) begin
+  // Word 1 is loaded while it waits at the front as well, which keeps the
+  // stall logic off this enable. Nothing reads crc_field_q or age_q before
+  // word 1 has left.
+  logic unit_header_enable;
+  logic unit_header_clk;
+
+  assign unit_header_enable = front_word & front_index1;
+
+  gcr_clock_gate u_unit_header_gate (
+    .clk         (clk),
+    .enable      (unit_header_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_header_clk)
+  );
+
+  always_ff @(posedge unit_header_clk) begin
     if (front_word & front_index1) begin
+      crc_field_q <= head_data[63:32];
       age_q <= seq_sample - head_data[31:0];
     end
   end
@@ -457,8 +500,6 @@ module gcr_ingress
     end
   end
 
-  // Word 1 sits in stage 1 whenever word 0 leaves stage 2, because word 0
-  // cannot pass before word 1 has set the header.
   always_ff @(posedge clk) begin
     if (out_free) begin
       out_data <= skid_valid ? skid_data : s2_data;
@@ -466,6 +507,24 @@ module gcr_ingress
     if (s2_move) begin
       skid_data <= s2_data;
     end
+  end
+
+  // UNIT ADDRESS AND STAMP
+  // Word 1 sits in stage 1 whenever word 0 leaves stage 2, because word 0
+  // cannot pass before word 1 has set the header.
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = s2_move & s2_word0;
+
+  gcr_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (s2_move & s2_word0) begin
       unit_lba <= s2_data[31:0];
       unit_stamp <= s1_data[31:0];

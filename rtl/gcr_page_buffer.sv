@@ -45,6 +45,24 @@ module gcr_page_buffer (
     end else begin
       command_addr <= waddr;
     end
+  end
+
+  // WRITE DATA
+  // The write stays as the load condition. A scan step that blocks the read
+  // ahead of a waiting write must not replace the waiting data.
+  logic command_data_enable;
+  logic command_data_clk;
+
+  assign command_data_enable = write;
+
+  gcr_clock_gate u_command_data_gate (
+    .clk         (clk),
+    .enable      (command_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_data_clk)
+  );
+
+  always_ff @(posedge command_data_clk) begin
     if (write) begin
       command_data <= wdata;
       waiting_addr <= waddr;

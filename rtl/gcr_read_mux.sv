@@ -21,12 +21,18 @@ module gcr_read_mux
 );
 
   // SELECTION
-  logic [63:0] selected;
+  // Pad words still read and capture their SRAM, so the select is dropped
+  // for a pad word as well as for an invalid one. The AND-OR tree then holds
+  // at zero whenever its output is not used.
+  logic [BUFFERS-1:0] select_used;
+  logic [63:0]        selected;
+
+  assign select_used = select & {BUFFERS{valid && !pad}};
 
   always_comb begin
     selected = '0;
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-      selected = selected | (capture_data[buffer] & {64{select[buffer]}});
+      selected = selected | (capture_data[buffer] & {64{select_used[buffer]}});
     end
   end
 

@@ -182,22 +182,45 @@ module gcr_regs
       flush_request <= 1'b0;
       open_block_write <= '0;
       next_block_write <= '0;
-      block_wdata <= '0;
     end else begin
       flush_request <= write_go && access_index == REG_CTRL && access_wdata[0];
       for (int s = 0; s < STREAMS; s++) begin
         open_block_write[s] <= write_go && access_index == REG_BLOCK_BASE + 8'(2 * s);
         next_block_write[s] <= write_go && access_index == REG_BLOCK_BASE + 8'(2 * s + 1);
       end
-      if (block_write) begin
-        block_wdata <= {access_wdata[19:16], access_wdata[11:0]};
-      end
+    end
+  end
+
+  // BLOCK WRITE DATA
+  // The packers read block_wdata only with a block write strobe, which comes
+  // from the same edge, so a scan step may reload it freely.
+  logic block_data_enable;
+  logic block_data_clk;
+
+  assign block_data_enable = block_write || !rst_n;
+
+  gcr_clock_gate u_block_data_gate (
+    .clk         (clk),
+    .enable      (block_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (block_data_clk)
+  );
+
+  always_ff @(posedge block_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_wdata <= '0;
+    end else begin
+      block_wdata <= {access_wdata[19:16], access_wdata[11:0]};
     end
   end
 
   // EVENT COUNTERS
   logic [COUNTERS-1:0]        count_event;
+  // Each counter is written from its own gated block, which Verilator reports
+  // as several drivers of one signal.
+  /* verilator lint_off MULTIDRIVEN */
   logic [COUNTERS-1:0][31:0]  counter;
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0]                program_fail_address;
   logic                       clear_errors;
 
@@ -227,22 +250,56 @@ module gcr_regs
 
   assign stray_plus_two = counter[STRAY_COUNTER] + 32'd2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each counter takes its clock on its own event, and an error counter on a
+  // clear as well. The event still selects inside, because scan_en opens the
+  // gate and a scan step in functional operation must not count. An event in
+  // the cycle of a clear is counted after it.
+  for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
+    logic counter_clear;
+    logic counter_enable;
+    logic counter_clk;
+
+    assign counter_clear = clear_errors && ERROR_COUNTERS[i];
+    assign counter_enable = count_event[i] || counter_clear || !rst_n;
+
+    gcr_clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (counter_enable),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[i] <= '0;
+      end else if (counter_clear) begin
+        counter[i] <= count_event[i] ? ((i == STRAY_COUNTER && event_stray_pair) ? 32'd2 : 32'd1) : 32'd0;
+      end else if (count_event[i]) begin
+        counter[i] <= (i == STRAY_COUNTER && event_stray_pair) ? stray_plus_two : counter_plus_one[i];
+      end
+    end
+  end
+
+  // PROGRAM FAIL ADDRESS
+  // The event stays as the load condition, so that a scan step keeps the
+  // address whatever the record queue presents then.
+  logic program_fail_enable;
+  logic program_fail_clk;
+
+  assign program_fail_enable = event_program_fail || !rst_n;
+
+  gcr_clock_gate u_program_fail_gate (
+    .clk         (clk),
+    .enable      (program_fail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (program_fail_clk)
+  );
+
+  always_ff @(posedge program_fail_clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter <= '0;
       program_fail_address <= '0;
-    end else begin
-      // An event in the cycle of a clear is counted after it.
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (clear_errors && ERROR_COUNTERS[i]) begin
-          counter[i] <= count_event[i] ? ((i == STRAY_COUNTER && event_stray_pair) ? 32'd2 : 32'd1) : 32'd0;
-        end else if (count_event[i]) begin
-          counter[i] <= (i == STRAY_COUNTER && event_stray_pair) ? stray_plus_two : counter_plus_one[i];
-        end
-      end
-      if (event_program_fail) begin
-        program_fail_address <= program_fail_addr;
-      end
+    end else if (event_program_fail) begin
+      program_fail_address <= program_fail_addr;
     end
   end
 
@@ -318,8 +375,22 @@ module gcr_regs
   end
 
   // The response is registered one cycle ahead of the acknowledge toggle, so it
-  // is settled before the front end can see the toggle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // is settled before the front end can see the toggle. access_go stays as the
+  // load condition, so that a scan step during an access cannot change the
+  // response while the front end samples it.
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = access_go || !rst_n;
+
+  gcr_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_rdata <= '0;
       access_error <= 1'b0;

@@ -71,6 +71,7 @@ early:
 -include mk/picture.mk
 -include mk/reduced.mk
 -include mk/equiv.mk
+-include mk/power.mk
 
 clean:
 	rm -rf build/gcr build/signoff

@@ -184,6 +184,40 @@ clk edges by gcr_reset_sync, and is passed straight through in test mode. The
 front end's request register is reset by the core reset taken into hclk, so a
 write pending at a core reset never takes effect after it (review case S4).
 
+Clock gating
+------------
+
+Release 1.3 gates every register bank that loads in a minority of cycles. A
+bank is the set of registers loaded under one condition, and each gets one
+gcr_clock_gate, the wrapper of the kit's latch-based sg13g2_slgcp_1 with
+scan_en on its test enable. The gate opens on the bank's load condition, and
+on ~rst_n where the bank has a reset, so that a simulation that starts in reset
+still resets it. 156 gates cover about 5,100 of the 8,000 register bits of the
+RTL. These stay on the free clock:
+
+- banks that load in most cycles, such as the ingress pipeline (84% to 89% of
+  the workload's cycles), the write path and the page buffers' command address,
+- the arbiter, whose registers sit on the single-cycle loop from a slot request
+  to die_busy or on the claim loop,
+- the transfer's read control, on the six-cycle path from a grant to the first
+  word,
+- banks under 8 bits, unless they share a gated bank's condition exactly.
+
+The bench raises scan_en for one functional cycle at its scan steps, which
+opens every gate. A bank whose value is live across many cycles therefore keeps
+its load condition in front of its data, so that an open gate reloads the value
+it holds. Only banks whose value is unused between loads, or equal to their
+data input, drop it.
+
+In shift every gate is open through its test enable, so every register takes
+the shift clock. In capture scan_en is low and each gate opens on its
+functional enable, as in mission mode. A capture then tests the enable logic
+along with the data, at the cost that a bank whose enable is low in the capture
+cycle keeps its shifted value, which the pattern generator must allow for.
+
+We prove the gated RTL equal to release 1.2.2's RTL with each gate read as a
+load enable (``make equiv-gating``, see the verification note).
+
 Timing budgets
 --------------
 
@@ -550,7 +584,7 @@ gate's subtree wherever the gate stands. A gate whose sinks span more than
 is more than 600 um from its gate in either direction, the gate limit of the
 far-sink rule. Each region gets a clone with the same clock, enable and test
 enable and the suffix _clone_N, and a region with fewer than 8 sinks joins the
-nearest larger one. None of the 12 gates of release 1.3 spans that far, so
+nearest larger one. None of the 12 gates of release 1.2.2 spans that far, so
 none is cloned.
 
 The builder puts the clock gates on a tree of their own and balances it

@@ -33,7 +33,7 @@ BANK_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 
 $(BANK_WORK)/enables.json: $(BANK_DESIGN_FILES)
 	mkdir -p $(BANK_WORK)
-	yosys -m slang -q -l $(BANK_WORK)/yosys.log -p "$(foreach lib,$(BANK_LIBERTY),read_liberty -lib $(lib);) \
+	yosys -q -l $(BANK_WORK)/yosys.log -p "$(foreach lib,$(BANK_LIBERTY),read_liberty -lib $(lib);) \
 	  read_slang --top gcr_top --compat vcs --ignore-timing --ignore-assertions $(BANK_DESIGN_FILES); \
 	  setattr -unset keep; proc; opt_expr; opt_clean; write_json $(BANK_WORK)/drivers.json; \
 	  opt_dff; opt_clean; write_json $@"

@@ -9,8 +9,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 .PHONY: ci ci-flow lock lock-bench mutants coverage test-model test-scan-hold cases model early check-floorplan signoff clean
 
 # CI
-# lock-bench runs the lock check too. Mutants run once the bench passes.
-ci: lock-bench mutants coverage test-model test-scan-hold ci-flow
+# lock-bench runs the lock check too. Mutants run once the bench passes. The
+# gating proof needs the history back to release 1.2.2.
+ci: lock-bench mutants coverage test-model test-scan-hold equiv-gating equiv-gating-selftest ci-flow
 
 # Placement with its own checks, then the early sign-off and the floorplan
 # check on the placed database.

@@ -218,6 +218,28 @@ cycle keeps its shifted value, which the pattern generator must allow for.
 We prove the gated RTL equal to release 1.2.2's RTL with each gate read as a
 load enable (``make equiv-gating``, see the verification note).
 
+The table below gives every register bank of 8 bits or more in the RTL and
+every clock gate, with the share of the workload run's clk cycles in which the
+bank takes a new value or the gate's enable is high (``make bank-activity``).
+The ungated banks fall into the groups listed above. Among them, the record
+queue's 32-bit state masks and the arbiter's die masks are sets of one-bit
+flags, each with its own set and clear, and several banks (lba_q,
+capture_data, rec_data) load in every cycle although their value changes in
+about 1% of cycles, so no load enable exists to gate them by.
+
+.. include:: generated/banks-1.3.rst
+
+Power
+-----
+
+Release 1.2.2 drew 93.13 mW on the workload run at the typical corner
+(gcr-base-eco, run 33), split as below by ``make power-tables`` from the
+sign-off command's power check and the final database. The clock network is
+the tree's buffers and the clock gates, and the registers' clock pins count as
+sequential power. Logic is assigned to the unit of the register it feeds.
+
+.. include:: generated/power-1.2.2.rst
+
 Timing budgets
 --------------
 

@@ -10,7 +10,7 @@ CORE_CLOCK = "clk"
 GATE_CELL = "sg13g2_slgcp_1"
 FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",
               "$dffsr", "$dffsre"}
-DRIVER = re.compile(r"^\$driver\$(.+?)(\[(\d+)\])?$")
+DRIVER = re.compile(r"^\$driver\$(.+?)(\[(\d+(?::\d+)?)\])?$")
 UNIT_ORDER = ["u_ingress", "u_packer", "u_pool", "u_write_path", "u_page_buffer", "u_descriptor_table",
               "u_arbiter", "u_transfer", "u_read_mux", "u_record_queue", "u_regs", "u_ahb_slave", "top"]
 

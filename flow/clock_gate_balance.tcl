@@ -81,52 +81,49 @@ proc gcr_delay_buffer {gate master} {
   return [[[$clock_pin getNet] getFirstOutput] getInst]
 }
 
-proc gcr_remove_delay_buffer {buffer} {
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-  incr ::gcr_delay_removed
+# A gate's clock pin is moved through the timer, since a connection that odb
+# changes behind its back can leave the parasitics state inconsistent.
+proc gcr_move_clock_pin {gate net} {
+  set pin [get_pins [$gate getName]/CLK]
+  disconnect_pin [get_nets [[[$gate findITerm CLK] getNet] getName]] $pin
+  connect_pin [get_nets [$net getName]] $pin
 }
 
 set ::gcr_delay_index 0
-set ::gcr_delay_removed 0
 set errors [gcr_gate_errors $block]
 dict for {gate error} $errors {
   puts [format "GATED SUBTREES: %s starts %+.3f ns from the ungated mean" [$gate getName] [expr {-$error}]]
 }
 
 # EARLY GATES
-set first [dict create]
-dict for {gate error} $errors {
-  if {$error > 0} {
-    dict set first $gate [gcr_delay_buffer $gate $delay_master]
-  }
-}
-estimate_parasitics -placement
-set errors_after [gcr_gate_errors $block]
+# One buffer ahead of the earliest gate measures a stage. Each early gate then
+# gets as many buffers as its error holds stages, the measuring one included.
+# Gates less than half a stage early keep none, and no buffer is taken out,
+# because removing one inside this session gave EST-0104 in run 34.
+set early [dict filter $errors script {gate error} {expr {$error > 0}}]
 set chained {}
-dict for {gate buffer} $first {
-  set before [dict get $errors $gate]
-  set after [dict get $errors_after $gate]
-  if {abs($after) >= abs($before)} {
-    gcr_remove_delay_buffer $buffer
-    continue
+if {[dict size $early]} {
+  set probe [lindex [lsort -real -decreasing -stride 2 -index 1 $early] 0]
+  if {[dict get $early $probe] >= 0.05} {
+    gcr_delay_buffer $probe $delay_master
+    estimate_parasitics -placement
+    set stage [expr {[dict get $errors $probe] - [dict get [gcr_gate_errors $block] $probe]}]
+    puts [format "GATED SUBTREES: one %s stage delays a gate by %.3f ns" $delay_master $stage]
+    lappend chained $probe
+    if {$stage > 0.01} {
+      dict for {gate error} $early {
+        set count [expr {round($error / $stage) - ($gate eq $probe)}]
+        for {set index 0} {$index < $count} {incr index} {
+          gcr_delay_buffer $gate $delay_master
+        }
+        if {$count > 0 && $gate ne $probe} {
+          lappend chained $gate
+        }
+      }
+    }
+    estimate_parasitics -placement
   }
-  set stage [expr {$before - $after}]
-  set more [expr {round($after / $stage)}]
-  for {set index 0} {$index < $more} {incr index} {
-    gcr_delay_buffer $gate $delay_master
-  }
-  lappend chained $gate
 }
-estimate_parasitics -placement
 
 # LATE GATES
 proc gcr_buffer_root {net} {
@@ -170,16 +167,14 @@ if {[dict size $late]} {
     }
     if {$best ne "" && $best ne [$clock_pin getNet]} {
       dict set moved $gate [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $best
+      gcr_move_clock_pin $gate $best
     }
   }
   estimate_parasitics -placement
   set errors_after [gcr_gate_errors $block]
   dict for {gate source} $moved {
     if {abs([dict get $errors_after $gate]) >= abs([dict get $errors $gate])} {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $source
+      gcr_move_clock_pin $gate $source
       dict unset moved $gate
     }
   }
@@ -192,5 +187,5 @@ set errors [gcr_gate_errors $block]
 dict for {gate error} $errors {
   puts [format "GATED SUBTREES: %s ends %+.3f ns from the ungated mean" [$gate getName] [expr {-$error}]]
 }
-puts "GATED SUBTREES: [expr {$::gcr_delay_index - $::gcr_delay_removed}] delay buffers kept for\
+puts "GATED SUBTREES: $::gcr_delay_index delay buffers kept for\
   [llength $chained] early gates, [dict size $moved] late gates moved to an earlier net"

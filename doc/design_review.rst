@@ -209,3 +209,58 @@ a failing case and changed the plan before the RTL was written.
      - Murphi model messages.m with make model FAULT=FREE_AT_DONE and
        FAULT=SENDING_AT_GRANT, which fail, bench runs flush and superblock
 
+
+Review of runs 29 to 33
+-----------------------
+
+Release 1.3 was planned against four findings on the runs of releases 1.1 to
+1.2.2. Each came with the run and the figure that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The channel between the two page-buffer columns is full at global
+       route, so nets from corridor A to corridor B detour round a column,
+       up to 2,354 um for a 542 um span (run 33, 165 such nets, mean
+       routed length 1.9 times the span).
+     - medium
+     - The columns were moved 50.4 um apart each, for a 280 um channel,
+       with every pin in place. With release 1.3's RTL, global route then
+       ended with 7,037 gcells of overflow and 6.79 m of wire, against 62
+       and 6.24 m on the frozen floorplan (run 34), and most of the overflow
+       lay over the west column between the corridors. The floorplan stays.
+     - runs/34-clock-gating.rst, scripts/corridor_nets.py
+   * - F2
+     - Run 29's worst setup path, stream 3's pad_active to crc[7], crosses
+       the 400 um between its ends four times, because the packer's CRC
+       registers sit by corridor A and its control registers by corridor B.
+     - medium
+     - A pull of each packer's private cells toward its middle shortened
+       the path from 1,904 to 1,322 um at placement but crowded the west
+       leg, so it was not kept. On release 1.3's placement the path has
+       2.64 ns of slack after the tree (run 34), so it no longer limits the
+       clock, although its cause was not fixed. The packers are still spread (stream
+       3's registers span 1,124 x 1,077 um).
+     - runs/34-clock-gating.rst, scripts/packer_path.tcl
+   * - F3
+     - The README names tags and a release branch that the project's
+       history does not hold.
+     - low
+     - The README opens with one table of the releases by commit, each with
+       its verdicts, figures, open items and the command that rebuilds it.
+     - README, Releases
+   * - F4
+     - Once rtl/ holds the CLEAR_ERRORS change, main's ECO targets no longer
+       build release 1.2.2, whose start is release 1.1's RTL.
+     - medium
+     - The ECO targets, configurations and scripts were removed from main.
+       Release 1.2.2 is rebuilt with ``make eco-signoff`` at its commit
+       b430df4.
+     - make ci, README, Releases

@@ -5,7 +5,10 @@
 #
 # Flops behind one clock gate stay together in the order. Routed around the
 # SRAM columns, the gates' tree arrives up to 1.3 ns after the ungated one, and
-# every shift path between the two would need that much hold delay.
+# every shift path between the two would need that much hold delay. The groups
+# follow one another in the order of their first flop along the serpentine,
+# because ordered by gate name the 156 groups of release 1.3 took the chains
+# back and forth across the die (29% more scan wire in run 34).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {30 * $dbu}]
@@ -67,8 +70,17 @@ foreach inst [$block getInsts] {
 # Second stages are taken out of the order and put back behind their first
 # stage.
 foreach clock {clk hclk} {
-  set order [lmap entry [lsort -index 3 [lsort -integer -index 0 [lsort -integer -index 1 $::gcr_flops($clock)]]] {
-    lindex $entry 2
+  set serpentine [lsort -integer -index 0 [lsort -integer -index 1 $::gcr_flops($clock)]]
+  set first [dict create]
+  set rank 0
+  foreach entry $serpentine {
+    if {![dict exists $first [lindex $entry 3]]} {
+      dict set first [lindex $entry 3] $rank
+    }
+    incr rank
+  }
+  set order [lmap entry [lsort -integer -index 0 [lmap entry $serpentine {list [dict get $first [lindex $entry 3]] {*}$entry}]] {
+    lindex $entry 3
   }]
   set followers [dict create]
   foreach inst $order {

@@ -735,8 +735,9 @@ Every register is a scan flop (sg13g2_sdfrbpq) from the floorplan stage on,
 because scan_replace fails on this kit once the power grid exists. The chains
 are stitched by flow/scan_stitch.tcl before legalization. The flops of each
 clock are ordered along a serpentine of 30 um bands, first the ungated ones and
-then those of each clock gate in turn, and the clk order is cut into chains 0
-to 7 of equal length (908 or 909 flops). The 107 hclk flops form chain 8. The
+then those of each clock gate in turn, the gates taken in the order of their
+first flop along the serpentine, and the clk order is cut into chains 0 to 7
+of equal length (917 or 918 flops in release 1.3). The 107 hclk flops form chain 8. The
 gates' own tree arrives up to 1.3 ns after the ungated one once routed (Run
 15), so a shift path between the two would need that much hold delay, and
 keeping each gate's flops together leaves only a few such paths. A synchronizer's first stage is followed in its chain by its own

@@ -275,3 +275,11 @@ the flow reports it, with the notch counted in the core.
      - none in the ECO's routes
      - 0
      - 51.99% of the L core (base-eco)
+   * - `34 <34-clock-gating.rst>`_
+     - first layout of the clock-gated RTL (156 gates): the tree stage stopped on EST-0104 in the gate balancing; after its fix, global route, stopped in hold repair; a wider channel tried beside it
+     - -4.37 / global route, before repair (trunk routed 4,680 um for a 494 um span)
+     - see the record
+     - -3.89 at global route
+     - 62 after 30 iterations; 7,037 with the wider channel
+     - not routed
+     - 1,879,526 um2 of cells at synthesis

@@ -734,13 +734,13 @@ Scan
 Every register is a scan flop (sg13g2_sdfrbpq) from the floorplan stage on,
 because scan_replace fails on this kit once the power grid exists. The chains
 are stitched by flow/scan_stitch.tcl before legalization. The flops of each
-clock are ordered along a serpentine of 30 um bands, first the ungated ones and
-then those of each clock gate in turn, the gates taken in the order of their
-first flop along the serpentine, and the clk order is cut into chains 0 to 7
-of equal length (917 or 918 flops in release 1.3). The 107 hclk flops form chain 8. The
-gates' own tree arrives up to 1.3 ns after the ungated one once routed (Run
-15), so a shift path between the two would need that much hold delay, and
-keeping each gate's flops together leaves only a few such paths. A synchronizer's first stage is followed in its chain by its own
+clock are ordered along a serpentine of 30 um bands, and the clk order is cut
+into chains 0 to 7 of equal length (917 or 918 flops in release 1.3). Until
+release 1.2.2 the flops of each clock gate were kept together, because the
+gated trees arrived up to 1.3 ns after the ungated one once routed (Run 15).
+The tree stage now brings every gate's registers to the ungated mean arrival,
+and with 156 gates the groups added a quarter to the scan wire, so release 1.3
+orders every flop by place alone. A synchronizer's first stage is followed in its chain by its own
 second stage, and no chain ends on a first stage. scan_in[i] drives the first
 flop's SCD through a buffer beside its pin, and the last flop's Q drives
 scan_out[i] through another, in place of the RTL's tie. The flow buffers the

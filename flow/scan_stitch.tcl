@@ -3,28 +3,23 @@
 # order is cut into eight chains of equal length. A synchronizer's first stage
 # is followed by its own second stage, and no chain ends on a first stage.
 #
-# Flops behind one clock gate stay together in the order. Routed around the
-# SRAM columns, the gates' tree arrives up to 1.3 ns after the ungated one, and
-# every shift path between the two would need that much hold delay. The groups
-# follow one another in the order of their first flop along the serpentine,
-# because ordered by gate name the 156 groups of release 1.3 took the chains
-# back and forth across the die (29% more scan wire in run 34).
+# Flops behind a clock gate take their place in the serpentine like the
+# others. Release 1.2.2 kept each gate's flops together, because its gated
+# trees arrived up to 1.3 ns after the ungated one. Since release 1.3 each
+# gate's registers are brought to the ungated mean arrival in the tree stage,
+# and kept in groups the 156 gates' flops added 25% to the scan wire (run 35).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {30 * $dbu}]
 
 proc gcr_clock_root {net} {
-  set gate ""
   for {set depth 0} {$depth < 8} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [list [$bterm getName] $gate]
+      return [$bterm getName]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
-    }
-    if {[string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} {
-      set gate [[$driver getInst] getName]
     }
     set source "NULL"
     foreach iterm [[$driver getInst] getITerms] {
@@ -57,30 +52,21 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
-  lassign [gcr_clock_root [[$inst findITerm CLK] getNet]] root gate
+  set root [gcr_clock_root [[$inst findITerm CLK] getNet]]
   if {$root ni {clk hclk}} {
     error "scan flop [$inst getName] is clocked from '$root'"
   }
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
-  lappend ::gcr_flops($root) [list $row [expr {$row % 2 ? -$x : $x}] $inst $gate]
+  lappend ::gcr_flops($root) [list $row [expr {$row % 2 ? -$x : $x}] $inst]
 }
 
 # SERPENTINE ORDER
 # Second stages are taken out of the order and put back behind their first
 # stage.
 foreach clock {clk hclk} {
-  set serpentine [lsort -integer -index 0 [lsort -integer -index 1 $::gcr_flops($clock)]]
-  set first [dict create]
-  set rank 0
-  foreach entry $serpentine {
-    if {![dict exists $first [lindex $entry 3]]} {
-      dict set first [lindex $entry 3] $rank
-    }
-    incr rank
-  }
-  set order [lmap entry [lsort -integer -index 0 [lmap entry $serpentine {list [dict get $first [lindex $entry 3]] {*}$entry}]] {
-    lindex $entry 3
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $::gcr_flops($clock)]]] {
+    lindex $entry 2
   }]
   set followers [dict create]
   foreach inst $order {

@@ -1220,3 +1220,51 @@ The proof does not cover:
 ``make equiv-gating-selftest`` edits a copy of the RTL so that the CRC gate of
 gcr_packer loses the pad_active term of its enable, runs the same proof on the
 copy and passes only when the proof fails with the CRC registers unproved.
+
+Clock-gated RTL
+---------------
+
+The locked bench runs unchanged on release 1.3's RTL and prints release
+1.2.2's figures to the last digit: 74.978 cycles a unit on the workload,
+77.606 alternating, 67.198 random, and 6 cycles from grant to first word.
+The bench's scan steps raise scan_en for one functional cycle, which opens
+every clock gate. A gated bank that dropped its load condition therefore
+loaded its data input in that cycle, and in the first gated versions of the
+record queue, the packers and the registers unit the core_reset run failed
+(a watchdog stop, and every counter one higher for each scan step). Those
+banks keep their load condition in front of the data.
+
+Mutants and coverage on the gated RTL (commit f9c68ee, the same RTL as the
+layout runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2.2
+     - Release 1.3
+   * - Mutants, all
+     - 29 of 30
+     - 29 of 30
+   * - Mutants, control
+     - 19 of 20
+     - 19 of 20
+   * - Lines
+     - 1,605 of 1,607
+     - 1,658 of 1,660
+   * - Branches
+     - 539 of 540
+     - 553 of 554
+
+The draw depends on the RTL, so the survivors are new draws:
+
+- u_descriptor_table.rvalid_q without its reset (all), as in every earlier
+  draw.
+- Survivor 108 (control): the die bank's load condition stuck at 0 in front
+  of die_page, in the record queue. die_page then never loads. It feeds only
+  the program-fail address, which the bench does not check for every die.
+  The bench is locked, so no step was added, and the survivor stands here
+  with its cause.
+
+The missed line and branch are the AHB front end's default state, as in
+release 1.2.2.

@@ -283,3 +283,11 @@ the flow reports it, with the notch counted in the core.
      - 62 after 30 iterations; 7,037 with the wider channel
      - not routed
      - 1,879,526 um2 of cells at synthesis
+   * - `35 <35-scan-order.rst>`_
+     - the clock-gated RTL with the gate groups of the scan chains in place order; stopped after global route, where the clock trunk detoured again
+     - -4.32 / global route, before repair
+     - see the record
+     - -3.57 at global route
+     - 146 after 30 iterations
+     - not routed
+     - as run 34

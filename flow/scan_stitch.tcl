@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 # Second stages are taken out of the order and put back behind their first
 # stage.
 foreach clock {clk hclk} {
-  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $::gcr_flops($clock)]]] {
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $::gcr_flops($clock)]] {
     lindex $entry 2
   }]
   set followers [dict create]

@@ -291,3 +291,11 @@ the flow reports it, with the notch counted in the core.
      - 146 after 30 iterations
      - not routed
      - as run 34
+   * - `36 <36-place-order.rst>`_
+     - the clock-gated RTL with every flop in scan order by place; global route with 13 gcells of overflow, the clock's trunk still detoured
+     - -4.39 / global route, before repair
+     - see the record
+     - -1.69 at global route
+     - 13 after 30 iterations
+     - see the record
+     - as run 34

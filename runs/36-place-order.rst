@@ -1,0 +1,71 @@
+Run 36: scan order by place alone
+=================================
+
+Run 36 builds commit c62cb92 from a fresh clone with an empty build folder
+(``make signoff FLOW_CORES=12 REDUCED_FLOW_CORES=8 SIGNOFF_CORES=6``). The
+scan chains order every flop along the serpentine by place alone, since the
+tree stage now balances each gate's registers to the ungated mean arrival. A
+first start at commit 7bd4160 stopped in detailed placement on a bracket too
+many in flow/scan_stitch.tcl (``extra characters after close-brace``).
+
+Stage times (start in UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start
+     - Time
+   * - synthesis, floorplan
+     - 23:23
+     - 66 s, 46 s
+   * - placement
+     - 23:25
+     - 411 s
+   * - tree
+     - 23:32
+     - 172 s
+   * - global route
+     - 23:35
+     - over 35 minutes, most of it in repair
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 33
+     - Run 34b
+     - Run 36
+   * - Scan wire after the tree, half-perimeter
+     - 720,162 um
+     - 927,535 um
+     - 711,143 um
+   * - Clock wire after the tree, half-perimeter
+     - 187,162 um
+     - 332,177 um
+     - 333,867 um
+   * - Global route wire
+     - 5,055,472 um
+     - 6,239,174 um
+     - 5,839,826 um
+   * - Global route overflow after 30 iterations
+     - 0 (after 15)
+     - 62
+     - 13
+   * - Worst setup and hold at global route, before repair
+     - -0.22 and -0.69 ns
+     - -4.37 and -3.89 ns
+     - -4.39 and -1.69 ns
+   * - Hold endpoints that repair found
+     - 576
+     - 13,707
+     - 9,644
+
+The clock detours are smaller but still there. A global route of the tree
+database in a session of its own read 0.79 ns on clkbuf_regs_0_clk, whose
+trunk net (from delaybuf_81_clk) carries 0.53 pF, 0.74 ns on the root's
+wire14518, and 0.78 ns on the leaf clkbuf_leaf_473_clk_regs, against about
+0.1 ns each at the tree stage. The worst hold endpoints are now scan inputs
+(SCD and SCE), for example gen_buffer[5].u_page_buffer.command_enable's SCD at
+-0.345 ns, because shift paths now join registers of different gated
+subtrees.

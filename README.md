@@ -45,8 +45,40 @@ Release 1.3 recovers power by clock gating on release 1.2.2's function, with
 the same outline, pins and bench. Its targets against gcr-base-eco of release
 1.2.2 (run 33: 93.13 mW on the workload, of which the clock network is 40.70
 mW) are a clock power of at most 60% and a total of at most 85%, with the
-reduced revision within 2% of the base. No release 1.3 layout has been built
-yet, so none of its targets is measured.
+reduced revision within 2% of the base. They stand as goals in
+signoff/gcr.toml and signoff/gcr-reduced.toml.
+
+What has landed (commits e6b10d6 to 2c22241):
+
+- The CLEAR_ERRORS patch is merged into rtl/ and tb/, and the lock check
+  passes with the bench unchanged.
+- 156 clock gates, 144 of them new, on the record queue, packers, pool,
+  transfer, ingress, registers unit, descriptor table and page buffers. They
+  cover 4,601 of the 6,556 bits in banks of 8 bits or more (the gating table in
+  doc/spec.rst, from the workload run). The read mux's select and the CRC
+  step's word are held while unused, and all nine SRAMs already had their
+  enables low when idle.
+- The bench prints release 1.2.2's figures to the last digit (74.978, 77.606,
+  67.198 and 6), and `make equiv-gating` proves the gated RTL equal to release
+  1.2.2's with each gate read as a load enable and scan_en held low (7,939
+  register bits and 2,839 output and macro pin bits, in about 35 s). CI runs
+  it and its self-test. Mutants (29 of 30, 19 of 20) and coverage (1,658 of
+  1,660 lines, 553 of 554 branches) hold.
+- The power baseline of release 1.2.2 by part, group and unit in the
+  specification (`make power-tables`).
+- The tree stage places each gate at its sinks' centroid, clones a gate whose
+  sinks span more than 1,200 um, and brings each gate's registers to the
+  ungated mean arrival (within -0.055 to +0.110 ns at the tree stage in run 34).
+
+No release 1.3 layout has reached detailed routing, so none of its power,
+timing or layout targets is measured. With 156 gates the nets grew by a
+fifth, the channel between the page-buffer columns filled, and global route
+detoured the clock's root and trunk nets round a column (one trunk net routed
+4,680 um for a 494 um span, 3.03 ns), which left thousands of hold
+violations that repair could not close (runs 34 and 35). A wider channel made
+the west leg overflow (7,037 gcells). Run 36, with every flop in scan order
+by place, cut the wire to 5.84 m and the overflow to 13 gcells, and its state
+at this commit is in runs/36-place-order.rst.
 
 ## Status
 
@@ -93,9 +125,9 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3's power targets, clock tree plan, floorplan channel and worst setup path are not yet built or measured.
-- The worst setup path of run 29 (+0.322 ns, stream 3's pad_active to crc[7]) crosses the 400 um between its ends four times, and its capture registers, on a gated clock, are clocked 0.5 ns before its launch register. Neither cause is fixed.
-- The channel between the SRAM columns is full, so nets from corridor A to corridor B are routed round a column (up to 2,400 um for a 560 um span). The flow repairs them, and global route sees the detours, but the floorplan was not changed.
+- Release 1.3 is not built: no layout of the gated RTL has been routed, so the power targets, the sign-off checks, the own checks, the pin match and the views of both revisions are open. The clock trunk's detours through the full channel are the cause so far (runs 34 to 36).
+- The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
+- The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.
 - The requirements' 31,000 instances are an estimate. The measured count, 36,356 logic cells at STREAMS 4, is in the specification with its split by unit.

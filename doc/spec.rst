@@ -606,8 +606,9 @@ gate's subtree wherever the gate stands. A gate whose sinks span more than
 is more than 600 um from its gate in either direction, the gate limit of the
 far-sink rule. Each region gets a clone with the same clock, enable and test
 enable and the suffix _clone_N, and a region with fewer than 8 sinks joins the
-nearest larger one. None of the 12 gates of release 1.2.2 spans that far, so
-none is cloned.
+nearest larger one. In run 34 two of the 156 gates were cloned, the record
+queue's write and skid gates, whose registers stand partly by the rec_data
+pins.
 
 The builder puts the clock gates on a tree of their own and balances it
 against the register tree only on average, by delay buffers at its root, and
@@ -617,14 +618,22 @@ single gates ranged from 0.34 ns ahead to 0.08 ns behind. After the far-sink
 and fanout steps, flow/clock_gate_balance.tcl therefore brings each gate's
 registers to the mean ungated arrival at the slow corner:
 
-* An early gate gets sg13g2_buf_8 delay buffers ahead of its clock pin. The
-  first buffer measures one stage, the rest of the chain covers the remaining
-  error, and a buffer that leaves the gate further off is removed.
+* One sg13g2_buf_8 ahead of the earliest gate measures a stage (0.100 ns in
+  run 34), and each early gate then gets as many buffers as its error holds
+  stages. Gates less than half a stage early keep none, and no buffer is
+  taken out again, because a removal in the same session left the
+  parasitics state inconsistent (EST-0104, run 34).
 * A gate more than 0.06 ns late (half a tree buffer stage) is moved to an
   earlier net of the ungated tree, chosen as the SRAM taps are, and is moved
-  back if that does not help.
+  back if that does not help. The timer's own connect_pin and disconnect_pin
+  make the move.
 
-The residual error of a gate is therefore up to about half a stage. The
+The residual error of a gate is therefore up to about half a stage. In run 34
+34 buffers went ahead of 32 early gates and 50 late gates moved, and every
+gate's registers ended within -0.055 to +0.110 ns of the ungated mean with
+placement parasitics. After global route the clock's root and trunk nets were
+detoured through the full channel, which the balancing cannot see (runs 34
+to 36). The
 figures come from ``make clock-tree-report`` (TREE_ODB, and TREE_SPEF and
 TREE_POWER for a routed database), which writes the insertion delay of gated
 and ungated registers, the tree's cells and power and the worst gating setup

@@ -69,3 +69,40 @@ wire14518, and 0.78 ns on the leaf clkbuf_leaf_473_clk_regs, against about
 (SCD and SCE), for example gen_buffer[5].u_page_buffer.command_enable's SCD at
 -0.345 ns, because shift paths now join registers of different gated
 subtrees.
+
+Clock nets on the same global route, routed length from the guides against
+half-perimeter (2,635 clock nets, 434,543 um routed for 334,111 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Routed
+     - Half-perimeter
+     - Pins between
+   * - delaynet_81_clk (register tree trunk)
+     - 3,110 um
+     - 494 um
+     - x 1,170 to 1,243, y 773 to 1,193 um
+   * - delaynet_24_clk
+     - 2,102 um
+     - 575 um
+     - x 1,698 to 1,763, y 762 to 1,272 um
+   * - clknet_7_97_0_clk_regs
+     - 2,167 um
+     - 659 um
+     - x 1,666 to 1,789, y 739 to 1,276 um
+   * - net14517 (clk root)
+     - 2,441 um
+     - 908 um
+     - x 923 to 1,260, y 682 to 1,253 um
+
+Each of the worst runs from corridor A (y 668 to 786 um) to corridor B (y 1,169
+to 1,289 um) inside a column's width, so its wire must pass the full channel
+or go round a column's end. The builder places trunk buffers without regard to
+the columns (CTS_ARGS has -no_obstruction_aware, because in run 16 the
+obstruction handling moved gate root buffers 718 um away), and the register
+tree's levels fall on both sides of the column. The fix that this points to is
+in the tree stage: trunk nets that cross between the corridors must do so in
+the channel, with their buffers at the channel's mouths, or the register tree
+must be split by corridor below a root in the west leg. Neither was tried.

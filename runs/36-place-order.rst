@@ -27,7 +27,7 @@ Stage times (start in UTC):
      - 172 s
    * - global route
      - 23:35
-     - over 35 minutes, most of it in repair
+     - 3,751 s, stopped on GRT-0045
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,24 @@ Stage times (start in UTC):
      - 576
      - 13,707
      - 9,644
+
+Repair at global route closed both: setup ended at +0.209 ns (84 endpoints
+repaired, the last on u_read_mux.prog_data[10]) and hold at +0.040 ns after
+2,460 s, with 1.4% more area, short of the 0.06 ns margin::
+
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  Took 2460 seconds: repair_timing ... -hold -verbose
+
+The incremental reroute after the repairs then ended with congestion, and the
+antenna repair that follows it refused to run::
+
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+  [ERROR GRT-0045] Run global_route before repair_antennas.
+
+So the stage failed, and make signoff stopped there. Release 1.2.1's reduced
+ECO revision met the same error and was routed again in full. The next run
+needs that in flow/global_route.tcl, so that an incremental route that ends
+with congestion is followed by a full one ahead of the antenna repair.
 
 The clock detours are smaller but still there. A global route of the tree
 database in a session of its own read 0.79 ns on clkbuf_regs_0_clk, whose

@@ -77,8 +77,11 @@ detoured the clock's root and trunk nets round a column (one trunk net routed
 4,680 um for a 494 um span, 3.03 ns), which left thousands of hold
 violations that repair could not close (runs 34 and 35). A wider channel made
 the west leg overflow (7,037 gcells). Run 36, with every flop in scan order
-by place, cut the wire to 5.84 m and the overflow to 13 gcells, and its state
-at this commit is in runs/36-place-order.rst.
+by place, cut the wire to 5.84 m and the overflow to 13 gcells. Its repairs at
+global route closed setup (+0.209 ns) and hold (+0.040 ns), but the stage
+stopped on GRT-0045 when the antenna repair followed an incremental reroute
+that ended with congestion (runs/36-place-order.rst). The global route stage
+must route in full again in that case before release 1.3 can be built.
 
 ## Status
 

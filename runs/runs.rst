@@ -294,7 +294,7 @@ the flow reports it, with the notch counted in the core.
    * - `36 <36-place-order.rst>`_
      - the clock-gated RTL with every flop in scan order by place; global route with 13 gcells of overflow and the clock's trunk still detoured; repair closed setup and hold, and the antenna repair stopped on GRT-0045 after an incremental reroute with congestion
      - +0.209 / global route, after repair (-4.39 before)
-     - -5.9 before setup repair's end (start TNS), 0 after
+     - -293.28 before repair, 0 endpoint TNS after
      - +0.040 at global route, after repair (-1.69 before)
      - 13 after 30 iterations
      - not routed

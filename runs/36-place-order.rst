@@ -124,3 +124,10 @@ tree's levels fall on both sides of the column. The fix that this points to is
 in the tree stage: trunk nets that cross between the corridors must do so in
 the channel, with their buffers at the channel's mouths, or the register tree
 must be split by corridor below a root in the west leg. Neither was tried.
+
+One trial turned the builder's obstruction handling back on
+(-obstruction_aware in CTS_ARGS) on run 36's placed database, with a global
+route in a session of its own. It was worse on every count: 6,593,148 um of
+wire, 939 gcells of overflow, 845,433 um of routed clock wire, and -5.96 and
+-4.78 ns of setup and hold before repair, against 5,839,826 um, 13,
+434,543 um, -4.39 and -1.69 ns.

@@ -1,5 +1,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] antenna_margin.tcl]
+
+# ANTENNA REPAIR AFTER A CONGESTED REROUTE
+# When the incremental route after timing repair ends with overflow (GRT-0115),
+# repair_antennas refuses to run (GRT-0045), as in release 1.2's reduced ECO
+# revision (run 30) and release 1.3's base (run 36). The open incremental route
+# is then closed, the block is routed again in full under a report name of its
+# own, and the repair is made on that.
+rename repair_antennas gcr_repair_antennas_once
+proc repair_antennas {args} {
+  if {![catch {gcr_repair_antennas_once {*}$args} message]} {
+    return $message
+  }
+  if {![string match "*GRT-0045*" $message]} {
+    error $message
+  }
+  puts "ANTENNA: global route again in full after: $message"
+  global_route -end_incremental -allow_congestion
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna.rpt
+  global_route -start_incremental
+  return [gcr_repair_antennas_once {*}$args]
+}
 load_design 4_cts.odb 4_cts.sdc
 
 # GLOBAL ROUTE

@@ -75,9 +75,10 @@ antenna repair that follows it refused to run::
   [ERROR GRT-0045] Run global_route before repair_antennas.
 
 So the stage failed, and make signoff stopped there. Release 1.2.1's reduced
-ECO revision met the same error and was routed again in full. The next run
-needs that in flow/global_route.tcl, so that an incremental route that ends
-with congestion is followed by a full one ahead of the antenna repair.
+ECO revision met the same error and was routed again in full. After this run
+flow/global_route.tcl does the same for both revisions: an antenna repair
+refused with GRT-0045 closes the incremental route, routes the block in full
+and repairs on that. No run has used it on release 1.3's design yet.
 
 The clock detours are smaller but still there. A global route of the tree
 database in a session of its own read 0.79 ns on clkbuf_regs_0_clk, whose

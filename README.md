@@ -80,8 +80,9 @@ the west leg overflow (7,037 gcells). Run 36, with every flop in scan order
 by place, cut the wire to 5.84 m and the overflow to 13 gcells. Its repairs at
 global route closed setup (+0.209 ns) and hold (+0.040 ns), but the stage
 stopped on GRT-0045 when the antenna repair followed an incremental reroute
-that ended with congestion (runs/36-place-order.rst). The global route stage
-must route in full again in that case before release 1.3 can be built.
+that ended with congestion (runs/36-place-order.rst). flow/global_route.tcl
+now routes in full again in that case, as release 1.2.2's reduced ECO
+revision did, but no run has used it on release 1.3's design yet.
 
 ## Status
 

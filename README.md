@@ -48,7 +48,7 @@ mW) are a clock power of at most 60% and a total of at most 85%, with the
 reduced revision within 2% of the base. They stand as goals in
 signoff/gcr.toml and signoff/gcr-reduced.toml.
 
-What has landed (commits e6b10d6 to 2c22241):
+What has landed since commit e6b10d6:
 
 - The CLEAR_ERRORS patch is merged into rtl/ and tb/, and the lock check
   passes with the bench unchanged.
@@ -124,6 +124,7 @@ Closed:
 - Milestone 3 on the base: every check of the sign-off command passes in run 29, from a clean checkout, and the own checks pass.
 - The review of runs 26 and 27, fixed in release 1.1 (runs/29-release-1.1.rst).
 - The CLEAR_ERRORS ECO (release 1.2.2), and the merge of its patch into rtl/ and tb/ (commit e6b10d6), after which the locked bench passes on main.
+- The review of runs 29 to 33 (doc/design_review.rst, F1 to F4): the releases by commit in one table, main's ECO targets removed, the channel trial measured and the floorplan kept, run 29's worst path read again on release 1.3's placement.
 - Hand-off views for each revision and the integration notes (doc/integration.rst).
 - The four record-queue mutant survivors of the earlier draws now fail the long_busy or backpressure run.
 
@@ -133,6 +134,7 @@ Open (an item that fails a check stands in signoff/pending with its figure):
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
+- On the clock-gated RTL the draw's survivors are the descriptor table's read-valid register without its reset and, in control, the record queue's die bank with its load condition stuck at 0 in front of die_page, which feeds only the program-fail address. The bench is locked, so both stand in doc/verification.rst with their causes.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.
 - The requirements' 31,000 instances are an estimate. The measured count, 36,356 logic cells at STREAMS 4, is in the specification with its split by unit.
 

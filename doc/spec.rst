@@ -192,8 +192,8 @@ bank is the set of registers loaded under one condition, and each gets one
 gcr_clock_gate, the wrapper of the kit's latch-based sg13g2_slgcp_1 with
 scan_en on its test enable. The gate opens on the bank's load condition, and
 on ~rst_n where the bank has a reset, so that a simulation that starts in reset
-still resets it. 156 gates cover about 5,100 of the 8,000 register bits of the
-RTL. These stay on the free clock:
+still resets it. 156 gates cover 4,601 of the 6,556 bits in register banks of
+8 bits or more in the RTL. These stay on the free clock:
 
 - banks that load in most cycles, such as the ingress pipeline (84% to 89% of
   the workload's cycles), the write path and the page buffers' command address,

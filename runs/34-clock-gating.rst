@@ -74,7 +74,8 @@ column, and its driver took 3.03 ns into 0.947 pF. Every register below that
 trunk was clocked about 3 ns late.
 
 The detour comes from the channel between the columns, which now carries
-more nets. Half-perimeter wire after the tree, against run 33:
+more nets. Half-perimeter wire after the tree, against run 33
+(scripts/net_lengths.py on each 4_cts.odb):
 
 .. list-table::
    :header-rows: 1

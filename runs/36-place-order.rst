@@ -90,7 +90,7 @@ wire14518, and 0.78 ns on the leaf clkbuf_leaf_473_clk_regs, against about
 subtrees.
 
 Clock nets on the same global route, routed length from the guides against
-half-perimeter (2,635 clock nets, 434,543 um routed for 334,111 um):
+half-perimeter (scripts/net_lengths.py with the route's guides) (2,635 clock nets, 434,543 um routed for 334,111 um):
 
 .. list-table::
    :header-rows: 1

@@ -231,7 +231,7 @@ Release 1.3 was planned against four findings on the runs of releases 1.1 to
        up to 2,354 um for a 542 um span (run 33, 165 such nets, mean
        routed length 1.9 times the span).
      - medium
-     - The columns were moved 50.4 um apart each, for a 280 um channel,
+     - Each column was moved 50.4 um outwards, for a 280 um channel,
        with every pin in place. With release 1.3's RTL, global route then
        ended with 7,037 gcells of overflow and 6.79 m of wire, against 62
        and 6.24 m on the frozen floorplan (run 34), and most of the overflow

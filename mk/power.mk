@@ -55,3 +55,14 @@ bank-activity: $(BANK_WORK)/enables.json $(BANK_WORK)/workload.vcd
 	mkdir -p doc/generated
 	$(PYTHON) scripts/bank_activity.py --drivers $(BANK_WORK)/drivers.json --enables $(BANK_WORK)/enables.json \
 	  --vcd $(BANK_WORK)/workload.vcd --release $(POWER_RELEASE) --tsv $(BANK_OUT).tsv --rst $(BANK_OUT).rst
+
+# BEFORE AND AFTER
+# POWER_BEFORE's and POWER_RELEASE's tables side by side.
+POWER_BEFORE ?= 1.2.2
+POWER_COMPARE = doc/generated/power-$(POWER_RELEASE)-against-$(POWER_BEFORE).rst
+
+.PHONY: power-compare
+
+power-compare:
+	$(PYTHON) scripts/power_compare.py --before doc/generated/power-$(POWER_BEFORE).tsv \
+	  --after $(POWER_OUT).tsv --before-name $(POWER_BEFORE) --after-name $(POWER_RELEASE) --rst $(POWER_COMPARE)

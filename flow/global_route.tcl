@@ -3,10 +3,19 @@ source [file join [file dirname [info script]] antenna_margin.tcl]
 
 # ANTENNA REPAIR AFTER A CONGESTED REROUTE
 # When the incremental route after timing repair ends with overflow (GRT-0115),
-# repair_antennas refuses to run (GRT-0045), as in release 1.2's reduced ECO
-# revision (run 30) and release 1.3's base (run 36). The open incremental route
-# is then closed, the block is routed again in full under a report name of its
-# own, and the repair is made on that.
+# the next global_route -start_incremental leaves the router with no routes,
+# and repair_antennas refuses to run inside that session (GRT-0045), as in
+# release 1.2's reduced ECO revision (run 30) and release 1.3's base (runs 36
+# and 37). On the flow's gcd example with the layers derated to congestion,
+# have_routes read 1 after the route, 0 once an incremental session was open
+# and 1 again after it closed, and the repair then ran. The open session is
+# therefore closed, the repair is made outside it, and a session is opened
+# again for the caller's legalization and reroute. Outside a session the
+# repair legalizes its diodes and reroutes their nets itself, and it needs
+# -allow_congestion for that reroute: without it the gcd test stopped on
+# GRT-0232 after 579 diodes. Only if the router has no routes even then is the
+# block routed again in full, under a report name of its own. Run 37 showed
+# that a full route which ends with overflow does not help inside a session.
 rename repair_antennas gcr_repair_antennas_once
 proc repair_antennas {args} {
   if {![catch {gcr_repair_antennas_once {*}$args} message]} {
@@ -15,11 +24,15 @@ proc repair_antennas {args} {
   if {![string match "*GRT-0045*" $message]} {
     error $message
   }
-  puts "ANTENNA: global route again in full after: $message"
+  puts "ANTENNA: repair outside the incremental session after: $message"
   global_route -end_incremental -allow_congestion
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna.rpt
+  if {![grt::have_routes]} {
+    puts "ANTENNA: no routes after the session closed, global route again in full"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna.rpt
+  }
+  set result [gcr_repair_antennas_once {*}$args -allow_congestion]
   global_route -start_incremental
-  return [gcr_repair_antennas_once {*}$args]
+  return $result
 }
 load_design 4_cts.odb 4_cts.sdc
 

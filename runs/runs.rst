@@ -299,3 +299,11 @@ the flow reports it, with the notch counted in the core.
      - 13 after 30 iterations
      - not routed
      - as run 34
+   * - `37 <37-antenna-session.rst>`_
+     - run 36's flow with the full reroute after GRT-0045; the stage repeated run 36 to the line, and the antenna repair was refused again inside the session that followed the full reroute (overflow 9)
+     - +0.209 / global route, after repair (-4.39 before)
+     - -293.28 before repair, 0 endpoint TNS after
+     - +0.040 at global route, after repair (-1.69 before)
+     - 13 after 30 iterations, 9 after the full reroute
+     - not routed
+     - as run 34

@@ -80,9 +80,12 @@ the west leg overflow (7,037 gcells). Run 36, with every flop in scan order
 by place, cut the wire to 5.84 m and the overflow to 13 gcells. Its repairs at
 global route closed setup (+0.209 ns) and hold (+0.040 ns), but the stage
 stopped on GRT-0045 when the antenna repair followed an incremental reroute
-that ended with congestion (runs/36-place-order.rst). flow/global_route.tcl
-now routes in full again in that case, as release 1.2.2's reduced ECO
-revision did, but no run has used it on release 1.3's design yet.
+that ended with congestion (runs/36-place-order.rst). Run 37 repeated run 36
+to the line, and its full reroute (9 gcells of overflow) did not rescue the
+repair: the router has no routes inside an incremental session once a route
+has ended with overflow. flow/global_route.tcl now closes the session and
+repairs outside it (commit 9d44c87, runs/37-antenna-session.rst), and run 38
+builds that commit from an empty build folder.
 
 ## Status
 

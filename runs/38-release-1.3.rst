@@ -1,0 +1,240 @@
+Run 38: release 1.3 from an empty build folder
+==============================================
+
+Run 38 builds commit 9d44c87 from a fresh clone with an empty build folder
+(``make signoff FLOW_CORES=12 REDUCED_FLOW_CORES=8 SIGNOFF_CORES=6``): the
+clock-gated RTL with every flop in scan order by place, and the antenna repair
+outside the incremental session after GRT-0045 (runs/37-antenna-session.rst).
+Commit 9d44c87 is release 1.3's commit. This record gives the base revision;
+the reduced revision's flow was still running when it was written.
+
+Stage times (start in UTC, 26 December):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start
+     - Time
+   * - synthesis, floorplan
+     - 03:31
+     - 88 s, 63 s
+   * - placement
+     - 03:33
+     - 710 s
+   * - tree
+     - 03:45
+     - 275 s
+   * - global route
+     - 03:50
+     - 5,318 s
+   * - detailed route and fill
+     - 05:18
+     - 1,130 s
+   * - ECO, six rounds
+     - 05:37
+     - 2,144 s
+   * - finish
+     - 06:13
+     - 333 s
+   * - own checks and sign-off
+     - 06:18
+     - running when this was written
+
+Placement and the global route's repairs ran beside a CI run (27 minutes), so
+their times are longer than run 36's (411 s and 2,460 s of hold repair).
+
+Global route and routing
+------------------------
+
+The global route repeated runs 36 and 37 up to the antenna repair: -4.39 and
+-1.69 ns before repair, 9,644 hold endpoints, and +0.209 ns of setup and
++0.040 ns of hold after it. The repair was refused inside the incremental
+session as in run 37, and ran outside it::
+
+  [ERROR GRT-0045] Run global_route before repair_antennas.
+  ANTENNA: repair outside the incremental session after: GRT-0045
+  [INFO GRT-0012] Found 212 antenna violations.
+  [INFO GRT-0302] Inserted 59 jumpers for 56 nets.
+  [INFO GRT-0015] Inserted 213 diodes.
+  ...
+  [INFO GRT-0012] Found 0 antenna violations.
+
+The stage ended at +0.06 ns of setup and +0.01 ns of hold on global-route
+parasitics. Detailed routing ended with no violation after 39 in its first
+iteration, with 4,614,604 um of wire.
+
+The ECO rounds, as the flow's log reads each on the extraction of the round
+before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup, hold at start (ns)
+     - What it did
+   * - 1
+     - -0.50, -0.18
+     - repair_design (43 buffers, 60 resized), setup repair (28 resized), 356 nets routed again
+   * - 2
+     - -0.43, -0.18
+     - 170 hold buffers, 382 nets routed again
+   * - 3
+     - -0.40, +0.03
+     - two clock repeaters on the detoured trunk nets (delaynet_81_clk, 3,041 um to clkbuf_regs_0_clk, and the root's net14517, 2,285 um to clkbuf_0_clk), four drivers sized up, 22 nets routed again
+   * - 4
+     - not read
+     - 19 diodes, 12 nets
+   * - 5
+     - +0.03, -0.01
+     - 11 hold buffers, one driver buffered, one diode, 25 nets
+   * - 6
+     - +0.03, +0.02 at its end
+     - no diode, no net routed again
+
+The register tree's trunk still crosses from corridor A to corridor B round a
+page-buffer column, as in runs 34 to 37. It no longer costs timing: round 3's
+repeaters mend the trunk's slew, and the sign-off command's slack and
+electrical checks pass. It costs area: the hold buffers that the skew between
+the corridors calls for.
+
+Cell area
+---------
+
+The own floorplan check fails on utilization alone: 54.1% of the L core
+(cells 1.077 mm2 and macros 1.144 mm2 over 4.107 mm2) against the band of 48
+to 52% for the frozen outline. The issue allows no padding and no new outline,
+so the figure stands as an open item. Cells by kind on the final database
+(scripts run on run 38's and run 33's 6_final.odb, fillers and ties left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Run 33 (release 1.2.2, gcr-base-eco)
+     - Run 38 (release 1.3, base)
+     - Change
+   * - hold buffers
+     - 967, 15,791 um2
+     - 3,054, 49,767 um2
+     - +33,976 um2
+   * - clock tree buffers and inverters
+     - 2,399, 89,069 um2
+     - 3,020, 112,531 um2
+     - +23,462 um2
+   * - logic
+     - 29,442, 278,238 um2
+     - 30,435, 292,637 um2
+     - +14,399 um2
+   * - repair buffers
+     - 9,982, 108,793 um2
+     - 10,399, 118,128 um2
+     - +9,335 um2
+   * - clock gates
+     - 12, 370 um2
+     - 158, 4,873 um2
+     - +4,503 um2
+   * - antenna diodes
+     - 3,275, 17,826 um2
+     - 3,339, 18,175 um2
+     - +349 um2
+   * - flops
+     - 7,446, 474,232 um2
+     - 7,446, 474,253 um2
+     - +21 um2
+   * - total
+     - 984,319 um2
+     - 1,070,365 um2
+     - +86,046 um2 (+8.7%)
+
+Hold buffers and the clock tree make two thirds of the growth. Both follow from
+the tree: the gated subtrees and the detoured trunk spread the arrivals over
+1.27 ns at the registers (0.94 ns in run 33), and shift paths between
+registers of different subtrees took hold buffers.
+
+Clock tree
+----------
+
+make clock-tree-report on each sign-off database, with the sign-off command's
+slow-corner extraction and power table (release 1.2.2 is run 33's
+gcr-base-eco):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.2
+     - Release 1.3
+   * - Ungated sinks, insertion min / mean / max (ns)
+     - 6,148, 2.728 / 2.975 / 3.539
+     - 2,364, 3.234 / 3.472 / 4.340
+   * - Gated sinks, insertion min / mean / max (ns)
+     - 1,191, 2.601 / 2.774 / 3.066
+     - 4,975, 3.071 / 3.348 / 4.129
+   * - Gated mean minus ungated mean
+     - -0.201 ns
+     - -0.123 ns
+   * - Spread over all 7,339 sinks
+     - 0.938 ns
+     - 1.269 ns
+   * - Buffers, inverters, clock gates
+     - 1,937, 427, 12
+     - 2,579, 443, 158
+   * - Tree power (buffers, inverters and gates)
+     - 39.969 mW of 93.134 mW
+     - 25.866 mW of 63.609 mW
+
+The five worst gating setup paths (enable into GATE, slow corner), with their
+ends' places in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - From
+     - To
+     - Apart
+   * - +0.317 ns
+     - u_core_reset_sync.sync_q (549.2, 145.2)
+     - gen_stream[2].u_packer.u_close_gate (467.8, 1018.5)
+     - 955 um
+   * - +0.621 ns
+     - port rst_n (451.4, 0.5)
+     - gen_stream[2].u_packer.u_close_gate (467.8, 1018.5)
+     - 1,034 um
+   * - +0.902 ns
+     - port ingress_valid (0.5, 864.4)
+     - u_ingress.gen_entry[1].u_entry_gate (52.6, 856.4)
+     - 60 um
+   * - +0.935 ns
+     - u_core_reset_sync.sync_q (549.2, 145.2)
+     - gen_stream[2].u_packer.u_sequence_gate (609.4, 1310.0)
+     - 1,225 um
+   * - +0.987 ns
+     - u_core_reset_sync.sync_q (549.2, 145.2)
+     - gen_stream[3].u_packer.u_sequence_gate (561.8, 1294.8)
+     - 1,162 um
+
+Four of the five start at the core reset: the synchronizer sits by the pins on
+the south edge, and the packers' gates of streams 2 and 3 lie a millimetre
+north. The reset reaches each enable through the gate's load condition.
+
+Sign-off and own checks
+-----------------------
+
+Own checks of the base: make scan-shift passes (9 of 9 chains), make x-check
+passes, make antenna-strict passes (0 markers), and make check-final fails on
+utilization alone (23 of 24 items pass). When this was written the sign-off
+command had passed every check that had ended (design, size, structure,
+antenna, equiv, placement, grid, parasitics, electrical, slack, corners,
+crossings, exceptions, constrained, sdc, lvs, coverage, power, routing, rtl,
+ir, gatesim and macros), and was still running. Its power table gives 63.609
+mW in all (scripts summing power/instances.tsv).
+
+Layout
+------
+
+.. image:: layout-38.png
+
+The picture is drawn by scripts/layout_picture.py (make picture RUN=38) from
+the base's 6_final.odb.

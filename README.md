@@ -70,22 +70,26 @@ What has landed since commit e6b10d6:
   sinks span more than 1,200 um, and brings each gate's registers to the
   ungated mean arrival (within -0.055 to +0.110 ns at the tree stage in run 34).
 
-No release 1.3 layout has reached detailed routing, so none of its power,
-timing or layout targets is measured. With 156 gates the nets grew by a
-fifth, the channel between the page-buffer columns filled, and global route
-detoured the clock's root and trunk nets round a column (one trunk net routed
-4,680 um for a 494 um span, 3.03 ns), which left thousands of hold
-violations that repair could not close (runs 34 and 35). A wider channel made
-the west leg overflow (7,037 gcells). Run 36, with every flop in scan order
-by place, cut the wire to 5.84 m and the overflow to 13 gcells. Its repairs at
-global route closed setup (+0.209 ns) and hold (+0.040 ns), but the stage
-stopped on GRT-0045 when the antenna repair followed an incremental reroute
-that ended with congestion (runs/36-place-order.rst). Run 37 repeated run 36
-to the line, and its full reroute (9 gcells of overflow) did not rescue the
-repair: the router has no routes inside an incremental session once a route
-has ended with overflow. flow/global_route.tcl now closes the session and
-repairs outside it (commit 9d44c87, runs/37-antenna-session.rst), and run 38
-builds that commit from an empty build folder.
+Run 38 builds release 1.3's commit 9d44c87 with `make signoff` from an empty
+build folder (runs/38-release-1.3.rst). Its base was routed and passed the ECO
+rounds at +0.03 ns of setup and +0.02 ns of hold on the flow's extraction.
+Figures of run 38's base so far:
+
+- Power on the workload, from the sign-off command's power table: 63.61 mW in
+  all, 68.3% of release 1.2.2's 93.13 mW, against the goal of 85% (79.16 mW).
+  The clock tree's buffers, inverters and gates draw 25.87 mW, against 39.97
+  in release 1.2.2 (make clock-tree-report); the goal of 24.41 mW is on the
+  sign-off command's clock_power_mw, which was not yet written.
+- The sign-off command had passed every check that had ended, slack and
+  electrical among them.
+- Own checks: scan shift, the X check and the strict antenna deck pass. The
+  floorplan check fails on utilization: 54.1% of the L core against the band
+  of 48 to 52%, from 8.7% more cell area (hold buffers and the clock tree
+  make two thirds of it).
+- The register tree's trunk is still routed round a page-buffer column (3,041
+  um to clkbuf_regs_0_clk); the ECO's repeaters mend its slew.
+
+The reduced revision's flow was running.
 
 ## Status
 
@@ -133,7 +137,8 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not built: no layout of the gated RTL has been routed, so the power targets, the sign-off checks, the own checks, the pin match and the views of both revisions are open. The clock trunk's detours through the full channel are the cause so far (runs 34 to 36).
+- Release 1.3 (run 38, commit 9d44c87) is not finished: the base's sign-off verdict and clock power, the reduced revision with its pin match, the views of both revisions and their comparison with release 1.2.2's pins and LEF (make interface-compare) are open. The base's floorplan check fails on utilization (54.1% against 48 to 52%).
+- The clock trunk still detours round a page-buffer column between the corridors (runs 34 to 38). It costs hold buffers and tree buffers, not timing.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
@@ -186,5 +191,7 @@ pytest, and rumur for the protocol models.
 | `make bank-activity POWER_RELEASE=N` | the register banks of 8 bits or more and the clock gates, with their load and enable activity on the workload run, into doc/generated/banks-N.rst |
 | `make power-tables SIGNOFF_DIR=... POWER_RELEASE=N` | the sign-off command's power by part, group and unit, into doc/generated/power-N.rst |
 | `make clock-tree-report TREE_ODB=... TREE_SPEF=... TREE_POWER=...` | the clock tree's insertion delay of gated and ungated registers at the slow corner, its cells and power, and the five worst gating setup paths |
+| `make power-compare POWER_BEFORE=1.2.2 POWER_RELEASE=1.3` | two releases' power tables side by side, into doc/generated/power-1.3-against-1.2.2.rst |
+| `make interface-compare VARIANT=base` (or `reduced`) | the views' pin table and the LEF's pin part against release 1.2.2's (doc/generated/interface-1.2.2), byte for byte, after a self-test that a moved pin fails |
 
 CI runs `.ci/run`, which installs what it uses and runs `make ci`.

@@ -240,6 +240,13 @@ sequential power. Logic is assigned to the unit of the register it feeds.
 
 .. include:: generated/power-1.2.2.rst
 
+Release 1.3's base drew 63.61 mW on the same workload, mode, corner and
+power settings (run 38, commit 9d44c87, before its clock-pin slew was
+mended), of which the clock network is 26.76 mW. ``make power-compare`` sets
+the two releases side by side:
+
+.. include:: generated/power-1.3-against-1.2.2.rst
+
 Timing budgets
 --------------
 

@@ -39,7 +39,7 @@ Stage times (start in UTC, 26 December):
      - 333 s
    * - own checks and sign-off
      - 06:18
-     - running when this was written
+     - 2,992 s (sign-off command); own checks beside it
 
 Placement and the global route's repairs ran beside a CI run (27 minutes), so
 their times are longer than run 36's (411 s and 2,460 s of hold repair).
@@ -222,14 +222,95 @@ north. The reset reaches each enable through the gate's load condition.
 Sign-off and own checks
 -----------------------
 
+The base's sign-off command (2,992 s, with ``--record``)::
+
+  SIGNOFF FAIL gcr-base (not signed off): 26 passed; failed: clocks, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - clocks, slew at the typical corner (each mode)
+     - 168.77 ps at u_record_queue.die_page[9]'s clock pin, 2 of 7,446 pins over
+     - 150 ps
+   * - goals, clock_power_mw
+     - 26.757 mW (65.7% of 40.696)
+     - 24.41 mW (60%)
+   * - goals, power_mw
+     - 63.609 mW (68.3% of 93.134), met
+     - 79.16 mW (85%)
+   * - goals, bench_cycles_per_unit
+     - 74.978 (pending, as in every release)
+     - 66.0
+   * - setup, slow corner, func
+     - +0.147 ns
+     - met
+   * - hold, fast corner, func
+     - +0.021 ns
+     - met
+   * - port skew, clk, slow corner, func
+     - 0.476 ns
+     - 0.5 ns
+   * - port skew, hclk, slow corner, func
+     - 0.344 ns
+     - 0.5 ns
+
+Every other check passed: design, size, structure, antenna, equiv, placement,
+grid, parasitics, electrical (the 0.85 ns transition limit among them), slack,
+corners, crossings, exceptions, constrained, sdc, lvs, coverage, power,
+routing, rtl, ir, gatesim, macros, mutants and drc.
+
+The two pins over the slew limit hang on clknet_2_3_0 of the record queue's
+die 0 gate, a sg13g2_buf_16 at (1102.1, 1591.4) um that drives four die_page
+registers beside it and two far-sink buffers, one of them with a diode 250 um
+north at (1172.2, 1844.6) um. The flow's ECO repeats only clock nets over the
+slow corner's 0.85 ns. Release 1.2.2's reduced ECO revision met the same kind
+of miss (153.4 ps) and mended it with a clock stage that puts a buffer halfway
+along the routed path to the farthest load; release 1.3's flow has no such
+stage, since it left main with the ECO targets.
+
 Own checks of the base: make scan-shift passes (9 of 9 chains), make x-check
 passes, make antenna-strict passes (0 markers), and make check-final fails on
-utilization alone (23 of 24 items pass). When this was written the sign-off
-command had passed every check that had ended (design, size, structure,
-antenna, equiv, placement, grid, parasitics, electrical, slack, corners,
-crossings, exceptions, constrained, sdc, lvs, coverage, power, routing, rtl,
-ir, gatesim and macros), and was still running. Its power table gives 63.609
-mW in all (scripts summing power/instances.tsv).
+utilization alone (23 of 24 items pass).
+
+Power
+-----
+
+The sign-off command's power check, split by make power-tables
+(doc/generated/power-1.3.rst) and set beside release 1.2.2's by make
+power-compare (doc/generated/power-1.3-against-1.2.2.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2.2 (run 33)
+     - Release 1.3 (run 38)
+   * - Total
+     - 93.134 mW
+     - 63.609 mW
+   * - Clock network
+     - 40.696 mW
+     - 26.757 mW
+   * - Sequential (the registers)
+     - 32.075 mW
+     - 15.519 mW
+   * - Combinational
+     - 6.862 mW
+     - 7.831 mW
+   * - Macros
+     - 13.501 mW
+     - 13.502 mW
+
+The registers halved: the record queue's from 10.04 to 4.55 mW, the pool's
+from 4.17 to 0.51, the registers unit's from 1.61 to 0.14. The clock network
+fell by a third, not to the 60% goal: its buffers and inverters rose from
+2,400 to 3,065, the far-sink buffers from 22 to 161, and the balance added 82
+delay buffers and 33 gate delays. Every buffer above a gate toggles in every
+cycle. This is the first attempt at the clock power goal; the tree's buffer
+count is where the next one starts.
 
 Layout
 ------

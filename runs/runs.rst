@@ -308,10 +308,10 @@ the flow reports it, with the notch counted in the core.
      - not routed
      - as run 34
    * - `38 <38-release-1.3.rst>`_
-     - release 1.3 (commit 9d44c87) from an empty build folder: the antenna repair ran outside the incremental session; the base routed and passed the ECO rounds, and its floorplan check fails on utilization (54.1%); the reduced revision and the base's verdict were not finished when the record was written
-     - +0.03 / flow extraction after the ECO
+     - release 1.3's candidate (commit 9d44c87) from an empty build folder: the antenna repair ran outside the incremental session; the base gives SIGNOFF FAIL on two clock pins (168.77 ps against 150) and the clock power goal (26.76 mW against 24.41), with 63.61 mW in all; its floorplan check fails on utilization (54.1%); the reduced revision was not finished when the record was written
+     - +0.147 / sign-off, slow corner
      - 0.00
-     - +0.02 after the ECO
+     - +0.021 at the fast corner (sign-off)
      - 13 after 30 iterations
      - 0 after detailed route
      - 1.077 mm2 of cells, 54.1% of the L core

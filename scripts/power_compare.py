@@ -9,7 +9,7 @@ that does not parse.
 import argparse
 import sys
 
-SECTIONS = (("part", "By part"), ("group", "By group"), ("registers", "Registers by unit"))
+SECTIONS = (("part", "by part"), ("group", "by group"), ("registers", "of the registers by unit"))
 COLUMNS = ["table", "row", "cells", "internal_mw", "switching_mw", "leakage_mw", "total_mw", "share_pct"]
 
 
@@ -52,7 +52,8 @@ def comparison(before, after, before_name, after_name):
         names += [name for kind, name in after if kind == section and (kind, name) not in before]
         if not names:
             raise TableError(f"no {section} rows in either table")
-        out += [title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", ""]
+        out += [f".. list-table:: Power {title}, {before_name} and {after_name}, workload test, typical corner",
+                "   :header-rows: 1", ""]
         out += [f"   * - {heading}" if index == 0 else f"     - {heading}" for index, heading in enumerate(
             ["Row", f"Cells, {before_name}", f"Cells, {after_name}", f"mW, {before_name}",
              f"mW, {after_name}", "Change, mW", "Change"])]

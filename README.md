@@ -70,26 +70,28 @@ What has landed since commit e6b10d6:
   sinks span more than 1,200 um, and brings each gate's registers to the
   ungated mean arrival (within -0.055 to +0.110 ns at the tree stage in run 34).
 
-Run 38 builds release 1.3's commit 9d44c87 with `make signoff` from an empty
-build folder (runs/38-release-1.3.rst). Its base was routed and passed the ECO
-rounds at +0.03 ns of setup and +0.02 ns of hold on the flow's extraction.
-Figures of run 38's base so far:
+Run 38 built release 1.3's candidate commit 9d44c87 with `make signoff` from
+an empty build folder (runs/38-release-1.3.rst). Its base gives **SIGNOFF
+FAIL**: 26 checks pass, and two fail.
 
-- Power on the workload, from the sign-off command's power table: 63.61 mW in
-  all, 68.3% of release 1.2.2's 93.13 mW, against the goal of 85% (79.16 mW).
-  The clock tree's buffers, inverters and gates draw 25.87 mW, against 39.97
-  in release 1.2.2 (make clock-tree-report); the goal of 24.41 mW is on the
-  sign-off command's clock_power_mw, which was not yet written.
-- The sign-off command had passed every check that had ended, slack and
-  electrical among them.
-- Own checks: scan shift, the X check and the strict antenna deck pass. The
-  floorplan check fails on utilization: 54.1% of the L core against the band
-  of 48 to 52%, from 8.7% more cell area (hold buffers and the clock tree
-  make two thirds of it).
-- The register tree's trunk is still routed round a page-buffer column (3,041
-  um to clkbuf_regs_0_clk); the ECO's repeaters mend its slew.
+- clocks: two register clock pins of the record queue's die 0 gate reach
+  168.77 ps at the typical corner against 150. The flow's ECO repeats only
+  clock nets over the slow corner's 0.85 ns, and the clock stage that mended
+  such a pin in release 1.2.2 left main with the ECO targets. A clock stage in
+  the base's and the reduced revision's flow is the next step.
+- goals: clock_power_mw is 26.76 mW against 24.41 (65.7% of release 1.2.2's
+  40.70, first attempt), and the throughput goal stays pending. power_mw
+  meets its goal: 63.61 mW against 79.16, 68.3% of release 1.2.2's 93.13.
 
-The reduced revision's flow was running.
+Setup is +0.147 ns at the slow corner and hold +0.021 ns at the fast one;
+port skew is 0.476 ns on clk and 0.344 ns on hclk. Own checks: scan shift,
+the X check and the strict antenna deck pass. The floorplan check fails on
+utilization: 54.1% of the L core against the band of 48 to 52%, from 8.7%
+more cell area, of which hold buffers and the clock tree make two thirds. The
+register tree's trunk is still routed round a page-buffer column (3,041 um
+to clkbuf_regs_0_clk); the ECO's repeaters mend its slew. The reduced
+revision's flow was still running when this was written, so it, the pin
+match, the views and the interface comparison are not yet measured.
 
 ## Status
 
@@ -137,7 +139,7 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 (run 38, commit 9d44c87) is not finished: the base's sign-off verdict and clock power, the reduced revision with its pin match, the views of both revisions and their comparison with release 1.2.2's pins and LEF (make interface-compare) are open. The base's floorplan check fails on utilization (54.1% against 48 to 52%).
+- Release 1.3 is not released. Run 38's base (commit 9d44c87) gives SIGNOFF FAIL on two clock pins at 168.77 ps against 150 and on the clock power goal (26.76 mW against 24.41, first attempt), and its floorplan check fails on utilization (54.1% against 48 to 52%). The reduced revision with its pin match, the views of both revisions and their comparison with release 1.2.2's pins and LEF (make interface-compare) are open.
 - The clock trunk still detours round a page-buffer column between the corridors (runs 34 to 38). It costs hold buffers and tree buffers, not timing.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).

@@ -744,6 +744,21 @@ new cells and did not converge after new diodes (Run 21):
   the nets still within the margin of a limit (5_4_eco_antennas_margin.log),
   and places the fill.
 
+Round 3 also repeats a clock net over the slow corner's 0.85 ns, halfway along
+its routed path to the load. Sign-off holds each register's clock pin to 150
+ps at the typical corner too, and in run 38 two pins below the record queue's
+die 0 gate read 168.77 ps. So a clock stage follows the ECO stage in both
+revisions (flow/clock_slew.tcl, two openroad processes). Its first round
+reads every register clock pin's slew at the typical corner, in a process
+with only the typical Liberty, and splits each clock net with a pin over 140
+ps by a sg13g2_buf_16 halfway along the routed path to its farthest load,
+which takes the loads and diodes beyond it. The second round repairs
+antennas where a limit is broken, places the fill and reads the slews again.
+The ECO stage and the clock stage share their procedures
+(flow/eco_procs.tcl), the routed path among them. On run 38's base the stage
+split clknet_2_3_0 at 1,127 of its 2,253 routed um and left the worst pin at
+127.6 ps (776 s).
+
 Scan
 ----
 

@@ -28,8 +28,9 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_p
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/clock_gate_place.tcl flow/cts_post.tcl flow/clock_gate_balance.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/antenna_margin.tcl
-FINISH_INPUTS = $(FLOW_STAMPS)/eco
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
+CLOCK_INPUTS = $(FLOW_STAMPS)/eco flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/clock
 
 # STAGE TIMES
 # Each stage that runs appends its revision, name, start, seconds and exit
@@ -56,7 +57,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco finish gds check-placement route-check flow-clean synth-units sram-lefs \
+.PHONY: synth floorplan place cts grt route eco clock finish gds check-placement route-check flow-clean synth-units sram-lefs \
         clock-tree-report
 
 # SRAM ABSTRACTS FOR THE FLOW
@@ -108,7 +109,14 @@ eco: route
 	  ECO_ROUND=5 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round5 && \
 	  ECO_ROUND=6 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
-finish: eco
+# Clock pins over the typical corner's slew limit, split on the routed block
+# (flow/clock_slew.tcl), from the ECO stage's database.
+clock: eco
+	$(call flow_stage,clock,$(CLOCK_INPUTS),\
+	  CLOCK_ROUND=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_round1 && \
+	  CLOCK_ROUND=2 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock)
+
+finish: clock
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(ORFS) do-finish && $(ORFS) do-gds)
 
 gds: finish

@@ -6,7 +6,7 @@
 # are held to buffering and sizing.
 REDUCED_BASE ?= $(BASE_OF_REDUCED)
 REDUCED_BASE_ODB ?= $(REDUCED_BASE)/results/ihp-sg13g2/gcr_top/base/6_final.odb
-REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-finish
+REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-clock reduced-finish
 
 .PHONY: $(REDUCED_STAGES)
 
@@ -47,6 +47,7 @@ FLOW_INPUTS_cts = $(CTS_INPUTS)
 FLOW_INPUTS_grt = $(GRT_INPUTS)
 FLOW_INPUTS_route = $(ROUTE_INPUTS)
 FLOW_INPUTS_eco = $(ECO_INPUTS)
+FLOW_INPUTS_clock = $(CLOCK_INPUTS)
 FLOW_INPUTS_finish = $(FINISH_INPUTS)
 flow_claim = @(cat $(FLOW_INPUTS_$(1)); echo "$(STREAMS) $(STUBS) $(VARIANT) $(STUB_FILES)") | sha256sum | cut -c1-16 > $(FLOW_STAMPS)/$(1)
 
@@ -55,6 +56,7 @@ cts: reduced-cts
 grt: reduced-grt
 route: reduced-route
 eco: reduced-eco
+clock: reduced-clock
 finish: reduced-finish
 
 # FLOORPLAN AND PLACEMENT FROM THE BASE
@@ -96,7 +98,7 @@ reduced-route: reduced-grt
 	$(call flow_claim,route)
 
 reduced-eco: reduced-route
-	$(call reduced_stage,eco,$(FLOW_STAMPS)/reduced-route flow/eco.tcl flow/reduced/eco.tcl flow/antenna_margin.tcl,\
+	$(call reduced_stage,eco,$(FLOW_STAMPS)/reduced-route flow/eco.tcl flow/eco_procs.tcl flow/reduced/eco.tcl flow/antenna_margin.tcl,\
 	  ECO_ROUND=1 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round1 && \
 	  ECO_ROUND=2 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2 && \
 	  ECO_ROUND=3 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round3 && \
@@ -105,8 +107,14 @@ reduced-eco: reduced-route
 	  ECO_ROUND=6 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$(call flow_claim,eco)
 
-reduced-finish: reduced-eco
-	$(call reduced_stage,finish,$(FLOW_STAMPS)/reduced-eco,$(REDUCED_ORFS) do-finish && $(REDUCED_ORFS) do-gds)
+reduced-clock: reduced-eco
+	$(call reduced_stage,clock,$(FLOW_STAMPS)/reduced-eco flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl,\
+	  CLOCK_ROUND=1 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_round1 && \
+	  CLOCK_ROUND=2 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock)
+	$(call flow_claim,clock)
+
+reduced-finish: reduced-clock
+	$(call reduced_stage,finish,$(FLOW_STAMPS)/reduced-clock,$(REDUCED_ORFS) do-finish && $(REDUCED_ORFS) do-gds)
 	$(call flow_claim,finish)
 
 endif

@@ -58,7 +58,7 @@ define flow_stage
 endef
 
 .PHONY: synth floorplan place cts grt route eco clock finish gds check-placement route-check flow-clean synth-units sram-lefs \
-        clock-tree-report
+        clock-tree-report tree-power
 
 # SRAM ABSTRACTS FOR THE FLOW
 SRAM_LEF_SOURCE = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -156,6 +156,15 @@ clock-tree-report:
 	  openroad -exit -no_splash -threads 4 scripts/clock_tree_report.tcl > $(basename $(TREE_REPORT)).log 2>&1 || \
 	  { tail -5 $(basename $(TREE_REPORT)).log >&2; exit 1; }
 	cat $(TREE_REPORT)
+
+# TREE-STAGE POWER
+# TREE_ODB's power and clock-pin slew with a sign-off run's activity
+# (SIGNOFF_DIR), for judging a tree before routing.
+tree-power:
+	test -n "$(SIGNOFF_DIR)" || { echo "tree-power: give SIGNOFF_DIR" >&2; exit 1; }
+	TREE_ODB=$(abspath $(TREE_ODB)) SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) \
+	  openroad -exit -no_splash -threads 2 scripts/tree_power.tcl 2>&1 | grep -E "^tree-power|Error"; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -312,6 +312,68 @@ delay buffers and 33 gate delays. Every buffer above a gate toggles in every
 cycle. This is the first attempt at the clock power goal; the tree's buffer
 count is where the next one starts.
 
+After the run
+-------------
+
+Two changes for the next build were tried on run 38's databases in scratch
+copies, each on its own stage.
+
+**Clock stage.** flow/clock_slew.tcl (commit 84d714d) ran on a copy of the
+base's ECO output, with 6 threads (776 s), and the flow's finish after it
+(340 s)::
+
+  ECO: 7446 clock pins at the typical corner, worst 168.8 ps at u_record_queue.die_page[9]$_DFFE_PN0P_/CLK on clknet_2_3_0_u_record_queue.gen_die[0].u_die_gate.gated_clk
+  ECO: clknet_2_3_0_u_record_queue.gen_die[0].u_die_gate.gated_clk split at (1188.3, 1667.8) um, 1127 of 2253 um along the path to far_clock_5214572; 1 loads and 1 diodes moved
+  ECO: round clock routes 2 nets again
+  ECO: 7446 clock pins at the typical corner, worst 127.6 ps at u_record_queue.die_page[325]$_DFFE_PN0P_/CLK on clknet_2_0_0_u_record_queue.gen_die[14].u_die_gate.gated_clk
+
+Its first try stopped on a clock gate's CLK pin (268 ps, which no check
+limits) and on a net name whose brackets had lost their backslashes; the
+stage now reads register clock pins alone and looks a net up with the
+backslashes put back. The split's first round ran before the routed-path
+procedure moved to flow/eco_procs.tcl; the ECO's clock repeater on the moved
+procedure was run on a copy of round 2's database and gave run 38's two
+repeaters at the same places and lengths.
+
+**Tree buffers.** In run 38 the tree builder chose sg13g2_buf_16 for all
+2,179 of its buffers, and they drew 22.3 of the clock network's 26.8 mW. The
+tree stage was run again on run 38's placed database with ``-buf_list
+{sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16`` added to CTS_ARGS (4
+threads, 284 s), and both tree databases were judged by make tree-power
+(placement parasitics, the typical corner and run 38's sign-off activity) and
+make clock-tree-report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 38's tree
+     - With the buffer list
+   * - Tree buffers
+     - 2,179 buf_16
+     - 1,012 buf_16, 1,167 buf_8
+   * - Tree cells' power, tree stage
+     - 25.605 mW
+     - 17.949 mW
+   * - All cells' power, tree stage
+     - 65.308 mW
+     - 57.639 mW
+   * - Worst register clock-pin slew, typical corner
+     - 101.4 ps
+     - 103.9 ps
+   * - Spread over all sinks, slow corner
+     - 0.438 ns
+     - 0.483 ns
+   * - Gated mean minus ungated mean
+     - +0.016 ns
+     - +0.011 ns
+
+On run 38's tree the tree-stage estimate read 25.6 mW where sign-off read 26.8
+mW for the clock network of the routed block, so the list, if its saving
+holds through routing, brings the clock network near 19 mW against the goal
+of 24.41 mW. This is the second attempt at the clock power goal, judged at the
+tree stage only; flow/config.mk carries it for the next build.
+
 Layout
 ------
 

@@ -76,12 +76,18 @@ FAIL**: 26 checks pass, and two fail.
 
 - clocks: two register clock pins of the record queue's die 0 gate reach
   168.77 ps at the typical corner against 150. The flow's ECO repeats only
-  clock nets over the slow corner's 0.85 ns, and the clock stage that mended
-  such a pin in release 1.2.2 left main with the ECO targets. A clock stage in
-  the base's and the reduced revision's flow is the next step.
+  clock nets over the slow corner's 0.85 ns. Since commit 84d714d a clock
+  stage follows the ECO in both revisions and splits each clock net with a
+  register pin over 140 ps; on a copy of run 38's base it left 127.6 ps at
+  worst. The sign-off command has not yet judged that result.
 - goals: clock_power_mw is 26.76 mW against 24.41 (65.7% of release 1.2.2's
   40.70, first attempt), and the throughput goal stays pending. power_mw
   meets its goal: 63.61 mW against 79.16, 68.3% of release 1.2.2's 93.13.
+  The tree builder had made all 2,179 tree buffers sg13g2_buf_16. With
+  sg13g2_buf_4 and sg13g2_buf_8 in its list (flow/config.mk, the second
+  attempt), run 38's placed database gave tree cells of 17.9 mW against 25.6
+  at the tree stage (make tree-power), with the clock pins' slew and the
+  spread about as before. No routed build has it yet.
 
 Setup is +0.147 ns at the slow corner and hold +0.021 ns at the fast one;
 port skew is 0.476 ns on clk and 0.344 ns on hclk. Own checks: scan shift,
@@ -139,7 +145,7 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 38's base (commit 9d44c87) gives SIGNOFF FAIL on two clock pins at 168.77 ps against 150 and on the clock power goal (26.76 mW against 24.41, first attempt), and its floorplan check fails on utilization (54.1% against 48 to 52%). The reduced revision with its pin match, the views of both revisions and their comparison with release 1.2.2's pins and LEF (make interface-compare) are open.
+- Release 1.3 is not released. Run 38's base (commit 9d44c87) gives SIGNOFF FAIL on two clock pins at 168.77 ps against 150 and on the clock power goal (26.76 mW against 24.41, first attempt), and its floorplan check fails on utilization (54.1% against 48 to 52%). The clock stage and the tree's buffer list that answer the first two are committed and judged on scratch copies only; the next release build is a clean `make signoff` with both. The reduced revision with its pin match, the views of both revisions and their comparison with release 1.2.2's pins and LEF (make interface-compare) are open.
 - The clock trunk still detours round a page-buffer column between the corridors (runs 34 to 38). It costs hold buffers and tree buffers, not timing.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
@@ -193,6 +199,7 @@ pytest, and rumur for the protocol models.
 | `make bank-activity POWER_RELEASE=N` | the register banks of 8 bits or more and the clock gates, with their load and enable activity on the workload run, into doc/generated/banks-N.rst |
 | `make power-tables SIGNOFF_DIR=... POWER_RELEASE=N` | the sign-off command's power by part, group and unit, into doc/generated/power-N.rst |
 | `make clock-tree-report TREE_ODB=... TREE_SPEF=... TREE_POWER=...` | the clock tree's insertion delay of gated and ungated registers at the slow corner, its cells and power, and the five worst gating setup paths |
+| `make tree-power TREE_ODB=... SIGNOFF_DIR=...` | a tree-stage database's power and register clock-pin slew at the typical corner with placement parasitics and a sign-off run's activity, and the tree buffers' sizes |
 | `make power-compare POWER_BEFORE=1.2.2 POWER_RELEASE=1.3` | two releases' power tables side by side, into doc/generated/power-1.3-against-1.2.2.rst |
 | `make interface-compare VARIANT=base` (or `reduced`) | the views' pin table and the LEF's pin part against release 1.2.2's (doc/generated/interface-1.2.2), byte for byte, after a self-test that a moved pin fails |
 

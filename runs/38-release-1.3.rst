@@ -327,13 +327,21 @@ base's ECO output, with 6 threads (776 s), and the flow's finish after it
   ECO: round clock routes 2 nets again
   ECO: 7446 clock pins at the typical corner, worst 127.6 ps at u_record_queue.die_page[325]$_DFFE_PN0P_/CLK on clknet_2_0_0_u_record_queue.gen_die[14].u_die_gate.gated_clk
 
+``signoff run signoff/gcr.toml --only clocks`` with an --out of its own on
+that copy passed all 24 items: the worst register clock pin at 127.64 ps, 0 of
+7,446 over 150 ps, and port skew of 0.476 ns on clk and 0.344 ns on hclk at
+the slow corner, as in the run. The other checks were not run on the copy:
+the two new nets change the routing, the slack and the drc that the full
+sign-off judges.
+
 Its first try stopped on a clock gate's CLK pin (268 ps, which no check
 limits) and on a net name whose brackets had lost their backslashes; the
 stage now reads register clock pins alone and looks a net up with the
 backslashes put back. The split's first round ran before the routed-path
-procedure moved to flow/eco_procs.tcl; the ECO's clock repeater on the moved
-procedure was run on a copy of round 2's database and gave run 38's two
-repeaters at the same places and lengths.
+procedure moved to flow/eco_procs.tcl. The first round was run again with
+commit 84d714d's files and gave the same split at the same place, and the
+ECO's clock repeater on the moved procedure, run on a copy of round 2's
+database, gave run 38's two repeaters at the same places and lengths.
 
 **Tree buffers.** In run 38 the tree builder chose sg13g2_buf_16 for all
 2,179 of its buffers, and they drew 22.3 of the clock network's 26.8 mW. The

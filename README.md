@@ -78,8 +78,9 @@ FAIL**: 26 checks pass, and two fail.
   168.77 ps at the typical corner against 150. The flow's ECO repeats only
   clock nets over the slow corner's 0.85 ns. Since commit 84d714d a clock
   stage follows the ECO in both revisions and splits each clock net with a
-  register pin over 140 ps; on a copy of run 38's base it left 127.6 ps at
-  worst. The sign-off command has not yet judged that result.
+  register pin over 140 ps. On a copy of run 38's base it left 127.6 ps at
+  worst, and the sign-off command's clocks check alone (`--only clocks`)
+  passed on it with 127.64 ps; the full sign-off has not judged it.
 - goals: clock_power_mw is 26.76 mW against 24.41 (65.7% of release 1.2.2's
   40.70, first attempt), and the throughput goal stays pending. power_mw
   meets its goal: 63.61 mW against 79.16, 68.3% of release 1.2.2's 93.13.

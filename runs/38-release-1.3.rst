@@ -275,6 +275,15 @@ Own checks of the base: make scan-shift passes (9 of 9 chains), make x-check
 passes, make antenna-strict passes (0 markers), and make check-final fails on
 utilization alone (23 of 24 items pass).
 
+Views and interface
+-------------------
+
+``make views VARIANT=base`` on run 38's base (118 s) wrote its 13 files, and
+``make interface-compare VARIANT=base`` found its pin table (27,429 bytes)
+and the LEF's pin part (69,771 bytes) equal to release 1.2.2's byte for byte,
+after its self-test caught a pin moved by 0.42 um. These views are of a build
+that is not signed off.
+
 Power
 -----
 
@@ -379,8 +388,45 @@ make clock-tree-report:
 On run 38's tree the tree-stage estimate read 25.6 mW where sign-off read 26.8
 mW for the clock network of the routed block, so the list, if its saving
 holds through routing, brings the clock network near 19 mW against the goal
-of 24.41 mW. This is the second attempt at the clock power goal, judged at the
-tree stage only; flow/config.mk carries it for the next build.
+of 24.41 mW. This is the second attempt at the clock power goal; flow/config.mk carries it
+for the next build.
+
+The global route stage then ran on the trial's tree database (8 threads,
+3,787 s), with commit 7e6e1bd's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 38
+     - With the buffer list
+   * - Overflow after 30 iterations
+     - 13
+     - 20
+   * - Setup, hold before repair
+     - -4.39, -1.69 ns
+     - -4.37, -2.27 ns
+   * - Setup endpoints after repair_design, hold endpoints
+     - 84, 9,644
+     - 20, 7,360
+   * - Hold after its repair
+     - +0.040 ns
+     - -0.235 ns at u_record_queue.count[125]'s SCD, TNS -0.268 ns
+   * - Antenna repair (outside the session in both)
+     - 220 diodes on 166 nets, at most 6 on one net
+     - 274 diodes on 169 nets, 42 on net11598
+   * - Setup, hold at the stage's end
+     - +0.06, +0.01 ns
+     - -1.52, -0.24 ns
+
+Fewer endpoints needed repair, but the hold repair left one scan path short,
+and the antenna repair put 42 diodes on net11598, a sg13g2_buf_8's net of 50
+pins in the east column's corridor (x 1,547 to 2,233, y 680 to 851 um), whose
+slew at the stage's end read 3.37 ns. That is a weakness of the antenna
+repair outside the incremental session that run 38 did not show: it adds
+diodes to a net in each iteration for as long as its rule stays broken, and
+nothing bounds them. The trial was not routed further. Whether the ECO rounds
+mend both, and what the list saves once routed, are open.
 
 Layout
 ------

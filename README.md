@@ -88,7 +88,11 @@ FAIL**: 26 checks pass, and two fail.
   sg13g2_buf_4 and sg13g2_buf_8 in its list (flow/config.mk, the second
   attempt), run 38's placed database gave tree cells of 17.9 mW against 25.6
   at the tree stage (make tree-power), with the clock pins' slew and the
-  spread about as before. No routed build has it yet.
+  spread about as before. At global route the trial needed fewer repairs
+  (7,360 hold endpoints against 9,644) but ended at -1.52 ns of setup and
+  -0.24 ns of hold: one scan path stayed short, and the antenna repair
+  outside the incremental session put 42 diodes on one net (3.37 ns of
+  slew). No routed build has it yet.
 
 Setup is +0.147 ns at the slow corner and hold +0.021 ns at the fast one;
 port skew is 0.476 ns on clk and 0.344 ns on hclk. Own checks: scan shift,
@@ -148,6 +152,8 @@ Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
 - Release 1.3 is not released. Run 38's base (commit 9d44c87) gives SIGNOFF FAIL on two clock pins at 168.77 ps against 150 and on the clock power goal (26.76 mW against 24.41, first attempt), and its floorplan check fails on utilization (54.1% against 48 to 52%). The clock stage and the tree's buffer list that answer the first two are committed and judged on scratch copies only; the next release build is a clean `make signoff` with both. The reduced revision with its pin match, the views of both revisions and their comparison with release 1.2.2's pins and LEF (make interface-compare) are open.
 - The clock trunk still detours round a page-buffer column between the corridors (runs 34 to 38). It costs hold buffers and tree buffers, not timing.
+- The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the new buffer list it put 42 on one net (3.37 ns of slew at global route). Run 38 itself had at most 6 on a net.
+- Utilization: run 38's base uses 54.1% of the L core (band 48 to 52%) and its reduced revision 60.0% (band 52 to 58%). Hold buffers (+2,087) and the clock tree (+621 buffers) make two thirds of the base's growth over release 1.2.2.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

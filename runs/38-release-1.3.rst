@@ -5,8 +5,7 @@ Run 38 builds commit 9d44c87 from a fresh clone with an empty build folder
 (``make signoff FLOW_CORES=12 REDUCED_FLOW_CORES=8 SIGNOFF_CORES=6``): the
 clock-gated RTL with every flop in scan order by place, and the antenna repair
 outside the incremental session after GRT-0045 (runs/37-antenna-session.rst).
-Commit 9d44c87 is release 1.3's commit. This record gives the base revision;
-the reduced revision's flow was still running when it was written.
+Commit 9d44c87 was release 1.3's candidate; neither revision is signed off.
 
 Stage times (start in UTC, 26 December):
 
@@ -275,8 +274,58 @@ Own checks of the base: make scan-shift passes (9 of 9 chains), make x-check
 passes, make antenna-strict passes (0 markers), and make check-final fails on
 utilization alone (23 of 24 items pass).
 
+Reduced revision
+----------------
+
+The reduced revision's flow ran beside the base's sign-off: floorplan 21 s,
+tree 267 s, global route 1,803 s, detailed route 1,986 s, ECO 2,462 s and
+finish 307 s, from 06:18 to 08:12. Its sign-off command::
+
+  SIGNOFF FAIL gcr-reduced (not signed off): 27 passed; failed: clocks, goals; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - clocks, port skew on clk, slow corner (func and capture)
+     - 0.560 ns at u_record_queue.rec_data[39]'s clock pin (3.521 ns against a mean of 2.961), 8 of 392 port registers over
+     - 0.5 ns
+   * - goals, clock_power_mw
+     - 28.006 mW
+     - 24.90 mW
+   * - goals, power_mw
+     - 65.110 mW, met (2.4% above the base's 63.609)
+     - 80.74 mW
+   * - goals, bench_cycles_per_unit
+     - 74.978 (pending)
+     - 66.0
+   * - clocks, register clock-pin slew, typical corner
+     - 148.19 ps, met
+     - 150 ps
+   * - setup, slow corner; hold, fast corner (func)
+     - +0.260 ns; +0.024 ns
+     - met
+
+Own checks of the reduced revision: make pin-match passes (376 pins kept, 24
+south pins 243.14 um higher, and its self-test caught a moved pin), make
+scan-shift, make x-check pass, and make check-final fails on utilization
+alone: 60.0% of the reduced L core (cells 1.098 and macros 1.144 mm2 over
+3.735 mm2) against 52 to 58%. The strict antenna deck was still running when
+this was written.
+
+The port skew is new in this release: the record outputs' registers sit under
+the record SRAMs at the north edge, on the register tree's latest branch. The
+clock stage would also split the net of die_page[149] (148.19 ps, over its 140
+ps target).
+
 Views and interface
 -------------------
+
+``make views VARIANT=reduced`` wrote its 13 files too, and ``make
+interface-compare VARIANT=reduced`` found its pin table (27,537 bytes) and the
+LEF's pin part (69,665 bytes) equal to release 1.2.2's reduced revision's.
 
 ``make views VARIANT=base`` on run 38's base (118 s) wrote its 13 files, and
 ``make interface-compare VARIANT=base`` found its pin table (27,429 bytes)

@@ -308,7 +308,7 @@ the flow reports it, with the notch counted in the core.
      - not routed
      - as run 34
    * - `38 <38-release-1.3.rst>`_
-     - release 1.3's candidate (commit 9d44c87) from an empty build folder: the antenna repair ran outside the incremental session; the base gives SIGNOFF FAIL on two clock pins (168.77 ps against 150) and the clock power goal (26.76 mW against 24.41), with 63.61 mW in all; its floorplan check fails on utilization (54.1%); the reduced revision was not finished when the record was written
+     - release 1.3's candidate (commit 9d44c87) from an empty build folder: the antenna repair ran outside the incremental session; the base gives SIGNOFF FAIL on two clock pins (168.77 ps against 150) and the clock power goal (26.76 mW against 24.41), with 63.61 mW in all; its floorplan check fails on utilization (54.1%); the reduced revision gives SIGNOFF FAIL on port skew (0.560 ns) and clock power (28.01 mW), at 60.0% utilization
      - +0.147 / sign-off, slow corner
      - 0.00
      - +0.021 at the fast corner (sign-off)

@@ -100,9 +100,16 @@ the X check and the strict antenna deck pass. The floorplan check fails on
 utilization: 54.1% of the L core against the band of 48 to 52%, from 8.7%
 more cell area, of which hold buffers and the clock tree make two thirds. The
 register tree's trunk is still routed round a page-buffer column (3,041 um
-to clkbuf_regs_0_clk); the ECO's repeaters mend its slew. The reduced
-revision's flow was still running when this was written, so it, the pin
-match, the views and the interface comparison are not yet measured.
+to clkbuf_regs_0_clk); the ECO's repeaters mend its slew.
+
+The reduced revision gives **SIGNOFF FAIL** too: 27 checks pass; clocks fail
+on port skew (0.560 ns on clk at the slow corner against 0.5, on 8 record
+output registers), and the goals on clock power (28.01 mW against 24.90) and
+throughput. It draws 65.11 mW, 2.4% above the base. Its pin match, scan
+shift and X check pass, and its floorplan check fails on utilization (60.0%
+against 52 to 58%). Both revisions' views were written, and make
+interface-compare finds their pins and LEF pin parts equal to release
+1.2.2's byte for byte.
 
 ## Status
 
@@ -150,7 +157,7 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 38's base (commit 9d44c87) gives SIGNOFF FAIL on two clock pins at 168.77 ps against 150 and on the clock power goal (26.76 mW against 24.41, first attempt), and its floorplan check fails on utilization (54.1% against 48 to 52%). The clock stage and the tree's buffer list that answer the first two are committed and judged on scratch copies only; the next release build is a clean `make signoff` with both. The reduced revision with its pin match, the views of both revisions and their comparison with release 1.2.2's pins and LEF (make interface-compare) are open.
+- Release 1.3 is not released. Run 38's base (commit 9d44c87) gives SIGNOFF FAIL on two clock pins at 168.77 ps against 150 and on the clock power goal (26.76 mW against 24.41, first attempt), and its floorplan check fails on utilization (54.1% against 48 to 52%). The clock stage and the tree's buffer list that answer the first two are committed and judged on scratch copies only; the next release build is a clean `make signoff` with both. Run 38's reduced revision gives SIGNOFF FAIL on port skew (0.560 ns against 0.5) and clock power (28.01 mW against 24.90), and its floorplan check fails on utilization (60.0%). The views of both revisions match release 1.2.2's pins and LEF pin parts.
 - The clock trunk still detours round a page-buffer column between the corridors (runs 34 to 38). It costs hold buffers and tree buffers, not timing.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the new buffer list it put 42 on one net (3.37 ns of slew at global route). Run 38 itself had at most 6 on a net.
 - Utilization: run 38's base uses 54.1% of the L core (band 48 to 52%) and its reduced revision 60.0% (band 52 to 58%). Hold buffers (+2,087) and the clock tree (+621 buffers) make two thirds of the base's growth over release 1.2.2.

@@ -315,10 +315,11 @@ alone: 60.0% of the reduced L core (cells 1.098 and macros 1.144 mm2 over
 3.735 mm2) against 52 to 58%. The strict antenna deck was still running when
 this was written.
 
-The port skew is new in this release: the record outputs' registers sit under
-the record SRAMs at the north edge, on the register tree's latest branch. The
-clock stage would also split the net of die_page[149] (148.19 ps, over its 140
-ps target).
+The port skew is new in this release. rec_data[39]'s register sits by the
+record pins at the north edge, on clknet_leaf_174_clk_regs, whose
+sg13g2_buf_16 stands at (896.2, 1897.6) um; why that branch arrives 0.56 ns
+after the mean was not read. The clock stage would also split the net of
+die_page[149] (148.19 ps, over its 140 ps target).
 
 Views and interface
 -------------------

@@ -312,8 +312,7 @@ Own checks of the reduced revision: make pin-match passes (376 pins kept, 24
 south pins 243.14 um higher, and its self-test caught a moved pin), make
 scan-shift, make x-check pass, and make check-final fails on utilization
 alone: 60.0% of the reduced L core (cells 1.098 and macros 1.144 mm2 over
-3.735 mm2) against 52 to 58%. The strict antenna deck was still running when
-this was written.
+3.735 mm2) against 52 to 58%. make antenna-strict passes (935 s).
 
 The port skew is new in this release. rec_data[39]'s register sits by the
 record pins at the north edge, on clknet_leaf_174_clk_regs, whose

@@ -84,17 +84,13 @@ export POST_DETAIL_PLACE_TCL = $(GCR_FLOW)/detail_place_post.tcl
 # corridors as blockages and moved the capture gates' root buffers up to
 # 718 um north of their registers in run 16, so it is off; the legalizer puts
 # each buffer on the nearest free site instead.
-# Left to itself the builder made every tree buffer a sg13g2_buf_16 (2,179 in
-# run 38), and those drew 22.3 of the clock network's 26.8 mW at sign-off
-# against a goal of 24.4. With sg13g2_buf_4 and sg13g2_buf_8 in its list and
-# the sg13g2_buf_16 at the root, the same placed database gave 1,167 buf_8 and
-# 1,012 buf_16, tree cells of 17.9 mW against 25.6 at the tree stage
-# (placement parasitics and sign-off's activity), the registers' clock pins at
-# 103.9 ps worst at the typical corner against 101.4, and a spread of 0.483 ns
-# over all sinks against 0.438 (runs/38-release-1.3.rst).
+# The builder makes every tree buffer a sg13g2_buf_16 (2,179 in run 38). A
+# list of sg13g2_buf_4 and sg13g2_buf_8 with a sg13g2_buf_16 root cut the tree
+# cells from 25.6 to 17.9 mW on run 38's placed database, but at global route
+# that trial ended at -1.52 ns of setup and -0.24 ns of hold, so the list is
+# left out while the clock power goal is deferred (runs/38-release-1.3.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -distance_between_buffers 200 -apply_ndr none -no_obstruction_aware \
-                  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
+                  -distance_between_buffers 200 -apply_ndr none -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(GCR_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(GCR_FLOW)/cts_post.tcl

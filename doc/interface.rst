@@ -304,9 +304,10 @@ The request is a one-cycle pulse of slot_req_valid with the page address. From
 the request until die_done for that die, die d is claimed, and no second request
 names d.
 
-die_busy is sampled by a register, so it must be high at least one cycle before
-the block could otherwise request that die. A request made in the cycle in
-which die_busy rises is valid and must be queued by the channel.
+die_busy is sampled by a register and the request leaves from one, so die_busy
+must be high at least two cycles before the block could otherwise request that
+die. A request made in the cycle in which die_busy rises, or in the next cycle,
+is valid and must be queued by the channel.
 
 Grants and transfers
 --------------------
@@ -406,9 +407,9 @@ into the core domain and back, so a transfer has several wait states.
    * - 0x008
      - STATUS
      - RO
-     - 0x1F
-     - [4:0] BLOCK_NEEDED per stream, [8] FLUSH busy, [9] IDLE (no closed page,
-       claim, group or record in the block)
+     - 0x20F
+     - [3:0] BLOCK_NEEDED, bit s for stream s, [8] FLUSH busy, [9] IDLE (no
+       closed page, claim, group or record in the block)
    * - 0x00C
      - IRQ_STATUS
      - W1C

@@ -415,7 +415,8 @@ into the core domain and back, so a transfer has several wait states.
      - W1C
      - 0
      - [0] PROGRAM_FAIL, [1] BLOCK_NEEDED, [2] CRC_ERROR, [3] FRAME_ERROR,
-       [4] STRAY, [5] FLUSH_DONE
+       [4] STRAY, [5] FLUSH_DONE (set when CTRL.FLUSH returns to 0, also after
+       a FLUSH with nothing to close)
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -430,7 +431,9 @@ into the core domain and back, so a transfer has several wait states.
      - PAGES_PER_BLOCK
      - RW
      - 127
-     - [6:0] pages per block minus one
+     - [6:0] pages per block minus one. It applies at once, so it must be
+       written only while every stream is empty, before the OPEN_BLOCK writes
+       of the superblocks that it sizes
    * - 0x01C
      - PROGRAM_FAIL_ADDR
      - RO
@@ -480,27 +483,34 @@ into the core domain and back, so a transfer has several wait states.
      - OPEN_BLOCK[s]
      - RW
      - 0
-     - [11:0] block, [19:16] start die, [31] a current superblock exists (read only)
+     - [11:0] block, [19:16] start die, [31] a current superblock exists (read
+       only). Reads the current superblock
    * - 0x084 + 8s
      - NEXT_BLOCK[s]
      - RW
      - 0
-     - [11:0] block, [19:16] start die, [31] queued (read only)
+     - [11:0] block, [19:16] start die, [31] queued (read only). Reads the
+       queued block
 
 Counters are 32 bits and wrap. The core reset clears all of them, and a write
 of 1 to CTRL.CLEAR_ERRORS clears the four error counters in the core cycle in
 which the write takes effect. UNITS_IN, PAGES_SENT and RECORDS_OUT are never
 cleared by it, and writing 0 to the bit has no effect. A write with FLUSH and
-CLEAR_ERRORS both set does both. Writes to
-read-only registers and fields are ignored with an OKAY response. Addresses of
-THRESHOLD, OPEN_BLOCK and NEXT_BLOCK for k or s beyond STREAMS are unmapped.
+CLEAR_ERRORS both set does both. Writes to read-only registers and fields are
+ignored with an OKAY response.
+
+The block and die fields of OPEN_BLOCK[s] and NEXT_BLOCK[s] can read any value
+while bit 31 is 0. THRESHOLD[k] for k above STREAMS-2 and OPEN_BLOCK[s] and
+NEXT_BLOCK[s] for s above STREAMS-1 are unmapped (0x04C to 0x07C and 0x0A0 to
+0x0BC at STREAMS 4).
 
 Writes reach the core in the order of the AHB transfers, and a read returns the
-value after every earlier write. A write that meets a core event on the same
-register bit (for example an IRQ_STATUS clear in the cycle that sets the same
-bit) leaves the bit set. In the same way an error event in the cycle of a
-CLEAR_ERRORS write is counted after the clear, so its counter reads 1 (2 for a
-pair of stray events in that cycle).
+value after every earlier write. A write has taken effect in the core when it
+is answered. A write that meets a core event on the same register bit (for
+example an IRQ_STATUS clear in the cycle that sets the same bit) leaves the bit
+set. In the same way an error event in the cycle of a CLEAR_ERRORS write is
+counted after the clear, so its counter reads 1 (2 for a pair of stray events
+in that cycle).
 
 Resets
 ------

@@ -234,8 +234,10 @@ ends at the word that has ingress_last set.
   IRQ_STATUS.CRC_ERROR is set. Nothing of it appears on any output.
 * A unit that ends before word 65, or whose word 65 lacks ingress_last, is a
   framing error. It is discarded, FRAME_ERRORS is incremented and
-  IRQ_STATUS.FRAME_ERROR is set. In the second case every word up to and
-  including the next word with ingress_last belongs to the discarded unit.
+  IRQ_STATUS.FRAME_ERROR is set. A unit with a framing error counts as a
+  framing error alone, whatever its CRC. In the second case the unit is
+  counted when its word 65 is taken, and every word up to and including the
+  next word with ingress_last belongs to the discarded unit.
 * SEQ_NOW and THRESHOLD are read when word 1 of a unit is taken. A write that
   lands while a unit is in flight applies to the next unit whose word 1 is taken
   after the write has reached the core.

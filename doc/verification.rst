@@ -34,16 +34,12 @@ section. PROGRAM_FAIL_ADDR is given at a settle point when the failing pages
 bound since the previous one number exactly one (or none, with a known value
 before).
 
-The interface note leaves a few points open. The model takes them as follows,
-and the generated runs avoid depending on the first three:
+The interface note leaves two points open. The model takes them as follows,
+and the generated runs avoid depending on the first:
 
 * The superblock end check is made at word 0 of every unit whose class is known
   (at least two words taken), before its verdict. A unit that is then discarded
   still leaves the last page padded and closed.
-* A frame error is counted alone, even when the 66 words of a unit without
-  ingress_last also carry a bad CRC.
-* THRESHOLD[k] is mapped for k up to STREAMS-2 only, so 0x04C is unmapped at
-  STREAMS 4.
 * Writing OPEN_BLOCK[s] sets the position of the page being filled to 0, even if
   that page already holds words.
 

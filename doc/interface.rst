@@ -276,14 +276,15 @@ Page addresses
 Each stream programs one superblock at a time: the same block number on all 16
 dies, starting at the die given in OPEN_BLOCK[s]. Page n of a superblock
 (counted from 0) goes to die (start_die + n) mod 16 and page index n div 16.
-A superblock holds 16 x PAGES_PER_BLOCK pages.
+A superblock holds 16 x (PAGES_PER_BLOCK + 1) pages.
 
 * Addresses are bound to closed pages in the stream's page order. A closed page
   that has no address waits in the block, and the pages behind it wait too.
 * Writing OPEN_BLOCK[s] makes that block the stream's current superblock, with
   the next page to be bound and the next page to be filled both at position 0.
   It should be written only while stream s has no open or closed page, because
-  pages still waiting for an address are bound to the new superblock.
+  pages still waiting for an address are bound to the new superblock. A queued
+  NEXT_BLOCK[s] stays queued when OPEN_BLOCK[s] is written.
 * After the last page of a superblock is bound, the stream takes NEXT_BLOCK[s]
   as its current superblock if one is queued, clears the queue and sets
   BLOCK_NEEDED[s]. If none is queued, the stream has no current superblock,

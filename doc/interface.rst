@@ -15,7 +15,8 @@ Conventions
 -----------
 
 * clk is the core clock (8.51 ns) and hclk the fabric clock (10 ns). The two
-  are asynchronous.
+  are asynchronous. hclk may stop while no access is in progress, and the core
+  runs on.
 * A valid/ready transfer takes place on a rising clk edge where both are high.
   A source must hold its data while valid is high and ready is low.
 * Words are 64 bits. Byte k of a word is bits 8k+7 to 8k, so a word is sent
@@ -528,10 +529,12 @@ Core reset (rst_n low):
 * rst_n also resets the channel sequencers and the encoder, so a running
   transfer is cut on both sides. After the release, grants and die_done reports
   for dies without a claim are ignored and counted as stray.
-* Every AHB access while the core is in reset gets an ERROR response. An access
-  that is waiting for the core when the core reset asserts also gets ERROR and
-  leaves no effect, and the front end's request is cleared by the core reset, so
-  a write from before the reset never takes effect after it.
+* Every AHB access while the core is in reset gets an ERROR response, and an
+  access whose address phase ends within five hclk cycles after rst_n rises
+  can still get ERROR. An access that is waiting for the core when the core
+  reset asserts also gets ERROR and leaves no effect, and the front end's
+  request is cleared by the core reset, so a write from before the reset never
+  takes effect after it.
 * The first ingress word and the first grant can be offered in the first cycle
   after release.
 

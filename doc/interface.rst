@@ -555,3 +555,9 @@ While scan_en is high the SRAMs are disabled, so their contents survive
 shifting and a scan pattern can write a word, shift, and read it back. Chains 0
 to 7 hold the core registers and chain 8 the fabric registers. The SRAMs are not
 in any chain.
+
+A functional cycle with scan_en high during a transfer blocks the page buffer
+read of that cycle. prog_data then repeats the last word read from the same
+SRAM in place of the blocked word, and that is the word two before it unless
+the blocked word is word 0 or 1 of its page. The footer stays that of the page
+as filled, and a record built in that cycle can carry a wrong logical address.

@@ -15,7 +15,8 @@ Conventions
 -----------
 
 * clk is the core clock (8.51 ns) and hclk the fabric clock (10 ns). The two
-  are asynchronous.
+  are asynchronous. hclk may stop while no access is in progress, and the core
+  runs on.
 * A valid/ready transfer takes place on a rising clk edge where both are high.
   A source must hold its data while valid is high and ready is low.
 * Words are 64 bits. Byte k of a word is bits 8k+7 to 8k, so a word is sent
@@ -234,8 +235,10 @@ ends at the word that has ingress_last set.
   IRQ_STATUS.CRC_ERROR is set. Nothing of it appears on any output.
 * A unit that ends before word 65, or whose word 65 lacks ingress_last, is a
   framing error. It is discarded, FRAME_ERRORS is incremented and
-  IRQ_STATUS.FRAME_ERROR is set. In the second case every word up to and
-  including the next word with ingress_last belongs to the discarded unit.
+  IRQ_STATUS.FRAME_ERROR is set. A unit with a framing error counts as a
+  framing error alone, whatever its CRC. In the second case the unit is
+  counted when its word 65 is taken, and every word up to and including the
+  next word with ingress_last belongs to the discarded unit.
 * SEQ_NOW and THRESHOLD are read when word 1 of a unit is taken. A write that
   lands while a unit is in flight applies to the next unit whose word 1 is taken
   after the write has reached the core.
@@ -274,14 +277,15 @@ Page addresses
 Each stream programs one superblock at a time: the same block number on all 16
 dies, starting at the die given in OPEN_BLOCK[s]. Page n of a superblock
 (counted from 0) goes to die (start_die + n) mod 16 and page index n div 16.
-A superblock holds 16 x PAGES_PER_BLOCK pages.
+A superblock holds 16 x (PAGES_PER_BLOCK + 1) pages.
 
 * Addresses are bound to closed pages in the stream's page order. A closed page
   that has no address waits in the block, and the pages behind it wait too.
 * Writing OPEN_BLOCK[s] makes that block the stream's current superblock, with
   the next page to be bound and the next page to be filled both at position 0.
   It should be written only while stream s has no open or closed page, because
-  pages still waiting for an address are bound to the new superblock.
+  pages still waiting for an address are bound to the new superblock. A queued
+  NEXT_BLOCK[s] stays queued when OPEN_BLOCK[s] is written.
 * After the last page of a superblock is bound, the stream takes NEXT_BLOCK[s]
   as its current superblock if one is queued, clears the queue and sets
   BLOCK_NEEDED[s]. If none is queued, the stream has no current superblock,
@@ -304,9 +308,10 @@ The request is a one-cycle pulse of slot_req_valid with the page address. From
 the request until die_done for that die, die d is claimed, and no second request
 names d.
 
-die_busy is sampled by a register, so it must be high at least one cycle before
-the block could otherwise request that die. A request made in the cycle in
-which die_busy rises is valid and must be queued by the channel.
+die_busy is sampled by a register and the request leaves from one, so die_busy
+must be high at least two cycles before the block could otherwise request that
+die. A request made in the cycle in which die_busy rises, or in the next cycle,
+is valid and must be queued by the channel.
 
 Grants and transfers
 --------------------
@@ -406,15 +411,16 @@ into the core domain and back, so a transfer has several wait states.
    * - 0x008
      - STATUS
      - RO
-     - 0x1F
-     - [4:0] BLOCK_NEEDED per stream, [8] FLUSH busy, [9] IDLE (no closed page,
-       claim, group or record in the block)
+     - 0x20F
+     - [3:0] BLOCK_NEEDED, bit s for stream s, [8] FLUSH busy, [9] IDLE (no
+       closed page, claim, group or record in the block)
    * - 0x00C
      - IRQ_STATUS
      - W1C
      - 0
      - [0] PROGRAM_FAIL, [1] BLOCK_NEEDED, [2] CRC_ERROR, [3] FRAME_ERROR,
-       [4] STRAY, [5] FLUSH_DONE
+       [4] STRAY, [5] FLUSH_DONE (set when CTRL.FLUSH returns to 0, also after
+       a FLUSH with nothing to close)
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -429,7 +435,9 @@ into the core domain and back, so a transfer has several wait states.
      - PAGES_PER_BLOCK
      - RW
      - 127
-     - [6:0] pages per block minus one
+     - [6:0] pages per block minus one. It applies at once, so it must be
+       written only while every stream is empty, before the OPEN_BLOCK writes
+       of the superblocks that it sizes
    * - 0x01C
      - PROGRAM_FAIL_ADDR
      - RO
@@ -479,27 +487,34 @@ into the core domain and back, so a transfer has several wait states.
      - OPEN_BLOCK[s]
      - RW
      - 0
-     - [11:0] block, [19:16] start die, [31] a current superblock exists (read only)
+     - [11:0] block, [19:16] start die, [31] a current superblock exists (read
+       only). Reads the current superblock
    * - 0x084 + 8s
      - NEXT_BLOCK[s]
      - RW
      - 0
-     - [11:0] block, [19:16] start die, [31] queued (read only)
+     - [11:0] block, [19:16] start die, [31] queued (read only). Reads the
+       queued block
 
 Counters are 32 bits and wrap. The core reset clears all of them, and a write
 of 1 to CTRL.CLEAR_ERRORS clears the four error counters in the core cycle in
 which the write takes effect. UNITS_IN, PAGES_SENT and RECORDS_OUT are never
 cleared by it, and writing 0 to the bit has no effect. A write with FLUSH and
-CLEAR_ERRORS both set does both. Writes to
-read-only registers and fields are ignored with an OKAY response. Addresses of
-THRESHOLD, OPEN_BLOCK and NEXT_BLOCK for k or s beyond STREAMS are unmapped.
+CLEAR_ERRORS both set does both. Writes to read-only registers and fields are
+ignored with an OKAY response.
+
+The block and die fields of OPEN_BLOCK[s] and NEXT_BLOCK[s] can read any value
+while bit 31 is 0. THRESHOLD[k] for k above STREAMS-2 and OPEN_BLOCK[s] and
+NEXT_BLOCK[s] for s above STREAMS-1 are unmapped (0x04C to 0x07C and 0x0A0 to
+0x0BC at STREAMS 4).
 
 Writes reach the core in the order of the AHB transfers, and a read returns the
-value after every earlier write. A write that meets a core event on the same
-register bit (for example an IRQ_STATUS clear in the cycle that sets the same
-bit) leaves the bit set. In the same way an error event in the cycle of a
-CLEAR_ERRORS write is counted after the clear, so its counter reads 1 (2 for a
-pair of stray events in that cycle).
+value after every earlier write. A write has taken effect in the core when it
+is answered. A write that meets a core event on the same register bit (for
+example an IRQ_STATUS clear in the cycle that sets the same bit) leaves the bit
+set. In the same way an error event in the cycle of a CLEAR_ERRORS write is
+counted after the clear, so its counter reads 1 (2 for a pair of stray events
+in that cycle).
 
 Resets
 ------
@@ -514,10 +529,12 @@ Core reset (rst_n low):
 * rst_n also resets the channel sequencers and the encoder, so a running
   transfer is cut on both sides. After the release, grants and die_done reports
   for dies without a claim are ignored and counted as stray.
-* Every AHB access while the core is in reset gets an ERROR response. An access
-  that is waiting for the core when the core reset asserts also gets ERROR and
-  leaves no effect, and the front end's request is cleared by the core reset, so
-  a write from before the reset never takes effect after it.
+* Every AHB access while the core is in reset gets an ERROR response, and an
+  access whose address phase ends within five hclk cycles after rst_n rises
+  can still get ERROR. An access that is waiting for the core when the core
+  reset asserts also gets ERROR and leaves no effect, and the front end's
+  request is cleared by the core reset, so a write from before the reset never
+  takes effect after it.
 * The first ingress word and the first grant can be offered in the first cycle
   after release.
 
@@ -538,3 +555,9 @@ While scan_en is high the SRAMs are disabled, so their contents survive
 shifting and a scan pattern can write a word, shift, and read it back. Chains 0
 to 7 hold the core registers and chain 8 the fabric registers. The SRAMs are not
 in any chain.
+
+A functional cycle with scan_en high during a transfer blocks the page buffer
+read of that cycle. prog_data then repeats the last word read from the same
+SRAM in place of the blocked word, and that is the word two before it unless
+the blocked word is word 0 or 1 of its page. The footer stays that of the page
+as filled, and a record built in that cycle can carry a wrong logical address.

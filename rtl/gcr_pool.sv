@@ -286,7 +286,9 @@ module gcr_pool
   // PAGE FIELD GATES
   // The footer loads with the other close fields but has a gate without the
   // reset term, because it has no reset and must hold its value through one.
-  // The address gate has no reset term for the same reason.
+  // The address gate has no reset term for the same reason. Every bank keeps
+  // its close or bind in front of the data, because a scan_en cycle opens the
+  // gates and a page's fields are read long after they load.
   for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : gen_page_fields
     logic page_close_enable;
     logic page_close_clk;
@@ -311,7 +313,7 @@ module gcr_pool
         page_split[buffer] <= 1'b0;
         page_count[buffer] <= '0;
         page_offset[buffer] <= '0;
-      end else begin
+      end else if (close_hit[buffer]) begin
         page_seq[buffer] <= close_seq_select[buffer];
         page_fill[buffer] <= close_fill_select[buffer];
         page_split[buffer] <= close_split_select[buffer];
@@ -330,7 +332,9 @@ module gcr_pool
     );
 
     always_ff @(posedge page_footer_clk) begin
-      page_footer[buffer] <= close_footer_select[buffer];
+      if (close_hit[buffer]) begin
+        page_footer[buffer] <= close_footer_select[buffer];
+      end
     end
 
     assign page_address_enable = bind_hit[buffer];
@@ -343,7 +347,9 @@ module gcr_pool
     );
 
     always_ff @(posedge page_address_clk) begin
-      page_addr[buffer] <= bind_addr_select[buffer];
+      if (bind_hit[buffer]) begin
+        page_addr[buffer] <= bind_addr_select[buffer];
+      end
     end
   end
 

@@ -129,7 +129,9 @@ module gcr_regs
   logic [IRQ_BITS-1:0] irq_enable;
 
   // The gate is open during reset so that these registers also reset in a
-  // simulation that starts with the reset already low.
+  // simulation that starts with the reset already low. write_go stays in front
+  // of the decode, because a scan_en cycle opens the gate while the front end
+  // still holds the index and data of its last access.
   assign config_enable = write_go || !rst_n;
 
   gcr_clock_gate u_config_gate (
@@ -145,7 +147,7 @@ module gcr_regs
       threshold <= '0;
       pages_per_block <= 7'd127;
       irq_enable <= '0;
-    end else begin
+    end else if (write_go) begin
       if (access_index == REG_SEQ_NOW) begin
         seq_now <= access_wdata;
       end

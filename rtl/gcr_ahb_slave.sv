@@ -172,7 +172,7 @@ module gcr_ahb_slave (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state <= SETTLE;
-      ahb_hreadyout <= 1'b0;
+      ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
       ack_expected <= 1'b0;
@@ -180,7 +180,7 @@ module gcr_ahb_slave (
       pending_index <= '0;
     end else begin
       state <= state_next;
-      ahb_hreadyout <= (state_next == IDLE) || (state_next == ERROR_LAST);
+      ahb_hreadyout <= (state_next == SETTLE) || (state_next == IDLE) || (state_next == ERROR_LAST);
       ahb_hresp <= (state_next == ERROR_FIRST) || (state_next == ERROR_LAST);
       ahb_hrdata <= rdata_next;
       if (issue) begin

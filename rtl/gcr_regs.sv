@@ -377,11 +377,12 @@ module gcr_regs
   // The response is registered one cycle ahead of the acknowledge toggle, so it
   // is settled before the front end can see the toggle. access_go stays as the
   // load condition, so that a scan step during an access cannot change the
-  // response while the front end samples it.
+  // response while the front end samples it. It has no reset for the same
+  // reason: the front end may sample it after a core reset has asserted.
   logic response_enable;
   logic response_clk;
 
-  assign response_enable = access_go || !rst_n;
+  assign response_enable = access_go;
 
   gcr_clock_gate u_response_gate (
     .clk         (clk),
@@ -390,11 +391,8 @@ module gcr_regs
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_rdata <= '0;
-      access_error <= 1'b0;
-    end else if (access_go) begin
+  always_ff @(posedge response_clk) begin
+    if (access_go) begin
       access_rdata <= read_data;
       access_error <= !read_mapped;
     end

@@ -27,8 +27,7 @@ module gcr_ahb_slave (
   input  logic        access_error
 );
 
-  typedef enum logic [3:0] {
-    SETTLE,
+  typedef enum logic [2:0] {
     IDLE,
     DATA,
     ISSUE,
@@ -123,7 +122,7 @@ module gcr_ahb_slave (
   logic        core_answered;
   logic [31:0] rdata_next;
 
-  assign accepting = (state == SETTLE) || (state == IDLE) || (state == ERROR_LAST);
+  assign accepting = (state == IDLE) || (state == ERROR_LAST);
   assign load = (state == DATA) && !core_reset_status && handshake_idle;
   assign issue = (state == ISSUE) && !core_reset_status;
   assign ack_taken = (state == WAIT) && !core_reset_status && (ack_seen == ack_expected);
@@ -132,15 +131,15 @@ module gcr_ahb_slave (
   always_comb begin
     state_next = state;
     case (state)
-      SETTLE, IDLE, ERROR_LAST: begin
+      IDLE, ERROR_LAST: begin
         if (address_phase) begin
           if (transfer_fault || core_reset_status) begin
             state_next = ERROR_FIRST;
           end else begin
             state_next = DATA;
           end
-        end else if (state != IDLE) begin
-          state_next = handshake_idle ? IDLE : SETTLE;
+        end else begin
+          state_next = IDLE;
         end
       end
       DATA: begin
@@ -178,7 +177,7 @@ module gcr_ahb_slave (
         state_next = ERROR_LAST;
       end
       default: begin
-        state_next = SETTLE;
+        state_next = IDLE;
       end
     endcase
   end
@@ -188,7 +187,7 @@ module gcr_ahb_slave (
   // AHB outputs are decoded from the state being entered, so they leave from registers.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      state <= SETTLE;
+      state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
@@ -197,7 +196,7 @@ module gcr_ahb_slave (
       pending_index <= '0;
     end else begin
       state <= state_next;
-      ahb_hreadyout <= (state_next == SETTLE) || (state_next == IDLE) || (state_next == ERROR_LAST);
+      ahb_hreadyout <= (state_next == IDLE) || (state_next == ERROR_LAST);
       ahb_hresp <= (state_next == ERROR_FIRST) || (state_next == ERROR_LAST);
       ahb_hrdata <= rdata_next;
       if (issue) begin

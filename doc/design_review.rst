@@ -44,7 +44,8 @@ First review
        before the acknowledge, and every later response is off by one.
      - high
      - The request and held data are not cleared by hresetn. After release,
-       ahb_hreadyout stays low until the handshake is idle.
+       an access is held in its data phase until the handshake is idle, and
+       IDLE and BUSY transfers get a zero-wait OKAY.
      - bench run fabric_reset (hresetn before and after the request crosses,
        access in the first hclk cycle after release)
    * - R4

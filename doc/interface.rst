@@ -531,10 +531,11 @@ Core reset (rst_n low):
   for dies without a claim are ignored and counted as stray.
 * Every AHB access while the core is in reset gets an ERROR response, and an
   access whose address phase ends within five hclk cycles after rst_n rises
-  can still get ERROR. An access that is waiting for the core when the core
-  reset asserts also gets ERROR and leaves no effect, and the front end's
-  request is cleared by the core reset, so a write from before the reset never
-  takes effect after it.
+  can still get ERROR. An access in its data phase when rst_n falls also gets
+  ERROR and leaves no effect, unless rst_n falls in its last two wait states.
+  The core has then done the access, and it is answered as without the reset,
+  with the value from before the reset. The core reset clears the front end's
+  request, so a write from before the reset never takes effect after it.
 * The first ingress word and the first grant can be offered in the first cycle
   after release.
 
@@ -543,9 +544,10 @@ Fabric reset (hresetn low):
 * The core keeps running and irq is low.
 * An access that has already reached the core completes there exactly once. One
   that has not leaves no effect.
-* After release, ahb_hreadyout stays low until the handshake with the core is
-  idle, so the first access after release is answered correctly. An access may
-  be started in the first hclk cycle after release.
+* ahb_hreadyout is high while hresetn is low, and IDLE and BUSY transfers get
+  a zero-wait OKAY from the first hclk cycle after release. An access may be
+  started in that cycle too. Its data phase is held with wait states until the
+  handshake with the core is idle, so that it is answered correctly.
 
 Scan
 ----

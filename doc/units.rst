@@ -282,8 +282,13 @@ access_write, access_index and access_wdata are held, and access_ack changes
 once when gcr_regs has done it, with access_rdata and access_error held. Both
 sides pass the other's toggle through gcr_sync. access_req is cleared by the
 core reset, taken into hclk by a gcr_reset_sync, and not by hresetn. The front
-end answers ERROR while the core is in reset, and after hresetn holds
-ahb_hreadyout low until access_req equals the synchronized access_ack.
+end answers ERROR while the core is in reset, and after hresetn holds an
+access in its data phase until access_req equals the synchronized access_ack.
+An acknowledge is answered only two hclk edges after it was taken, once the
+core reset's status covers that edge. A core reset clears both toggles and can
+fake an acknowledge, so an access that such a reset meets gets ERROR. The
+response registers of gcr_regs have no reset, so that an access done before a
+reset is answered with its own value.
 
 gcr_regs performs an access within a few cycles of seeing the toggle, counts
 the events, keeps IRQ_STATUS and IRQ_ENABLE, and drives core_irq, which the

@@ -67,7 +67,7 @@ reason = "interrupt level, taken into hclk by the two-stage u_ahb_slave.u_core_s
 scheme = "qualified"
 from = ["u_regs.access_rdata", "u_regs.access_error"]
 to = ["u_ahb_slave.*"]
-reason = "held answer. u_regs loads it under access_go one clk cycle before access_ack toggles and keeps it until the next request, and the front end uses it only in WAIT once the synchronized acknowledge matches ack_expected"
+reason = "held answer. u_regs loads it under access_go one clk cycle before access_ack toggles and keeps it until the next request, and the front end uses it only in CHECK_LAST, two hclk edges after the synchronized acknowledge matched ack_expected"
 
 # STRUCTURE
 [[allow]]

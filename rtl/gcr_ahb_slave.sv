@@ -28,11 +28,12 @@ module gcr_ahb_slave (
 );
 
   typedef enum logic [2:0] {
-    SETTLE,
     IDLE,
     DATA,
     ISSUE,
     WAIT,
+    CHECK_FIRST,
+    CHECK_LAST,
     ERROR_FIRST,
     ERROR_LAST
   } state_t;
@@ -52,8 +53,7 @@ module gcr_ahb_slave (
   assign core_in_reset = ~core_reset_n;
 
   // The core reset asserts asynchronously to hclk, so the state machine sees it
-  // only through this synchronizer. The acknowledge path below is one register
-  // longer, so an acknowledge cleared by the same reset never arrives first.
+  // only through this synchronizer, two edges late.
   gcr_sync #(
     .WIDTH (1)
   ) u_core_reset_status (
@@ -118,26 +118,28 @@ module gcr_ahb_slave (
   logic        accepting;
   logic        load;
   logic        issue;
+  logic        ack_taken;
   logic        core_answered;
   logic [31:0] rdata_next;
 
-  assign accepting = (state == SETTLE) || (state == IDLE) || (state == ERROR_LAST);
+  assign accepting = (state == IDLE) || (state == ERROR_LAST);
   assign load = (state == DATA) && !core_reset_status && handshake_idle;
   assign issue = (state == ISSUE) && !core_reset_status;
-  assign core_answered = (state == WAIT) && !core_reset_status && (ack_seen == ack_expected);
+  assign ack_taken = (state == WAIT) && !core_reset_status && (ack_seen == ack_expected);
+  assign core_answered = (state == CHECK_LAST) && !core_reset_status;
 
   always_comb begin
     state_next = state;
     case (state)
-      SETTLE, IDLE, ERROR_LAST: begin
+      IDLE, ERROR_LAST: begin
         if (address_phase) begin
           if (transfer_fault || core_reset_status) begin
             state_next = ERROR_FIRST;
           end else begin
             state_next = DATA;
           end
-        end else if (state != IDLE) begin
-          state_next = handshake_idle ? IDLE : SETTLE;
+        end else begin
+          state_next = IDLE;
         end
       end
       DATA: begin
@@ -153,26 +155,40 @@ module gcr_ahb_slave (
       WAIT: begin
         if (core_reset_status) begin
           state_next = ERROR_FIRST;
-        end else if (core_answered) begin
-          state_next = access_error ? ERROR_FIRST : IDLE;
+        end else if (ack_taken) begin
+          state_next = CHECK_FIRST;
+        end
+      end
+      // A core reset clears the request and the acknowledge at once and can
+      // fake an acknowledge. The answer waits until u_core_reset_status shows
+      // the core reset as it stood at the edge that took the acknowledge, so
+      // an access met by a reset up to that edge gets ERROR.
+      CHECK_FIRST: begin
+        state_next = core_reset_status ? ERROR_FIRST : CHECK_LAST;
+      end
+      CHECK_LAST: begin
+        if (core_reset_status || access_error) begin
+          state_next = ERROR_FIRST;
+        end else begin
+          state_next = IDLE;
         end
       end
       ERROR_FIRST: begin
         state_next = ERROR_LAST;
       end
       default: begin
-        state_next = SETTLE;
+        state_next = IDLE;
       end
     endcase
   end
 
-  assign rdata_next = (core_answered && !access_write && !access_error) ? access_rdata : '0;
+  assign rdata_next = (core_answered && !pending_write && !access_error) ? access_rdata : '0;
 
   // AHB outputs are decoded from the state being entered, so they leave from registers.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      state <= SETTLE;
-      ahb_hreadyout <= 1'b0;
+      state <= IDLE;
+      ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
       ack_expected <= 1'b0;
@@ -184,7 +200,7 @@ module gcr_ahb_slave (
       ahb_hresp <= (state_next == ERROR_FIRST) || (state_next == ERROR_LAST);
       ahb_hrdata <= rdata_next;
       if (issue) begin
-        ack_expected <= ~access_req;
+        ack_expected <= ~ack_seen;
       end
       if (accepting && address_phase) begin
         pending_write <= ahb_hwrite;

@@ -319,11 +319,8 @@ module gcr_regs
 
   // The response is registered one cycle ahead of the acknowledge toggle, so it
   // is settled before the front end can see the toggle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_rdata <= '0;
-      access_error <= 1'b0;
-    end else if (access_go) begin
+  always_ff @(posedge clk) begin
+    if (access_go) begin
       access_rdata <= read_data;
       access_error <= !read_mapped;
     end

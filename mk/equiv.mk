@@ -1,8 +1,10 @@
 # SEQUENTIAL EQUIVALENCE OF THE CLOCK GATING
 # The working rtl/ is proved equal to the reference commit's, with every clock
 # gate read as a load enable on its input clock. The reference files come from
-# git show, so the check needs the history back to that commit.
-EQUIV_REFERENCE ?= e6b10d6
+# git show, so the check needs the history back to that commit. The reference
+# is release 1.2.2's ungated RTL with the later functional repairs ported to it
+# line for line, on a side branch merged into main without its tree.
+EQUIV_REFERENCE ?= 3c7c982
 EQUIV_DIR = build/equiv-gating
 EQUIV_SEQ ?= 1
 EQUIV_TIMEOUT ?= 3600

@@ -209,7 +209,7 @@ pytest, and rumur for the protocol models.
 | `make power-sources` | writes the IR check's feed points into signoff/gcr.sources.toml |
 | `make views VARIANT=base` (or `reduced`) | the hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC for each mode and a pin table |
 | `make picture RUN=N` | the layout picture of the final database, into runs/layout-N.png |
-| `make equiv-gating` | proves the working rtl/ equal to release 1.2.2's (EQUIV_REFERENCE, from the git history) with every clock gate read as a load enable and scan_en held low, and `make equiv-gating-selftest` must see a gate fault (a CRC gate enable without pad_active) fail the same proof |
+| `make equiv-gating` | proves the working rtl/ equal to release 1.2.2's ungated RTL with the later functional repairs (EQUIV_REFERENCE, from the git history) with every clock gate read as a load enable and scan_en held low, and `make equiv-gating-selftest` must see a gate fault (a CRC gate enable without pad_active) fail the same proof |
 | `make bank-activity POWER_RELEASE=N` | the register banks of 8 bits or more and the clock gates, with their load and enable activity on the workload run, into doc/generated/banks-N.rst |
 | `make power-tables SIGNOFF_DIR=... POWER_RELEASE=N` | the sign-off command's power by part, group and unit, into doc/generated/power-N.rst |
 | `make clock-tree-report TREE_ODB=... TREE_SPEF=... TREE_POWER=...` | the clock tree's insertion delay of gated and ungated registers at the slow corner, its cells and power, and the five worst gating setup paths |

@@ -247,6 +247,9 @@ ingress_ready is low while the core is in reset, and also while the stream that
 the next word belongs to has no room: its page is full and no free buffer is
 left, it is padding a page for FLUSH or at a superblock's end, or the block is
 otherwise busy. The block sustains one word per cycle when buffers are free.
+A stream holds a second buffer only while its unit in flight reaches the end
+of the page, and gives it back when the unit is discarded, so streams without
+a unit in flight never hold the two spare buffers.
 
 Pages
 -----
@@ -281,9 +284,11 @@ A superblock holds 16 x (PAGES_PER_BLOCK + 1) pages.
 
 * Addresses are bound to closed pages in the stream's page order. A closed page
   that has no address waits in the block, and the pages behind it wait too.
-* Writing OPEN_BLOCK[s] makes that block the stream's current superblock, with
-  the next page to be bound and the next page to be filled both at position 0.
-  It should be written only while stream s has no open or closed page, because
+* Writing OPEN_BLOCK[s] makes that block the stream's current superblock. The
+  next page to be bound takes position 0, and the page being filled takes the
+  position after the closed pages that still wait for an address, so the page
+  padded at the superblock's end is the one bound to its last position. It
+  should be written only while stream s has no open or closed page, because
   pages still waiting for an address are bound to the new superblock. A queued
   NEXT_BLOCK[s] stays queued when OPEN_BLOCK[s] is written.
 * After the last page of a superblock is bound, the stream takes NEXT_BLOCK[s]

@@ -6,12 +6,12 @@ PYTHON ?= python3
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci ci-flow lock lock-bench mutants coverage test-model test-scan-hold cases model early check-floorplan signoff clean
+.PHONY: ci ci-flow lock lock-bench mutants coverage test-model test-scan-hold test-repairs cases model early check-floorplan signoff clean
 
 # CI
 # lock-bench runs the lock check too. Mutants run once the bench passes. The
 # gating proof needs the history back to release 1.2.2.
-ci: lock-bench mutants coverage test-model test-scan-hold equiv-gating equiv-gating-selftest ci-flow
+ci: lock-bench test-repairs mutants coverage test-model test-scan-hold equiv-gating equiv-gating-selftest ci-flow
 
 # Placement with its own checks, then the early sign-off and the floorplan
 # check on the placed database.
@@ -46,6 +46,41 @@ test-scan-hold:
 	grep -q '^SCAN HOLD PASS' build/scan-hold/hold.log
 	vvp -n build/scan-hold/sim +bare | tee build/scan-hold/bare.log
 	grep -q '^SCAN HOLD FAIL' build/scan-hold/bare.log
+
+# EXTRA BENCH RUNS
+# The sign-off command's bench check runs only design.json's twelve runs, so
+# the runs of the [[extra_bench]] entries in CONFIG are built and run here.
+# REPAIR_RTL may name a copy of another branch's rtl/, with its own REPAIR_WORK.
+REPAIR_RTL ?= rtl
+REPAIR_WORK ?= build/repairs
+REPAIR_FILES := $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); \
+  print(' '.join([f.replace('rtl/', '$(REPAIR_RTL)/', 1) for f in d['files']] + d['bench']['files']))")
+REPAIR_RUNS := $(shell $(PYTHON) -c "import tomllib; c = tomllib.load(open('$(CONFIG)', 'rb')); \
+  print(' '.join(a for b in c.get('extra_bench', []) for a in b['plusargs']))")
+REPAIR_MODELS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist,$(SRAM_MODELS)/$(macro).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/sg13g2_slgcp_1.sv
+
+$(REPAIR_WORK)/obj/bench: $(REPAIR_FILES) tests/sg13g2_slgcp_1.sv
+	mkdir -p $(REPAIR_WORK)
+	verilator --binary --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --output-groups 2 --output-split-cfuncs 1000 -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --Mdir $(REPAIR_WORK)/obj --top-module gcr_tb -o bench $(REPAIR_MODELS) $(REPAIR_FILES) \
+	  > $(REPAIR_WORK)/build.log 2>&1 || { tail -20 $(REPAIR_WORK)/build.log; exit 1; }
+
+# A run passes when it exits cleanly, prints no BENCH FAIL and its last BENCH
+# line is BENCH PASS. The design's own NOTE lines may follow it.
+test-repairs: $(REPAIR_WORK)/obj/bench
+	failed=0; \
+	for run in $(REPAIR_RUNS); do \
+	  log=$(REPAIR_WORK)/$${run#+test=}.log; \
+	  $(REPAIR_WORK)/obj/bench +verilator+seed+1 $$run +period_ns=8.51 > $$log 2>&1 || echo "exit status $$?" >> $$log; \
+	  verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL\|^exit status' $$log; then failed=1; fi; \
+	done; \
+	exit $$failed
 
 # REFERENCE MODEL AND CASES
 cases:

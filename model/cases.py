@@ -677,15 +677,60 @@ def fabric_reset():
     return case
 
 
+# SPARE BUFFERS
+# Two quiet streams stand where their next unit would cross the page end,
+# and a third stream's unit then crosses its own.
+
+def spare_crossing(case):
+    case.comment("stream 2 from a fresh page, its eighth unit crossing at word 50")
+    crossings = case.run_of(2, 9)
+    assert crossings.index(True) == 7
+    case.emit("taken 3000")
+    case.comment("traffic goes on, streams 0 and 1 crossing first")
+    for stream in (0, 1, 2, 3, 0, 1):
+        case.run_of(stream, 5)
+    case.flush()
+    case.end()
+
+
+def spare_idle():
+    case = Case("spare_idle", 13)
+    case.setup()
+    case.comment("streams 0 and 1 stop at word 510 with no unit in flight")
+    for stream in (0, 1):
+        case.run_of(stream, 31)
+        assert case.fill(stream) == 510
+    case.emit("taken 8000")
+    spare_crossing(case)
+    return case
+
+
+def spare_discard():
+    case = Case("spare_discard", 14)
+    case.setup()
+    case.comment("streams 0 and 1 reach word 446, and a CRC unit then ends exactly at the page end")
+    for stream in (0, 1):
+        case.run_of(stream, 255)
+        assert case.fill(stream) == 446
+        assert not case.unit(stream, "crc")
+        assert case.fill(stream) == 446
+    case.emit("taken 45000")
+    spare_crossing(case)
+    return case
+
+
 RUNS = (workload, alternating, random_classes, errors, program_fail, superblock,
         flush, backpressure, long_busy, early_grant, core_reset, fabric_reset)
+
+# Runs of the configuration's extra bench, beside the twelve
+EXTRA_RUNS = (spare_idle, spare_discard)
 
 
 # OUTPUT
 
 def build():
     cases = {}
-    for builder in RUNS:
+    for builder in RUNS + EXTRA_RUNS:
         case = builder()
         stimulus = case.text()
         expect = gm.expect_text(stimulus, STREAMS, source="model/cases.py")

@@ -21,3 +21,13 @@ max = 24.41
 [[goal]]
 figure = "power_mw"
 max = 79.16
+
+# EXTRA BENCH RUNS
+# Runs of the same bench beyond the twelve in design.json. They count for
+# coverage and mutants, and make test-repairs runs them, because the bench
+# check runs only design.json's twelve.
+[[extra_bench]]
+top = "gcr_tb"
+files = ["tb/gcr_tb_pkg.sv", "tb/gcr_tb_ingress.sv", "tb/gcr_tb_channel.sv", "tb/gcr_tb_encoder.sv",
+         "tb/gcr_tb_mapper.sv", "tb/gcr_tb_ahb_master.sv", "tb/gcr_tb.sv"]
+plusargs = ["+test=spare_idle", "+test=spare_discard"]

@@ -75,6 +75,7 @@ module gcr_packer
   logic                    flush_q;
   logic                    ready_q;
   logic                    alloc_request_q;
+  logic                    start_spare;       // a unit that starts now crosses within two words
 
   // CRC ENGINE, GATED
   logic [31:0]             crc;
@@ -152,7 +153,7 @@ module gcr_packer
   assign crc_pad = crc32_step64(crc, PAD_WORD);
   assign pad_last = pad_active & page_fills;
 
-  assign alloc_request = alloc_request_q;
+  assign alloc_request = alloc_request_q | (take & (word_index == 7'd0) & start_spare);
 
   // NEXT STATE
   // The block is evaluated in order: allocation, then the word or pad step,
@@ -185,6 +186,7 @@ module gcr_packer
   logic [OFFSET_BITS-1:0]  close_offset_next;
   logic                    release_now;
   logic                    page_done;
+  logic                    unit_at_end_next;  // unit in flight reaches the page end
 
   always_comb begin
     cur_valid_next = cur_valid;
@@ -213,6 +215,7 @@ module gcr_packer
     close_offset_next = offset;
     release_now = 1'b0;
     page_done = 1'b0;
+    unit_at_end_next = 1'b0;
 
     // allocation
     if (alloc_grant) begin
@@ -269,10 +272,6 @@ module gcr_packer
       crc_next = checkpoint_crc;
       in_unit_next = 1'b0;
       crossed_next = 1'b0;
-      if (crossed) begin
-        release_now = 1'b1;
-        next_valid_next = 1'b0;
-      end
     end else if (unit_good) begin
       // page_fills excludes page_full and crossed, because a crossed unit
       // has at most 66 words in the next page. The exact fill is tested first
@@ -325,12 +324,24 @@ module gcr_packer
     if (flush_request) begin
       flush_next = 1'b1;
     end
+
+    // spare buffer that nothing needs
+    // A discarded unit leaves next_buffer unused, also when the grant comes
+    // after the verdict. It goes back at once, so that an idle stream never
+    // holds a spare that a crossing unit of another stream waits for.
+    unit_at_end_next = in_unit_next & (checkpoint_pointer_next >= LAST_FIT);
+    if (next_valid_next && !pad_active_next && !unit_at_end_next) begin
+      release_now = 1'b1;
+      next_valid_next = 1'b0;
+    end
   end
 
   // READY AND ALLOCATION REQUEST
   // Both are registers, computed from the next state, so that ingress and the
   // pool see them without the packer's own logic in front. The pool grants a
-  // cycle after the request, so the request goes up one word earlier.
+  // cycle after the request, so the request goes up one word earlier. A unit
+  // that starts at word 510 or 511 has no word to spare, so its word 0 raises
+  // the request at once, through a gate on registers.
   logic                    superblock_at_end;
   logic                    superblock_step_at_end;
   logic                    superblock_last_next;
@@ -338,6 +349,7 @@ module gcr_packer
   logic                    wrap_due_next;
   logic                    ready_next;
   logic                    alloc_request_next;
+  logic                    start_spare_next;
 
   assign superblock_at_end = (fill_position >= {last_page, 4'hF});
   assign superblock_step_at_end = (fill_position + SUPERBLOCK_BITS'(1) >= {last_page, 4'hF});
@@ -398,7 +410,9 @@ module gcr_packer
   assign wrap_due_next = ~in_unit_next & superblock_last_next & cur_valid_next & next_beyond_fit;
   assign ready_next = cur_valid_next & ~pad_active_next & ~(next_full & ~next_valid_next)
                     & ~flush_due_next & ~wrap_due_next;
-  assign alloc_request_next = ~cur_valid_next | (~next_valid_next & (pad_active_next | next_near_full));
+  assign alloc_request_next = ~cur_valid_next
+                            | (~next_valid_next & (pad_active_next | (unit_at_end_next & next_near_full)));
+  assign start_spare_next = ~in_unit_next & ~next_valid_next & next_near_full;
 
   // CONTROL REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -418,6 +432,7 @@ module gcr_packer
       page_fills <= 1'b0;
       ready_q <= 1'b0;
       alloc_request_q <= 1'b0;
+      start_spare <= 1'b0;
     end else begin
       cur_valid <= cur_valid_next;
       cur_buffer <= cur_buffer_next;
@@ -434,6 +449,7 @@ module gcr_packer
       page_fills <= next_fills;
       ready_q <= ready_next;
       alloc_request_q <= alloc_request_next;
+      start_spare <= start_spare_next;
     end
   end
 
@@ -581,7 +597,7 @@ module gcr_packer
       close_fire_q <= close_now;
       release_fire_q <= release_now;
       if (release_now) begin
-        release_buffer_q <= next_buffer;
+        release_buffer_q <= next_buffer_next;
       end
     end
   end

@@ -672,7 +672,7 @@ module gcr_packer
     if (!rst_n) begin
       fill_position <= '0;
     end else if (open_fill) begin
-      fill_position <= '0;
+      fill_position <= SUPERBLOCK_BITS'(queue_count) + SUPERBLOCK_BITS'(close_fire_q);
     end else if (close_fire_q) begin
       if (superblock_last) begin
         fill_position <= '0;

@@ -318,8 +318,9 @@ class Stream:
     def open_block(self, value):
         self.current = (value & 0xFFF, (value >> 16) & 0xF)
         self.bind_position = 0
-        self.fill_position = 0
-        self.page.position = 0
+        # Pages that wait for an address take the first positions
+        self.fill_position = len(self.waiting) % self.model.superblock_pages()
+        self.page.position = self.fill_position
         self.bind()
 
     def next_block(self, value):

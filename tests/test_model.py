@@ -159,6 +159,17 @@ def test_superblock_waits_for_next_block():
     assert released.pages()[16].address == 0x51010000
 
 
+def test_open_block_puts_waiting_pages_first():
+    # Page 16 waits for a block, so OPEN_BLOCK binds it to position 0 and the
+    # page being filled takes position 1.
+    result = model(*units(125), "flush", "reg 080 30102", "reg 084 50103", *units(130, first=125), "flush",
+                   pages_per_block=0, queued=False)
+    pages = result.pages()
+    assert (pages[16].address, pages[16].reason) == (0x31020000, "flush")
+    assert (pages[31].address, pages[31].reason, pages[31].split) == (0x21020000, "superblock", False)
+    assert (pages[32].address, pages[32].offset) == (0x51030000, 0)
+
+
 def test_failed_head_page_of_split_unit():
     result = model("fail 01000000", *units(9), "flush")
     assert records(result) == [(8, 0x11000010, [0x11000000])]

@@ -260,9 +260,12 @@ class PoolCycles:
             return False
         self.placed = slot.index // 2
 
+        # Only a unit that runs to the page end asks for the next buffer, two
+        # words ahead. One that starts at word 510 or 511 asks in the same cycle.
         self.words[stream] += 1
-        if word == PAGE_WORDS - 3:
-            self.request_at[stream] = now + 1
+        first = word - word_in_unit
+        if word >= PAGE_WORDS - 3 and first >= PAGE_WORDS - UNIT_WORDS and self.request_page[stream] != sequence + 1:
+            self.request_at[stream] = now if word_in_unit == 0 and word >= PAGE_WORDS - 2 else now + 1
             self.request_page[stream] = sequence + 1
         if word_in_unit == UNIT_WORDS - 1:
             first = position - (UNIT_WORDS - 1)
@@ -314,7 +317,6 @@ class PoolCycles:
             self.retire(now)
             self.request(now)
             self.grant(now)
-            self.allocate(now)
             self.placed = None
             if now >= ready_from:
                 if self.take(unit, word_in_unit, now):
@@ -327,6 +329,7 @@ class PoolCycles:
                         ready_from = now + 1 + self.work.gaps.get(unit, 0)
                 elif self.first is not None:
                     self.stalls[self.classify(now)] += 1
+            self.allocate(now)
             self.drain(now, self.placed)
             now += 1
         return self

@@ -9,10 +9,11 @@ import pool_cycles as pc  # noqa: E402
 
 CASES = REPOSITORY / "tests" / "cases"
 
-# Figures printed by the bench on the frozen RTL. The model matched them to the
-# cycle, and one cycle more in any latency moves the workload figure by about
-# 0.02, so the tolerance is the bench's printed resolution.
-BENCH = {"workload": 78.211, "alternating": 93.206, "random": 73.338}
+# Figures printed by the bench on the frozen RTL with the packer's repaired
+# spare buffer request ported to it. The model matched them to the cycle, and
+# one cycle more in any latency moves the workload figure by about 0.02, so the
+# tolerance is the bench's printed resolution.
+BENCH = {"workload": 78.018, "alternating": 93.206, "random": 73.204}
 TOLERANCE = 0.0005
 
 
@@ -59,5 +60,17 @@ def test_early_trailing_is_caught(workload):
 def test_short_program_time(workload):
     base = pc.simulate(workload, program_cycles=100).cycles_per_unit()
     change = pc.simulate(workload, streaming=True, program_cycles=100).cycles_per_unit()
-    assert base == pytest.approx(68.552, abs=TOLERANCE)
+    assert base == pytest.approx(68.524, abs=TOLERANCE)
     assert change < base
+
+
+# SPARE BUFFERS
+
+def test_idle_stream_holds_no_spare():
+    # Stream 0 stops at word 510 of its fourth page, and class 1 runs on.
+    setup = ["reg 014 100000", "reg 040 40", "reg 044 400", "reg 048 4000"]
+    setup += ["reg %03x %x" % (0x080 + 8 * stream, (4 * stream) << 16 | 0x100 + stream) for stream in range(4)]
+    units = ["unit %08x 00100000 %08x good" % (index, index) for index in range(31)]
+    units += ["unit %08x 000fff00 %08x good" % (index, index) for index in range(31, 60)]
+    result = pc.simulate("\n".join(setup + units + ["end"]) + "\n")
+    assert sorted(result.buffers[0]) == [3]

@@ -34,14 +34,14 @@ section. PROGRAM_FAIL_ADDR is given at a settle point when the failing pages
 bound since the previous one number exactly one (or none, with a known value
 before).
 
-The interface note leaves two points open. The model takes them as follows,
-and the generated runs avoid depending on the first:
+The interface note leaves one point open. The model takes it as follows, and
+the generated runs avoid depending on it: the superblock end check is made at
+word 0 of every unit whose class is known (at least two words taken), before
+its verdict. A unit that is then discarded still leaves the last page padded
+and closed.
 
-* The superblock end check is made at word 0 of every unit whose class is known
-  (at least two words taken), before its verdict. A unit that is then discarded
-  still leaves the last page padded and closed.
-* Writing OPEN_BLOCK[s] sets the position of the page being filled to 0, even if
-  that page already holds words.
+Writing OPEN_BLOCK[s] puts the page being filled at the position after the
+pages that wait for an address, as the interface note states.
 
 Running ``python3 model/gcr_model.py FILE.stim`` prints the expected results of
 a stimulus file, which is useful when a case is written by hand.
@@ -456,8 +456,8 @@ Runs
 
        In the case, no die_done may come in the 200 cycles before a ``scan``
        or ``scan_build`` cycle, so that no record is read then, and ``scan``
-       reads ID first, so that the configuration registers load nothing
-       while scan_en opens their clock gate. The word on prog_data three
+       reads ID first. The configuration registers no longer need that read
+       (the scan_banks run scans right after a write). The word on prog_data three
        cycles after the scan_en cycle must repeat the word two before it,
        because the two SRAMs of a pair take turns and the blocked read leaves
        the capture register of its SRAM with the last word read there. That
@@ -1264,3 +1264,98 @@ The draw depends on the RTL, so the survivors are new draws:
 
 The missed line and branch are the AHB front end's default state, as in
 release 1.2.2.
+
+Repair runs
+-----------
+
+Six more runs of gcr_tb stand in an ``[[extra_bench]]`` entry of
+signoff/gcr.toml, because the bench has its twelve. The sign-off command's
+coverage and mutant checks run them, but its bench check does not, so ``make
+test-repairs`` builds the bench with Verilator and runs each one. It fails
+unless every run exits cleanly, prints no BENCH FAIL and ends on BENCH PASS.
+CI runs it. The Verilator build uses tests/sg13g2_slgcp_1.sv, a behavioural
+model of the clock-gating cell, in place of the kit's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - What fails it
+   * - spare_idle
+     - PAGES_PER_BLOCK 127. Streams 0 and 1 each stop at word 510 of a page,
+       then stream 2 takes nine units, the eighth crossing its page end
+       (generated case)
+     - Ingress words still waiting 3,000 cycles after they were queued, and
+       the watchdog
+   * - spare_discard
+     - As spare_idle, but streams 0 and 1 stop at word 446 after a unit with
+       a bad CRC whose words reach the page end (generated case)
+     - The same
+   * - late_open
+     - PAGES_PER_BLOCK 0 and OPEN_BLOCK[0] without NEXT_BLOCK[0]. Two pages
+       close and wait after the first superblock, then OPEN_BLOCK[0] is
+       written and 310 more units follow, with NEXT_BLOCK[0] written whenever
+       BLOCK_NEEDED[0] is set
+     - A page bound to position 0 that does not start with word 0 of a unit,
+       or one bound to the last position that ends inside a unit
+   * - access_reset
+     - Reads of ID and IRQ_ENABLE and writes of SEQ_NOW after an odd and an
+       even number of accesses, with rst_n falling at every ns from the
+       address phase to one hclk cycle past an undisturbed response
+     - A read answered OKAY with a value that no earlier write or reset value
+       explains, an unanswered access, or a write from before the reset seen
+       after it
+   * - idle_after_reset
+     - The bus shares HREADY with other subordinates. IDLE and BUSY
+       transfers with ahb_hsel high from the first hclk cycle after a
+       synchronous release of hresetn, and reads in between
+     - ahb_hreadyout low while hresetn is low or in an IDLE or BUSY data
+       phase, or ahb_hresp high there
+   * - scan_banks
+     - test_mode high. One clk cycle of scan_en while a closed page waits
+       for a busy die, and after writes of the configuration registers
+     - A request, footer, page or record other than the expected one, or a
+       configuration register that reads other than its last written value
+       after the scan cycle
+
+On the RTL before the mends each run failed. spare_idle and spare_discard
+stopped with 76 ingress words waiting, the crossing unit held at its word 56.
+late_open found the last page of blocks 201 and 202 ending inside a unit.
+access_reset found reads of ID answered OKAY with 0x00000000, with rst_n
+falling 10 to 19 ns after the address phase (after an odd number of accesses)
+and 70 to 99 ns after it (after either number). idle_after_reset found
+ahb_hreadyout low during hresetn and in IDLE data phases after it. scan_banks
+found a request for address 0 and SEQ_NOW reading 0x12C after the scan cycle.
+On the repaired RTL all six pass, in about 3 s of simulation together.
+
+Two of them judge less than they might. access_reset cannot tell at the ports
+whether a write answered OKAY took effect, since the core reset clears the
+register either way, so its firm check is on the reads. late_open judges
+page positions in the bench itself rather than against the model. Gate-level
+simulation does not run the extra entry. With test_mode high, a core reset
+pulse that spans no hclk edge is never seen by the front end, so an access in
+flight then hangs or is answered with the previous response. No run covers
+that case.
+
+Mutants and coverage on the repaired RTL (commit 19a5c3a with the repair
+runs, which has the RTL of run 39):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Mutants, all
+     - 29 of 30 (survivor: u_descriptor_table.rvalid_q without its reset)
+   * - Mutants, control
+     - 19 of 20 (survivor 109: the record queue's die bank with its load
+       condition stuck at 0 in front of die_page, as in release 1.3)
+   * - Lines
+     - 1,668 of 1,668 (100.0% by the twelve runs alone)
+   * - Branches
+     - 559 of 559 (99.8% by the twelve runs alone)
+
+Two control mutants were set aside by the command's rule as showing only in
+scan mode. One of them holds the pool's new close condition at 1, which
+undoes the scan_banks mend, so the mutant check never counts that run.

@@ -47,7 +47,9 @@ First review
        an access is held in its data phase until the handshake is idle, and
        IDLE and BUSY transfers get a zero-wait OKAY.
      - bench run fabric_reset (hresetn before and after the request crosses,
-       access in the first hclk cycle after release)
+       access in the first hclk cycle after release), repair run
+       idle_after_reset (IDLE and BUSY transfers from the first cycle after
+       release on a shared bus)
    * - R4
      - A superblock ends inside a split unit with no next block queued, so
        filling stalls and FLUSH never finds a unit boundary. With a block
@@ -146,9 +148,12 @@ Second review
      - high
      - The front end's request register is reset by the core reset taken into
        hclk through a gcr_reset_sync, not by hresetn. An access pending at a
-       core reset is answered with ERROR.
+       core reset is answered with ERROR, and the front end answers an
+       acknowledge only once the core reset's status covers the edge that
+       took it, since the reset clears both toggles.
      - bench run core_reset (write pending at both resets, read back after
-       release)
+       release), repair run access_reset (rst_n swept across reads and
+       writes after odd and even numbers of accesses)
    * - S5
      - Scan shifting writes random words into every SRAM, so write-then-read
        patterns cannot test the arrays.

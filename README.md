@@ -186,10 +186,11 @@ pytest, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: lock, design and bench, mutants, coverage, model tests, the scan-hold test, and the flow through placement with its checks and the early sign-off |
+| `make ci` | the CI test command: lock, design and bench, the repair runs, mutants, coverage, model tests, the scan-hold test, the gating proof with its self-test, and the flow through placement with its checks and the early sign-off |
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model, the cycle model and the committed cases |
+| `make test-repairs` | the six repair runs of the bench's extra entry, built with Verilator, each of which must end on BENCH PASS |
 | `make test-scan-hold` | the SRAM wrappers keep their contents through scan shift |
 | `make lock-bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |

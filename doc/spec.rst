@@ -330,10 +330,12 @@ at row {s mod 2, w[8:1]}. The macros keep their size, names and places.
   footer, count, address) are taken by the transfer and the builder before
   the slot can be given out.
 
-The cycle model (model/pool_cycles.py, option --streaming) equals the bench to
-the cycle on the frozen RTL, at seeds 1 to 8 of the workload with program times
-of 2,000 and 100 cycles and on the alternating and random runs. With trailing
-pages it gives the figures below. It gives a slot out two cycles after its read
+The cycle model (model/pool_cycles.py, option --streaming) requests a next
+buffer only for a unit that reaches the page end, as the packer does. It
+equals the bench to the cycle on the frozen RTL with that request rule, at
+seeds 1 to 8 of the workload with program times of 2,000 and 100 cycles and on
+the alternating and random runs. With trailing pages it gives the figures
+below. It gives a slot out two cycles after its read
 starts and does not wait for the builder, so the figures are slightly
 optimistic. Giving the slot out 40 cycles after the start costs at most 0.4
 cycles a unit on the workload seeds. The goal of 66.0 cycles a unit stays out of
@@ -343,22 +345,22 @@ reach, because a page that waits for its die still holds a slot.
    :header-rows: 1
 
    * - Run
-     - Frozen RTL
+     - Frozen RTL with the request rule, model
      - Trailing pages, model
    * - workload, seed 1
-     - 78.2
-     - 75.0
+     - 78.0
+     - 74.7
    * - workload, seeds 1 to 8
      - 71.5 to 82.7
      - 69.0 to 79.4
    * - workload, 100-cycle programs, seeds 1 to 8
-     - 67.0 to 68.6
+     - 67.0 to 68.5
      - 66.0 to 66.3
    * - alternating
      - 93.2
      - 77.3
    * - random
-     - 73.3
+     - 73.2
      - 67.1
 
 On seed 1 the change removes 8,460 of the 13,322 stall cycles that the model

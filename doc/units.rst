@@ -56,17 +56,22 @@ to bind.
   unit also writes the descriptor {stamp, lba} at index {buffer, slot}.
 * From pointer 510 the packer asks the pool for the next buffer
   (alloc_request), two words early because the grant comes a cycle after the
-  request. At pointer 512 it continues at pointer 0 of the granted buffer.
-  Without a free buffer ready falls.
-* ready and alloc_request are registers computed from the next state.
+  request, but only for a unit that started at pointer 446 or later and so
+  reaches the page end, or for a pad. A unit whose word 0 is taken at pointer
+  510 or 511 asks in that cycle. At pointer 512 it continues at pointer 0 of
+  the granted buffer. Without a free buffer ready falls.
+* ready and alloc_request are registers computed from the next state, apart
+  from the same-cycle request of a unit that starts at 510 or 511, which is a
+  gate on registers.
   superblock_last is a register as well, so a PAGES_PER_BLOCK write reaches
   the packers one cycle after gcr_regs.
 * The word that fills a page restarts the footer CRC, and the full page's CRC
   is held until the unit's verdict, which closes the page as split.
 * A verdict applies to the unit in flight. Good: a page that the unit filled is
   closed (close_fire) with split set when the unit continued past word 511.
-  Bad: the pointer, slot count and CRC return to the checkpoint, and a buffer
-  that the unit had crossed into is released.
+  Bad: the pointer, slot count and CRC return to the checkpoint, and a second
+  buffer is released whether or not the unit had crossed into it, also one
+  whose grant arrives after the verdict.
 * FLUSH (flush_release from ingress) sets flush_pending. At the next unit boundary, a
   non-empty page is padded and closed, and flush_pending clears. Padding runs
   the footer CRC over one pad word a cycle up to word 511, with ready low.
@@ -79,7 +84,8 @@ to bind.
 * The page sequence number, the fill position and the bind queue advance in the
   cycle of close_fire, one cycle after the verdict or pad step that closed the
   page. An OPEN_BLOCK write reaches the fill position one cycle late as well, to
-  keep its order with a close. A page that has just closed has its pointer
+  keep its order with a close, and sets it to the number of closed pages that
+  wait for an address. A page that has just closed has its pointer
   below the last fit, so the late superblock_last cannot start a pad.
 * close_offset is the number of words of a split unit at the start of the page,
   close_count the units that start in it, close_fill the words before the pad.

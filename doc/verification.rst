@@ -646,6 +646,11 @@ figures are as printed.
      - 67.198
      - 67.131
 
+These figures are from before the packer's repair of the spare buffers.
+With it, the committed workload run (seed 1 at 2,000 cycles) gives 74.713 on
+the bench and 74.685 in the cycle model, and the other fifteen workload rows,
+alternating and random give the same figures as above.
+
 The workload figure misses the 66 cycles a unit of full load. The probe and
 the runs below were made on the frozen RTL. A probe in a scratch copy of the
 bench sorted the stall cycles of the workload (ingress_valid high,
@@ -1220,9 +1225,11 @@ copy and passes only when the proof fails with the CRC registers unproved.
 Clock-gated RTL
 ---------------
 
-The locked bench runs unchanged on release 1.3's RTL and prints release
-1.2.2's figures to the last digit: 74.978 cycles a unit on the workload,
-77.606 alternating, 67.198 random, and 6 cycles from grant to first word.
+The bench ran unchanged on the clock-gated RTL before the repairs and printed
+release 1.2.2's figures to the last digit: 74.978 cycles a unit on the
+workload, 77.606 alternating, 67.198 random, and 6 cycles from grant to first
+word. On the repaired RTL the workload gives 74.713, and the others are the
+same.
 The bench's scan steps raise scan_en for one functional cycle, which opens
 every clock gate. A gated bank that dropped its load condition therefore
 loaded its data input in that cycle, and in the first gated versions of the

@@ -29,7 +29,8 @@ CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/clock_gate_place.tcl flo
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
-CLOCK_INPUTS = $(FLOW_STAMPS)/eco flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
+TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/hold_trim.tcl flow/eco_procs.tcl
+CLOCK_INPUTS = $(FLOW_STAMPS)/trim flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/clock
 
 # STAGE TIMES
@@ -57,7 +58,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco clock finish gds check-placement route-check flow-clean synth-units sram-lefs \
+.PHONY: synth floorplan place cts grt route eco trim clock finish gds check-placement route-check flow-clean synth-units sram-lefs \
         clock-tree-report tree-power
 
 # SRAM ABSTRACTS FOR THE FLOW
@@ -109,9 +110,15 @@ eco: route
 	  ECO_ROUND=5 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round5 && \
 	  ECO_ROUND=6 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
+# Hold buffers stepped down where they cost setup (flow/hold_trim.tcl), from
+# the ECO stage's database.
+trim: eco
+	$(call flow_stage,trim,$(TRIM_INPUTS),\
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_4_trim)
+
 # Clock pins over the typical corner's slew limit, split on the routed block
-# (flow/clock_slew.tcl), from the ECO stage's database.
-clock: eco
+# (flow/clock_slew.tcl), from the trim stage's database.
+clock: trim
 	$(call flow_stage,clock,$(CLOCK_INPUTS),\
 	  CLOCK_ROUND=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_round1 && \
 	  CLOCK_ROUND=2 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock)

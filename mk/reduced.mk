@@ -6,7 +6,7 @@
 # are held to buffering and sizing.
 REDUCED_BASE ?= $(BASE_OF_REDUCED)
 REDUCED_BASE_ODB ?= $(REDUCED_BASE)/results/ihp-sg13g2/gcr_top/base/6_final.odb
-REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-clock reduced-finish
+REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-trim reduced-clock reduced-finish
 
 .PHONY: $(REDUCED_STAGES)
 
@@ -47,6 +47,7 @@ FLOW_INPUTS_cts = $(CTS_INPUTS)
 FLOW_INPUTS_grt = $(GRT_INPUTS)
 FLOW_INPUTS_route = $(ROUTE_INPUTS)
 FLOW_INPUTS_eco = $(ECO_INPUTS)
+FLOW_INPUTS_trim = $(TRIM_INPUTS)
 FLOW_INPUTS_clock = $(CLOCK_INPUTS)
 FLOW_INPUTS_finish = $(FINISH_INPUTS)
 flow_claim = @(cat $(FLOW_INPUTS_$(1)); echo "$(STREAMS) $(STUBS) $(VARIANT) $(STUB_FILES)") | sha256sum | cut -c1-16 > $(FLOW_STAMPS)/$(1)
@@ -56,6 +57,7 @@ cts: reduced-cts
 grt: reduced-grt
 route: reduced-route
 eco: reduced-eco
+trim: reduced-trim
 clock: reduced-clock
 finish: reduced-finish
 
@@ -107,8 +109,13 @@ reduced-eco: reduced-route
 	  ECO_ROUND=6 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	$(call flow_claim,eco)
 
-reduced-clock: reduced-eco
-	$(call reduced_stage,clock,$(FLOW_STAMPS)/reduced-eco flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl,\
+reduced-trim: reduced-eco
+	$(call reduced_stage,trim,$(FLOW_STAMPS)/reduced-eco flow/hold_trim.tcl flow/eco_procs.tcl,\
+	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_4_trim)
+	$(call flow_claim,trim)
+
+reduced-clock: reduced-trim
+	$(call reduced_stage,clock,$(FLOW_STAMPS)/reduced-trim flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl,\
 	  CLOCK_ROUND=1 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_round1 && \
 	  CLOCK_ROUND=2 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock)
 	$(call flow_claim,clock)

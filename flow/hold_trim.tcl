@@ -1,0 +1,93 @@
+# HOLD BUFFERS THAT COST SETUP
+# Global route times the clock on its estimated wires, and in run 39 the
+# trunk to clkbuf_0_clk read 0.81 pF there against 0.16 pF placed, because the
+# router took it round the congested channel. Hold repair then delayed the
+# slot grant inputs by up to 2.3 ns. Once routed and repeated, the same paths
+# had 0.5 to 0.7 ns of hold slack and missed setup by up to 0.82 ns. Each hold
+# buffer on a path that misses setup steps down the delay ladder while every
+# path through it keeps the hold margin at the fast corner. Nothing else is
+# repaired here, and the clock stage starts from the result.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_out.odb 5_route.sdc
+
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+set start $::env(RESULTS_DIR)/5_4_eco_out.odb
+gcr_extract $start $::env(RESULTS_DIR)/5_4_trim_before.spef
+
+set setup_target 0.02
+set hold_margin 0.05
+set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+
+# Only hold repair uses the delay cells, so each one on a path is a hold
+# buffer. Its next rung, or none.
+proc gcr_hold_step {inst ladder} {
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  set rung [lsearch -exact $ladder $master]
+  if {$rung < 0 || $rung == [llength $ladder] - 1} {
+    return ""
+  }
+  return [lindex $ladder [expr {$rung + 1}]]
+}
+
+proc gcr_hold_slack {inst} {
+  return [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_min]
+}
+
+# LADDER
+# A path end lasts only until the next timing update, so the endpoints are
+# kept as pins.
+set endpoints {}
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $setup_target -sort_by_slack] {
+  lappend endpoints [get_property $end endpoint]
+}
+puts "TRIM: [llength $endpoints] endpoints under $setup_target ns of setup slack"
+gcr_snapshot
+remove_fillers
+global_route -start_incremental
+set stepped 0
+foreach endpoint $endpoints {
+  set name [get_full_name $endpoint]
+  set slack_before [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+    if {[get_property $path slack] >= $setup_target} {
+      break
+    }
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        lappend cells [get_cells -of_objects $pin]
+      }
+    }
+    foreach inst $cells {
+      set next [gcr_hold_step $inst $ladder]
+      if {$next eq ""} {
+        continue
+      }
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      replace_cell $inst $next
+      if {[gcr_hold_slack $inst] < $hold_margin} {
+        replace_cell $inst $master
+        continue
+      }
+      puts "TRIM: [get_full_name $inst] from $master to $next for $name"
+      incr stepped
+      set moved 1
+      break
+    }
+  }
+  set slack_after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack]
+  puts [format "TRIM: %s setup %.3f to %.3f ns" $name $slack_before $slack_after]
+}
+puts "TRIM: $stepped steps"
+report_checks -path_delay max -digits 3
+
+gcr_legalize
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+gcr_route_touched trim
+orfs_write_db $::env(RESULTS_DIR)/5_4_trim_out.odb

@@ -15,7 +15,14 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 set start $::env(RESULTS_DIR)/5_4_eco_out.odb
 gcr_extract $start $::env(RESULTS_DIR)/5_4_trim_before.spef
 
-set setup_target 0.02
+# The port budgets count from the mean register arrival, which the SDC takes
+# when it is read. Sign-off reads it on the extraction, and in run 39 its
+# reference came 0.144 ns later than the flow's, so a slot grant path met
+# here at +0.099 ns missed sign-off by 0.073 ns. The SDC is read again here.
+read_sdc $::env(GCR_SDC)
+set_propagated_clock [all_clocks]
+
+set setup_target 0.05
 set hold_margin 0.05
 set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 

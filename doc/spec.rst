@@ -746,10 +746,22 @@ new cells and did not converge after new diodes (Run 21):
   the nets still within the margin of a limit (5_4_eco_antennas_margin.log),
   and places the fill.
 
+No round repairs setup after round 3's clock repeaters, and setup repair
+does not remove hold buffers. In run 39 global route had timed the clock on a
+trunk detoured round the channel (0.81 pF against 0.16 pF placed), and hold
+repair had delayed the slot grant inputs by up to 2.3 ns. Routed and repeated,
+those paths held 0.5 to 0.7 ns of hold and missed setup by up to 0.82 ns. So a
+trim stage follows the ECO stage (flow/hold_trim.tcl, one openroad process).
+Each delay cell on a path under +0.02 ns of setup steps down the ladder
+sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1,
+sg13g2_buf_1, one rung at a time, and keeps a rung only while every path
+through it keeps 50 ps of hold at the fast corner. Its nets are then routed
+again. In run 39 it stepped 11 cells and met all 19 endpoints (408 s).
+
 Round 3 also repeats a clock net over the slow corner's 0.85 ns, halfway along
 its routed path to the load. Sign-off holds each register's clock pin to 150
 ps at the typical corner too, and in run 38 two pins below the record queue's
-die 0 gate read 168.77 ps. So a clock stage follows the ECO stage in both
+die 0 gate read 168.77 ps. So a clock stage follows the trim stage in both
 revisions (flow/clock_slew.tcl, two openroad processes). Its first round
 reads every register clock pin's slew at the typical corner, in a process
 with only the typical Liberty, and splits each clock net with a pin over 140
@@ -759,7 +771,9 @@ antennas where a limit is broken, places the fill and reads the slews again.
 The ECO stage and the clock stage share their procedures
 (flow/eco_procs.tcl), the routed path among them. On run 38's base the stage
 split clknet_2_3_0 at 1,127 of its 2,253 routed um and left the worst pin at
-127.6 ps (776 s).
+127.6 ps (776 s). On run 39's base it split clknet_4_12_0_hclk, whose
+access_wdata registers read up to 223.5 ps, at 978 of its 1,956 routed um
+(708 s).
 
 Scan
 ----

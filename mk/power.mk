@@ -20,7 +20,7 @@ BANK_BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(
 BANK_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 BANK_MODELS = $(foreach macro,$(BANK_MACROS),$(SRAM_MODELS)/$(macro).v) \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(CURDIR)/scripts/bank_trace.sv
+  $(CURDIR)/tests/sg13g2_slgcp_1.sv $(CURDIR)/scripts/bank_trace.sv
 
 # RTL REGISTERS
 # The macros and the gating cell are read as black boxes from their Liberty
@@ -40,7 +40,7 @@ $(BANK_WORK)/enables.json: $(BANK_DESIGN_FILES)
 
 # WORKLOAD SIMULATION
 # The trace is limited to the design by bank_trace.vlt.
-$(BANK_WORK)/obj/bench: $(BANK_DESIGN_FILES) $(BANK_BENCH_FILES) scripts/bank_trace.sv scripts/bank_trace.vlt
+$(BANK_WORK)/obj/bench: $(BANK_DESIGN_FILES) $(BANK_BENCH_FILES) tests/sg13g2_slgcp_1.sv scripts/bank_trace.sv scripts/bank_trace.vlt
 	mkdir -p $(BANK_WORK)
 	verilator --binary --trace --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j 3 --Mdir $(BANK_WORK)/obj --top-module gcr_tb -o bench \

@@ -315,3 +315,11 @@ the flow reports it, with the notch counted in the core.
      - 13 after 30 iterations
      - 0 after detailed route
      - 1.077 mm2 of cells, 54.1% of the L core
+   * - `39 <39-release-1.3.rst>`_
+     - release 1.3's RTL with the five functional repairs, from an empty build folder, with the trim stage added after the ECO (commit 92bb63c); the base gives SIGNOFF FAIL on setup at a slot grant input (port budgets' reference taken without the extraction) and on clk port skew (0.503 ns at a register behind a far-sink buffer), with 65.41 mW in all; the reduced revision's global route stopped on RSZ-0074
+     - -0.073 / sign-off, slow corner
+     - -0.137 in sign-off (4 endpoints)
+     - +0.030 at the fast corner (sign-off)
+     - 12 after 30 iterations
+     - 0 after detailed route
+     - 1.105 mm2 of cells, 54.8% of the L core

@@ -1,4 +1,4 @@
-// Behavioural stand-in for the kit's clock-gating cell in Verilator builds.
+// Behavioural model of the kit's clock-gating cell for the project's own Verilator builds.
 `timescale 1ns/1ps
 
 module sg13g2_slgcp_1 (

@@ -11,18 +11,20 @@ flat, with nine SRAMs in an L-shaped outline, in two revisions from the same
 RTL. The base has the frozen outline. The reduced revision gives a strip
 243.14 um high along the south edge of the west leg to the chip.
 
-![Final layout of the base, run 29](runs/layout-29-small.png)
+![Final layout of the base, run 39](runs/layout-39-small.png)
 
-The picture is the base's final layout from run 29, drawn by
-scripts/layout_picture.py (make picture RUN=29), with a larger copy in
-runs/layout-29.png and the reduced revision in runs/layout-29-reduced.png. The
-notch at the southeast corner belongs to the encoder.
+The picture is the base's final layout from run 39 (release 1.3's RTL, not
+signed off), drawn by scripts/layout_picture.py (make picture RUN=39), with a
+larger copy in runs/layout-39.png. Release 1.1's layouts are in
+runs/layout-29.png and runs/layout-29-reduced.png. The notch at the southeast
+corner belongs to the encoder.
 
 ## Releases
 
 Each release is named by its commit. Nothing is signed off, since only SIGNOFF
 PASS is, and in every release the one open item of the sign-off command is the
-throughput goal (74.98 cycles a unit against 66.0). Each release's narrative
+throughput goal (74.98 cycles a unit against 66.0 up to release 1.2.2, 74.71
+on release 1.3's RTL). Each release's narrative
 is in its run record.
 
 | Release | Commit | Revision: verdict | Main figures (setup, hold, power) | Open besides the throughput goal | Rebuild from a checkout of the commit | Record |
@@ -41,81 +43,65 @@ targets.
 
 ## Release 1.3 (in progress)
 
-Release 1.3 recovers power by clock gating on release 1.2.2's function, with
-the same outline, pins and bench. Its targets against gcr-base-eco of release
-1.2.2 (run 33: 93.13 mW on the workload, of which the clock network is 40.70
-mW) are a clock power of at most 60% and a total of at most 85%, with the
-reduced revision within 2% of the base. They stand as goals in
-signoff/gcr.toml and signoff/gcr-reduced.toml.
+Release 1.3 is release 1.2.2's function with clock gating and five functional
+repairs, on the same outline, pins and bench. It is not released: no build of
+it has given SIGNOFF OPEN yet.
 
-What has landed since commit e6b10d6:
+- 156 clock gates on the record queue, packers, pool, transfer, ingress,
+  registers unit, descriptor table and page buffers (the gating table in
+  doc/spec.rst). Every bank whose value is live across cycles keeps its load
+  condition in front of its data, so a functional scan_en cycle reloads it.
+- The repairs: the packer holds a second buffer only for a unit that reaches
+  the page end and gives back one that nothing needs, so idle streams never
+  hold the two spares and ingress cannot stop for good; after a delayed
+  OPEN_BLOCK the page being filled takes the position after the pages that
+  wait for an address; a register access met by a core reset gets ERROR, or
+  OKAY with the value from before the reset; IDLE and BUSY transfers get a
+  zero-wait OKAY from the first cycle after the fabric reset, and
+  ahb_hreadyout is high during it; the pool's page fields and the
+  configuration registers keep their values through a scan_en cycle.
+- Six repair runs (`make test-repairs`, in CI) fail on the RTL before the
+  repairs and pass after them. The bench prints 74.713 cycles a unit on the
+  workload (74.978 before), 77.606, 67.198 and 6. Mutants (29 of 30, 19 of
+  20) and coverage (1,668 of 1,668 lines, 559 of 559 branches) pass, and
+  `make equiv-gating` proves the gated RTL equal to the repaired ungated
+  reference (7,943 register bits, 2,839 output and macro pin bits).
+- The clock power goal (60% of release 1.2.2's 40.70 mW) is deferred after
+  two attempts and stands in signoff/pending with run 38's figure. The tree
+  uses the builder's own buffers again.
+- A trim stage after the ECO steps hold buffers down where they cost setup
+  (flow/hold_trim.tcl), and the clock stage splits clock nets with a register
+  pin over 140 ps at the typical corner (flow/clock_slew.tcl).
 
-- The CLEAR_ERRORS patch is merged into rtl/ and tb/, and the lock check
-  passes with the bench unchanged.
-- 156 clock gates, 144 of them new, on the record queue, packers, pool,
-  transfer, ingress, registers unit, descriptor table and page buffers. They
-  cover 4,601 of the 6,556 bits in banks of 8 bits or more (the gating table in
-  doc/spec.rst, from the workload run). The read mux's select and the CRC
-  step's word are held while unused, and all nine SRAMs already had their
-  enables low when idle.
-- The bench prints release 1.2.2's figures to the last digit (74.978, 77.606,
-  67.198 and 6), and `make equiv-gating` proves the gated RTL equal to release
-  1.2.2's with each gate read as a load enable and scan_en held low (7,939
-  register bits and 2,839 output and macro pin bits, in about 35 s). CI runs
-  it and its self-test. Mutants (29 of 30, 19 of 20) and coverage (1,658 of
-  1,660 lines, 553 of 554 branches) hold.
-- The power baseline of release 1.2.2 by part, group and unit in the
-  specification (`make power-tables`).
-- The tree stage places each gate at its sinks' centroid, clones a gate whose
-  sinks span more than 1,200 um, and brings each gate's registers to the
-  ungated mean arrival (within -0.055 to +0.110 ns at the tree stage in run 34).
+Run 39 built the repaired RTL from an empty build folder
+(runs/39-release-1.3.rst). Its base, at commit 92bb63c, gives **SIGNOFF
+FAIL**: 27 checks pass, and two fail.
 
-Run 38 built release 1.3's candidate commit 9d44c87 with `make signoff` from
-an empty build folder (runs/38-release-1.3.rst). Its base gives **SIGNOFF
-FAIL**: 26 checks pass, and two fail.
+- slack: setup -0.073 ns at the slow corner on slot_gnt_die[1] into
+  u_arbiter.grant_hit_q[8], 4 of 15,691 endpoints. The port budgets count
+  from the mean register arrival, which sign-off takes on its extraction and
+  the flow took without it, 0.144 ns earlier. Commit 171ffa2 reads the SDC
+  again in the trim stage; on a copy of run 39's ECO database it then left
+  every endpoint at +0.058 ns or more. No sign-off has judged it.
+- clocks: port skew 0.503 ns on clk against 0.5, at u_arbiter.done_fail,
+  whose clock comes through a far-sink buffer (0.29 ns). Nothing in the flow
+  bounds a port register's arrival yet.
 
-- clocks: two register clock pins of the record queue's die 0 gate reach
-  168.77 ps at the typical corner against 150. The flow's ECO repeats only
-  clock nets over the slow corner's 0.85 ns. Since commit 84d714d a clock
-  stage follows the ECO in both revisions and splits each clock net with a
-  register pin over 140 ps. On a copy of run 38's base it left 127.6 ps at
-  worst, and the sign-off command's clocks check alone (`--only clocks`)
-  passed on it with 127.64 ps; the full sign-off has not judged it.
-- goals: clock_power_mw is 26.76 mW against 24.41 (65.7% of release 1.2.2's
-  40.70, first attempt), and the throughput goal stays pending. power_mw
-  meets its goal: 63.61 mW against 79.16, 68.3% of release 1.2.2's 93.13.
-  The tree builder had made all 2,179 tree buffers sg13g2_buf_16. With
-  sg13g2_buf_4 and sg13g2_buf_8 in its list (flow/config.mk, the second
-  attempt), run 38's placed database gave tree cells of 17.9 mW against 25.6
-  at the tree stage (make tree-power), with the clock pins' slew and the
-  spread about as before. At global route the trial needed fewer repairs
-  (7,360 hold endpoints against 9,644) but ended at -1.52 ns of setup and
-  -0.24 ns of hold: one scan path stayed short, and the antenna repair
-  outside the incremental session put 42 diodes on one net (3.37 ns of
-  slew). No routed build has it yet.
-
-Setup is +0.147 ns at the slow corner and hold +0.021 ns at the fast one;
-port skew is 0.476 ns on clk and 0.344 ns on hclk. Own checks: scan shift,
-the X check and the strict antenna deck pass. The floorplan check fails on
-utilization: 54.1% of the L core against the band of 48 to 52%, from 8.7%
-more cell area, of which hold buffers and the clock tree make two thirds. The
-register tree's trunk is still routed round a page-buffer column (3,041 um
-to clkbuf_regs_0_clk); the ECO's repeaters mend its slew.
-
-The reduced revision gives **SIGNOFF FAIL** too: 27 checks pass; clocks fail
-on port skew (0.560 ns on clk at the slow corner against 0.5, on 8 record
-output registers), and the goals on clock power (28.01 mW against 24.90) and
-throughput. It draws 65.11 mW, 2.4% above the base. Its pin match, scan
-shift and X check pass, and its floorplan check fails on utilization (60.0%
-against 52 to 58%). Both revisions' views were written, and make
-interface-compare finds their pins and LEF pin parts equal to release
-1.2.2's byte for byte.
+Hold, the clock-pin slew, DRC, LVS, antennas, IR, power, gate-level
+simulation and the rest pass. Own checks: scan shift, the X check and the
+strict antenna deck pass, and the floorplan check fails on utilization
+(54.8% of the L core against 48 to 52%). The base's views were written, and
+make interface-compare finds its pins and LEF pin part equal to release
+1.2.2's. The reduced revision's global route stopped in setup repair on
+RSZ-0074 (a rebuffered net without global routes), so it has no result.
 
 ## Status
 
 Every figure below is release 1.2.2's (gcr-base-eco and gcr-reduced-eco, run
 32 at commit 11337f5, built again with the same figures by run 33 at
-b430df4). Main's RTL has release 1.2.2's function.
+b430df4), the last release with SIGNOFF OPEN in both revisions. Main's RTL
+is release 1.3's, which repairs five faults of that function; release 1.3's
+build figures are in its section above.
 
 | Target | Specification | Base | Reduced |
 |---|---|---|---|
@@ -156,22 +142,28 @@ Closed:
 - The four record-queue mutant survivors of the earlier draws now fail the long_busy or backpressure run.
 
 Open (an item that fails a check stands in signoff/pending with its figure):
-- Throughput: 74.98 cycles a unit against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 38's base (commit 9d44c87) gives SIGNOFF FAIL on two clock pins at 168.77 ps against 150 and on the clock power goal (26.76 mW against 24.41, first attempt), and its floorplan check fails on utilization (54.1% against 48 to 52%). The clock stage and the tree's buffer list that answer the first two are committed and judged on scratch copies only; the next release build is a clean `make signoff` with both. Run 38's reduced revision gives SIGNOFF FAIL on port skew (0.560 ns against 0.5) and clock power (28.01 mW against 24.90), and its floorplan check fails on utilization (60.0%). The views of both revisions match release 1.2.2's pins and LEF pin parts.
+- Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
+- Release 1.3 is not released. Run 39's base (commit 92bb63c) gives SIGNOFF FAIL on setup (-0.073 ns on a slot grant input, from the port budgets' reference taken without the extraction; the trim stage of commit 171ffa2 answers it and no sign-off has judged it) and on clk port skew (0.503 ns against 0.5 at u_arbiter.done_fail, behind a far-sink buffer, with no fix yet). Its floorplan check fails on utilization (54.8% against 48 to 52%).
+- The reduced revision of release 1.3 has no result: run 39's global route stopped in setup repair on RSZ-0074 (a rebuffered net without global routes). Run 38's reduced revision had failed on port skew (0.560 ns) and clock power.
+- The clock power goal is deferred after two attempts (signoff/pending): 26.76 mW against 24.41 in run 38.
+- Global route times the clock on a trunk detoured round the channel (0.81 pF against 0.16 pF placed in run 39), so its hold repair adds buffers that routing then does not need (4,252 delay cells in run 39). Routing the clock on Metal4 and Metal5, which global route leaves at a quarter of their tracks, is the next step to try.
 - The clock trunk still detours round a page-buffer column between the corridors (runs 34 to 38). It costs hold buffers and tree buffers, not timing.
-- The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the new buffer list it put 42 on one net (3.37 ns of slew at global route). Run 38 itself had at most 6 on a net.
-- Utilization: run 38's base uses 54.1% of the L core (band 48 to 52%) and its reduced revision 60.0% (band 52 to 58%). Hold buffers (+2,087) and the clock tree (+621 buffers) make two thirds of the base's growth over release 1.2.2.
+- The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.
+- Utilization: run 39's base uses 54.8% of the L core (band 48 to 52%), run 38's 54.1% and its reduced revision 60.0% (band 52 to 58%). In run 38 hold buffers (+2,087) and the clock tree (+621 buffers) made two thirds of the base's growth over release 1.2.2.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
-- On the clock-gated RTL the draw's survivors are the descriptor table's read-valid register without its reset and, in control, the record queue's die bank with its load condition stuck at 0 in front of die_page, which feeds only the program-fail address. The bench is locked, so both stand in doc/verification.rst with their causes.
+- On the clock-gated and repaired RTL the draw's survivors are the descriptor table's read-valid register without its reset and, in control, the record queue's die bank with its load condition stuck at 0 in front of die_page, which feeds only the program-fail address. Both stand in doc/verification.rst with their causes. A control mutant that undoes the pool's scan-cycle repair is set aside by the command as scan-mode only, so no mutant counts the scan_banks run.
+- With test_mode high, a core reset pulse that spans no hclk edge is never seen by the AHB front end, so an access in flight hangs or gets the previous response. No run covers it.
+- CI takes about 33 minutes with a layout run beside it (23 minutes alone before the repair runs), over the 20-minute aim.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.
 - The requirements' 31,000 instances are an estimate. The measured count, 36,356 logic cells at STREAMS 4, is in the specification with its split by unit.
 
 **RTL freeze** was declared at commit 7adf0b6. The RTL changes after it are
 the trailing-pages change of commit e05dbb9, made for the miss of the
 throughput goal (review case S3), the CLEAR_ERRORS change of release 1.2, and
-release 1.3's clock gates, which change no cycle. The outline was derived at
+release 1.3's clock gates, which change no cycle, and release 1.3's five
+functional repairs. The outline was derived at
 freeze (see Floorplan in doc/spec.rst): die 2536.80 x 1907.56 um (4.839 mm2),
 notch 1014.72 x 667.65 um, strip 243.14 um.
 
@@ -198,7 +190,7 @@ pytest, and rumur for the protocol models.
 | `make synth floorplan place` | the layout flow, each stage redone when its inputs change (`make sram-lefs` writes the flow's SRAM abstracts first) |
 | `make check-floorplan` | the floorplan and scan check on the placed database, and its self-test |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts grt route eco finish` | the later layout stages, each redone when its inputs change |
+| `make cts grt route eco trim clock finish` | the later layout stages, each redone when its inputs change |
 | `make route-check` | a capped global route of the CTS database, for congestion alone |
 | `make synth-units` | a hierarchical synthesis for the cell count by unit |
 | `make signoff` | both revisions: the base to GDS, then the base's sign-off command (with `--record`) and own checks beside the reduced revision's flow, then the reduced revision's; stage times go to build/stage-times.txt |

@@ -60,14 +60,60 @@ foreach net [$block getNets] {
     lappend far_groups [list [$net getName] {*}$group]
   }
 }
+#
+# Where the leaf net's driver is a buffer whose own input net has room under
+# the fanout limit, the far buffer is driven from that input net, beside the
+# leaf buffer, so that its sinks arrive about with the leaf's other sinks. In
+# run 39 the base's u_arbiter.done_fail, a register on a port path, sat behind
+# a far buffer on its leaf net, 0.29 ns after the leaf, and sign-off read the
+# port registers' spread from the mean arrival at 0.503 ns against 0.5 ns. A
+# leaf behind a clock gate, or whose parent is full or a port's net, keeps
+# its far buffer on the leaf net.
+proc gcr_far_parent {block net_name} {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK" || [llength [$parent getBTerms]]} {
+    return NULL
+  }
+  set loads 0
+  foreach iterm [$parent getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads >= 8} {
+    return NULL
+  }
+  return $parent
+}
 set index 0
+set far_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach group $far_groups {
   lassign $group net_name x y members
-  set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10}]] \
-    -buffer_name far_clock_$index -net_name far_clock_net_$index
-  puts "FAR SINKS: far_clock_$index drives [llength $members] pins of $net_name"
+  set parent [gcr_far_parent $block $net_name]
+  if {$parent ne "NULL"} {
+    set buffer [odb::dbInst_create $block $far_master "far_clock_$index"]
+    set buffer_net [odb::dbNet_create $block "far_clock_net_$index"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $buffer_net
+    foreach iterm $members {
+      $iterm connect $buffer_net
+    }
+    $buffer setLocation $x [expr {$y + 10 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    puts "FAR SINKS: far_clock_$index drives [llength $members] pins of $net_name from [$parent getName]"
+  } else {
+    set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10}]] \
+      -buffer_name far_clock_$index -net_name far_clock_net_$index
+    puts "FAR SINKS: far_clock_$index drives [llength $members] pins of $net_name"
+  }
   incr index
 }
 # FANOUT

@@ -62,9 +62,26 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # TIMING REPAIR
+# In run 39 the reduced revision's setup repair stopped on RSZ-0074: it had
+# rebuffered a net that the incremental router then left without global
+# routes. A repair that stops so is made again on placement parasitics, and
+# the global-route estimate is taken again for the next repair. The ECO stage
+# repairs the routed block on its extraction in any case.
+proc gcr_repair_timing {kind} {
+  if {![catch {repair_timing_helper $kind} message]} {
+    return
+  }
+  if {![string match "*RSZ-0074*" $message]} {
+    error $message
+  }
+  puts "TIMING REPAIR: $kind repair stopped on global-route parasitics ($message), made again on placement parasitics"
+  estimate_parasitics -placement
+  repair_timing_helper $kind
+  estimate_parasitics -global_routing
+}
 estimate_parasitics -global_routing
-repair_timing_helper -setup
-repair_timing_helper -hold
+gcr_repair_timing -setup
+gcr_repair_timing -hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -60,7 +60,8 @@ foreach net [$block getNets] {
     lappend far_groups [list [$net getName] {*}$group]
   }
 }
-#
+
+# FAR SINKS ON PARENT NETS
 # Where the leaf net's driver is a buffer whose own input net has room under
 # the fanout limit, the far buffer is driven from that input net, beside the
 # leaf buffer, so that its sinks arrive about with the leaf's other sinks. In
@@ -69,7 +70,7 @@ foreach net [$block getNets] {
 # port registers' spread from the mean arrival at 0.503 ns against 0.5 ns. A
 # leaf behind a clock gate, or whose parent is full or a port's net, keeps
 # its far buffer on the leaf net.
-proc gcr_far_parent {block net_name} {
+proc gcr_far_parent {block net_name reserved} {
   set net [$block findNet $net_name]
   set driver [$net getFirstOutput]
   if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -79,7 +80,7 @@ proc gcr_far_parent {block net_name} {
   if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK" || [llength [$parent getBTerms]]} {
     return NULL
   }
-  set loads 0
+  set loads [expr {[dict exists $reserved $parent] ? [dict get $reserved $parent] : 0}]
   foreach iterm [$parent getITerms] {
     if {![$iterm isOutputSignal]} {
       incr loads
@@ -90,14 +91,39 @@ proc gcr_far_parent {block net_name} {
   }
   return $parent
 }
+
+# The leaf-net buffers go in first, through the timer. The buffers on parent
+# nets are then made in odb, like the fanout buffers below, since a resizer
+# command after such an edit stops on an inconsistent parasitics state
+# (EST-0104).
+set reserved [dict create]
+set far_plan {}
+foreach group $far_groups {
+  set parent [gcr_far_parent $block [lindex $group 0] $reserved]
+  if {$parent ne "NULL"} {
+    dict incr reserved $parent
+  }
+  lappend far_plan [list $parent {*}$group]
+}
+set index 0
+foreach entry $far_plan {
+  lassign $entry parent net_name x y members
+  if {$parent eq "NULL"} {
+    set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10}]] \
+      -buffer_name far_clock_$index -net_name far_clock_net_$index
+    puts "FAR SINKS: far_clock_$index drives [llength $members] pins of $net_name"
+  }
+  incr index
+}
 set index 0
 set far_master [[ord::get_db] findMaster sg13g2_buf_8]
-foreach group $far_groups {
-  lassign $group net_name x y members
-  set parent [gcr_far_parent $block $net_name]
+foreach entry $far_plan {
+  lassign $entry parent net_name x y members
   if {$parent ne "NULL"} {
-    set buffer [odb::dbInst_create $block $far_master "far_clock_$index"]
-    set buffer_net [odb::dbNet_create $block "far_clock_net_$index"]
+    set buffer [odb::dbInst_create $block $far_master "far_parent_clock_$index"]
+    set buffer_net [odb::dbNet_create $block "far_parent_clock_net_$index"]
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $buffer_net
@@ -106,13 +132,7 @@ foreach group $far_groups {
     }
     $buffer setLocation $x [expr {$y + 10 * $dbu}]
     $buffer setPlacementStatus PLACED
-    puts "FAR SINKS: far_clock_$index drives [llength $members] pins of $net_name from [$parent getName]"
-  } else {
-    set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10}]] \
-      -buffer_name far_clock_$index -net_name far_clock_net_$index
-    puts "FAR SINKS: far_clock_$index drives [llength $members] pins of $net_name"
+    puts "FAR SINKS: far_parent_clock_$index drives [llength $members] pins of $net_name from [$parent getName]"
   }
   incr index
 }

@@ -11,7 +11,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 # CI
 # lock-bench runs the lock check too. Mutants run once the bench passes. The
 # gating proof needs the history back to release 1.2.2.
-ci: lock-bench test-repairs mutants coverage test-model test-scan-hold equiv-gating equiv-gating-selftest ci-flow
+ci: lock-bench test-repairs mutants coverage test-model test-scan-hold equiv-gating equiv-gating-selftest \
+  prove-rvalid prove-rvalid-selftest ci-flow
 
 # Placement with its own checks, then the early sign-off and the floorplan
 # check on the placed database.
@@ -107,6 +108,7 @@ early:
 -include mk/picture.mk
 -include mk/reduced.mk
 -include mk/equiv.mk
+-include mk/prove.mk
 -include mk/power.mk
 
 clean:

@@ -1262,12 +1262,47 @@ layout runs):
 The draw depends on the RTL, so the survivors are new draws:
 
 - u_descriptor_table.rvalid_q without its reset (all), as in every earlier
-  draw.
+  draw. It is equivalent in functional mode, which ``make prove-rvalid``
+  proves. With test_mode low, core_rst_n comes from gcr_reset_sync and is
+  released two clk edges after rst_n rises, so every core reset spans a clk
+  edge. At that edge the register loads command_enable and not
+  command_write, both held at 0 by the reset, so it is 0 when core_rst_n
+  rises, with or without its own reset. In a later reset the mutant can
+  hold a 1 until the reset's first clk edge, but its one reader (lba_valid
+  in the record queue) is in reset then.
 - Survivor 108 (control): the die bank's load condition stuck at 0 in front
   of die_page, in the record queue. die_page then never loads. It feeds only
   the program-fail address, which the bench does not check for every die.
   The bench is locked, so no step was added, and the survivor stands here
   with its cause.
+
+The proof is a miter of gcr_reset_sync feeding two descriptor tables, the
+real one and a copy whose rvalid_q has lost its reset. The copy is written
+into build/prove-rvalid by scripts/rvalid_lost_reset.py, which moves rvalid_q
+to a flip-flop without reset and keeps its D input. The tables share every
+input, test_mode is held low, and no register of the synchronizer or the
+tables has an initial value. The descriptor macro is replaced in both tables
+by a stub whose output is one free input of the miter, so rdata is equal by
+construction, and the macro's pins are compared instead whenever the macro
+uses them. From the first clk edge at which core_rst_n is low, the proof
+requires:
+
+- read_taken and rdata equal in every cycle, and rvalid equal while
+  core_rst_n is high,
+- the macro enable equal in every cycle, the write, read, address and mask
+  pins equal while it is enabled, and the data pins equal while it writes,
+- equal command registers, with command_data compared only while a write
+  waits for the macro. The induction needs these.
+
+The SymbiYosys run (tests/formal/rvalid.sby) steps time between clk edges
+(multiclock on), so a reset can assert and release between two edges, and it
+closes by k-induction at depth 12.
+``make prove-rvalid-selftest`` runs the same miter with test_mode free and
+passes only when the proof fails on rvalid alone. With test_mode high,
+core_rst_n follows rst_n, so a core reset can end before any clk edge has
+cleared the mutant's rvalid_q. An error, a time-out (60 s) or an undecided
+induction fails either target. The two take about 4 s together, and CI runs
+both.
 
 The missed line and branch are the AHB front end's default state, as in
 release 1.2.2.

@@ -172,13 +172,13 @@ The design is one level, so flat timing across a hierarchy does not apply.
 ## Use
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS
-is signed off), Yosys with read_slang, Verilator, Icarus Verilog,
-OpenROAD-flow-scripts, OpenROAD, KLayout, the IHP SG13G2 PDK, Python 3 with
-pytest, and rumur for the protocol models.
+is signed off), Yosys with read_slang, SymbiYosys with Yices, Verilator,
+Icarus Verilog, OpenROAD-flow-scripts, OpenROAD, KLayout, the IHP SG13G2 PDK,
+Python 3 with pytest, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: lock, design and bench, the repair runs, mutants, coverage, model tests, the scan-hold test, the gating proof with its self-test, and the flow through placement with its checks and the early sign-off |
+| `make ci` | the CI test command: lock, design and bench, the repair runs, mutants, coverage, model tests, the scan-hold test, the gating proof and the read-valid proof with their self-tests, and the flow through placement with its checks and the early sign-off |
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model, the cycle model and the committed cases |
@@ -203,6 +203,7 @@ pytest, and rumur for the protocol models.
 | `make views VARIANT=base` (or `reduced`) | the hand-off views: GDS, LEF abstract, Liberty and SPEF at each corner, netlist, SDC for each mode and a pin table |
 | `make picture RUN=N` | the layout picture of the final database, into runs/layout-N.png |
 | `make equiv-gating` | proves the working rtl/ equal to release 1.2.2's ungated RTL with the later functional repairs (EQUIV_REFERENCE, from the git history) with every clock gate read as a load enable and scan_en held low, and `make equiv-gating-selftest` must see a gate fault (a CRC gate enable without pad_active) fail the same proof |
+| `make prove-rvalid` | proves by k-induction that, with test_mode low and behind the core reset synchronizer, the descriptor table without rvalid_q's reset gives the real one's outputs once a core reset has met a clk edge (rvalid while core_rst_n is high), and `make prove-rvalid-selftest` must see the same proof fail on rvalid with test_mode free |
 | `make bank-activity POWER_RELEASE=N` | the register banks of 8 bits or more and the clock gates, with their load and enable activity on the workload run, into doc/generated/banks-N.rst |
 | `make power-tables SIGNOFF_DIR=... POWER_RELEASE=N` | the sign-off command's power by part, group and unit, into doc/generated/power-N.rst |
 | `make clock-tree-report TREE_ODB=... TREE_SPEF=... TREE_POWER=...` | the clock tree's insertion delay of gated and ungated registers at the slow corner, its cells and power, and the five worst gating setup paths |

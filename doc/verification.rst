@@ -1266,8 +1266,8 @@ The draw depends on the RTL, so the survivors are new draws:
 - Survivor 108 (control): the die bank's load condition stuck at 0 in front
   of die_page, in the record queue. die_page then never loads. It feeds only
   the program-fail address, which the bench does not check for every die.
-  The bench is locked, so no step was added, and the survivor stands here
-  with its cause.
+  The bench is locked, so no step was added to the twelve runs. The
+  fail_address repair run answers it (see Repair runs).
 
 The missed line and branch are the AHB front end's default state, as in
 release 1.2.2.
@@ -1275,7 +1275,7 @@ release 1.2.2.
 Repair runs
 -----------
 
-Six more runs of gcr_tb stand in an ``[[extra_bench]]`` entry of
+Seven more runs of gcr_tb stand in an ``[[extra_bench]]`` entry of
 signoff/gcr.toml, because the bench has its twelve. The sign-off command's
 coverage and mutant checks run them, but its bench check does not, so ``make
 test-repairs`` builds the bench with Verilator and runs each one. It fails
@@ -1325,6 +1325,16 @@ model of the clock-gating cell, in place of the kit's.
      - A request, footer, page or record other than the expected one, or a
        configuration register that reads other than its last written value
        after the scan cycle
+   * - fail_address
+     - IRQ_ENABLE.PROGRAM_FAIL set. Streams 0 and 2 send 380 units each, one
+       of each in turn, into superblocks that start at dies 0 and 8. The page
+       at index 2 fails on every die (stream 0 on the even dies, stream 2 on
+       the odd ones), after both streams have programmed pages at index 0
+       and 1 there. The bench builds the expected pages and records
+     - PROGRAM_FAIL_ADDR read after an interrupt other than the request
+       address of the page whose die_done failed, two fails for one
+       interrupt, fewer than 16 interrupts, irq high after the clear, or a
+       page, footer or record other than the expected one
 
 On the RTL before the mends each run failed. spare_idle and spare_discard
 stopped with 76 ingress words waiting, the crossing unit held at its word 56.
@@ -1336,14 +1346,25 @@ ahb_hreadyout low during hresetn and in IDLE data phases after it. scan_banks
 found a request for address 0 and SEQ_NOW reading 0x12C after the scan cycle.
 On the repaired RTL all six pass, in about 3 s of simulation together.
 
-Two of them judge less than they might. access_reset cannot tell at the ports
-whether a write answered OKAY took effect, since the core reset clears the
-register either way, so its firm check is on the reads. late_open judges
-page positions in the bench itself rather than against the model. Gate-level
-simulation does not run the extra entry. With test_mode high, a core reset
-pulse that spans no hclk edge is never seen by the front end, so an access in
-flight then hangs or is answered with the previous response. No run covers
-that case.
+fail_address answers a mutant rather than a mend. The twelve runs find a
+failed page's address in PROGRAM_FAIL_ADDR only at two settle points of
+program_fail, for pages on dies 4 and 5. In a scratch copy of the RTL whose
+die_page never loads, the run read 00000000 after each of its 16 fails. In a
+second copy, one die's die_page never loads, with the die chosen at run
+time. fail_address failed for each of the 16 dies, and program_fail failed
+only for dies 4 and 5. On the present RTL fail_address passes in 1.2 s of
+simulation.
+
+Three of them judge less than they might. access_reset cannot tell at the
+ports whether a write answered OKAY took effect, since the core reset clears
+the register either way, so its firm check is on the reads. late_open judges
+page positions in the bench itself rather than against the model.
+fail_address reads the register once for each fail, and its fails come about
+500 or 1,500 cycles apart, so it does not judge which address is kept when
+two pages fail before a read. Gate-level simulation does not run the extra
+entry. With test_mode high, a core reset pulse that spans no hclk edge is
+never seen by the front end, so an access in flight then hangs or is
+answered with the previous response. No run covers that case.
 
 Mutants and coverage on the repaired RTL (commit 19a5c3a with the repair
 runs, which has the RTL of run 39):
@@ -1357,7 +1378,8 @@ runs, which has the RTL of run 39):
      - 29 of 30 (survivor: u_descriptor_table.rvalid_q without its reset)
    * - Mutants, control
      - 19 of 20 (survivor 109: the record queue's die bank with its load
-       condition stuck at 0 in front of die_page, as in release 1.3)
+       condition stuck at 0 in front of die_page, as in release 1.3, answered
+       by fail_address below)
    * - Lines
      - 1,668 of 1,668 (100.0% by the twelve runs alone)
    * - Branches
@@ -1366,3 +1388,23 @@ runs, which has the RTL of run 39):
 Two control mutants were set aside by the command's rule as showing only in
 scan mode. One of them holds the pool's new close condition at 1, which
 undoes the scan_banks mend, so the mutant check never counts that run.
+
+With fail_address added (commit c60f646, the same RTL), ``signoff run
+signoff/gcr.toml --only mutants -j 2 --out build/signoff/fail-address-mutants``
+passed in 1,213 s, and fail_address caught mutant 109.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Mutants, all
+     - 29 of 30, 1 proved equivalent (survivor 9: u_descriptor_table.rvalid_q
+       without its reset)
+   * - Mutants, control
+     - 20 of 20, 1 proved equivalent, 2 set aside (91, close_hit[4] of the
+       pool stuck at 1, and 98, the ingress's unit_stamp load condition
+       stuck at 1)
+
+The command notes 95.0% in control by the design's own bench alone, which is
+what binds at a release, because fail_address is an extra run.

@@ -1273,8 +1273,7 @@ The draw depends on the RTL, so the survivors are new draws:
 - Survivor 108 (control): the die bank's load condition stuck at 0 in front
   of die_page, in the record queue. die_page then never loads. It feeds only
   the program-fail address, which the bench does not check for every die.
-  The bench is locked, so no step was added to the twelve runs. The
-  fail_address repair run answers it (see Repair runs).
+  The fail_address repair run answers it (see Repair runs).
 
 The proof is a miter of gcr_reset_sync feeding two descriptor tables, the
 real one and a copy whose rvalid_q has lost its reset. The copy is written
@@ -1414,7 +1413,7 @@ runs, which has the RTL of run 39):
    * - Mutants, control
      - 19 of 20 (survivor 109: the record queue's die bank with its load
        condition stuck at 0 in front of die_page, as in release 1.3, answered
-       by fail_address below)
+       by fail_address)
    * - Lines
      - 1,668 of 1,668 (100.0% by the twelve runs alone)
    * - Branches

@@ -60,12 +60,17 @@ it has given SIGNOFF OPEN yet.
   zero-wait OKAY from the first cycle after the fabric reset, and
   ahb_hreadyout is high during it; the pool's page fields and the
   configuration registers keep their values through a scan_en cycle.
-- Six repair runs (`make test-repairs`, in CI) fail on the RTL before the
-  repairs and pass after them. The bench prints 74.713 cycles a unit on the
-  workload (74.978 before), 77.606, 67.198 and 6. Mutants (29 of 30, 19 of
-  20) and coverage (1,668 of 1,668 lines, 559 of 559 branches) pass, and
-  `make equiv-gating` proves the gated RTL equal to the repaired ungated
-  reference (7,943 register bits, 2,839 output and macro pin bits).
+- Six repair runs fail on the RTL before the repairs and pass after them,
+  and a seventh, fail_address, checks PROGRAM_FAIL_ADDR on every die (`make
+  test-repairs`, in CI). The bench prints 74.713 cycles a unit on the
+  workload (74.978 before), 77.606, 67.198 and 6. Mutants (29 of 30, and 20
+  of 20 in control with the extra runs, 19 of 20 by the twelve runs alone)
+  and coverage (1,668 of 1,668 lines, 559 of 559 branches) pass. `make
+  equiv-gating` proves the gated RTL equal to the repaired ungated reference
+  (7,943 register bits, 2,839 output and macro pin bits), and `make
+  prove-rvalid` proves that the one survivor of all mutants, the descriptor
+  table's read-valid register without its reset, leaves the table's outputs
+  unchanged out of core reset in functional mode.
 - The clock power goal (60% of release 1.2.2's 40.70 mW) is deferred after
   two attempts and stands in signoff/pending with run 38's figure. The tree
   uses the builder's own buffers again.
@@ -182,7 +187,7 @@ Python 3 with pytest, and rumur for the protocol models.
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model, the cycle model and the committed cases |
-| `make test-repairs` | the six repair runs of the bench's extra entry, built with Verilator, each of which must end on BENCH PASS |
+| `make test-repairs` | the seven runs of the bench's extra entry, built with Verilator, each of which must end on BENCH PASS |
 | `make test-scan-hold` | the SRAM wrappers keep their contents through scan shift |
 | `make lock-bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |

@@ -323,3 +323,11 @@ the flow reports it, with the notch counted in the core.
      - 12 after 30 iterations
      - 0 after detailed route
      - 1.105 mm2 of cells, 54.8% of the L core
+   * - `40 <40-release-1.3.rst>`_
+     - release 1.3's RTL again, with far-sink clock buffers on the leaf buffer's input net and the trim stage reading the SDC after the extraction (commit 462ca92); the base gives SIGNOFF FAIL on clk port skew (0.765 ns at the core reset synchronizer); setup, hold and electrical pass in sign-off; the reduced revision was not run
+     - met in sign-off (slack passes)
+     - met in sign-off
+     - met in sign-off
+     - 14 after 30 iterations
+     - 0 after detailed route
+     - 1.149 mm2 of cells, 55.8% of the L core

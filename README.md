@@ -11,11 +11,11 @@ flat, with nine SRAMs in an L-shaped outline, in two revisions from the same
 RTL. The base has the frozen outline. The reduced revision gives a strip
 243.14 um high along the south edge of the west leg to the chip.
 
-![Final layout of the base, run 39](runs/layout-39-small.png)
+![Final layout of the base, run 40](runs/layout-40-small.png)
 
-The picture is the base's final layout from run 39 (release 1.3's RTL, not
-signed off), drawn by scripts/layout_picture.py (make picture RUN=39), with a
-larger copy in runs/layout-39.png. Release 1.1's layouts are in
+The picture is the base's final layout from run 40 (release 1.3's RTL),
+drawn by scripts/layout_picture.py (make picture RUN=40), with a larger copy
+in runs/layout-40.png. Release 1.1's layouts are in
 runs/layout-29.png and runs/layout-29-reduced.png. The notch at the southeast
 corner belongs to the encoder.
 
@@ -78,27 +78,26 @@ it has given SIGNOFF OPEN yet.
   (flow/hold_trim.tcl), and the clock stage splits clock nets with a register
   pin over 140 ps at the typical corner (flow/clock_slew.tcl).
 
-Run 39 built the repaired RTL from an empty build folder
-(runs/39-release-1.3.rst). Its base, at commit 92bb63c, gives **SIGNOFF
-FAIL**: 27 checks pass, and two fail.
+Run 40 built the repaired RTL again from an empty build folder at commit
+462ca92 (runs/40-release-1.3.rst). Against run 39 (runs/39-release-1.3.rst),
+which failed on setup (-0.073 ns) and on clk port skew (0.503 ns), far-sink
+clock buffers hang from their leaf buffer's input net and the trim stage reads
+the SDC again after the extraction. Its base gives **SIGNOFF FAIL** on the
+clocks check: clk port skew is 0.765 ns against 0.5 at the slow corner, at the
+core reset synchronizer's first stage (u_core_reset_sync.meta_q), whose clock
+comes through root nets that the router detoured. Setup, hold, recovery and
+the electrical limits pass, as do 17 other checks. DRC, LVS, IR, power,
+gate-level simulation, the mutants and the goals had not ended when this was
+written, since the sign-off was started after the finish stage late in the
+session.
 
-- slack: setup -0.073 ns at the slow corner on slot_gnt_die[1] into
-  u_arbiter.grant_hit_q[8], 4 of 15,691 endpoints. The port budgets count
-  from the mean register arrival, which sign-off takes on its extraction and
-  the flow took without it, 0.144 ns earlier. Commit 171ffa2 reads the SDC
-  again in the trim stage; on a copy of run 39's ECO database it then left
-  every endpoint at +0.058 ns or more. No sign-off has judged it.
-- clocks: port skew 0.503 ns on clk against 0.5, at u_arbiter.done_fail,
-  whose clock comes through a far-sink buffer (0.29 ns). Nothing in the flow
-  bounds a port register's arrival yet.
-
-Hold, the clock-pin slew, DRC, LVS, antennas, IR, power, gate-level
-simulation and the rest pass. Own checks: scan shift, the X check and the
-strict antenna deck pass, and the floorplan check fails on utilization
-(54.8% of the L core against 48 to 52%). The base's views were written, and
-make interface-compare finds its pins and LEF pin part equal to release
-1.2.2's. The reduced revision's global route stopped in setup repair on
-RSZ-0074 (a rebuffered net without global routes), so it has no result.
+Own checks of the base: scan shift (9 of 9 chains) and the X check pass, the
+strict antenna deck had not ended, and the floorplan check fails on
+utilization (55.8% of the L core against 48 to 52%). The base's views were
+written again, and make interface-compare finds its pin table and LEF pin
+part equal to release 1.2.2's. The reduced revision was not built in this
+run: its flow starts from the base's final database, and the session ended
+before it could run, so the RSZ-0074 fallback of commit 13efb5c is untested.
 
 ## Status
 
@@ -148,13 +147,13 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 39's base (commit 92bb63c) gives SIGNOFF FAIL on setup (-0.073 ns on a slot grant input, from the port budgets' reference taken without the extraction; the trim stage of commit 171ffa2 answers it and no sign-off has judged it) and on clk port skew (0.503 ns against 0.5 at u_arbiter.done_fail, behind a far-sink buffer, with no fix yet). Its floorplan check fails on utilization (54.8% against 48 to 52%).
-- The reduced revision of release 1.3 has no result: run 39's global route stopped in setup repair on RSZ-0074 (a rebuffered net without global routes). Run 38's reduced revision had failed on port skew (0.560 ns) and clock power.
+- Release 1.3 is not released. Run 40's base (commit 462ca92) gives SIGNOFF FAIL on clk port skew (0.765 ns against 0.5 at u_core_reset_sync.meta_q, behind the detoured root nets; four port registers over the limit). Setup and hold now pass in sign-off. The rest of its sign-off had not ended in the session. Its floorplan check fails on utilization (55.8% against 48 to 52%).
+- The reduced revision of release 1.3 has no result: run 39's global route stopped in setup repair on RSZ-0074, and run 40 did not reach it. The fallback of commit 13efb5c (the repair made again on placement parasitics) is untested.
 - The clock power goal is deferred after two attempts (signoff/pending): 26.76 mW against 24.41 in run 38.
-- Global route times the clock on a trunk detoured round the channel (0.81 pF against 0.16 pF placed in run 39), so its hold repair adds buffers that routing then does not need (4,252 delay cells in run 39). Routing the clock on Metal4 and Metal5, which global route leaves at a quarter of their tracks, is the next step to try.
+- Global route times the clock on a trunk detoured round the channel (0.81 pF against 0.16 pF placed in run 39), so its hold repair adds buffers that routing then does not need, and in run 40 it ran 9,689 s of the stage's 11,598 s. Keeping the clock on Metal4 and Metal5 did not help in run 35. The same detour makes the core reset synchronizer late at sign-off in run 40.
 - The clock trunk still detours round a page-buffer column between the corridors (runs 34 to 38). It costs hold buffers and tree buffers, not timing.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.
-- Utilization: run 39's base uses 54.8% of the L core (band 48 to 52%), run 38's 54.1% and its reduced revision 60.0% (band 52 to 58%). In run 38 hold buffers (+2,087) and the clock tree (+621 buffers) made two thirds of the base's growth over release 1.2.2.
+- Utilization: run 40's base uses 55.8% of the L core and run 39's 54.8% (band 48 to 52%), run 38's 54.1% and its reduced revision 60.0% (band 52 to 58%). In run 38 hold buffers (+2,087) and the clock tree (+621 buffers) made two thirds of the base's growth over release 1.2.2.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

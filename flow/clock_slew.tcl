@@ -12,12 +12,13 @@
 #
 # Round 1 splits, round 2 repairs antennas where a limit is broken, fills and
 # writes 5_route.odb. Each runs in an openroad process of its own, as the ECO
-# stage's rounds do. The stage starts from the trim stage's 5_4_trim_out.odb,
-# so that it can be redone without stacking on an earlier run of itself.
+# stage's rounds do. They start from the port registers' moves
+# (flow/clock_ports.tcl), which start from the trim stage's 5_4_trim_out.odb,
+# so that the stage can be redone without stacking on an earlier run of itself.
 set clock_round $::env(CLOCK_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] antenna_margin.tcl]
-load_design [lindex {- 5_4_trim_out.odb 5_5_clock_split.odb} $clock_round] 5_route.sdc
+load_design [lindex {- 5_5_clock_ports.odb 5_5_clock_split.odb} $clock_round] 5_route.sdc
 source [file join [file dirname [info script]] eco_procs.tcl]
 
 # 140 ps leaves 10 ps under sign-off's 150, for the difference between this
@@ -219,7 +220,7 @@ proc gcr_split_clock_net {net_name fraction} {
 # ROUND 1: THE SPLITS
 # With no pin over the target the database goes on unchanged.
 if {$clock_round == 1} {
-  set start $::env(RESULTS_DIR)/5_4_trim_out.odb
+  set start $::env(RESULTS_DIR)/5_5_clock_ports.odb
   gcr_extract $start [file rootname $start].spef
   set nets [gcr_worst_clock_slews [gcr_typical_clock_slews $start \
     $::env(RESULTS_DIR)/5_5_clock_start_typical.txt] $target]

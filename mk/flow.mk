@@ -30,7 +30,7 @@ GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl 
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
 TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/hold_trim.tcl flow/eco_procs.tcl
-CLOCK_INPUTS = $(FLOW_STAMPS)/trim flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
+CLOCK_INPUTS = $(FLOW_STAMPS)/trim flow/clock_ports.tcl flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/clock
 
 # STAGE TIMES
@@ -120,6 +120,7 @@ trim: eco
 # (flow/clock_slew.tcl), from the trim stage's database.
 clock: trim
 	$(call flow_stage,clock,$(CLOCK_INPUTS),\
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_ports.tcl RUN_LOG_NAME_STEM=5_5_clock_ports && \
 	  CLOCK_ROUND=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_round1 && \
 	  CLOCK_ROUND=2 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock)
 

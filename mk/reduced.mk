@@ -115,7 +115,8 @@ reduced-trim: reduced-eco
 	$(call flow_claim,trim)
 
 reduced-clock: reduced-trim
-	$(call reduced_stage,clock,$(FLOW_STAMPS)/reduced-trim flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl,\
+	$(call reduced_stage,clock,$(FLOW_STAMPS)/reduced-trim flow/clock_ports.tcl flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl,\
+	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_ports.tcl RUN_LOG_NAME_STEM=5_5_clock_ports && \
 	  CLOCK_ROUND=1 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock_round1 && \
 	  CLOCK_ROUND=2 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=5_5_clock)
 	$(call flow_claim,clock)

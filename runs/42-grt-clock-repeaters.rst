@@ -9,7 +9,7 @@ the stage's first route (PRE_GLOBAL_ROUTE_TCL, pin_access, global_route with
 GLOBAL_ROUTE_ARGS), sets ``::clock_tree_built``, reads GCR_SDC again,
 propagates the clocks and estimates global-route parasitics. No repair was
 run. The first route gave run 40's figures in every session: 14 gcells of
-overflow (3 on Metal3, 11 on Metal5), 5,756,047 um of wire, 413 to 462 s.
+overflow (3 on Metal3, 11 on Metal5), 5,756,047 um of wire, 396 to 462 s.
 
 The change that works is flow/grt_clock_first.tcl (proc
 ``gcr_grt_clock_first``). It routes the detoured clock nets again before the
@@ -26,7 +26,7 @@ The first route takes 44 clock nets at least 400 um and 1.5 times beyond
 their half-perimeter. Their guides show where the room runs out. Corridor A
 is full on the across layers at both ends of the west column, and the
 overflow report puts its Metal3 and Metal5 gcells there (x 633 to 648 um and
-x 1,390 um, y 677 to 777 um):
+x 1,390 um, y 677 to 777 um). Two of the nets show how:
 
 - clknet_4_2_0_clk_regs has its driver and all four loads in corridor A,
   between x 512 and 874 um. Its route leaves the corridor at x 1,411 um,
@@ -156,9 +156,9 @@ Each trial started from the tree database and its own first route:
   apart) came back with 2,959 um of route.
 - Clock first in one incremental route. The signal nets in the way lost
   their pins and the clock nets were made dirty by taking a load off and
-  putting it back. The clock nets kept their routes, since the router
-  routes a net again only when its pins have changed, and the arrivals were
-  those of the baseline. The rerouted signal nets took setup to -4.62 ns.
+  putting it back. The clock nets kept their routes and the arrivals
+  were those of the baseline, so the router seems to route a net again only
+  when its pins have changed. The rerouted signal nets took setup to -4.62 ns.
 - Clock first in three incremental routes, the step described below. It
   ran three times. The first two of those chose the signal nets in an order
   that changed from session to session (1,284 and 1,271 nets). The third

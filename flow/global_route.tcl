@@ -45,6 +45,18 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+
+# CLOCK NETS AHEAD OF THE SIGNALS
+# The first route takes tree nets round the SRAM columns where corridor A is
+# full, and in run 40 that put the clk registers between 3.96 and 6.40 ns at
+# the slow corner against 2.92 to 3.46 ns on the tree's own estimate. Hold
+# repair then ran 9,689 s against the detours, and sign-off failed port skew
+# at the core reset synchronizer. The detoured clock nets are routed again
+# ahead of the signal nets in their way (run 42). The signal nets that give
+# way can take detours of their own, which the electrical repair below
+# buffers.
+source [file join [file dirname [info script]] grt_clock_first.tcl]
+gcr_grt_clock_first
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -81,6 +93,14 @@ proc gcr_repair_timing {kind} {
 }
 estimate_parasitics -global_routing
 gcr_repair_timing -setup
+
+# The reduced revision of run 41 stopped in hold repair on DRT-0073, with no
+# access point for a rebuffer cell that setup repair had left unlegalized.
+# The setup repair's cells are legalized and routed first.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 gcr_repair_timing -hold
 global_route -start_incremental
 detailed_placement

@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tc
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
                flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/clock_gate_place.tcl flow/cts_post.tcl flow/clock_gate_balance.tcl
-GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl
+GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl flow/grt_clock_first.tcl flow/antenna_margin.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
 TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/hold_trim.tcl flow/eco_procs.tcl

@@ -89,7 +89,7 @@ reduced-cts: reduced-floorplan
 	$(call flow_claim,cts)
 
 reduced-grt: reduced-cts
-	$(call reduced_stage,grt,$(FLOW_STAMPS)/reduced-cts flow/global_route_pre.tcl flow/global_route.tcl flow/antenna_margin.tcl,\
+	$(call reduced_stage,grt,$(FLOW_STAMPS)/reduced-cts flow/global_route_pre.tcl flow/global_route.tcl flow/grt_clock_first.tcl flow/antenna_margin.tcl,\
 	  $(REDUCED_ORFS) clean_route && \
 	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
 	$(call flow_claim,grt)

@@ -775,6 +775,23 @@ split clknet_2_3_0 at 1,127 of its 2,253 routed um and left the worst pin at
 access_wdata registers read up to 223.5 ps, at 978 of its 1,956 routed um
 (708 s).
 
+Sign-off also holds each register on a port path to 0.5 ns of its clock's
+mean register arrival. The tree meets that on placement estimates, but once
+routed, tree nets that detour round the SRAM columns put run 40's core reset
+synchronizer at +0.765 ns and the record queue's rec_valid at +0.527 ns. So
+the clock stage begins with a round of its own (flow/clock_ports.tcl). It
+finds the port registers as sign-off does, at the far end of each endpoint's
+worst setup path that starts at an input and of each output's, with test_mode
+and scan_en held at 0. Each one more than 0.45 ns from the mean moves to a
+leaf net within 400 um whose registers arrive nearer the mean, or to a new
+sg13g2_buf_8 beside the driver of a tree net within 700 um that drives only
+clock buffers, in both cases behind the same clock gate and with the same
+phase, and only where the net keeps within the fanout limit of 8. A move
+that would leave a data input under 50 ps of setup is not made. Hold is then
+repaired with 20 ps, and the changed nets are routed again. The limit of 0.45 ns
+leaves room for the flow's own extraction, which put run 40's synchronizer
+0.04 ns further from the mean than sign-off did.
+
 Scan
 ----
 

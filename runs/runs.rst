@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
-on 6 and runs 26 to 33 on 12 (the reduced revisions of runs 29 to 33 on 8). Slack is read
+on 6, runs 26 to 33 on 12 (the reduced revisions of runs 29 to 33 on 8),
+run 41's stages on 12 (its reduced revision on 8) and run 42's sessions on 3. Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -331,3 +332,19 @@ the flow reports it, with the notch counted in the core.
      - 14 after 30 iterations
      - 0 after detailed route
      - 1.149 mm2 of cells, 55.8% of the L core
+   * - `41 <41-port-registers.rst>`_
+     - run 40's base from its trim database with the port registers moved to leaf nets nearer the mean arrival (commit 00fc1cd); the base gives SIGNOFF OPEN on the two pending goals; the reduced revision's global route stopped in hold repair on DRT-0073
+     - +0.001 / sign-off, slow corner (base)
+     - 0.00
+     - +0.023 at the fast corner (sign-off)
+     - 14 after 30 iterations (run 40's route)
+     - 0 in sign-off
+     - 1.149 mm2 of cells, 55.8% of the L core
+   * - `42 <42-grt-clock-repeaters.rst>`_
+     - global-route trials on run 40's tree database: clock repeaters, then the detoured clock nets routed again ahead of the signal nets in their way; no repair, no detailed route
+     - -5.80 / global route, before repair (clock first); -3.23 in the first route
+     - not read
+     - -0.32 at global route (clock first); -1.71 in the first route
+     - 14 in the first route; not read after the clock-first routes
+     - not routed
+     - as run 40

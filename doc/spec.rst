@@ -713,8 +713,25 @@ the deck.
 With the scaled area the flow's ratio reaches 200 exactly where the deck's
 does. Sign-off's LVS and DRC read the kit's views.
 
+The first global route takes the tree nets that cross corridor A round the
+west column, because the corridor's across layers are full at both ends of
+it. In run 40 that put the clk registers between 3.96 and 6.40 ns at the
+slow corner on global-route parasitics, against 2.92 to 3.46 ns on the
+tree's estimate, and the hold repair that followed ran 9,689 s. So each
+clock net routed at least 400 um and 1.5 times beyond its half-perimeter is
+routed again right after the first route (flow/grt_clock_first.tcl). Its
+shortest way on the gcell grid that never runs up or down over an SRAM is
+found, two signal nets routed along each gcell of that way give up their
+routes, the clock nets are routed alone, and the signal nets are routed
+again round them. Nets with a port keep their routes. On run 40's tree this
+took the worst register arrival to 3.96 ns and the hold endpoints below zero
+from 7,105 to 389 (run 42). A signal net that gives way can take a long
+detour, which the electrical repair then buffers.
+
 Global route repairs slew, capacitance, setup and hold on its own parasitics
-and puts diodes on every net over 90% of an antenna limit, since the kit's
+(setup repair's cells are legalized before hold repair, since an
+unlegalized cell stopped the reduced revision's hold repair on DRT-0073 in
+run 41) and puts diodes on every net over 90% of an antenna limit, since the kit's
 deck counts the Metal1 of each input pin and check_antennas does not.
 repair_antennas applies its -ratio_margin to partial ratio limits only, and
 the kit gives its metal layers a cumulative limit alone, so flow/antenna_margin.tcl

@@ -3,7 +3,8 @@ Runs
 
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
 on 6, runs 26 to 33 on 12 (the reduced revisions of runs 29 to 33 on 8),
-run 41's stages on 12 (its reduced revision on 8) and run 42's sessions on 3. Slack is read
+run 41's stages on 12 (its reduced revision on 8), run 42's sessions on 3,
+run 43 on 10 and runs 44 and 45 on 5. Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -348,3 +349,19 @@ the flow reports it, with the notch counted in the core.
      - 14 in the first route; not read after the clock-first routes
      - not routed
      - as run 40
+   * - `43 <43-clock-first.rst>`_
+     - the base from run 40's tree with the detoured clock nets routed again ahead of the signal nets at global route (commit 276fe62); global route 3,470 s; 26 sign-off checks pass, DRC and the goals not ended at the record
+     - +0.203 / sign-off, slow corner
+     - 0.00
+     - +0.020 at the fast corner (sign-off)
+     - 14 in the first route
+     - 0 after detailed route
+     - 1.061 mm2 of cells, 53.7% of the L core
+   * - `43 <43-clock-first.rst>`_ (runs 44 and 45)
+     - the reduced revision with commit 276fe62's global route: from run 41's base (44, stopped after detailed routing) and from run 43's base (45, not ended in the session)
+     - 44: -0.97 / global route after the clock-first routes, before repair
+     - not read
+     - 44: -0.27 at global route before repair
+     - not read
+     - 44: 0 after detailed route
+     - not read

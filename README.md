@@ -11,11 +11,11 @@ flat, with nine SRAMs in an L-shaped outline, in two revisions from the same
 RTL. The base has the frozen outline. The reduced revision gives a strip
 243.14 um high along the south edge of the west leg to the chip.
 
-![Final layout of the base, run 41](runs/layout-41-small.png)
+![Final layout of the base, run 43](runs/layout-43-small.png)
 
-The picture is the base's final layout from run 41 (release 1.3's RTL),
-drawn by scripts/layout_picture.py (make picture RUN=41), with a larger copy
-in runs/layout-41.png. Release 1.1's layouts are in
+The picture is the base's final layout from run 43 (release 1.3's RTL),
+drawn by scripts/layout_picture.py (make picture RUN=43), with a larger copy
+in runs/layout-43.png. Release 1.1's layouts are in
 runs/layout-29.png and runs/layout-29-reduced.png. The notch at the southeast
 corner belongs to the encoder.
 
@@ -45,7 +45,8 @@ targets.
 
 Release 1.3 is release 1.2.2's function with clock gating and five functional
 repairs, on the same outline, pins and bench. It is not released: its base
-gives SIGNOFF OPEN in run 41, but its reduced revision has no result yet.
+passes every sign-off check that had ended in run 43, but its reduced
+revision has no result yet.
 
 - 156 clock gates on the record queue, packers, pool, transfer, ingress,
   registers unit, descriptor table and page buffers (the gating table in
@@ -78,32 +79,35 @@ gives SIGNOFF OPEN in run 41, but its reduced revision has no result yet.
   (flow/hold_trim.tcl), and the clock stage splits clock nets with a register
   pin over 140 ps at the typical corner (flow/clock_slew.tcl).
 
-Run 41 (commit 00fc1cd, runs/41-port-registers.rst) built the base again in a
-copy of run 40's build folder, with run 40's database up to the trim stage.
-Its clock stage now first moves the port registers that sit more than 0.45
-ns from their clock's mean arrival to a nearby leaf net or a new leaf buffer
-(flow/clock_ports.tcl). For run 40's failure (clk port skew 0.765 ns at the
-core reset synchronizer, behind tree nets that the router took round the
-SRAM columns) it moved 27 registers. The base then gives **SIGNOFF OPEN**
-(27 checks pass, the goals check holds the two pending goals): setup +0.001
-ns at the slow corner, hold +0.023 ns at the fast corner, clk port registers
-within +0.471 and -0.292 ns of the mean, clock-pin slew 136.5 ps, 0 DRC, LVS
-clean, IR drop 0.056%, 66.2 mW on the workload, clock power 28.26 mW. Own
-checks: scan shift (9 of 9 chains), the X check and the strict antenna deck
-(0 markers) pass, and the floorplan check fails on utilization alone (55.8%
-of the L core against 48 to 52%). The base's views were written again and
-make interface-compare finds its pin table and LEF pin part equal to release
-1.2.2's.
+Run 43 (commit 276fe62, runs/43-clock-first.rst) built the base again from run
+40's tree database. Its global-route stage routes the tree nets that the first
+route took round the SRAM columns again, ahead of the signal nets in their way
+(flow/grt_clock_first.tcl, tried first on run 40's tree in run 42). Hold
+repair at global route then met 602 endpoints in 1,213 s, against 9,699
+endpoints and 9,689 s in run 40, and the stage took 3,470 s in place of
+11,598. The base's sign-off had passed 26 checks when this was written, with
+DRC and the goals still running: setup +0.203 ns at the slow corner, hold
++0.020 ns at the fast corner, clk registers at 2.873 ns mean with a deviation
+of 0.123 ns (0.247 in run 41), port registers within +0.318 and -0.170 ns of
+the mean, clock-pin slew 64.4 ps at the typical corner on the flow's
+extraction. Own checks: scan shift (9 of 9 chains), the X check and the strict
+antenna deck (0 markers) pass, and the floorplan check fails on utilization
+alone (53.7% of the L core against 48 to 52%, down from 55.8%). The base's
+views were written again, and make interface-compare finds its pin table and
+LEF pin part equal to release 1.2.2's.
 
-The reduced revision has no result. In run 41 its global route read -5.64 ns
-of setup and -4.35 ns of hold, and the process stopped in hold repair on
-DRT-0073 (no access point for a cell that setup repair had left
-unlegalized). Commit 276fe62 legalizes those cells first, and routes the
-detoured clock nets again ahead of the signal nets in their way right after
-the first global route (flow/grt_clock_first.tcl). On run 40's tree that
-step took the worst clk register arrival at global route from 6.40 to 3.96
-ns and the hold endpoints below zero from 7,105 to 389 (run 42,
-runs/42-grt-clock-repeaters.rst). No build has used it to the end yet.
+Run 41 (commit 00fc1cd, runs/41-port-registers.rst) had mended run 40's
+port skew (0.765 ns at the core reset synchronizer) on the routed database
+instead, by moving 27 port registers to leaf nets nearer the mean
+(flow/clock_ports.tcl). It gave SIGNOFF OPEN with 0.8 ps of setup slack. The
+round stays in the clock stage, and in run 43 it found nothing to move.
+
+The reduced revision has no result yet. In run 41 its global route read -5.64
+ns of setup and -4.35 ns of hold and stopped in hold repair on DRT-0073. A
+trial on run 41's base with commit 276fe62's flow (run 44) read -0.97 and
+-0.27 ns after the clock-first routes, finished the stage (63 hold buffers)
+and routed with no violation before it was stopped. Run 45, the reduced
+revision from run 43's base, had not ended when this was written.
 
 ## Status
 
@@ -153,13 +157,13 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 41's base (commit 00fc1cd) gives SIGNOFF OPEN on the two pending goals, with 0.8 ps of setup slack at its worst input path (die_done_id[0] into u_arbiter.done_die[0]), which lost 45 ps when its leaf net's other loads moved away. Its floorplan check fails on utilization (55.8% against 48 to 52%).
-- The reduced revision of release 1.3 has no result: run 39's global route stopped in setup repair on RSZ-0074, and run 41's in hold repair on DRT-0073 (-5.64 ns of setup and -4.35 ns of hold on its first route). Commit 276fe62's legalization before hold repair and the clock-first route are untested on it.
+- Release 1.3 is not released. Run 43's base (commit 276fe62) had passed 26 sign-off checks with DRC and the goals still running when this README was written; the goals check holds the two pending goals. Its floorplan check fails on utilization (53.7% against 48 to 52%).
+- The reduced revision of release 1.3 has no result: run 39's global route stopped in setup repair on RSZ-0074, and run 41's in hold repair on DRT-0073 (-5.64 ns of setup and -4.35 ns of hold on its first route). With commit 276fe62's global route it passed that stage and routed clean on run 41's base (run 44), and run 45 from run 43's base had not ended.
 - The clock power goal is deferred after two attempts (signoff/pending): 28.26 mW against 24.41 in run 41 (26.76 in run 38).
-- The first global route takes 44 tree nets round the SRAM columns where corridor A is full, so the global-route repairs see clk registers between 3.96 and 6.40 ns at the slow corner (2.92 to 3.46 ns on the tree's estimate), and in run 40 hold repair ran 9,689 s of the stage's 11,598 s. Routed, the same nets still spread the registers from 3.05 to 4.20 ns. Commit 276fe62 routes them again ahead of the signal nets in their way (run 42: 3.96 ns at worst, 389 hold endpoints below zero in place of 7,105), but one signal net that gave way then took 2,520 um and the worst setup fell to -5.80 ns before repair. No build has gone past global route with it.
-- Run 41's port-register moves mend the port skew on the routed database, but not its cause, the detoured tree nets above.
+- The first global route takes 44 tree nets round the SRAM columns where corridor A is full. Commit 276fe62 routes them again ahead of the signal nets in their way, which took run 43's global-route hold repair from 9,699 endpoints and 9,689 s (run 40) to 602 endpoints and 1,213 s and its register arrivals at sign-off to a deviation of 0.123 ns (0.247 in run 41). The signal nets that give way take detours of their own (-5.80 ns of setup before repair in run 43), which the electrical repair buffers; the choice of those nets looks at neither drive nor slack.
+- The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in run 43.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.
-- Utilization: run 41's base, like run 40's, uses 55.8% of the L core (band 48 to 52%), with 0.111 mm2 of hold delay cells and 0.114 mm2 of buffers added at the tree stage; run 39's used 54.8%, run 38's 54.1% and its reduced revision 60.0% (band 52 to 58%). The item stands in signoff/pending.
+- Utilization: run 43's base uses 53.7% of the L core (band 48 to 52%), with 0.252 mm2 of buffers and inverters, 0.114 mm2 of them added at the tree stage, and 0.026 mm2 of delay cells (runs 40 and 41: 55.8%, 0.111 mm2 of delay cells). Run 38's reduced revision used 60.0% (band 52 to 58%). The item stands in signoff/pending.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

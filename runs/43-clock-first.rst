@@ -123,12 +123,17 @@ The base's sign-off ran at 10 threads beside the reduced revision's flow.
      - 1,605, 0.026 mm2
 
 The register figures were read from sign-off's own timing tables (sink rows,
-and the worst setup path of each endpoint). At the time of this record 26 checks had passed (among them slack, clocks,
-electrical, LVS, IR, power, gate-level simulation, mutants and coverage),
-and DRC and the goals were still running. Own checks: scan shift (9 of 9
-chains), the X check and the strict antenna deck (0 markers, 1,607 s) pass,
-and the floorplan check fails on utilization alone (53.7%). The views were
-written again, and make interface-compare passes against release 1.2.2.
+and the worst setup path of each endpoint). The base gives SIGNOFF OPEN, with 27 checks passing at 10 threads in 3,306 s::
+
+  SIGNOFF OPEN gcr-base (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The goals check holds the throughput (74.713 cycles a unit) and the clock
+power (27.587 mW, 28.255 in run 41), both pending. DRC found no violation,
+IR drop was 0.050%, and the workload took 64.63 mW (66.15 in run 41). Own
+checks: scan shift (9 of 9 chains), the X check and the strict antenna deck
+(0 markers, 1,607 s) pass, and the floorplan check fails on utilization alone
+(53.7%). The views were written again, and make interface-compare passes
+against release 1.2.2.
 
 Utilization is still over the floorplan check's band. Buffers and inverters
 take 0.252 mm2 at the end, against 0.122 mm2 after placement, and the tree

@@ -350,7 +350,7 @@ the flow reports it, with the notch counted in the core.
      - not routed
      - as run 40
    * - `43 <43-clock-first.rst>`_
-     - the base from run 40's tree with the detoured clock nets routed again ahead of the signal nets at global route (commit 276fe62); global route 3,470 s; 26 sign-off checks pass, DRC and the goals not ended at the record
+     - the base from run 40's tree with the detoured clock nets routed again ahead of the signal nets at global route (commit 276fe62); global route 3,470 s; the base gives SIGNOFF OPEN on the two pending goals
      - +0.203 / sign-off, slow corner
      - 0.00
      - +0.020 at the fast corner (sign-off)

@@ -45,8 +45,8 @@ targets.
 
 Release 1.3 is release 1.2.2's function with clock gating and five functional
 repairs, on the same outline, pins and bench. It is not released: its base
-passes every sign-off check that had ended in run 43, but its reduced
-revision has no result yet.
+gives SIGNOFF OPEN in run 43 (only the two pending goals open), but its
+reduced revision has no result yet.
 
 - 156 clock gates on the record queue, packers, pool, transfer, ingress,
   registers unit, descriptor table and page buffers (the gating table in
@@ -85,12 +85,13 @@ route took round the SRAM columns again, ahead of the signal nets in their way
 (flow/grt_clock_first.tcl, tried first on run 40's tree in run 42). Hold
 repair at global route then met 602 endpoints in 1,213 s, against 9,699
 endpoints and 9,689 s in run 40, and the stage took 3,470 s in place of
-11,598. The base's sign-off had passed 26 checks when this was written, with
-DRC and the goals still running: setup +0.203 ns at the slow corner, hold
-+0.020 ns at the fast corner, clk registers at 2.873 ns mean with a deviation
-of 0.123 ns (0.247 in run 41), port registers within +0.318 and -0.170 ns of
-the mean, clock-pin slew 64.4 ps at the typical corner on the flow's
-extraction. Own checks: scan shift (9 of 9 chains), the X check and the strict
+11,598. The base gives **SIGNOFF OPEN** (27 checks pass, and the goals check
+holds the two pending goals, 74.713 cycles a unit and 27.59 mW of clock
+power): setup +0.203 ns at the slow corner, hold +0.020 ns at the fast corner,
+clk registers at 2.873 ns mean with a deviation of 0.123 ns (0.247 in run 41),
+port registers within +0.318 and -0.170 ns of the mean, clock-pin slew 64.4 ps
+at the typical corner, 0 DRC, LVS clean, IR drop 0.050%, 64.6 mW on the
+workload. Own checks: scan shift (9 of 9 chains), the X check and the strict
 antenna deck (0 markers) pass, and the floorplan check fails on utilization
 alone (53.7% of the L core against 48 to 52%, down from 55.8%). The base's
 views were written again, and make interface-compare finds its pin table and
@@ -157,9 +158,9 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 43's base (commit 276fe62) had passed 26 sign-off checks with DRC and the goals still running when this README was written; the goals check holds the two pending goals. Its floorplan check fails on utilization (53.7% against 48 to 52%).
+- Release 1.3 is not released. Run 43's base (commit 276fe62) gives SIGNOFF OPEN on the two pending goals, and its floorplan check fails on utilization (53.7% against 48 to 52%). The reduced revision has no result.
 - The reduced revision of release 1.3 has no result: run 39's global route stopped in setup repair on RSZ-0074, and run 41's in hold repair on DRT-0073 (-5.64 ns of setup and -4.35 ns of hold on its first route). With commit 276fe62's global route it passed that stage and routed clean on run 41's base (run 44), and run 45 from run 43's base had not ended.
-- The clock power goal is deferred after two attempts (signoff/pending): 28.26 mW against 24.41 in run 41 (26.76 in run 38).
+- The clock power goal is deferred after two attempts (signoff/pending): 27.59 mW against 24.41 in run 43 (28.26 in run 41, 26.76 in run 38).
 - The first global route takes 44 tree nets round the SRAM columns where corridor A is full. Commit 276fe62 routes them again ahead of the signal nets in their way, which took run 43's global-route hold repair from 9,699 endpoints and 9,689 s (run 40) to 602 endpoints and 1,213 s and its register arrivals at sign-off to a deviation of 0.123 ns (0.247 in run 41). The signal nets that give way take detours of their own (-5.80 ns of setup before repair in run 43), which the electrical repair buffers; the choice of those nets looks at neither drive nor slack.
 - The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in run 43.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.

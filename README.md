@@ -164,7 +164,7 @@ Open (an item that fails a check stands in signoff/pending with its figure):
 - The first global route takes 44 tree nets round the SRAM columns where corridor A is full. Commit 276fe62 routes them again ahead of the signal nets in their way, which took run 43's global-route hold repair from 9,699 endpoints and 9,689 s (run 40) to 602 endpoints and 1,213 s and its register arrivals at sign-off to a deviation of 0.123 ns (0.247 in run 41). The signal nets that give way take detours of their own (-5.80 ns of setup before repair in run 43), which the electrical repair buffers; the choice of those nets looks at neither drive nor slack.
 - The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in run 43.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.
-- Utilization: run 43's base uses 53.7% of the L core (band 48 to 52%), with 0.252 mm2 of buffers and inverters, 0.114 mm2 of them added at the tree stage, and 0.026 mm2 of delay cells (runs 40 and 41: 55.8%, 0.111 mm2 of delay cells). Run 38's reduced revision used 60.0% (band 52 to 58%). The item stands in signoff/pending.
+- Utilization: run 43's base uses 53.7% of the L core (band 48 to 52%), with 0.252 mm2 of buffers and inverters, 0.114 mm2 of them added at the tree stage (the tree's 2,275 sg13g2_buf_16 alone take 0.103 mm2), and 0.026 mm2 of delay cells (runs 40 and 41: 55.8%, 0.111 mm2 of delay cells). Run 38's reduced revision used 60.0% (band 52 to 58%). The item stands in signoff/pending.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

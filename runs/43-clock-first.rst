@@ -156,3 +156,38 @@ Run 45 is the reduced revision of run 43's base, at 5 threads. Its global
 route took 38 clock nets and 1,240 signal nets, read -2.03 and -0.36 ns after
 them, met 235 hold endpoints with 142 buffers in 336 s, and ended at +0.20
 and -0.05 ns in 1,407 s. Its detailed routing was running at the time of this record.
+
+Smaller tree buffers (run 46)
+-----------------------------
+
+Run 46 built the tree again from run 43's placed database with the builder's
+buffer list limited to sg13g2_buf_4 and sg13g2_buf_8 and a sg13g2_buf_16
+root (CTS_ARGS with -buf_list and -root_buf, on the make command line, at 5
+threads), and ran the global-route stage's first route and clock-first
+routes on it, with no repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 43's tree
+     - Run 46's tree
+   * - Clock-net drivers
+     - 2,275 sg13g2_buf_16 and 187 sg13g2_buf_8, 0.108 mm2
+     - 1,311 sg13g2_buf_16 and 1,183 sg13g2_buf_8, 0.087 mm2
+   * - Buffers and inverters after the tree stage
+     - 0.236 mm2
+     - 0.214 mm2
+   * - Clock-first routes
+     - 44 clock nets, 1,427 signal nets
+     - 45 clock nets, 1,368 signal nets
+   * - After them, setup and hold (global route)
+     - -5.80 and -0.32 ns, 389 hold endpoints in run 42
+     - -1.55 and -0.63 ns, 509 hold endpoints
+   * - clk register arrival, slow corner (global route)
+     - 2.98 to 3.96 ns, deviation 0.181 ns (run 42)
+     - 3.31 to 4.53 ns, deviation 0.209 ns
+
+The list saves 0.022 mm2 at the tree stage, about half a point of
+utilization, against the 1.7 points that run 43's base is over the band. No
+repair, routing or power reading was made on it.

@@ -4,7 +4,7 @@ Runs
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
 on 6, runs 26 to 33 on 12 (the reduced revisions of runs 29 to 33 on 8),
 run 41's stages on 12 (its reduced revision on 8), run 42's sessions on 3,
-run 43 on 10 and runs 44 and 45 on 5. Slack is read
+run 43 on 10 and runs 44 to 46 on 5. Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -365,3 +365,11 @@ the flow reports it, with the notch counted in the core.
      - not read
      - 44: 0 after detailed route
      - not read
+   * - `43 <43-clock-first.rst>`_ (run 46)
+     - the tree again from run 43's placement with sg13g2_buf_4 and sg13g2_buf_8 leaves and a sg13g2_buf_16 root, then the first and clock-first global routes; no repair
+     - -1.55 / global route after the clock-first routes, before repair
+     - -86.43
+     - -0.63 at global route, before repair
+     - 7 in the first route
+     - not routed
+     - 0.214 mm2 of buffers and inverters after the tree (0.236 with run 43's tree)

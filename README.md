@@ -170,7 +170,7 @@ Open (an item that fails a check stands in signoff/pending with its figure):
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
 - On the clock-gated and repaired RTL the draw's survivor is the descriptor table's read-valid register without its reset, which stands in doc/verification.rst with its cause. The control survivor of the twelve runs, the record queue's die bank with its load condition stuck at 0 in front of die_page, is caught by the fail_address repair run, so the mutant check gives 20 of 20 in control (95.0% by the twelve runs alone, which is what binds at a release). A control mutant that undoes the pool's scan-cycle repair is set aside by the command as scan-mode only, so no mutant counts the scan_banks run.
 - With test_mode high, a core reset pulse that spans no hclk edge is never seen by the AHB front end, so an access in flight hangs or gets the previous response. No run covers it.
-- CI takes about 33 minutes with a layout run beside it (23 minutes alone before the repair runs), over the 20-minute aim.
+- CI takes 42 to 50 minutes with layout runs beside it (2,549 s on commit c0e668e, 2,987 s on 0055093), over the 20-minute aim.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.
 - The requirements' 31,000 instances are an estimate. The measured count, 36,356 logic cells at STREAMS 4, is in the specification with its split by unit.
 

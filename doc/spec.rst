@@ -807,7 +807,9 @@ phase, and only where the net keeps within the fanout limit of 8. A move
 that would leave a data input under 50 ps of setup is not made. Hold is then
 repaired with 20 ps, and the changed nets are routed again. The limit of 0.45 ns
 leaves room for the flow's own extraction, which put run 40's synchronizer
-0.04 ns further from the mean than sign-off did.
+0.04 ns further from the mean than sign-off did. On run 40's routed base the
+round moved 27 registers (run 41). Once global route routes the clock nets
+first, it found none to move (run 43).
 
 Scan
 ----

@@ -40,6 +40,7 @@ module gcr_ahb_slave (
 
   // CORE RESET ON HCLK
   logic core_reset_n;
+  logic core_reset_caught;
   logic core_in_reset;
   logic core_reset_status;
 
@@ -50,7 +51,19 @@ module gcr_ahb_slave (
     .rst_out_n (core_reset_n)
   );
 
-  assign core_in_reset = ~core_reset_n;
+  // With test_mode high core_reset_n follows rst_n, so a core reset can begin
+  // and end between two hclk edges. core_reset_caught holds it until the status
+  // synchronizer shows it, so that the front end sees every core reset and
+  // hands no access to the core in the cycles before it does.
+  always_ff @(posedge hclk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_reset_caught <= 1'b1;
+    end else if (core_reset_status) begin
+      core_reset_caught <= 1'b0;
+    end
+  end
+
+  assign core_in_reset = test_mode ? core_reset_caught : ~core_reset_n;
 
   // The core reset asserts asynchronously to hclk, so the state machine sees it
   // only through this synchronizer, two edges late.
@@ -229,7 +242,7 @@ module gcr_ahb_slave (
   always_ff @(posedge hclk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       access_req <= 1'b0;
-    end else if (issue) begin
+    end else if (issue && !core_reset_caught) begin
       access_req <= ~access_req;
     end
   end

@@ -1,11 +1,14 @@
 # REDUCED REVISION
 # The reduced revision gives the strip along the south edge of the west leg to
-# a neighbour. It starts from the base's final database with the same netlist,
+# a neighbour. It starts from the base's placed database with the same netlist,
 # so it has no synthesis or global placement of its own. reduced-floorplan
 # writes the placed database, and the stages after it are the base's. Repairs
-# are held to buffering and sizing.
+# are held to buffering and sizing. The base's placement is the start, and not
+# its final database, so that the reduced revision carries none of the base's
+# route-stage repairs, which its own stages make again for its own layout, and
+# so that it can run beside the base's stages after placement.
 REDUCED_BASE ?= $(BASE_OF_REDUCED)
-REDUCED_BASE_ODB ?= $(REDUCED_BASE)/results/ihp-sg13g2/gcr_top/base/6_final.odb
+REDUCED_BASE_ODB ?= $(REDUCED_BASE)/results/ihp-sg13g2/gcr_top/base/3_place.odb
 REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-trim reduced-clock reduced-finish
 
 .PHONY: $(REDUCED_STAGES)

@@ -1,13 +1,15 @@
 # FULL RUN AND SIGN-OFF
 # make signoff rebuilds both revisions from their committed files to GDS and
 # runs the sign-off command and the project's own checks on each. The base is
-# built first, because the reduced revision starts from its final database.
-# Then the base's checks run beside the reduced revision's flow, and in each
-# revision the own checks run beside the sign-off command, since they need
-# only the final database. Each own check runs even when another fails, and
-# the target fails if any of them did. Thread counts: FLOW_CORES for the
-# base's flow, REDUCED_FLOW_CORES for the reduced revision's, SIGNOFF_CORES
-# for each sign-off command; the own checks take one thread each.
+# placed first, because the reduced revision starts from its placed database.
+# Then the two flows run side by side, and after both the checks of both
+# revisions, because the reduced revision's pin check reads the base's final
+# database. In each revision the own checks run beside the sign-off command,
+# since they need only the final database. Each own check runs even when
+# another fails, and the target fails if any of them did. Thread counts:
+# FLOW_CORES for the base's flow, REDUCED_FLOW_CORES for the reduced
+# revision's, SIGNOFF_CORES for each sign-off command; the own checks take one
+# thread each.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 SIGNOFF_OUT = build/signoff/gcr-$(VARIANT)
@@ -22,21 +24,29 @@ BASE_OF_REDUCED = build/gcr/base
 BASE_FINAL_ODB = $(BASE_OF_REDUCED)/results/ihp-sg13g2/gcr_top/base/6_final.odb
 OWN_CHECKS = scan-shift x-check check-final antenna-strict $(if $(filter reduced,$(OUTLINE_REVISION)),pin-match)
 
-.PHONY: signoff signoff-both signoff-base-checks signoff-reduced signoff-variant signoff-checks signoff-run \
+.PHONY: signoff finish-both finish-base finish-reduced signoff-both signoff-base-checks signoff-reduced-checks signoff-variant signoff-checks signoff-run \
         own-checks $(addprefix timed-,signoff-run scan-shift x-check check-final antenna-strict pin-match) \
         power-sources check-sources check-final antenna-strict pin-match
 
 signoff:
-	$(MAKE) --no-print-directory finish VARIANT=base
+	$(MAKE) --no-print-directory place VARIANT=base
+	$(MAKE) --no-print-directory -j 2 finish-both
 	$(MAKE) --no-print-directory -j 2 signoff-both
 
-signoff-both: signoff-base-checks signoff-reduced
+finish-both: finish-base finish-reduced
+
+finish-base:
+	$(MAKE) --no-print-directory -j 1 finish VARIANT=base
+
+finish-reduced:
+	$(MAKE) --no-print-directory -j 1 finish VARIANT=reduced FLOW_CORES=$(REDUCED_FLOW_CORES)
+
+signoff-both: signoff-base-checks signoff-reduced-checks
 
 signoff-base-checks:
 	$(MAKE) --no-print-directory signoff-checks VARIANT=base
 
-signoff-reduced:
-	$(MAKE) --no-print-directory -j 1 finish VARIANT=reduced FLOW_CORES=$(REDUCED_FLOW_CORES)
+signoff-reduced-checks:
 	$(MAKE) --no-print-directory signoff-checks VARIANT=reduced
 
 # One revision alone: its flow, then its checks.

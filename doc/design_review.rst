@@ -152,8 +152,9 @@ Second review
        acknowledge only once the core reset's status covers the edge that
        took it, since the reset clears both toggles.
      - bench run core_reset (write pending at both resets, read back after
-       release), repair run access_reset (rst_n swept across reads and
-       writes after odd and even numbers of accesses)
+       release), repair runs access_reset (rst_n swept across reads and
+       writes after odd and even numbers of accesses) and access_short_reset
+       (the same with test_mode high and a 2 ns pulse)
    * - S5
      - Scan shifting writes random words into every SRAM, so write-then-read
        patterns cannot test the arrays.

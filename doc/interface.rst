@@ -558,6 +558,8 @@ Scan
 ----
 
 With test_mode high the core reset synchronizer passes rst_n straight through.
+The Resets rules for register accesses hold for a core reset of any width,
+including one that spans no hclk edge.
 While scan_en is high the SRAMs are disabled, so their contents survive
 shifting and a scan pattern can write a word, shift, and read it back. Chains 0
 to 7 hold the core registers and chain 8 the fabric registers. The SRAMs are not

@@ -492,11 +492,15 @@ The reduced revision gives the strip to the neighbouring block. Its die is the
 base's with the south edge raised by the strip's 243.14 um, so the west leg
 ends at the strip's top edge, and the notch keeps its top edge and shrinks to
 1014.72 x 424.51 um. The die is 2536.80 x 1664.42 um (4.222 mm2), and the L
-core loses the strip's 0.37 mm2. It is built from the base's final database
-with the same netlist (flow/reduced): the clock tree, fill, diodes, wires and
-grid are removed, the rows under the new edge are cut, the south pins move up,
-the cells in the strip move to the nearest free sites above it, and the base's
-later stages run again with repairs held to buffering and sizing.
+core loses the strip's 0.37 mm2. It is built from the base's placed database
+with the same netlist (flow/reduced): the grid is removed, the rows under the
+new edge are cut, the south pins move up, the cells in the strip move to the
+nearest free sites above it, and the base's later stages run with repairs
+held to buffering and sizing. Starting from placement, the reduced revision
+carries none of the base's route-stage repairs, which its own stages make for
+its own layout, and its flow runs beside the base's. The script also removes
+a clock tree, fill, diodes and wires, so it can start from a later database
+of the base as well.
 
 Both revisions use the same chip coordinates in their DEF and database. The
 base's origin is the southwest corner of its die, and the reduced revision's

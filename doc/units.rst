@@ -292,7 +292,13 @@ end answers ERROR while the core is in reset, and after hresetn holds an
 access in its data phase until access_req equals the synchronized access_ack.
 An acknowledge is answered only two hclk edges after it was taken, once the
 core reset's status covers that edge. A core reset clears both toggles and can
-fake an acknowledge, so an access that such a reset meets gets ERROR. The
+fake an acknowledge, so an access that such a reset meets gets ERROR. With
+test_mode high the core reset reaches the front end unsynchronized and can
+begin and end between two hclk edges. core_reset_caught, set by the core
+reset and cleared once the status shows it, then stands in front of the
+status synchronizer, and access_req does not change while it is set. Every
+pulse is therefore seen, and no access goes to the core before the status
+shows the reset. The
 response registers of gcr_regs have no reset, so that an access done before a
 reset is answered with its own value.
 

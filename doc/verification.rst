@@ -1309,7 +1309,7 @@ release 1.2.2.
 Repair runs
 -----------
 
-Seven more runs of gcr_tb stand in an ``[[extra_bench]]`` entry of
+Eight more runs of gcr_tb stand in an ``[[extra_bench]]`` entry of
 signoff/gcr.toml, because the bench has its twelve. The sign-off command's
 coverage and mutant checks run them, but its bench check does not, so ``make
 test-repairs`` builds the bench with Verilator and runs each one. It fails
@@ -1347,6 +1347,10 @@ model of the clock-gating cell, in place of the kit's.
      - A read answered OKAY with a value that no earlier write or reset value
        explains, an unanswered access, or a write from before the reset seen
        after it
+   * - access_short_reset
+     - As access_reset, with test_mode high from power-up and rst_n low for
+       2 ns, so that most pulses span no hclk edge
+     - The same
    * - idle_after_reset
      - The bus shares HREADY with other subordinates. IDLE and BUSY
        transfers with ahb_hsel high from the first hclk cycle after a
@@ -1378,7 +1382,13 @@ falling 10 to 19 ns after the address phase (after an odd number of accesses)
 and 70 to 99 ns after it (after either number). idle_after_reset found
 ahb_hreadyout low during hresetn and in IDLE data phases after it. scan_banks
 found a request for address 0 and SEQ_NOW reading 0x12C after the scan cycle.
-On the repaired RTL all six pass, in about 3 s of simulation together.
+access_short_reset found reads of ID answered OKAY with 0x00000000, with the
+pulse 21 ns and more after the address phase, and stopped after 20 errors.
+With the pulse held only until the status synchronizer had sampled it, the
+front end still handed a write to the core in the two hclk cycles before the
+status showed the reset, and 18 writes of SEQ_NOW read back after the
+release. On the repaired RTL all seven pass, in about 4 s of simulation
+together.
 
 fail_address answers a mutant rather than a mend. The twelve runs find a
 failed page's address in PROGRAM_FAIL_ADDR only at two settle points of
@@ -1396,9 +1406,7 @@ page positions in the bench itself rather than against the model.
 fail_address reads the register once for each fail, and its fails come about
 500 or 1,500 cycles apart, so it does not judge which address is kept when
 two pages fail before a read. Gate-level simulation does not run the extra
-entry. With test_mode high, a core reset pulse that spans no hclk edge is
-never seen by the front end, so an access in flight then hangs or is
-answered with the previous response. No run covers that case.
+entry.
 
 Mutants and coverage on the repaired RTL (commit 19a5c3a with the repair
 runs, which has the RTL of run 39):

@@ -155,7 +155,13 @@ run was then stopped, since its base is not run 43's.
 Run 45 is the reduced revision of run 43's base, at 5 threads. Its global
 route took 38 clock nets and 1,240 signal nets, read -2.03 and -0.36 ns after
 them, met 235 hold endpoints with 142 buffers in 336 s, and ended at +0.20
-and -0.05 ns in 1,407 s. Its detailed routing was running at the time of this record.
+and -0.05 ns in 1,407 s. Detailed routing ended with no violation in 2,580
+s, the ECO stage took 3,175 s, and after the trim, clock and finish stages
+the flow's final report read +0.25 ns of setup and +0.02 ns of hold, with
+the worst clock-pin slew at 102.0 ps at the typical corner. The floorplan
+check read utilization at 59.3%, against the reduced band of 52 to 58%.
+Neither the sign-off command nor the other own checks were run on it,
+because run 47 built both revisions again from RTL with one more repair.
 
 Smaller tree buffers (run 46)
 -----------------------------

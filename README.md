@@ -43,7 +43,7 @@ targets.
 
 ## Release 1.3 (in progress)
 
-Release 1.3 is release 1.2.2's function with clock gating and five functional
+Release 1.3 is release 1.2.2's function with clock gating and six functional
 repairs, on the same outline, pins and bench. It is not released: its base
 gives SIGNOFF OPEN in run 43 (only the two pending goals open), but its
 reduced revision has no result yet.
@@ -57,12 +57,13 @@ reduced revision has no result yet.
   hold the two spares and ingress cannot stop for good; after a delayed
   OPEN_BLOCK the page being filled takes the position after the pages that
   wait for an address; a register access met by a core reset gets ERROR, or
-  OKAY with the value from before the reset; IDLE and BUSY transfers get a
+  OKAY with the value from before the reset, in test mode too for a core
+  reset that spans no hclk edge; IDLE and BUSY transfers get a
   zero-wait OKAY from the first cycle after the fabric reset, and
   ahb_hreadyout is high during it; the pool's page fields and the
   configuration registers keep their values through a scan_en cycle.
-- Six repair runs fail on the RTL before the repairs and pass after them,
-  and a seventh, fail_address, checks PROGRAM_FAIL_ADDR on every die (`make
+- Seven repair runs fail on the RTL before the repairs and pass after them,
+  and an eighth, fail_address, checks PROGRAM_FAIL_ADDR on every die (`make
   test-repairs`, in CI). The bench prints 74.713 cycles a unit on the
   workload (74.978 before), 77.606, 67.198 and 6. Mutants (29 of 30, and 20
   of 20 in control with the extra runs, 19 of 20 by the twelve runs alone)
@@ -115,7 +116,7 @@ revision from run 43's base, had not ended when this was written.
 Every figure below is release 1.2.2's (gcr-base-eco and gcr-reduced-eco, run
 32 at commit 11337f5, built again with the same figures by run 33 at
 b430df4), the last release with SIGNOFF OPEN in both revisions. Main's RTL
-is release 1.3's, which repairs five faults of that function; release 1.3's
+is release 1.3's, which repairs six faults of that function; release 1.3's
 build figures are in its section above.
 
 | Target | Specification | Base | Reduced |
@@ -169,7 +170,6 @@ Open (an item that fails a check stands in signoff/pending with its figure):
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
 - On the clock-gated and repaired RTL the draw's survivor is the descriptor table's read-valid register without its reset, which stands in doc/verification.rst with its cause. The control survivor of the twelve runs, the record queue's die bank with its load condition stuck at 0 in front of die_page, is caught by the fail_address repair run, so the mutant check gives 20 of 20 in control (95.0% by the twelve runs alone, which is what binds at a release). A control mutant that undoes the pool's scan-cycle repair is set aside by the command as scan-mode only, so no mutant counts the scan_banks run.
-- With test_mode high, a core reset pulse that spans no hclk edge is never seen by the AHB front end, so an access in flight hangs or gets the previous response. No run covers it.
 - CI takes 42 to 50 minutes with layout runs beside it (2,549 s on commit c0e668e, 2,987 s on 0055093), over the 20-minute aim.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.
 - The requirements' 31,000 instances are an estimate. The measured count, 36,356 logic cells at STREAMS 4, is in the specification with its split by unit.
@@ -177,7 +177,7 @@ Open (an item that fails a check stands in signoff/pending with its figure):
 **RTL freeze** was declared at commit 7adf0b6. The RTL changes after it are
 the trailing-pages change of commit e05dbb9, made for the miss of the
 throughput goal (review case S3), the CLEAR_ERRORS change of release 1.2, and
-release 1.3's clock gates, which change no cycle, and release 1.3's five
+release 1.3's clock gates, which change no cycle, and release 1.3's six
 functional repairs. The outline was derived at
 freeze (see Floorplan in doc/spec.rst): die 2536.80 x 1907.56 um (4.839 mm2),
 notch 1014.72 x 667.65 um, strip 243.14 um.
@@ -197,7 +197,7 @@ Python 3 with pytest, and rumur for the protocol models.
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model, the cycle model and the committed cases |
-| `make test-repairs` | the seven runs of the bench's extra entry, built with Verilator, each of which must end on BENCH PASS |
+| `make test-repairs` | the eight runs of the bench's extra entry, built with Verilator, each of which must end on BENCH PASS |
 | `make test-scan-hold` | the SRAM wrappers keep their contents through scan shift |
 | `make lock-bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |
@@ -208,8 +208,8 @@ Python 3 with pytest, and rumur for the protocol models.
 | `make cts grt route eco trim clock finish` | the later layout stages, each redone when its inputs change |
 | `make route-check` | a capped global route of the CTS database, for congestion alone |
 | `make synth-units` | a hierarchical synthesis for the cell count by unit |
-| `make signoff` | both revisions: the base to GDS, then the base's sign-off command (with `--record`) and own checks beside the reduced revision's flow, then the reduced revision's; stage times go to build/stage-times.txt |
-| `make signoff-variant VARIANT=reduced` | one revision alone; the reduced one starts from the base's final database |
+| `make signoff` | both revisions: the base's placement, then the two flows to GDS side by side, then each revision's sign-off command (with `--record`) and own checks; stage times go to build/stage-times.txt |
+| `make signoff-variant VARIANT=reduced` | one revision alone; the reduced one starts from the base's placed database |
 | `make scan-shift`, `make x-check` | shift through every chain, and the four-state check after reset, on the final netlist (each has a `-selftest` target) |
 | `make check-final` | the floorplan, utilization and scan check on the final database |
 | `make antenna-strict` | the kit's antenna deck with diodes counted only on the layers that reach them |

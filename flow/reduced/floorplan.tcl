@@ -18,7 +18,7 @@ close $channel
 # FILL AND DIODES
 # Every antenna diode goes, the SRAM diodes included, because the global route
 # stage places the SRAM diodes again under the same names.
-set removed [dict create]
+set removed [dict create CORE_SPACER 0 CORE_ANTENNACELL 0]
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {$type in {CORE_SPACER CORE_ANTENNACELL}} {

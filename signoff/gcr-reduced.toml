@@ -5,9 +5,9 @@ design = "design.json"
 [vars]
 variant = "reduced"
 
-# The reduced revision keeps the base's netlist, so equiv proves it against
-# the base's final netlist and [frozen] holds its logic to the base's final
-# database.
+# The reduced revision is laid out from the base's placed netlist, so equiv
+# proves it against the base's final netlist and [frozen] holds its logic to
+# the base's final database.
 [files]
 synth = "build/gcr/base/results/ihp-sg13g2/gcr_top/base/6_final.v"
 odb = "build/gcr/reduced/results/ihp-sg13g2/gcr_top/base/6_final.odb"
@@ -16,7 +16,7 @@ gds = "build/gcr/reduced/results/ihp-sg13g2/gcr_top/base/6_final.gds"
 [frozen]
 start = "build/gcr/base/results/ihp-sg13g2/gcr_top/base/6_final.odb"
 keep = ["logic"]
-reason = "the reduced revision adds only buffering and resizing to the base's netlist"
+reason = "the two revisions come from one placed netlist, and each adds only its own buffering, resizing and cloned clock gates"
 
 # REDUCED OUTLINE
 # The die starts 243.14 um higher than the base's: 2536.80 x 1664.42 um.

@@ -1181,7 +1181,12 @@ Clock gating equivalence
 Release 1.3 moves register banks from load enables onto clock gates. We prove
 the gated RTL equal in function to release 1.2.2's RTL (commit e6b10d6) with
 ``make equiv-gating``, which reads both versions with Yosys and its
-SystemVerilog frontend and runs Yosys's equivalence passes. The reference files
+SystemVerilog frontend and runs Yosys's equivalence passes. Release 1.3's
+functional repairs change that function, so the reference is release 1.2.2's
+RTL with each repair ported to it line for line, on a side branch that main
+merges without its tree (EQUIV_REFERENCE in mk/equiv.mk, commit 11af88e with
+the short-reset repair). On commit 07997e9 the proof took 38 s for 7,944
+register bits and 2,839 output and macro pin bits. The reference files
 are taken from the git history, so the check needs a checkout that holds that
 commit. Its work files are placed in build/equiv-gating.
 
@@ -1450,3 +1455,10 @@ passed in 1,213 s, and fail_address caught mutant 109.
 
 The command notes 95.0% in control by the design's own bench alone, which is
 what binds at a release, because fail_address is an extra run.
+
+With access_short_reset and the short-reset repair (commit 07997e9, in the
+CI run of that commit in a fresh clone), the mutant check gave 29 of 30 in
+all (survivor 10: u_descriptor_table.rvalid_q without its reset) and 20 of
+20 in control, with 1 proved equivalent and 2 set aside (91 and 98 again),
+and 95.0% in control by the twelve runs alone. Coverage gave 1,674 of 1,674
+lines (100.0% by the twelve runs alone) and 564 of 564 branches (99.8%).

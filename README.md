@@ -67,9 +67,9 @@ reduced revision has no result yet.
   test-repairs`, in CI). The bench prints 74.713 cycles a unit on the
   workload (74.978 before), 77.606, 67.198 and 6. Mutants (29 of 30, and 20
   of 20 in control with the extra runs, 19 of 20 by the twelve runs alone)
-  and coverage (1,668 of 1,668 lines, 559 of 559 branches) pass. `make
-  equiv-gating` proves the gated RTL equal to the repaired ungated reference
-  (7,943 register bits, 2,839 output and macro pin bits), and `make
+  and coverage (1,674 of 1,674 lines, 564 of 564 branches, commit 07997e9)
+  pass. `make equiv-gating` proves the gated RTL equal to the repaired
+  ungated reference (7,944 register bits, 2,839 output and macro pin bits), and `make
   prove-rvalid` proves that the one survivor of all mutants, the descriptor
   table's read-valid register without its reset, leaves the table's outputs
   unchanged out of core reset in functional mode.

@@ -6,17 +6,24 @@ PYTHON ?= python3
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci ci-flow lock lock-bench mutants coverage test-model test-scan-hold test-repairs cases model early check-floorplan signoff clean
+.PHONY: ci ci-parts ci-flow lock lock-bench mutants coverage test-model test-scan-hold test-repairs cases model early check-floorplan signoff clean
 
 # CI
-# lock-bench runs the lock check too. Mutants run once the bench passes. The
-# gating proof needs the history back to release 1.2.2.
-ci: lock-bench test-repairs mutants coverage test-model test-scan-hold equiv-gating equiv-gating-selftest \
-  prove-rvalid prove-rvalid-selftest ci-flow
+# The parts run side by side, CI_JOBS at a time, each with its output kept
+# together. The flow comes first because it takes longest. lock-bench runs the
+# lock check too. The gating proof needs the history back to release 1.2.2.
+CI_JOBS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts
+
+ci-parts: ci-flow lock-bench test-repairs mutants coverage test-model test-scan-hold equiv-gating \
+  equiv-gating-selftest prove-rvalid prove-rvalid-selftest
 
 # Placement with its own checks, then the early sign-off and the floorplan
-# check on the placed database.
-ci-flow: place check-placement early check-floorplan
+# check on the placed database, in that order.
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 place check-placement early check-floorplan
 
 lock:
 	signoff run $(CONFIG) --only lock --out build/signoff/ci-lock

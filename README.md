@@ -193,7 +193,7 @@ Python 3 with pytest, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: lock, design and bench, the repair runs, mutants, coverage, model tests, the scan-hold test, the gating proof and the read-valid proof with their self-tests, and the flow through placement with its checks and the early sign-off |
+| `make ci` | the CI test command, four parts at a time (CI_JOBS): lock, design and bench, the repair runs, mutants, coverage, model tests, the scan-hold test, the gating proof and the read-valid proof with their self-tests, and the flow through placement with its checks and the early sign-off |
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model, the cycle model and the committed cases |

@@ -156,6 +156,7 @@ Closed:
 - The review of runs 29 to 33 (doc/design_review.rst, F1 to F4): the releases by commit in one table, main's ECO targets removed, the channel trial measured and the floorplan kept, run 29's worst path read again on release 1.3's placement.
 - Hand-off views for each revision and the integration notes (doc/integration.rst).
 - The four record-queue mutant survivors of the earlier draws now fail the long_busy or backpressure run.
+- CI time: with its parts four at a time, CI passed in 1,178 s on commit a3b4b29 in a fresh clone with an empty HOME, with two layout runs beside it (2,427 s in series on 07997e9).
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
@@ -170,7 +171,6 @@ Open (an item that fails a check stands in signoff/pending with its figure):
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.
 - On the clock-gated and repaired RTL the draw's survivor is the descriptor table's read-valid register without its reset, which stands in doc/verification.rst with its cause. The control survivor of the twelve runs, the record queue's die bank with its load condition stuck at 0 in front of die_page, is caught by the fail_address repair run, so the mutant check gives 20 of 20 in control (95.0% by the twelve runs alone, which is what binds at a release). A control mutant that undoes the pool's scan-cycle repair is set aside by the command as scan-mode only, so no mutant counts the scan_banks run.
-- CI takes 42 to 50 minutes with layout runs beside it (2,549 s on commit c0e668e, 2,987 s on 0055093), over the 20-minute aim.
 - The RTL's simulation-only checks under `ifdef VERILATOR` in gcr_top and gcr_page_buffer read a +test= plusarg, so other simulators do not run them.
 - The requirements' 31,000 instances are an estimate. The measured count, 36,356 logic cells at STREAMS 4, is in the specification with its split by unit.
 

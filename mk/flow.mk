@@ -27,7 +27,8 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_p
                flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/clock_gate_place.tcl flow/cts_post.tcl flow/clock_gate_balance.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl flow/grt_clock_first.tcl flow/antenna_margin.tcl
-ROUTE_INPUTS = $(FLOW_STAMPS)/grt
+GRT_CLOCK_INPUTS = $(FLOW_STAMPS)/grt flow/grt_clock_last.tcl flow/grt_clock_first.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt-clock
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
 TRIM_INPUTS = $(FLOW_STAMPS)/eco flow/hold_trim.tcl flow/eco_procs.tcl
 CLOCK_INPUTS = $(FLOW_STAMPS)/trim flow/clock_ports.tcl flow/clock_slew.tcl flow/eco_procs.tcl flow/antenna_margin.tcl
@@ -58,7 +59,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco trim clock finish gds check-placement route-check flow-clean synth-units sram-lefs \
+.PHONY: synth floorplan place cts grt grt-clock route eco trim clock finish gds check-placement route-check flow-clean synth-units sram-lefs \
         clock-tree-report tree-power
 
 # SRAM ABSTRACTS FOR THE FLOW
@@ -90,13 +91,23 @@ place: floorplan
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),$(ORFS) clean_cts clean_route && $(ORFS) do-cts)
 
+# The stage keeps its database as 5_1_grt_repair.odb, from which grt-clock
+# writes the 5_1_grt.odb that detailed routing reads, so that grt-clock can be
+# redone alone.
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),$(ORFS) clean_route && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+	  cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_repair.odb)
+
+# Clock nets that the repairs' reroutes left over the slew limit, routed again
+# (flow/grt_clock_last.tcl).
+grt-clock: grt
+	$(call flow_stage,grt-clock,$(GRT_CLOCK_INPUTS),\
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_clock_last.tcl RUN_LOG_NAME_STEM=5_1_grt_clock)
 
 # Detailed route and filler cells, then the final report and the GDS. The
 # routed database is written before the final report's extraction.
-route: grt
+route: grt-clock
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The ECO starts from the filled database of the route stage, so it can be

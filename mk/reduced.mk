@@ -9,7 +9,7 @@
 # so that it can run beside the base's stages after placement.
 REDUCED_BASE ?= $(BASE_OF_REDUCED)
 REDUCED_BASE_ODB ?= $(REDUCED_BASE)/results/ihp-sg13g2/gcr_top/base/3_place.odb
-REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-route reduced-eco reduced-trim reduced-clock reduced-finish
+REDUCED_STAGES = reduced-floorplan reduced-cts reduced-grt reduced-grt-clock reduced-route reduced-eco reduced-trim reduced-clock reduced-finish
 
 .PHONY: $(REDUCED_STAGES)
 
@@ -48,6 +48,7 @@ FLOW_INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 FLOW_INPUTS_place = $(PLACE_INPUTS)
 FLOW_INPUTS_cts = $(CTS_INPUTS)
 FLOW_INPUTS_grt = $(GRT_INPUTS)
+FLOW_INPUTS_grt-clock = $(GRT_CLOCK_INPUTS)
 FLOW_INPUTS_route = $(ROUTE_INPUTS)
 FLOW_INPUTS_eco = $(ECO_INPUTS)
 FLOW_INPUTS_trim = $(TRIM_INPUTS)
@@ -58,6 +59,7 @@ flow_claim = @(cat $(FLOW_INPUTS_$(1)); echo "$(STREAMS) $(STUBS) $(VARIANT) $(S
 synth: reduced-floorplan
 cts: reduced-cts
 grt: reduced-grt
+grt-clock: reduced-grt-clock
 route: reduced-route
 eco: reduced-eco
 trim: reduced-trim
@@ -94,11 +96,17 @@ reduced-cts: reduced-floorplan
 reduced-grt: reduced-cts
 	$(call reduced_stage,grt,$(FLOW_STAMPS)/reduced-cts flow/global_route_pre.tcl flow/global_route.tcl flow/grt_clock_first.tcl flow/antenna_margin.tcl,\
 	  $(REDUCED_ORFS) clean_route && \
-	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+	  cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_repair.odb)
 	$(call flow_claim,grt)
 
-reduced-route: reduced-grt
-	$(call reduced_stage,route,$(FLOW_STAMPS)/reduced-grt,\
+reduced-grt-clock: reduced-grt
+	$(call reduced_stage,grt-clock,$(FLOW_STAMPS)/reduced-grt flow/grt_clock_last.tcl flow/grt_clock_first.tcl,\
+	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_clock_last.tcl RUN_LOG_NAME_STEM=5_1_grt_clock)
+	$(call flow_claim,grt-clock)
+
+reduced-route: reduced-grt-clock
+	$(call reduced_stage,route,$(FLOW_STAMPS)/reduced-grt-clock,\
 	  $(REDUCED_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call flow_claim,route)
 

@@ -741,8 +741,21 @@ repair_antennas applies its -ratio_margin to partial ratio limits only, and
 the kit gives its metal layers a cumulative limit alone, so flow/antenna_margin.tcl
 lowers each cumulative limit by the margin for the repair and restores it
 after. Until run 25 the margin reached only the vias, and the strict deck found
-gates at 200.25 to 200.85 against 200 (runs 22 and 23). After
-detailed routing the ECO stage works on the routed block in six openroad
+gates at 200.25 to 200.85 against 200 (runs 22 and 23).
+
+The repairs' incremental routes reroute every net whose cells they move, and
+one of them can take a tree net round the SRAM columns again. In run 47's
+base that gave delaynet_85_clk, a two-pin net 467 um long, over 5 mm of route
+and 3.77 ns of slew, and the stage ended at -3.38 ns of setup and -2.21 ns
+of hold. The grt-clock stage (flow/grt_clock_last.tcl) therefore routes
+again, by the same clock-first step, every clock net driven by a cell with a
+load over the 0.85 ns slew limit, which no tree net is built to approach. In
+run 47 it rerouted that net past 31 signal nets in 49 s, and the base read
+-1.13 and -0.08 ns after it. Port nets are left to the ECO's clock
+repeaters. The stage reads the global-route stage's database, kept as
+5_1_grt_repair.odb, so that it can be redone alone.
+
+After detailed routing the ECO stage works on the routed block in six openroad
 processes, because a second detailed_route in one session lost pin access for
 new cells and did not converge after new diodes (Run 21):
 

@@ -205,7 +205,7 @@ Python 3 with pytest, and rumur for the protocol models.
 | `make synth floorplan place` | the layout flow, each stage redone when its inputs change (`make sram-lefs` writes the flow's SRAM abstracts first) |
 | `make check-floorplan` | the floorplan and scan check on the placed database, and its self-test |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts grt route eco trim clock finish` | the later layout stages, each redone when its inputs change |
+| `make cts grt grt-clock route eco trim clock finish` | the later layout stages, each redone when its inputs change |
 | `make route-check` | a capped global route of the CTS database, for congestion alone |
 | `make synth-units` | a hierarchical synthesis for the cell count by unit |
 | `make signoff` | both revisions: the base's placement, then the two flows to GDS side by side, then each revision's sign-off command (with `--record`) and own checks; stage times go to build/stage-times.txt |

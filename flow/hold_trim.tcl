@@ -53,6 +53,99 @@ puts "TRIM: [llength $endpoints] endpoints under $setup_target ns of setup slack
 gcr_snapshot
 remove_fillers
 global_route -start_incremental
+
+# BUFFER KNOTS
+# Setup repair can string buffers in series on one net and then fail on it.
+# In run 47's base 35 rebuffer cells between _64596_ and _67479_ lay within
+# 50 x 100 um and took 4.3 ns, and u_ingress.age_q[3] missed setup by 0.41
+# ns after the ECO. A run of at least four single-load buffers on a path under
+# the setup target whose cells lie within 25 um of half-perimeter per buffer
+# drives no wire, so it is removed, the merged net is repaired for slew and
+# capacitance, and hold is repaired with the ECO's 20 ps.
+set knots {}
+foreach endpoint $endpoints {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+  set run {}
+  foreach point [concat [get_property $path points] {{}}] {
+    if {$point ne ""} {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {[string match sg13g2_buf_* $master] && [llength $loads] == 1} {
+        lappend run [[sta::sta_to_db_inst $inst] getName]
+        continue
+      }
+    }
+    if {[llength $run] >= 4} {
+      set xs {}
+      set ys {}
+      foreach name $run {
+        lassign [[$::block findInst $name] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+      if {$span < 25.0 * [llength $run]} {
+        lappend knots $run
+        puts [format "TRIM: %d buffers from %s within %.0f um on the path to %s" [llength $run] \
+          [lindex $run 0] $span [get_full_name $endpoint]]
+      }
+    }
+    set run {}
+  }
+}
+
+# The load after each knot moves to the net in front of it, and the knot's
+# cells and nets are deleted in the database, inside the incremental session.
+# The resizer's remove_buffers stopped on GRT-0703 here, because it estimates
+# the merged net from the first buffer's route.
+set removed 0
+foreach run $knots {
+  set cells [lmap name $run {$::block findInst $name}]
+  if {"NULL" in $cells} {
+    continue
+  }
+  set first [lindex $cells 0]
+  set input [[$first findITerm A] getNet]
+  set output [[[lindex $cells end] findITerm X] getNet]
+  set load {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend load $iterm
+    }
+  }
+  if {[llength $load] != 1} {
+    error "TRIM: the knot from [$first getName] ends on [llength $load] loads"
+  }
+  set load [lindex $load 0]
+  $load disconnect
+  $load connect $input
+  dict unset ::before [[$load getInst] getName]
+  foreach cell $cells {
+    set net [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict unset ::before [[$iterm getInst] getName]
+    }
+  }
+}
+if {$removed} {
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  global_route -start_incremental
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+}
+puts "TRIM: $removed buffers removed from [llength $knots] knots"
+
 set stepped 0
 foreach endpoint $endpoints {
   set name [get_full_name $endpoint]

@@ -792,6 +792,20 @@ sg13g2_buf_1, one rung at a time, and keeps a rung only while every path
 through it keeps 50 ps of hold at the fast corner. Its nets are then routed
 again. In run 39 it stepped 11 cells and met all 19 endpoints (408 s).
 
+Setup repair can also string buffers in series on one net and then stop on
+it. In run 47 both revisions carried a knot of 35 rebuffer cells on the
+ingress age path, within 214 um of half-perimeter in the base and 275 um in
+the reduced revision, which took 4.3 ns, and the base a second one of 28
+within 60 um, so u_ingress.age_q[3] ended the ECO stage at -0.41 ns in the base and
+-0.28 ns in the reduced revision. Before the stepping, the trim stage
+therefore removes every run of at least four single-load buffers on a path
+under the target whose cells lie within 25 um of half-perimeter per buffer,
+since such a run drives no wire. The load after the run moves to the net in
+front of it in the database, the router sees the merged net in its
+incremental session, and slew, capacitance and hold (20 ps) are repaired
+once more. The resizer's own remove_buffers stopped on GRT-0703 there,
+because it timed the merged net on the first buffer's route.
+
 Round 3 also repeats a clock net over the slow corner's 0.85 ns, halfway along
 its routed path to the load. Sign-off holds each register's clock pin to 150
 ps at the typical corner too, and in run 38 two pins below the record queue's

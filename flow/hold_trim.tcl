@@ -57,8 +57,8 @@ global_route -start_incremental
 # BUFFER KNOTS
 # Setup repair can string buffers in series on one net and then fail on it.
 # In run 47's base 35 rebuffer cells between _64596_ and _67479_ lay within
-# 50 x 100 um and took 4.3 ns, and u_ingress.age_q[3] missed setup by 0.41
-# ns after the ECO. A run of at least four single-load buffers on a path under
+# 214 um of half-perimeter and took 4.3 ns, and u_ingress.age_q[3] missed
+# setup by 0.41 ns after the ECO. A run of at least four single-load buffers on a path under
 # the setup target whose cells lie within 25 um of half-perimeter per buffer
 # drives no wire, so it is removed, the merged net is repaired for slew and
 # capacitance, and hold is repaired with the ECO's 20 ps.

@@ -802,9 +802,12 @@ therefore removes every run of at least four single-load buffers on a path
 under the target whose cells lie within 25 um of half-perimeter per buffer,
 since such a run drives no wire. The load after the run moves to the net in
 front of it in the database, the router sees the merged net in its
-incremental session, and slew, capacitance and hold (20 ps) are repaired
-once more. The resizer's own remove_buffers stopped on GRT-0703 there,
-because it timed the merged net on the first buffer's route.
+incremental session, and hold is repaired once more with 20 ps. The
+resizer's own remove_buffers stopped on GRT-0703 there, because it timed the
+merged net on the first buffer's route. A repair_design after the removal,
+in the first build of run 47, buffered a net with four diodes on
+global-route estimates, and that net read 1.06 ns of slew at sign-off
+against 0.85, so the step makes no electrical repair.
 
 Round 3 also repeats a clock net over the slow corner's 0.85 ns, halfway along
 its routed path to the load. Sign-off holds each register's clock pin to 150

@@ -60,8 +60,9 @@ global_route -start_incremental
 # 214 um of half-perimeter and took 4.3 ns, and u_ingress.age_q[3] missed
 # setup by 0.41 ns after the ECO. A run of at least four single-load buffers on a path under
 # the setup target whose cells lie within 25 um of half-perimeter per buffer
-# drives no wire, so it is removed, the merged net is repaired for slew and
-# capacitance, and hold is repaired with the ECO's 20 ps.
+# drives no wire, so it is removed and hold is repaired with the ECO's 20 ps.
+# No repair_design follows: on global-route estimates it put a buffer on a
+# net with four diodes in run 47, which then read 1.06 ns of slew at sign-off.
 set knots {}
 foreach endpoint $endpoints {
   set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
@@ -141,7 +142,6 @@ foreach run $knots {
 if {$removed} {
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   global_route -start_incremental
-  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 }
 puts "TRIM: $removed buffers removed from [llength $knots] knots"

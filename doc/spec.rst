@@ -745,8 +745,9 @@ gates at 200.25 to 200.85 against 200 (runs 22 and 23).
 
 The repairs' incremental routes reroute every net whose cells they move, and
 one of them can take a tree net round the SRAM columns again. In run 47's
-base that gave delaynet_85_clk, a two-pin net 467 um long, over 5 mm of route
-and 3.77 ns of slew, and the stage ended at -3.38 ns of setup and -2.21 ns
+base that gave delaynet_85_clk, a two-pin net 467 um long that the
+clock-first step had routed on its short way, 4,241 um of route and 3.77 ns
+of slew, and the stage ended at -3.38 ns of setup and -2.21 ns
 of hold. The grt-clock stage (flow/grt_clock_last.tcl) therefore routes
 again, by the same clock-first step, every clock net driven by a cell with a
 load over the 0.85 ns slew limit, which no tree net is built to approach. In

@@ -4,7 +4,7 @@ Runs
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
 on 6, runs 26 to 33 on 12 (the reduced revisions of runs 29 to 33 on 8),
 run 41's stages on 12 (its reduced revision on 8), run 42's sessions on 3,
-run 43 on 10 and runs 44 to 46 on 5. Slack is read
+run 43 on 10, runs 44 to 46 on 5 and run 47's reduced revision on 6. Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -358,13 +358,13 @@ the flow reports it, with the notch counted in the core.
      - 0 after detailed route
      - 1.061 mm2 of cells, 53.7% of the L core
    * - `43 <43-clock-first.rst>`_ (runs 44 and 45)
-     - the reduced revision with commit 276fe62's global route: from run 41's base (44, stopped after detailed routing) and from run 43's base (45, not ended in the session)
-     - 44: -0.97 / global route after the clock-first routes, before repair
+     - the reduced revision with commit 276fe62's global route: from run 41's base (44, stopped after detailed routing) and from run 43's base (45, to GDS, with no sign-off)
+     - 44: -0.97 / global route after the clock-first routes, before repair; 45: +0.25 in the flow's final report
      - not read
-     - 44: -0.27 at global route before repair
+     - 44: -0.27 at global route before repair; 45: +0.02 in the flow's final report
      - not read
-     - 44: 0 after detailed route
-     - not read
+     - 44 and 45: 0 after detailed route
+     - 45: 59.3% of the reduced L core
    * - `43 <43-clock-first.rst>`_ (run 46)
      - the tree again from run 43's placement with sg13g2_buf_4 and sg13g2_buf_8 leaves and a sg13g2_buf_16 root, then the first and clock-first global routes; no repair
      - -1.55 / global route after the clock-first routes, before repair

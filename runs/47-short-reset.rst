@@ -99,7 +99,57 @@ since commit f012bb0, and trim, clock and finish ran again in both.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``make signoff-checks`` ran in each revision at 7 threads (2,368 s for the
+base, 2,212 s for the reduced revision), after which the views were written
+again and make interface-compare passed in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Reduced
+   * - Verdict
+     - SIGNOFF FAIL, 27 checks pass
+     - SIGNOFF FAIL, 28 checks pass
+   * - Setup, slow corner
+     - +0.270 ns
+     - +0.278 ns
+   * - Hold, fast corner
+     - +0.024 ns
+     - +0.020 ns
+   * - Clock-pin slew, typical corner
+     - 99.8 ps
+     - 108.4 ps
+   * - Port skew
+     - 0.481 ns
+     - 0.447 ns
+   * - DRC, LVS, router
+     - 0, clean, 0
+     - 0, clean, 0
+   * - IR drop
+     - 0.035%
+     - 0.039%
+   * - Power on the workload, clock power
+     - 60.09 and 23.35 mW
+     - 60.12 and 23.26 mW
+   * - Cells, wire
+     - 58,900 cells, 1.066 mm2, 4,502,232 um
+     - 59,237 cells, 1.071 mm2, 4,515,392 um
+   * - Own checks
+     - scan shift, X check, strict antennas (0 markers) pass; floorplan check fails on utilization, 53.8% against 48 to 52%
+     - the same, and pin match passes; utilization 59.3% against 52 to 58%
+
+The goals check failed in both on two items::
+
+  fail pending/clock_power_mw: nothing fails under the pending row gcr:goals:clock_power_mw: remove the row
+  fail bench_cycles_per_unit: 74.713 (at most 66) [open: ...]
+
+The throughput goal is pending. Clock power now meets its goal (24.41 mW in
+the base, 24.90 in the reduced revision), against 27.59 mW in run 43's base,
+so both clock power rows were removed from signoff/pending after the run.
+The command was not run again, so run 47's verdict stays FAIL. The electrical
+check, which failed in the first sign-off of this run, passes in both.
 
 What was not run
 ----------------
@@ -109,3 +159,5 @@ What was not run
   made.
 - The reduced revision's route, ECO and stamps come from the flow before
   the grt-clock stage, as described above.
+- The sign-off command was not run again after the clock power rows were
+  removed from signoff/pending.

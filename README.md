@@ -11,11 +11,11 @@ flat, with nine SRAMs in an L-shaped outline, in two revisions from the same
 RTL. The base has the frozen outline. The reduced revision gives a strip
 243.14 um high along the south edge of the west leg to the chip.
 
-![Final layout of the base, run 43](runs/layout-43-small.png)
+![Final layout of the base, run 47](runs/layout-47-small.png)
 
-The picture is the base's final layout from run 43 (release 1.3's RTL),
-drawn by scripts/layout_picture.py (make picture RUN=43), with a larger copy
-in runs/layout-43.png. Release 1.1's layouts are in
+The picture is the base's final layout from run 47 (release 1.3's RTL),
+drawn by scripts/layout_picture.py (make picture RUN=47), with a larger copy
+in runs/layout-47.png. Release 1.1's layouts are in
 runs/layout-29.png and runs/layout-29-reduced.png. The notch at the southeast
 corner belongs to the encoder.
 
@@ -44,9 +44,9 @@ targets.
 ## Release 1.3 (in progress)
 
 Release 1.3 is release 1.2.2's function with clock gating and six functional
-repairs, on the same outline, pins and bench. It is not released: its base
-gives SIGNOFF OPEN in run 43 (only the two pending goals open), but its
-reduced revision has no result yet.
+repairs, on the same outline, pins and bench. It is not released: in run 47
+both revisions pass every check of the sign-off command but the goals
+check, and their floorplan checks fail on utilization.
 
 - 156 clock gates on the record queue, packers, pool, transfer, ingress,
   registers unit, descriptor table and page buffers (the gating table in
@@ -73,43 +73,46 @@ reduced revision has no result yet.
   prove-rvalid` proves that the one survivor of all mutants, the descriptor
   table's read-valid register without its reset, leaves the table's outputs
   unchanged out of core reset in functional mode.
-- The clock power goal (60% of release 1.2.2's 40.70 mW) is deferred after
-  two attempts and stands in signoff/pending with run 38's figure. The tree
-  uses the builder's own buffers again.
+- The clock power goal (60% of release 1.2.2's 40.70 mW) is met in run 47:
+  23.35 mW in the base against 24.41 and 23.26 mW in the reduced revision
+  against 24.90 (27.59 mW in run 43). The tree uses the builder's own
+  buffers.
 - A trim stage after the ECO steps hold buffers down where they cost setup
   (flow/hold_trim.tcl), and the clock stage splits clock nets with a register
   pin over 140 ps at the typical corner (flow/clock_slew.tcl).
 
-Run 43 (commit 276fe62, runs/43-clock-first.rst) built the base again from run
-40's tree database. Its global-route stage routes the tree nets that the first
-route took round the SRAM columns again, ahead of the signal nets in their way
-(flow/grt_clock_first.tcl, tried first on run 40's tree in run 42). Hold
-repair at global route then met 602 endpoints in 1,213 s, against 9,699
-endpoints and 9,689 s in run 40, and the stage took 3,470 s in place of
-11,598. The base gives **SIGNOFF OPEN** (27 checks pass, and the goals check
-holds the two pending goals, 74.713 cycles a unit and 27.59 mW of clock
-power): setup +0.203 ns at the slow corner, hold +0.020 ns at the fast corner,
-clk registers at 2.873 ns mean with a deviation of 0.123 ns (0.247 in run 41),
-port registers within +0.318 and -0.170 ns of the mean, clock-pin slew 64.4 ps
-at the typical corner, 0 DRC, LVS clean, IR drop 0.050%, 64.6 mW on the
-workload. Own checks: scan shift (9 of 9 chains), the X check and the strict
-antenna deck (0 markers) pass, and the floorplan check fails on utilization
-alone (53.7% of the L core against 48 to 52%, down from 55.8%). The base's
-views were written again, and make interface-compare finds its pin table and
-LEF pin part equal to release 1.2.2's.
+Run 47 (runs/47-short-reset.rst) built both revisions again from RTL with
+the short-reset repair. Its figures come from the flow at commit f012bb0.
+The reduced revision now starts from the base's placed database, so the two
+flows ran side by side. Two faults met on the way each got a stage of its
+own: a grt-clock stage routes again, by the clock-first step, a clock net
+that the repairs' reroutes left over the slew limit (the base's
+delaynet_85_clk at 3.77 ns, which put the end of global route at -3.38 ns
+of setup and -2.21 ns of hold), and the trim stage removes knots of buffers
+that setup repair had strung on one net (35 cells and 4.3 ns on the ingress
+age path in both revisions, which had left -0.41 and -0.28 ns after the
+ECO). The base gives **SIGNOFF FAIL** and the reduced revision **SIGNOFF
+FAIL** (27 and 28 checks pass). The goals check fails on the throughput goal,
+which is pending, and on the clock power goal's pending row: clock power now
+meets its goal in both revisions (23.35 mW against 24.41, 23.26 against
+24.90), and the command asks for the row to go. The rows are now removed
+from signoff/pending, and the command was not run again after that. Setup
+reads +0.270 and +0.278 ns at the slow corner, hold +0.024 and +0.020 ns at
+the fast corner, clock-pin slew 99.8 and 108.4 ps at the typical corner, 0 DRC, LVS clean, IR drop 0.035% and
+0.039%, 60.1 and 60.1 mW on the workload, of which 23.35 and 23.26 mW of
+clock power. Own checks: scan shift (9 of 9 chains), the X check, the strict
+antenna deck and the reduced revision's pin match pass, and the floorplan
+check fails on utilization alone (53.8% against 48 to 52% in the base,
+59.3% against 52 to 58% in the reduced revision). The views of both
+revisions were written again, and make interface-compare finds their pin
+tables and LEF pin parts equal to release 1.2.2's.
 
-Run 41 (commit 00fc1cd, runs/41-port-registers.rst) had mended run 40's
-port skew (0.765 ns at the core reset synchronizer) on the routed database
-instead, by moving 27 port registers to leaf nets nearer the mean
-(flow/clock_ports.tcl). It gave SIGNOFF OPEN with 0.8 ps of setup slack. The
-round stays in the clock stage, and in run 43 it found nothing to move.
-
-The reduced revision has no result yet. In run 41 its global route read -5.64
-ns of setup and -4.35 ns of hold and stopped in hold repair on DRT-0073. A
-trial on run 41's base with commit 276fe62's flow (run 44) read -0.97 and
--0.27 ns after the clock-first routes, finished the stage (63 hold buffers)
-and routed with no violation before it was stopped. Run 45, the reduced
-revision from run 43's base, had not ended when this was written.
+Run 43 (commit 276fe62, runs/43-clock-first.rst) had given the base SIGNOFF
+OPEN on the RTL before the short-reset repair, with the clock-first step at
+global route (hold repair there fell from 9,699 endpoints and 9,689 s in run
+40 to 602 endpoints and 1,213 s). Run 41 (runs/41-port-registers.rst) had
+mended run 40's port skew in the clock stage (flow/clock_ports.tcl). Run 45,
+the reduced revision from run 43's base, reached GDS without a sign-off.
 
 ## Status
 
@@ -160,13 +163,13 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 43's base (commit 276fe62) gives SIGNOFF OPEN on the two pending goals, and its floorplan check fails on utilization (53.7% against 48 to 52%). The reduced revision has no result.
-- The reduced revision of release 1.3 has no result: run 39's global route stopped in setup repair on RSZ-0074, and run 41's in hold repair on DRT-0073 (-5.64 ns of setup and -4.35 ns of hold on its first route). With commit 276fe62's global route it passed that stage and routed clean on run 41's base (run 44), and run 45 from run 43's base had not ended.
-- The clock power goal is deferred after two attempts (signoff/pending): 27.59 mW against 24.41 in run 43 (28.26 in run 41, 26.76 in run 38).
+- Release 1.3 is not released. Run 47 gives SIGNOFF FAIL in both revisions on the goals check alone: the throughput goal (pending) and the clock power goal's pending row, which the command asks to remove because clock power now meets the goal (23.35 and 23.26 mW). The rows are removed, and the sign-off was not run again. The floorplan checks fail on utilization.
+- Run 47's reduced revision was routed before the grt-clock stage existed (the stage finds no net in it on a copy of its global-route database), and its trim, clock and finish stages were run by hand with mk/reduced.mk's commands, so its build folder's stamps do not match the committed flow. No make signoff from a clean checkout has been run at release 1.3's commit.
 - The first global route takes 44 tree nets round the SRAM columns where corridor A is full. Commit 276fe62 routes them again ahead of the signal nets in their way, which took run 43's global-route hold repair from 9,699 endpoints and 9,689 s (run 40) to 602 endpoints and 1,213 s and its register arrivals at sign-off to a deviation of 0.123 ns (0.247 in run 41). The signal nets that give way take detours of their own (-5.80 ns of setup before repair in run 43), which the electrical repair buffers; the choice of those nets looks at neither drive nor slack.
-- The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in run 43.
+- The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in runs 43 and 47.
+- The knots that the trim stage removes come from setup repair at global route, which is not changed: both revisions of run 47 had one on the ingress age path. The grt-clock stage reroutes only clock nets over the data slew limit, so a tree net that the repairs lengthen less than that keeps its detour.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.
-- Utilization: run 43's base uses 53.7% of the L core (band 48 to 52%), with 0.252 mm2 of buffers and inverters, 0.114 mm2 of them added at the tree stage (the tree's 2,275 sg13g2_buf_16 alone take 0.103 mm2), and 0.026 mm2 of delay cells (runs 40 and 41: 55.8%, 0.111 mm2 of delay cells). Run 38's reduced revision used 60.0% (band 52 to 58%). The item stands in signoff/pending.
+- Utilization: run 47's base uses 53.8% of the L core (band 48 to 52%) and its reduced revision 59.3% (band 52 to 58%), with 1.066 and 1.071 mm2 of cells. In run 43's base 0.114 mm2 of buffers were added at the tree stage (the tree's 2,275 sg13g2_buf_16 alone take 0.103 mm2). Starting the reduced revision from the base's placement left it at 59.3%, as in run 45 from the base's final database. The item stands in signoff/pending.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

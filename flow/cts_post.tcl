@@ -9,6 +9,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# TREE BUFFER SIZES
+source [file join [file dirname [info script]] clock_tree_sizes.tcl]
+
 # FAR SINKS
 # The builder hangs a sink on a leaf net wherever the sink was placed. In run
 # 19 the front end's core reset synchronizer sat 1,270 um south of its hclk

@@ -11,6 +11,15 @@ set_global_routing_layer_adjustment Metal5 0.15
 # output drives, then legalized. The router joins most of the input diodes
 # through Metal3 or higher, so they do not cover the pin's Metal2, which the
 # flow's copy of the SRAM abstracts covers instead (scripts/sram_antenna_lef.py).
+# An input that a tie cell drives gets none: the tie's output diffusion is
+# already on the net, and the kit's antenna deck counts any contacted
+# diffusion of more than 0.16 um2 as a protection diode (in the kit's cell
+# layouts the outputs of sg13g2_tiehi and sg13g2_tielo contact 0.39 and 0.30
+# um2 of drain, the pin of sg13g2_antennanp 2.0 um2). The tie also stands near
+# its pins: in run 47's base the 513 tie nets with SRAM pins spanned 55 um of
+# half perimeter at the median and 187 um at most. Those inputs, the BIST,
+# bit-mask and unused port-B inputs, had taken 1,954 of the 3,078 diodes
+# (0.011 mm2).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -36,7 +45,10 @@ foreach sram [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     set y [expr {$y - [$outline yMin] < [$outline yMax] - $y ? [$outline yMin] - 4 * $dbu : [$outline yMax] + $dbu}]
     if {[$iterm isInputSignal]} {
-      gcr_add_diode $block $diode_master $net $x $y
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        gcr_add_diode $block $diode_master $net $x $y
+      }
       continue
     }
     foreach load [$net getITerms] {

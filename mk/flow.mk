@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/floorplan.py flow/floorplan_post.tc
                    flow/make_tracks.tcl flow/fastroute.tcl flow/layer_rc.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/global_place_post.tcl flow/detail_place_pre.tcl flow/detail_place_post.tcl \
                flow/scan_stitch.tcl
-CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/clock_gate_place.tcl flow/cts_post.tcl flow/clock_gate_balance.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place flow/cts_pre.tcl flow/clock_gate_place.tcl flow/cts_post.tcl flow/clock_tree_sizes.tcl flow/clock_gate_balance.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/global_route_pre.tcl flow/global_route.tcl flow/grt_clock_first.tcl flow/antenna_margin.tcl
 GRT_CLOCK_INPUTS = $(FLOW_STAMPS)/grt flow/grt_clock_last.tcl flow/grt_clock_first.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt-clock

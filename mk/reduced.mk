@@ -89,7 +89,7 @@ reduced-floorplan: sram-lefs
 # The same ORFS steps and project scripts as flow.mk. The scan stitch hook is
 # switched off, so the chains keep the base's order.
 reduced-cts: reduced-floorplan
-	$(call reduced_stage,cts,$(FLOW_STAMPS)/reduced-floorplan flow/cts_pre.tcl flow/cts_post.tcl,\
+	$(call reduced_stage,cts,$(FLOW_STAMPS)/reduced-floorplan $(filter-out $(FLOW_STAMPS)/place,$(CTS_INPUTS)),\
 	  $(REDUCED_ORFS) clean_cts clean_route && $(REDUCED_ORFS) do-cts)
 	$(call flow_claim,cts)
 

@@ -590,6 +590,17 @@ because the router drops such a rule one net at a time under congestion and
 restarts its iterations after each drop. At 100 um the trunk buffers alone gave the registers a
 mean arrival of 3.96 ns on the first outline, and 200 um brought it to 3.58 ns.
 
+The builder makes every tree buffer a sg13g2_buf_16, and in run 47's base
+those 2,176 buffers took 0.099 mm2, the largest share of the cells that put
+the final utilization over its band. The first step after the tree
+(flow/clock_tree_sizes.tcl) sizes each of them down, from the deepest level
+up, to the smallest size whose slew at each of its loads stays within 0.15
+ns at the slow corner on placement parasitics. Leaves start from
+sg13g2_buf_4 and inner buffers from sg13g2_buf_8: sg13g2_buf_4 on the inner
+levels as well put the mean register arrival 1.7 ns later on run 47's tree.
+In run 48's base the step left 1,488 sg13g2_buf_4, 672 sg13g2_buf_8 and 16
+sg13g2_buf_16, 0.060 mm2 less, and the mean register arrival at 3.37 ns.
+
 The SRAM clock pins are taken off clk while the tree is built, so that the
 builder balances only the registers and clock gates. After the tree each SRAM
 gets a buffer of its own beside its clock pin, driven from a net of the ungated
@@ -716,6 +727,15 @@ Metal2 ratio of 142 on A_BIST_ADDR[7] of the east record SRAM read 223 in
 the deck.
 With the scaled area the flow's ratio reaches 200 exactly where the deck's
 does. Sign-off's LVS and DRC read the kit's views.
+
+An SRAM input that a tie cell drives gets no diode, because the tie's output
+drain is on the net already: the kit's deck counts any contacted diffusion
+over 0.16 um2 as a protection diode, and the outputs of sg13g2_tiehi and
+sg13g2_tielo contact 0.39 and 0.30 um2 of drain in the kit's cell layouts.
+In run 47's base these inputs (BIST, bit-mask and unused port-B pins) had
+taken 1,954 of the 3,078 SRAM diodes, and their 513 tie nets spanned 55 um of
+half perimeter at the median and 187 um at most. The flow's antenna repair
+and the ECO's diode rounds still judge these nets like any other.
 
 The first global route takes the tree nets that cross corridor A round the
 west column, because the corridor's across layers are full at both ends of

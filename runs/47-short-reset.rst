@@ -148,8 +148,33 @@ The goals check failed in both on two items::
 The throughput goal is pending. Clock power now meets its goal (24.41 mW in
 the base, 24.90 in the reduced revision), against 27.59 mW in run 43's base,
 so both clock power rows were removed from signoff/pending after the run.
-The command was not run again, so run 47's verdict stays FAIL. The electrical
-check, which failed in the first sign-off of this run, passes in both.
+The electrical check, which failed in the first sign-off of this run, passes
+in both.
+
+Sign-off again
+--------------
+
+With the clock power rows removed (commit ff2024c), ``make signoff-run``
+ran again in each revision on the same databases, 5 threads each, the two
+side by side. Its lock check passed (2 of 2 items), where the first
+sign-off's had found no lock to compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Time
+   * - Base
+     - SIGNOFF OPEN, 28 checks pass, open: goals
+     - 2,481 s
+   * - Reduced
+     - SIGNOFF OPEN, 29 checks pass, open: goals
+     - 2,635 s
+
+The goals check is open on the pending throughput goal alone (74.713 cycles
+a unit against 66), and every figure that the command records is the first
+sign-off's (runs/signoff.csv is unchanged by it).
 
 What was not run
 ----------------
@@ -159,5 +184,5 @@ What was not run
   made.
 - The reduced revision's route, ECO and stamps come from the flow before
   the grt-clock stage, as described above.
-- The sign-off command was not run again after the clock power rows were
-  removed from signoff/pending.
+- The own checks were not run again with the second sign-off, since the
+  databases had not changed.

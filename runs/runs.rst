@@ -374,7 +374,7 @@ the flow reports it, with the notch counted in the core.
      - not routed
      - 0.214 mm2 of buffers and inverters after the tree (0.236 with run 43's tree)
    * - `47 <47-short-reset.rst>`_
-     - the base from RTL with the short-reset repair, with the grt-clock stage and the trim stage's knot removal (flow at f012bb0); SIGNOFF FAIL on the goals check alone (throughput, and the clock power row that now passes)
+     - the base from RTL with the short-reset repair, with the grt-clock stage and the trim stage's knot removal (flow at f012bb0); SIGNOFF FAIL on the goals check alone (throughput, and the clock power row that now passes), then SIGNOFF OPEN on the throughput goal alone with that row removed
      - +0.270 / sign-off, slow corner
      - 0.00
      - +0.024 at the fast corner (sign-off)
@@ -382,7 +382,7 @@ the flow reports it, with the notch counted in the core.
      - 0 after detailed route, 0 at sign-off
      - 1.066 mm2 of cells, 53.8% of the L core
    * - `47 <47-short-reset.rst>`_ (reduced)
-     - the reduced revision from the base's placed database, beside the base; its route predates the grt-clock stage, which finds no net in it; SIGNOFF FAIL on the goals check alone, as the base
+     - the reduced revision from the base's placed database, beside the base; its route predates the grt-clock stage, which finds no net in it; SIGNOFF FAIL on the goals check alone, then SIGNOFF OPEN, as the base
      - +0.278 / sign-off, slow corner
      - 0.00
      - +0.020 at the fast corner (sign-off)

@@ -45,8 +45,8 @@ targets.
 
 Release 1.3 is release 1.2.2's function with clock gating and six functional
 repairs, on the same outline, pins and bench. It is not released: in run 47
-both revisions pass every check of the sign-off command but the goals
-check, and their floorplan checks fail on utilization.
+both revisions give SIGNOFF OPEN, with the pending throughput goal as the
+one open item, but their floorplan checks fail on utilization.
 
 - 156 clock gates on the record queue, packers, pool, transfer, ingress,
   registers unit, descriptor table and page buffers (the gating table in
@@ -75,8 +75,9 @@ check, and their floorplan checks fail on utilization.
   unchanged out of core reset in functional mode.
 - The clock power goal (60% of release 1.2.2's 40.70 mW) is met in run 47:
   23.35 mW in the base against 24.41 and 23.26 mW in the reduced revision
-  against 24.90 (27.59 mW in run 43). The tree uses the builder's own
-  buffers.
+  against 24.90 (27.59 mW in run 43). Run 47's tree has the builder's own
+  sg13g2_buf_16 throughout; since commit 84e9a48 the tree stage sizes them
+  down (run 48, in progress).
 - A trim stage after the ECO steps hold buffers down where they cost setup
   (flow/hold_trim.tcl), and the clock stage splits clock nets with a register
   pin over 140 ps at the typical corner (flow/clock_slew.tcl).
@@ -91,12 +92,14 @@ delaynet_85_clk at 3.77 ns, which put the end of global route at -3.38 ns
 of setup and -2.21 ns of hold), and the trim stage removes knots of buffers
 that setup repair had strung on one net (35 cells and 4.3 ns on the ingress
 age path in both revisions, which had left -0.41 and -0.28 ns after the
-ECO). The base gives **SIGNOFF FAIL** and the reduced revision **SIGNOFF
-FAIL** (27 and 28 checks pass). The goals check fails on the throughput goal,
-which is pending, and on the clock power goal's pending row: clock power now
-meets its goal in both revisions (23.35 mW against 24.41, 23.26 against
-24.90), and the command asks for the row to go. The rows are now removed
-from signoff/pending, and the command was not run again after that. Setup
+ECO). The first sign-off gave SIGNOFF FAIL in both revisions on the goals
+check alone: on the pending throughput goal, and on the clock power goal's
+pending row, since clock power now meets its goal in both revisions (23.35
+mW against 24.41, 23.26 against 24.90) and the command asks for the row to
+go. With the rows removed from signoff/pending, the command ran again on the
+same databases (5 threads each, 2,481 and 2,635 s): the base gives
+**SIGNOFF OPEN** (28 checks pass) and the reduced revision **SIGNOFF OPEN**
+(29 checks pass), the goals check open on the throughput goal alone. Setup
 reads +0.270 and +0.278 ns at the slow corner, hold +0.024 and +0.020 ns at
 the fast corner, clock-pin slew 99.8 and 108.4 ps at the typical corner, 0 DRC, LVS clean, IR drop 0.035% and
 0.039%, 60.1 and 60.1 mW on the workload, of which 23.35 and 23.26 mW of
@@ -163,13 +166,13 @@ Closed:
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 47 gives SIGNOFF FAIL in both revisions on the goals check alone: the throughput goal (pending) and the clock power goal's pending row, which the command asks to remove because clock power now meets the goal (23.35 and 23.26 mW). The rows are removed, and the sign-off was not run again. The floorplan checks fail on utilization.
+- Release 1.3 is not released. Run 47 gives SIGNOFF OPEN in both revisions, on the pending throughput goal alone, but the floorplan checks fail on utilization.
 - Run 47's reduced revision was routed before the grt-clock stage existed (the stage finds no net in it on a copy of its global-route database), and its trim, clock and finish stages were run by hand with mk/reduced.mk's commands, so its build folder's stamps do not match the committed flow. No make signoff from a clean checkout has been run at release 1.3's commit.
 - The first global route takes 44 tree nets round the SRAM columns where corridor A is full. Commit 276fe62 routes them again ahead of the signal nets in their way, which took run 43's global-route hold repair from 9,699 endpoints and 9,689 s (run 40) to 602 endpoints and 1,213 s and its register arrivals at sign-off to a deviation of 0.123 ns (0.247 in run 41). The signal nets that give way take detours of their own (-5.80 ns of setup before repair in run 43), which the electrical repair buffers; the choice of those nets looks at neither drive nor slack.
 - The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in runs 43 and 47.
 - The knots that the trim stage removes come from setup repair at global route, which is not changed: both revisions of run 47 had one on the ingress age path. The grt-clock stage reroutes only clock nets over the data slew limit, so a tree net that the repairs lengthen less than that keeps its detour.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.
-- Utilization: run 47's base uses 53.8% of the L core (band 48 to 52%) and its reduced revision 59.3% (band 52 to 58%), with 1.066 and 1.071 mm2 of cells. In run 43's base 0.114 mm2 of buffers were added at the tree stage (the tree's 2,275 sg13g2_buf_16 alone take 0.103 mm2). Starting the reduced revision from the base's placement left it at 59.3%, as in run 45 from the base's final database. The item stands in signoff/pending.
+- Utilization: run 47's base uses 53.8% of the L core (band 48 to 52%) and its reduced revision 59.3% (band 52 to 58%), with 1.066 and 1.071 mm2 of cells. In run 43's base 0.114 mm2 of buffers were added at the tree stage (the tree's 2,275 sg13g2_buf_16 alone take 0.103 mm2). Starting the reduced revision from the base's placement left it at 59.3%, as in run 45 from the base's final database. The item stands in signoff/pending. Run 48 (in progress, flow at commit 84e9a48) sizes the tree buffers down (0.060 mm2 less at its base's tree stage) and puts no diode on SRAM inputs that a tie cell drives (1,954 of run 47's 3,078 SRAM diodes).
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

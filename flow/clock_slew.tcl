@@ -248,15 +248,19 @@ if {$clock_round == 1} {
 # repair_antennas stopped with signal 11 in RepairAntennas::setDiodeLoc in run
 # 31's test on release 1.2's routed base, in the split's process and in a new
 # one, on three nets that the split had not touched.
+# The diodes' nets are routed again, and a reroute can break a rule again:
+# in the first build of run 48 the base's 94 nets took 125 diodes and 3 were
+# still over once routed. So the repair runs up to three times.
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_clock_antennas_before.log
-if {[ant::antenna_violation_count] > 0} {
+for {set attempt 1} {$attempt <= 3 && [ant::antenna_violation_count] > 0} {incr attempt} {
   gcr_snapshot
   remove_fillers
   global_route -start_incremental
   repair_antennas sg13g2_antennanp -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) -diode_only -allow_congestion
   gcr_legalize
   global_route -end_incremental -allow_congestion -congestion_iterations 5
-  gcr_route_touched clock_antennas
+  gcr_route_touched clock_antennas_$attempt
+  check_antennas
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_clock_antennas.log
 if {[ant::antenna_violation_count] > 0} {

@@ -21,6 +21,9 @@ if {$eco_round == 1} {
   global_route -start_incremental
   repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes 200
+  # Cells with setup to spare step down in size here, so that the later
+  # rounds repair slew, hold and antennas on their new wires.
+  source [file join [file dirname [info script]] cell_sizes.tcl]
   gcr_legalize
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   gcr_route_touched 1

@@ -107,11 +107,71 @@ proc gcr_route_touched {round} {
       odb::dbWire_destroy $wire
     }
   }
+  gcr_guide_missing $touched $round
   global_connect
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 45 -verbose 1
   set_thread_count 1
   gcr_check_wires $round
+}
+
+# NETS WITHOUT GUIDES
+# In round 5 of run 48's reduced revision a hold buffer's net, made inside
+# the incremental global route before the antenna repair, came out of it with
+# no guides, and the detailed router left it without wires. Its two pins lay
+# 10 and 11 um apart, and taking a load off and putting it back inside an
+# incremental session of its own gave it no guides either. A touched net with
+# no guides therefore gets them over the global-route cells that its pins'
+# bounding box covers, on Metal1 to Metal3, each with the via to the layer
+# above, as the global router writes them.
+proc gcr_guide_missing {touched round} {
+  set grid [$::block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set tech [$::block getTech]
+  set missing {}
+  dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set box [odb::new_Rect [gcr_grid_floor $grid_x [tcl::mathfunc::min {*}$xs]] \
+               [gcr_grid_floor $grid_y [tcl::mathfunc::min {*}$ys]] \
+               [gcr_grid_ceil $grid_x [tcl::mathfunc::max {*}$xs]] \
+               [gcr_grid_ceil $grid_y [tcl::mathfunc::max {*}$ys]]]
+    foreach {layer via} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal3} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box false
+    }
+    lappend missing $name
+  }
+  if {[llength $missing]} {
+    puts "ECO: round $round gave guides to [llength $missing] nets that had none: [lrange $missing 0 9]"
+  }
+}
+
+proc gcr_grid_floor {grid value} {
+  set best [lindex $grid 0]
+  foreach line $grid {
+    if {$line <= $value} {
+      set best $line
+    }
+  }
+  return $best
+}
+
+proc gcr_grid_ceil {grid value} {
+  foreach line $grid {
+    if {$line > $value} {
+      return $line
+    }
+  }
+  return [lindex $grid end]
 }
 
 # UNROUTED NETS

@@ -111,7 +111,7 @@ reduced-route: reduced-grt-clock
 	$(call flow_claim,route)
 
 reduced-eco: reduced-route
-	$(call reduced_stage,eco,$(FLOW_STAMPS)/reduced-route flow/eco.tcl flow/eco_procs.tcl flow/reduced/eco.tcl flow/antenna_margin.tcl,\
+	$(call reduced_stage,eco,$(FLOW_STAMPS)/reduced-route $(filter-out $(FLOW_STAMPS)/route,$(ECO_INPUTS)) flow/reduced/eco.tcl,\
 	  ECO_ROUND=1 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round1 && \
 	  ECO_ROUND=2 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2 && \
 	  ECO_ROUND=3 $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reduced/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round3 && \
@@ -121,7 +121,7 @@ reduced-eco: reduced-route
 	$(call flow_claim,eco)
 
 reduced-trim: reduced-eco
-	$(call reduced_stage,trim,$(FLOW_STAMPS)/reduced-eco flow/hold_trim.tcl flow/eco_procs.tcl,\
+	$(call reduced_stage,trim,$(FLOW_STAMPS)/reduced-eco $(filter-out $(FLOW_STAMPS)/eco,$(TRIM_INPUTS)),\
 	  $(REDUCED_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_4_trim)
 	$(call flow_claim,trim)
 

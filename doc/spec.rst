@@ -782,7 +782,8 @@ new cells and did not converge after new diodes (Run 21):
 
 * Round 1 extracts the routed block, reads the extraction with the corner
   scaling of sign-off, repairs slew, capacitance and setup with the flow's
-  margins, legalizes only the changed cells and routes their nets again.
+  margins, sizes down the cells that have setup to spare (below),
+  legalizes only the changed cells and routes their nets again.
 * Round 2 extracts round 1's result, so that its new buffers are seen with
   their wires, and repairs slew, capacitance, setup and hold (20 ps).
 * Round 3 extracts round 2's result and repairs slew, capacitance and hold
@@ -801,13 +802,47 @@ new cells and did not converge after new diodes (Run 21):
   the nets still within the margin of a limit (5_4_eco_antennas_margin.log),
   and places the fill.
 
+Repairs size cells up for the worst path through them and never size them
+down, and in the first build of run 48 the base's ECO stage ended with 1.003
+mm2 of cells, 52.3% of the L core with the macros, against the floorplan
+check's 48 to 52%. So round 1, after its setup repair, sizes down the cells
+that have setup to spare (flow/cell_sizes.tcl). Each cell that is not on a
+clock net, a port's net or an SRAM's net, and is no delay cell of hold
+repair, steps to the next smaller size of its function, one step at a time
+and from the most setup slack at its output on. A step stands where, on the
+extraction, the output keeps 0.5 ns of setup at the slow corner, every pin
+of the output net keeps 0.6 ns of slew there (the SDC's 0.85 ns less the
+flow's 30% margin), and hold at the cell's pins keeps 50 ps at the fast
+corner, or what it had. SRAM nets are left out, since the SRAM inputs' own
+limit is 0.595 ns and one A_DIN pin reached it in the first trial. The
+round stops if the counts of slew or capacitance violations rise. On run
+47's trim input the step saved 0.036 mm2 in 5 minutes, mostly sg13g2_buf_8
+to sg13g2_buf_4 (1,455), sg13g2_buf_4 to sg13g2_buf_2 (2,384) and
+sg13g2_buf_2 to sg13g2_buf_1 (3,431). A new session on the result read the
+worst setup slack as before, -0.41 ns on the knot path that the trim stage
+removes, and no new slew or capacitance miss, while the timer's running
+worst slack in the sizing session read -8.03 ns; so the step finds the
+arrivals again before anything reads them. The later rounds repair slew,
+hold and antennas on the new wires: in the first build of run 48 the sizing
+ran in the trim stage instead, and the reroute of its 8,622 nets left 94
+antenna violations, of which 3 were still over after the clock stage's
+repair.
+
+A touched net that leaves the incremental global route without guides is
+left without wires by the detailed router. In round 5 of run 48's reduced
+revision a hold buffer's net, 10 by 11 um, came out so, and taking its load
+off and on again in a session of its own gave it none either. Each round
+therefore gives such a net guides over the global-route cells of its pins'
+bounding box on Metal1 to Metal3, as the global router writes them, before
+the detailed route.
+
 No round repairs setup after round 3's clock repeaters, and setup repair
 does not remove hold buffers. In run 39 global route had timed the clock on a
 trunk detoured round the channel (0.81 pF against 0.16 pF placed), and hold
 repair had delayed the slot grant inputs by up to 2.3 ns. Routed and repeated,
 those paths held 0.5 to 0.7 ns of hold and missed setup by up to 0.82 ns. So a
 trim stage follows the ECO stage (flow/hold_trim.tcl, one openroad process).
-Each delay cell on a path under +0.02 ns of setup steps down the ladder
+Each delay cell on a path under +0.05 ns of setup steps down the ladder
 sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1,
 sg13g2_buf_1, one rung at a time, and keeps a rung only while every path
 through it keeps 50 ps of hold at the fast corner. Its nets are then routed
@@ -839,7 +874,8 @@ reads every register clock pin's slew at the typical corner, in a process
 with only the typical Liberty, and splits each clock net with a pin over 140
 ps by a sg13g2_buf_16 halfway along the routed path to its farthest load,
 which takes the loads and diodes beyond it. The second round repairs
-antennas where a limit is broken, places the fill and reads the slews again.
+antennas where a limit is broken, up to three times, since a diode's reroute
+can break a rule again, places the fill and reads the slews again.
 The ECO stage and the clock stage share their procedures
 (flow/eco_procs.tcl), the routed path among them. On run 38's base the stage
 split clknet_2_3_0 at 1,127 of its 2,253 routed um and left the worst pin at

@@ -185,6 +185,28 @@ foreach endpoint $endpoints {
   puts [format "TRIM: %s setup %.3f to %.3f ns" $name $slack_before $slack_after]
 }
 puts "TRIM: $stepped steps"
+
+# SETUP LEFT AFTER THE LADDER
+# A path can be held between hold and setup: in the first build of run 48's
+# base the rec_ready input path to u_record_queue.rec_data[29] had a delay
+# cell from round 2's hold repair on buffers that round 1 had sized down, and
+# it ended the ECO at -0.436 ns; the ladder took it to -0.005 ns and stopped
+# at sg13g2_dlygate4sd1_1, below which hold would fall under the margin. An
+# endpoint still under zero gets setup repair by sizing and buffering, the
+# reduced revision's moves, and hold is repaired after it with the ECO's 20
+# ps, kept from undoing the setup.
+set left 0
+foreach endpoint $endpoints {
+  if {[get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack] < 0} {
+    incr left
+  }
+}
+puts "TRIM: $left endpoints under zero after the ladder"
+if {$left} {
+  repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -max_passes 200
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
 report_checks -path_delay max -digits 3
 
 gcr_legalize

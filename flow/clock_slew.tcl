@@ -217,6 +217,36 @@ proc gcr_split_clock_net {net_name fraction} {
   return [list $net_name [$split getName]]
 }
 
+# THE DRIVER
+# The tree stage sizes its buffers on placement parasitics
+# (flow/clock_tree_sizes.tcl), and in the first build of run 48 the record
+# queue's die gates' leaf nets, routed past the SRAM columns, read up to 232
+# ps at the typical corner behind sg13g2_buf_4 and sg13g2_buf_8 leaves, where
+# a split at half the path left 167.7 ps. A net over the target whose driver
+# is a tree buffer below sg13g2_buf_16 gets that size back in place of a
+# split. The buffer keeps its origin, and its nets are routed again.
+proc gcr_size_up_clock_driver {net_name} {
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $net_name]]
+  }
+  if {$net eq "NULL"} {
+    error "ECO: no clock net $net_name"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_buf_4 sg13g2_buf_8}} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+  puts "ECO: $net_name driver [$inst getName] from $master to sg13g2_buf_16"
+  return 1
+}
+
 # ROUND 1: THE SPLITS
 # With no pin over the target the database goes on unchanged.
 if {$clock_round == 1} {
@@ -233,17 +263,43 @@ if {$clock_round == 1} {
     remove_fillers
     global_route -start_incremental
     dict for {net_name pins} $nets {
-      gcr_split_clock_net $net_name $fraction
+      if {![gcr_size_up_clock_driver $net_name]} {
+        gcr_split_clock_net $net_name $fraction
+      }
     }
     gcr_legalize
     global_route -end_incremental -allow_congestion -congestion_iterations 5
     gcr_route_touched clock
   }
+  file delete $::env(RESULTS_DIR)/5_5_clock_changed
+  if {[dict size $nets]} {
+    close [open $::env(RESULTS_DIR)/5_5_clock_changed w]
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_5_clock_split.odb
   exit
 }
 
-# ROUND 2: ANTENNAS AND FILL
+# ROUND 2: HOLD, ANTENNAS AND FILL
+# A resized or split clock driver moves its registers' arrival, and in the
+# first build of run 48 the base ended this stage at -0.01 ns of hold. Round 2
+# therefore extracts round 1's result and repairs hold with the ECO's 20 ps
+# where round 1 changed anything.
+if {[file exists $::env(RESULTS_DIR)/5_5_clock_changed]} {
+  set start $::env(RESULTS_DIR)/5_5_clock_split.odb
+  gcr_extract $start [file rootname $start].spef
+  # The port budgets count from the mean register arrival, which the SDC
+  # takes when it is read, as in the trim stage.
+  read_sdc $::env(GCR_SDC)
+  set_propagated_clock [all_clocks]
+  gcr_snapshot
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  gcr_legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  gcr_route_touched clock_hold
+}
+
 # Diodes go in only where a limit is broken. With the release's 10% margin,
 # repair_antennas stopped with signal 11 in RepairAntennas::setDiodeLoc in run
 # 31's test on release 1.2's routed base, in the split's process and in a new

@@ -11,11 +11,11 @@ flat, with nine SRAMs in an L-shaped outline, in two revisions from the same
 RTL. The base has the frozen outline. The reduced revision gives a strip
 243.14 um high along the south edge of the west leg to the chip.
 
-![Final layout of the base, run 47](runs/layout-47-small.png)
+![Final layout of the base, run 48](runs/layout-48-small.png)
 
-The picture is the base's final layout from run 47 (release 1.3's RTL),
-drawn by scripts/layout_picture.py (make picture RUN=47), with a larger copy
-in runs/layout-47.png. Release 1.1's layouts are in
+The picture is the base's final layout from run 48 (release 1.3's RTL),
+drawn by scripts/layout_picture.py (make picture RUN=48), with a larger copy
+in runs/layout-48.png. Release 1.1's layouts are in
 runs/layout-29.png and runs/layout-29-reduced.png. The notch at the southeast
 corner belongs to the encoder.
 
@@ -46,7 +46,8 @@ targets.
 Release 1.3 is release 1.2.2's function with clock gating and six functional
 repairs, on the same outline, pins and bench. It is not released: in run 47
 both revisions give SIGNOFF OPEN, with the pending throughput goal as the
-one open item, but their floorplan checks fail on utilization.
+one open item, but their floorplan checks fail on utilization. Run 48,
+which takes the cell area down, is built and its sign-off is running.
 
 - 156 clock gates on the record queue, packers, pool, transfer, ingress,
   registers unit, descriptor table and page buffers (the gating table in
@@ -162,7 +163,7 @@ Closed:
 - The review of runs 29 to 33 (doc/design_review.rst, F1 to F4): the releases by commit in one table, main's ECO targets removed, the channel trial measured and the floorplan kept, run 29's worst path read again on release 1.3's placement.
 - Hand-off views for each revision and the integration notes (doc/integration.rst).
 - The four record-queue mutant survivors of the earlier draws now fail the long_busy or backpressure run.
-- CI time: with its parts four at a time, CI passed in 1,178 s on commit a3b4b29 in a fresh clone with an empty HOME, with two layout runs beside it (2,427 s in series on 07997e9).
+- CI time: with its parts four at a time, CI passed in 783 s on commit 88f2e37 in a fresh clone with an empty HOME, with two layout runs beside it (2,427 s in series on 07997e9).
 
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
@@ -172,7 +173,7 @@ Open (an item that fails a check stands in signoff/pending with its figure):
 - The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in runs 43 and 47.
 - The knots that the trim stage removes come from setup repair at global route, which is not changed: both revisions of run 47 had one on the ingress age path. The grt-clock stage reroutes only clock nets over the data slew limit, so a tree net that the repairs lengthen less than that keeps its detour.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.
-- Utilization: run 47's base uses 53.8% of the L core (band 48 to 52%) and its reduced revision 59.3% (band 52 to 58%), with 1.066 and 1.071 mm2 of cells. In run 43's base 0.114 mm2 of buffers were added at the tree stage (the tree's 2,275 sg13g2_buf_16 alone take 0.103 mm2). Starting the reduced revision from the base's placement left it at 59.3%, as in run 45 from the base's final database. The item stands in signoff/pending. Run 48 (in progress, flow at commit 84e9a48) sizes the tree buffers down (0.060 mm2 less at its base's tree stage) and puts no diode on SRAM inputs that a tie cell drives (1,954 of run 47's 3,078 SRAM diodes).
+- Utilization: run 47's base uses 53.8% of the L core (band 48 to 52%) and its reduced revision 59.3% (band 52 to 58%), with 1.066 and 1.071 mm2 of cells. In run 43's base 0.114 mm2 of buffers were added at the tree stage (the tree's 2,275 sg13g2_buf_16 alone take 0.103 mm2). Starting the reduced revision from the base's placement left it at 59.3%, as in run 45 from the base's final database. The item stands in signoff/pending. Run 48 (runs/48-cell-sizes.rst) sizes the tree buffers down (0.060 mm2 less at its base's tree stage), puts no diode on SRAM inputs that a tie cell drives (1,954 of run 47's 3,078 SRAM diodes), and sizes cells with setup to spare down in the ECO's first round (0.034 mm2 in the base). Its build before the clock stage's last change read 51.5% in the base and 56.6% in the reduced revision in the floorplan check; the sign-off of its final build is running.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

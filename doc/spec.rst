@@ -873,9 +873,15 @@ revisions (flow/clock_slew.tcl, two openroad processes). Its first round
 reads every register clock pin's slew at the typical corner, in a process
 with only the typical Liberty, and splits each clock net with a pin over 140
 ps by a sg13g2_buf_16 halfway along the routed path to its farthest load,
-which takes the loads and diodes beyond it. The second round repairs
-antennas where a limit is broken, up to three times, since a diode's reroute
-can break a rule again, places the fill and reads the slews again.
+which takes the loads and diodes beyond it. A net whose driver is a tree
+buffer that the tree stage sized below sg13g2_buf_16 gets that size back
+instead: in run 48 the record queue's die-gate leaf nets, routed past the
+SRAM columns behind sg13g2_buf_4 leaves, read up to 232.2 ps, and a split
+left 167.7 ps. The second round repairs hold with 20 ps on the first round's
+extraction where that round changed anything (the base of run 48 had ended
+the stage at -0.01 ns without it), then antennas where a limit is broken, up
+to three times, since a diode's reroute can break a rule again, places the
+fill and reads the slews again.
 The ECO stage and the clock stage share their procedures
 (flow/eco_procs.tcl), the routed path among them. On run 38's base the stage
 split clknet_2_3_0 at 1,127 of its 2,253 routed um and left the worst pin at

@@ -121,11 +121,53 @@ build):
 Sign-off
 --------
 
-The sign-off command and the own checks run on the final build of both
-revisions; their results follow here once they end.
+``make signoff-checks`` ran in each revision at 7 threads, the two side by
+side (3,274 s for the base's sign-off command, 3,221 s for the reduced
+revision's), with the views and make interface-compare beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Reduced
+   * - Verdict
+     - SIGNOFF OPEN, 28 checks pass, open: goals (throughput)
+     - SIGNOFF OPEN, 29 checks pass, open: goals (throughput)
+   * - Setup, slow corner; hold, fast corner
+     - +0.003 ns; +0.020 ns
+     - +0.237 ns; +0.021 ns
+   * - Clock-pin slew, typical corner
+     - 139.1 ps
+     - 125.8 ps
+   * - Port registers from the mean arrival (clk, slow corner)
+     - 0.463 ns
+     - 0.346 ns
+   * - DRC, LVS; IR drop
+     - 0, clean; 0.038%
+     - 0, clean; 0.037%
+   * - Power on the workload, clock power
+     - 49.30 and 13.48 mW
+     - 49.23 and 13.28 mW
+   * - Cells, wire
+     - 0.972 mm2, 4,455,512 um
+     - 0.972 mm2, 4,489,243 um
+   * - Own checks
+     - floorplan check 51.5% (48 to 52%, 24 items pass), scan shift 9 of 9 chains, X check, strict antennas 0 markers: all pass
+     - floorplan check 56.6% (52 to 58%), scan shift, X check, strict antennas 0 markers, pin match: all pass
+
+The utilization row left signoff/pending after the run. make
+interface-compare exited 0 in both revisions with the LEF pin parts equal to
+release 1.2.2's, but reported the pin tables different in test_mode's x
+(619.860 against 619.440 um); that is open. The base's setup margin of
++0.003 ns sits on the rec_ready input path after the clock stage's hold
+repair.
 
 What was not run
 ----------------
 
 - The first builds of both revisions, which stopped or failed as described
-  above, were not signed off.
+  above, were not signed off (a sign-off of the second build was stopped
+  once the clock stage changed).
+- make signoff from a clean checkout was not run: the stages ran in one
+  build folder from run 47's placement, whose stamps matched.

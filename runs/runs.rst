@@ -4,7 +4,7 @@ Runs
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
 on 6, runs 26 to 33 on 12 (the reduced revisions of runs 29 to 33 on 8),
 run 41's stages on 12 (its reduced revision on 8), run 42's sessions on 3,
-run 43 on 10, runs 44 to 46 on 5 and run 47's reduced revision on 6. Slack is read
+run 43 on 10, runs 44 to 46 on 5 and the reduced revisions of runs 47 and 48 on 6. Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -389,3 +389,19 @@ the flow reports it, with the notch counted in the core.
      - not read
      - 0 after detailed route, 0 at sign-off
      - 1.071 mm2 of cells, 59.3% of the reduced L core
+   * - `48 <48-cell-sizes.rst>`_
+     - the base from run 47's placement with the tree sizing, no diode on tie-driven SRAM inputs and the ECO's cell sizing (flow at cdc071b); SIGNOFF OPEN on the throughput goal alone, every own check passes
+     - +0.003 / sign-off, slow corner
+     - 0.00
+     - +0.020 at the fast corner (sign-off)
+     - not read
+     - 0 after detailed route, 0 at sign-off
+     - 0.972 mm2 of cells, 51.5% of the L core
+   * - `48 <48-cell-sizes.rst>`_ (reduced)
+     - the reduced revision from the base's placed database, beside the base, with the same changes; SIGNOFF OPEN, as the base
+     - +0.237 / sign-off, slow corner
+     - 0.00
+     - +0.021 at the fast corner (sign-off)
+     - not read
+     - 0 after detailed route, 0 at sign-off
+     - 0.972 mm2 of cells, 56.6% of the reduced L core

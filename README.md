@@ -46,8 +46,27 @@ targets.
 Release 1.3 is release 1.2.2's function with clock gating and six functional
 repairs, on the same outline, pins and bench. It is not released: in run 47
 both revisions give SIGNOFF OPEN, with the pending throughput goal as the
-one open item, but their floorplan checks fail on utilization. Run 48,
-which takes the cell area down, is built and its sign-off is running.
+one open item, but their floorplan checks fail on utilization. In run 48,
+which takes the cell area down, both revisions give SIGNOFF OPEN on the
+throughput goal alone and every own check passes, utilization included.
+
+Run 48 (runs/48-cell-sizes.rst, flow at commit cdc071b) built both
+revisions again from run 47's placement with smaller tree buffers, no
+antenna diode on SRAM inputs that a tie cell drives, and cells with setup
+to spare sized down in the ECO's first round. The base gives **SIGNOFF
+OPEN** (28 checks pass) and the reduced revision **SIGNOFF OPEN** (29), the
+goals check open on the throughput goal. Setup reads +0.003 and +0.237 ns
+at the slow corner, hold +0.020 and +0.021 ns at the fast corner, clock-pin
+slew 139.1 and 125.8 ps at the typical corner, the port registers' spread
+from the mean arrival 0.463 and 0.346 ns against 0.5, 0 DRC, LVS clean, IR
+drop 0.038% and 0.037%, 49.3 and 49.2 mW on the workload, of which 13.5
+and 13.3 mW of clock power. Own checks: the floorplan check passes with
+51.5% in the base (48 to 52%) and 56.6% in the reduced revision (52 to
+58%), 0.972 mm2 of cells in each; scan shift, the X check, the strict
+antenna deck (0 markers) and the reduced revision's pin match pass. The
+views of both revisions were written again; make interface-compare finds
+the LEF pin parts equal to release 1.2.2's, but the pin tables differ in
+test_mode's x (619.860 against 619.440 um) and the target still exits 0.
 
 - 156 clock gates on the record queue, packers, pool, transfer, ingress,
   registers unit, descriptor table and page buffers (the gating table in
@@ -165,15 +184,18 @@ Closed:
 - The four record-queue mutant survivors of the earlier draws now fail the long_busy or backpressure run.
 - CI time: with its parts four at a time, CI passed in 783 s on commit 88f2e37 in a fresh clone with an empty HOME, with two layout runs beside it (2,427 s in series on 07997e9).
 
+- Utilization is closed by run 48 (51.5% and 56.6%); run 47 had read 53.8% and 59.3%. Run 48 sizes the tree buffers down (0.060 mm2 less at its base's tree stage), puts no diode on SRAM inputs that a tie cell drives (1,954 of run 47's 3,078 SRAM diodes), and sizes cells with setup to spare down in the ECO's first round (0.034 mm2 in the base).
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 47 gives SIGNOFF OPEN in both revisions, on the pending throughput goal alone, but the floorplan checks fail on utilization.
+- Release 1.3 is not released. Run 48 gives SIGNOFF OPEN in both revisions, on the pending throughput goal alone, and every own check passes; it was built in one build folder from run 47's placement, and no make signoff from a clean checkout has been run at its commit.
+- The pin tables that the views write differ from release 1.2.2's in test_mode's x (619.860 against 619.440 um) in both revisions of run 48, while the LEF pin parts are equal, and make interface-compare exits 0 on that difference. The cause is not read yet.
+- The base's setup margin at sign-off is +0.003 ns in run 48 (the rec_ready input path, after the clock stage's hold repair with setup kept at zero or above).
+- flow/clock_slew.tcl finds a clock net by name in two places with the same eight lines (duplicates lists them); they were left as built, since a change to the file reruns the clock stage.
 - Run 47's reduced revision was routed before the grt-clock stage existed (the stage finds no net in it on a copy of its global-route database), and its trim, clock and finish stages were run by hand with mk/reduced.mk's commands, so its build folder's stamps do not match the committed flow. No make signoff from a clean checkout has been run at release 1.3's commit.
 - The first global route takes 44 tree nets round the SRAM columns where corridor A is full. Commit 276fe62 routes them again ahead of the signal nets in their way, which took run 43's global-route hold repair from 9,699 endpoints and 9,689 s (run 40) to 602 endpoints and 1,213 s and its register arrivals at sign-off to a deviation of 0.123 ns (0.247 in run 41). The signal nets that give way take detours of their own (-5.80 ns of setup before repair in run 43), which the electrical repair buffers; the choice of those nets looks at neither drive nor slack.
 - The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in runs 43 and 47.
 - The knots that the trim stage removes come from setup repair at global route, which is not changed: both revisions of run 47 had one on the ingress age path. The grt-clock stage reroutes only clock nets over the data slew limit, so a tree net that the repairs lengthen less than that keeps its detour.
 - The antenna repair that runs outside the incremental session after GRT-0045 bounds no net's diodes: on the tree with the buffer list of the second clock power attempt it put 42 on one net (3.37 ns of slew at global route). Runs 38 and 39 had few on a net.
-- Utilization: run 47's base uses 53.8% of the L core (band 48 to 52%) and its reduced revision 59.3% (band 52 to 58%), with 1.066 and 1.071 mm2 of cells. In run 43's base 0.114 mm2 of buffers were added at the tree stage (the tree's 2,275 sg13g2_buf_16 alone take 0.103 mm2). Starting the reduced revision from the base's placement left it at 59.3%, as in run 45 from the base's final database. The item stands in signoff/pending. Run 48 (runs/48-cell-sizes.rst) sizes the tree buffers down (0.060 mm2 less at its base's tree stage), puts no diode on SRAM inputs that a tie cell drives (1,954 of run 47's 3,078 SRAM diodes), and sizes cells with setup to spare down in the ECO's first round (0.034 mm2 in the base). Its build before the clock stage's last change read 51.5% in the base and 56.6% in the reduced revision in the floorplan check; the sign-off of its final build is running.
 - The worst setup path of run 29 (stream 3's pad_active to crc[7]) has 2.64 ns of slack on release 1.3's placement after the tree (run 34), but its cause, the packer spread between the two corridors, is not fixed (stream 3's registers span 1,124 x 1,077 um).
 - The channel between the SRAM columns is full. On release 1.3's RTL the nets from corridor A to corridor B are routed at 3.2 times their span on average (10.6 at worst), and a wider channel overflowed the west leg, so the floorplan was not changed (review F1).
 - Mutant survivors without a test: the descriptor table's read-valid register without its reset and the unit stamp captured at every word (first draw), and survivors 13, 19, 23, 28 and 108 of the second draw, each argued in doc/verification.rst as not visible at the ports. The specification now says what the stored stamps are for.

@@ -97,7 +97,7 @@ test_mode's x (619.860 against 619.440 um) and the target still exits 0.
   23.35 mW in the base against 24.41 and 23.26 mW in the reduced revision
   against 24.90 (27.59 mW in run 43). Run 47's tree has the builder's own
   sg13g2_buf_16 throughout; since commit 84e9a48 the tree stage sizes them
-  down (run 48, in progress).
+  down, and run 48 reads 13.48 and 13.28 mW of clock power.
 - A trim stage after the ECO steps hold buffers down where they cost setup
   (flow/hold_trim.tcl), and the clock stage splits clock nets with a register
   pin over 140 ps at the typical corner (flow/clock_slew.tcl).

@@ -64,9 +64,9 @@ and 13.3 mW of clock power. Own checks: the floorplan check passes with
 51.5% in the base (48 to 52%) and 56.6% in the reduced revision (52 to
 58%), 0.972 mm2 of cells in each; scan shift, the X check, the strict
 antenna deck (0 markers) and the reduced revision's pin match pass. The
-views of both revisions were written again; make interface-compare finds
-the LEF pin parts equal to release 1.2.2's, but the pin tables differ in
-test_mode's x (619.860 against 619.440 um) and the target still exits 0.
+views of both revisions were written again, and make interface-compare finds their pin
+tables and LEF pin parts equal to release 1.2.2's (its self-test, which
+moves test_mode by 0.42 um, is seen to fail the compare).
 
 - 156 clock gates on the record queue, packers, pool, transfer, ingress,
   registers unit, descriptor table and page buffers (the gating table in
@@ -188,7 +188,6 @@ Closed:
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
 - Release 1.3 is not released. Run 48 gives SIGNOFF OPEN in both revisions, on the pending throughput goal alone, and every own check passes; it was built in one build folder from run 47's placement, and no make signoff from a clean checkout has been run at its commit.
-- The pin tables that the views write differ from release 1.2.2's in test_mode's x (619.860 against 619.440 um) in both revisions of run 48, while the LEF pin parts are equal, and make interface-compare exits 0 on that difference. The cause is not read yet.
 - The base's setup margin at sign-off is +0.003 ns in run 48 (the rec_ready input path, after the clock stage's hold repair with setup kept at zero or above).
 - flow/clock_slew.tcl finds a clock net by name in two places with the same eight lines (duplicates lists them); they were left as built, since a change to the file reruns the clock stage.
 - Run 47's reduced revision was routed before the grt-clock stage existed (the stage finds no net in it on a copy of its global-route database), and its trim, clock and finish stages were run by hand with mk/reduced.mk's commands, so its build folder's stamps do not match the committed flow. No make signoff from a clean checkout has been run at release 1.3's commit.

@@ -298,7 +298,12 @@ begin and end between two hclk edges. core_reset_caught, set by the core
 reset and cleared once the status shows it, then stands in front of the
 status synchronizer, and access_req does not change while it is set. Every
 pulse is therefore seen, and no access goes to the core before the status
-shows the reset. The
+shows the reset. hresetn holds the status synchronizer at 0, so
+core_reset_caught is also cleared at every hclk edge that the first settle
+stage shows in fabric reset, which includes the first edge after the
+release. A core reset that ends before that edge then leaves nothing behind
+in either mode, and one that ends in the cycle before it can still give
+ERROR to the first access after the release. The
 response registers of gcr_regs have no reset, so that an access done before a
 reset is answered with its own value.
 

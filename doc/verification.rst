@@ -1184,8 +1184,9 @@ the gated RTL equal in function to release 1.2.2's RTL (commit e6b10d6) with
 SystemVerilog frontend and runs Yosys's equivalence passes. Release 1.3's
 functional repairs change that function, so the reference is release 1.2.2's
 RTL with each repair ported to it line for line, on a side branch that main
-merges without its tree (EQUIV_REFERENCE in mk/equiv.mk, commit 11af88e with
-the short-reset repair). On commit 07997e9 the proof took 38 s for 7,944
+merges without its tree (EQUIV_REFERENCE in mk/equiv.mk, commit b386158 with
+the short-reset repair and the clear of core_reset_caught during the fabric
+reset). On commit 07997e9 the proof took 38 s for 7,944
 register bits and 2,839 output and macro pin bits. The reference files
 are taken from the git history, so the check needs a checkout that holds that
 commit. Its work files are placed in build/equiv-gating.
@@ -1378,6 +1379,18 @@ model of the clock-gating cell, in place of the kit's.
        address of the page whose die_done failed, two fails for one
        interrupt, fewer than 16 interrupts, irq high after the clear, or a
        page, footer or record other than the expected one
+   * - reset_overlap
+     - rst_n falls and rises while hresetn is low, 100 ns or 2 ns between two
+       hclk edges, and hresetn is released at the first to twelfth hclk edge
+       after the rise. Either reset asserts first, with the bus idle or a
+       write in its data phase. From the first hclk cycle after the release, a
+       read of ID, a write of SEQ_NOW and its read-back
+     - An unanswered access, ERROR for an address phase that ends more than
+       five hclk cycles after the rise of rst_n, or a read answered OKAY with
+       a value other than ID or the value written
+   * - reset_overlap_test_mode
+     - As reset_overlap, with test_mode high from power-up
+     - The same
 
 On the RTL before the mends each run failed. spare_idle and spare_discard
 stopped with 76 ingress words waiting, the crossing unit held at its word 56.
@@ -1394,6 +1407,18 @@ front end still handed a write to the core in the two hclk cycles before the
 status showed the reset, and 18 writes of SEQ_NOW read back after the
 release. On the repaired RTL all seven pass, in about 4 s of simulation
 together.
+
+reset_overlap and reset_overlap_test_mode were run on the RTL before the
+mend of core_reset_caught and on the RTL after it (Verilator, seed 1, clk at
+8.51 ns). Before it, reset_overlap found the read of ID unanswered for 2,000
+hclk cycles when hresetn was released at the third hclk edge after the rise
+of rst_n or later (the long reset with the fabric reset first), and so were
+the write and read after it. reset_overlap_test_mode found the read of ID
+answered ERROR 54 to 124 ns after the rise with the release at the fifth to
+twelfth edge, with the bus idle and with a write in flight. Both stopped
+after 20 errors. After the mend both pass, and
+every access is answered OKAY from the third edge in reset_overlap and from
+the second in reset_overlap_test_mode.
 
 fail_address answers a mutant rather than a mend. The twelve runs find a
 failed page's address in PROGRAM_FAIL_ADDR only at two settle points of

@@ -4,7 +4,7 @@
 # git show, so the check needs the history back to that commit. The reference
 # is release 1.2.2's ungated RTL with the later functional repairs ported to it
 # line for line, on a side branch merged into main without its tree.
-EQUIV_REFERENCE ?= 11af88e
+EQUIV_REFERENCE ?= b386158
 EQUIV_DIR = build/equiv-gating
 EQUIV_SEQ ?= 1
 EQUIV_TIMEOUT ?= 3600

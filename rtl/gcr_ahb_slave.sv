@@ -43,6 +43,7 @@ module gcr_ahb_slave (
   logic core_reset_caught;
   logic core_in_reset;
   logic core_reset_status;
+  logic fabric_in_reset;
 
   gcr_reset_sync u_core_reset_sync (
     .clk       (hclk),
@@ -54,11 +55,13 @@ module gcr_ahb_slave (
   // With test_mode high core_reset_n follows rst_n, so a core reset can begin
   // and end between two hclk edges. core_reset_caught holds it until the status
   // synchronizer shows it, so that the front end sees every core reset and
-  // hands no access to the core in the cycles before it does.
+  // hands no access to the core in the cycles before it does. hresetn holds the
+  // status at 0, so a core reset that ends before the first hclk edge after the
+  // fabric reset is dropped there. No access can be in flight at that point.
   always_ff @(posedge hclk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_reset_caught <= 1'b1;
-    end else if (core_reset_status) begin
+    end else if (core_reset_status || fabric_in_reset) begin
       core_reset_caught <= 1'b0;
     end
   end
@@ -111,6 +114,7 @@ module gcr_ahb_slave (
   end
 
   assign handshake_idle = settle_stages[2] && (request_seen == ack_seen);
+  assign fabric_in_reset = !settle_stages[0];
 
   // TRANSFER DECODE
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;

@@ -31,4 +31,5 @@ top = "gcr_tb"
 files = ["tb/gcr_tb_pkg.sv", "tb/gcr_tb_ingress.sv", "tb/gcr_tb_channel.sv", "tb/gcr_tb_encoder.sv",
          "tb/gcr_tb_mapper.sv", "tb/gcr_tb_ahb_master.sv", "tb/gcr_tb.sv"]
 plusargs = ["+test=spare_idle", "+test=spare_discard", "+test=late_open", "+test=access_reset", "+test=access_short_reset",
-            "+test=idle_after_reset", "+test=scan_banks", "+test=fail_address"]
+            "+test=idle_after_reset", "+test=scan_banks", "+test=fail_address",
+            "+test=reset_overlap", "+test=reset_overlap_test_mode"]

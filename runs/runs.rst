@@ -4,7 +4,7 @@ Runs
 Every run is of the full-size design at STREAMS 4 on 8 threads, except run 23
 on 6, runs 26 to 33 on 12 (the reduced revisions of runs 29 to 33 on 8),
 run 41's stages on 12 (its reduced revision on 8), run 42's sessions on 3,
-run 43 on 10, runs 44 to 46 on 5 and the reduced revisions of runs 47 and 48 on 6. Slack is read
+run 43 on 10, runs 44 to 46 on 5 and the reduced revisions of runs 47 to 49 on 6. Slack is read
 at the slow corner with placement parasitics and ideal clocks, hold at the
 worse of the two corners. Area is cells and macros over the core rectangle as
 the flow reports it, with the notch counted in the core.
@@ -405,3 +405,19 @@ the flow reports it, with the notch counted in the core.
      - not read
      - 0 after detailed route, 0 at sign-off
      - 0.972 mm2 of cells, 56.6% of the reduced L core
+   * - `49 <49-reset-overlap.rst>`_
+     - the base from the RTL with the overlapping-reset mend, in an empty build folder with the stages of make signoff (commit 5181832); SIGNOFF OPEN on the throughput goal alone, every own check passes
+     - +0.264 / sign-off, slow corner
+     - 0.00
+     - +0.023 at the fast corner (sign-off)
+     - not read
+     - 0 after detailed route, 0 at sign-off
+     - 0.962 mm2 of cells, 51.3% of the L core
+   * - `49 <49-reset-overlap.rst>`_ (reduced)
+     - the reduced revision from the base's placed database, beside the base; SIGNOFF OPEN, as the base
+     - +0.092 / sign-off, slow corner
+     - 0.00
+     - +0.023 at the fast corner (sign-off)
+     - not read
+     - 0 after detailed route, 0 at sign-off
+     - 0.957 mm2 of cells, 56.2% of the reduced L core

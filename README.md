@@ -11,11 +11,11 @@ flat, with nine SRAMs in an L-shaped outline, in two revisions from the same
 RTL. The base has the frozen outline. The reduced revision gives a strip
 243.14 um high along the south edge of the west leg to the chip.
 
-![Final layout of the base, run 48](runs/layout-48-small.png)
+![Final layout of the base, run 49](runs/layout-49-small.png)
 
-The picture is the base's final layout from run 48 (release 1.3's RTL),
-drawn by scripts/layout_picture.py (make picture RUN=48), with a larger copy
-in runs/layout-48.png. Release 1.1's layouts are in
+The picture is the base's final layout from run 49 (release 1.3's RTL),
+drawn by scripts/layout_picture.py (make picture RUN=49), with a larger copy
+in runs/layout-49.png. Release 1.1's layouts are in
 runs/layout-29.png and runs/layout-29-reduced.png. The notch at the southeast
 corner belongs to the encoder.
 
@@ -43,30 +43,33 @@ targets.
 
 ## Release 1.3 (in progress)
 
-Release 1.3 is release 1.2.2's function with clock gating and six functional
-repairs, on the same outline, pins and bench. It is not released: in run 47
-both revisions give SIGNOFF OPEN, with the pending throughput goal as the
-one open item, but their floorplan checks fail on utilization. In run 48,
-which takes the cell area down, both revisions give SIGNOFF OPEN on the
-throughput goal alone and every own check passes, utilization included.
+Release 1.3 is release 1.2.2's function with clock gating and seven
+functional repairs, on the same outline, pins and bench. It is not
+released. Its figures are those of run 49, built from the RTL at commit
+5181832, in which both revisions give SIGNOFF OPEN on the pending
+throughput goal alone and every own check passes.
 
-Run 48 (runs/48-cell-sizes.rst, flow at commit cdc071b) built both
-revisions again from run 47's placement with smaller tree buffers, no
-antenna diode on SRAM inputs that a tie cell drives, and cells with setup
-to spare sized down in the ECO's first round. The base gives **SIGNOFF
-OPEN** (28 checks pass) and the reduced revision **SIGNOFF OPEN** (29), the
-goals check open on the throughput goal. Setup reads +0.003 and +0.237 ns
-at the slow corner, hold +0.020 and +0.021 ns at the fast corner, clock-pin
-slew 139.1 and 125.8 ps at the typical corner, the port registers' spread
-from the mean arrival 0.463 and 0.346 ns against 0.5, 0 DRC, LVS clean, IR
-drop 0.038% and 0.037%, 49.3 and 49.2 mW on the workload, of which 13.5
-and 13.3 mW of clock power. Own checks: the floorplan check passes with
-51.5% in the base (48 to 52%) and 56.6% in the reduced revision (52 to
-58%), 0.972 mm2 of cells in each; scan shift, the X check, the strict
-antenna deck (0 markers) and the reduced revision's pin match pass. The
-views of both revisions were written again, and make interface-compare finds their pin
+Run 49 (runs/49-reset-overlap.rst) built both revisions from the RTL with
+the overlapping-reset repair in an empty build folder, with the stages of
+make signoff at commit 5181832 (the base on 8 threads, the reduced revision
+on 6, each sign-off command on 6). The base gives **SIGNOFF OPEN** (28
+checks pass) and the reduced revision **SIGNOFF OPEN** (29), the goals check
+open on the throughput goal. Setup reads +0.264 and +0.092 ns at the slow
+corner, hold +0.023 and +0.023 ns at the fast corner, clock-pin slew 124.7
+and 137.3 ps at the typical corner, the port registers' spread from the
+mean arrival 0.352 and 0.375 ns against 0.5, 0 DRC, LVS clean, IR drop
+0.036% in both, 51.7 and 51.4 mW on the workload, of which 15.9 and 15.8 mW
+of clock power. Own checks: the floorplan check passes with 51.3% in the
+base (48 to 52%) and 56.2% in the reduced revision (52 to 58%), with 0.962
+and 0.957 mm2 of cells; scan shift, the X check, the strict antenna deck (0
+markers) and the reduced revision's pin match pass. The views of both
+revisions were written again, and make interface-compare finds their pin
 tables and LEF pin parts equal to release 1.2.2's (its self-test, which
 moves test_mode by 0.42 um, is seen to fail the compare).
+
+Run 48 (runs/48-cell-sizes.rst, flow at commit cdc071b) had given both
+revisions SIGNOFF OPEN on the RTL before that repair, from run 47's
+placement, with setup at +0.003 and +0.237 ns. Run 49's flow is run 48's.
 
 - 156 clock gates on the record queue, packers, pool, transfer, ingress,
   registers unit, descriptor table and page buffers (the gating table in
@@ -80,15 +83,17 @@ moves test_mode by 0.42 um, is seen to fail the compare).
   OKAY with the value from before the reset, in test mode too for a core
   reset that spans no hclk edge; IDLE and BUSY transfers get a
   zero-wait OKAY from the first cycle after the fabric reset, and
-  ahb_hreadyout is high during it; the pool's page fields and the
-  configuration registers keep their values through a scan_en cycle.
-- Seven repair runs fail on the RTL before the repairs and pass after them,
-  and an eighth, fail_address, checks PROGRAM_FAIL_ADDR on every die (`make
+  ahb_hreadyout is high during it; a core reset that ends while hresetn
+  is low leaves the register port answering in both modes; the pool's page
+  fields and the configuration registers keep their values through a
+  scan_en cycle.
+- Nine repair runs fail on the RTL before the repairs and pass after them,
+  and a tenth, fail_address, checks PROGRAM_FAIL_ADDR on every die (`make
   test-repairs`, in CI). The bench prints 74.713 cycles a unit on the
   workload (74.978 before), 77.606, 67.198 and 6. Mutants (29 of 30, and 20
   of 20 in control with the extra runs, 19 of 20 by the twelve runs alone)
-  and coverage (1,674 of 1,674 lines, 564 of 564 branches, commit 07997e9)
-  pass. `make equiv-gating` proves the gated RTL equal to the repaired
+  and coverage (1,674 of 1,674 lines, 564 of 564 branches, CI on commit
+  5181832) pass. `make equiv-gating` proves the gated RTL equal to the repaired
   ungated reference (7,944 register bits, 2,839 output and macro pin bits), and `make
   prove-rvalid` proves that the one survivor of all mutants, the descriptor
   table's read-valid register without its reset, leaves the table's outputs
@@ -97,7 +102,8 @@ moves test_mode by 0.42 um, is seen to fail the compare).
   23.35 mW in the base against 24.41 and 23.26 mW in the reduced revision
   against 24.90 (27.59 mW in run 43). Run 47's tree has the builder's own
   sg13g2_buf_16 throughout; since commit 84e9a48 the tree stage sizes them
-  down, and run 48 reads 13.48 and 13.28 mW of clock power.
+  down, and run 48 reads 13.48 and 13.28 mW of clock power, run 49 15.93
+  and 15.79 mW.
 - A trim stage after the ECO steps hold buffers down where they cost setup
   (flow/hold_trim.tcl), and the clock stage splits clock nets with a register
   pin over 140 ps at the typical corner (flow/clock_slew.tcl).
@@ -184,13 +190,13 @@ Closed:
 - The four record-queue mutant survivors of the earlier draws now fail the long_busy or backpressure run.
 - CI time: with its parts four at a time, CI passed in 783 s on commit 88f2e37 in a fresh clone with an empty HOME, with two layout runs beside it (2,427 s in series on 07997e9).
 
-- Utilization is closed by run 48 (51.5% and 56.6%); run 47 had read 53.8% and 59.3%. Run 48 sizes the tree buffers down (0.060 mm2 less at its base's tree stage), puts no diode on SRAM inputs that a tie cell drives (1,954 of run 47's 3,078 SRAM diodes), and sizes cells with setup to spare down in the ECO's first round (0.034 mm2 in the base).
+- A core reset that ends while hresetn is low no longer hangs the register port (test_mode low) or gives ERROR long after rst_n rose (test_mode high): core_reset_caught is cleared while the fabric reset is in effect (commit 5181832), reset_overlap and reset_overlap_test_mode fail before the mend and pass after it, and run 49 built and signed off both revisions from that RTL (SIGNOFF OPEN on the throughput goal alone).
+- Utilization is closed by run 48 (51.5% and 56.6%; 51.3% and 56.2% in run 49); run 47 had read 53.8% and 59.3%. Run 48 sizes the tree buffers down (0.060 mm2 less at its base's tree stage), puts no diode on SRAM inputs that a tie cell drives (1,954 of run 47's 3,078 SRAM diodes), and sizes cells with setup to spare down in the ECO's first round (0.034 mm2 in the base).
 Open (an item that fails a check stands in signoff/pending with its figure):
 - Throughput: 74.71 cycles a unit on release 1.3's RTL (74.98 up to release 1.2.2) against 66.0 after three measured attempts (review case S3). A page that waits out another stream's 2,000-cycle program still holds its slot; with 100-cycle programs seeds 1 to 8 give 66.0 to 66.4.
-- Release 1.3 is not released. Run 48 gives SIGNOFF OPEN in both revisions, on the pending throughput goal alone, and every own check passes; it was built in one build folder from run 47's placement, and no make signoff from a clean checkout has been run at its commit.
-- The base's setup margin at sign-off is +0.003 ns in run 48 (the rec_ready input path, after the clock stage's hold repair with setup kept at zero or above).
+- Release 1.3 is not released. Run 49 gives SIGNOFF OPEN in both revisions, on the pending throughput goal alone, and every own check passes. Its build folder started empty, but make signoff's three steps ran as separate commands in the working checkout, and no make signoff from a fresh clone has been run at its commit.
+- Run 49's clock power is 2.4 and 2.5 mW above run 48's on the same flow and a new placement; the cause was not looked into.
 - flow/clock_slew.tcl finds a clock net by name in two places with the same eight lines (duplicates lists them); they were left as built, since a change to the file reruns the clock stage.
-- Run 47's reduced revision was routed before the grt-clock stage existed (the stage finds no net in it on a copy of its global-route database), and its trim, clock and finish stages were run by hand with mk/reduced.mk's commands, so its build folder's stamps do not match the committed flow. No make signoff from a clean checkout has been run at release 1.3's commit.
 - The first global route takes 44 tree nets round the SRAM columns where corridor A is full. Commit 276fe62 routes them again ahead of the signal nets in their way, which took run 43's global-route hold repair from 9,699 endpoints and 9,689 s (run 40) to 602 endpoints and 1,213 s and its register arrivals at sign-off to a deviation of 0.123 ns (0.247 in run 41). The signal nets that give way take detours of their own (-5.80 ns of setup before repair in run 43), which the electrical repair buffers; the choice of those nets looks at neither drive nor slack.
 - The port-register round of the clock stage (flow/clock_ports.tcl) checks only the registers that move: in run 41 a register left on a lighter leaf net lost 45 ps of setup (0.8 ps left). It found nothing to move in runs 43 and 47.
 - The knots that the trim stage removes come from setup repair at global route, which is not changed: both revisions of run 47 had one on the ingress age path. The grt-clock stage reroutes only clock nets over the data slew limit, so a tree net that the repairs lengthen less than that keeps its detour.
@@ -225,7 +231,7 @@ Python 3 with pytest, and rumur for the protocol models.
 | `make model` | both Murphi models, each under a minute |
 | `make cases` | regenerates tests/cases from model/cases.py |
 | `make test-model` | pytest on the model, the cycle model and the committed cases |
-| `make test-repairs` | the eight runs of the bench's extra entry, built with Verilator, each of which must end on BENCH PASS |
+| `make test-repairs` | the ten runs of the bench's extra entry, built with Verilator, each of which must end on BENCH PASS |
 | `make test-scan-hold` | the SRAM wrappers keep their contents through scan shift |
 | `make lock-bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only mutants` |

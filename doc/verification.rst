@@ -1315,7 +1315,7 @@ release 1.2.2.
 Repair runs
 -----------
 
-Eight more runs of gcr_tb stand in an ``[[extra_bench]]`` entry of
+Ten more runs of gcr_tb stand in an ``[[extra_bench]]`` entry of
 signoff/gcr.toml, because the bench has its twelve. The sign-off command's
 coverage and mutant checks run them, but its bench check does not, so ``make
 test-repairs`` builds the bench with Verilator and runs each one. It fails
